@@ -49,7 +49,7 @@ Reset of core_clk logic alone
   Every stored cell, VOQ state, link credit count, held request, event
   counter, configuration register and the latency maximum is discarded. Grants
   and requests in both crossing FIFOs are discarded. After core_rst_n rises,
-  each slice writes every row of its VOQ state banks (64 core cycles). Until
+  each slice writes every row of its VOQ state banks (128 core cycles). Until
   that has finished in every slice, rx{s}_ready and gnt_ready are low,
   tx{s}_valid and req_valid are low, and an AHB access to any register ends
   with an ERROR response. The fabric adapter's link side is reset with the

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the block implementation specification before
+design work, in three independent readings (line-rate operation, limits and
+mode changes, budgets), and again in a second reading of the plan. Each row
+gives the failing case, its severity, the fix now in the plan or the reason
+for none, and the test or run that covers it. Bench runs are named by their
+plusargs.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P0
+     - Four single-port 256x64 payload macros give one 256-bit access a
+       cycle, and line rate needs a write and a read in every cycle, so
+       sustained traffic runs at half rate.
+     - high
+     - Eight two-port fakeregfile_128x64 macros in two banks of 128 words,
+       the same 8 KB at the same one-cycle read.
+     - test=workload (FIGURE slice_gbps_min)
+   * - R1
+     - VOQ state banked by the low VOQ bits puts single-class traffic into
+       one bank, whose single read port cannot serve enqueues, selections
+       and grants at line rate.
+     - high
+     - State banked by field; decisions have priority, an acceptance waits at
+       most one cycle, a grant touches only the credit bank, and gnt_ready
+       holds grants back.
+     - test=review (single-class two-word cells with grants at full rate);
+       the slice_credit pipeline model
+   * - R2
+     - The cell length came from the descriptor in cycle 3, too late for the
+       next selection; a second selection of one VOQ was decided before the
+       first was charged; stale eligibility could select an empty VOQ.
+     - high
+     - Cell table of length and empty in flip-flops read in S+1; the next
+       selection exactly L cycles later; the charge made in the decision;
+       the release outcome.
+     - test=review (back-to-back two- and three-word cells on different
+       VOQs and on one VOQ whose credit covers one cell)
+   * - R3
+     - A backlog rule in whole quanta never requests for a VOQ below one
+       quantum, or with a small quantum cannot fit eight slices into 800 M
+       requests per second.
+     - high
+     - Requests ask ahead in quanta of at least 352 bytes whenever the
+       excess falls below one quantum.
+     - test=review (one small cell on an idle VOQ is sent, not trimmed);
+       test=workload
+   * - R4
+     - The descriptor entry that held a trimmed header's tag is reused once
+       the cell's words are freed.
+     - high
+     - A 64 x 24 flip-flop array of tag and VOQ beside the header side queue.
+     - test=trim (tag and VOQ of every trimmed header)
+   * - R5
+     - A latency count from the gnt pins varies by one core cycle with the
+       phase of fab_clk.
+     - medium
+     - The interface specification gives the grant-to-selection count per
+       slice from the first core_clk edge after the accepting fab_clk edge;
+       each slice measures its own selection-to-pin latency.
+     - test=latency (FIGURE select_latency_cycles, several phases)
+   * - R6
+     - SRAM VOQ state is random after reset and after scan shift, so the
+       first cell after a reset can link behind a stale tail.
+     - high
+     - Every bank row is written after each core reset with rx_ready and
+       gnt_ready low, and the return from shift goes through a core reset.
+     - gate-level simulation; test=reset (core reset in mid-traffic, a
+       cell in the first cycle that rx_ready is high)
+   * - R7
+     - Late grants for trimmed cells could wrap a 16-bit balance, after
+       which every cell is trimmed.
+     - high
+     - A grant carries at most 32,767 bytes, the balance saturates and the
+       saturation is counted, a trim spends no credit.
+     - test=review (a maximum grant, repeated trims followed by late grants)
+   * - R8
+     - A fab_clk reset flushes requests that the slices count as sent.
+     - high
+     - After a fab_clk reset every slice clears its requested credit and
+       requests afresh.
+     - test=reset (fab_clk reset with req_ready held low, every VOQ drains
+       without a trim)
+   * - R9
+     - A registered scan_en passes through a scan flop of its own chain.
+     - high
+     - scan_en, scan_in and scan_out are not registered; scan_en is held by
+       case analysis in func.
+     - the scan shift simulation through every chain
+   * - R10
+     - A trimmed header through the single-port queue reaches the pins in
+       7 cycles on an idle link.
+     - medium
+     - With the queue empty and link credit free, the header takes the send
+       path and arrives in 5 cycles.
+     - test=latency (a lapse trim on an idle link)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a fab_clk reset, a VOQ that was empty keeps a lost request on
+       its books and trims every later short cell.
+     - high
+     - The sweep sets the excess of every VOQ, empty ones included, to
+       balance less depth and drops held requests before requesting afresh.
+     - test=reset; the message model
+   * - S2
+     - With selections exactly L cycles apart, a cell short of link credit
+       is overwritten by the next one, and a queued header has no slot.
+     - high
+     - Link credit for the whole cell is reserved in the decision, which
+       releases a selection that it does not cover; a queued header delays
+       the next selection by one cycle.
+     - test=backpressure (link credit starvation); test=trim (queued
+       headers)
+   * - S3
+     - The next head pointer of back-to-back two-word cells of one VOQ needs
+       two serial link reads.
+     - high
+     - A next-cell table at each cell's first word, written by the following
+       acceptance and read with the head in S+1.
+     - test=review (two-word cells back to back on one VOQ at full rate)
+   * - S4
+     - Acceptances into empty VOQs read the head bank and starve the lapse
+       scan.
+     - high
+     - An acceptance into an empty VOQ writes the head without reading it,
+       so the scan has every other cycle.
+     - the slice_credit pipeline model (scan reaches every row);
+       test=trim
+   * - S5
+     - The request state does not fit beside the tail, and trims do not
+       update it.
+     - high
+     - The signed excess is kept beside the depth in a 128x64 bank of two
+       VOQs a row, changed by acceptances, requests and trims; held quanta
+       are flip-flops.
+     - test=review; the message model
+   * - S6
+     - The link credit count has no agreed starting value across a core
+       reset.
+     - medium
+     - The count resets to zero, the adapter's link side is reset with the
+       block, and the adapter returns one pulse per free word.
+     - test=reset (core reset in mid-traffic)
+
+Suspected and not shown
+-----------------------
+
+These were raised without a failing case and are carried as risks: the
+core_clk trunk to u_slice0 with RVT buffers (the plan uses LVT buffers and a
+wide rule), top rows for the rx port buffers (the plan has a south strip),
+hold buffers at about 2,000 macro inputs, pin access at the 521 pins of
+fakeram7_64x256, and the descriptor at one access per cycle with two-word
+cells.

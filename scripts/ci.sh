@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# every step runs even after a failure, so one landing shows every miss
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ci step: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci step passed: $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci step FAILED: $name"
+  fi
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run -j "$threads" --out "$out" "$@" | tail -n 40
+  local status=${PIPESTATUS[0]}
+  return "$status"
+}
+
+step "reference model" python3 -m pytest -q tests/model
+step "lock" signoff lock
+step "function voq_top" signoff_step build/signoff/ci_function_voq_top signoff/voq_top.toml --only lock,design,bench
+step "function voq_slice" signoff_step build/signoff/ci_function_voq_slice signoff/voq_slice.toml --only lock,design,bench
+step "flow voq_slice to global placement" make ci-flow NUM_THREADS="$threads"
+step "withdrawn shape" scripts/check_withdrawn.sh
+step "floorplan and scan targets" make check-floorplan
+step "early voq_slice" make early-voq_slice
+step "early voq_top" make early-voq_top
+
+echo "ci: $passed passed, $failed failed"
+for name in "${failures[@]}"; do
+  echo "ci: failed step: $name"
+done
+[ "$failed" -eq 0 ]

@@ -1,0 +1,160 @@
+module slice_sched #(
+  parameter int VOQS = 256
+) (
+  input  logic            core_clk,
+  input  logic            core_rst_n,
+
+  input  logic [VOQS-1:0] eligible,
+  input  logic            dec_next2,
+  input  logic            dec_done,
+  input  logic [2:0]      dec_len,
+
+  input  logic            hdr_avail,
+  output logic            hdr_slot,
+  input  logic [7:0]      link_credit,
+  input  logic            res_valid,
+  input  logic [3:0]      res_words,
+
+  output logic            sel_valid,
+  output logic [7:0]      sel_voq
+);
+
+  localparam int GROUPS = (VOQS + 15) / 16;
+
+  typedef enum logic [2:0] {
+    PHASE_DUE,
+    PHASE_SELECT,
+    PHASE_DECIDE,
+    PHASE_LENGTH,
+    PHASE_COUNT
+  } phase_t;
+
+  logic [255:0] requests;
+  logic [7:0]   pointer;
+  logic [15:0]  group_any;
+  logic [3:0]   group_first [16];
+  logic [15:0]  group_masked_any;
+  logic [3:0]   group_masked_first [16];
+
+  // first level, registered
+  assign requests = 256'(eligible);
+
+  for (genvar g = 0; g < 16; g++) begin : gen_group
+    if (g < GROUPS) begin : gen_used
+      slice_sched_group u_group (
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .request      (requests[16*g +: 16]),
+        .start        (pointer[3:0]),
+        .any          (group_any[g]),
+        .first        (group_first[g]),
+        .masked_any   (group_masked_any[g]),
+        .masked_first (group_masked_first[g])
+      );
+    end else begin : gen_unused
+      assign group_any[g] = 1'b0;
+      assign group_first[g] = 4'd0;
+      assign group_masked_any[g] = 1'b0;
+      assign group_masked_first[g] = 4'd0;
+    end
+  end
+
+  // second level over the group results
+  function automatic logic [3:0] lowest(input logic [15:0] bits);
+    lowest = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest = 4'(i);
+      end
+    end
+  endfunction
+
+  logic [3:0]  pointer_group;
+  logic [15:0] later_groups;
+  logic [3:0]  later_group;
+  logic [3:0]  wrap_group;
+  logic        candidate_valid;
+  logic [7:0]  candidate;
+
+  assign pointer_group = pointer[7:4];
+  assign later_groups = group_any & ~(16'hffff >> (4'd15 - pointer_group));
+  assign later_group = lowest(later_groups);
+  assign wrap_group = lowest(group_any);
+  assign candidate_valid = |group_any;
+
+  always_comb begin
+    if (group_masked_any[pointer_group]) begin
+      candidate = {pointer_group, group_masked_first[pointer_group]};
+    end else if (|later_groups) begin
+      candidate = {later_group, group_first[later_group]};
+    end else begin
+      candidate = {wrap_group, group_first[wrap_group]};
+    end
+  end
+
+  // selection timing
+  phase_t     phase;
+  logic [2:0] count;
+  logic       due;
+  logic [3:0] reserved;
+  logic       header_go;
+  logic       select_go;
+
+  always_comb begin
+    case (phase)
+      PHASE_DUE: due = 1'b1;
+      PHASE_DECIDE: due = dec_next2;
+      PHASE_LENGTH: due = !dec_done || dec_len == 3'd2;
+      PHASE_COUNT: due = count == 3'd0;
+      default: due = 1'b0;
+    endcase
+  end
+
+  // a header slot never follows another, so hdr_avail has a cycle to catch up
+  assign reserved = res_valid ? res_words : 4'd0;
+  assign header_go = due && hdr_avail && !hdr_slot && link_credit > 8'(reserved);
+  assign select_go = due && !header_go && candidate_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      phase <= PHASE_DUE;
+      count <= 3'd0;
+      pointer <= 8'd0;
+      sel_valid <= 1'b0;
+      hdr_slot <= 1'b0;
+    end else begin
+      sel_valid <= select_go;
+      hdr_slot <= header_go;
+
+      if (select_go) begin
+        pointer <= candidate + 8'd1;
+      end
+
+      if (select_go) begin
+        phase <= PHASE_SELECT;
+      end else if (due) begin
+        phase <= PHASE_DUE;
+      end else begin
+        case (phase)
+          PHASE_SELECT: phase <= PHASE_DECIDE;
+          PHASE_DECIDE: phase <= PHASE_LENGTH;
+          PHASE_LENGTH: phase <= PHASE_COUNT;
+          default: phase <= phase;
+        endcase
+      end
+
+      if (phase == PHASE_LENGTH) begin
+        count <= dec_len - 3'd3;
+      end else if (phase == PHASE_COUNT && count != 3'd0) begin
+        count <= count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (select_go) begin
+      sel_voq <= candidate;
+    end
+  end
+
+endmodule

@@ -1,0 +1,157 @@
+module slice_bufmgr_free (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       take,
+  input  logic       rewind,
+  input  logic       commit,
+  output logic [7:0] take_addr,
+  output logic       room,
+
+  input  logic       release_a,
+  input  logic [7:0] release_a_addr,
+  input  logic       release_b,
+  input  logic [7:0] release_b_addr
+);
+
+  localparam int DEPTH = 16;
+
+  // free bitmap, one bit a payload word, 1 when free
+  logic [255:0] free_map;
+  logic [255:0] found_mask;
+  logic [255:0] release_mask;
+
+  // two-level search over 16 groups of 16 words
+  logic [15:0] group_any;
+  logic [15:0] group_pick;
+  logic [15:0] group_bits;
+  logic [15:0] word_pick;
+  logic        search;
+  logic [3:0]  group_index;
+  logic [3:0]  word_index;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_map[16*g +: 16];
+    end
+  end
+
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      group_pick[g] = group_any[g] & !lower;
+      lower = lower | group_any[g];
+    end
+  end
+
+  always_comb begin
+    group_bits = 16'd0;
+    for (int g = 0; g < 16; g++) begin
+      group_bits = group_bits | (free_map[16*g +: 16] & {16{group_pick[g]}});
+    end
+  end
+
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      word_pick[b] = group_bits[b] & !lower;
+      lower = lower | group_bits[b];
+    end
+  end
+
+  always_comb begin
+    group_index = 4'd0;
+    word_index = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (group_pick[i]) begin
+        group_index = group_index | 4'(i);
+      end
+      if (word_pick[i]) begin
+        word_index = word_index | 4'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      found_mask[16*g +: 16] = word_pick & {16{group_pick[g] & search}};
+    end
+  end
+
+  always_comb begin
+    release_mask = 256'd0;
+    if (release_a) begin
+      release_mask[release_a_addr] = 1'b1;
+    end
+    if (release_b) begin
+      release_mask[release_b_addr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= {256{1'b1}};
+    end else begin
+      free_map <= (free_map & ~found_mask) | release_mask;
+    end
+  end
+
+  // found address, pushed one cycle after the search
+  logic       found_valid;
+  logic [7:0] found_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_valid <= 1'b0;
+    end else begin
+      found_valid <= search & (group_any != 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    found_addr <= {group_index, word_index};
+  end
+
+  // prefetched free addresses; entries of the open cell stay until commit
+  logic [7:0] fifo [DEPTH];
+  logic [4:0] write_ptr;
+  logic [4:0] take_ptr;
+  logic [4:0] commit_ptr;
+  logic [4:0] take_from;
+  logic [4:0] held;
+  logic [4:0] ready_count;
+
+  assign take_from = rewind ? commit_ptr : take_ptr;
+  assign take_addr = fifo[take_from[3:0]];
+  assign held = write_ptr - commit_ptr;
+  assign ready_count = write_ptr - take_ptr;
+  assign search = {1'b0, held} + {5'd0, found_valid} < 6'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (found_valid) begin
+      fifo[write_ptr[3:0]] <= found_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 5'd0;
+      take_ptr <= 5'd0;
+      commit_ptr <= 5'd0;
+    end else begin
+      if (found_valid) begin
+        write_ptr <= write_ptr + 5'd1;
+      end
+      take_ptr <= take_from + {4'd0, take};
+      if (commit) begin
+        commit_ptr <= take_from + {4'd0, take};
+      end
+    end
+  end
+
+  // four words can still arrive before a low rx_ready takes effect
+  assign room = ready_count >= 5'd4;
+
+endmodule

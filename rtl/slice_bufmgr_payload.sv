@@ -1,0 +1,40 @@
+module slice_bufmgr_payload (
+  input  logic         clk,
+
+  input  logic         write,
+  input  logic [7:0]   write_addr,
+  input  logic [255:0] write_data,
+
+  input  logic         read,
+  input  logic [7:0]   read_addr,
+  output logic [255:0] read_data
+);
+
+  // bank b holds the words with address bit 7 equal to b
+  logic [1:0][255:0] bank_data;
+  logic              read_bank;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      sram_rf128x64 u_macro (
+        .clk        (clk),
+        .read_en    (read && (read_addr[7] == 1'(b))),
+        .read_addr  (read_addr[6:0]),
+        .read_data  (bank_data[b][64*k +: 64]),
+        .write_en   (write && (write_addr[7] == 1'(b))),
+        .write_addr (write_addr[6:0]),
+        .write_data (write_data[64*k +: 64]),
+        .write_mask ({64{1'b1}})
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_bank <= read_addr[7];
+    end
+  end
+
+  assign read_data = bank_data[read_bank];
+
+endmodule

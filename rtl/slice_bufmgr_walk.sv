@@ -1,0 +1,76 @@
+module slice_bufmgr_walk (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       refuse,
+  input  logic [7:0] refuse_first,
+  input  logic [2:0] refuse_len,
+
+  output logic       release_word,
+  output logic [7:0] release_addr,
+  input  logic [7:0] link_next,
+
+  output logic       backlog
+);
+
+  localparam int DEPTH = 8;
+
+  // refused cells waiting for the walk
+  logic [7:0] queue_first [DEPTH];
+  logic [2:0] queue_len [DEPTH];
+  logic [3:0] push_ptr;
+  logic [3:0] pop_ptr;
+  logic       queue_valid;
+  logic       pop;
+
+  assign queue_valid = push_ptr != pop_ptr;
+
+  always_ff @(posedge clk) begin
+    if (refuse) begin
+      queue_first[push_ptr[2:0]] <= refuse_first;
+      queue_len[push_ptr[2:0]] <= refuse_len;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_ptr <= 4'd0;
+      pop_ptr <= 4'd0;
+    end else begin
+      if (refuse) begin
+        push_ptr <= push_ptr + 4'd1;
+      end
+      if (pop) begin
+        pop_ptr <= pop_ptr + 4'd1;
+      end
+    end
+  end
+
+  // one word a cycle along the link table
+  logic       busy;
+  logic [7:0] walk_addr;
+  logic [2:0] walk_left;
+  logic [2:0] left_now;
+
+  assign pop = !busy && queue_valid;
+  assign release_word = busy || queue_valid;
+  assign release_addr = busy ? walk_addr : queue_first[pop_ptr[2:0]];
+  assign left_now = busy ? walk_left : queue_len[pop_ptr[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= release_word && (left_now != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_addr <= link_next;
+    walk_left <= left_now - 3'd1;
+  end
+
+  // hold rx_ready low while refused cells pile up
+  assign backlog = (push_ptr - pop_ptr) >= 4'd4;
+
+endmodule

@@ -1,0 +1,128 @@
+module slice_tx (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         stream_valid,
+  input  logic [255:0] stream_data,
+  input  logic         stream_sop,
+  input  logic         stream_eop,
+  input  logic [4:0]   stream_empty,
+  input  logic         stream_trim,
+  input  logic [15:0]  stream_tag,
+
+  input  logic         header_valid,
+  input  logic [255:0] header_data,
+  input  logic [15:0]  header_tag,
+
+  input  logic         sel_valid,
+  input  logic         dec_valid,
+  input  logic         dec_trim,
+  input  logic         res_valid,
+  input  logic [3:0]   res_words,
+  input  logic         hdr_slot,
+  output logic [7:0]   link_credit,
+
+  output logic         tx_valid,
+  output logic [255:0] tx_data,
+  output logic         tx_sop,
+  output logic         tx_eop,
+  output logic [4:0]   tx_empty,
+  output logic         tx_trim,
+  output logic [15:0]  tx_tag,
+  input  logic         tx_credit,
+
+  output logic [3:0]   sts_latency
+);
+
+  // link credit
+  logic credit_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pulse <= 1'b0;
+      link_credit <= 8'd0;
+    end else begin
+      credit_pulse <= tx_credit;
+      link_credit <= link_credit + {7'd0, credit_pulse} - (res_valid ? {4'd0, res_words} : 8'd0) - {7'd0, hdr_slot};
+    end
+  end
+
+  // pin registers; the scheduler keeps a header slot clear of cell words
+  logic send_first;
+
+  assign send_first = stream_valid && stream_sop && !stream_trim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+      tx_sop <= 1'b0;
+      tx_eop <= 1'b0;
+      tx_empty <= 5'd0;
+      tx_trim <= 1'b0;
+      tx_tag <= 16'd0;
+    end else if (header_valid) begin
+      tx_valid <= 1'b1;
+      tx_sop <= 1'b1;
+      tx_eop <= 1'b1;
+      tx_empty <= 5'd0;
+      tx_trim <= 1'b1;
+      tx_tag <= header_tag;
+    end else if (stream_valid) begin
+      tx_valid <= 1'b1;
+      tx_sop <= stream_sop;
+      tx_eop <= stream_eop;
+      tx_empty <= stream_empty;
+      tx_trim <= stream_trim;
+      tx_tag <= stream_tag;
+    end else begin
+      tx_valid <= 1'b0;
+      tx_sop <= 1'b0;
+      tx_eop <= 1'b0;
+      tx_empty <= 5'd0;
+      tx_trim <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      tx_data <= header_data;
+    end else if (stream_valid) begin
+      tx_data <= stream_data;
+    end
+  end
+
+  // selection-to-pin latency of every send
+  logic [3:0] now;
+  logic [3:0] selected_at;
+  logic [3:0] stamps [4];
+  logic [2:0] push_ptr;
+  logic [2:0] pop_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= 4'd0;
+      push_ptr <= 3'd0;
+      pop_ptr <= 3'd0;
+      sts_latency <= 4'd0;
+    end else begin
+      now <= now + 4'd1;
+      if (dec_valid && !dec_trim) begin
+        push_ptr <= push_ptr + 3'd1;
+      end
+      if (send_first && !header_valid) begin
+        pop_ptr <= pop_ptr + 3'd1;
+        sts_latency <= now + 4'd1 - stamps[pop_ptr[1:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_valid) begin
+      selected_at <= now;
+    end
+    if (dec_valid && !dec_trim) begin
+      stamps[push_ptr[1:0]] <= selected_at;
+    end
+  end
+
+endmodule

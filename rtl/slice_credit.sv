@@ -63,32 +63,672 @@ module slice_credit #(
   output logic            sts_ready
 );
 
-  assign gnt_ready = 1'b0;
-  assign req_valid = 1'b0;
-  assign req_voq = 8'd0;
-  assign req_bytes = 16'd0;
-  assign acc_refuse = 1'b0;
-  assign acc_refuse_first = 8'd0;
-  assign acc_refuse_len = 3'd0;
-  assign eligible = '0;
-  assign look_addr = 8'd0;
-  assign res_valid = 1'b0;
-  assign res_words = 4'd0;
-  assign dec_next2 = 1'b1;
-  assign dec_valid = 1'b0;
-  assign dec_done = 1'b0;
-  assign dec_trim = 1'b0;
-  assign dec_head = 8'd0;
-  assign dec_len = 3'd0;
-  assign dec_empty = 5'd0;
-  assign dec_voq = 8'd0;
-  assign dec_header = 2'd0;
-  assign evt_rx_cell = 1'b0;
-  assign evt_drop_limit = 1'b0;
-  assign evt_tx_cell = 1'b0;
-  assign evt_trim = 1'b0;
-  assign evt_drop_header = 1'b0;
-  assign evt_grant_sat = 1'b0;
-  assign sts_ready = 1'b0;
+
+  localparam int SCAN_ROWS = (VOQS + 3) / 4;
+
+  // clearing after reset
+  logic [6:0] clear_row;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_row <= 7'd0;
+      sts_ready <= 1'b0;
+    end else if (!sts_ready) begin
+      clear_row <= clear_row + 7'd1;
+      sts_ready <= clear_row == 7'd127;
+    end
+  end
+
+  // lapse tick count and quantum multiples
+  logic [7:0]  tick_count;
+  logic [15:0] quantum_two;
+  logic [15:0] quantum_three;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tick_count <= 8'd0;
+    end else if (lapse_tick) begin
+      tick_count <= tick_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    quantum_two <= {1'b0, cfg_quantum, 1'b0};
+    quantum_three <= {1'b0, cfg_quantum, 1'b0} + {2'd0, cfg_quantum};
+  end
+
+  // VOQ bits
+  logic [VOQS-1:0] not_empty;
+  logic [VOQS-1:0] positive;
+  logic [VOQS-1:0] lapsed;
+
+  logic [255:0]    not_empty_index;
+  logic [255:0]    lapsed_index;
+
+  assign eligible = not_empty & (positive | lapsed);
+  assign not_empty_index = 256'(not_empty);
+  assign lapsed_index = 256'(lapsed);
+
+  // held acceptance
+  logic       pending;
+  logic [7:0] pending_voq;
+  logic [7:0] pending_first;
+  logic [2:0] pending_len;
+  logic [4:0] pending_empty;
+  logic       pending_clk;
+  logic       acc_issue;
+
+  assign acc_issue = pending && sts_ready && !sel_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= acc_valid || (pending && !acc_issue);
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk         (core_clk),
+    .enable      (acc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_voq <= acc_voq;
+    pending_first <= acc_first;
+    pending_len <= acc_len;
+    pending_empty <= acc_empty;
+  end
+
+  // sweep after a fab_clk reset, one VOQ at a time
+  logic       sweep_active;
+  logic [8:0] sweep_voq;
+  logic       sweep_added;
+  logic       sweep_inflight;
+  logic       sweep_issue;
+  logic       sweep_shortfall;
+
+  assign sweep_issue = sweep_active && sts_ready && !sweep_inflight && !sel_valid && !acc_issue && !req_flush;
+
+  // grants
+  logic grant_take;
+
+  assign gnt_ready = sts_ready && !sel_valid && !sweep_issue;
+  assign grant_take = gnt_valid && gnt_ready;
+
+  // lapse scan
+  logic       scan_issue;
+  logic [5:0] scan_row;
+
+  assign scan_issue = sts_ready && !sel_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      scan_row <= 6'd0;
+    end else if (scan_issue) begin
+      scan_row <= (scan_row == 6'(SCAN_ROWS - 1)) ? 6'd0 : scan_row + 6'd1;
+    end
+  end
+
+  // bank reads
+  logic        credit_read;
+  logic [5:0]  credit_row;
+  logic        head_read;
+  logic [5:0]  head_row;
+  logic        depth_read;
+  logic [6:0]  depth_row;
+  logic [7:0]  sweep_target;
+
+  assign sweep_target = sweep_voq[7:0];
+  assign credit_read = sel_valid || sweep_issue || grant_take;
+  assign head_read = sel_valid || scan_issue;
+  assign depth_read = sel_valid || acc_issue || sweep_issue;
+
+  always_comb begin
+    if (sel_valid) begin
+      credit_row = sel_voq[7:2];
+    end else if (sweep_issue) begin
+      credit_row = sweep_target[7:2];
+    end else begin
+      credit_row = gnt_voq[7:2];
+    end
+  end
+
+  assign head_row = sel_valid ? sel_voq[7:2] : scan_row;
+
+  always_comb begin
+    if (sel_valid) begin
+      depth_row = sel_voq[7:1];
+    end else if (acc_issue) begin
+      depth_row = pending_voq[7:1];
+    end else begin
+      depth_row = sweep_target[7:1];
+    end
+  end
+
+  // compute stage registers
+  logic        decide;
+  logic [7:0]  decide_voq;
+  logic        accept;
+  logic [7:0]  accept_voq;
+  logic [7:0]  accept_first;
+  logic [2:0]  accept_len;
+  logic [8:0]  accept_bytes;
+  logic signed [14:0] accept_room;
+  logic        grant;
+  logic [7:0]  grant_voq;
+  logic [14:0] grant_bytes;
+  logic        sweep;
+  logic [7:0]  sweep_voq_c;
+  logic        sweep_set;
+  logic        scan;
+  logic [5:0]  scan_row_c;
+  logic signed [17:0] offset_below;
+  logic signed [17:0] offset_zero;
+  logic signed [17:0] offset_one;
+  logic signed [17:0] offset_two;
+  logic signed [17:0] offset_three;
+
+  logic [8:0]  pending_bytes;
+  logic [17:0] offset_bytes;
+
+  assign pending_bytes = {1'b0, pending_len, ~pending_empty} + 9'd1;
+  assign offset_bytes = acc_issue ? {9'd0, pending_bytes} : 18'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      decide <= 1'b0;
+      accept <= 1'b0;
+      grant <= 1'b0;
+      sweep <= 1'b0;
+      scan <= 1'b0;
+    end else begin
+      decide <= sel_valid && sts_ready;
+      accept <= acc_issue;
+      grant <= grant_take && 9'(gnt_voq) < 9'(VOQS);
+      sweep <= sweep_issue;
+      scan <= scan_issue;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    decide_voq <= sel_voq;
+    accept_voq <= pending_voq;
+    accept_first <= pending_first;
+    accept_len <= pending_len;
+    accept_bytes <= pending_bytes;
+    accept_room <= $signed({1'b0, cfg_depth_limit}) - $signed({6'd0, pending_bytes});
+    grant_voq <= gnt_voq;
+    grant_bytes <= gnt_bytes;
+    sweep_voq_c <= sweep_target;
+    scan_row_c <= scan_row;
+    sweep_set <= !sweep_added;
+    offset_below <= -$signed({4'd0, cfg_quantum}) - $signed(offset_bytes);
+    offset_zero <= -$signed(offset_bytes);
+    offset_one <= $signed({4'd0, cfg_quantum}) - $signed(offset_bytes);
+    offset_two <= $signed({2'd0, quantum_two}) - $signed(offset_bytes);
+    offset_three <= $signed({2'd0, quantum_three}) - $signed(offset_bytes);
+  end
+
+  // banks
+  logic [63:0] credit_forward;
+  logic        credit_write;
+  logic [7:0]  credit_write_voq;
+  logic [15:0] credit_write_data;
+  logic [63:0] head_forward;
+  logic        head_write;
+  logic [7:0]  head_write_voq;
+  logic [15:0] head_write_data;
+  logic [63:0] tail_forward;
+  logic        tail_write;
+  logic [7:0]  tail_write_voq;
+  logic [15:0] tail_write_data;
+  logic [63:0] depth_forward;
+  logic        depth_write;
+  logic [7:0]  depth_write_voq;
+  logic [31:0] depth_write_data;
+
+  slice_credit_bank #(
+    .ROW_BITS (6)
+  ) u_credit_bank (
+    .clk         (core_clk),
+    .read_en     (credit_read),
+    .read_row    (credit_row),
+    .forward_row (credit_forward),
+    .write_en    (credit_write),
+    .write_voq   (credit_write_voq),
+    .write_data  (credit_write_data),
+    .clear_en    (!sts_ready),
+    .clear_row   (clear_row[5:0])
+  );
+
+  slice_credit_bank #(
+    .ROW_BITS (6)
+  ) u_head_bank (
+    .clk         (core_clk),
+    .read_en     (head_read),
+    .read_row    (head_row),
+    .forward_row (head_forward),
+    .write_en    (head_write),
+    .write_voq   (head_write_voq),
+    .write_data  (head_write_data),
+    .clear_en    (!sts_ready),
+    .clear_row   (clear_row[5:0])
+  );
+
+  slice_credit_bank #(
+    .ROW_BITS (6)
+  ) u_tail_bank (
+    .clk         (core_clk),
+    .read_en     (acc_issue),
+    .read_row    (pending_voq[7:2]),
+    .forward_row (tail_forward),
+    .write_en    (tail_write),
+    .write_voq   (tail_write_voq),
+    .write_data  (tail_write_data),
+    .clear_en    (!sts_ready),
+    .clear_row   (clear_row[5:0])
+  );
+
+  slice_credit_bank #(
+    .ROW_BITS (7)
+  ) u_depth_bank (
+    .clk         (core_clk),
+    .read_en     (depth_read),
+    .read_row    (depth_row),
+    .forward_row (depth_forward),
+    .write_en    (depth_write),
+    .write_voq   (depth_write_voq),
+    .write_data  (depth_write_data),
+    .clear_en    (!sts_ready),
+    .clear_row   (clear_row)
+  );
+
+  // forwarded lanes of the operation in its compute stage
+  logic [1:0]         credit_lane;
+  logic               depth_lane;
+  logic signed [15:0] balance;
+  logic [7:0]         head;
+  logic [13:0]        depth;
+  logic signed [17:0] excess;
+  logic [7:0]         tail;
+
+  always_comb begin
+    if (decide) begin
+      credit_lane = decide_voq[1:0];
+    end else if (sweep) begin
+      credit_lane = sweep_voq_c[1:0];
+    end else begin
+      credit_lane = grant_voq[1:0];
+    end
+  end
+
+  always_comb begin
+    if (decide) begin
+      depth_lane = decide_voq[0];
+    end else if (accept) begin
+      depth_lane = accept_voq[0];
+    end else begin
+      depth_lane = sweep_voq_c[0];
+    end
+  end
+
+  assign balance = credit_forward[16*credit_lane +: 16];
+  assign head = head_forward[16*decide_voq[1:0] +: 8];
+  assign depth = depth_lane ? depth_forward[45:32] : depth_forward[13:0];
+  assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
+  assign tail = tail_forward[16*accept_voq[1:0] +: 8];
+
+  // decision
+  logic [3:0]  length;
+  logic        has_cell;
+  logic        has_credit;
+  logic        link_covers;
+  logic        send;
+  logic        trim;
+  logic        header_link;
+  logic [7:0]  next_head;
+
+  assign look_addr = head;
+  assign length = {1'b0, look_len} + 4'd1;
+  assign has_cell = depth != 14'd0;
+  assign has_credit = balance > 16'sd0;
+  assign link_covers = link_credit >= {4'd0, length};
+  assign send = decide && has_cell && has_credit && link_covers;
+  assign trim = decide && has_cell && !has_credit && lapsed_index[decide_voq];
+  assign header_link = hdrq_empty && link_credit != 8'd0;
+
+  assign res_valid = send || (trim && header_link);
+  assign res_words = send ? length : 4'd1;
+  assign dec_next2 = !(send || trim) || look_len == 3'd1;
+
+  logic               write_send;
+  logic               write_trim;
+  logic [7:0]         write_voq;
+  logic [7:0]         write_next;
+  logic [7:0]         write_time;
+  logic signed [15:0] write_balance;
+  logic [13:0]        write_depth;
+  logic signed [17:0] write_excess;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_send <= 1'b0;
+      write_trim <= 1'b0;
+    end else begin
+      write_send <= send;
+      write_trim <= trim;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_voq <= decide_voq;
+    write_next <= next_head;
+    write_time <= tick_count;
+    write_balance <= balance;
+    write_depth <= depth;
+    write_excess <= excess;
+    dec_head <= head;
+    dec_len <= look_len;
+    dec_empty <= look_empty;
+    if (header_link) begin
+      dec_header <= 2'b01;
+    end else if (!hdrq_full) begin
+      dec_header <= 2'b10;
+    end else begin
+      dec_header <= 2'b00;
+    end
+  end
+
+  assign dec_valid = write_send || write_trim;
+  assign dec_done = dec_valid;
+  assign dec_trim = write_trim;
+  assign dec_voq = write_voq;
+  assign evt_tx_cell = write_send;
+  assign evt_trim = write_trim;
+  assign evt_drop_header = write_trim && dec_header == 2'b00;
+
+  logic [8:0]         charge;
+  logic signed [15:0] charged_balance;
+  logic [13:0]        charged_depth;
+  logic signed [17:0] charged_excess;
+
+  assign charge = {1'b0, dec_len, ~dec_empty} + 9'd1;
+  assign charged_balance = write_balance - $signed({7'd0, charge});
+  assign charged_depth = write_depth - {5'd0, charge};
+  assign charged_excess = write_trim ? write_excess + $signed({9'd0, charge}) : write_excess;
+
+  // next-cell table
+  logic       link_write;
+  logic [7:0] link_row;
+
+  slice_credit_next u_next (
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .write_en   (link_write),
+    .write_addr (link_row),
+    .write_data (accept_first),
+    .read_addr  (head),
+    .read_data  (next_head)
+  );
+
+  // acceptance
+  logic               refuse;
+  logic               was_empty;
+  logic               step_shortfall;
+  logic signed [17:0] step_base;
+  logic signed [17:0] step_excess;
+  logic [1:0]         step_quanta;
+
+  assign refuse = $signed({1'b0, depth}) > accept_room;
+  assign was_empty = depth == 14'd0;
+  assign acc_refuse = accept && refuse;
+  assign acc_refuse_first = accept_first;
+  assign acc_refuse_len = accept_len;
+  assign link_write = accept && !refuse && !was_empty;
+  assign link_row = tail;
+
+  always_comb begin
+    if (!accept && sweep_set) begin
+      step_base = 18'(balance) - $signed({4'd0, depth});
+    end else begin
+      step_base = excess;
+    end
+  end
+
+  slice_credit_step u_step (
+    .base         (step_base),
+    .offset_below (offset_below),
+    .offset_zero  (offset_zero),
+    .offset_one   (offset_one),
+    .offset_two   (offset_two),
+    .offset_three (offset_three),
+    .excess       (step_excess),
+    .quanta       (step_quanta),
+    .shortfall    (step_shortfall)
+  );
+
+  logic               store;
+  logic               store_head;
+  logic [7:0]         store_voq;
+  logic [7:0]         store_first;
+  logic [7:0]         store_time;
+  logic [13:0]        store_depth;
+  logic signed [17:0] store_excess;
+  logic [1:0]         store_quanta;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      store <= 1'b0;
+      evt_rx_cell <= 1'b0;
+      evt_drop_limit <= 1'b0;
+    end else begin
+      store <= accept && !refuse;
+      evt_rx_cell <= accept && !refuse;
+      evt_drop_limit <= accept && refuse;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    store_head <= was_empty;
+    store_voq <= accept_voq;
+    store_first <= accept_first;
+    store_time <= tick_count;
+    store_depth <= depth + {5'd0, accept_bytes};
+    store_excess <= step_excess;
+    store_quanta <= step_quanta;
+  end
+
+  // grant
+  logic signed [16:0] granted;
+  logic               saturate;
+  logic               grant_write;
+  logic [7:0]         grant_write_voq;
+  logic signed [15:0] grant_write_balance;
+
+  assign granted = 17'(balance) + $signed({2'd0, grant_bytes});
+  assign saturate = granted > 17'sd32767;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      grant_write <= 1'b0;
+      evt_grant_sat <= 1'b0;
+    end else begin
+      grant_write <= grant;
+      evt_grant_sat <= grant && saturate;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    grant_write_voq <= grant_voq;
+    grant_write_balance <= saturate ? 16'sd32767 : granted[15:0];
+  end
+
+  // sweep step
+  logic               sweep_requests;
+  logic               sweep_write;
+  logic               sweep_write_set;
+  logic [7:0]         sweep_write_voq;
+  logic [13:0]        sweep_write_depth;
+  logic signed [17:0] sweep_write_excess;
+  logic [1:0]         sweep_write_quanta;
+
+  assign sweep_requests = !(sweep_set && depth == 14'd0);
+  assign sweep_shortfall = sweep_requests && step_shortfall;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sweep_write <= 1'b0;
+    end else begin
+      sweep_write <= sweep;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sweep_write_set <= sweep_set;
+    sweep_write_voq <= sweep_voq_c;
+    sweep_write_depth <= depth;
+    sweep_write_excess <= sweep_requests ? step_excess : step_base;
+    sweep_write_quanta <= sweep_requests ? step_quanta : 2'd0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_voq <= 9'd0;
+      sweep_added <= 1'b0;
+      sweep_inflight <= 1'b0;
+    end else if (req_flush) begin
+      sweep_active <= 1'b1;
+      sweep_voq <= 9'd0;
+      sweep_added <= 1'b0;
+      sweep_inflight <= 1'b0;
+    end else if (sweep_issue) begin
+      sweep_inflight <= 1'b1;
+    end else if (sweep) begin
+      sweep_inflight <= 1'b0;
+      if (sweep_shortfall) begin
+        sweep_added <= 1'b1;
+      end else begin
+        sweep_added <= 1'b0;
+        sweep_voq <= sweep_voq + 9'd1;
+        sweep_active <= sweep_voq + 9'd1 != 9'(VOQS);
+      end
+    end
+  end
+
+  // bank writes, two cycles after each read
+  always_comb begin
+    credit_write = write_send || grant_write;
+    if (write_send) begin
+      credit_write_voq = write_voq;
+      credit_write_data = charged_balance;
+    end else begin
+      credit_write_voq = grant_write_voq;
+      credit_write_data = grant_write_balance;
+    end
+  end
+
+  always_comb begin
+    head_write = write_send || write_trim || (store && store_head);
+    if (write_send || write_trim) begin
+      head_write_voq = write_voq;
+      head_write_data = {write_time, write_next};
+    end else begin
+      head_write_voq = store_voq;
+      head_write_data = {store_time, store_first};
+    end
+  end
+
+  assign tail_write = store;
+  assign tail_write_voq = store_voq;
+  assign tail_write_data = {8'd0, store_first};
+
+  always_comb begin
+    depth_write = write_send || write_trim || store || sweep_write;
+    if (write_send || write_trim) begin
+      depth_write_voq = write_voq;
+      depth_write_data = {charged_excess, charged_depth};
+    end else if (store) begin
+      depth_write_voq = store_voq;
+      depth_write_data = {store_excess, store_depth};
+    end else begin
+      depth_write_voq = sweep_write_voq;
+      depth_write_data = {sweep_write_excess, sweep_write_depth};
+    end
+  end
+
+  // held requests and the request port
+  logic       add_valid;
+  logic       add_set;
+  logic [7:0] add_voq;
+  logic [1:0] add_quanta;
+
+  assign add_valid = (store && store_quanta != 2'd0) || sweep_write;
+  assign add_set = !store && sweep_write_set;
+  assign add_voq = store ? store_voq : sweep_write_voq;
+  assign add_quanta = store ? store_quanta : sweep_write_quanta;
+
+  slice_credit_req #(
+    .VOQS (VOQS)
+  ) u_req (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .quantum    (cfg_quantum),
+    .flush      (req_flush),
+    .hold       (sweep_active),
+    .add_valid  (add_valid),
+    .add_set    (add_set),
+    .add_voq    (add_voq),
+    .add_quanta (add_quanta),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_voq    (req_voq),
+    .req_bytes  (req_bytes)
+  );
+
+  // lapse scan compare
+  logic [3:0] scan_lapsed;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_scan
+    logic [7:0] lane_voq;
+    logic [7:0] age;
+
+    assign lane_voq = {scan_row_c, 2'(lane)};
+    assign age = tick_count - head_forward[16*lane+8 +: 8];
+    assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit};
+  end
+
+  // VOQ bit updates
+  for (genvar voq = 0; voq < VOQS; voq++) begin : gen_bits
+    logic scan_here;
+    logic clear_here;
+
+    assign scan_here = scan_lapsed[voq % 4] && scan_row_c == 6'(voq / 4);
+    assign clear_here = (decide && decide_voq == 8'(voq)) || (accept && !refuse && was_empty && accept_voq == 8'(voq));
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        not_empty[voq] <= 1'b0;
+        positive[voq] <= 1'b0;
+        lapsed[voq] <= 1'b0;
+      end else begin
+        if (depth_write && depth_write_voq == 8'(voq)) begin
+          not_empty[voq] <= depth_write_data[13:0] != 14'd0;
+        end
+        if (credit_write && credit_write_voq == 8'(voq)) begin
+          positive[voq] <= $signed(credit_write_data) > 16'sd0;
+        end
+        if (clear_here) begin
+          lapsed[voq] <= 1'b0;
+        end else if (scan_here) begin
+          lapsed[voq] <= 1'b1;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -19,8 +19,6 @@ module slice_sched #(
   output logic [7:0]      sel_voq
 );
 
-  localparam int GROUPS = (VOQS + 15) / 16;
-
   typedef enum logic [2:0] {
     PHASE_DUE,
     PHASE_SELECT,
@@ -29,68 +27,20 @@ module slice_sched #(
     PHASE_COUNT
   } phase_t;
 
-  logic [255:0] requests;
-  logic [7:0]   pointer;
-  logic [15:0]  group_any;
-  logic [3:0]   group_first [16];
-  logic [15:0]  group_masked_any;
-  logic [3:0]   group_masked_first [16];
+  logic [7:0] pointer;
+  logic       candidate_valid;
+  logic [7:0] candidate;
 
-  // first level, registered
-  assign requests = 256'(eligible);
-
-  for (genvar g = 0; g < 16; g++) begin : gen_group
-    if (g < GROUPS) begin : gen_used
-      slice_sched_group u_group (
-        .clk          (core_clk),
-        .rst_n        (core_rst_n),
-        .request      (requests[16*g +: 16]),
-        .start        (pointer[3:0]),
-        .any          (group_any[g]),
-        .first        (group_first[g]),
-        .masked_any   (group_masked_any[g]),
-        .masked_first (group_masked_first[g])
-      );
-    end else begin : gen_unused
-      assign group_any[g] = 1'b0;
-      assign group_first[g] = 4'd0;
-      assign group_masked_any[g] = 1'b0;
-      assign group_masked_first[g] = 4'd0;
-    end
-  end
-
-  // second level over the group results
-  function automatic logic [3:0] lowest(input logic [15:0] bits);
-    lowest = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest = 4'(i);
-      end
-    end
-  endfunction
-
-  logic [3:0]  pointer_group;
-  logic [15:0] later_groups;
-  logic [3:0]  later_group;
-  logic [3:0]  wrap_group;
-  logic        candidate_valid;
-  logic [7:0]  candidate;
-
-  assign pointer_group = pointer[7:4];
-  assign later_groups = group_any & ~(16'hffff >> (4'd15 - pointer_group));
-  assign later_group = lowest(later_groups);
-  assign wrap_group = lowest(group_any);
-  assign candidate_valid = |group_any;
-
-  always_comb begin
-    if (group_masked_any[pointer_group]) begin
-      candidate = {pointer_group, group_masked_first[pointer_group]};
-    end else if (|later_groups) begin
-      candidate = {later_group, group_first[later_group]};
-    end else begin
-      candidate = {wrap_group, group_first[wrap_group]};
-    end
-  end
+  slice_sched_arbiter #(
+    .COUNT (VOQS)
+  ) u_arbiter (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .request         (eligible),
+    .pointer         (pointer),
+    .candidate_valid (candidate_valid),
+    .candidate       (candidate)
+  );
 
   // selection timing
   phase_t     phase;
@@ -151,10 +101,9 @@ module slice_sched #(
     end
   end
 
+  // sel_voq is read only while sel_valid is high
   always_ff @(posedge core_clk) begin
-    if (select_go) begin
-      sel_voq <= candidate;
-    end
+    sel_voq <= candidate;
   end
 
 endmodule

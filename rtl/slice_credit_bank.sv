@@ -1,0 +1,100 @@
+module slice_credit_bank #(
+  parameter int ROW_BITS = 6,
+  localparam int LANE_BITS = 64 >> (8 - ROW_BITS)
+) (
+  input  logic                clk,
+
+  input  logic                read_en,
+  input  logic [ROW_BITS-1:0] read_row,
+  output logic [63:0]         forward_row,
+
+  input  logic                write_en,
+  input  logic [7:0]          write_voq,
+  input  logic [LANE_BITS-1:0] write_data,
+
+  input  logic                clear_en,
+  input  logic [ROW_BITS-1:0] clear_row
+);
+
+  localparam int LANES = 1 << (8 - ROW_BITS);
+  localparam int SELECT_BITS = 8 - ROW_BITS;
+
+  logic [ROW_BITS-1:0]    write_row;
+  logic [SELECT_BITS-1:0] write_lane;
+  logic [63:0]            lane_mask;
+  logic [63:0]            macro_mask;
+  logic [63:0]            macro_data;
+  logic [ROW_BITS-1:0]    macro_row;
+  logic                   macro_write;
+  logic [63:0]            read_data;
+
+  assign write_row = write_voq[7 -: ROW_BITS];
+  assign write_lane = write_voq[SELECT_BITS-1:0];
+  assign lane_mask = {{(64 - LANE_BITS){1'b0}}, {LANE_BITS{1'b1}}} << (LANE_BITS * write_lane);
+
+  // clearing owns the write port until every row is written
+  assign macro_write = clear_en || write_en;
+  assign macro_row = clear_en ? clear_row : write_row;
+  assign macro_mask = clear_en ? 64'hffff_ffff_ffff_ffff : lane_mask;
+  assign macro_data = clear_en ? 64'd0 : {LANES{write_data}};
+
+  if (ROW_BITS == 6) begin : gen_64
+    sram_rf64x64 u_sram (
+      .clk        (clk),
+      .read_en    (read_en),
+      .read_addr  (read_row),
+      .read_data  (read_data),
+      .write_en   (macro_write),
+      .write_addr (macro_row),
+      .write_data (macro_data),
+      .write_mask (macro_mask)
+    );
+  end else begin : gen_128
+    sram_rf128x64 u_sram (
+      .clk        (clk),
+      .read_en    (read_en),
+      .read_addr  (read_row),
+      .read_data  (read_data),
+      .write_en   (macro_write),
+      .write_addr (macro_row),
+      .write_data (macro_data),
+      .write_mask (macro_mask)
+    );
+  end
+
+  // a read misses the writes of its own cycle and of the cycle after it
+  logic                   history_valid;
+  logic [7:0]             history_voq;
+  logic [LANE_BITS-1:0]   history_data;
+
+  always_ff @(posedge clk) begin
+    history_valid <= write_en && !clear_en;
+    history_voq <= write_voq;
+    history_data <= write_data;
+  end
+
+  logic [ROW_BITS-1:0]    read_row_q;
+
+  always_ff @(posedge clk) begin
+    if (read_en) begin
+      read_row_q <= read_row;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_forward
+    logic [7:0] lane_voq;
+
+    assign lane_voq = 8'({read_row_q, SELECT_BITS'(lane)});
+
+    always_comb begin
+      if (write_en && write_voq == lane_voq) begin
+        forward_row[LANE_BITS*lane +: LANE_BITS] = write_data;
+      end else if (history_valid && history_voq == lane_voq) begin
+        forward_row[LANE_BITS*lane +: LANE_BITS] = history_data;
+      end else begin
+        forward_row[LANE_BITS*lane +: LANE_BITS] = read_data[LANE_BITS*lane +: LANE_BITS];
+      end
+    end
+  end
+
+endmodule

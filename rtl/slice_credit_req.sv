@@ -26,12 +26,14 @@ module slice_credit_req #(
   logic [7:0]      take_voq;
   logic [4:0]      added;
 
-  // merged count of the VOQ that gains quanta; quanta taken in the same cycle are already on their way
-  logic [4:0] add_base;
+  // quanta gained by a VOQ whose request is being loaded or is waiting go into that request
+  logic merge_take;
+  logic merge_waiting;
   logic [5:0] add_sum;
 
-  assign add_base = (take_valid && take_voq == add_voq) ? 5'd0 : held[add_voq];
-  assign add_sum = {1'b0, add_base} + {4'd0, add_quanta};
+  assign merge_take = add_valid && !add_set && take_valid && add_voq == take_voq;
+  assign merge_waiting = add_valid && !add_set && req_valid && !req_ready && add_voq == req_voq;
+  assign add_sum = {1'b0, held[add_voq]} + {4'd0, add_quanta};
 
   always_comb begin
     if (add_set) begin
@@ -53,7 +55,7 @@ module slice_credit_req #(
 
     assign add_here = add_valid && add_voq == 8'(voq);
     assign take_here = take_valid && take_voq == 8'(voq);
-    assign load = !rst_n || flush || add_here || take_here;
+    assign load = !rst_n || flush || take_here || (add_here && !merge_waiting);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -65,10 +67,10 @@ module slice_credit_req #(
     always_ff @(posedge held_clk) begin
       if (!rst_n || flush) begin
         entry <= 5'd0;
-      end else if (add_here) begin
-        entry <= added;
-      end else begin
+      end else if (take_here) begin
         entry <= 5'd0;
+      end else begin
+        entry <= added;
       end
     end
 
@@ -117,34 +119,48 @@ module slice_credit_req #(
   end
 
   // request register
-  logic [4:0]  taken;
-  logic [18:0] product;
+  logic [5:0]  taken;
+  logic [19:0] product;
+  logic [15:0] merged;
+  logic [17:0] merged_sum;
+  logic        request_load;
+  logic        request_clk;
 
-  assign taken = held[take_voq];
-  assign product = 19'(taken) * 19'(quantum);
+  assign taken = {1'b0, held[take_voq]} + (merge_take ? {4'd0, add_quanta} : 6'd0);
+  assign product = 20'(taken) * 20'(quantum);
+  assign merged_sum = {2'd0, req_bytes} + 18'(add_quanta) * 18'(quantum);
+  assign request_load = take_valid || merge_waiting;
+
+  always_comb begin
+    if (take_valid) begin
+      merged = (product > 20'd65535) ? 16'hffff : product[15:0];
+    end else begin
+      merged = (merged_sum > 18'd65535) ? 16'hffff : merged_sum[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       req_valid <= 1'b0;
     end else if (take_valid) begin
-      req_valid <= taken != 5'd0;
+      req_valid <= taken != 6'd0;
     end else if (req_ready) begin
       req_valid <= 1'b0;
     end
   end
 
-  logic request_clk;
-
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (take_valid),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    req_voq <= take_voq;
-    req_bytes <= (product > 19'd65535) ? 16'hffff : product[15:0];
+    if (take_valid) begin
+      req_voq <= take_voq;
+    end
+    req_bytes <= merged;
   end
 
 endmodule

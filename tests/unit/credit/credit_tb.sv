@@ -1,0 +1,538 @@
+`timescale 1ns/1ps
+
+module credit_tb;
+
+  localparam int VOQS = 256;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL watchdog");
+    $finish;
+  end
+
+  // inputs
+  logic [6:0]  lapse_limit = 7'd8;
+  logic [13:0] quantum = 14'd352;
+  logic [13:0] depth_limit = 14'd8192;
+  logic        lapse_tick = 1'b0;
+  logic        req_flush = 1'b0;
+  logic        gnt_valid = 1'b0;
+  logic [7:0]  gnt_voq = 8'd0;
+  logic [14:0] gnt_bytes = 15'd0;
+  logic        req_ready = 1'b0;
+  logic        acc_valid = 1'b0;
+  logic [7:0]  acc_voq = 8'd0;
+  logic [7:0]  acc_first = 8'd0;
+  logic [2:0]  acc_len = 3'd0;
+  logic [4:0]  acc_empty = 5'd0;
+  logic        sel_valid = 1'b0;
+  logic [7:0]  sel_voq = 8'd0;
+  logic [7:0]  link_credit = 8'd100;
+  logic        hdrq_empty = 1'b1;
+  logic        hdrq_full = 1'b0;
+
+  // outputs
+  logic            gnt_ready;
+  logic            req_valid;
+  logic [7:0]      req_voq;
+  logic [15:0]     req_bytes;
+  logic            acc_refuse;
+  logic [7:0]      acc_refuse_first;
+  logic [2:0]      acc_refuse_len;
+  logic [VOQS-1:0] eligible;
+  logic [7:0]      look_addr;
+  logic [2:0]      look_len;
+  logic [4:0]      look_empty;
+  logic            res_valid;
+  logic [3:0]      res_words;
+  logic            dec_next2;
+  logic            dec_valid;
+  logic            dec_done;
+  logic            dec_trim;
+  logic [7:0]      dec_head;
+  logic [2:0]      dec_len;
+  logic [4:0]      dec_empty;
+  logic [7:0]      dec_voq;
+  logic [1:0]      dec_header;
+  logic            evt_rx_cell;
+  logic            evt_drop_limit;
+  logic            evt_tx_cell;
+  logic            evt_trim;
+  logic            evt_drop_header;
+  logic            evt_grant_sat;
+  logic            sts_ready;
+
+  slice_credit #(
+    .VOQS (VOQS)
+  ) dut (
+    .core_clk         (clk),
+    .core_rst_n       (rst_n),
+    .scan_en          (1'b0),
+    .cfg_lapse_limit  (lapse_limit),
+    .cfg_quantum      (quantum),
+    .cfg_depth_limit  (depth_limit),
+    .lapse_tick       (lapse_tick),
+    .req_flush        (req_flush),
+    .gnt_valid        (gnt_valid),
+    .gnt_ready        (gnt_ready),
+    .gnt_voq          (gnt_voq),
+    .gnt_bytes        (gnt_bytes),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_voq          (req_voq),
+    .req_bytes        (req_bytes),
+    .acc_valid        (acc_valid),
+    .acc_voq          (acc_voq),
+    .acc_first        (acc_first),
+    .acc_len          (acc_len),
+    .acc_empty        (acc_empty),
+    .acc_refuse       (acc_refuse),
+    .acc_refuse_first (acc_refuse_first),
+    .acc_refuse_len   (acc_refuse_len),
+    .sel_valid        (sel_valid),
+    .sel_voq          (sel_voq),
+    .eligible         (eligible),
+    .look_addr        (look_addr),
+    .look_len         (look_len),
+    .look_empty       (look_empty),
+    .link_credit      (link_credit),
+    .res_valid        (res_valid),
+    .res_words        (res_words),
+    .hdrq_empty       (hdrq_empty),
+    .hdrq_full        (hdrq_full),
+    .dec_next2        (dec_next2),
+    .dec_valid        (dec_valid),
+    .dec_done         (dec_done),
+    .dec_trim         (dec_trim),
+    .dec_head         (dec_head),
+    .dec_len          (dec_len),
+    .dec_empty        (dec_empty),
+    .dec_voq          (dec_voq),
+    .dec_header       (dec_header),
+    .evt_rx_cell      (evt_rx_cell),
+    .evt_drop_limit   (evt_drop_limit),
+    .evt_tx_cell      (evt_tx_cell),
+    .evt_trim         (evt_trim),
+    .evt_drop_header  (evt_drop_header),
+    .evt_grant_sat    (evt_grant_sat),
+    .sts_ready        (sts_ready)
+  );
+
+  // cell table of slice_bufmgr
+  logic [2:0] cell_len [256];
+  logic [4:0] cell_empty [256];
+
+  assign look_len = cell_len[look_addr];
+  assign look_empty = cell_empty[look_addr];
+
+  // outcome log, one entry per selection
+  typedef enum int {RELEASE, SEND, TRIM} outcome_t;
+
+  logic     sel_d1 = 1'b0;
+  logic     sel_d2 = 1'b0;
+  logic [7:0] sel_voq_d1;
+  logic [7:0] sel_voq_d2;
+  int       log_count = 0;
+  outcome_t log_outcome [64];
+  logic [7:0] log_voq [64];
+  logic [7:0] log_head [64];
+  logic     log_next2 [64];
+  logic [3:0] log_reserved [64];
+  logic [1:0] log_header [64];
+  logic     next2_d1;
+  logic [3:0] reserved_d1;
+  int       rx_cells = 0;
+  int       drops = 0;
+  int       refusals = 0;
+  int       saturations = 0;
+  int       drop_headers = 0;
+  int       request_count = 0;
+  logic [7:0] request_voq [64];
+  logic [15:0] request_bytes [64];
+
+  always @(posedge clk) begin
+    sel_d1 <= sel_valid;
+    sel_voq_d1 <= sel_voq;
+    sel_d2 <= sel_d1;
+    sel_voq_d2 <= sel_voq_d1;
+    next2_d1 <= dec_next2;
+    reserved_d1 <= res_valid ? res_words : 4'd0;
+    if (sel_d2) begin
+      log_voq[log_count] <= sel_voq_d2;
+      log_outcome[log_count] <= !dec_valid ? RELEASE : dec_trim ? TRIM : SEND;
+      log_head[log_count] <= dec_head;
+      log_next2[log_count] <= next2_d1;
+      log_reserved[log_count] <= reserved_d1;
+      log_header[log_count] <= dec_header;
+      log_count <= log_count + 1;
+      if (dec_valid && dec_voq != sel_voq_d2) begin
+        $display("FAIL dec_voq %0d for selection of %0d", dec_voq, sel_voq_d2);
+        errors++;
+      end
+    end
+    if (dec_valid && !sel_d2) begin
+      $display("FAIL dec_valid without a selection");
+      errors++;
+    end
+    if (evt_rx_cell) rx_cells <= rx_cells + 1;
+    if (evt_drop_limit) drops <= drops + 1;
+    if (acc_refuse) refusals <= refusals + 1;
+    if (evt_grant_sat) saturations <= saturations + 1;
+    if (evt_drop_header) drop_headers <= drop_headers + 1;
+    if (req_valid && req_ready) begin
+      request_voq[request_count] <= req_voq;
+      request_bytes[request_count] <= req_bytes;
+      request_count <= request_count + 1;
+    end
+  end
+
+  // stimulus helpers, all driven after the falling edge
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic offer(input logic [7:0] voq, input logic [7:0] first, input logic [2:0] len, input logic [4:0] empty);
+    @(negedge clk);
+    cell_len[first] = len;
+    cell_empty[first] = empty;
+    acc_valid = 1'b1;
+    acc_voq = voq;
+    acc_first = first;
+    acc_len = len;
+    acc_empty = empty;
+    @(negedge clk);
+    acc_valid = 1'b0;
+  endtask
+
+  // offers with the minimum spacing of two cycles
+  task automatic accept(input logic [7:0] voq, input logic [7:0] first, input logic [2:0] len, input logic [4:0] empty);
+    offer(voq, first, len, empty);
+    idle(2);
+  endtask
+
+  task automatic grant_now(input logic [7:0] voq, input logic [14:0] bytes);
+    @(negedge clk);
+    gnt_valid = 1'b1;
+    gnt_voq = voq;
+    gnt_bytes = bytes;
+    @(posedge clk);
+    while (!gnt_ready) @(posedge clk);
+    @(negedge clk);
+    gnt_valid = 1'b0;
+  endtask
+
+  task automatic select(input logic [7:0] voq);
+    @(negedge clk);
+    sel_valid = 1'b1;
+    sel_voq = voq;
+    @(negedge clk);
+    sel_valid = 1'b0;
+  endtask
+
+  task automatic settle();
+    idle(6);
+  endtask
+
+  task automatic expect_log(input int index, input logic [7:0] voq, input outcome_t outcome, input logic [7:0] head, input string what);
+    if (index >= log_count) begin
+      $display("FAIL %s: no outcome %0d", what, index);
+      errors++;
+    end else if (log_voq[index] != voq || log_outcome[index] != outcome || (outcome != RELEASE && log_head[index] != head)) begin
+      $display("FAIL %s: outcome %0d is voq %0d %s head %0d, expected voq %0d %s head %0d", what, index,
+               log_voq[index], log_outcome[index].name(), log_head[index], voq, outcome.name(), head);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_true(input logic condition, input string what);
+    if (!condition) begin
+      $display("FAIL %s", what);
+      errors++;
+    end
+  endtask
+
+  int base;
+  int sweep_51 = 0;
+  int sweep_60 = 0;
+  int ready_cycle;
+  int start_cycle;
+
+  initial begin
+    foreach (cell_len[i]) begin
+      cell_len[i] = 3'd0;
+      cell_empty[i] = 5'd0;
+    end
+
+    // reset and clearing
+    idle(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_cycle = cycle;
+    while (!sts_ready) begin
+      expect_true(!gnt_ready, "gnt_ready low while clearing");
+      @(negedge clk);
+    end
+    ready_cycle = cycle;
+    expect_true(ready_cycle - start_cycle == 128, $sformatf("sts_ready after %0d cycles, expected 128", ready_cycle - start_cycle));
+    expect_true(eligible == '0, "no VOQ eligible after reset");
+
+    // back-to-back selections of one VOQ, two-word cells
+    accept(8'd5, 8'd10, 3'd1, 5'd0);
+    accept(8'd5, 8'd20, 3'd1, 5'd0);
+    accept(8'd5, 8'd30, 3'd1, 5'd0);
+    grant_now(8'd5, 15'd100);
+    settle();
+    expect_true(eligible[5], "VOQ 5 eligible after its grant");
+    base = log_count;
+    select(8'd5);
+    select(8'd5);
+    select(8'd5);
+    settle();
+    expect_log(base, 8'd5, SEND, 8'd10, "back-to-back first");
+    expect_log(base + 1, 8'd5, SEND, 8'd20, "back-to-back second sees the charge and the next head");
+    expect_log(base + 2, 8'd5, RELEASE, 8'd0, "back-to-back third sees a negative balance");
+    expect_true(log_next2[base] && log_next2[base + 1] && log_next2[base + 2], "dec_next2 for two-word cells and a release");
+    expect_true(log_reserved[base] == 4'd2, "a send of two words reserves two words");
+    grant_now(8'd5, 15'd200);
+    settle();
+    base = log_count;
+    select(8'd5);
+    select(8'd5);
+    settle();
+    expect_log(base, 8'd5, SEND, 8'd30, "third cell after a second grant");
+    expect_log(base + 1, 8'd5, RELEASE, 8'd0, "release of an emptied VOQ");
+    expect_true(!eligible[5], "VOQ 5 not eligible once empty");
+
+    // grant in the cycle before a decision
+    accept(8'd7, 8'd40, 3'd1, 5'd0);
+    accept(8'd7, 8'd41, 3'd1, 5'd0);
+    settle();
+    base = log_count;
+    fork
+      grant_now(8'd7, 15'd50);
+      begin
+        idle(1);
+        select(8'd7);
+      end
+    join
+    settle();
+    expect_log(base, 8'd7, SEND, 8'd40, "decision in the cycle after a grant sees the grant");
+
+    // grant in the cycle after a decision sees its charge: 100 - 64 + 32731 reaches 32767 without saturating
+    grant_now(8'd7, 15'd114);
+    settle();
+    base = log_count;
+    fork
+      select(8'd7);
+      begin
+        idle(1);
+        grant_now(8'd7, 15'd32731);
+      end
+    join
+    settle();
+    expect_log(base, 8'd7, SEND, 8'd41, "decision before a grant");
+    expect_true(saturations == 0, "grant after a decision does not saturate");
+    grant_now(8'd7, 15'd1);
+    settle();
+    expect_true(saturations == 1, "a grant past +32767 saturates");
+
+    // acceptance read in the cycle after a decision empties the VOQ
+    accept(8'd9, 8'd50, 3'd2, 5'd4);
+    grant_now(8'd9, 15'd1000);
+    settle();
+    base = log_count;
+    fork
+      select(8'd9);
+      offer(8'd9, 8'd51, 3'd1, 5'd0);
+    join
+    settle();
+    select(8'd9);
+    settle();
+    expect_log(base, 8'd9, SEND, 8'd50, "decision ahead of an acceptance");
+    expect_log(base + 1, 8'd9, SEND, 8'd51, "acceptance after the emptying decision becomes the head");
+    expect_true(!log_next2[base], "three-word cell gives no dec_next2");
+
+    // acceptance read in the cycle before a decision on an empty VOQ
+    base = log_count;
+    fork
+      offer(8'd9, 8'd52, 3'd1, 5'd0);
+      begin
+        idle(2);
+        select(8'd9);
+      end
+    join
+    settle();
+    expect_log(base, 8'd9, SEND, 8'd52, "decision in the cycle after an acceptance into an empty VOQ");
+
+    // acceptance read in the cycle before the decision that takes the old head
+    accept(8'd9, 8'd53, 3'd1, 5'd0);
+    settle();
+    base = log_count;
+    fork
+      offer(8'd9, 8'd54, 3'd1, 5'd0);
+      begin
+        idle(2);
+        select(8'd9);
+      end
+    join
+    settle();
+    select(8'd9);
+    settle();
+    expect_log(base, 8'd9, SEND, 8'd53, "old head sent after a late acceptance");
+    expect_log(base + 1, 8'd9, SEND, 8'd54, "late acceptance linked behind the old head");
+
+    // depth limit
+    depth_limit = 14'd225;
+    base = refusals;
+    accept(8'd11, 8'd60, 3'd1, 5'd0);
+    accept(8'd11, 8'd61, 3'd1, 5'd0);
+    accept(8'd11, 8'd62, 3'd1, 5'd0);
+    accept(8'd11, 8'd63, 3'd1, 5'd31);
+    expect_true(refusals == base, "cells up to the depth limit are accepted");
+    fork
+      offer(8'd11, 8'd64, 3'd1, 5'd31);
+      begin
+        idle(3);
+        expect_true(acc_refuse && acc_refuse_first == 8'd64 && acc_refuse_len == 3'd1, "refusal in the compute cycle");
+      end
+    join
+    settle();
+    expect_true(refusals == base + 1 && drops == base + 1, "one refusal and one drop event past the depth limit");
+    depth_limit = 14'd8192;
+
+    // requests held while req_ready is low, then merged
+    @(negedge clk);
+    req_ready = 1'b1;
+    idle(100);
+    @(negedge clk);
+    req_ready = 1'b0;
+    base = request_count;
+    accept(8'd20, 8'd70, 3'd1, 5'd0);
+    expect_true(request_count == base, "no request leaves while req_ready is low");
+    repeat (5) accept(8'd20, 8'd71, 3'd1, 5'd0);
+    accept(8'd40, 8'd72, 3'd1, 5'd0);
+    accept(8'd25, 8'd73, 3'd1, 5'd0);
+    accept(8'd30, 8'd74, 3'd1, 5'd0);
+    settle();
+    base = request_count;
+    @(negedge clk);
+    req_ready = 1'b1;
+    idle(40);
+    expect_true(request_count == base + 4, $sformatf("four merged requests, saw %0d", request_count - base));
+    // VOQ 20: 2 quanta on its first cell, 1 more after five more; the pointer then sits past the last request before
+    expect_true(request_voq[base] == 8'd20 && request_bytes[base] == 16'd1056, $sformatf("merged request %0d bytes to %0d", request_bytes[base], request_voq[base]));
+    expect_true(request_voq[base + 1] == 8'd25 && request_voq[base + 2] == 8'd30 && request_voq[base + 3] == 8'd40, "requests in round-robin order");
+    expect_true(request_bytes[base + 1] == 16'd704, "first cell of an idle VOQ asks for two quanta");
+    @(negedge clk);
+    req_ready = 1'b0;
+
+    // sweep after req_flush
+    accept(8'd50, 8'd80, 3'd1, 5'd0);
+    grant_now(8'd50, 15'd64);
+    settle();
+    select(8'd50);
+    settle();
+    accept(8'd51, 8'd81, 3'd1, 5'd0);
+    accept(8'd51, 8'd82, 3'd1, 5'd0);
+    for (int i = 0; i < 12; i++) begin
+      accept(8'd60, 8'(90 + i), 3'd1, 5'd0);
+    end
+    settle();
+    base = request_count;
+    @(negedge clk);
+    req_flush = 1'b1;
+    @(negedge clk);
+    req_flush = 1'b0;
+    req_ready = 1'b1;
+    idle(1200);
+    for (int i = base; i < request_count; i++) begin
+      $display("sweep request %0d: voq %0d bytes %0d", i - base, request_voq[i], request_bytes[i]);
+      if (request_voq[i] == 8'd50) begin
+        $display("FAIL sweep requests for the emptied VOQ 50");
+        errors++;
+      end
+      if (request_voq[i] == 8'd51) begin
+        sweep_51 = sweep_51 + 1;
+        expect_true(request_bytes[i] == 16'd704, "sweep requests the uncovered depth of VOQ 51");
+      end
+      if (request_voq[i] == 8'd60) begin
+        sweep_60 = sweep_60 + 1;
+        expect_true(request_bytes[i] == 16'd1408, "sweep of a deep VOQ repeats until one quantum is covered");
+      end
+    end
+    expect_true(sweep_51 == 1 && sweep_60 == 1, "one sweep request each for VOQs 51 and 60");
+    @(negedge clk);
+    req_ready = 1'b0;
+
+    // lapse and trim
+    lapse_limit = 7'd2;
+    accept(8'd70, 8'd110, 3'd3, 5'd0);
+    accept(8'd70, 8'd111, 3'd1, 5'd0);
+    accept(8'd71, 8'd112, 3'd1, 5'd0);
+    settle();
+    expect_true(!eligible[70], "a fresh head is not lapsed");
+    repeat (2) begin
+      @(negedge clk);
+      lapse_tick = 1'b1;
+      @(negedge clk);
+      lapse_tick = 1'b0;
+      idle(20);
+    end
+    idle(130);
+    expect_true(eligible[70] && eligible[71], "heads lapse within 128 cycles of the tick");
+    base = log_count;
+    select(8'd70);
+    settle();
+    expect_log(base, 8'd70, TRIM, 8'd110, "lapsed head is trimmed");
+    expect_true(log_header[base] == 2'b01 && log_reserved[base] == 4'd1, "header takes the link at once");
+    expect_true(!log_next2[base], "a four-word trim is not due in two cycles");
+    idle(20);
+    expect_true(!eligible[70], "the next head starts its own time");
+    hdrq_empty = 1'b0;
+    hdrq_full = 1'b1;
+    select(8'd71);
+    settle();
+    expect_log(base + 1, 8'd71, TRIM, 8'd112, "second trim");
+    expect_true(log_header[base + 1] == 2'b00 && drop_headers == 1, "header dropped when the queue is full");
+    hdrq_full = 1'b0;
+    select(8'd70);
+    settle();
+    expect_log(base + 2, 8'd70, RELEASE, 8'd0, "a fresh head is released");
+    hdrq_empty = 1'b1;
+    lapse_limit = 7'd8;
+
+    // link credit short of the cell
+    grant_now(8'd70, 15'd100);
+    link_credit = 8'd1;
+    settle();
+    select(8'd70);
+    settle();
+    expect_log(base + 3, 8'd70, RELEASE, 8'd0, "release when the link credit does not cover the cell");
+    link_credit = 8'd2;
+    select(8'd70);
+    settle();
+    expect_log(base + 4, 8'd70, SEND, 8'd111, "send when it does");
+    link_credit = 8'd100;
+
+    $display("credit_tb: %0d errors", errors);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  end
+
+endmodule

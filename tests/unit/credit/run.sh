@@ -1,7 +1,10 @@
 #!/bin/sh
 # builds and runs the unit benches of slice_credit and slice_sched; prints PASS only when every bench passes
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
+if [ "$#" -eq 0 ]; then
+  set -- tests/unit/credit/credit_tb.sv tests/unit/sched/sched_tb.sv
+fi
 out=build/unit
 mkdir -p "$out"
 rtl="rtl/slice_credit.sv rtl/slice_credit_bank.sv rtl/slice_credit_next.sv rtl/slice_credit_req.sv rtl/slice_credit_step.sv

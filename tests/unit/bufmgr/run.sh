@@ -1,5 +1,5 @@
 #!/bin/sh
-# builds and runs the benches of slice_classify, slice_bufmgr, slice_hdrq and slice_tx; exits 1 unless each prints PASS
+# builds and runs the benches of slice_classify, slice_bufmgr, slice_hdrq, slice_tx and voq_slice; exits 1 unless each prints PASS
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/unit"
@@ -33,5 +33,6 @@ run path "$root/tests/unit/bufmgr/path_tb.sv" "$rtl/slice_classify.sv" "$rtl"/sl
   "$rtl/slice_hdrq.sv" "$rtl/slice_tx.sv" $models
 run hdrq "$root/tests/unit/hdrq/hdrq_tb.sv" "$rtl/slice_hdrq.sv" $models
 run tx "$root/tests/unit/tx/tx_tb.sv" "$rtl/slice_tx.sv"
+run slice "$root/tests/unit/slice/slice_tb.sv" "$rtl/voq_slice.sv" "$rtl"/slice_*.sv $models
 
 exit $status

@@ -1,0 +1,320 @@
+`timescale 1ns/1ps
+
+module slice_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.4545 clk = ~clk;
+
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic         rx_valid = 1'b0;
+  logic         rx_ready;
+  logic [255:0] rx_data = '0;
+  logic         rx_sop = 1'b0;
+  logic         rx_eop = 1'b0;
+  logic [4:0]   rx_empty = '0;
+  logic [15:0]  rx_tag = '0;
+  logic         tx_valid;
+  logic [255:0] tx_data;
+  logic         tx_sop;
+  logic         tx_eop;
+  logic [4:0]   tx_empty;
+  logic         tx_trim;
+  logic [15:0]  tx_tag;
+  logic         tx_credit = 1'b0;
+  logic         gnt_valid = 1'b0;
+  logic         gnt_ready;
+  logic [7:0]   gnt_voq = '0;
+  logic [14:0]  gnt_bytes = '0;
+  logic         req_valid;
+  logic         req_ready = 1'b1;
+  logic [7:0]   req_voq;
+  logic [15:0]  req_bytes;
+  logic         lapse_tick = 1'b0;
+  logic [7:0]   events;
+  logic [3:0]   sts_latency;
+  logic         sts_ready;
+  logic [7:0]   scan_out;
+  bit           granting = 1'b1;
+  int           tick_period = 256;
+
+  voq_slice dut (
+    .core_clk (clk), .core_rst_n (rst_n),
+    .rx_valid (rx_valid), .rx_ready (rx_ready), .rx_data (rx_data), .rx_sop (rx_sop),
+    .rx_eop (rx_eop), .rx_empty (rx_empty), .rx_tag (rx_tag),
+    .tx_valid (tx_valid), .tx_data (tx_data), .tx_sop (tx_sop), .tx_eop (tx_eop),
+    .tx_empty (tx_empty), .tx_trim (tx_trim), .tx_tag (tx_tag), .tx_credit (tx_credit),
+    .gnt_valid (gnt_valid), .gnt_ready (gnt_ready), .gnt_voq (gnt_voq), .gnt_bytes (gnt_bytes),
+    .req_valid (req_valid), .req_ready (req_ready), .req_voq (req_voq), .req_bytes (req_bytes),
+    .req_flush (1'b0), .cfg_lapse_limit (7'd4), .cfg_quantum (14'd352),
+    .cfg_depth_limit (14'd8192), .cfg_dest_enable (32'hFFFF_FFFF), .lapse_tick (lapse_tick),
+    .evt_rx_cell (events[0]), .evt_tx_cell (events[1]), .evt_trim (events[2]),
+    .evt_drop_framing (events[3]), .evt_drop_route (events[4]), .evt_drop_limit (events[5]),
+    .evt_drop_header (events[6]), .evt_grant_sat (events[7]),
+    .sts_latency (sts_latency), .sts_ready (sts_ready),
+    .scan_en (1'b0), .scan_in (8'd0), .scan_out (scan_out)
+  );
+
+  int errors = 0;
+  int counts [8];
+
+  always @(posedge clk) begin
+    #0.1;
+    for (int e = 0; e < 8; e++) begin
+      counts[e] += int'(events[e]);
+    end
+  end
+
+  // lapse ticks
+  always begin
+    repeat (tick_period) @(posedge clk);
+    #0.05;
+    lapse_tick = 1'b1;
+    @(posedge clk);
+    #0.05;
+    lapse_tick = 1'b0;
+  end
+
+  // fabric: every request is granted in full after a short wait while granting is on
+  typedef struct {
+    logic [7:0]  voq;
+    logic [15:0] bytes;
+  } request_t;
+
+  request_t requests [$];
+
+  always @(posedge clk) begin
+    #0.1;
+    if (req_valid && req_ready) begin
+      request_t one;
+      one.voq = req_voq;
+      one.bytes = req_bytes;
+      if (granting) begin
+        requests.push_back(one);
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #0.05;
+      if (requests.size() != 0 && !gnt_valid) begin
+        request_t one;
+        one = requests.pop_front();
+        repeat (20) @(posedge clk);
+        #0.05;
+        gnt_valid = 1'b1;
+        gnt_voq = one.voq;
+        gnt_bytes = 15'(one.bytes);
+        @(negedge clk);
+        while (!gnt_ready) begin
+          @(negedge clk);
+        end
+        @(posedge clk);
+        #0.05;
+        gnt_valid = 1'b0;
+      end
+    end
+  end
+
+  // adapter with room for 16 words
+  logic [1:0] credit_delay = '0;
+  int         credit_start = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    credit_delay <= {credit_delay[0], tx_valid};
+    tx_credit <= credit_delay[1] || credit_start > 0;
+    if (!credit_delay[1] && credit_start > 0) begin
+      credit_start <= credit_start - 1;
+    end
+  end
+
+  // cells per VOQ, as sent
+  typedef struct {
+    int           len;
+    logic [4:0]   empty;
+    logic [15:0]  tag;
+    logic [255:0] words [8];
+  } cell_t;
+
+  cell_t pending [256][$];
+  int    serial = 0;
+  int    cells_out = 0;
+  int    trims_out = 0;
+
+  task automatic put_cell(input logic [15:0] tag, input int len, input logic [4:0] empty);
+    cell_t one;
+    logic [7:0] voq;
+    voq = {tag[12:8], tag[2:0]};
+    one.len = len;
+    one.empty = empty;
+    one.tag = tag;
+    for (int w = 0; w < len; w++) begin
+      one.words[w] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, 32'(serial * 16 + w)};
+    end
+    serial++;
+    pending[voq].push_back(one);
+    for (int w = 0; w < len; w++) begin
+      rx_valid = 1'b1;
+      rx_sop = w == 0;
+      rx_eop = w == len - 1;
+      rx_empty = (w == len - 1) ? empty : 5'd0;
+      rx_tag = tag;
+      rx_data = one.words[w];
+      @(negedge clk);
+      while (!rx_ready) begin
+        @(negedge clk);
+      end
+      @(posedge clk);
+      #0.05;
+      rx_valid = 1'b0;
+    end
+  endtask
+
+  // tx monitor: cells of one VOQ in order, trimmed headers carry the first word
+  cell_t current;
+  int    word_index = 0;
+  logic [7:0] current_voq;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (tx_valid) begin
+      if (tx_sop) begin
+        current_voq = {tx_tag[12:8], tx_tag[2:0]};
+        if (pending[current_voq].size() == 0) begin
+          $display("FAIL: cycle %0d: cell of VOQ %0d with none pending", cycle, current_voq);
+          errors++;
+        end else begin
+          current = pending[current_voq].pop_front();
+          word_index = 0;
+        end
+      end
+      if (tx_data !== current.words[word_index] || tx_tag !== current.tag) begin
+        $display("FAIL: cycle %0d: word %0d of VOQ %0d differs", cycle, word_index, current_voq);
+        errors++;
+      end
+      if (tx_trim) begin
+        if (!tx_sop || !tx_eop || tx_empty != 5'd0) begin
+          $display("FAIL: cycle %0d: trimmed header framing", cycle);
+          errors++;
+        end
+        trims_out++;
+      end else begin
+        if (tx_eop != (word_index == current.len - 1) ||
+            tx_empty != ((word_index == current.len - 1) ? current.empty : 5'd0)) begin
+          $display("FAIL: cycle %0d: eop or empty of word %0d", cycle, word_index);
+          errors++;
+        end
+        if (tx_eop) begin
+          cells_out++;
+        end
+      end
+      word_index++;
+    end
+  end
+
+  function automatic int left();
+    int n = 0;
+    for (int v = 0; v < 256; v++) begin
+      n += pending[v].size();
+    end
+    return n;
+  endfunction
+
+  int start;
+  int tx_words = 0;
+  int tx_first = 0;
+  int tx_last = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (tx_valid) begin
+      tx_words++;
+      if (tx_first == 0) begin
+        tx_first = cycle;
+      end
+      tx_last = cycle;
+    end
+  end
+
+  initial begin
+    repeat (20) @(posedge clk);
+    #0.05;
+    rst_n = 1'b1;
+    credit_start = 16;
+    start = cycle;
+    while (!sts_ready) begin
+      @(posedge clk);
+      #0.05;
+    end
+    $display("sts_ready after %0d cycles", cycle - start);
+
+    // sends: credit first, then short cells over eight VOQs at line rate
+    for (int v = 0; v < 8; v++) begin
+      request_t one;
+      one.voq = {5'(v / 2), 3'(v % 2)};
+      one.bytes = 16'd30000;
+      requests.push_back(one);
+    end
+    while (requests.size() != 0 || gnt_valid) begin
+      @(posedge clk);
+    end
+    repeat (30) @(posedge clk);
+    #0.05;
+    for (int i = 0; i < 200; i++) begin
+      put_cell({3'd0, 5'(i % 4), 5'd0, 3'(i % 2)}, 2 + (i % 7), 5'(i % 32));
+    end
+    repeat (600) @(posedge clk);
+    #0.05;
+    if (left() != 0) begin
+      $display("FAIL: %0d cells not sent", left());
+      errors++;
+    end
+    if (sts_latency != 4'd5) begin
+      $display("FAIL: sts_latency %0d", sts_latency);
+      errors++;
+    end
+    $display("sent %0d cells, counters rx %0d tx %0d trim %0d, %0d words in %0d cycles at tx",
+             cells_out, counts[0], counts[1], counts[2], tx_words, tx_last - tx_first + 1);
+
+    // trims: no grants, fast ticks
+    granting = 1'b0;
+    tick_period = 4;
+    for (int i = 0; i < 6; i++) begin
+      put_cell({3'd0, 5'd9, 5'd0, 3'd3}, 3, 5'd1);
+    end
+    repeat (600) @(posedge clk);
+    #0.05;
+    if (left() != 0 || trims_out != 6) begin
+      $display("FAIL: %0d cells left, %0d trimmed headers", left(), trims_out);
+      errors++;
+    end
+    $display("trimmed headers %0d, counters trim %0d drop_header %0d", trims_out, counts[2], counts[6]);
+    if (counts[0] != 206 || counts[1] != 200 || counts[2] != 6) begin
+      $display("FAIL: event counts");
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #10000;
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

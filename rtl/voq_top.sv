@@ -1,6 +1,4 @@
-module voq_top #(
-  parameter int VOQS = 256
-) (
+module voq_top (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         fab_clk,
@@ -249,7 +247,7 @@ module voq_top #(
   );
 
   hub_regs #(
-    .VOQS (VOQS)
+    .VOQS (voq_pkg::VOQS)
   ) u_hub_regs (
     .core_clk        (core_clk),
     .reset           (core_reset),
@@ -327,7 +325,7 @@ module voq_top #(
   );
 
   grant_steer #(
-    .VOQS (VOQS)
+    .VOQS (voq_pkg::VOQS)
   ) u_grant_steer (
     .core_clk        (core_clk),
     .scan_en         (scan_en),
@@ -389,9 +387,7 @@ module voq_top #(
   assign scan_out = {slice_scan_out[7], slice_scan_out[3]} & {16{scan_en}};
 
   // slices, west to east
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice0 (
+  voq_slice u_slice0 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[0]),
     .rx_valid         (rx0_valid),
@@ -438,9 +434,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[0])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice1 (
+  voq_slice u_slice1 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[1]),
     .rx_valid         (rx1_valid),
@@ -487,9 +481,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[1])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice2 (
+  voq_slice u_slice2 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[2]),
     .rx_valid         (rx2_valid),
@@ -536,9 +528,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[2])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice3 (
+  voq_slice u_slice3 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[3]),
     .rx_valid         (rx3_valid),
@@ -585,9 +575,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[3])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice4 (
+  voq_slice u_slice4 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[4]),
     .rx_valid         (rx4_valid),
@@ -634,9 +622,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[4])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice5 (
+  voq_slice u_slice5 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[5]),
     .rx_valid         (rx5_valid),
@@ -683,9 +669,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[5])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice6 (
+  voq_slice u_slice6 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[6]),
     .rx_valid         (rx6_valid),
@@ -732,9 +716,7 @@ module voq_top #(
     .scan_out         (slice_scan_out[6])
   );
 
-  voq_slice #(
-    .VOQS (VOQS)
-  ) u_slice7 (
+  voq_slice u_slice7 (
     .core_clk         (core_clk),
     .core_rst_n       (slice_rst_n[7]),
     .rx_valid         (rx7_valid),

@@ -43,7 +43,10 @@ Clocks and resets
 
 Each reset input is synchronised in the hub. A reset must be held low for at
 least 16 cycles of its own clock with that clock running. Every flip-flop is
-reset synchronously or not at all.
+reset synchronously or not at all. The hub's logic of each domain enters and
+leaves reset on the third rising edge of its clock after the reset input
+changes. The slices follow the core reset up to 7 core cycles later, by their
+distance from the hub.
 
 Reset of core_clk logic alone
   Every stored cell, VOQ state, link credit count, held request, event
@@ -66,7 +69,10 @@ Reset of fab_clk logic alone
   slice clears the requested-but-not-granted credit of every VOQ, empty ones
   included, drops the requests that it holds, and requests afresh by the
   request rule for every non-empty VOQ. Grants that had already left the
-  crossing FIFO are still applied.
+  crossing FIFO are still applied. AHB transfers are accepted from the edge on
+  which fab_clk logic leaves reset. gnt_ready and req_valid stay low for 8
+  further fab_clk cycles, so that no grant or request crosses while the core
+  side is still being flushed.
 
 Port cells (rx)
 ---------------

@@ -15,6 +15,24 @@ module slice_bufmgr_walk (
 
   localparam int DEPTH = 8;
 
+  // acc_refuse comes late in the acceptance's compute cycle, so it is registered first
+  logic       refused;
+  logic [7:0] refused_first;
+  logic [2:0] refused_len;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= refuse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refused_first <= refuse_first;
+    refused_len <= refuse_len;
+  end
+
   // refused cells waiting for the walk
   logic [7:0] queue_first [DEPTH];
   logic [2:0] queue_len [DEPTH];
@@ -26,9 +44,9 @@ module slice_bufmgr_walk (
   assign queue_valid = push_ptr != pop_ptr;
 
   always_ff @(posedge clk) begin
-    if (refuse) begin
-      queue_first[push_ptr[2:0]] <= refuse_first;
-      queue_len[push_ptr[2:0]] <= refuse_len;
+    if (refused) begin
+      queue_first[push_ptr[2:0]] <= refused_first;
+      queue_len[push_ptr[2:0]] <= refused_len;
     end
   end
 
@@ -37,7 +55,7 @@ module slice_bufmgr_walk (
       push_ptr <= 4'd0;
       pop_ptr <= 4'd0;
     end else begin
-      if (refuse) begin
+      if (refused) begin
         push_ptr <= push_ptr + 4'd1;
       end
       if (pop) begin

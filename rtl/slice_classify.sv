@@ -178,7 +178,7 @@ module slice_classify #(
       evt_drop_route <= 1'b0;
     end else begin
       evt_drop_framing <= framing_total != 3'd0;
-      framing_pending <= (framing_total == 3'd0) ? 2'd0 : framing_total[1:0] - 2'd1;
+      framing_pending <= (framing_total == 3'd0) ? 2'd0 : 2'(framing_total - 3'd1);
       evt_drop_route <= route_error;
     end
   end

@@ -42,6 +42,7 @@ module slice_tb;
   logic         sts_ready;
   logic [7:0]   scan_out;
   bit           granting = 1'b1;
+  logic [13:0]  depth_limit = 14'd8192;
   int           tick_period = 256;
 
   voq_slice dut (
@@ -53,7 +54,7 @@ module slice_tb;
     .gnt_valid (gnt_valid), .gnt_ready (gnt_ready), .gnt_voq (gnt_voq), .gnt_bytes (gnt_bytes),
     .req_valid (req_valid), .req_ready (req_ready), .req_voq (req_voq), .req_bytes (req_bytes),
     .req_flush (1'b0), .cfg_lapse_limit (7'd4), .cfg_quantum (14'd352),
-    .cfg_depth_limit (14'd8192), .cfg_dest_enable (32'hFFFF_FFFF), .lapse_tick (lapse_tick),
+    .cfg_depth_limit (depth_limit), .cfg_dest_enable (32'hFFFF_FFFF), .lapse_tick (lapse_tick),
     .evt_rx_cell (events[0]), .evt_tx_cell (events[1]), .evt_trim (events[2]),
     .evt_drop_framing (events[3]), .evt_drop_route (events[4]), .evt_drop_limit (events[5]),
     .evt_drop_header (events[6]), .evt_grant_sat (events[7]),
@@ -298,7 +299,26 @@ module slice_tb;
       errors++;
     end
     $display("trimmed headers %0d, counters trim %0d drop_header %0d", trims_out, counts[2], counts[6]);
-    if (counts[0] != 206 || counts[1] != 200 || counts[2] != 6) begin
+
+    // depth limit: the second cell of a VOQ is refused and its words freed
+    depth_limit = 14'd100;
+    repeat (20) @(posedge clk);
+    #0.05;
+    put_cell({3'd0, 5'd10, 5'd0, 3'd2}, 3, 5'd0);
+    put_cell({3'd0, 5'd10, 5'd0, 3'd2}, 3, 5'd0);
+    void'(pending[8'h52].pop_back());
+    repeat (600) @(posedge clk);
+    #0.05;
+    if (left() != 0 || trims_out != 7 || counts[5] != 1) begin
+      $display("FAIL: %0d cells left, %0d trimmed headers, %0d refused", left(), trims_out, counts[5]);
+      errors++;
+    end
+    if ($countones(dut.u_bufmgr.u_free.free_map) + int'(5'(dut.u_bufmgr.u_free.write_ptr - dut.u_bufmgr.u_free.commit_ptr))
+        + int'(dut.u_bufmgr.u_free.found_valid) != 256) begin
+      $display("FAIL: payload words lost");
+      errors++;
+    end
+    if (counts[0] != 207 || counts[1] != 200 || counts[2] != 7) begin
       $display("FAIL: event counts");
       errors++;
     end

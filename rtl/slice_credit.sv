@@ -703,12 +703,24 @@ module slice_credit #(
   end
 
   // VOQ bit updates
+  // acceptances and grants set their bit at the end of the compute cycle, a decision in its write cycle; in a
+  // shared cycle the compute stage wins because its read came after the decision's
+  logic grant_positive;
+
+  assign grant_positive = saturate || granted > 17'sd0;
+
   for (genvar voq = 0; voq < VOQS; voq++) begin : gen_bits
+    logic decision_here;
+    logic accept_here;
+    logic grant_here;
     logic scan_here;
     logic clear_here;
 
+    assign decision_here = (write_send || write_trim) && write_voq == 8'(voq);
+    assign accept_here = accept && !refuse && accept_voq == 8'(voq);
+    assign grant_here = grant && grant_voq == 8'(voq);
     assign scan_here = scan_lapsed[voq % 4] && scan_row_c == 6'(voq / 4);
-    assign clear_here = (decide && decide_voq == 8'(voq)) || (accept && !refuse && was_empty && accept_voq == 8'(voq));
+    assign clear_here = (decide && decide_voq == 8'(voq)) || (accept_here && was_empty);
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -716,12 +728,18 @@ module slice_credit #(
         positive[voq] <= 1'b0;
         lapsed[voq] <= 1'b0;
       end else begin
-        if (depth_write && depth_write_voq == 8'(voq)) begin
-          not_empty[voq] <= depth_write_data[13:0] != 14'd0;
+        if (accept_here) begin
+          not_empty[voq] <= 1'b1;
+        end else if (decision_here) begin
+          not_empty[voq] <= charged_depth != 14'd0;
         end
-        if (credit_write && credit_write_voq == 8'(voq)) begin
-          positive[voq] <= $signed(credit_write_data) > 16'sd0;
+
+        if (grant_here) begin
+          positive[voq] <= grant_positive;
+        end else if (decision_here && write_send) begin
+          positive[voq] <= charged_balance > 16'sd0;
         end
+
         if (clear_here) begin
           lapsed[voq] <= 1'b0;
         end else if (scan_here) begin

@@ -450,15 +450,16 @@ module slice_credit #(
   assign evt_trim = write_trim;
   assign evt_drop_header = write_trim && dec_header == 2'b00;
 
-  logic [8:0]         charge;
+  // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
+  logic [7:0]         charge_less_one;
   logic signed [15:0] charged_balance;
   logic [13:0]        charged_depth;
   logic signed [17:0] charged_excess;
 
-  assign charge = {1'b0, dec_len, ~dec_empty} + 9'd1;
-  assign charged_balance = write_balance - $signed({7'd0, charge});
-  assign charged_depth = write_depth - {5'd0, charge};
-  assign charged_excess = write_trim ? write_excess + $signed({9'd0, charge}) : write_excess;
+  assign charge_less_one = {dec_len, ~dec_empty};
+  assign charged_balance = write_balance + $signed(~{8'd0, charge_less_one});
+  assign charged_depth = write_depth + ~{6'd0, charge_less_one};
+  assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
 
   // next-cell table
   logic       link_write;
@@ -490,13 +491,7 @@ module slice_credit #(
   assign link_write = accept && !refuse && !was_empty;
   assign link_row = tail;
 
-  always_comb begin
-    if (!accept && sweep_set) begin
-      step_base = 18'(balance) - $signed({4'd0, depth});
-    end else begin
-      step_base = excess;
-    end
-  end
+  assign step_base = excess;
 
   slice_credit_step u_step (
     .base         (step_base),
@@ -567,7 +562,6 @@ module slice_credit #(
   end
 
   // sweep step
-  logic               sweep_requests;
   logic               sweep_write;
   logic               sweep_write_set;
   logic [7:0]         sweep_write_voq;
@@ -575,8 +569,11 @@ module slice_credit #(
   logic signed [17:0] sweep_write_excess;
   logic [1:0]         sweep_write_quanta;
 
-  assign sweep_requests = !(sweep_set && depth == 14'd0);
-  assign sweep_shortfall = sweep_requests && step_shortfall;
+  // a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta until it reaches Q
+  logic signed [17:0] sweep_excess;
+
+  assign sweep_excess = 18'(balance) - $signed({4'd0, depth});
+  assign sweep_shortfall = sweep_set ? depth != 14'd0 : step_shortfall;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -590,8 +587,8 @@ module slice_credit #(
     sweep_write_set <= sweep_set;
     sweep_write_voq <= sweep_voq_c;
     sweep_write_depth <= depth;
-    sweep_write_excess <= sweep_requests ? step_excess : step_base;
-    sweep_write_quanta <= sweep_requests ? step_quanta : 2'd0;
+    sweep_write_excess <= sweep_set ? sweep_excess : step_excess;
+    sweep_write_quanta <= sweep_set ? 2'd0 : step_quanta;
   end
 
   always_ff @(posedge core_clk) begin

@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+voq_slice_JSON ?= designs/voq_slice.json
+voq_top_JSON ?= designs/voq_top.json
+
+rtl_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1) 2>/dev/null)
+
+.PHONY: all slice top kit ci-flow early check-floorplan check-withdrawn pictures clean FORCE
+
+all: top
+
+slice: build/voq_slice/reports/place.func.metrics build/voq_slice/reports/place.shift.metrics
+
+top: build/voq_top/reports/place.func.metrics build/voq_top/reports/place.shift.metrics
+
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so a step reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# tool runs log to build/NAME/logs and stop the build on an error
+define run
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1): $(2)"
+	@DESIGN=$(1) DESIGN_JSON=$($(1)_JSON) $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -25 build/$(1)/logs/$(2).log; exit 1; }
+endef
+
+openroad = openroad -no_init -exit
+
+# kit with the withdrawn shape left out
+build/kit.inputs: scripts/setup_kit.sh FORCE
+	$(stamp)
+
+build/kit/macros.txt: build/kit.inputs
+	scripts/setup_kit.sh build/kit
+
+kit: build/kit/macros.txt
+
+# stages of one level
+define level
+
+build/$(1)/synth.inputs: flow/synth.tcl flow/settings.tcl $($(1)_JSON) $(call rtl_files,$($(1)_JSON)) build/kit/macros.txt FORCE
+	$$(stamp)
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	$$(call run,$(1),synth,yosys -c flow/synth.tcl)
+	scripts/check_withdrawn.sh $$@
+
+build/$(1)/floorplan.inputs: flow/floorplan_$(1).tcl flow/settings.tcl build/$(1)/synth.v $(2) FORCE
+	$$(stamp)
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
+	$$(call run,$(1),floorplan,$$(openroad) flow/floorplan_$(1).tcl)
+
+build/$(1)/tapcell.inputs: flow/tapcell.tcl flow/settings.tcl build/$(1)/floorplan.odb FORCE
+	$$(stamp)
+
+build/$(1)/tapcell.odb: build/$(1)/tapcell.inputs
+	$$(call run,$(1),tapcell,$$(openroad) flow/tapcell.tcl)
+
+build/$(1)/pdn.inputs: flow/pdn_$(1).tcl flow/settings.tcl build/$(1)/tapcell.odb FORCE
+	$$(stamp)
+
+build/$(1)/pdn.odb: build/$(1)/pdn.inputs
+	$$(call run,$(1),pdn,$$(openroad) flow/pdn_$(1).tcl)
+
+build/$(1)/scan.inputs: flow/scan.tcl flow/settings.tcl build/$(1)/pdn.odb FORCE
+	$$(stamp)
+
+build/$(1)/scan.odb: build/$(1)/scan.inputs
+	$$(call run,$(1),scan,$$(openroad) flow/scan.tcl)
+
+build/$(1)/place.inputs: flow/place.tcl flow/settings.tcl build/$(1)/scan.odb constraints/$(1).sdc $(2) FORCE
+	$$(stamp)
+
+build/$(1)/place.odb: build/$(1)/place.inputs
+	$$(call run,$(1),place,$$(openroad) flow/place.tcl)
+
+build/$(1)/reports/place.func.inputs: flow/report.tcl flow/settings.tcl build/$(1)/place.odb constraints/$(1).sdc $(2) FORCE
+	$$(stamp)
+
+build/$(1)/reports/place.shift.inputs: flow/report.tcl flow/settings.tcl build/$(1)/place.odb constraints/$(1).shift.sdc $(2) FORCE
+	$$(stamp)
+
+build/$(1)/reports/place.%.metrics: build/$(1)/reports/place.%.inputs
+	$$(call run,$(1),report.$$*,env MODE=$$* $$(openroad) flow/report.tcl)
+
+endef
+
+slice_views := build/voq_slice/abstract/voq_slice.lef build/voq_slice/abstract/voq_slice.slow.lib build/voq_slice/abstract/voq_slice.fast.lib
+
+$(eval $(call level,voq_slice,))
+$(eval $(call level,voq_top,$(slice_views)))
+
+# the slice's abstract and timing views for the top, one corner a session
+build/voq_slice/abstract.inputs: flow/abstract.tcl flow/settings.tcl build/voq_slice/place.odb constraints/voq_slice.sdc FORCE
+	$(stamp)
+
+build/voq_slice/abstract/voq_slice.%: build/voq_slice/abstract.inputs
+	@mkdir -p build/voq_slice/abstract
+	$(call run,voq_slice,abstract.lef,env VIEW=lef $(openroad) flow/abstract.tcl)
+	$(call run,voq_slice,abstract.slow,env VIEW=slow $(openroad) flow/abstract.tcl)
+	$(call run,voq_slice,abstract.fast,env VIEW=fast $(openroad) flow/abstract.tcl)
+
+# checks
+check-withdrawn: build/voq_slice/synth.v
+	scripts/check_withdrawn.sh build/*/synth.v build/*/scan.v
+
+check-floorplan: build/voq_slice/reports/place.func.metrics
+	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) $(openroad) scripts/check_floorplan.tcl
+
+check-floorplan-top: build/voq_top/reports/place.func.metrics
+	DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) $(openroad) scripts/check_floorplan.tcl
+
+ci-flow: build/voq_slice/reports/place.func.metrics build/voq_slice/reports/place.shift.metrics
+	scripts/check_withdrawn.sh build/voq_slice/synth.v build/voq_slice/scan.v
+	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) $(openroad) scripts/check_floorplan.tcl
+
+early: build/voq_slice/place.odb build/voq_top/synth.v
+	signoff run signoff/voq_slice.toml --early build/voq_slice/place.odb
+	signoff run signoff/voq_top.toml --early $(if $(wildcard build/voq_top/place.odb),build/voq_top/place.odb,build/voq_top/synth.v)
+
+pictures: build/voq_slice/place.odb
+	$(call run,voq_slice,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl)
+	$(if $(wildcard build/voq_top/place.odb),$(call run,voq_top,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl))
+
+clean:
+	rm -rf build/voq_slice build/voq_top build/kit build/kit.inputs

@@ -1,0 +1,88 @@
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fab_clk
+create_clock -name fab_clk -period 1250 [get_ports fab_clk]
+set_clock_uncertainty -setup 35 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# scan_en is low outside scan shift
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_trim tx*_tag[*]}]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port budgets, counted from the mean clock arrival at the registers
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+# port cells from the adjacent MAC
+set rx_inputs [get_ports {rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_empty[*] rx*_tag[*]}]
+set_input_delay {*}$core_outside -max 410 $rx_inputs
+set_input_delay {*}$core_outside -min 0 $rx_inputs
+set_output_delay {*}$core_outside -max 410 [get_ports rx*_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports rx*_ready]
+
+# fabric links to the adapter across the die
+set tx_outputs [get_ports {tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_trim tx*_tag[*]}]
+set_output_delay {*}$core_outside -max 500 $tx_outputs
+set_output_delay {*}$core_outside -min 0 $tx_outputs
+set_input_delay {*}$core_outside -max 500 [get_ports tx*_credit]
+set_input_delay {*}$core_outside -min 0 [get_ports tx*_credit]
+
+# grants and requests
+set_input_delay {*}$fab_outside -max 560 [get_ports {gnt_valid gnt_data[*] req_ready}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {gnt_valid gnt_data[*] req_ready}]
+set_output_delay {*}$fab_outside -max 560 [get_ports {gnt_ready req_valid req_data[*]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {gnt_ready req_valid req_data[*]}]
+
+# AHB-Lite register access
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fab_outside -max 620 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_output_delay {*}$fab_outside -max 620 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+
+# resets and scan, half a cycle outside the block
+set_input_delay {*}$core_outside -max 455 [get_ports {core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$fab_outside -max 625 [get_ports fab_rst_n]
+set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+set_output_delay {*}$core_outside -max 455 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# crossings between core_clk and fab_clk
+# Each crossing is bounded to one core_clk period, with no hold check,
+# because its receiving register samples a signal of the other clock or of
+# a reset pin.
+
+# a synchroniser's first stage takes a bit of the other clock or a reset pin
+set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -filter "direction == input && name == D"]
+set_max_delay 909 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# crossing FIFO words are read once the Gray pointer has crossed
+set grant_words [get_cells u_grant_cdc/u_fifo/g_entry*word*]
+set_max_delay 909 -ignore_clock_latency -from $grant_words -to [get_clocks core_clk]
+set_false_path -hold -from $grant_words -to [get_clocks core_clk]
+set request_words [get_cells u_req_cdc/u_fifo/g_entry*word*]
+set_max_delay 909 -ignore_clock_latency -from $request_words -to [get_clocks fab_clk]
+set_false_path -hold -from $request_words -to [get_clocks fab_clk]
+
+# register access address and data are held until the acknowledge has crossed
+set access_held [get_cells {u_hub_ahb/access_word* u_hub_ahb/access_write* u_hub_ahb/access_wdata*}]
+set_max_delay 909 -ignore_clock_latency -from $access_held -to [get_clocks core_clk]
+set_false_path -hold -from $access_held -to [get_clocks core_clk]
+set access_read [get_cells u_hub_regs/access_rdata*]
+set_max_delay 909 -ignore_clock_latency -from $access_read -to [get_clocks fab_clk]
+set_false_path -hold -from $access_read -to [get_clocks fab_clk]

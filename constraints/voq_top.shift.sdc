@@ -1,0 +1,35 @@
+source /opt/signoff/sdc.tcl
+
+# both clocks come from the tester at the shift rate, in phase
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
+
+# scan_en is high throughout scan shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_trim tx*_tag[*]}]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# every port has 2 ns outside the block in shift
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+set fab_ports [get_ports {gnt_valid gnt_data[*] req_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
+set core_ports [remove_from_collection [all_inputs -no_clocks] $fab_ports]
+set_input_delay {*}$core_outside -max 2000 $core_ports
+set_input_delay {*}$core_outside -min 0 $core_ports
+set_input_delay {*}$fab_outside -max 2000 $fab_ports
+set_input_delay {*}$fab_outside -min 0 $fab_ports
+set fab_outputs [get_ports {gnt_ready req_valid req_data[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set core_outputs [remove_from_collection [all_outputs] $fab_outputs]
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$fab_outside -max 2000 $fab_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_outputs

@@ -1,0 +1,32 @@
+source flow/settings.tcl
+set_thread_count $threads
+set view $::env(VIEW)
+set out $build/abstract
+
+if {$view eq "lef"} {
+  read_db $build/place.odb
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  exit
+}
+
+# one corner a session, or the fast view takes the slow clock-to-output
+set libs [expr {$view eq "slow" ? $slow_libs : $fast_libs}]
+set suffix [expr {$view eq "slow" ? "lib" : "fast.lib"}]
+foreach lib $libs {
+  if {[regexp {_(LVT|RVT)_} $lib]} {
+    read_liberty $lib
+  }
+}
+foreach master $sram_masters {
+  read_liberty $kit/macros/$master.$suffix
+}
+read_db $build/place.odb
+read_sdc constraints/$design.sdc
+source $kit/layer_rc.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The model is written without the input driver, because a driving cell on
+# core_clk would be counted into every arc of the view.
+set_drive 0 [all_inputs]
+write_timing_model -library_name ${top}_$view -cell_name $top $out/$top.$view.lib

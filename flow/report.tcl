@@ -1,0 +1,123 @@
+source flow/settings.tcl
+set mode $::env(MODE)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+load_stage $stage
+utl::teeStringBegin
+read_sdc [constraints_of $mode]
+set sdc_log [utl::teeStringEnd]
+if {$mode eq "shift"} {
+  # OpenSTA passes no clock edge through an ICG whose SE is held high, so
+  # shift is held at the flops' SE pins and the clock gates stay free.
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+}
+source $kit/layer_rc.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set reports $build/reports
+set prefix $reports/$stage.$mode
+
+# every endpoint constrained
+check_setup -verbose -unconstrained_endpoints > $prefix.check_setup.txt
+set handle [open $prefix.check_setup.txt]
+set unconstrained [string trim [read $handle]]
+close $handle
+
+# paths
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $prefix.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+
+# worst slack of each unit, by the endpoint's first name
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {$slack >= 0} {
+    break
+  }
+  set instance [join [lrange [split $endpoint /] 0 end-1] /]
+  set unit [expr {[string first / $instance] < 0 ? $top : [lindex [split $instance /] 0]}]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list $slack 0 $endpoint [get_full_name [get_property $path startpoint]]]
+  }
+  dict set units $unit [lreplace [dict get $units $unit] 1 1 [expr {[lindex [dict get $units $unit] 1] + 1}]]
+}
+set handle [open $prefix.units.txt w]
+puts $handle [format "%-28s %10s %8s  %s" unit worst_ps failing "worst path"]
+dict for {unit entry} $units {
+  lassign $entry slack count endpoint startpoint
+  puts $handle [format "%-28s %10.1f %8d  %s -> %s" $unit $slack $count $startpoint $endpoint]
+}
+close $handle
+
+# figures
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected_supply
+    }
+  }
+}
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set overflow NA
+if {$mode eq "func"} {
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+  set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
+  utl::teeStringBegin
+  global_route -verbose -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt
+  set routing_log [utl::teeStringEnd]
+  set handle [open $reports/$stage.global_route.log w]
+  puts $handle $routing_log
+  close $handle
+  regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing_log -> overflow
+}
+
+set handle [open $prefix.metrics w]
+puts $handle "stage $stage"
+puts $handle "mode $mode"
+puts $handle [format "wns_ps %.1f" $wns]
+puts $handle [format "tns_ps %.1f" $tns]
+puts $handle [format "hold_ps %.1f" $hold]
+puts $handle "overflow $overflow"
+puts $handle "cells $cells"
+puts $handle [format "cell_area_um2 %.1f" $cell_area]
+puts $handle [format "macro_area_um2 %.1f" $macro_area]
+puts $handle [format "core_area_um2 %.1f" $core_area]
+puts $handle [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $handle "unconstrained_endpoints [llength [lsearch -all -inline -not [split $unconstrained \n] {}]]"
+puts $handle "unconnected_supply_pins $unconnected_supply"
+close $handle
+
+if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log unmatched]} {
+  puts "report: a constraint matches nothing: $unmatched"
+  exit 1
+}
+if {$unconstrained ne ""} {
+  puts "report: unconstrained endpoints in $mode, see $prefix.check_setup.txt"
+  exit 1
+}
+if {$unconnected_supply > 0} {
+  puts "report: $unconnected_supply supply pins are not connected"
+  exit 1
+}

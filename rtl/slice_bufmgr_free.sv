@@ -21,63 +21,73 @@ module slice_bufmgr_free (
   logic [255:0] found_mask;
   logic [255:0] release_mask;
 
-  // two-level search over 16 groups of 16 words
-  logic [15:0] group_any;
-  logic [15:0] group_pick;
-  logic [15:0] group_bits;
-  logic [15:0] word_pick;
-  logic        search;
-  logic [3:0]  group_index;
-  logic [3:0]  word_index;
-
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |free_map[16*g +: 16];
-    end
-  end
+  // lowest free word of each group of 16, kept one cycle behind the bitmap
+  logic [15:0]      candidate_valid;
+  logic [15:0][3:0] candidate;
+  logic [15:0]      group_pick;
+  logic             search;
+  logic [3:0]       group_index;
+  logic [3:0]       word_index;
 
   always_comb begin
     logic lower;
     lower = 1'b0;
     for (int g = 0; g < 16; g++) begin
-      group_pick[g] = group_any[g] & !lower;
-      lower = lower | group_any[g];
-    end
-  end
-
-  always_comb begin
-    group_bits = 16'd0;
-    for (int g = 0; g < 16; g++) begin
-      group_bits = group_bits | (free_map[16*g +: 16] & {16{group_pick[g]}});
-    end
-  end
-
-  always_comb begin
-    logic lower;
-    lower = 1'b0;
-    for (int b = 0; b < 16; b++) begin
-      word_pick[b] = group_bits[b] & !lower;
-      lower = lower | group_bits[b];
+      group_pick[g] = candidate_valid[g] & !lower & search;
+      lower = lower | candidate_valid[g];
     end
   end
 
   always_comb begin
     group_index = 4'd0;
     word_index = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (group_pick[i]) begin
-        group_index = group_index | 4'(i);
-      end
-      if (word_pick[i]) begin
-        word_index = word_index | 4'(i);
+    for (int g = 0; g < 16; g++) begin
+      if (group_pick[g]) begin
+        group_index = group_index | 4'(g);
+        word_index = word_index | candidate[g];
       end
     end
   end
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      found_mask[16*g +: 16] = word_pick & {16{group_pick[g] & search}};
+      for (int b = 0; b < 16; b++) begin
+        found_mask[16*g+b] = group_pick[g] && (candidate[g] == 4'(b));
+      end
     end
+  end
+
+  // the word taken in this cycle is masked out of its group's next candidate
+  logic [15:0]      next_valid;
+  logic [15:0][3:0] next_candidate;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] bits;
+      logic        seen;
+      bits = free_map[16*g +: 16] & ~found_mask[16*g +: 16];
+      seen = 1'b0;
+      next_candidate[g] = 4'd0;
+      for (int b = 0; b < 16; b++) begin
+        if (bits[b] && !seen) begin
+          next_candidate[g] = 4'(b);
+        end
+        seen = seen | bits[b];
+      end
+      next_valid[g] = seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 16'd0;
+    end else begin
+      candidate_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate <= next_candidate;
   end
 
   always_comb begin
@@ -106,7 +116,7 @@ module slice_bufmgr_free (
     if (!rst_n) begin
       found_valid <= 1'b0;
     end else begin
-      found_valid <= search & (group_any != 16'd0);
+      found_valid <= group_pick != 16'd0;
     end
   end
 

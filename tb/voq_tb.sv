@@ -1,0 +1,2509 @@
+package voq_tb_pkg;
+
+  localparam int SLICES = 8;
+  localparam int MAX_VOQS = 256;
+  localparam int LANES = SLICES * MAX_VOQS;
+  localparam int BUFFER_WORDS = 256;
+  localparam int ADAPTER_WORDS = 16;
+  localparam int HEADER_QUEUE_DEPTH = 64;
+  localparam int BALANCE_MAX = 32767;
+  localparam int QUANTUM_MIN = 352;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int SELECT_TO_PIN = 5;
+  localparam int LATENCY_BOUND = 6;
+  localparam int LAPSE_SCAN_CYCLES = 128;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_PARAMS = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_LAPSE_PRESCALE = 12'h010;
+  localparam logic [11:0] ADDR_LAPSE_LIMIT = 12'h014;
+  localparam logic [11:0] ADDR_QUANTUM = 12'h018;
+  localparam logic [11:0] ADDR_DEPTH_LIMIT = 12'h01C;
+  localparam logic [11:0] ADDR_DEST_ENABLE = 12'h020;
+  localparam logic [11:0] ADDR_LATENCY_MAX = 12'h030;
+  localparam logic [11:0] ADDR_COUNTERS = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h564F5101;
+
+  // counter index e of slice s sits at ADDR_COUNTERS + 0x20 s + 4 e
+  localparam int RX_CELLS = 0;
+  localparam int TX_CELLS = 1;
+  localparam int TRIMS = 2;
+  localparam int DROP_FRAMING = 3;
+  localparam int DROP_ROUTE = 4;
+  localparam int DROP_LIMIT = 5;
+  localparam int DROP_HEADER = 6;
+  localparam int GRANT_SAT = 7;
+  localparam int COUNTER_KINDS = 8;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic sop;
+    logic eop;
+    logic [4:0] empty;
+    logic [15:0] tag;
+    logic [31:0] id;
+  } rx_word_t;
+
+  typedef struct {
+    int unsigned id;
+    int slice;
+    int voq;
+    int length;
+    int empty;
+    int tag;
+    int size;
+    longint eop_cycle;
+    longint deadline;
+  } cell_t;
+
+  typedef struct {
+    longint cycle;
+    int bytes;
+  } grant_event_t;
+
+  typedef struct {
+    longint due;
+    logic [31:0] data;
+  } pending_grant_t;
+
+  function automatic string counter_name(int kind);
+    case (kind)
+      RX_CELLS: return "RX_CELLS";
+      TX_CELLS: return "TX_CELLS";
+      TRIMS: return "TRIMS";
+      DROP_FRAMING: return "DROP_FRAMING";
+      DROP_ROUTE: return "DROP_ROUTE";
+      DROP_LIMIT: return "DROP_LIMIT";
+      DROP_HEADER: return "DROP_HEADER";
+      default: return "GRANT_SAT";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // the cell id and word index sit in the low bits so that a wrong word names itself
+  function automatic logic [255:0] word_data(logic [31:0] seed, logic [31:0] id, int index);
+    logic [255:0] data;
+    for (int lane = 0; lane < 8; lane++) begin
+      data[32*lane +: 32] = mix32(seed ^ (id * 32'h9E3779B1) ^ (index * 8 + lane));
+    end
+    data[31:0] = id;
+    data[39:32] = 8'(index);
+    return data;
+  endfunction
+
+  function automatic int voq_of_tag(int voqs, logic [15:0] tag);
+    if (voqs > 128) begin
+      return int'({tag[12:8], tag[2:0]});
+    end
+    return int'({tag[12:8], tag[1:0]});
+  endfunction
+
+  function automatic int cell_bytes(int length, int empty);
+    return 32 * length - empty;
+  endfunction
+
+  function automatic int quanta_needed(int excess, int quantum);
+    if (excess >= quantum) begin
+      return 0;
+    end
+    return (quantum - excess + quantum - 1) / quantum;
+  endfunction
+
+  function automatic logic [31:0] grant_word(int slice, int voq, int bytes);
+    return {3'(slice), 8'(voq), 6'b0, 15'(bytes)};
+  endfunction
+
+endpackage
+
+module voq_tb;
+  import voq_tb_pkg::*;
+
+  // core_clk edges from an accepting fab_clk edge to the selection on an idle slice, per slice,
+  // as the interface specification gives them; -1 where the table has no figure yet
+  localparam int GRANT_TO_SELECT [SLICES] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+
+  localparam int RESET_CYCLES = 24;
+  localparam int RESET_GRACE = 16;
+  localparam int CORE_RESET_SEEN_BY_FAB = 24;
+  // the adapters announce their space only once the slices have cleared, so no pulse meets logic in reset
+  localparam int ANNOUNCE_DELAY = 160;
+  localparam int ACCEPT_SLACK = 12;
+  localparam int GRANT_PATH_MAX = 96;
+  localparam int READY_SLACK = 24;
+  localparam int CONFIG_SETTLE = 20;
+  localparam real WATCHDOG_NS = 60000.0;
+
+  // clocks
+  real core_period_ns;
+  real fab_period_ns;
+  logic core_clk;
+  logic fab_clk;
+
+  // ports
+  logic core_rst_n;
+  logic fab_rst_n;
+  logic rx_valid [SLICES];
+  logic rx_ready [SLICES];
+  logic [255:0] rx_data [SLICES];
+  logic rx_sop [SLICES];
+  logic rx_eop [SLICES];
+  logic [4:0] rx_empty [SLICES];
+  logic [15:0] rx_tag [SLICES];
+  logic tx_valid [SLICES];
+  logic [255:0] tx_data [SLICES];
+  logic tx_sop [SLICES];
+  logic tx_eop [SLICES];
+  logic [4:0] tx_empty [SLICES];
+  logic tx_trim [SLICES];
+  logic [15:0] tx_tag [SLICES];
+  logic tx_credit [SLICES];
+  logic gnt_valid;
+  logic gnt_ready;
+  logic [31:0] gnt_data;
+  logic req_valid;
+  logic req_ready;
+  logic [31:0] req_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  voq_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .rx0_valid(rx_valid[0]),
+    .rx0_ready(rx_ready[0]),
+    .rx0_data(rx_data[0]),
+    .rx0_sop(rx_sop[0]),
+    .rx0_eop(rx_eop[0]),
+    .rx0_empty(rx_empty[0]),
+    .rx0_tag(rx_tag[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_ready(rx_ready[1]),
+    .rx1_data(rx_data[1]),
+    .rx1_sop(rx_sop[1]),
+    .rx1_eop(rx_eop[1]),
+    .rx1_empty(rx_empty[1]),
+    .rx1_tag(rx_tag[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx2_ready(rx_ready[2]),
+    .rx2_data(rx_data[2]),
+    .rx2_sop(rx_sop[2]),
+    .rx2_eop(rx_eop[2]),
+    .rx2_empty(rx_empty[2]),
+    .rx2_tag(rx_tag[2]),
+    .rx3_valid(rx_valid[3]),
+    .rx3_ready(rx_ready[3]),
+    .rx3_data(rx_data[3]),
+    .rx3_sop(rx_sop[3]),
+    .rx3_eop(rx_eop[3]),
+    .rx3_empty(rx_empty[3]),
+    .rx3_tag(rx_tag[3]),
+    .rx4_valid(rx_valid[4]),
+    .rx4_ready(rx_ready[4]),
+    .rx4_data(rx_data[4]),
+    .rx4_sop(rx_sop[4]),
+    .rx4_eop(rx_eop[4]),
+    .rx4_empty(rx_empty[4]),
+    .rx4_tag(rx_tag[4]),
+    .rx5_valid(rx_valid[5]),
+    .rx5_ready(rx_ready[5]),
+    .rx5_data(rx_data[5]),
+    .rx5_sop(rx_sop[5]),
+    .rx5_eop(rx_eop[5]),
+    .rx5_empty(rx_empty[5]),
+    .rx5_tag(rx_tag[5]),
+    .rx6_valid(rx_valid[6]),
+    .rx6_ready(rx_ready[6]),
+    .rx6_data(rx_data[6]),
+    .rx6_sop(rx_sop[6]),
+    .rx6_eop(rx_eop[6]),
+    .rx6_empty(rx_empty[6]),
+    .rx6_tag(rx_tag[6]),
+    .rx7_valid(rx_valid[7]),
+    .rx7_ready(rx_ready[7]),
+    .rx7_data(rx_data[7]),
+    .rx7_sop(rx_sop[7]),
+    .rx7_eop(rx_eop[7]),
+    .rx7_empty(rx_empty[7]),
+    .rx7_tag(rx_tag[7]),
+    .tx0_valid(tx_valid[0]),
+    .tx0_data(tx_data[0]),
+    .tx0_sop(tx_sop[0]),
+    .tx0_eop(tx_eop[0]),
+    .tx0_empty(tx_empty[0]),
+    .tx0_trim(tx_trim[0]),
+    .tx0_tag(tx_tag[0]),
+    .tx0_credit(tx_credit[0]),
+    .tx1_valid(tx_valid[1]),
+    .tx1_data(tx_data[1]),
+    .tx1_sop(tx_sop[1]),
+    .tx1_eop(tx_eop[1]),
+    .tx1_empty(tx_empty[1]),
+    .tx1_trim(tx_trim[1]),
+    .tx1_tag(tx_tag[1]),
+    .tx1_credit(tx_credit[1]),
+    .tx2_valid(tx_valid[2]),
+    .tx2_data(tx_data[2]),
+    .tx2_sop(tx_sop[2]),
+    .tx2_eop(tx_eop[2]),
+    .tx2_empty(tx_empty[2]),
+    .tx2_trim(tx_trim[2]),
+    .tx2_tag(tx_tag[2]),
+    .tx2_credit(tx_credit[2]),
+    .tx3_valid(tx_valid[3]),
+    .tx3_data(tx_data[3]),
+    .tx3_sop(tx_sop[3]),
+    .tx3_eop(tx_eop[3]),
+    .tx3_empty(tx_empty[3]),
+    .tx3_trim(tx_trim[3]),
+    .tx3_tag(tx_tag[3]),
+    .tx3_credit(tx_credit[3]),
+    .tx4_valid(tx_valid[4]),
+    .tx4_data(tx_data[4]),
+    .tx4_sop(tx_sop[4]),
+    .tx4_eop(tx_eop[4]),
+    .tx4_empty(tx_empty[4]),
+    .tx4_trim(tx_trim[4]),
+    .tx4_tag(tx_tag[4]),
+    .tx4_credit(tx_credit[4]),
+    .tx5_valid(tx_valid[5]),
+    .tx5_data(tx_data[5]),
+    .tx5_sop(tx_sop[5]),
+    .tx5_eop(tx_eop[5]),
+    .tx5_empty(tx_empty[5]),
+    .tx5_trim(tx_trim[5]),
+    .tx5_tag(tx_tag[5]),
+    .tx5_credit(tx_credit[5]),
+    .tx6_valid(tx_valid[6]),
+    .tx6_data(tx_data[6]),
+    .tx6_sop(tx_sop[6]),
+    .tx6_eop(tx_eop[6]),
+    .tx6_empty(tx_empty[6]),
+    .tx6_trim(tx_trim[6]),
+    .tx6_tag(tx_tag[6]),
+    .tx6_credit(tx_credit[6]),
+    .tx7_valid(tx_valid[7]),
+    .tx7_data(tx_data[7]),
+    .tx7_sop(tx_sop[7]),
+    .tx7_eop(tx_eop[7]),
+    .tx7_empty(tx_empty[7]),
+    .tx7_trim(tx_trim[7]),
+    .tx7_tag(tx_tag[7]),
+    .tx7_credit(tx_credit[7]),
+    .gnt_valid(gnt_valid),
+    .gnt_ready(gnt_ready),
+    .gnt_data(gnt_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  logic [31:0] seed;
+  logic [31:0] random_state;
+  int voqs;
+  int error_count;
+  string first_error;
+  longint core_cycle;
+  longint fab_cycle;
+  int unsigned next_id;
+
+  // configuration as written
+  int cfg_prescale;
+  int cfg_lapse_limit;
+  int cfg_quantum;
+  int cfg_depth_limit;
+  logic [31:0] cfg_dest_enable;
+
+  // resets
+  logic core_down;
+  logic fab_down;
+  longint core_fall_cycle;
+  longint core_rise_cycle;
+  longint fab_fall_cycle;
+  longint fab_rise_cycle;
+
+  // port cell drivers and framing
+  rx_word_t drive_queue [SLICES][$];
+  rx_word_t drive_word [SLICES];
+  int rx_gap_pct [SLICES];
+  logic frame_open [SLICES];
+  logic frame_dropped [SLICES];
+  logic stray_run [SLICES];
+  int frame_words [SLICES];
+  logic [15:0] frame_tag [SLICES];
+  logic [31:0] frame_id [SLICES];
+  int stored_words [SLICES];
+  logic slice_frozen [SLICES];
+  logic saw_backpressure [SLICES];
+  logic ready_seen [SLICES];
+
+  // traffic generators
+  logic traffic_on [SLICES];
+  int traffic_voqs [SLICES][$];
+  int traffic_min_words [SLICES];
+  int traffic_max_words [SLICES];
+
+  // link monitors and adapters
+  logic tx_active [SLICES];
+  int unsigned tx_id [SLICES];
+  int tx_index [SLICES];
+  int adapter_fill [SLICES];
+  longint adapter_pulses [SLICES];
+  longint adapter_words [SLICES];
+  int announce_left [SLICES];
+  longint announce_at [SLICES];
+  int drain_pct [SLICES];
+  logic header_drop_ok [SLICES];
+  int leave_bound [SLICES];
+  logic window_on;
+  longint window_start;
+  longint window_end;
+  longint window_words [SLICES];
+  logic gapless_on [SLICES];
+  int gapless_idle [SLICES];
+  longint gapless_words [SLICES];
+
+  // expected counters
+  int expect_count [SLICES][COUNTER_KINDS];
+  int sat_possible [SLICES];
+  int outstanding;
+
+  // per VOQ, indexed by slice * MAX_VOQS + voq
+  cell_t cell_table [int unsigned];
+  int unsigned voq_queue [LANES][$];
+  grant_event_t grant_log [LANES][$];
+  int depth [LANES];
+  int excess [LANES];
+  longint model_req [LANES];
+  longint seen_req [LANES];
+  logic req_exact [LANES];
+  longint granted [LANES];
+  longint sent_bytes [LANES];
+  int balance_high [LANES];
+  logic sat_touched [LANES];
+  longint last_send_launch [LANES];
+  logic deaf [LANES];
+  logic lane_frozen [LANES];
+  logic expect_send [LANES];
+
+  // fabric
+  pending_grant_t grant_queue [$];
+  pending_grant_t held_grants [$];
+  logic fabric_answer;
+  logic fabric_hold_all;
+  logic fabric_pause;
+  int fabric_delay;
+  int grant_chunk;
+  int grant_gap_pct;
+  logic filler_on;
+  logic [31:0] filler_grant;
+  int req_ready_pct;
+  logic req_hold_low;
+  longint last_request_fab;
+
+  // latency probe
+  logic probe_armed;
+  logic probe_accepted;
+  logic probe_done;
+  logic [31:0] probe_data;
+  realtime probe_accept_time;
+  longint probe_first_edge;
+  int probe_slice;
+  int probe_voq;
+  int probe_count;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 40) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic logic chance(int percent);
+    return int'(next_random() % 100) < percent;
+  endfunction
+
+  function automatic int lane_of(int slice, int voq);
+    return slice * MAX_VOQS + voq;
+  endfunction
+
+  function automatic int destination_of(int voq);
+    return (voqs > 128) ? (voq >> 3) : (voq >> 2);
+  endfunction
+
+  function automatic logic [15:0] tag_for_voq(int voq);
+    logic [15:0] tag;
+    tag = 16'(next_random());
+    if (voqs > 128) begin
+      tag[12:8] = 5'(voq >> 3);
+      tag[2:0] = 3'(voq);
+    end else begin
+      tag[12:8] = 5'(voq >> 2);
+      tag[1:0] = 2'(voq);
+    end
+    return tag;
+  endfunction
+
+  function automatic int lapse_cycles(int ticks);
+    return ticks * (cfg_prescale + 2);
+  endfunction
+
+  function automatic int lapse_ticks();
+    return (cfg_lapse_limit == 0) ? 1 : cfg_lapse_limit;
+  endfunction
+
+  // core reset windows, in which nothing may be accepted on the ports behind that logic
+  function automatic logic core_window();
+    if (core_down) begin
+      return core_cycle >= core_fall_cycle + RESET_GRACE;
+    end
+    return core_cycle < core_rise_cycle + CLEAR_CYCLES;
+  endfunction
+
+  function automatic logic core_window_for_fab();
+    if (core_down) begin
+      return core_cycle >= core_fall_cycle + CORE_RESET_SEEN_BY_FAB;
+    end
+    return core_cycle < core_rise_cycle + CLEAR_CYCLES;
+  endfunction
+
+  function automatic logic fab_window();
+    return fab_down && fab_cycle >= fab_fall_cycle + RESET_GRACE;
+  endfunction
+
+  // cell generation
+
+  function automatic int unsigned queue_cell(int slice, int voq, int length, int empty);
+    rx_word_t word;
+    int unsigned id;
+    logic [15:0] tag;
+    id = next_id;
+    next_id++;
+    tag = tag_for_voq(voq);
+    for (int index = 0; index < length; index++) begin
+      word.data = word_data(seed, id, index);
+      word.sop = (index == 0);
+      word.eop = (index == length - 1);
+      word.empty = word.eop ? 5'(empty) : 5'd0;
+      // the tag is only valid with sop, so other words carry noise
+      word.tag = word.sop ? tag : 16'(next_random());
+      word.id = id;
+      drive_queue[slice].push_back(word);
+    end
+    return id;
+  endfunction
+
+  function automatic int unsigned queue_random_cell(int slice, int voq);
+    int length;
+    length = random_range(traffic_min_words[slice], traffic_max_words[slice]);
+    return queue_cell(slice, voq, length, random_range(0, 31));
+  endfunction
+
+  function automatic void queue_word(int slice, logic sop, logic eop, int empty, int voq, int unsigned id, int index);
+    rx_word_t word;
+    word.data = word_data(seed, id, index);
+    word.sop = sop;
+    word.eop = eop;
+    word.empty = 5'(empty);
+    word.tag = tag_for_voq(voq);
+    word.id = id;
+    drive_queue[slice].push_back(word);
+  endfunction
+
+  // acceptance side of the scoreboard
+
+  function automatic void drop_open(int slice);
+    stored_words[slice] -= frame_words[slice];
+    frame_open[slice] = 1'b0;
+    expect_count[slice][DROP_FRAMING]++;
+  endfunction
+
+  function automatic logic head_may_have_lapsed(int lane);
+    if (voq_queue[lane].size() == 0) begin
+      return 1'b0;
+    end
+    return core_cycle >= cell_table[voq_queue[lane][0]].eop_cycle + lapse_cycles(lapse_ticks() - 1);
+  endfunction
+
+  function automatic void accept_cell(int slice, int unsigned id, int length, int empty, logic [15:0] tag);
+    cell_t stored;
+    int voq;
+    int lane;
+    int size;
+    int quanta;
+
+    stored_words[slice] -= length;
+    if (!cfg_dest_enable[tag[12:8]]) begin
+      expect_count[slice][DROP_ROUTE]++;
+      return;
+    end
+
+    voq = voq_of_tag(voqs, tag);
+    lane = lane_of(slice, voq);
+    size = cell_bytes(length, empty);
+    if (depth[lane] + size > cfg_depth_limit) begin
+      if (slice_frozen[slice] || lane_frozen[lane]) begin
+        expect_count[slice][DROP_LIMIT]++;
+      end else begin
+        fail($sformatf("slice %0d VOQ %0d: the bench cannot tell whether cell %0d meets the depth limit", slice, voq, id));
+      end
+      return;
+    end
+
+    stored.id = id;
+    stored.slice = slice;
+    stored.voq = voq;
+    stored.length = length;
+    stored.empty = empty;
+    stored.tag = int'(tag);
+    stored.size = size;
+    stored.eop_cycle = core_cycle;
+    stored.deadline = (leave_bound[slice] > 0) ? core_cycle + leave_bound[slice] : -1;
+
+    // a trim not yet seen could come before this acceptance inside the slice
+    if (head_may_have_lapsed(lane)) begin
+      req_exact[lane] = 1'b0;
+    end
+
+    cell_table[id] = stored;
+    voq_queue[lane].push_back(id);
+    stored_words[slice] += length;
+    depth[lane] += size;
+    outstanding++;
+    expect_count[slice][RX_CELLS]++;
+
+    excess[lane] -= size;
+    quanta = quanta_needed(excess[lane], cfg_quantum);
+    excess[lane] += quanta * cfg_quantum;
+    model_req[lane] += quanta * cfg_quantum;
+  endfunction
+
+  function automatic void rx_word(int slice, rx_word_t word);
+    if (!frame_open[slice] && !frame_dropped[slice] && !word.sop) begin
+      if (!stray_run[slice]) begin
+        expect_count[slice][DROP_FRAMING]++;
+        stray_run[slice] = 1'b1;
+      end
+      return;
+    end
+    stray_run[slice] = 1'b0;
+
+    if (word.sop) begin
+      if (frame_open[slice]) begin
+        drop_open(slice);
+      end
+      frame_dropped[slice] = 1'b0;
+      frame_open[slice] = 1'b1;
+      frame_words[slice] = 0;
+      frame_tag[slice] = word.tag;
+      frame_id[slice] = word.id;
+    end else if (frame_dropped[slice]) begin
+      frame_dropped[slice] = !word.eop;
+      return;
+    end
+
+    frame_words[slice]++;
+    stored_words[slice]++;
+    if ((word.sop && word.eop) || (word.empty != 0 && !word.eop) || frame_words[slice] > 8) begin
+      frame_dropped[slice] = !word.eop;
+      drop_open(slice);
+      return;
+    end
+
+    if (word.eop) begin
+      frame_open[slice] = 1'b0;
+      accept_cell(slice, frame_id[slice], frame_words[slice], int'(word.empty), frame_tag[slice]);
+    end
+  endfunction
+
+  // departure side of the scoreboard
+
+  function automatic longint granted_before(int lane, longint cycle);
+    longint total;
+    total = 0;
+    foreach (grant_log[lane][index]) begin
+      if (grant_log[lane][index].cycle <= cycle) begin
+        total += grant_log[lane][index].bytes;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic void leave(int lane, cell_t stored);
+    voq_queue[lane].pop_front();
+    depth[lane] -= stored.size;
+    stored_words[stored.slice] -= stored.length;
+    outstanding--;
+  endfunction
+
+  function automatic void count_trim(int lane, cell_t stored);
+    expect_count[stored.slice][TRIMS]++;
+    excess[lane] += stored.size;
+  endfunction
+
+  function automatic void check_trim(int slice, int lane, cell_t stored, longint launch);
+    longint head_start;
+    longint need;
+    longint balance;
+
+    if (expect_send[lane]) begin
+      fail($sformatf("slice %0d VOQ %0d: cell %0d was trimmed although its VOQ holds granted credit", slice, stored.voq, stored.id));
+    end
+
+    head_start = stored.eop_cycle;
+    if (last_send_launch[lane] - SELECT_TO_PIN > head_start) begin
+      head_start = last_send_launch[lane] - SELECT_TO_PIN;
+    end
+    need = lapse_cycles(lapse_ticks() - 1);
+    if (launch - SELECT_TO_PIN - head_start < need) begin
+      fail($sformatf("slice %0d VOQ %0d: cell %0d trimmed %0d cycles after it could first be head, before %0d lapse ticks",
+                     slice, stored.voq, stored.id, launch - SELECT_TO_PIN - head_start, lapse_ticks()));
+    end
+
+    if (!sat_touched[lane]) begin
+      balance = granted_before(lane, head_start + need - GRANT_PATH_MAX) - sent_bytes[lane];
+      if (balance > 0) begin
+        fail($sformatf("slice %0d VOQ %0d: cell %0d trimmed with a balance of at least %0d bytes", slice, stored.voq, stored.id, balance));
+      end
+    end
+  endfunction
+
+  function automatic void tx_word(int slice);
+    int unsigned id;
+    int voq;
+    int lane;
+    longint launch;
+    cell_t stored;
+    logic found;
+
+    if (!tx_valid[slice]) begin
+      if (tx_active[slice]) begin
+        fail($sformatf("slice %0d: tx_valid fell inside cell %0d after %0d words", slice, tx_id[slice], tx_index[slice]));
+        tx_active[slice] = 1'b0;
+      end
+      return;
+    end
+
+    if (core_down || core_window()) begin
+      if (core_window()) begin
+        fail($sformatf("slice %0d: tx_valid while core_clk logic is in reset or clearing", slice));
+      end
+      tx_active[slice] = 1'b0;
+      return;
+    end
+
+    adapter_words[slice]++;
+    adapter_fill[slice]++;
+    if (adapter_words[slice] > adapter_pulses[slice]) begin
+      fail($sformatf("slice %0d: tx word %0d sent with only %0d words of link credit returned", slice, adapter_words[slice], adapter_pulses[slice]));
+    end
+    launch = core_cycle - 1;
+
+    if (tx_active[slice]) begin
+      id = tx_id[slice];
+      stored = cell_table[id];
+      if (tx_sop[slice] || tx_trim[slice]) begin
+        fail($sformatf("slice %0d: sop or trim inside cell %0d at word %0d", slice, id, tx_index[slice]));
+      end
+      if (tx_tag[slice] != 16'(stored.tag)) begin
+        fail($sformatf("slice %0d: cell %0d word %0d carries tag %h, expected %h", slice, id, tx_index[slice], tx_tag[slice], 16'(stored.tag)));
+      end
+      if (tx_data[slice] != word_data(seed, id, tx_index[slice])) begin
+        fail($sformatf("slice %0d: cell %0d word %0d data differs (low bits %h)", slice, id, tx_index[slice], tx_data[slice][63:0]));
+      end
+      if (tx_eop[slice] != (tx_index[slice] == stored.length - 1)) begin
+        fail($sformatf("slice %0d: cell %0d of %0d words has eop=%0d at word %0d", slice, id, stored.length, tx_eop[slice], tx_index[slice]));
+      end
+      if (tx_empty[slice] != (tx_eop[slice] ? 5'(stored.empty) : 5'd0)) begin
+        fail($sformatf("slice %0d: cell %0d word %0d empty %0d, expected %0d", slice, id, tx_index[slice], tx_empty[slice], tx_eop[slice] ? stored.empty : 0));
+      end
+      tx_index[slice]++;
+      if (tx_eop[slice] || tx_index[slice] >= stored.length) begin
+        tx_active[slice] = 1'b0;
+        expect_count[slice][TX_CELLS]++;
+        cell_table.delete(id);
+      end
+      return;
+    end
+
+    if (!tx_sop[slice]) begin
+      fail($sformatf("slice %0d: tx word without sop outside a cell", slice));
+      return;
+    end
+
+    id = tx_data[slice][31:0];
+    voq = voq_of_tag(voqs, tx_tag[slice]);
+    lane = lane_of(slice, voq);
+    if (!cell_table.exists(id) || cell_table[id].slice != slice) begin
+      fail($sformatf("slice %0d: cell %0d (tag %h) leaves but was never accepted on this slice since the last core reset", slice, id, tx_tag[slice]));
+      return;
+    end
+    stored = cell_table[id];
+    if (stored.voq != voq || tx_tag[slice] != 16'(stored.tag)) begin
+      fail($sformatf("slice %0d: cell %0d leaves with tag %h, accepted with tag %h", slice, id, tx_tag[slice], 16'(stored.tag)));
+      voq = stored.voq;
+      lane = lane_of(slice, voq);
+    end
+
+    if (voq_queue[lane].size() == 0 || voq_queue[lane][0] != id) begin
+      found = 1'b0;
+      foreach (voq_queue[lane][index]) begin
+        if (voq_queue[lane][index] == id) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("slice %0d VOQ %0d: cell %0d leaves a second time", slice, voq, id));
+        return;
+      end
+      if (!(header_drop_ok[slice] && tx_trim[slice])) begin
+        fail($sformatf("slice %0d VOQ %0d: cell %0d leaves ahead of cell %0d, accepted earlier", slice, voq, id, voq_queue[lane][0]));
+      end
+      // headers that found the queue full leave nothing behind
+      while (voq_queue[lane][0] != id) begin
+        cell_t dropped;
+        dropped = cell_table[voq_queue[lane][0]];
+        count_trim(lane, dropped);
+        expect_count[slice][DROP_HEADER]++;
+        leave(lane, dropped);
+        cell_table.delete(dropped.id);
+      end
+    end
+
+    if (tx_data[slice] != word_data(seed, id, 0)) begin
+      fail($sformatf("slice %0d: first word of cell %0d differs (low bits %h)", slice, id, tx_data[slice][63:0]));
+    end
+    if (stored.deadline >= 0 && launch > stored.deadline) begin
+      fail($sformatf("slice %0d VOQ %0d: cell %0d left %0d cycles after acceptance, bound %0d", slice, voq, id,
+                     launch - stored.eop_cycle, stored.deadline - stored.eop_cycle));
+    end
+
+    if (tx_trim[slice]) begin
+      if (!tx_eop[slice] || tx_empty[slice] != 0) begin
+        fail($sformatf("slice %0d: trimmed header of cell %0d has eop=%0d empty=%0d", slice, id, tx_eop[slice], tx_empty[slice]));
+      end
+      check_trim(slice, lane, stored, launch);
+      count_trim(lane, stored);
+      leave(lane, stored);
+      cell_table.delete(id);
+      return;
+    end
+
+    if (tx_eop[slice] || tx_empty[slice] != 0) begin
+      fail($sformatf("slice %0d: first word of cell %0d has eop=%0d empty=%0d", slice, id, tx_eop[slice], tx_empty[slice]));
+    end
+    if (sent_bytes[lane] >= granted[lane]) begin
+      fail($sformatf("slice %0d VOQ %0d: cell %0d sent with %0d bytes granted and %0d already sent", slice, voq, id,
+                     granted[lane], sent_bytes[lane]));
+    end
+    if (adapter_pulses[slice] - adapter_words[slice] + 1 < stored.length) begin
+      fail($sformatf("slice %0d: cell %0d of %0d words started with %0d words of link credit", slice, id, stored.length,
+                     adapter_pulses[slice] - adapter_words[slice] + 1));
+    end
+    sent_bytes[lane] += stored.size;
+    balance_high[lane] -= stored.size;
+    last_send_launch[lane] = launch;
+    leave(lane, stored);
+    tx_active[slice] = 1'b1;
+    tx_id[slice] = id;
+    tx_index[slice] = 1;
+  endfunction
+
+  // grants and requests
+
+  function automatic void grant_accepted(logic [31:0] data);
+    int slice;
+    int voq;
+    int lane;
+    int bytes;
+    grant_event_t event_entry;
+
+    if (probe_armed && data == probe_data) begin
+      probe_armed = 1'b0;
+      probe_accepted = 1'b1;
+      probe_accept_time = $realtime;
+    end
+
+    slice = int'(data[31:29]);
+    voq = int'(data[28:21]);
+    bytes = int'(data[14:0]);
+    if (voq >= voqs || bytes == 0) begin
+      return;
+    end
+    lane = lane_of(slice, voq);
+    granted[lane] += bytes;
+    event_entry.cycle = core_cycle;
+    event_entry.bytes = bytes;
+    grant_log[lane].push_back(event_entry);
+
+    if (balance_high[lane] + bytes > BALANCE_MAX) begin
+      sat_touched[lane] = 1'b1;
+      sat_possible[slice]++;
+      if (voq_queue[lane].size() == 0 && core_cycle > last_send_launch[lane] + GRANT_PATH_MAX) begin
+        expect_count[slice][GRANT_SAT]++;
+      end
+      balance_high[lane] = BALANCE_MAX;
+    end else begin
+      balance_high[lane] += bytes;
+    end
+  endfunction
+
+  function automatic void schedule_grants(int lane, int bytes, longint due);
+    pending_grant_t entry;
+    int part;
+    while (bytes > 0) begin
+      part = (bytes > grant_chunk) ? grant_chunk : bytes;
+      entry.due = due;
+      entry.data = grant_word(lane / MAX_VOQS, lane % MAX_VOQS, part);
+      if (deaf[lane] || fabric_hold_all) begin
+        held_grants.push_back(entry);
+      end else begin
+        grant_queue.push_back(entry);
+      end
+      bytes -= part;
+    end
+  endfunction
+
+  function automatic void request_seen(logic [31:0] data);
+    int slice;
+    int voq;
+    int lane;
+    int bytes;
+
+    last_request_fab = fab_cycle;
+    slice = int'(data[31:29]);
+    voq = int'(data[28:21]);
+    bytes = int'(data[15:0]);
+    if (data[20:16] != 0) begin
+      fail($sformatf("request %h has non-zero bits [20:16]", data));
+    end
+    if (voq >= voqs) begin
+      fail($sformatf("request %h names VOQ %0d of %0d", data, voq, voqs));
+      return;
+    end
+    lane = lane_of(slice, voq);
+    if (bytes == 0 || bytes % cfg_quantum != 0) begin
+      fail($sformatf("slice %0d VOQ %0d: request of %0d bytes is not a whole number of %0d-byte quanta", slice, voq, bytes, cfg_quantum));
+    end
+    seen_req[lane] += bytes;
+    if (seen_req[lane] > model_req[lane]) begin
+      fail($sformatf("slice %0d VOQ %0d: %0d bytes requested in all, the request rule allows %0d", slice, voq, seen_req[lane], model_req[lane]));
+    end
+    if (fabric_answer) begin
+      schedule_grants(lane, bytes, fab_cycle + fabric_delay);
+    end
+  endfunction
+
+  function automatic void release_held();
+    pending_grant_t kept [$];
+    int lane;
+    foreach (held_grants[index]) begin
+      lane = lane_of(int'(held_grants[index].data[31:29]), int'(held_grants[index].data[28:21]));
+      if (deaf[lane] || fabric_hold_all) begin
+        kept.push_back(held_grants[index]);
+      end else begin
+        grant_queue.push_back(held_grants[index]);
+      end
+    end
+    held_grants = kept;
+  endfunction
+
+  function automatic void inject_grant(logic [31:0] data);
+    pending_grant_t entry;
+    entry.due = 0;
+    entry.data = data;
+    grant_queue.push_back(entry);
+  endfunction
+
+  // reset bookkeeping
+
+  function automatic void config_defaults();
+    cfg_prescale = 16'h00FE;
+    cfg_lapse_limit = 8;
+    cfg_quantum = 352;
+    cfg_depth_limit = 8192;
+    cfg_dest_enable = 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic void clear_lane_requests(int lane);
+    model_req[lane] = 0;
+    seen_req[lane] = 0;
+    req_exact[lane] = 1'b1;
+  endfunction
+
+  function automatic void core_epoch();
+    cell_table.delete();
+    outstanding = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      voq_queue[lane].delete();
+      grant_log[lane].delete();
+      depth[lane] = 0;
+      excess[lane] = 0;
+      clear_lane_requests(lane);
+      granted[lane] = 0;
+      sent_bytes[lane] = 0;
+      balance_high[lane] = 0;
+      sat_touched[lane] = 1'b0;
+      last_send_launch[lane] = -1000000;
+      lane_frozen[lane] = 1'b0;
+      expect_send[lane] = 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      frame_open[slice] = 1'b0;
+      frame_dropped[slice] = 1'b0;
+      stray_run[slice] = 1'b0;
+      frame_words[slice] = 0;
+      stored_words[slice] = 0;
+      ready_seen[slice] = 1'b0;
+      tx_active[slice] = 1'b0;
+      sat_possible[slice] = 0;
+      for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+        expect_count[slice][kind] = 0;
+      end
+    end
+    config_defaults();
+  endfunction
+
+  // after a fab_clk reset each VOQ's excess restarts from balance less depth
+  function automatic void fab_epoch();
+    int quanta;
+    for (int lane = 0; lane < LANES; lane++) begin
+      clear_lane_requests(lane);
+      if (sat_touched[lane]) begin
+        excess[lane] = balance_high[lane] - depth[lane];
+        req_exact[lane] = 1'b0;
+      end else begin
+        excess[lane] = int'(granted[lane] - sent_bytes[lane]) - depth[lane];
+      end
+      if (voq_queue[lane].size() != 0) begin
+        // a VOQ with credit can send its cells before the sweep reaches it
+        if (granted[lane] > sent_bytes[lane]) begin
+          req_exact[lane] = 1'b0;
+        end
+        quanta = quanta_needed(excess[lane], cfg_quantum);
+        excess[lane] += quanta * cfg_quantum;
+        model_req[lane] += quanta * cfg_quantum;
+      end
+    end
+  endfunction
+
+  // clocks
+
+  initial begin : core_clock_gen
+    int high_ps;
+    int low_ps;
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.909;
+    end
+    high_ps = int'(core_period_ns * 1000.0) / 2;
+    low_ps = int'(core_period_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : fab_clock_gen
+    logic [31:0] phase_seed;
+    fab_clk = 1'b0;
+    fab_period_ns = 1.25;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.1 + 0.037 * real'(phase_seed % 17));
+    forever begin
+      #(fab_period_ns / 2.0);
+      fab_clk = 1'b1;
+      #(fab_period_ns / 2.0);
+      fab_clk = 1'b0;
+    end
+  end
+
+  // core_clk side: drivers, monitors, adapters
+
+  always @(posedge core_clk) begin
+    logic window;
+    logic pulse;
+    core_cycle = core_cycle + 1;
+    window = core_window();
+
+    if (probe_accepted && probe_first_edge < 0 && $realtime > probe_accept_time) begin
+      probe_first_edge = core_cycle;
+    end
+    if (probe_first_edge >= 0 && !probe_done && tx_valid[probe_slice] && tx_sop[probe_slice]
+        && voq_of_tag(voqs, tx_tag[probe_slice]) == probe_voq) begin
+      probe_count = int'(core_cycle - 1 - probe_first_edge);
+      probe_done = 1'b1;
+    end
+
+    if (!core_down && core_cycle > 16 && scan_out != 16'h0000) begin
+      fail($sformatf("scan_out is %h with scan_en low", scan_out));
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      // port cells accepted in this cycle
+      if (rx_valid[slice] && rx_ready[slice]) begin
+        if (window) begin
+          fail($sformatf("slice %0d accepted a word on rx while core_clk logic is in reset or clearing", slice));
+        end else if (!core_down) begin
+          rx_word(slice, drive_word[slice]);
+        end
+      end
+      if (window && rx_ready[slice]) begin
+        fail($sformatf("slice %0d: rx_ready high while core_clk logic is in reset or clearing", slice));
+      end
+      if (!core_down && rx_ready[slice]) begin
+        ready_seen[slice] = 1'b1;
+      end
+      if (!window && !core_down && ready_seen[slice] && !rx_ready[slice]) begin
+        saw_backpressure[slice] = 1'b1;
+        if (stored_words[slice] < BUFFER_WORDS - READY_SLACK
+            || (slice_frozen[slice] && stored_words[slice] < BUFFER_WORDS)) begin
+          fail($sformatf("slice %0d: rx_ready low with at most %0d of %0d buffer words in use", slice, stored_words[slice], BUFFER_WORDS));
+        end
+      end
+      if (slice_frozen[slice] && stored_words[slice] > BUFFER_WORDS) begin
+        fail($sformatf("slice %0d: %0d words accepted into a buffer of %0d with nothing leaving", slice, stored_words[slice], BUFFER_WORDS));
+      end
+
+      // traffic
+      if (traffic_on[slice] && !core_down && drive_queue[slice].size() < 16 && traffic_voqs[slice].size() != 0) begin
+        void'(queue_random_cell(slice, traffic_voqs[slice][random_range(0, traffic_voqs[slice].size() - 1)]));
+      end
+
+      // next word on rx
+      if (core_down) begin
+        drive_queue[slice].delete();
+        rx_valid[slice] <= 1'b0;
+      end else if (!rx_valid[slice] || rx_ready[slice]) begin
+        if (drive_queue[slice].size() != 0 && !chance(rx_gap_pct[slice])) begin
+          drive_word[slice] = drive_queue[slice].pop_front();
+          rx_valid[slice] <= 1'b1;
+          rx_data[slice] <= drive_word[slice].data;
+          rx_sop[slice] <= drive_word[slice].sop;
+          rx_eop[slice] <= drive_word[slice].eop;
+          rx_empty[slice] <= drive_word[slice].empty;
+          rx_tag[slice] <= drive_word[slice].tag;
+        end else begin
+          rx_valid[slice] <= 1'b0;
+        end
+      end
+
+      // fabric link
+      tx_word(slice);
+      if (window_on && core_cycle > window_start && core_cycle <= window_end && tx_valid[slice]) begin
+        window_words[slice]++;
+      end
+      if (gapless_on[slice]) begin
+        if (tx_valid[slice]) begin
+          gapless_words[slice]++;
+        end else begin
+          gapless_idle[slice]++;
+        end
+      end
+
+      // link adapter, reset with the core
+      pulse = 1'b0;
+      if (core_down) begin
+        adapter_fill[slice] = 0;
+        adapter_pulses[slice] = 0;
+        adapter_words[slice] = 0;
+        announce_left[slice] = ADAPTER_WORDS;
+        announce_at[slice] = core_cycle + ANNOUNCE_DELAY;
+      end else if (announce_left[slice] > 0) begin
+        if (core_cycle >= announce_at[slice]) begin
+          announce_left[slice]--;
+          pulse = 1'b1;
+        end
+      end else if (adapter_fill[slice] > 0 && chance(drain_pct[slice])) begin
+        adapter_fill[slice]--;
+        pulse = 1'b1;
+      end
+      if (pulse) begin
+        adapter_pulses[slice]++;
+      end
+      tx_credit[slice] <= pulse;
+    end
+  end
+
+  // fab_clk side: fabric model, grant and request ports
+
+  always @(posedge fab_clk) begin
+    logic fab_in_reset;
+    logic core_in_reset;
+    logic accepted;
+    pending_grant_t entry;
+
+    fab_cycle = fab_cycle + 1;
+    fab_in_reset = fab_window();
+    core_in_reset = core_window_for_fab();
+
+    accepted = gnt_valid && gnt_ready;
+    if (accepted) begin
+      if (fab_in_reset || core_in_reset) begin
+        fail($sformatf("grant %h accepted while %s logic is in reset", gnt_data, fab_in_reset ? "fab_clk" : "core_clk"));
+      end else if (!core_down) begin
+        grant_accepted(gnt_data);
+      end
+    end
+
+    if (req_valid && req_ready) begin
+      if (fab_in_reset || core_in_reset) begin
+        fail($sformatf("request %h sent while %s logic is in reset", req_data, fab_in_reset ? "fab_clk" : "core_clk"));
+      end else if (!core_down && !fab_down) begin
+        request_seen(req_data);
+      end
+    end
+
+    if (fab_in_reset || core_in_reset) begin
+      if (gnt_ready) begin
+        fail("gnt_ready high while the logic behind it is in reset");
+      end
+      if (req_valid) begin
+        fail("req_valid high while the logic behind it is in reset");
+      end
+    end
+    if (fab_in_reset && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("ahb_hreadyout=%0d ahb_hresp=%0d while fab_clk logic is in reset", ahb_hreadyout, ahb_hresp));
+    end
+
+    // next grant; a presented grant stays until it is taken
+    if (!gnt_valid || accepted) begin
+      if (fabric_pause || chance(grant_gap_pct)) begin
+        gnt_valid <= 1'b0;
+      end else if (grant_queue.size() != 0 && grant_queue[0].due <= fab_cycle) begin
+        entry = grant_queue.pop_front();
+        gnt_valid <= 1'b1;
+        gnt_data <= entry.data;
+      end else if (filler_on) begin
+        gnt_valid <= 1'b1;
+        gnt_data <= filler_grant;
+      end else begin
+        gnt_valid <= 1'b0;
+      end
+    end
+
+    req_ready <= !req_hold_low && chance(req_ready_pct);
+  end
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, WATCHDOG_NS));
+    finish_run();
+  end
+
+  // waits
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  // AHB-Lite master, one transfer at a time
+
+  task automatic ahb_transfer(input logic [11:0] address, input logic write, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic response, output logic [31:0] read_data);
+    int waited;
+    logic error_first;
+    @(posedge fab_clk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 400);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write_data;
+
+    error_first = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout || waited >= 400) begin
+        break;
+      end
+      if (ahb_hresp) begin
+        error_first = 1'b1;
+      end
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("AHB transfer to %h never ended", address));
+    end
+    response = ahb_hresp;
+    read_data = ahb_hrdata;
+    if (response && !error_first) begin
+      fail($sformatf("AHB ERROR at %h without its first cycle with ahb_hreadyout low", address));
+    end
+    if (!response && error_first) begin
+      fail($sformatf("AHB transfer at %h began an ERROR response and ended OKAY", address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic response;
+    ahb_transfer(address, 1'b0, 32'h0, 3'd2, response, value);
+    if (response) begin
+      fail($sformatf("read of register %h ended with ERROR", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic response;
+    logic [31:0] ignored;
+    ahb_transfer(address, 1'b1, value, 3'd2, response, ignored);
+    if (response) begin
+      fail($sformatf("write of register %h ended with ERROR", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(input logic [11:0] address, input logic write, input logic [2:0] size, input string why);
+    logic response;
+    logic [31:0] ignored;
+    ahb_transfer(address, write, 32'hFFFF_FFFF, size, response, ignored);
+    if (!response) begin
+      fail($sformatf("%s %s at %h size %0d ended OKAY, expected ERROR", why, write ? "write" : "read", address, size));
+    end
+  endtask
+
+  // configuration writes land on the shadow after the register has taken them
+  task automatic configure(input logic [11:0] address, input logic [31:0] value);
+    reg_write(address, value);
+    case (address)
+      ADDR_LAPSE_PRESCALE: cfg_prescale = int'(value[15:0]);
+      ADDR_LAPSE_LIMIT: cfg_lapse_limit = int'(value[6:0]);
+      ADDR_QUANTUM: cfg_quantum = (int'(value[13:0]) < QUANTUM_MIN) ? QUANTUM_MIN : int'(value[13:0]);
+      ADDR_DEPTH_LIMIT: cfg_depth_limit = int'(value[13:0]);
+      ADDR_DEST_ENABLE: cfg_dest_enable = value;
+      default: ;
+    endcase
+    core_cycles(CONFIG_SETTLE);
+  endtask
+
+  // resets
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_down = 1'b1;
+    core_fall_cycle = core_cycle;
+    grant_queue.delete();
+    held_grants.delete();
+    core_cycles(cycles);
+    core_rst_n <= 1'b1;
+    core_epoch();
+    core_down = 1'b0;
+    core_rise_cycle = core_cycle;
+  endtask
+
+  task automatic fab_reset_pulse(int cycles);
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    fab_down = 1'b1;
+    fab_fall_cycle = fab_cycle;
+    grant_queue.delete();
+    held_grants.delete();
+    fab_cycles(cycles);
+    fab_rst_n <= 1'b1;
+    fab_epoch();
+    fab_down = 1'b0;
+    fab_rise_cycle = fab_cycle;
+  endtask
+
+  task automatic wait_ready(input string when);
+    int waited;
+    logic all_ready;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      all_ready = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        all_ready &= rx_ready[slice];
+      end
+      waited++;
+    end while (!all_ready && waited < 4 * CLEAR_CYCLES);
+    if (!all_ready) begin
+      fail($sformatf("rx_ready of every slice not high %0d cycles after %s", waited, when));
+    end
+  endtask
+
+  task automatic wait_status_ready(input string when);
+    logic response;
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, 3'd2, response, value);
+      tries++;
+    end while ((response || !value[0]) && tries < 100);
+    if (response || !value[0]) begin
+      fail($sformatf("STATUS.READY not read as 1 after %s", when));
+    end
+  endtask
+
+  task automatic start_up();
+    logic [31:0] value;
+    fab_cycles(RESET_CYCLES);
+    core_cycles(RESET_CYCLES);
+    fab_rst_n <= 1'b1;
+    fab_down = 1'b0;
+    fab_rise_cycle = fab_cycle;
+    core_rst_n <= 1'b1;
+    core_epoch();
+    core_down = 1'b0;
+    core_rise_cycle = core_cycle;
+    wait_ready("the first reset");
+    wait_status_ready("the first reset");
+
+    reg_read(ADDR_PARAMS, value);
+    voqs = int'(value[8:0]);
+    if (voqs != 128 && voqs != 256) begin
+      fail($sformatf("PARAMS reads %h, VOQS %0d is neither 128 nor 256", value, voqs));
+      voqs = 256;
+    end
+    if (value[19:16] != 4'd8) begin
+      fail($sformatf("PARAMS reads %h, expected 8 slices", value));
+    end
+  endtask
+
+  // traffic control
+
+  task automatic pick_voqs(int slice, int count);
+    int voq;
+    logic taken;
+    traffic_voqs[slice].delete();
+    while (traffic_voqs[slice].size() < count) begin
+      voq = random_range(0, voqs - 1);
+      taken = 1'b0;
+      foreach (traffic_voqs[slice][index]) begin
+        taken |= (traffic_voqs[slice][index] == voq);
+      end
+      if (!taken) begin
+        traffic_voqs[slice].push_back(voq);
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      traffic_on[slice] = 1'b0;
+    end
+  endtask
+
+  function automatic logic quiet();
+    if (outstanding != 0) begin
+      return 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (drive_queue[slice].size() != 0 || rx_valid[slice] || frame_open[slice] || tx_active[slice]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic report_left();
+    int shown;
+    shown = 0;
+    for (int lane = 0; lane < LANES && shown < 8; lane++) begin
+      if (voq_queue[lane].size() != 0) begin
+        fail($sformatf("slice %0d VOQ %0d: %0d cells never left, the first accepted at cycle %0d",
+                       lane / MAX_VOQS, lane % MAX_VOQS, voq_queue[lane].size(), cell_table[voq_queue[lane][0]].eop_cycle));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit, input string when);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("%0d cells still held %0d cycles after %s", outstanding, limit, when));
+      report_left();
+    end
+    core_cycles(16);
+  endtask
+
+  // final checks
+
+  task automatic check_counters(input string when);
+    logic [31:0] value;
+    int low;
+    int high;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+        reg_read(ADDR_COUNTERS + 12'(32 * slice + 4 * kind), value);
+        low = expect_count[slice][kind];
+        high = (kind == GRANT_SAT) ? sat_possible[slice] : low;
+        if (int'(value) < low || int'(value) > high) begin
+          if (low == high) begin
+            fail($sformatf("%s: slice %0d %s reads %0d, expected %0d", when, slice, counter_name(kind), value, low));
+          end else begin
+            fail($sformatf("%s: slice %0d %s reads %0d, expected %0d to %0d", when, slice, counter_name(kind), value, low, high));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic check_requests(input string when);
+    int shown;
+    int waited;
+    req_hold_low = 1'b0;
+    req_ready_pct = 100;
+    waited = 0;
+    while ((fab_cycle < last_request_fab + 64 || grant_queue.size() != 0) && waited < 4000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    shown = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_exact[lane] && seen_req[lane] != model_req[lane] && shown < 8) begin
+        fail($sformatf("%s: slice %0d VOQ %0d requested %0d bytes, the request rule gives %0d", when,
+                       lane / MAX_VOQS, lane % MAX_VOQS, seen_req[lane], model_req[lane]));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, the first: %s", error_count, first_error);
+    end
+    $finish(0);
+  endtask
+
+  // helpers for the runs
+
+  task automatic wait_lane_empty(int lane, int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((voq_queue[lane].size() != 0 || tx_active[lane / MAX_VOQS]) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (voq_queue[lane].size() != 0) begin
+      fail($sformatf("slice %0d VOQ %0d: %s still holds %0d cells after %0d cycles", lane / MAX_VOQS, lane % MAX_VOQS,
+                     what, voq_queue[lane].size(), limit));
+    end
+  endtask
+
+  task automatic set_deaf(int slice, int voq, logic value);
+    deaf[lane_of(slice, voq)] = value;
+  endtask
+
+  task automatic start_gapless(int slice);
+    gapless_words[slice] = 0;
+    gapless_idle[slice] = 0;
+    gapless_on[slice] = 1'b1;
+  endtask
+
+  task automatic end_gapless(int slice, input string what);
+    gapless_on[slice] = 1'b0;
+    if (gapless_words[slice] == 0) begin
+      fail($sformatf("slice %0d: no words sent while checking %s", slice, what));
+    end else if (gapless_idle[slice] != 0) begin
+      fail($sformatf("slice %0d: %0d idle cycles among %0d words of %s, expected one word in every cycle", slice,
+                     gapless_idle[slice], gapless_words[slice], what));
+    end
+    $display("slice %0d, %s: %0d words, %0d idle cycles", slice, what, gapless_words[slice], gapless_idle[slice]);
+  endtask
+
+  function automatic int slice_backlog(int slice);
+    int total;
+    total = 0;
+    for (int voq = 0; voq < MAX_VOQS; voq++) begin
+      total += voq_queue[lane_of(slice, voq)].size();
+    end
+    return total;
+  endfunction
+
+  // runs until the backlog of the slice is gone, then judges the words sent
+  task automatic gapless_until_empty(int slice, int limit, input string what);
+    int waited;
+    longint last_word;
+    waited = 0;
+    last_word = core_cycle;
+    start_gapless(slice);
+    while ((slice_backlog(slice) != 0 || tx_active[slice] || drive_queue[slice].size() != 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    // idle cycles counted after the last word are not gaps
+    gapless_idle[slice] -= 1;
+    if (gapless_idle[slice] < 0) begin
+      gapless_idle[slice] = 0;
+    end
+    end_gapless(slice, what);
+  endtask
+
+  // sustained traffic on every slice; the power workload
+
+  task automatic test_workload();
+    real rate;
+    real slowest;
+    configure(ADDR_QUANTUM, 1024);
+    fabric_delay = 2;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick_voqs(slice, 32);
+      traffic_min_words[slice] = 2;
+      traffic_max_words[slice] = 8;
+      traffic_on[slice] = 1'b1;
+    end
+
+    window_start = core_cycle + 400;
+    window_end = window_start + 1200;
+    window_on = 1'b1;
+    while (core_cycle < window_end + 1) begin
+      @(posedge core_clk);
+    end
+    window_on = 1'b0;
+    stop_traffic();
+
+    slowest = 1.0e9;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rate = real'(window_words[slice]) * 256.0 / (real'(window_end - window_start) * core_period_ns);
+      $display("slice %0d: %0d words in %0d cycles, %0.2f Gb/s", slice, window_words[slice], window_end - window_start, rate);
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+    $display("FIGURE slice_gbps_min %0.2f", slowest);
+
+    wait_drained(4000, "the workload");
+    check_requests("workload");
+    check_counters("workload");
+  endtask
+
+  // selection-to-pin latency without contention
+
+  task automatic test_latency();
+    int worst;
+    int latency;
+    int voq;
+    logic known;
+    logic [31:0] value;
+    int bench_max [SLICES];
+    int unsigned id;
+    int waited;
+
+    configure(ADDR_LAPSE_PRESCALE, 14);
+    configure(ADDR_LAPSE_LIMIT, 16);
+    fabric_answer = 1'b0;
+    reg_expect(ADDR_LATENCY_MAX, 32'h0, 32'hFFFF_FFFF);
+
+    worst = -1;
+    known = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bench_max[slice] = -1;
+      if (GRANT_TO_SELECT[slice] < 0) begin
+        known = 1'b0;
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        voq = (round * 40 + slice * 4 + 1) % voqs;
+        void'(queue_cell(slice, voq, 2, 0));
+        core_cycles(30);
+        fab_cycles(random_range(0, 3));
+
+        probe_slice = slice;
+        probe_voq = voq;
+        probe_data = grant_word(slice, voq, 704);
+        probe_done = 1'b0;
+        probe_accepted = 1'b0;
+        probe_first_edge = -1;
+        probe_armed = 1'b1;
+        inject_grant(probe_data);
+
+        waited = 0;
+        while (!probe_done && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!probe_done) begin
+          fail($sformatf("slice %0d VOQ %0d: no first word within 300 cycles of its grant", slice, voq));
+        end else if (GRANT_TO_SELECT[slice] >= 0) begin
+          latency = probe_count - GRANT_TO_SELECT[slice];
+          $display("slice %0d: %0d core_clk edges from the grant to the first word, latency %0d", slice, probe_count, latency);
+          if (latency > LATENCY_BOUND) begin
+            fail($sformatf("slice %0d: selection-to-pin latency %0d cycles, bound %0d", slice, latency, LATENCY_BOUND));
+          end
+          if (latency > worst) begin
+            worst = latency;
+          end
+          if (latency > bench_max[slice]) begin
+            bench_max[slice] = latency;
+          end
+        end else begin
+          $display("slice %0d: %0d core_clk edges from the grant to the first word", slice, probe_count);
+        end
+        wait_drained(200, "a latency sample");
+      end
+    end
+
+    if (!known) begin
+      fail("the interface specification gives no grant-to-selection count for some slice, so latency cannot be judged");
+    end else begin
+      $display("FIGURE select_latency_cycles %0d", worst);
+    end
+
+    // the slices' own measurement
+    reg_read(ADDR_LATENCY_MAX, value);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (int'(value[4*slice +: 4]) != SELECT_TO_PIN) begin
+        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, expected %0d", slice, value[4*slice +: 4], SELECT_TO_PIN));
+      end
+      if (known && int'(value[4*slice +: 4]) != bench_max[slice]) begin
+        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, the bench measured %0d", slice, value[4*slice +: 4], bench_max[slice]));
+      end
+    end
+    reg_write(ADDR_LATENCY_MAX, 32'h1234_5678);
+    reg_expect(ADDR_LATENCY_MAX, 32'h0, 32'hFFFF_FFFF);
+
+    // a lapse trim on an idle link
+    leave_bound[0] = ACCEPT_SLACK + lapse_cycles(lapse_ticks()) + LAPSE_SCAN_CYCLES + 4 + LATENCY_BOUND;
+    id = queue_cell(0, 120 % voqs, 3, 7);
+    wait_drained(leave_bound[0] + 200, "the lapse trim");
+    leave_bound[0] = 0;
+    if (expect_count[0][TRIMS] != 1) begin
+      fail($sformatf("slice 0: cell %0d on a VOQ without credit was not trimmed", id));
+    end
+
+    check_requests("latency");
+    check_counters("latency");
+  endtask
+
+  // core_clk reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic response;
+    int first_voq;
+
+    configure(ADDR_QUANTUM, 1024);
+    configure(ADDR_LAPSE_LIMIT, 20);
+    fabric_delay = 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick_voqs(slice, 8);
+      traffic_on[slice] = 1'b1;
+    end
+    core_cycles(600);
+
+    // only the grant offered during the reset reaches a slice before LATENCY_MAX is read
+    fabric_pause = 1'b1;
+    fabric_hold_all = 1'b1;
+    fab_cycles(20);
+    first_voq = traffic_voqs[0][0];
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      begin
+        core_cycles(2);
+        inject_grant(grant_word(0, first_voq, 704));
+        fabric_pause = 1'b0;
+        core_cycles(RESET_GRACE);
+        expect_error(ADDR_ID, 1'b0, 3'd2, "a transfer while core_clk logic is in reset");
+      end
+    join
+    expect_error(ADDR_ID, 1'b0, 3'd2, "a transfer while core_clk logic is clearing");
+
+    wait_status_ready("the core_clk reset");
+    reg_expect(ADDR_QUANTUM, 32'd352, 32'h3FFF);
+    reg_expect(ADDR_LAPSE_LIMIT, 32'd8, 32'h7F);
+    reg_read(ADDR_LATENCY_MAX, value);
+    if ((value & 32'hFFFF_FFF0) != 0 || (value[3:0] != 0 && value[3:0] != 4'(SELECT_TO_PIN))) begin
+      fail($sformatf("LATENCY_MAX reads %h after a core_clk reset with one cell sent since", value));
+    end
+
+    fabric_hold_all = 1'b0;
+    release_held();
+    core_cycles(400);
+    stop_traffic();
+    wait_drained(4000, "the core_clk reset");
+    check_requests("core reset");
+    check_counters("core reset");
+  endtask
+
+  // fab_clk reset alone in mid-traffic
+
+  task automatic test_fab_reset();
+    int empty_voq;
+    int grant_voq;
+    logic response;
+    logic [31:0] value;
+    int waited;
+
+    configure(ADDR_LAPSE_PRESCALE, 62);
+    configure(ADDR_LAPSE_LIMIT, 24);
+    configure(ADDR_QUANTUM, 704);
+    fabric_delay = 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick_voqs(slice, 8);
+      traffic_on[slice] = 1'b1;
+    end
+    core_cycles(500);
+
+    // no request leaves and every grant has landed before the reset
+    req_hold_low = 1'b1;
+    waited = 0;
+    while (grant_queue.size() != 0 && waited < 1000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    fab_cycles(40);
+
+    // an empty VOQ with a request outstanding
+    empty_voq = 0;
+    for (int voq = 0; voq < voqs; voq++) begin
+      logic used;
+      used = 1'b0;
+      foreach (traffic_voqs[3][index]) begin
+        used |= (traffic_voqs[3][index] == voq);
+      end
+      if (!used) begin
+        empty_voq = voq;
+        break;
+      end
+    end
+    grant_voq = (traffic_voqs[5][0] + 1) % voqs;
+    inject_grant(grant_word(3, empty_voq, 64));
+    fab_cycles(60);
+    void'(queue_cell(3, empty_voq, 2, 0));
+    core_cycles(8);
+    wait_lane_empty(lane_of(3, empty_voq), 400, "the VOQ with a request outstanding");
+    fab_cycles(40);
+
+    fork
+      fab_reset_pulse(RESET_CYCLES);
+      begin
+        fab_cycles(2);
+        inject_grant(grant_word(5, grant_voq, 500));
+        fab_cycles(RESET_GRACE);
+        ahb_transfer(ADDR_ID, 1'b0, 32'h0, 3'd2, response, value);
+        if (response) begin
+          fail("an AHB transfer during a fab_clk reset ended with ERROR");
+        end
+      end
+    join
+    // a zero-wait OKAY means the slave was still in reset and took no transfer
+    ahb_transfer(ADDR_QUANTUM, 1'b0, 32'h0, 3'd2, response, value);
+    if (response) begin
+      fail("the first AHB read after a fab_clk reset ended with ERROR");
+    end
+    fab_cycles(4);
+    reg_expect(ADDR_QUANTUM, 32'd704, 32'h3FFF);
+    req_hold_low = 1'b0;
+
+    void'(queue_cell(3, empty_voq, 2, 0));
+    core_cycles(300);
+    stop_traffic();
+    wait_drained(3000, "the fab_clk reset");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_count[slice][TRIMS] != 0) begin
+        fail($sformatf("slice %0d: %0d cells trimmed around a fab_clk reset with the fabric answering every request", slice,
+                       expect_count[slice][TRIMS]));
+      end
+    end
+    check_requests("fab reset");
+    check_counters("fab reset");
+  endtask
+
+  // trims and lapse, late and maximum grants, a full header side queue
+
+  task automatic test_trims();
+    int late_lanes [$];
+    int max_voq;
+    int sat_voq;
+    int credit_voq;
+    int lane;
+    int waited;
+
+    configure(ADDR_LAPSE_PRESCALE, 14);
+    configure(ADDR_LAPSE_LIMIT, 4);
+    fabric_delay = 4;
+    drain_pct[6] = 0;
+
+    // cells on VOQs whose grants come late
+    for (int slice = 0; slice < 4; slice++) begin
+      pick_voqs(slice, 4);
+      foreach (traffic_voqs[slice][index]) begin
+        lane = lane_of(slice, traffic_voqs[slice][index]);
+        deaf[lane] = 1'b1;
+        late_lanes.push_back(lane);
+        for (int count = 0; count < 3; count++) begin
+          void'(queue_cell(slice, traffic_voqs[slice][index], random_range(2, 8), random_range(0, 31)));
+        end
+      end
+    end
+    sat_voq = 45 % voqs;
+    deaf[lane_of(5, sat_voq)] = 1'b1;
+    late_lanes.push_back(lane_of(5, sat_voq));
+    void'(queue_cell(5, sat_voq, 2, 0));
+    void'(queue_cell(5, sat_voq, 4, 9));
+
+    // the largest grant, with the ignored bits set, then one more
+    max_voq = 77 % voqs;
+    inject_grant(grant_word(4, max_voq, 32767) | 32'h001F_8000);
+    fab_cycles(60);
+    inject_grant(grant_word(4, max_voq, 704));
+    fab_cycles(60);
+    expect_send[lane_of(4, max_voq)] = 1'b1;
+    for (int count = 0; count < 3; count++) begin
+      void'(queue_cell(4, max_voq, 8, count));
+    end
+
+    // take every word of link credit on slice 6, then trim more cells than the header side queue holds
+    credit_voq = 200 % voqs;
+    inject_grant(grant_word(6, credit_voq, 1000));
+    fab_cycles(40);
+    void'(queue_cell(6, credit_voq, 8, 0));
+    void'(queue_cell(6, credit_voq, 8, 0));
+    wait_lane_empty(lane_of(6, credit_voq), 600, "the cells that take the link credit");
+    traffic_voqs[6].delete();
+    for (int voq = 0; traffic_voqs[6].size() < 35; voq++) begin
+      if (voq != credit_voq) begin
+        traffic_voqs[6].push_back(voq);
+        deaf[lane_of(6, voq)] = 1'b1;
+      end
+    end
+    header_drop_ok[6] = 1'b1;
+    for (int count = 0; count < 2; count++) begin
+      foreach (traffic_voqs[6][index]) begin
+        void'(queue_cell(6, traffic_voqs[6][index], 2, 0));
+      end
+    end
+    core_cycles(800);
+    reg_expect(ADDR_COUNTERS + 12'(32 * 6 + 4 * TRIMS), 32'd70, 32'hFFFF_FFFF);
+    reg_expect(ADDR_COUNTERS + 12'(32 * 6 + 4 * DROP_HEADER), 32'd70 - HEADER_QUEUE_DEPTH, 32'hFFFF_FFFF);
+    drain_pct[6] = 100;
+
+    // every late VOQ trimmed, then its grants arrive
+    foreach (late_lanes[index]) begin
+      wait_lane_empty(late_lanes[index], 2000, "a VOQ waiting for its lapse");
+    end
+    foreach (late_lanes[index]) begin
+      deaf[late_lanes[index]] = 1'b0;
+    end
+    release_held();
+    fab_cycles(200);
+    inject_grant(grant_word(5, sat_voq, 32767));
+    fab_cycles(60);
+    foreach (late_lanes[index]) begin
+      expect_send[late_lanes[index]] = 1'b1;
+      void'(queue_cell(late_lanes[index] / MAX_VOQS, late_lanes[index] % MAX_VOQS, 2, 0));
+      void'(queue_cell(late_lanes[index] / MAX_VOQS, late_lanes[index] % MAX_VOQS, 3, 5));
+    end
+
+    // whatever slice 6 still holds had its header dropped
+    waited = 0;
+    while (waited < 400) begin
+      @(posedge core_clk);
+      waited = tx_valid[6] ? 0 : waited + 1;
+    end
+    for (int voq = 0; voq < MAX_VOQS; voq++) begin
+      lane = lane_of(6, voq);
+      while (voq_queue[lane].size() != 0) begin
+        cell_t dropped;
+        dropped = cell_table[voq_queue[lane][0]];
+        count_trim(lane, dropped);
+        expect_count[6][DROP_HEADER]++;
+        leave(lane, dropped);
+        cell_table.delete(dropped.id);
+      end
+    end
+    if (expect_count[6][DROP_HEADER] != 70 - HEADER_QUEUE_DEPTH) begin
+      fail($sformatf("slice 6: %0d trimmed cells left no header, expected %0d", expect_count[6][DROP_HEADER], 70 - HEADER_QUEUE_DEPTH));
+    end
+
+    wait_drained(3000, "the trims");
+    check_requests("trims");
+    check_counters("trims");
+  endtask
+
+  // framing, disabled destination, depth limit and a full buffer
+
+  task automatic test_limits();
+    int good_voq;
+    int unsigned id;
+    int limit_voq;
+    int route_voq;
+
+    fabric_delay = 4;
+    good_voq = 9 % voqs;
+    configure(ADDR_DEST_ENABLE, ~(32'h1 << 5));
+
+    // each framing case, followed by a good stored
+    void'(queue_cell(0, good_voq, 3, 4));
+    id = next_id++;
+    for (int index = 0; index < 3; index++) begin
+      queue_word(0, 1'b0, index == 2, 0, good_voq, id, index);
+    end
+    void'(queue_cell(0, good_voq, 2, 0));
+    id = next_id++;
+    queue_word(0, 1'b1, 1'b0, 0, good_voq, id, 0);
+    queue_word(0, 1'b0, 1'b0, 0, good_voq, id, 1);
+    void'(queue_cell(0, good_voq, 4, 0));
+    id = next_id++;
+    queue_word(0, 1'b1, 1'b1, 0, good_voq, id, 0);
+    void'(queue_cell(0, good_voq, 2, 31));
+    id = next_id++;
+    queue_word(0, 1'b1, 1'b0, 3, good_voq, id, 0);
+    void'(queue_cell(0, good_voq, 5, 2));
+    id = next_id++;
+    queue_word(0, 1'b1, 1'b0, 0, good_voq, id, 0);
+    queue_word(0, 1'b0, 1'b0, 1, good_voq, id, 1);
+    void'(queue_cell(0, good_voq, 8, 0));
+    id = next_id++;
+    for (int index = 0; index < 9; index++) begin
+      queue_word(0, index == 0, index == 8, 0, good_voq, id, index);
+    end
+    void'(queue_cell(0, good_voq, 3, 0));
+
+    // a disabled destination
+    for (int count = 0; count < 3; count++) begin
+      route_voq = (voqs > 128) ? ((5 << 3) | count) : ((5 << 2) | count);
+      void'(queue_cell(1, route_voq, 2 + count, 0));
+      route_voq = (voqs > 128) ? ((6 << 3) | count) : ((6 << 2) | count);
+      void'(queue_cell(1, route_voq, 2 + count, 0));
+    end
+    wait_drained(2000, "the framing and route cases");
+    if (expect_count[0][DROP_FRAMING] != 6 || expect_count[1][DROP_ROUTE] != 3) begin
+      fail($sformatf("bench: %0d framing and %0d route drops generated", expect_count[0][DROP_FRAMING], expect_count[1][DROP_ROUTE]));
+    end
+    configure(ADDR_DEST_ENABLE, 32'hFFFF_FFFF);
+
+    // nothing lapses from here on, so a VOQ without grants keeps its cells
+    configure(ADDR_LAPSE_LIMIT, 127);
+    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+    configure(ADDR_DEPTH_LIMIT, 512);
+
+    limit_voq = 33 % voqs;
+    set_deaf(2, limit_voq, 1'b1);
+    lane_frozen[lane_of(2, limit_voq)] = 1'b1;
+    void'(queue_cell(2, limit_voq, 8, 0));
+    void'(queue_cell(2, limit_voq, 8, 0));
+    void'(queue_cell(2, limit_voq, 8, 0));
+    void'(queue_cell(2, limit_voq, 2, 31));
+
+    slice_frozen[3] = 1'b1;
+    for (int voq = 0; voq < voqs; voq++) begin
+      set_deaf(3, voq, 1'b1);
+    end
+    pick_voqs(3, 33);
+    foreach (traffic_voqs[3][index]) begin
+      void'(queue_cell(3, traffic_voqs[3][index], 8, 0));
+    end
+    saw_backpressure[3] = 1'b0;
+    core_cycles(600);
+    if (stored_words[3] != BUFFER_WORDS || !saw_backpressure[3] || drive_queue[3].size() == 0) begin
+      fail($sformatf("slice 3: %0d words stored and rx_ready %s low with no credit, expected a full buffer of %0d words",
+                     stored_words[3], saw_backpressure[3] ? "went" : "never went", BUFFER_WORDS));
+    end
+    if (expect_count[2][DROP_LIMIT] != 2) begin
+      fail($sformatf("bench: %0d depth-limit drops generated", expect_count[2][DROP_LIMIT]));
+    end
+
+    slice_frozen[3] = 1'b0;
+    lane_frozen[lane_of(2, limit_voq)] = 1'b0;
+    for (int voq = 0; voq < MAX_VOQS; voq++) begin
+      set_deaf(2, voq, 1'b0);
+      set_deaf(3, voq, 1'b0);
+    end
+    release_held();
+    wait_drained(4000, "the full buffer");
+    void'(queue_cell(2, limit_voq, 8, 0));
+    void'(queue_cell(2, limit_voq, 8, 0));
+    wait_drained(1000, "the depth limit");
+    check_requests("limits");
+    check_counters("limits");
+  endtask
+
+  // valid and ready on every port, link credit starvation
+
+  task automatic test_backpressure();
+    configure(ADDR_QUANTUM, 704);
+    fabric_delay = 10;
+    grant_chunk = 120 + int'(seed % 200);
+    grant_gap_pct = 40;
+    req_ready_pct = 50;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rx_gap_pct[slice] = 40;
+      drain_pct[slice] = 60;
+      pick_voqs(slice, 12);
+      traffic_on[slice] = 1'b1;
+    end
+    core_cycles(400);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if ((slice + seed) % 2 == 0) begin
+        drain_pct[slice] = 0;
+      end
+    end
+    core_cycles(250);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      drain_pct[slice] = 60;
+    end
+    core_cycles(300);
+    stop_traffic();
+    wait_drained(6000, "the backpressure traffic");
+    check_requests("backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // register block
+
+  task automatic ahb_idle_check(input logic [1:0] htrans, input string what);
+    @(posedge fab_clk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= 12'h00C;
+    ahb_htrans <= htrans;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    repeat (3) begin
+      @(posedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("%s: ahb_hreadyout=%0d ahb_hresp=%0d, expected a zero-wait OKAY", what, ahb_hreadyout, ahb_hresp));
+      end
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    @(posedge fab_clk);
+  endtask
+
+  task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second, output logic [31:0] first_data,
+                               output logic [31:0] second_data);
+    int waited;
+    @(posedge fab_clk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= first;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 400);
+    ahb_haddr <= second;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 400);
+    first_data = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail($sformatf("first of two back-to-back reads at %h ended with ERROR", first));
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 400);
+    second_data = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail($sformatf("second of two back-to-back reads at %h ended with ERROR", second));
+    end
+    if (waited >= 400) begin
+      fail("back-to-back AHB reads never ended");
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [11:0] unmapped [11] = '{12'h00C, 12'h024, 12'h028, 12'h02C, 12'h034, 12'h040, 12'h0FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+    int voq;
+
+    // reset values
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(voqs)}, 32'h000F_01FF);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1);
+    reg_expect(ADDR_LAPSE_PRESCALE, 32'h00FE, 32'hFFFF);
+    reg_expect(ADDR_LAPSE_LIMIT, 32'd8, 32'h7F);
+    reg_expect(ADDR_QUANTUM, 32'd352, 32'h3FFF);
+    reg_expect(ADDR_DEPTH_LIMIT, 32'd8192, 32'h3FFF);
+    reg_expect(ADDR_DEST_ENABLE, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    reg_expect(ADDR_LATENCY_MAX, 32'h0, 32'hFFFF_FFFF);
+    check_counters("after reset");
+
+    // write and read back
+    reg_write(ADDR_LAPSE_PRESCALE, 32'hFFFF_A5C3);
+    reg_expect(ADDR_LAPSE_PRESCALE, 32'hA5C3, 32'hFFFF);
+    reg_write(ADDR_LAPSE_LIMIT, 32'hFFFF_FF55);
+    reg_expect(ADDR_LAPSE_LIMIT, 32'h55, 32'h7F);
+    reg_write(ADDR_DEPTH_LIMIT, 32'hFFFF_D2B4);
+    reg_expect(ADDR_DEPTH_LIMIT, 32'h12B4, 32'h3FFF);
+    reg_write(ADDR_DEST_ENABLE, 32'h5A0F_C3A5);
+    reg_expect(ADDR_DEST_ENABLE, 32'h5A0F_C3A5, 32'hFFFF_FFFF);
+    reg_write(ADDR_QUANTUM, 32'hFFFF_C161);
+    reg_expect(ADDR_QUANTUM, 32'h0161, 32'h3FFF);
+    reg_write(ADDR_QUANTUM, 32'd100);
+    reg_expect(ADDR_QUANTUM, 32'd352, 32'h3FFF);
+    reg_write(ADDR_QUANTUM, 32'd351);
+    reg_expect(ADDR_QUANTUM, 32'd352, 32'h3FFF);
+    reg_write(ADDR_QUANTUM, 32'h3FFF);
+    reg_expect(ADDR_QUANTUM, 32'h3FFF, 32'h3FFF);
+    reg_write(ADDR_LAPSE_LIMIT, 32'h0);
+    reg_read(ADDR_LAPSE_LIMIT, value);
+    if (value[6:0] > 1) begin
+      fail($sformatf("LAPSE_LIMIT written 0 reads %0d", value[6:0]));
+    end
+    reg_write(ADDR_LAPSE_PRESCALE, 32'h00FE);
+    reg_write(ADDR_LAPSE_LIMIT, 32'd8);
+    reg_write(ADDR_QUANTUM, 32'd352);
+    reg_write(ADDR_DEPTH_LIMIT, 32'd8192);
+    reg_write(ADDR_DEST_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DEPTH_LIMIT, 32'd8192, 32'h3FFF);
+
+    // read-only registers keep their values
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_PARAMS, 32'h0);
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_write(ADDR_COUNTERS, 32'hFFFF_FFFF);
+    reg_write(ADDR_COUNTERS + 12'hFC, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(voqs)}, 32'h000F_01FF);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1);
+    reg_expect(ADDR_COUNTERS, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(ADDR_COUNTERS + 12'hFC, 32'h0, 32'hFFFF_FFFF);
+
+    // unmapped addresses, sizes and alignment
+    foreach (unmapped[index]) begin
+      expect_error(unmapped[index], 1'b0, 3'd2, "unmapped");
+      expect_error(unmapped[index], 1'b1, 3'd2, "unmapped");
+    end
+    expect_error(ADDR_ID, 1'b0, 3'd0, "byte");
+    expect_error(ADDR_ID, 1'b0, 3'd1, "halfword");
+    expect_error(ADDR_ID, 1'b0, 3'd3, "doubleword");
+    expect_error(ADDR_QUANTUM, 1'b1, 3'd1, "halfword");
+    expect_error(ADDR_QUANTUM, 1'b1, 3'd0, "byte");
+    expect_error(12'h002, 1'b0, 3'd2, "unaligned");
+    expect_error(12'h019, 1'b1, 3'd2, "unaligned");
+    reg_expect(ADDR_QUANTUM, 32'd352, 32'h3FFF);
+
+    // transfers that are not transfers
+    ahb_idle_check(HTRANS_IDLE, "IDLE");
+    ahb_idle_check(HTRANS_BUSY, "BUSY");
+    @(posedge fab_clk);
+    ahb_hsel <= 1'b0;
+    ahb_haddr <= 12'h00C;
+    ahb_htrans <= HTRANS_NONSEQ;
+    repeat (3) begin
+      @(posedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail("a NONSEQ without ahb_hsel was taken as a transfer");
+      end
+    end
+    ahb_htrans <= HTRANS_IDLE;
+
+    // pipelined reads
+    ahb_read_pair(ADDR_ID, ADDR_QUANTUM, value, other);
+    if (value != ID_VALUE || other[13:0] != 14'd352) begin
+      fail($sformatf("back-to-back reads of ID and QUANTUM return %h and %h", value, other));
+    end
+
+    // LATENCY_MAX fills on a send and clears on a write
+    voq = 17 % voqs;
+    inject_grant(grant_word(2, voq, 704));
+    fab_cycles(40);
+    void'(queue_cell(2, voq, 4, 3));
+    wait_drained(400, "the register run's cell");
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value != (32'(SELECT_TO_PIN) << 8)) begin
+      fail($sformatf("LATENCY_MAX reads %h after one send on slice 2, expected %h", value, 32'(SELECT_TO_PIN) << 8));
+    end
+    reg_write(ADDR_LATENCY_MAX, 32'h0);
+    reg_expect(ADDR_LATENCY_MAX, 32'h0, 32'hFFFF_FFFF);
+    check_requests("registers");
+    check_counters("registers");
+  endtask
+
+  // cases from the design review
+
+  task automatic test_review();
+    int voq;
+    int lane;
+    int covered_voq;
+    int small_voq;
+    int one_voq;
+    int filler_voq;
+
+    // single-class two-word cells at line rate, grants at the full rate
+    fabric_delay = 1;
+    filler_voq = voqs - 1;
+    filler_grant = grant_word(0, filler_voq, 1);
+    filler_on = 1'b1;
+    traffic_voqs[0].delete();
+    for (int destination = 0; destination < 16; destination++) begin
+      traffic_voqs[0].push_back((voqs > 128) ? (destination << 3) : (destination << 2));
+    end
+    traffic_min_words[0] = 2;
+    traffic_max_words[0] = 2;
+    traffic_on[0] = 1'b1;
+    core_cycles(600);
+    start_gapless(0);
+    core_cycles(1000);
+    gapless_on[0] = 1'b0;
+    end_gapless(0, "single-class two-word cells with grants at the full rate");
+    traffic_on[0] = 1'b0;
+    filler_on = 1'b0;
+    wait_drained(2000, "the single-class cells");
+    fabric_delay = 4;
+
+    // back-to-back two- and three-word cells on different VOQs, with a backlog behind a stalled link
+    pick_voqs(1, 8);
+    foreach (traffic_voqs[1][index]) begin
+      inject_grant(grant_word(1, traffic_voqs[1][index], 4096));
+    end
+    // one VOQ whose credit covers one stored
+    covered_voq = 66 % voqs;
+    set_deaf(2, covered_voq, 1'b1);
+    inject_grant(grant_word(2, covered_voq, 10));
+    // two-word cells on one VOQ with ample credit
+    one_voq = 99 % voqs;
+    inject_grant(grant_word(4, one_voq, 20000));
+    fab_cycles(60);
+
+    drain_pct[1] = 0;
+    drain_pct[4] = 0;
+    for (int count = 0; count < 24; count++) begin
+      void'(queue_cell(1, traffic_voqs[1][count % 8], 2 + count % 2, random_range(0, 31)));
+    end
+    for (int count = 0; count < 80; count++) begin
+      void'(queue_cell(4, one_voq, 2, random_range(0, 31)));
+    end
+    void'(queue_cell(2, covered_voq, 3, 0));
+    void'(queue_cell(2, covered_voq, 2, 0));
+
+    // one small stored on an idle VOQ is granted and sent
+    small_voq = 150 % voqs;
+    void'(queue_cell(3, small_voq, 2, 31));
+
+    core_cycles(80);
+    drain_pct[1] = 100;
+    drain_pct[4] = 100;
+    core_cycles(16);
+    fork
+      gapless_until_empty(1, 400, "back-to-back two- and three-word cells on eight VOQs");
+      gapless_until_empty(4, 400, "two-word cells on one VOQ");
+    join
+
+    core_cycles(200);
+    lane = lane_of(2, covered_voq);
+    if (voq_queue[lane].size() != 1) begin
+      fail($sformatf("slice 2 VOQ %0d: %0d of two cells left on 10 bytes of credit, expected one", covered_voq,
+                     2 - voq_queue[lane].size()));
+    end
+    set_deaf(2, covered_voq, 1'b0);
+    release_held();
+    wait_drained(2000, "the review cases");
+    if (expect_count[3][TRIMS] != 0 || expect_count[3][TX_CELLS] != 1) begin
+      fail($sformatf("slice 3: the 33-byte cell on an idle VOQ was %s", expect_count[3][TRIMS] != 0 ? "trimmed" : "not sent"));
+    end
+    check_requests("review");
+    check_counters("review");
+  endtask
+
+  // main
+
+  initial begin : main
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    gnt_valid = 1'b0;
+    gnt_data = 32'h0;
+    req_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'h0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'h0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    random_state = (seed * 32'h9E3779B1) ^ 32'h2545F491;
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+
+    voqs = 256;
+    error_count = 0;
+    first_error = "";
+    core_cycle = 0;
+    fab_cycle = 0;
+    next_id = 1;
+    core_down = 1'b1;
+    fab_down = 1'b1;
+    core_fall_cycle = 0;
+    core_rise_cycle = 0;
+    fab_fall_cycle = 0;
+    fab_rise_cycle = 0;
+    fabric_answer = 1'b1;
+    fabric_hold_all = 1'b0;
+    fabric_pause = 1'b0;
+    fabric_delay = 4;
+    grant_chunk = 32767;
+    grant_gap_pct = 0;
+    filler_on = 1'b0;
+    filler_grant = 32'h0;
+    req_ready_pct = 100;
+    req_hold_low = 1'b0;
+    last_request_fab = 0;
+    probe_armed = 1'b0;
+    probe_accepted = 1'b0;
+    probe_done = 1'b0;
+    probe_data = 32'h0;
+    probe_accept_time = 0.0;
+    probe_first_edge = -1;
+    probe_slice = 0;
+    probe_voq = 0;
+    probe_count = 0;
+    window_on = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rx_valid[slice] = 1'b0;
+      rx_data[slice] = '0;
+      rx_sop[slice] = 1'b0;
+      rx_eop[slice] = 1'b0;
+      rx_empty[slice] = 5'd0;
+      rx_tag[slice] = 16'h0;
+      tx_credit[slice] = 1'b0;
+      drive_word[slice] = '0;
+      rx_gap_pct[slice] = 0;
+      slice_frozen[slice] = 1'b0;
+      saw_backpressure[slice] = 1'b0;
+      traffic_on[slice] = 1'b0;
+      traffic_min_words[slice] = 2;
+      traffic_max_words[slice] = 8;
+      adapter_fill[slice] = 0;
+      adapter_pulses[slice] = 0;
+      adapter_words[slice] = 0;
+      announce_left[slice] = ADAPTER_WORDS;
+      announce_at[slice] = ANNOUNCE_DELAY;
+      drain_pct[slice] = 100;
+      header_drop_ok[slice] = 1'b0;
+      leave_bound[slice] = 0;
+      window_words[slice] = 0;
+      gapless_on[slice] = 1'b0;
+      gapless_idle[slice] = 0;
+      gapless_words[slice] = 0;
+      tx_id[slice] = 0;
+      tx_index[slice] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      deaf[lane] = 1'b0;
+    end
+    core_epoch();
+
+    $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "trims": test_trims();
+      "limits": test_limits();
+      "backpressure": test_backpressure();
+      "ahb": test_ahb();
+      "review": test_review();
+      default: fail($sformatf("no run is named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

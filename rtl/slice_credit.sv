@@ -297,6 +297,7 @@ module slice_credit #(
     .read_en     (credit_read),
     .read_row    (credit_row),
     .forward_row (credit_forward),
+    .next_write_voq (credit_next_voq),
     .write_en    (credit_write),
     .write_voq   (credit_write_voq),
     .write_data  (credit_write_data),
@@ -311,6 +312,7 @@ module slice_credit #(
     .read_en     (head_read),
     .read_row    (head_row),
     .forward_row (head_forward),
+    .next_write_voq (head_next_voq),
     .write_en    (head_write),
     .write_voq   (head_write_voq),
     .write_data  (head_write_data),
@@ -325,6 +327,7 @@ module slice_credit #(
     .read_en     (acc_issue),
     .read_row    (pending_voq[7:2]),
     .forward_row (tail_forward),
+    .next_write_voq (accept_voq),
     .write_en    (tail_write),
     .write_voq   (tail_write_voq),
     .write_data  (tail_write_data),
@@ -339,12 +342,31 @@ module slice_credit #(
     .read_en     (depth_read),
     .read_row    (depth_row),
     .forward_row (depth_forward),
+    .next_write_voq (depth_next_voq),
     .write_en    (depth_write),
     .write_voq   (depth_write_voq),
     .write_data  (depth_write_data),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row)
   );
+
+  // the VOQ that the operation now in its compute stage writes next cycle
+  logic [7:0] credit_next_voq;
+  logic [7:0] head_next_voq;
+  logic [7:0] depth_next_voq;
+
+  assign credit_next_voq = decide ? decide_voq : grant_voq;
+  assign head_next_voq = decide ? decide_voq : accept_voq;
+
+  always_comb begin
+    if (decide) begin
+      depth_next_voq = decide_voq;
+    end else if (accept) begin
+      depth_next_voq = accept_voq;
+    end else begin
+      depth_next_voq = sweep_voq_c;
+    end
+  end
 
   // forwarded lanes of the operation in its compute stage
   logic [1:0]         credit_lane;
@@ -462,18 +484,23 @@ module slice_credit #(
   assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
 
   // next-cell table
-  logic       link_write;
-  logic [7:0] link_row;
+
+  logic [7:0] next_entry;
+  logic       store_link;
+  logic [7:0] store_tail;
 
   slice_credit_next u_next (
     .clk        (core_clk),
     .scan_en    (scan_en),
-    .write_en   (link_write),
-    .write_addr (link_row),
-    .write_data (accept_first),
+    .write_en   (store_link),
+    .write_addr (store_tail),
+    .write_data (store_first),
     .read_addr  (head),
-    .read_data  (next_head)
+    .read_data  (next_entry)
   );
+
+  // the link written by an acceptance in this cycle is not yet in the table
+  assign next_head = (store_link && store_tail == head) ? store_first : next_entry;
 
   // acceptance
   logic               refuse;
@@ -488,8 +515,6 @@ module slice_credit #(
   assign acc_refuse = accept && refuse;
   assign acc_refuse_first = accept_first;
   assign acc_refuse_len = accept_len;
-  assign link_write = accept && !refuse && !was_empty;
-  assign link_row = tail;
 
   assign step_base = excess;
 
@@ -517,10 +542,12 @@ module slice_credit #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       store <= 1'b0;
+      store_link <= 1'b0;
       evt_rx_cell <= 1'b0;
       evt_drop_limit <= 1'b0;
     end else begin
       store <= accept && !refuse;
+      store_link <= accept && !refuse && !was_empty;
       evt_rx_cell <= accept && !refuse;
       evt_drop_limit <= accept && refuse;
     end
@@ -528,6 +555,7 @@ module slice_credit #(
 
   always_ff @(posedge core_clk) begin
     store_head <= was_empty;
+    store_tail <= tail;
     store_voq <= accept_voq;
     store_first <= accept_first;
     store_time <= tick_count;
@@ -568,6 +596,7 @@ module slice_credit #(
   logic [13:0]        sweep_write_depth;
   logic signed [17:0] sweep_write_excess;
   logic [1:0]         sweep_write_quanta;
+  logic               sweep_write_shortfall;
 
   // a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta until it reaches Q
   logic signed [17:0] sweep_excess;
@@ -579,7 +608,7 @@ module slice_credit #(
     if (!core_rst_n) begin
       sweep_write <= 1'b0;
     end else begin
-      sweep_write <= sweep;
+      sweep_write <= sweep && !req_flush;
     end
   end
 
@@ -589,6 +618,7 @@ module slice_credit #(
     sweep_write_depth <= depth;
     sweep_write_excess <= sweep_set ? sweep_excess : step_excess;
     sweep_write_quanta <= sweep_set ? 2'd0 : step_quanta;
+    sweep_write_shortfall <= sweep_shortfall;
   end
 
   always_ff @(posedge core_clk) begin
@@ -604,9 +634,9 @@ module slice_credit #(
       sweep_inflight <= 1'b0;
     end else if (sweep_issue) begin
       sweep_inflight <= 1'b1;
-    end else if (sweep) begin
+    end else if (sweep_write) begin
       sweep_inflight <= 1'b0;
-      if (sweep_shortfall) begin
+      if (sweep_write_shortfall) begin
         sweep_added <= 1'b1;
       end else begin
         sweep_added <= 1'b0;

@@ -8,6 +8,7 @@ module slice_credit_bank #(
   input  logic [ROW_BITS-1:0] read_row,
   output logic [63:0]         forward_row,
 
+  input  logic [7:0]          next_write_voq,
   input  logic                write_en,
   input  logic [7:0]          write_voq,
   input  logic [LANE_BITS-1:0] write_data,
@@ -62,34 +63,33 @@ module slice_credit_bank #(
     );
   end
 
-  // a read misses the writes of its own cycle and of the cycle after it
-  logic                   history_valid;
-  logic [7:0]             history_voq;
-  logic [LANE_BITS-1:0]   history_data;
+  // a read misses the writes of its own cycle and of the cycle after it. Both are matched against the row
+  // in the read cycle, from the VOQ now being written and the VOQ that the operation in its compute stage will
+  // write next, so that only an AND with write_en is left in the forwarding cycle.
+  logic [LANES-1:0]     match_next;
+  logic [LANES-1:0]     match_history;
+  logic [LANE_BITS-1:0] history_data;
 
   always_ff @(posedge clk) begin
-    history_valid <= write_en && !clear_en;
-    history_voq <= write_voq;
     history_data <= write_data;
-  end
-
-  logic [ROW_BITS-1:0]    read_row_q;
-
-  always_ff @(posedge clk) begin
-    if (read_en) begin
-      read_row_q <= read_row;
-    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_forward
     logic [7:0] lane_voq;
 
-    assign lane_voq = 8'({read_row_q, SELECT_BITS'(lane)});
+    assign lane_voq = 8'({read_row, SELECT_BITS'(lane)});
+
+    always_ff @(posedge clk) begin
+      if (read_en) begin
+        match_next[lane] <= next_write_voq == lane_voq;
+        match_history[lane] <= write_en && !clear_en && write_voq == lane_voq;
+      end
+    end
 
     always_comb begin
-      if (write_en && write_voq == lane_voq) begin
+      if (write_en && match_next[lane]) begin
         forward_row[LANE_BITS*lane +: LANE_BITS] = write_data;
-      end else if (history_valid && history_voq == lane_voq) begin
+      end else if (match_history[lane]) begin
         forward_row[LANE_BITS*lane +: LANE_BITS] = history_data;
       end else begin
         forward_row[LANE_BITS*lane +: LANE_BITS] = read_data[LANE_BITS*lane +: LANE_BITS];

@@ -17,7 +17,7 @@ module credit_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("FAIL watchdog");
     $finish;
   end
@@ -159,8 +159,8 @@ module credit_tb;
   int       saturations = 0;
   int       drop_headers = 0;
   int       request_count = 0;
-  logic [7:0] request_voq [64];
-  logic [15:0] request_bytes [64];
+  logic [7:0] request_voq [1024];
+  logic [15:0] request_bytes [1024];
 
   always @(posedge clk) begin
     sel_d1 <= sel_valid;
@@ -266,6 +266,8 @@ module credit_tb;
   int base;
   int sweep_51 = 0;
   int sweep_60 = 0;
+  int restart_0;
+  int restart_1;
   int ready_cycle;
   int start_cycle;
 
@@ -473,6 +475,44 @@ module credit_tb;
       end
     end
     expect_true(sweep_51 == 1 && sweep_60 == 1, "one sweep request each for VOQs 51 and 60");
+    @(negedge clk);
+    req_ready = 1'b0;
+
+    // a second req_flush while the sweep runs starts it again without skipping a VOQ, also when an acceptance
+    // holds off the sweep's first read
+    accept(8'd0, 8'd120, 3'd1, 5'd0);
+    accept(8'd0, 8'd121, 3'd1, 5'd0);
+    accept(8'd0, 8'd122, 3'd1, 5'd0);
+    accept(8'd1, 8'd123, 3'd1, 5'd0);
+    for (int gap = 1; gap <= 8; gap++) begin
+      @(negedge clk);
+      req_ready = 1'b0;
+      req_flush = 1'b1;
+      @(negedge clk);
+      req_flush = 1'b0;
+      idle(gap);
+      req_flush = 1'b1;
+      cell_len[8'(124 + gap)] = 3'd1;
+      cell_empty[8'(124 + gap)] = 5'd0;
+      acc_valid = 1'b1;
+      acc_voq = 8'd2;
+      acc_first = 8'(124 + gap);
+      acc_len = 3'd1;
+      acc_empty = 5'd0;
+      @(negedge clk);
+      req_flush = 1'b0;
+      acc_valid = 1'b0;
+      base = request_count;
+      req_ready = 1'b1;
+      idle(2500);
+      restart_0 = 0;
+      restart_1 = 0;
+      for (int i = base; i < request_count; i++) begin
+        if (request_voq[i] == 8'd0 && request_bytes[i] == 16'd704) restart_0++;
+        if (request_voq[i] == 8'd1 && request_bytes[i] == 16'd704) restart_1++;
+      end
+      expect_true(restart_0 == 1 && restart_1 == 1, $sformatf("sweep restarted after %0d cycles requests once for VOQs 0 and 1", gap));
+    end
     @(negedge clk);
     req_ready = 1'b0;
 

@@ -64,28 +64,34 @@ module slice_bufmgr_walk (
     end
   end
 
-  // one word a cycle along the link table
+  // one word a cycle along the link table; the next cell is loaded in the
+  // cycle of the last word, so the lookup always starts from a register
   logic       busy;
   logic [7:0] walk_addr;
   logic [2:0] walk_left;
-  logic [2:0] left_now;
+  logic       load;
 
-  assign pop = !busy && queue_valid;
-  assign release_word = busy || queue_valid;
-  assign release_addr = busy ? walk_addr : queue_first[pop_ptr[2:0]];
-  assign left_now = busy ? walk_left : queue_len[pop_ptr[2:0]];
+  assign load = queue_valid && (!busy || walk_left == 3'd0);
+  assign pop = load;
+  assign release_word = busy;
+  assign release_addr = walk_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= release_word && (left_now != 3'd0);
+      busy <= load || (busy && walk_left != 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    walk_addr <= link_next;
-    walk_left <= left_now - 3'd1;
+    if (load) begin
+      walk_addr <= queue_first[pop_ptr[2:0]];
+      walk_left <= queue_len[pop_ptr[2:0]];
+    end else begin
+      walk_addr <= link_next;
+      walk_left <= walk_left - 3'd1;
+    end
   end
 
   // hold rx_ready low while refused cells pile up

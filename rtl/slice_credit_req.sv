@@ -100,7 +100,11 @@ module slice_credit_req #(
   );
 
   // the arbiter sees a taken count two cycles late, so a pick waits for the request register to drain
-  assign pick = candidate_valid && !hold && !flush && !take_valid && !req_valid;
+  logic       count_valid;
+  logic [7:0] count_voq;
+  logic [5:0] count;
+
+  assign pick = candidate_valid && !hold && !flush && !take_valid && !count_valid && !req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -118,32 +122,65 @@ module slice_credit_req #(
     take_voq <= candidate;
   end
 
-  // request register
-  logic [5:0]  taken;
+  // count taken in one cycle, multiplied by the quantum in the next
+  logic [5:0] taken;
+
+  assign taken = {1'b0, held[take_voq]} + (merge_take ? {4'd0, add_quanta} : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= take_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_voq <= take_voq;
+    count <= taken;
+  end
+
+  // request register; quanta gained while the request waits are added to it
+  logic [15:0] quantum_two;
+  logic [15:0] quantum_three;
+  logic [15:0] gained;
   logic [19:0] product;
+  logic [16:0] merged_sum;
   logic [15:0] merged;
-  logic [17:0] merged_sum;
   logic        request_load;
   logic        request_clk;
 
-  assign taken = {1'b0, held[take_voq]} + (merge_take ? {4'd0, add_quanta} : 6'd0);
-  assign product = 20'(taken) * 20'(quantum);
-  assign merged_sum = {2'd0, req_bytes} + 18'(add_quanta) * 18'(quantum);
-  assign request_load = take_valid || merge_waiting;
+  always_ff @(posedge clk) begin
+    quantum_two <= {1'b0, quantum, 1'b0};
+    quantum_three <= {1'b0, quantum, 1'b0} + {2'd0, quantum};
+  end
 
   always_comb begin
-    if (take_valid) begin
+    case (add_quanta)
+      2'd1: gained = {2'd0, quantum};
+      2'd2: gained = quantum_two;
+      2'd3: gained = quantum_three;
+      default: gained = 16'd0;
+    endcase
+  end
+
+  assign product = 20'(count) * 20'(quantum);
+  assign merged_sum = {1'b0, req_bytes} + {1'b0, gained};
+  assign request_load = count_valid || merge_waiting;
+
+  always_comb begin
+    if (count_valid) begin
       merged = (product > 20'd65535) ? 16'hffff : product[15:0];
     end else begin
-      merged = (merged_sum > 18'd65535) ? 16'hffff : merged_sum[15:0];
+      merged = merged_sum[16] ? 16'hffff : merged_sum[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       req_valid <= 1'b0;
-    end else if (take_valid) begin
-      req_valid <= taken != 6'd0;
+    end else if (count_valid) begin
+      req_valid <= count != 6'd0;
     end else if (req_ready) begin
       req_valid <= 1'b0;
     end
@@ -157,8 +194,8 @@ module slice_credit_req #(
   );
 
   always_ff @(posedge request_clk) begin
-    if (take_valid) begin
-      req_voq <= take_voq;
+    if (count_valid) begin
+      req_voq <= count_voq;
     end
     req_bytes <= merged;
   end

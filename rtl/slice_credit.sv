@@ -272,6 +272,24 @@ module slice_credit #(
     offset_three <= $signed({2'd0, quantum_three}) - $signed(offset_bytes);
   end
 
+  // the VOQ that the operation now in its compute stage writes next cycle
+  logic [7:0] credit_next_voq;
+  logic [7:0] head_next_voq;
+  logic [7:0] depth_next_voq;
+
+  assign credit_next_voq = decide ? decide_voq : grant_voq;
+  assign head_next_voq = decide ? decide_voq : accept_voq;
+
+  always_comb begin
+    if (decide) begin
+      depth_next_voq = decide_voq;
+    end else if (accept) begin
+      depth_next_voq = accept_voq;
+    end else begin
+      depth_next_voq = sweep_voq_c;
+    end
+  end
+
   // banks
   logic [63:0] credit_forward;
   logic        credit_write;
@@ -349,24 +367,6 @@ module slice_credit #(
     .clear_en    (!sts_ready),
     .clear_row   (clear_row)
   );
-
-  // the VOQ that the operation now in its compute stage writes next cycle
-  logic [7:0] credit_next_voq;
-  logic [7:0] head_next_voq;
-  logic [7:0] depth_next_voq;
-
-  assign credit_next_voq = decide ? decide_voq : grant_voq;
-  assign head_next_voq = decide ? decide_voq : accept_voq;
-
-  always_comb begin
-    if (decide) begin
-      depth_next_voq = decide_voq;
-    end else if (accept) begin
-      depth_next_voq = accept_voq;
-    end else begin
-      depth_next_voq = sweep_voq_c;
-    end
-  end
 
   // forwarded lanes of the operation in its compute stage
   logic [1:0]         credit_lane;
@@ -484,10 +484,17 @@ module slice_credit #(
   assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
 
   // next-cell table
-
-  logic [7:0] next_entry;
-  logic       store_link;
-  logic [7:0] store_tail;
+  logic               store;
+  logic               store_head;
+  logic [7:0]         store_voq;
+  logic [7:0]         store_first;
+  logic [7:0]         store_time;
+  logic [13:0]        store_depth;
+  logic signed [17:0] store_excess;
+  logic [1:0]         store_quanta;
+  logic               store_link;
+  logic [7:0]         store_tail;
+  logic [7:0]         next_entry;
 
   slice_credit_next u_next (
     .clk        (core_clk),
@@ -529,15 +536,6 @@ module slice_credit #(
     .quanta       (step_quanta),
     .shortfall    (step_shortfall)
   );
-
-  logic               store;
-  logic               store_head;
-  logic [7:0]         store_voq;
-  logic [7:0]         store_first;
-  logic [7:0]         store_time;
-  logic [13:0]        store_depth;
-  logic signed [17:0] store_excess;
-  logic [1:0]         store_quanta;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

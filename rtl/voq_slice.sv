@@ -1,5 +1,5 @@
 module voq_slice #(
-  parameter int VOQS = 256
+  parameter int VOQS = voq_pkg::VOQS
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

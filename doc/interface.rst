@@ -112,7 +112,8 @@ A cell has 2 to 8 words. Its byte count is 32 times its length less its
 empty count, so a cell holds 33 to 256 bytes. The tag gives the VOQ. The
 destination is tag[12:8] and the class is tag[2:0]. With VOQS = 256 the VOQ
 number is {tag[12:8], tag[2:0]}. With VOQS = 128 it is {tag[12:8], tag[1:0]}.
-Other tag bits are carried to the fabric link unchanged.
+Other tag bits are carried to the fabric link unchanged. The block is built
+with VOQS = 128, and PARAMS reads it back.
 
 A cell is dropped, and counted once in its slice, in these cases:
 

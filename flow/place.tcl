@@ -12,10 +12,8 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# slew, capacitance and fanout, then setup
+# slew, capacitance and fanout; setup is repaired once the clock tree is built
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
-estimate_parasitics -placement
 
 # legal placement
 detailed_placement

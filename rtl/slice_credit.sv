@@ -413,18 +413,22 @@ module slice_credit #(
   logic        header_link;
   logic [7:0]  next_head;
 
+  // look_len arrives last, so only the link credit compare and the two-word test wait for it
+  logic may_send;
+
   assign look_addr = head;
   assign length = {1'b0, look_len} + 4'd1;
   assign has_cell = depth != 14'd0;
   assign has_credit = balance > 16'sd0;
-  assign link_covers = link_credit >= {4'd0, length};
-  assign send = decide && has_cell && has_credit && link_covers;
+  assign may_send = decide && has_cell && has_credit;
+  assign link_covers = link_credit > {5'd0, look_len};
+  assign send = may_send && link_covers;
   assign trim = decide && has_cell && !has_credit && lapsed_index[decide_voq];
   assign header_link = hdrq_empty && link_credit != 8'd0;
 
   assign res_valid = send || (trim && header_link);
   assign res_words = send ? length : 4'd1;
-  assign dec_next2 = !(send || trim) || look_len == 3'd1;
+  assign dec_next2 = trim ? look_len == 3'd1 : !may_send || !link_covers || look_len == 3'd1;
 
   logic               write_send;
   logic               write_trim;

@@ -60,9 +60,18 @@ module slice_sched #(
     endcase
   end
 
-  // a header slot never follows another, so hdr_avail has a cycle to catch up
+  // a header slot never follows another, so hdr_avail has a cycle to catch up. The link credit is compared
+  // with every possible reservation ahead of res_words, which comes late in the decision cycle.
+  logic [8:0] credit_above;
+  logic       header_credit;
+
+  for (genvar words = 0; words <= 8; words++) begin : gen_above
+    assign credit_above[words] = link_credit > 8'(words);
+  end
+
   assign reserved = res_valid ? res_words : 4'd0;
-  assign header_go = due && hdr_avail && !hdr_slot && link_credit > 8'(reserved);
+  assign header_credit = reserved > 4'd8 ? 1'b0 : credit_above[reserved];
+  assign header_go = due && hdr_avail && !hdr_slot && header_credit;
   assign select_go = due && !header_go && candidate_valid;
 
   always_ff @(posedge core_clk) begin

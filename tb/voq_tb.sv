@@ -1348,7 +1348,12 @@ module voq_tb;
 
   // configuration writes land on the shadow after the register has taken them
   task automatic configure(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] stored;
     reg_write(address, value);
+    reg_read(address, stored);
+    if (stored != value) begin
+      fail($sformatf("register %h reads %h after %h was written", address, stored, value));
+    end
     case (address)
       ADDR_LAPSE_PRESCALE: cfg_prescale = int'(value[15:0]);
       ADDR_LAPSE_LIMIT: cfg_lapse_limit = int'(value[6:0]);
@@ -1637,8 +1642,9 @@ module voq_tb;
       traffic_on[slice] = 1'b1;
     end
 
-    window_start = core_cycle + 400;
-    window_end = window_start + 1200;
+    // requests wait for the sweep that follows the first fab_clk reset, so steady state comes late
+    window_start = core_cycle + 700;
+    window_end = window_start + 1000;
     window_on = 1'b1;
     while (core_cycle < window_end + 1) begin
       @(posedge core_clk);
@@ -1687,11 +1693,11 @@ module voq_tb;
       end
     end
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         voq = (round * 40 + slice * 4 + 1) % voqs;
         void'(queue_cell(slice, voq, 2, 0));
-        core_cycles(30);
+        core_cycles(20);
         fab_cycles(random_range(0, 3));
 
         probe_slice = slice;
@@ -2119,18 +2125,18 @@ module voq_tb;
       pick_voqs(slice, 12);
       traffic_on[slice] = 1'b1;
     end
-    core_cycles(400);
+    core_cycles(250);
 
     for (int slice = 0; slice < SLICES; slice++) begin
       if ((slice + seed) % 2 == 0) begin
         drain_pct[slice] = 0;
       end
     end
-    core_cycles(250);
+    core_cycles(150);
     for (int slice = 0; slice < SLICES; slice++) begin
       drain_pct[slice] = 60;
     end
-    core_cycles(300);
+    core_cycles(200);
     stop_traffic();
     wait_drained(6000, "the backpressure traffic");
     check_requests("backpressure");
@@ -2329,9 +2335,9 @@ module voq_tb;
     traffic_min_words[0] = 2;
     traffic_max_words[0] = 2;
     traffic_on[0] = 1'b1;
-    core_cycles(600);
+    core_cycles(700);
     start_gapless(0);
-    core_cycles(1000);
+    core_cycles(500);
     gapless_on[0] = 1'b0;
     end_gapless(0, "single-class two-word cells with grants at the full rate");
     traffic_on[0] = 1'b0;

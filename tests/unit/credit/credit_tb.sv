@@ -566,6 +566,25 @@ module credit_tb;
     expect_log(base + 4, 8'd70, SEND, 8'd111, "send when it does");
     link_credit = 8'd100;
 
+    // trim with no link credit
+    accept(8'd72, 8'd113, 3'd2, 5'd0);
+    idle(60);
+    for (int i = 0; i < 3; i++) begin
+      @(negedge clk);
+      lapse_tick = 1'b1;
+      @(negedge clk);
+      lapse_tick = 1'b0;
+      idle(20);
+    end
+    idle(130);
+    link_credit = 8'd0;
+    select(8'd72);
+    settle();
+    link_credit = 8'd100;
+    expect_log(base + 5, 8'd72, TRIM, 8'd113, "trim without link credit");
+    expect_true(!log_next2[base + 5] && log_header[base + 5] == 2'b10 && log_reserved[base + 5] == 4'd0,
+                "a three-word trim without link credit queues its header and is not due in two cycles");
+
     $display("credit_tb: %0d errors", errors);
     if (errors == 0) begin
       $display("PASS");

@@ -4,7 +4,7 @@ Schladming-VOQ is the trim-enabled virtual output queue ingress of a
 fabric-access line card chip, implemented on ASAP7 at 1.1 GHz (SS, 0.63 V,
 100 C). Eight identical hardened port slices (voq_slice) sit in a row under
 one top (voq_top). Each slice takes one port's 256-bit cell stream at one word
-per core cycle (281.6 Gb/s), keeps each cell in one of 256 VOQs, and sends it
+per core cycle (281.6 Gb/s), keeps each cell in one of 128 VOQs, and sends it
 on its own credit-based fabric link once the fabric grants credit. A head cell
 that waits too long without credit is trimmed to a one-word header.
 

@@ -567,6 +567,7 @@ module credit_tb;
     link_credit = 8'd100;
 
     // trim with no link credit
+    lapse_limit = 7'd2;
     accept(8'd72, 8'd113, 3'd2, 5'd0);
     idle(60);
     for (int i = 0; i < 3; i++) begin
@@ -584,6 +585,7 @@ module credit_tb;
     expect_log(base + 5, 8'd72, TRIM, 8'd113, "trim without link credit");
     expect_true(!log_next2[base + 5] && log_header[base + 5] == 2'b10 && log_reserved[base + 5] == 4'd0,
                 "a three-word trim without link credit queues its header and is not due in two cycles");
+    lapse_limit = 7'd8;
 
     $display("credit_tb: %0d errors", errors);
     if (errors == 0) begin

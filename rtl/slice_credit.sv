@@ -63,7 +63,6 @@ module slice_credit #(
   output logic            sts_ready
 );
 
-
   localparam int SCAN_ROWS = (VOQS + 3) / 4;
 
   // clearing after reset

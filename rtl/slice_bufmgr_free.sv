@@ -57,24 +57,35 @@ module slice_bufmgr_free (
     end
   end
 
-  // the word taken in this cycle is masked out of its group's next candidate
+  // each group also finds its lowest word without the current candidate, and
+  // the pick chooses between the two, to keep the pick out of the search path
   logic [15:0]      next_valid;
   logic [15:0][3:0] next_candidate;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] bits;
-      logic        seen;
-      bits = free_map[16*g +: 16] & ~found_mask[16*g +: 16];
-      seen = 1'b0;
-      next_candidate[g] = 4'd0;
+      logic [15:0] rest;
+      logic        seen_all;
+      logic        seen_rest;
+      logic [3:0]  first_all;
+      logic [3:0]  first_rest;
+      rest = free_map[16*g +: 16] & ~(16'd1 << candidate[g]);
+      seen_all = 1'b0;
+      seen_rest = 1'b0;
+      first_all = 4'd0;
+      first_rest = 4'd0;
       for (int b = 0; b < 16; b++) begin
-        if (bits[b] && !seen) begin
-          next_candidate[g] = 4'(b);
+        if (free_map[16*g+b] && !seen_all) begin
+          first_all = 4'(b);
         end
-        seen = seen | bits[b];
+        if (rest[b] && !seen_rest) begin
+          first_rest = 4'(b);
+        end
+        seen_all = seen_all | free_map[16*g+b];
+        seen_rest = seen_rest | rest[b];
       end
-      next_valid[g] = seen;
+      next_candidate[g] = group_pick[g] ? first_rest : first_all;
+      next_valid[g] = group_pick[g] ? seen_rest : seen_all;
     end
   end
 

@@ -33,6 +33,6 @@ run path "$root/tests/unit/bufmgr/path_tb.sv" "$rtl/slice_classify.sv" "$rtl"/sl
   "$rtl/slice_hdrq.sv" "$rtl/slice_tx.sv" $models
 run hdrq "$root/tests/unit/hdrq/hdrq_tb.sv" "$rtl/slice_hdrq.sv" $models
 run tx "$root/tests/unit/tx/tx_tb.sv" "$rtl/slice_tx.sv"
-run slice "$root/tests/unit/slice/slice_tb.sv" "$rtl/voq_slice.sv" "$rtl"/slice_*.sv $models
+run slice "$root/tests/unit/slice/slice_tb.sv" "$rtl/voq_pkg.sv" "$rtl/voq_slice.sv" "$rtl"/slice_*.sv $models
 
 exit $status

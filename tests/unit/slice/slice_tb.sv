@@ -261,7 +261,7 @@ module slice_tb;
     // sends: credit first, then short cells over eight VOQs at line rate
     for (int v = 0; v < 8; v++) begin
       request_t one;
-      one.voq = {5'(v / 2), 3'(v % 2)};
+      one.voq = (voq_pkg::VOQS == 256) ? {5'(v / 2), 3'(v % 2)} : {1'b0, 5'(v / 2), 2'(v % 2)};
       one.bytes = 16'd30000;
       requests.push_back(one);
     end

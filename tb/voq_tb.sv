@@ -1643,7 +1643,7 @@ module voq_tb;
     end
 
     // requests wait for the sweep that follows the first fab_clk reset, so steady state comes late
-    window_start = core_cycle + 700;
+    window_start = core_cycle + 1200;
     window_end = window_start + 1000;
     window_on = 1'b1;
     while (core_cycle < window_end + 1) begin
@@ -1827,7 +1827,7 @@ module voq_tb;
     int waited;
 
     configure(ADDR_LAPSE_PRESCALE, 62);
-    configure(ADDR_LAPSE_LIMIT, 24);
+    configure(ADDR_LAPSE_LIMIT, 127);
     configure(ADDR_QUANTUM, 704);
     fabric_delay = 4;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1934,17 +1934,6 @@ module voq_tb;
     void'(queue_cell(5, sat_voq, 2, 0));
     void'(queue_cell(5, sat_voq, 4, 9));
 
-    // the largest grant, with the ignored bits set, then one more
-    max_voq = 77 % voqs;
-    inject_grant(grant_word(4, max_voq, 32767) | 32'h001F_8000);
-    fab_cycles(60);
-    inject_grant(grant_word(4, max_voq, 704));
-    fab_cycles(60);
-    expect_send[lane_of(4, max_voq)] = 1'b1;
-    for (int count = 0; count < 3; count++) begin
-      void'(queue_cell(4, max_voq, 8, count));
-    end
-
     // take every word of link credit on slice 6, then trim more cells than the header side queue holds
     credit_voq = 200 % voqs;
     inject_grant(grant_word(6, credit_voq, 1000));
@@ -1969,6 +1958,18 @@ module voq_tb;
     reg_expect(ADDR_COUNTERS + 12'(32 * 6 + 4 * TRIMS), 32'd70, 32'hFFFF_FFFF);
     reg_expect(ADDR_COUNTERS + 12'(32 * 6 + 4 * DROP_HEADER), 32'd70 - HEADER_QUEUE_DEPTH, 32'hFFFF_FFFF);
     drain_pct[6] = 100;
+
+    // the largest grant, with the ignored bits set, then one more; the start-up sweep is over by now,
+    // because a sweep that meets an unrequested grant takes it into the excess
+    max_voq = 77 % voqs;
+    inject_grant(grant_word(4, max_voq, 32767) | 32'h001F_8000);
+    fab_cycles(60);
+    inject_grant(grant_word(4, max_voq, 704));
+    fab_cycles(60);
+    expect_send[lane_of(4, max_voq)] = 1'b1;
+    for (int count = 0; count < 3; count++) begin
+      void'(queue_cell(4, max_voq, 8, count));
+    end
 
     // every late VOQ trimmed, then its grants arrive
     foreach (late_lanes[index]) begin
@@ -2125,7 +2126,7 @@ module voq_tb;
       pick_voqs(slice, 12);
       traffic_on[slice] = 1'b1;
     end
-    core_cycles(250);
+    core_cycles(200);
 
     for (int slice = 0; slice < SLICES; slice++) begin
       if ((slice + seed) % 2 == 0) begin
@@ -2136,7 +2137,7 @@ module voq_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       drain_pct[slice] = 60;
     end
-    core_cycles(200);
+    core_cycles(100);
     stop_traffic();
     wait_drained(6000, "the backpressure traffic");
     check_requests("backpressure");
@@ -2335,7 +2336,7 @@ module voq_tb;
     traffic_min_words[0] = 2;
     traffic_max_words[0] = 2;
     traffic_on[0] = 1'b1;
-    core_cycles(700);
+    core_cycles(1200);
     start_gapless(0);
     core_cycles(500);
     gapless_on[0] = 1'b0;

@@ -148,7 +148,16 @@ module slice_bufmgr_free (
   assign take_addr = fifo[take_from[3:0]];
   assign held = write_ptr - commit_ptr;
   assign ready_count = write_ptr - take_ptr;
-  assign search = {1'b0, held} + {5'd0, found_valid} < 6'(DEPTH);
+
+  // the space check is registered and assumes a pick in this cycle, so the FIFO
+  // fills to 15 and the pointer arithmetic stays out of the search path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search <= 1'b0;
+    end else begin
+      search <= {1'b0, held} + {5'd0, found_valid} < 6'(DEPTH - 1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (found_valid) begin

@@ -125,16 +125,24 @@ module slice_tb;
     end
   end
 
-  // adapter with room for 16 words
+  // adapter with room for 16 words; credit_hold keeps its credit back
   logic [1:0] credit_delay = '0;
-  int         credit_start = 0;
+  int         credit_owed = 0;
+  bit         credit_hold = 1'b0;
 
   always @(posedge clk) begin
     #0.1;
     credit_delay <= {credit_delay[0], tx_valid};
-    tx_credit <= credit_delay[1] || credit_start > 0;
-    if (!credit_delay[1] && credit_start > 0) begin
-      credit_start <= credit_start - 1;
+    if (credit_hold) begin
+      tx_credit <= 1'b0;
+      credit_owed <= credit_owed + int'(credit_delay[1]);
+    end else if (credit_delay[1]) begin
+      tx_credit <= 1'b1;
+    end else if (credit_owed > 0) begin
+      tx_credit <= 1'b1;
+      credit_owed <= credit_owed - 1;
+    end else begin
+      tx_credit <= 1'b0;
     end
   end
 
@@ -231,6 +239,7 @@ module slice_tb;
   endfunction
 
   int start;
+  int queued_max = 0;
   int tx_words = 0;
   int tx_first = 0;
   int tx_last = 0;
@@ -250,7 +259,7 @@ module slice_tb;
     repeat (20) @(posedge clk);
     #0.05;
     rst_n = 1'b1;
-    credit_start = 16;
+    credit_owed = 16;
     start = cycle;
     while (!sts_ready) begin
       @(posedge clk);
@@ -286,7 +295,7 @@ module slice_tb;
     $display("sent %0d cells, counters rx %0d tx %0d trim %0d, %0d words in %0d cycles at tx",
              cells_out, counts[0], counts[1], counts[2], tx_words, tx_last - tx_first + 1);
 
-    // trims: no grants, fast ticks
+    // trims: no grants, fast ticks; the first six find link credit
     granting = 1'b0;
     tick_period = 4;
     for (int i = 0; i < 6; i++) begin
@@ -298,7 +307,32 @@ module slice_tb;
       $display("FAIL: %0d cells left, %0d trimmed headers", left(), trims_out);
       errors++;
     end
-    $display("trimmed headers %0d, counters trim %0d drop_header %0d", trims_out, counts[2], counts[6]);
+
+    // with the link credit used up, trimmed headers wait in the header side queue
+    credit_hold = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      put_cell({3'd0, 5'd0, 5'd0, 3'd0}, 2, 5'd0);
+    end
+    repeat (40) @(posedge clk);
+    for (int i = 0; i < 5; i++) begin
+      put_cell({3'd0, 5'd9, 5'd0, 3'd3}, 2, 5'd0);
+    end
+    repeat (300) @(posedge clk);
+    #0.05;
+    queued_max = int'(dut.u_hdrq.held);
+    if (trims_out > 7 || queued_max < 3) begin
+      $display("FAIL: %0d trimmed headers without link credit, %0d queued", trims_out - 6, queued_max);
+      errors++;
+    end
+    credit_hold = 1'b0;
+    repeat (200) @(posedge clk);
+    #0.05;
+    if (left() != 0 || trims_out != 11) begin
+      $display("FAIL: %0d cells left, %0d trimmed headers", left(), trims_out);
+      errors++;
+    end
+    $display("trimmed headers %0d (%0d queued at once), counters trim %0d drop_header %0d",
+             trims_out, queued_max, counts[2], counts[6]);
 
     // depth limit: the second cell of a VOQ is refused and its words freed
     depth_limit = 14'd100;
@@ -309,7 +343,7 @@ module slice_tb;
     void'(pending[8'h52].pop_back());
     repeat (600) @(posedge clk);
     #0.05;
-    if (left() != 0 || trims_out != 7 || counts[5] != 1) begin
+    if (left() != 0 || trims_out != 12 || counts[5] != 1) begin
       $display("FAIL: %0d cells left, %0d trimmed headers, %0d refused", left(), trims_out, counts[5]);
       errors++;
     end
@@ -318,7 +352,7 @@ module slice_tb;
       $display("FAIL: payload words lost");
       errors++;
     end
-    if (counts[0] != 207 || counts[1] != 200 || counts[2] != 7) begin
+    if (counts[0] != 221 || counts[1] != 209 || counts[2] != 12) begin
       $display("FAIL: event counts");
       errors++;
     end

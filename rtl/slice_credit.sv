@@ -161,7 +161,7 @@ module slice_credit #(
   logic       scan_issue;
   logic [5:0] scan_row;
 
-  assign scan_issue = sts_ready && !sel_valid;
+  assign scan_issue = sts_ready && !acc_issue;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -174,15 +174,15 @@ module slice_credit #(
   // bank reads
   logic        credit_read;
   logic [5:0]  credit_row;
-  logic        head_read;
-  logic [5:0]  head_row;
+  logic        tail_read;
+  logic [5:0]  tail_row;
   logic        depth_read;
   logic [6:0]  depth_row;
   logic [7:0]  sweep_target;
 
   assign sweep_target = sweep_voq[7:0];
   assign credit_read = sel_valid || sweep_issue || grant_take;
-  assign head_read = sel_valid || scan_issue;
+  assign tail_read = acc_issue || scan_issue;
   assign depth_read = sel_valid || acc_issue || sweep_issue;
 
   always_comb begin
@@ -195,7 +195,7 @@ module slice_credit #(
     end
   end
 
-  assign head_row = sel_valid ? sel_voq[7:2] : scan_row;
+  assign tail_row = acc_issue ? pending_voq[7:2] : scan_row;
 
   always_comb begin
     if (sel_valid) begin
@@ -214,6 +214,7 @@ module slice_credit #(
   logic [7:0]  accept_voq;
   logic [7:0]  accept_first;
   logic [2:0]  accept_len;
+  logic [4:0]  accept_empty;
   logic [8:0]  accept_bytes;
   logic signed [14:0] accept_room;
   logic        grant;
@@ -257,6 +258,7 @@ module slice_credit #(
     accept_voq <= pending_voq;
     accept_first <= pending_first;
     accept_len <= pending_len;
+    accept_empty <= pending_empty;
     accept_bytes <= pending_bytes;
     accept_room <= $signed({1'b0, cfg_depth_limit}) - $signed({6'd0, pending_bytes});
     grant_voq <= gnt_voq;
@@ -298,10 +300,12 @@ module slice_credit #(
   logic        head_write;
   logic [7:0]  head_write_voq;
   logic [15:0] head_write_data;
+  logic [15:0] head_write_bits;
   logic [63:0] tail_forward;
   logic        tail_write;
   logic [7:0]  tail_write_voq;
   logic [15:0] tail_write_data;
+  logic [15:0] tail_write_bits;
   logic [63:0] depth_forward;
   logic        depth_write;
   logic [7:0]  depth_write_voq;
@@ -318,6 +322,7 @@ module slice_credit #(
     .write_en    (credit_write),
     .write_voq   (credit_write_voq),
     .write_data  (credit_write_data),
+    .write_bits  (16'hffff),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -326,13 +331,14 @@ module slice_credit #(
     .ROW_BITS (6)
   ) u_head_bank (
     .clk         (core_clk),
-    .read_en     (head_read),
-    .read_row    (head_row),
+    .read_en     (sel_valid),
+    .read_row    (sel_voq[7:2]),
     .forward_row (head_forward),
     .next_write_voq (head_next_voq),
     .write_en    (head_write),
     .write_voq   (head_write_voq),
     .write_data  (head_write_data),
+    .write_bits  (head_write_bits),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -341,13 +347,14 @@ module slice_credit #(
     .ROW_BITS (6)
   ) u_tail_bank (
     .clk         (core_clk),
-    .read_en     (acc_issue),
-    .read_row    (pending_voq[7:2]),
+    .read_en     (tail_read),
+    .read_row    (tail_row),
     .forward_row (tail_forward),
-    .next_write_voq (accept_voq),
+    .next_write_voq (head_next_voq),
     .write_en    (tail_write),
     .write_voq   (tail_write_voq),
     .write_data  (tail_write_data),
+    .write_bits  (tail_write_bits),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -363,6 +370,7 @@ module slice_credit #(
     .write_en    (depth_write),
     .write_voq   (depth_write_voq),
     .write_data  (depth_write_data),
+    .write_bits  (32'hffff_ffff),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row)
   );
@@ -372,6 +380,8 @@ module slice_credit #(
   logic               depth_lane;
   logic signed [15:0] balance;
   logic [7:0]         head;
+  logic [2:0]         head_len;
+  logic [4:0]         head_empty;
   logic [13:0]        depth;
   logic signed [17:0] excess;
   logic [7:0]         tail;
@@ -398,37 +408,13 @@ module slice_credit #(
 
   assign balance = credit_forward[16*credit_lane +: 16];
   assign head = head_forward[16*decide_voq[1:0] +: 8];
+  assign head_len = head_forward[16*decide_voq[1:0]+8 +: 3];
+  assign head_empty = head_forward[16*decide_voq[1:0]+11 +: 5];
   assign depth = depth_lane ? depth_forward[45:32] : depth_forward[13:0];
   assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
   assign tail = tail_forward[16*accept_voq[1:0] +: 8];
 
   // decision
-  logic [3:0]  length;
-  logic        has_cell;
-  logic        has_credit;
-  logic        link_covers;
-  logic        send;
-  logic        trim;
-  logic        header_link;
-  logic [7:0]  next_head;
-
-  // look_len arrives last, so only the link credit compare and the two-word test wait for it
-  logic may_send;
-
-  assign look_addr = head;
-  assign length = {1'b0, look_len} + 4'd1;
-  assign has_cell = depth != 14'd0;
-  assign has_credit = balance > 16'sd0;
-  assign may_send = decide && has_cell && has_credit;
-  assign link_covers = link_credit > {5'd0, look_len};
-  assign send = may_send && link_covers;
-  assign trim = decide && has_cell && !has_credit && lapsed_index[decide_voq];
-  assign header_link = hdrq_empty && link_credit != 8'd0;
-
-  assign res_valid = send || (trim && header_link);
-  assign res_words = send ? length : 4'd1;
-  assign dec_next2 = trim ? look_len == 3'd1 : !may_send || !link_covers || look_len == 3'd1;
-
   logic               write_send;
   logic               write_trim;
   logic [7:0]         write_voq;
@@ -437,6 +423,33 @@ module slice_credit #(
   logic signed [15:0] write_balance;
   logic [13:0]        write_depth;
   logic signed [17:0] write_excess;
+  logic [3:0]         length;
+  logic               has_cell;
+  logic               has_credit;
+  logic               may_send;
+  logic               link_covers;
+  logic               send;
+  logic               trim;
+  logic               header_link;
+  logic [7:0]         next_head;
+
+  // the head's length and empty count come with its address from the head bank; the cell table is read for
+  // the next head in S+2, as it is written
+
+  assign look_addr = write_next;
+  assign length = {1'b0, head_len} + 4'd1;
+  assign has_cell = depth != 14'd0;
+  assign has_credit = balance > 16'sd0;
+  assign may_send = decide && has_cell && has_credit;
+  assign link_covers = link_credit > {5'd0, head_len};
+  assign send = may_send && link_covers;
+  assign trim = decide && has_cell && !has_credit && lapsed_index[decide_voq];
+  assign header_link = hdrq_empty && link_credit != 8'd0;
+
+  assign res_valid = send || (trim && header_link);
+  assign res_words = send ? length : 4'd1;
+  assign dec_next2 = trim ? head_len == 3'd1 : !may_send || !link_covers || head_len == 3'd1;
+
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -456,8 +469,8 @@ module slice_credit #(
     write_depth <= depth;
     write_excess <= excess;
     dec_head <= head;
-    dec_len <= look_len;
-    dec_empty <= look_empty;
+    dec_len <= head_len;
+    dec_empty <= head_empty;
     if (header_link) begin
       dec_header <= 2'b01;
     end else if (!hdrq_full) begin
@@ -491,6 +504,8 @@ module slice_credit #(
   logic               store_head;
   logic [7:0]         store_voq;
   logic [7:0]         store_first;
+  logic [2:0]         store_len;
+  logic [4:0]         store_empty;
   logic [7:0]         store_time;
   logic [13:0]        store_depth;
   logic signed [17:0] store_excess;
@@ -559,6 +574,8 @@ module slice_credit #(
     store_tail <= tail;
     store_voq <= accept_voq;
     store_first <= accept_first;
+    store_len <= accept_len;
+    store_empty <= accept_empty;
     store_time <= tick_count;
     store_depth <= depth + {5'd0, accept_bytes};
     store_excess <= step_excess;
@@ -661,18 +678,29 @@ module slice_credit #(
 
   always_comb begin
     head_write = write_send || write_trim || (store && store_head);
+    head_write_bits = 16'hffff;
     if (write_send || write_trim) begin
       head_write_voq = write_voq;
-      head_write_data = {write_time, write_next};
+      head_write_data = {look_empty, look_len, write_next};
     end else begin
       head_write_voq = store_voq;
-      head_write_data = {store_time, store_first};
+      head_write_data = {store_empty, store_len, store_first};
     end
   end
 
-  assign tail_write = store;
-  assign tail_write_voq = store_voq;
-  assign tail_write_data = {8'd0, store_first};
+  // the tail bank also holds the head time, written alone by a decision
+  always_comb begin
+    tail_write = write_send || write_trim || store;
+    if (write_send || write_trim) begin
+      tail_write_voq = write_voq;
+      tail_write_data = {write_time, 8'd0};
+      tail_write_bits = 16'hff00;
+    end else begin
+      tail_write_voq = store_voq;
+      tail_write_data = {store_time, store_first};
+      tail_write_bits = store_head ? 16'hffff : 16'h00ff;
+    end
+  end
 
   always_comb begin
     depth_write = write_send || write_trim || store || sweep_write;
@@ -726,7 +754,7 @@ module slice_credit #(
     logic [7:0] age;
 
     assign lane_voq = {scan_row_c, 2'(lane)};
-    assign age = tick_count - head_forward[16*lane+8 +: 8];
+    assign age = tick_count - tail_forward[16*lane+8 +: 8];
     assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit};
   end
 

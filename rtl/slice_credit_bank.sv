@@ -12,6 +12,7 @@ module slice_credit_bank #(
   input  logic                write_en,
   input  logic [7:0]          write_voq,
   input  logic [LANE_BITS-1:0] write_data,
+  input  logic [LANE_BITS-1:0] write_bits,
 
   input  logic                clear_en,
   input  logic [ROW_BITS-1:0] clear_row
@@ -31,7 +32,7 @@ module slice_credit_bank #(
 
   assign write_row = write_voq[7 -: ROW_BITS];
   assign write_lane = write_voq[SELECT_BITS-1:0];
-  assign lane_mask = {{(64 - LANE_BITS){1'b0}}, {LANE_BITS{1'b1}}} << (LANE_BITS * write_lane);
+  assign lane_mask = {{(64 - LANE_BITS){1'b0}}, write_bits} << (LANE_BITS * write_lane);
 
   // clearing owns the write port until every row is written
   assign macro_write = clear_en || write_en;
@@ -69,13 +70,17 @@ module slice_credit_bank #(
   logic [LANES-1:0]     match_next;
   logic [LANES-1:0]     match_history;
   logic [LANE_BITS-1:0] history_data;
+  logic [LANE_BITS-1:0] history_bits;
 
   always_ff @(posedge clk) begin
     history_data <= write_data;
+    history_bits <= write_bits;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_forward
-    logic [7:0] lane_voq;
+    logic [7:0]           lane_voq;
+    logic [LANE_BITS-1:0] stored;
+    logic [LANE_BITS-1:0] after_history;
 
     assign lane_voq = 8'({read_row, SELECT_BITS'(lane)});
 
@@ -86,13 +91,14 @@ module slice_credit_bank #(
       end
     end
 
+    assign stored = read_data[LANE_BITS*lane +: LANE_BITS];
+    assign after_history = match_history[lane] ? (history_data & history_bits) | (stored & ~history_bits) : stored;
+
     always_comb begin
       if (write_en && match_next[lane]) begin
-        forward_row[LANE_BITS*lane +: LANE_BITS] = write_data;
-      end else if (match_history[lane]) begin
-        forward_row[LANE_BITS*lane +: LANE_BITS] = history_data;
+        forward_row[LANE_BITS*lane +: LANE_BITS] = (write_data & write_bits) | (after_history & ~write_bits);
       end else begin
-        forward_row[LANE_BITS*lane +: LANE_BITS] = read_data[LANE_BITS*lane +: LANE_BITS];
+        forward_row[LANE_BITS*lane +: LANE_BITS] = after_history;
       end
     end
   end

@@ -142,8 +142,8 @@ module soak_tb;
           automatic int first = cells[v][0];
           automatic int bytes = bytes_of(first);
           automatic logic covers = int'(link_credit) >= cell_len[first] + 1;
-          if (look_addr != 8'(first)) begin
-            $display("FAIL head of VOQ %0d is %0d, expected %0d", decide_voq, look_addr, first);
+          if (dut.head != 8'(first)) begin
+            $display("FAIL head of VOQ %0d is %0d, expected %0d", decide_voq, dut.head, first);
             errors++;
           end
           if (balance[v] > 0) begin

@@ -148,6 +148,7 @@ module voq_tb;
   localparam int GRANT_PATH_MAX = 96;
   localparam int READY_SLACK = 24;
   localparam int CONFIG_SETTLE = 20;
+  localparam int SWEEP_CYCLES = 1024;
   localparam real WATCHDOG_NS = 60000.0;
 
   // clocks
@@ -367,6 +368,7 @@ module voq_tb;
   longint core_rise_cycle;
   longint fab_fall_cycle;
   longint fab_rise_cycle;
+  longint fab_rise_core;
 
   // port cell drivers and framing
   rx_word_t drive_queue [SLICES][$];
@@ -968,8 +970,12 @@ module voq_tb;
     held_grants = kept;
   endfunction
 
+  // a sweep that meets an unrequested grant takes it into the excess, so such a VOQ is judged loosely
   function automatic void inject_grant(logic [31:0] data);
     pending_grant_t entry;
+    if (core_cycle < fab_rise_core + SWEEP_CYCLES) begin
+      req_exact[lane_of(int'(data[31:29]), int'(data[28:21]))] = 1'b0;
+    end
     entry.due = 0;
     entry.data = data;
     grant_queue.push_back(entry);
@@ -1393,6 +1399,7 @@ module voq_tb;
     fab_epoch();
     fab_down = 1'b0;
     fab_rise_cycle = fab_cycle;
+    fab_rise_core = core_cycle;
   endtask
 
   task automatic wait_ready(input string when);
@@ -1433,6 +1440,7 @@ module voq_tb;
     fab_rst_n <= 1'b1;
     fab_down = 1'b0;
     fab_rise_cycle = fab_cycle;
+    fab_rise_core = core_cycle;
     core_rst_n <= 1'b1;
     core_epoch();
     core_down = 1'b0;
@@ -1959,8 +1967,7 @@ module voq_tb;
     reg_expect(ADDR_COUNTERS + 12'(32 * 6 + 4 * DROP_HEADER), 32'd70 - HEADER_QUEUE_DEPTH, 32'hFFFF_FFFF);
     drain_pct[6] = 100;
 
-    // the largest grant, with the ignored bits set, then one more; the start-up sweep is over by now,
-    // because a sweep that meets an unrequested grant takes it into the excess
+    // the largest grant, with the ignored bits set, then one more
     max_voq = 77 % voqs;
     inject_grant(grant_word(4, max_voq, 32767) | 32'h001F_8000);
     fab_cycles(60);
@@ -2438,6 +2445,7 @@ module voq_tb;
     core_rise_cycle = 0;
     fab_fall_cycle = 0;
     fab_rise_cycle = 0;
+    fab_rise_core = 0;
     fabric_answer = 1'b1;
     fabric_hold_all = 1'b0;
     fabric_pause = 1'b0;

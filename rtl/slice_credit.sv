@@ -273,22 +273,66 @@ module slice_credit #(
     offset_three <= $signed({2'd0, quantum_three}) - $signed(offset_bytes);
   end
 
+  // write stage registers
+  logic               write_send;
+  logic               write_trim;
+  logic [7:0]         write_voq;
+  logic [7:0]         write_next;
+  logic [7:0]         write_time;
+  logic signed [15:0] write_balance;
+  logic [13:0]        write_depth;
+  logic signed [17:0] write_excess;
+  logic               store;
+  logic               store_head;
+  logic [7:0]         store_voq;
+  logic [7:0]         store_first;
+  logic [2:0]         store_len;
+  logic [4:0]         store_empty;
+  logic [7:0]         store_time;
+  logic [13:0]        store_depth;
+  logic signed [17:0] store_excess;
+  logic [1:0]         store_quanta;
+  logic               store_link;
+  logic [7:0]         store_tail;
+  logic               grant_write;
+  logic [7:0]         grant_write_voq;
+  logic signed [15:0] grant_write_balance;
+  logic               sweep_write;
+  logic               sweep_write_set;
+  logic [7:0]         sweep_write_voq;
+  logic [13:0]        sweep_write_depth;
+  logic signed [17:0] sweep_write_excess;
+  logic [1:0]         sweep_write_quanta;
+  logic               sweep_write_shortfall;
+  logic [31:0]        depth_store_data;
+
+  assign depth_store_data = store ? {store_excess, store_depth} : {sweep_write_excess, sweep_write_depth};
+
   // the VOQ that the operation now in its compute stage writes next cycle
   logic [7:0] credit_next_voq;
   logic [7:0] head_next_voq;
   logic [7:0] depth_next_voq;
 
-  assign credit_next_voq = decide ? decide_voq : grant_voq;
-  assign head_next_voq = decide ? decide_voq : accept_voq;
+  logic [7:0] tail_next_voq;
 
-  always_comb begin
-    if (decide) begin
-      depth_next_voq = decide_voq;
-    end else if (accept) begin
-      depth_next_voq = accept_voq;
-    end else begin
-      depth_next_voq = sweep_voq_c;
-    end
+  assign credit_next_voq = grant_voq;
+  assign head_next_voq = accept_voq;
+  assign tail_next_voq = decide ? decide_voq : accept_voq;
+  assign depth_next_voq = accept ? accept_voq : sweep_voq_c;
+
+  // a decision's charge is formed in its write cycle (S+2) and reaches a grant, acceptance or sweep that read
+  // in S+1 past the banks, so that it never lies on the path of the next decision
+  logic [7:0] credit_reader;
+  logic [7:0] depth_reader;
+  logic       charge_credit_match;
+  logic       charge_depth_match;
+
+  assign credit_reader = sweep_issue ? sweep_target : gnt_voq;
+  assign depth_reader = acc_issue ? pending_voq : sweep_target;
+
+  always_ff @(posedge core_clk) begin
+    charge_credit_match <= decide && decide_voq == credit_reader;
+    charge_depth_match <= decide && decide_voq == depth_reader;
   end
 
   // banks
@@ -323,6 +367,8 @@ module slice_credit #(
     .write_voq   (credit_write_voq),
     .write_data  (credit_write_data),
     .write_bits  (16'hffff),
+    .forward_en  (grant_write),
+    .forward_data (grant_write_balance),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -339,6 +385,8 @@ module slice_credit #(
     .write_voq   (head_write_voq),
     .write_data  (head_write_data),
     .write_bits  (head_write_bits),
+    .forward_en  (store && store_head),
+    .forward_data ({store_empty, store_len, store_first}),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -350,11 +398,13 @@ module slice_credit #(
     .read_en     (tail_read),
     .read_row    (tail_row),
     .forward_row (tail_forward),
-    .next_write_voq (head_next_voq),
+    .next_write_voq (tail_next_voq),
     .write_en    (tail_write),
     .write_voq   (tail_write_voq),
     .write_data  (tail_write_data),
     .write_bits  (tail_write_bits),
+    .forward_en  (tail_write),
+    .forward_data (tail_write_data),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row[5:0])
   );
@@ -371,6 +421,8 @@ module slice_credit #(
     .write_voq   (depth_write_voq),
     .write_data  (depth_write_data),
     .write_bits  (32'hffff_ffff),
+    .forward_en  (store || sweep_write),
+    .forward_data (depth_store_data),
     .clear_en    (!sts_ready),
     .clear_row   (clear_row)
   );
@@ -414,15 +466,31 @@ module slice_credit #(
   assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
   assign tail = tail_forward[16*accept_voq[1:0] +: 8];
 
+  // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
+  logic [7:0]         charge_less_one;
+  logic signed [15:0] charged_balance;
+  logic [13:0]        charged_depth;
+  logic signed [17:0] charged_excess;
+
+  assign charge_less_one = {dec_len, ~dec_empty};
+  assign charged_balance = write_balance + $signed(~{8'd0, charge_less_one});
+  assign charged_depth = write_depth + ~{6'd0, charge_less_one};
+  assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
+
+  // grants, acceptances and sweeps also see a charge being written in this cycle
+  logic signed [15:0] balance_now;
+  logic [13:0]        depth_now;
+  logic signed [17:0] excess_now;
+  logic               charge_credit;
+  logic               charge_depth;
+
+  assign charge_credit = write_send && charge_credit_match;
+  assign charge_depth = (write_send || write_trim) && charge_depth_match;
+  assign balance_now = charge_credit ? charged_balance : balance;
+  assign depth_now = charge_depth ? charged_depth : depth;
+  assign excess_now = charge_depth ? charged_excess : excess;
+
   // decision
-  logic               write_send;
-  logic               write_trim;
-  logic [7:0]         write_voq;
-  logic [7:0]         write_next;
-  logic [7:0]         write_time;
-  logic signed [15:0] write_balance;
-  logic [13:0]        write_depth;
-  logic signed [17:0] write_excess;
   logic [3:0]         length;
   logic               has_cell;
   logic               has_credit;
@@ -488,30 +556,7 @@ module slice_credit #(
   assign evt_trim = write_trim;
   assign evt_drop_header = write_trim && dec_header == 2'b00;
 
-  // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
-  logic [7:0]         charge_less_one;
-  logic signed [15:0] charged_balance;
-  logic [13:0]        charged_depth;
-  logic signed [17:0] charged_excess;
-
-  assign charge_less_one = {dec_len, ~dec_empty};
-  assign charged_balance = write_balance + $signed(~{8'd0, charge_less_one});
-  assign charged_depth = write_depth + ~{6'd0, charge_less_one};
-  assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
-
   // next-cell table
-  logic               store;
-  logic               store_head;
-  logic [7:0]         store_voq;
-  logic [7:0]         store_first;
-  logic [2:0]         store_len;
-  logic [4:0]         store_empty;
-  logic [7:0]         store_time;
-  logic [13:0]        store_depth;
-  logic signed [17:0] store_excess;
-  logic [1:0]         store_quanta;
-  logic               store_link;
-  logic [7:0]         store_tail;
   logic [7:0]         next_entry;
 
   slice_credit_next u_next (
@@ -535,13 +580,13 @@ module slice_credit #(
   logic signed [17:0] step_excess;
   logic [1:0]         step_quanta;
 
-  assign refuse = $signed({1'b0, depth}) > accept_room;
-  assign was_empty = depth == 14'd0;
+  assign refuse = $signed({1'b0, depth_now}) > accept_room;
+  assign was_empty = depth_now == 14'd0;
   assign acc_refuse = accept && refuse;
   assign acc_refuse_first = accept_first;
   assign acc_refuse_len = accept_len;
 
-  assign step_base = excess;
+  assign step_base = excess_now;
 
   slice_credit_step u_step (
     .base         (step_base),
@@ -577,7 +622,7 @@ module slice_credit #(
     store_len <= accept_len;
     store_empty <= accept_empty;
     store_time <= tick_count;
-    store_depth <= depth + {5'd0, accept_bytes};
+    store_depth <= depth_now + {5'd0, accept_bytes};
     store_excess <= step_excess;
     store_quanta <= step_quanta;
   end
@@ -585,11 +630,8 @@ module slice_credit #(
   // grant
   logic signed [16:0] granted;
   logic               saturate;
-  logic               grant_write;
-  logic [7:0]         grant_write_voq;
-  logic signed [15:0] grant_write_balance;
 
-  assign granted = 17'(balance) + $signed({2'd0, grant_bytes});
+  assign granted = 17'(balance_now) + $signed({2'd0, grant_bytes});
   assign saturate = granted > 17'sd32767;
 
   always_ff @(posedge core_clk) begin
@@ -608,19 +650,12 @@ module slice_credit #(
   end
 
   // sweep step
-  logic               sweep_write;
-  logic               sweep_write_set;
-  logic [7:0]         sweep_write_voq;
-  logic [13:0]        sweep_write_depth;
-  logic signed [17:0] sweep_write_excess;
-  logic [1:0]         sweep_write_quanta;
-  logic               sweep_write_shortfall;
 
   // a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta until it reaches Q
   logic signed [17:0] sweep_excess;
 
-  assign sweep_excess = 18'(balance) - $signed({4'd0, depth});
-  assign sweep_shortfall = sweep_set ? depth != 14'd0 : step_shortfall;
+  assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});
+  assign sweep_shortfall = sweep_set ? depth_now != 14'd0 : step_shortfall;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -633,7 +668,7 @@ module slice_credit #(
   always_ff @(posedge core_clk) begin
     sweep_write_set <= sweep_set;
     sweep_write_voq <= sweep_voq_c;
-    sweep_write_depth <= depth;
+    sweep_write_depth <= depth_now;
     sweep_write_excess <= sweep_set ? sweep_excess : step_excess;
     sweep_write_quanta <= sweep_set ? 2'd0 : step_quanta;
     sweep_write_shortfall <= sweep_shortfall;

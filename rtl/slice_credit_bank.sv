@@ -13,6 +13,8 @@ module slice_credit_bank #(
   input  logic [7:0]          write_voq,
   input  logic [LANE_BITS-1:0] write_data,
   input  logic [LANE_BITS-1:0] write_bits,
+  input  logic                forward_en,
+  input  logic [LANE_BITS-1:0] forward_data,
 
   input  logic                clear_en,
   input  logic [ROW_BITS-1:0] clear_row
@@ -66,7 +68,8 @@ module slice_credit_bank #(
 
   // a read misses the writes of its own cycle and of the cycle after it. Both are matched against the row
   // in the read cycle, from the VOQ now being written and the VOQ that the operation in its compute stage will
-  // write next, so that only an AND with write_en is left in the forwarding cycle.
+  // write next, so that only an AND with forward_en is left in the forwarding cycle. A write whose data is
+  // formed in its own cycle is left out of forward_en and forwarded by the parent to the readers that need it.
   logic [LANES-1:0]     match_next;
   logic [LANES-1:0]     match_history;
   logic [LANE_BITS-1:0] history_data;
@@ -95,8 +98,8 @@ module slice_credit_bank #(
     assign after_history = match_history[lane] ? (history_data & history_bits) | (stored & ~history_bits) : stored;
 
     always_comb begin
-      if (write_en && match_next[lane]) begin
-        forward_row[LANE_BITS*lane +: LANE_BITS] = (write_data & write_bits) | (after_history & ~write_bits);
+      if (forward_en && match_next[lane]) begin
+        forward_row[LANE_BITS*lane +: LANE_BITS] = (forward_data & write_bits) | (after_history & ~write_bits);
       end else begin
         forward_row[LANE_BITS*lane +: LANE_BITS] = after_history;
       end

@@ -208,23 +208,23 @@ module slice_credit #(
   end
 
   // compute stage registers
-  logic        decide;
-  logic [7:0]  decide_voq;
-  logic        accept;
-  logic [7:0]  accept_voq;
-  logic [7:0]  accept_first;
-  logic [2:0]  accept_len;
-  logic [4:0]  accept_empty;
-  logic [8:0]  accept_bytes;
+  logic               decide;
+  logic [7:0]         decide_voq;
+  logic               accept;
+  logic [7:0]         accept_voq;
+  logic [7:0]         accept_first;
+  logic [2:0]         accept_len;
+  logic [4:0]         accept_empty;
+  logic [8:0]         accept_bytes;
   logic signed [14:0] accept_room;
-  logic        grant;
-  logic [7:0]  grant_voq;
-  logic [14:0] grant_bytes;
-  logic        sweep;
-  logic [7:0]  sweep_voq_c;
-  logic        sweep_set;
-  logic        scan;
-  logic [5:0]  scan_row_c;
+  logic               grant;
+  logic [7:0]         grant_voq;
+  logic [14:0]        grant_bytes;
+  logic               sweep;
+  logic [7:0]         visit_voq;
+  logic               sweep_set;
+  logic               scan;
+  logic [5:0]         scanned_row;
   logic signed [17:0] offset_below;
   logic signed [17:0] offset_zero;
   logic signed [17:0] offset_one;
@@ -263,8 +263,8 @@ module slice_credit #(
     accept_room <= $signed({1'b0, cfg_depth_limit}) - $signed({6'd0, pending_bytes});
     grant_voq <= gnt_voq;
     grant_bytes <= gnt_bytes;
-    sweep_voq_c <= sweep_target;
-    scan_row_c <= scan_row;
+    visit_voq <= sweep_target;
+    scanned_row <= scan_row;
     sweep_set <= !sweep_added;
     offset_below <= -$signed({4'd0, cfg_quantum}) - $signed(offset_bytes);
     offset_zero <= -$signed(offset_bytes);
@@ -312,13 +312,12 @@ module slice_credit #(
   logic [7:0] credit_next_voq;
   logic [7:0] head_next_voq;
   logic [7:0] depth_next_voq;
-
   logic [7:0] tail_next_voq;
 
   assign credit_next_voq = grant_voq;
   assign head_next_voq = accept_voq;
   assign tail_next_voq = decide ? decide_voq : accept_voq;
-  assign depth_next_voq = accept ? accept_voq : sweep_voq_c;
+  assign depth_next_voq = accept ? accept_voq : visit_voq;
 
   // a decision's charge is formed in its write cycle (S+2) and reaches a grant, acceptance or sweep that read
   // in S+1 past the banks, so that it never lies on the path of the next decision
@@ -358,73 +357,73 @@ module slice_credit #(
   slice_credit_bank #(
     .ROW_BITS (6)
   ) u_credit_bank (
-    .clk         (core_clk),
-    .read_en     (credit_read),
-    .read_row    (credit_row),
-    .forward_row (credit_forward),
+    .clk            (core_clk),
+    .read_en        (credit_read),
+    .read_row       (credit_row),
+    .forward_row    (credit_forward),
     .next_write_voq (credit_next_voq),
-    .write_en    (credit_write),
-    .write_voq   (credit_write_voq),
-    .write_data  (credit_write_data),
-    .write_bits  (16'hffff),
-    .forward_en  (grant_write),
-    .forward_data (grant_write_balance),
-    .clear_en    (!sts_ready),
-    .clear_row   (clear_row[5:0])
+    .write_en       (credit_write),
+    .write_voq      (credit_write_voq),
+    .write_data     (credit_write_data),
+    .write_bits     (16'hffff),
+    .forward_en     (grant_write),
+    .forward_data   (grant_write_balance),
+    .clear_en       (!sts_ready),
+    .clear_row      (clear_row[5:0])
   );
 
   slice_credit_bank #(
     .ROW_BITS (6)
   ) u_head_bank (
-    .clk         (core_clk),
-    .read_en     (sel_valid),
-    .read_row    (sel_voq[7:2]),
-    .forward_row (head_forward),
+    .clk            (core_clk),
+    .read_en        (sel_valid),
+    .read_row       (sel_voq[7:2]),
+    .forward_row    (head_forward),
     .next_write_voq (head_next_voq),
-    .write_en    (head_write),
-    .write_voq   (head_write_voq),
-    .write_data  (head_write_data),
-    .write_bits  (head_write_bits),
-    .forward_en  (store && store_head),
-    .forward_data ({store_empty, store_len, store_first}),
-    .clear_en    (!sts_ready),
-    .clear_row   (clear_row[5:0])
+    .write_en       (head_write),
+    .write_voq      (head_write_voq),
+    .write_data     (head_write_data),
+    .write_bits     (head_write_bits),
+    .forward_en     (store && store_head),
+    .forward_data   ({store_empty, store_len, store_first}),
+    .clear_en       (!sts_ready),
+    .clear_row      (clear_row[5:0])
   );
 
   slice_credit_bank #(
     .ROW_BITS (6)
   ) u_tail_bank (
-    .clk         (core_clk),
-    .read_en     (tail_read),
-    .read_row    (tail_row),
-    .forward_row (tail_forward),
+    .clk            (core_clk),
+    .read_en        (tail_read),
+    .read_row       (tail_row),
+    .forward_row    (tail_forward),
     .next_write_voq (tail_next_voq),
-    .write_en    (tail_write),
-    .write_voq   (tail_write_voq),
-    .write_data  (tail_write_data),
-    .write_bits  (tail_write_bits),
-    .forward_en  (tail_write),
-    .forward_data (tail_write_data),
-    .clear_en    (!sts_ready),
-    .clear_row   (clear_row[5:0])
+    .write_en       (tail_write),
+    .write_voq      (tail_write_voq),
+    .write_data     (tail_write_data),
+    .write_bits     (tail_write_bits),
+    .forward_en     (tail_write),
+    .forward_data   (tail_write_data),
+    .clear_en       (!sts_ready),
+    .clear_row      (clear_row[5:0])
   );
 
   slice_credit_bank #(
     .ROW_BITS (7)
   ) u_depth_bank (
-    .clk         (core_clk),
-    .read_en     (depth_read),
-    .read_row    (depth_row),
-    .forward_row (depth_forward),
+    .clk            (core_clk),
+    .read_en        (depth_read),
+    .read_row       (depth_row),
+    .forward_row    (depth_forward),
     .next_write_voq (depth_next_voq),
-    .write_en    (depth_write),
-    .write_voq   (depth_write_voq),
-    .write_data  (depth_write_data),
-    .write_bits  (32'hffff_ffff),
-    .forward_en  (store || sweep_write),
-    .forward_data (depth_store_data),
-    .clear_en    (!sts_ready),
-    .clear_row   (clear_row)
+    .write_en       (depth_write),
+    .write_voq      (depth_write_voq),
+    .write_data     (depth_write_data),
+    .write_bits     (32'hffff_ffff),
+    .forward_en     (store || sweep_write),
+    .forward_data   (depth_store_data),
+    .clear_en       (!sts_ready),
+    .clear_row      (clear_row)
   );
 
   // forwarded lanes of the operation in its compute stage
@@ -442,7 +441,7 @@ module slice_credit #(
     if (decide) begin
       credit_lane = decide_voq[1:0];
     end else if (sweep) begin
-      credit_lane = sweep_voq_c[1:0];
+      credit_lane = visit_voq[1:0];
     end else begin
       credit_lane = grant_voq[1:0];
     end
@@ -454,7 +453,7 @@ module slice_credit #(
     end else if (accept) begin
       depth_lane = accept_voq[0];
     end else begin
-      depth_lane = sweep_voq_c[0];
+      depth_lane = visit_voq[0];
     end
   end
 
@@ -667,7 +666,7 @@ module slice_credit #(
 
   always_ff @(posedge core_clk) begin
     sweep_write_set <= sweep_set;
-    sweep_write_voq <= sweep_voq_c;
+    sweep_write_voq <= visit_voq;
     sweep_write_depth <= depth_now;
     sweep_write_excess <= sweep_set ? sweep_excess : step_excess;
     sweep_write_quanta <= sweep_set ? 2'd0 : step_quanta;
@@ -765,20 +764,22 @@ module slice_credit #(
   slice_credit_req #(
     .VOQS (VOQS)
   ) u_req (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .quantum    (cfg_quantum),
-    .flush      (req_flush),
-    .hold       (sweep_active),
-    .add_valid  (add_valid),
-    .add_set    (add_set),
-    .add_voq    (add_voq),
-    .add_quanta (add_quanta),
-    .req_valid  (req_valid),
-    .req_ready  (req_ready),
-    .req_voq    (req_voq),
-    .req_bytes  (req_bytes)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .quantum       (cfg_quantum),
+    .quantum_two   (quantum_two),
+    .quantum_three (quantum_three),
+    .flush         (req_flush),
+    .hold          (sweep_active),
+    .add_valid     (add_valid),
+    .add_set       (add_set),
+    .add_voq       (add_voq),
+    .add_quanta    (add_quanta),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_voq       (req_voq),
+    .req_bytes     (req_bytes)
   );
 
   // lapse scan compare
@@ -788,7 +789,7 @@ module slice_credit #(
     logic [7:0] lane_voq;
     logic [7:0] age;
 
-    assign lane_voq = {scan_row_c, 2'(lane)};
+    assign lane_voq = {scanned_row, 2'(lane)};
     assign age = tick_count - tail_forward[16*lane+8 +: 8];
     assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit};
   end
@@ -810,7 +811,7 @@ module slice_credit #(
     assign decision_here = (write_send || write_trim) && write_voq == 8'(voq);
     assign accept_here = accept && !refuse && accept_voq == 8'(voq);
     assign grant_here = grant && grant_voq == 8'(voq);
-    assign scan_here = scan_lapsed[voq % 4] && scan_row_c == 6'(voq / 4);
+    assign scan_here = scan_lapsed[voq % 4] && scanned_row == 6'(voq / 4);
     assign clear_here = (decide && decide_voq == 8'(voq)) || (accept_here && was_empty);
 
     always_ff @(posedge core_clk) begin

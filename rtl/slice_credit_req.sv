@@ -5,6 +5,8 @@ module slice_credit_req #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [13:0] quantum,
+  input  logic [15:0] quantum_two,
+  input  logic [15:0] quantum_three,
 
   input  logic        flush,
   input  logic        hold,
@@ -141,19 +143,12 @@ module slice_credit_req #(
   end
 
   // request register; quanta gained while the request waits are added to it
-  logic [15:0] quantum_two;
-  logic [15:0] quantum_three;
   logic [15:0] gained;
   logic [19:0] product;
   logic [16:0] merged_sum;
   logic [15:0] merged;
   logic        request_load;
   logic        request_clk;
-
-  always_ff @(posedge clk) begin
-    quantum_two <= {1'b0, quantum, 1'b0};
-    quantum_three <= {1'b0, quantum, 1'b0} + {2'd0, quantum};
-  end
 
   always_comb begin
     case (add_quanta)

@@ -500,9 +500,8 @@ module slice_credit #(
   logic               header_link;
   logic [7:0]         next_head;
 
-  // the head's length and empty count come with its address from the head bank; the cell table is read for
-  // the next head in S+2, as it is written
-
+  // the head's length and empty count come with its address from the head bank, and the cell table is read
+  // for the next head in S+2, when that head is written
   assign look_addr = write_next;
   assign length = {1'b0, head_len} + 4'd1;
   assign has_cell = depth != 14'd0;
@@ -516,7 +515,6 @@ module slice_credit #(
   assign res_valid = send || (trim && header_link);
   assign res_words = send ? length : 4'd1;
   assign dec_next2 = trim ? head_len == 3'd1 : !may_send || !link_covers || head_len == 3'd1;
-
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -648,9 +646,8 @@ module slice_credit #(
     grant_write_balance <= saturate ? 16'sd32767 : granted[15:0];
   end
 
-  // sweep step
-
-  // a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta until it reaches Q
+  // sweep step; a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta
+  // until it reaches Q
   logic signed [17:0] sweep_excess;
 
   assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});

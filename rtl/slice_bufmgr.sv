@@ -28,6 +28,7 @@ module slice_bufmgr (
 
   input  logic         dec_valid,
   input  logic         dec_trim,
+  input  logic [7:0]   dec_head,
   input  logic [2:0]   dec_len,
   input  logic [4:0]   dec_empty,
   input  logic [1:0]   dec_header,
@@ -158,7 +159,7 @@ module slice_bufmgr (
     .write_addr (cell_first),
     .write_data ({10'd0, word_empty, last_len, word_tag}),
     .read       (dec_valid),
-    .read_addr  (payload_read_addr),
+    .read_addr  (dec_head),
     .read_data  (descriptor)
   );
 
@@ -199,9 +200,9 @@ module slice_bufmgr (
   slice_bufmgr_seq u_seq (
     .clk          (clk),
     .rst_n        (rst_n),
-    .look_addr    (look_addr),
     .dec_valid    (dec_valid),
     .dec_trim     (dec_trim),
+    .dec_head     (dec_head),
     .dec_len      (dec_len),
     .dec_empty    (dec_empty),
     .header_link  (dec_header == HEADER_LINK),

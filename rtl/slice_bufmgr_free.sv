@@ -29,14 +29,23 @@ module slice_bufmgr_free (
   logic [3:0]       group_index;
   logic [3:0]       word_index;
 
-  always_comb begin
-    logic lower;
-    lower = 1'b0;
-    for (int g = 0; g < 16; g++) begin
-      group_pick[g] = candidate_valid[g] & !lower & search;
-      lower = lower | candidate_valid[g];
+  // each priority term is a wide OR of the lower bits, so it maps to a tree
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    for (int b = 0; b < 16; b++) begin
+      lowest_one[b] = bits[b] && !(|(bits & 16'((32'd1 << b) - 1)));
     end
-  end
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    encode = 4'd0;
+    for (int b = 0; b < 16; b++) begin
+      if (one_hot[b]) begin
+        encode = encode | 4'(b);
+      end
+    end
+  endfunction
+
+  assign group_pick = lowest_one(candidate_valid) & {16{search}};
 
   always_comb begin
     group_index = 4'd0;
@@ -65,27 +74,9 @@ module slice_bufmgr_free (
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       logic [15:0] rest;
-      logic        seen_all;
-      logic        seen_rest;
-      logic [3:0]  first_all;
-      logic [3:0]  first_rest;
       rest = free_map[16*g +: 16] & ~(16'd1 << candidate[g]);
-      seen_all = 1'b0;
-      seen_rest = 1'b0;
-      first_all = 4'd0;
-      first_rest = 4'd0;
-      for (int b = 0; b < 16; b++) begin
-        if (free_map[16*g+b] && !seen_all) begin
-          first_all = 4'(b);
-        end
-        if (rest[b] && !seen_rest) begin
-          first_rest = 4'(b);
-        end
-        seen_all = seen_all | free_map[16*g+b];
-        seen_rest = seen_rest | rest[b];
-      end
-      next_candidate[g] = group_pick[g] ? first_rest : first_all;
-      next_valid[g] = group_pick[g] ? seen_rest : seen_all;
+      next_candidate[g] = group_pick[g] ? encode(lowest_one(rest)) : encode(lowest_one(free_map[16*g +: 16]));
+      next_valid[g] = group_pick[g] ? (rest != 16'd0) : (free_map[16*g +: 16] != 16'd0);
     end
   end
 

@@ -2,9 +2,9 @@ module slice_bufmgr_seq (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic [7:0]   look_addr,
   input  logic         dec_valid,
   input  logic         dec_trim,
+  input  logic [7:0]   dec_head,
   input  logic [2:0]   dec_len,
   input  logic [4:0]   dec_empty,
   input  logic         header_link,
@@ -32,34 +32,30 @@ module slice_bufmgr_seq (
   output logic [15:0]  stream_tag
 );
 
-  // walk of the decided cell, one word a cycle. The head is taken from
-  // look_addr in S+1 whenever the walk is idle or on its last word, so every
-  // link lookup and payload read starts from walk_addr alone.
+  // walk of the decided cell, one word a cycle
   logic       busy;
   logic [7:0] walk_addr;
   logic [2:0] walk_left;
   logic       walk_send;
   logic [4:0] walk_empty;
   logic       first_read;
-  logic       walk_more;
 
   assign first_read = dec_valid && (!dec_trim || header_link || header_queue);
-  assign walk_more = dec_valid || (busy && walk_left != 3'd0);
   assign release_word = dec_valid || busy;
-  assign release_addr = walk_addr;
+  assign release_addr = dec_valid ? dec_head : walk_addr;
   assign read = first_read || (!dec_valid && busy && walk_send);
-  assign read_addr = walk_addr;
+  assign read_addr = release_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= walk_more;
+      busy <= dec_valid || (busy && walk_left != 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    walk_addr <= walk_more ? link_next : look_addr;
+    walk_addr <= link_next;
     if (dec_valid) begin
       walk_left <= dec_len - 3'd1;
       walk_send <= !dec_trim;

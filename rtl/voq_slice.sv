@@ -200,6 +200,7 @@ module voq_slice #(
   logic         dec_valid;
   logic         dec_done;
   logic         dec_trim;
+  logic [7:0]   dec_head;
   logic [2:0]   dec_len;
   logic [4:0]   dec_empty;
   logic [1:0]   dec_header;
@@ -282,6 +283,7 @@ module voq_slice #(
     .look_empty       (look_empty),
     .dec_valid        (dec_valid),
     .dec_trim         (dec_trim),
+    .dec_head         (dec_head),
     .dec_len          (dec_len),
     .dec_empty        (dec_empty),
     .dec_header       (dec_header),
@@ -297,8 +299,7 @@ module voq_slice #(
     .stream_tag       (stream_tag)
   );
 
-  // the VOQ of a decision is not needed, because a header carries its cell's tag, and the
-  // sequencer takes the head from look_addr in S+1 so that dec_head is not needed either
+  // the VOQ of a decision is not needed here, because a header carries its cell's tag
   /* verilator lint_off PINCONNECTEMPTY */
   slice_credit #(
     .VOQS (VOQS)
@@ -342,7 +343,7 @@ module voq_slice #(
     .dec_valid        (dec_valid),
     .dec_done         (dec_done),
     .dec_trim         (dec_trim),
-    .dec_head         (),
+    .dec_head         (dec_head),
     .dec_len          (dec_len),
     .dec_empty        (dec_empty),
     .dec_voq          (),

@@ -35,6 +35,7 @@ module path_tb;
   logic         dec_trim = 1'b0;
   logic [2:0]   dec_len = '0;
   logic [4:0]   dec_empty = '0;
+  logic [7:0]   dec_head = '0;
   logic [1:0]   dec_header = '0;
   logic         res_valid = 1'b0;
   logic [3:0]   res_words = '0;
@@ -108,7 +109,7 @@ module path_tb;
     .acc_empty (acc_empty), .acc_refuse (acc_refuse), .acc_refuse_first (acc_refuse_first),
     .acc_refuse_len (acc_refuse_len), .look_addr (look_addr), .look_len (look_len),
     .look_empty (look_empty), .dec_valid (dec_valid), .dec_trim (dec_trim),
-    .dec_len (dec_len), .dec_empty (dec_empty), .dec_header (dec_header),
+    .dec_head (dec_head), .dec_len (dec_len), .dec_empty (dec_empty), .dec_header (dec_header),
     .header_write (header_write), .header_data (header_data), .header_tag (header_tag),
     .stream_valid (stream_valid), .stream_data (stream_data), .stream_sop (stream_sop),
     .stream_eop (stream_eop), .stream_empty (stream_empty), .stream_trim (stream_trim),
@@ -284,6 +285,7 @@ module path_tb;
     res_valid = 1'b0;
     dec_valid = 1'b1;
     dec_trim = kind != 0;
+    dec_head = one.first;
     dec_len = 3'(one.len - 1);
     dec_empty = one.empty;
     dec_header = (kind == 1) ? 2'b01 : (kind == 2) ? 2'b10 : 2'b00;

@@ -106,7 +106,7 @@ $(eval $(call level,voq_top,$(slice_views)))
 build/voq_slice/abstract.inputs: flow/abstract.tcl flow/settings.tcl build/voq_slice/place.odb constraints/voq_slice.sdc FORCE
 	$(stamp)
 
-build/voq_slice/abstract/voq_slice.%: build/voq_slice/abstract.inputs
+$(slice_views) &: build/voq_slice/abstract.inputs
 	@mkdir -p build/voq_slice/abstract
 	$(call run,voq_slice,abstract.lef,env VIEW=lef $(openroad) flow/abstract.tcl)
 	$(call run,voq_slice,abstract.slow,env VIEW=slow $(openroad) flow/abstract.tcl)

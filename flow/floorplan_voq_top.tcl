@@ -45,31 +45,32 @@ set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 set strip 10.8
 set channel 10.8
-set margin 1.08
+set margin 0.864
 set core_height [expr {$slice_height + 2 * $strip}]
 set needed [expr {$cell_area * $growth / $utilisation}]
 set strips_area [expr {2 * $strip * (8 * $slice_width + 6 * $channel)}]
 set channels_area [expr {6 * $channel * $slice_height}]
 set hub_width [expr {max(30.0, ($needed - $strips_area - $channels_area) / $core_height)}]
 set hub_width [expr {ceil($hub_width / 2.16) * 2.16}]
-set core_width [expr {8 * $slice_width + 6 * $channel + 2 * $channel + $hub_width}]
-set core_width [expr {ceil($core_width / 0.216) * 0.216}]
+
+# Slices sit on a 0.432 um grid in x, a whole number of sites and of M5
+# tracks, so their pins stay on the top's tracks.
+set pitch [expr {$slice_width + $channel}]
+set positions {}
+for {set index 0} {$index < 8} {incr index} {
+  set x [expr {$margin + $index * $pitch + ($index >= 4 ? $hub_width + $channel : 0)}]
+  lappend positions [expr {ceil($x / 0.432 - 1e-6) * 0.432}]
+}
+set core_width [expr {ceil(([lindex $positions end] + $slice_width - $margin) / 0.216 - 1e-6) * 0.216}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $kit/tracks.tcl
 
 # a long row: four slices, the hub, four slices
-set x $margin
-set y [expr {$margin + $strip}]
-set hub_from 0
-foreach slice $slices index {0 1 2 3 4 5 6 7} {
-  if {$index == 4} {
-    set hub_from $x
-    set x [expr {$x + $hub_width + $channel}]
-  }
-  place_macro -macro_name [$slice getName] -location [list $x $y] -orientation R0
-  set x [expr {[um [[$slice getBBox] xMax]] + $channel}]
+set y [expr {round(($margin + $strip) / 0.048) * 0.048}]
+foreach slice $slices x $positions {
+  place_macro -macro_name [$slice getName] -location [list $x $y] -orientation R0 -exact
   $slice setPlacementStatus FIRM
 }
 set hub_from [expr {[um [[[lindex $slices 3] getBBox] xMax]]}]

@@ -40,6 +40,10 @@ if {$top eq "voq_top"} {
 }
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
+# the slice's parameter takes its package value, and a netlist reader takes no parameter on a cell
+if {$top eq "voq_top"} {
+  setparam -unset VOQS t:voq_slice
+}
 
 # every module keeps its boundary, so cells carry their unit's name
 setattr -mod -set keep_hierarchy 1 A:*

@@ -11,11 +11,12 @@ proc result {ok item detail} {
   puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $item $detail]
 }
 
-if {![file exists $build/place.odb]} {
-  puts "FAIL no placed design at $build/place.odb"
+set placed [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build/place.odb"}]
+if {![file exists $placed]} {
+  puts "FAIL no placed design at $placed"
   exit 1
 }
-read_db $build/place.odb
+read_db $placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -46,11 +47,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set placed [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set used [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 if {$is_slice} {
-  result [expr {$placed >= 45.0 && $placed <= 55.0}] placement/utilisation [format "%.1f%% placed, 45 to 55%% before the clock tree" $placed]
+  result [expr {$used >= 45.0 && $used <= 55.0}] placement/utilisation [format "%.1f%% placed, 45 to 55%% before the clock tree" $used]
 } else {
-  puts [format "%-4s %-28s %s" "--" placement/utilisation [format "%.1f%%, a top has no utilisation target" $placed]]
+  puts [format "%-4s %-28s %s" "--" placement/utilisation [format "%.1f%%, a top has no utilisation target" $used]]
 }
 
 # keep-outs: every macro flush with a core edge or 10 um from it, and from every other macro
@@ -292,7 +293,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [$next getInst]
     if {[string match scan_out_gate* [$inst getName]]} {
-      if {[lsearch [ports_through_buffers [[$inst findITerm Y] getNet]] "scan_out\[$chain\]"] < 0} {
+      if {[lsearch -exact [ports_through_buffers [[$inst findITerm Y] getNet]] "scan_out\[$chain\]"] < 0} {
         lappend chain_faults "chain $chain ends away from scan_out\[$chain\]"
       }
       set ended 1

@@ -1,0 +1,86 @@
+include = "signoff/voq_top.limits.toml"
+design = "designs/voq_top.json"
+patience = 4
+
+[files]
+synth = "build/voq_top/synth.v"
+odb = "build/voq_top/final.odb"
+gds = "build/voq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_top.shift.sdc"]
+
+[[macro]]
+name = "voq_slice"
+lef = "build/voq_slice/abstract/voq_slice.lef"
+gds = "build/voq_slice/final.gds"
+lib = { slow = "build/voq_slice/abstract/voq_slice.slow.lib", fast = "build/voq_slice/abstract/voq_slice.fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/macros/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/macros/fakeregfile_64x64.lib" }
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/kit/macros/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/macros/fakeregfile_128x64.lib" }
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+lef = "build/kit/macros/fakeram7_256x34.lef"
+lib = { typical = "build/kit/macros/fakeram7_256x34.lib" }
+model = ["rtl/macro_models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "build/kit/macros/fakeram7_64x256.lef"
+lib = { typical = "build/kit/macros/fakeram7_64x256.lib" }
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the hub's flops are swapped for scan flops and stitched into the sixteen chains through the slices in the database"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "reset pins, asynchronous to both clocks, synchronised in reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.core_reset", "u_reset_sync.fab_reset"]
+reason = "each domain's reset is seen in the other through a synchroniser"
+
+# crossing FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_grant_cdc.u_fifo.write_gray", "u_grant_cdc.u_fifo.read_gray", "u_req_cdc.u_fifo.write_gray", "u_req_cdc.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_grant_cdc.u_fifo.g_entry*.word", "u_req_cdc.u_fifo.g_entry*.word"]
+reason = "FIFO words are read only once the write pointer has crossed"
+
+# register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub_ahb.access_request", "u_hub_regs.access_ack", "u_hub_regs.core_ready"]
+reason = "request and acknowledge of the register access handshake, and the ready status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub_ahb.access_word", "u_hub_ahb.access_write", "u_hub_ahb.access_wdata", "u_hub_regs.access_rdata"]
+reason = "address, write data and read data are held until the other side has seen the request or the acknowledge"

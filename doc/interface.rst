@@ -326,7 +326,13 @@ rising edge of core_clk after the fab_clk edge that accepts a grant. On an
 idle slice (no cells in flight, no held grant, link credit available, one VOQ
 with a stored cell and no credit) the selection follows that edge after the
 number of core cycles below, so the latency is the count to the first word at
-the tx pins less that number.
+the tx pins less that number. Edge 0 is the first core_clk edge after the
+accepting fab_clk edge. The grant is written into the crossing FIFO on a
+fab_clk edge and synchronised on core_clk, so at some phases of the two
+clocks it arrives one core cycle later, and the latency so counted reads one
+more. sts_latency is not affected. The counts grow by two cycles per slice
+position away from the hub, where the grant steering has a register stage at
+every slice and one between slices.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +347,14 @@ the tx pins less that number.
      - 6
      - 7
    * - core_clk edges from the grant to the selection
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 14
+     - 12
+     - 10
+     - 8
+     - 8
+     - 10
+     - 12
+     - 14
 
 Register access (ahb)
 ---------------------

@@ -50,12 +50,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=trims",
+      "+test=limits",
+      "+test=backpressure +seed=1",
+      "+test=ahb",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/voq_model.py",
   "macros": [
+    "voq_slice",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "fakeram7_256x34",

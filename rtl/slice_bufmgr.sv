@@ -109,13 +109,13 @@ module slice_bufmgr (
     .read_data  (payload_data)
   );
 
-  // link table, read by the sequencer and the refusal walk
-  logic [1:0][7:0] link_addr;
-  logic [1:0][7:0] link_next;
+  // link table, read at the decided head, by the sequencer and by the refusal walk
+  logic [2:0][7:0] link_addr;
+  logic [2:0][7:0] link_next;
 
   slice_bufmgr_table #(
     .WIDTH (8),
-    .READS (2)
+    .READS (3)
   ) u_link (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -211,6 +211,8 @@ module slice_bufmgr (
     .read_addr    (payload_read_addr),
     .read_data    (payload_data),
     .read_tag     (descriptor[15:0]),
+    .link_addr    (link_addr[0]),
+    .head_next    (link_next[2]),
     .link_next    (link_next[0]),
     .release_word (send_release),
     .release_addr (send_release_addr),
@@ -226,6 +228,6 @@ module slice_bufmgr (
     .stream_tag   (stream_tag)
   );
 
-  assign link_addr[0] = send_release_addr;
+  assign link_addr[2] = dec_head;
 
 endmodule

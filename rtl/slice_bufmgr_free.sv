@@ -21,7 +21,7 @@ module slice_bufmgr_free (
   logic [255:0] found_mask;
   logic [255:0] release_mask;
 
-  // lowest free word of each group of 16, kept one cycle behind the bitmap
+  // lowest free word of each group of 16, one cycle behind the bitmap
   logic [15:0]      candidate_valid;
   logic [15:0][3:0] candidate;
   logic [15:0]      group_pick;
@@ -66,17 +66,15 @@ module slice_bufmgr_free (
     end
   end
 
-  // each group also finds its lowest word without the current candidate, and
-  // the pick chooses between the two, to keep the pick out of the search path
+  // a group that gives its word has no candidate in the next cycle, so the
+  // pick only gates the valid bit and stays out of the search path
   logic [15:0]      next_valid;
   logic [15:0][3:0] next_candidate;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] rest;
-      rest = free_map[16*g +: 16] & ~(16'd1 << candidate[g]);
-      next_candidate[g] = group_pick[g] ? encode(lowest_one(rest)) : encode(lowest_one(free_map[16*g +: 16]));
-      next_valid[g] = group_pick[g] ? (rest != 16'd0) : (free_map[16*g +: 16] != 16'd0);
+      next_candidate[g] = encode(lowest_one(free_map[16*g +: 16]));
+      next_valid[g] = !group_pick[g] && (free_map[16*g +: 16] != 16'd0);
     end
   end
 

@@ -14,6 +14,8 @@ module slice_bufmgr_seq (
   output logic [7:0]   read_addr,
   input  logic [255:0] read_data,
   input  logic [15:0]  read_tag,
+  output logic [7:0]   link_addr,
+  input  logic [7:0]   head_next,
   input  logic [7:0]   link_next,
 
   output logic         release_word,
@@ -45,6 +47,7 @@ module slice_bufmgr_seq (
   assign release_addr = dec_valid ? dec_head : walk_addr;
   assign read = first_read || (!dec_valid && busy && walk_send);
   assign read_addr = release_addr;
+  assign link_addr = walk_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,8 +57,9 @@ module slice_bufmgr_seq (
     end
   end
 
+  // the head's lookup has a port of its own, because dec_valid comes late
   always_ff @(posedge clk) begin
-    walk_addr <= link_next;
+    walk_addr <= dec_valid ? head_next : link_next;
     if (dec_valid) begin
       walk_left <= dec_len - 3'd1;
       walk_send <= !dec_trim;

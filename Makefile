@@ -12,7 +12,7 @@ voq_top_JSON ?= designs/voq_top.json
 
 rtl_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1) 2>/dev/null)
 
-.PHONY: all slice top kit ci-flow early check-floorplan check-withdrawn pictures clean FORCE
+.PHONY: all slice top kit ci-flow early check-floorplan check-floorplan-top check-withdrawn pictures clean FORCE
 
 all: top
 
@@ -131,8 +131,8 @@ early: build/voq_slice/place.odb build/voq_top/synth.v
 	signoff run signoff/voq_top.toml --early $(if $(wildcard build/voq_top/place.odb),build/voq_top/place.odb,build/voq_top/synth.v)
 
 pictures: build/voq_slice/place.odb
-	$(call run,voq_slice,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl)
-	$(if $(wildcard build/voq_top/place.odb),$(call run,voq_top,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl))
+	DESIGN=voq_slice openroad -python -exit flow/picture.py
+	$(if $(wildcard build/voq_top/place.odb),DESIGN=voq_top openroad -python -exit flow/picture.py)
 
 clean:
 	rm -rf build/voq_slice build/voq_top build/kit build/kit.inputs

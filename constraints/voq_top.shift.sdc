@@ -21,15 +21,15 @@ set_timing_derate -late 1.05
 # every port has 2 ns outside the block in shift
 set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
-set fab_ports [get_ports {gnt_valid gnt_data[*] req_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
-set core_ports [remove_from_collection [all_inputs -no_clocks] $fab_ports]
-set_input_delay {*}$core_outside -max 2000 $core_ports
-set_input_delay {*}$core_outside -min 0 $core_ports
-set_input_delay {*}$fab_outside -max 2000 $fab_ports
-set_input_delay {*}$fab_outside -min 0 $fab_ports
-set fab_outputs [get_ports {gnt_ready req_valid req_data[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set core_outputs [remove_from_collection [all_outputs] $fab_outputs]
+set core_inputs [get_ports {rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_empty[*] rx*_tag[*] tx*_credit core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set fab_inputs [get_ports {gnt_valid gnt_data[*] req_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
+set_input_delay {*}$fab_outside -max 2000 $fab_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_inputs
+set core_outputs [get_ports {rx*_ready tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_trim tx*_tag[*] scan_out[*]}]
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+set fab_outputs [get_ports {gnt_ready req_valid req_data[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$fab_outside -max 2000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs

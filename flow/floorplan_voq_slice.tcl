@@ -195,7 +195,7 @@ proc span {from to} {
 
 set centre [expr {$margin + $core_width / 2.0}]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -pin_size {0.024 0.5} \
-  -location [list [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}] [expr {$core_height + 2 * $margin}]]
+  -location [list [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}] [expr {$core_height + 2 * $margin - 0.25}]]
 
 foreach column {0 1 2 3} {
   set from [expr {$margin + $column * $column_pitch + 1.0}]

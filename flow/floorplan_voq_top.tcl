@@ -107,14 +107,14 @@ foreach bterm [$block getBTerms] {
   set box [$target getBBox]
   set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set slice_box [[$target getInst] getBBox]
-  set pin_y [expr {[$box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$box yMax] ? 0 : $die_top}]
+  set pin_y [expr {[$box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$box yMax] ? 0.25 : $die_top - 0.25}]
   place_pin -pin_name $name -layer $pin_layer_vertical -pin_size {0.024 0.5} -location [list $pin_x $pin_y]
 }
 
 # core_clk at the north centre, the fabric, register and scan ports beside it
 set centre [expr {($hub_from + $hub_to) / 2.0}]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -pin_size {0.024 0.5} \
-  -location [list [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}] $die_top]
+  -location [list [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}] [expr {$die_top - 0.25}]]
 set free [lsearch -all -inline -not $free core_clk]
 set_io_pin_constraint -pin_names $free -region top:[format "%.3f-%.3f" [expr {$hub_from + 1.0}] [expr {$hub_to - 1.0}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \

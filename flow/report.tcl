@@ -35,7 +35,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
   set endpoint [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   if {$slack >= 0} {
-    break
+    continue
   }
   set instance [join [lrange [split $endpoint /] 0 end-1] /]
   set unit [expr {[string first / $instance] < 0 ? $top : [lindex [split $instance /] 0]}]
@@ -85,7 +85,7 @@ if {$mode eq "func"} {
   set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
   set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
   utl::teeStringBegin
-  global_route -verbose -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt
+  global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/$stage.congestion.rpt
   set routing_log [utl::teeStringEnd]
   set handle [open $reports/$stage.global_route.log w]
   puts $handle $routing_log

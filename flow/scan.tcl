@@ -99,13 +99,16 @@ if {$design eq "voq_top"} {
   if {[llength $slices] != 8} {
     error "scan: expected eight slices on the rx ports, found [llength $slices]"
   }
+  # The hub's flops lead each chain, and the chain then runs from the far
+  # slice back toward the hub, so that neither scan port reaches a far slice
+  # within its half-cycle port budget.
   set joined {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set segments {}
-    foreach slice [lrange $slices [expr {$chain < 8 ? 0 : 4}] [expr {$chain < 8 ? 3 : 7}]] {
-      lappend segments [list $slice [expr {$chain % 8}]]
+    foreach index [expr {$chain < 8 ? {0 1 2 3} : {7 6 5 4}}] {
+      lappend segments [list [lindex $slices $index] [expr {$chain % 8}]]
     }
-    lappend joined [concat $segments [lindex $chains $chain]]
+    lappend joined [concat [lindex $chains $chain] $segments]
   }
   set chains $joined
 }

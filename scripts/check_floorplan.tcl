@@ -375,6 +375,24 @@ foreach net [$block getNets] {
     }
   }
 }
+if {!$is_slice} {
+  foreach macro $macros {
+    foreach name {M1 M2 M3 M4 M5 M6} {
+      set covered 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set keep [$macro getBBox]
+        if {[[$box getTechLayer] getName] eq $name && [$box xMin] <= [$keep xMin] && [$box xMax] >= [$keep xMax] \
+            && [$box yMin] <= [$keep yMin] && [$box yMax] >= [$keep yMax]} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend layer_faults "[$macro getName] open to top signals on $name"
+      }
+    }
+  }
+}
 result [expr {[llength $layer_faults] == 0}] layers [expr {[llength $layer_faults] ? [lindex $layer_faults 0] : "signal pins to $top_routing_layer, supply to $power_pin_layer"}]
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]

@@ -1,0 +1,49 @@
+import os
+import struct
+import zlib
+
+import numpy
+import odb
+
+design = os.environ["DESIGN"]
+database = odb.dbDatabase.create()
+odb.read_db(database, f"build/{design}/place.odb")
+block = database.getChip().getBlock()
+die = block.getDieArea()
+
+# one pixel is a fixed share of the longer die side
+width = 1200
+scale = width / die.dx()
+height = max(1, int(die.dy() * scale))
+image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+
+
+def paint(box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((box.yMin() - die.yMin()) * scale)
+    y1 = max(y0 + 1, int((box.yMax() - die.yMin()) * scale))
+    image[height - y1:height - y0, x0:x1] = colour
+
+
+# standard cells, then macros over them, then the signal pins
+paint(block.getCoreArea(), (235, 235, 235))
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        paint(inst.getBBox(), (70, 110, 190))
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        paint(inst.getBBox(), (230, 140, 40))
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        paint(bpin.getBBox(), (210, 0, 0))
+
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b"")
+with open(f"runs/{design}.place.png", "wb") as handle:
+    handle.write(png)

@@ -189,7 +189,9 @@ for each tx{s}_credit pulse. A cell is started only when the count covers all
 of its words, and the count is reduced by the cell's length when the cell is
 selected. A trimmed header takes one word of credit. The adapter must return
 one pulse for each word that it frees and must not announce more than its own
-space. Full rate needs at least 12 words of adapter space and a credit pulse
+space. After a core reset the adapter announces its space only once
+rx{s}_ready has risen, because the slices leave reset up to 10 core cycles
+after core_rst_n rises and a pulse before that is lost. Full rate needs at least 12 words of adapter space and a credit pulse
 no later than 2 cycles after the word that frees it.
 
 Grants (gnt)
@@ -265,7 +267,10 @@ request never exceeds 65,535 bytes.
 
 After a fab_clk reset, the excess of every VOQ becomes its balance less its
 depth, held requests are dropped, and every non-empty VOQ whose excess is
-below Q requests by the same rule.
+below Q requests by the same rule. Credit that the fabric still owes for
+requests from before the reset may be granted afterwards. It is applied like
+any grant, so a VOQ can then hold more credit than it asked for. No request is
+lost either way.
 
 Credit, lapse and trim
 ----------------------

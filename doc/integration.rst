@@ -1,0 +1,99 @@
+Integration notes
+=================
+
+voq_top is delivered as a hard block with its GDS, LEF, Liberty views at the
+slow and fast corners, netlist, SPEF and the SDC of each mode. The chip carries
+two of them, sixteen port slices in all. This page gives what the chip
+integrator must provide and may assume. The ports, registers and behaviour are
+in the interface specification.
+
+Placement and supplies
+----------------------
+
+The block is a long row of eight slices with the hub between u_slice3 and
+u_slice4. Port cells enter on the south edge in slice order, each slice's
+rx bits under the payload column that stores them. Fabric links, grants,
+requests, AHB-Lite, the clocks, the resets and scan sit on the north edge, the
+fabric links above their slices and the rest at the north centre. The block
+routes signals on M1 to M7. M8 and M9 carry power only, and the supply pins
+are the M9 straps, to be fed from the chip grid above along their whole
+length. The static drop budget of the specification is 3% a rail, shared out
+as 1% inside a slice and 2% in the top grid, so the chip grid must deliver
+the supply at the M9 straps within its own budget.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - note
+   * - core_clk
+     - 0.909 ns
+     - insertion delay at most 595 ps from the block pin to every sink,
+       to match the MAC and fabric adapter
+   * - fab_clk
+     - 1.250 ns
+     - asynchronous to core_clk; clocks only the hub's fabric side
+
+Both resets are active low, asynchronous, and must be held for at least 16
+cycles of their own clock with the clock running. Either can be applied
+alone. After core_rst_n rises, wait for STATUS.READY (or rx{s}_ready) before
+counting on the block, which takes about 140 core cycles.
+
+Timing at the ports
+-------------------
+
+Budgets are counted from the mean clock arrival at the block's registers.
+Inputs are assumed driven by a BUFx4_ASAP7_75t_R, fabric link outputs load
+10 fF and the other outputs 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output delay outside the block
+   * - rx{s}_*
+     - core_clk
+     - 410 ps
+   * - tx{s}_*
+     - core_clk
+     - 500 ps
+   * - gnt_*, req_*
+     - fab_clk
+     - 560 ps
+   * - ahb_*
+     - fab_clk
+     - 620 ps
+   * - every port in scan shift
+     - both at 100 MHz
+     - 2 ns
+
+Fabric adapter
+--------------
+
+Each fabric link has no ready. The adapter returns one tx{s}_credit pulse for
+each word of its buffer that it frees, and after a core reset it announces its
+whole buffer once rx{s}_ready has risen. Full rate needs at least 12 words of
+adapter space and a credit returned within 2 cycles of the word that frees
+it.
+
+Configuration
+-------------
+
+Write QUANTUM, DEPTH_LIMIT, LAPSE_PRESCALE, LAPSE_LIMIT and DEST_ENABLE
+after STATUS.READY and before traffic starts. The quantum must be at least
+352 bytes for eight slices to share the request path at line rate, and the
+block raises a smaller value to 352.
+
+Scan
+----
+
+Sixteen chains run from scan_in[c] to scan_out[c]. Chain c (0 to 7) passes
+the hub's flip-flops of that chain and then chain c of u_slice0 to u_slice3;
+chain c + 8 does the same through u_slice4 to u_slice7. scan_out is low while
+scan_en is low. Shift corrupts the VOQ state banks, so functional operation
+after shift starts with a core reset.

@@ -144,17 +144,28 @@ module slice_credit #(
   // sweep after a fab_clk reset, one VOQ at a time
   logic       sweep_active;
   logic [8:0] sweep_voq;
-  logic       sweep_added;
   logic       sweep_inflight;
   logic       sweep_issue;
   logic       sweep_shortfall;
 
   assign sweep_issue = sweep_active && sts_ready && !sweep_inflight && !sel_valid && !acc_issue && !req_flush;
 
+  // A VOQ stays stale from req_flush until its excess restarts from balance less depth, by its sweep visit or
+  // by its first acceptance, whichever reads first. An acceptance into a stale VOQ reads the credit bank as
+  // well, so that requests for cells accepted ahead of the sweep are never replaced by the visit.
+  logic [VOQS-1:0] stale;
+  logic [255:0]    stale_index;
+  logic            pending_stale;
+  logic            stale_issue;
+
+  assign stale_index = 256'(stale);
+  assign pending_stale = stale_index[pending_voq];
+  assign stale_issue = acc_issue && pending_stale;
+
   // grants
   logic grant_take;
 
-  assign gnt_ready = sts_ready && !sel_valid && !sweep_issue;
+  assign gnt_ready = sts_ready && !sel_valid && !sweep_issue && !stale_issue;
   assign grant_take = gnt_valid && gnt_ready;
 
   // lapse scan
@@ -181,7 +192,7 @@ module slice_credit #(
   logic [7:0]  sweep_target;
 
   assign sweep_target = sweep_voq[7:0];
-  assign credit_read = sel_valid || sweep_issue || grant_take;
+  assign credit_read = sel_valid || sweep_issue || stale_issue || grant_take;
   assign tail_read = acc_issue || scan_issue;
   assign depth_read = sel_valid || acc_issue || sweep_issue;
 
@@ -190,6 +201,8 @@ module slice_credit #(
       credit_row = sel_voq[7:2];
     end else if (sweep_issue) begin
       credit_row = sweep_target[7:2];
+    end else if (stale_issue) begin
+      credit_row = pending_voq[7:2];
     end else begin
       credit_row = gnt_voq[7:2];
     end
@@ -211,6 +224,7 @@ module slice_credit #(
   logic               decide;
   logic [7:0]         decide_voq;
   logic               accept;
+  logic               accept_stale;
   logic [7:0]         accept_voq;
   logic [7:0]         accept_first;
   logic [2:0]         accept_len;
@@ -241,12 +255,14 @@ module slice_credit #(
     if (!core_rst_n) begin
       decide <= 1'b0;
       accept <= 1'b0;
+      accept_stale <= 1'b0;
       grant <= 1'b0;
       sweep <= 1'b0;
       scan <= 1'b0;
     end else begin
       decide <= sel_valid && sts_ready;
       accept <= acc_issue;
+      accept_stale <= stale_issue;
       grant <= grant_take && 9'(gnt_voq) < 9'(VOQS);
       sweep <= sweep_issue;
       scan <= scan_issue;
@@ -265,7 +281,7 @@ module slice_credit #(
     grant_bytes <= gnt_bytes;
     visit_voq <= sweep_target;
     scanned_row <= scan_row;
-    sweep_set <= !sweep_added;
+    sweep_set <= stale_index[sweep_target];
     offset_below <= -$signed({4'd0, cfg_quantum}) - $signed(offset_bytes);
     offset_zero <= -$signed(offset_bytes);
     offset_one <= $signed({4'd0, cfg_quantum}) - $signed(offset_bytes);
@@ -283,6 +299,7 @@ module slice_credit #(
   logic [13:0]        write_depth;
   logic signed [17:0] write_excess;
   logic               store;
+  logic               store_stale;
   logic               store_head;
   logic [7:0]         store_voq;
   logic [7:0]         store_first;
@@ -326,7 +343,7 @@ module slice_credit #(
   logic       charge_credit_match;
   logic       charge_depth_match;
 
-  assign credit_reader = sweep_issue ? sweep_target : gnt_voq;
+  assign credit_reader = (sweep_issue || stale_issue) ? depth_reader : gnt_voq;
   assign depth_reader = acc_issue ? pending_voq : sweep_target;
 
   always_ff @(posedge core_clk) begin
@@ -442,6 +459,8 @@ module slice_credit #(
       credit_lane = decide_voq[1:0];
     end else if (sweep) begin
       credit_lane = visit_voq[1:0];
+    end else if (accept_stale) begin
+      credit_lane = accept_voq[1:0];
     end else begin
       credit_lane = grant_voq[1:0];
     end
@@ -583,7 +602,8 @@ module slice_credit #(
   assign acc_refuse_first = accept_first;
   assign acc_refuse_len = accept_len;
 
-  assign step_base = excess_now;
+  // a stale VOQ restarts from balance less depth
+  assign step_base = accept_stale ? sweep_excess : excess_now;
 
   slice_credit_step u_step (
     .base         (step_base),
@@ -613,6 +633,7 @@ module slice_credit #(
 
   always_ff @(posedge core_clk) begin
     store_head <= was_empty;
+    store_stale <= accept_stale;
     store_tail <= tail;
     store_voq <= accept_voq;
     store_first <= accept_first;
@@ -646,12 +667,14 @@ module slice_credit #(
     grant_write_balance <= saturate ? 16'sd32767 : granted[15:0];
   end
 
-  // sweep step; a first visit only resets the excess, and a non-empty VOQ then gets visits that add quanta
-  // until it reaches Q
+  // sweep step; a first visit of a stale VOQ only resets the excess, and a non-empty VOQ then gets visits that
+  // add quanta until it reaches Q
   logic signed [17:0] sweep_excess;
+  logic               sweep_holds;
 
   assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});
-  assign sweep_shortfall = sweep_set ? depth_now != 14'd0 : step_shortfall;
+  assign sweep_holds = depth_now != 14'd0;
+  assign sweep_shortfall = sweep_holds && (sweep_set || step_shortfall);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -665,8 +688,14 @@ module slice_credit #(
     sweep_write_set <= sweep_set;
     sweep_write_voq <= visit_voq;
     sweep_write_depth <= depth_now;
-    sweep_write_excess <= sweep_set ? sweep_excess : step_excess;
-    sweep_write_quanta <= sweep_set ? 2'd0 : step_quanta;
+    if (sweep_set) begin
+      sweep_write_excess <= sweep_excess;
+    end else if (sweep_holds) begin
+      sweep_write_excess <= step_excess;
+    end else begin
+      sweep_write_excess <= excess_now;
+    end
+    sweep_write_quanta <= (sweep_set || !sweep_holds) ? 2'd0 : step_quanta;
     sweep_write_shortfall <= sweep_shortfall;
   end
 
@@ -674,23 +703,30 @@ module slice_credit #(
     if (!core_rst_n) begin
       sweep_active <= 1'b0;
       sweep_voq <= 9'd0;
-      sweep_added <= 1'b0;
       sweep_inflight <= 1'b0;
     end else if (req_flush) begin
       sweep_active <= 1'b1;
       sweep_voq <= 9'd0;
-      sweep_added <= 1'b0;
       sweep_inflight <= 1'b0;
     end else if (sweep_issue) begin
       sweep_inflight <= 1'b1;
     end else if (sweep_write) begin
       sweep_inflight <= 1'b0;
-      if (sweep_write_shortfall) begin
-        sweep_added <= 1'b1;
-      end else begin
-        sweep_added <= 1'b0;
+      if (!sweep_write_shortfall) begin
         sweep_voq <= sweep_voq + 9'd1;
         sweep_active <= sweep_voq + 9'd1 != 9'(VOQS);
+      end
+    end
+  end
+
+  for (genvar voq = 0; voq < VOQS; voq++) begin : gen_stale
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        stale[voq] <= 1'b0;
+      end else if (req_flush) begin
+        stale[voq] <= 1'b1;
+      end else if ((sweep_issue && sweep_target == 8'(voq)) || (accept_stale && !refuse && accept_voq == 8'(voq))) begin
+        stale[voq] <= 1'b0;
       end
     end
   end
@@ -753,8 +789,8 @@ module slice_credit #(
   logic [7:0] add_voq;
   logic [1:0] add_quanta;
 
-  assign add_valid = (store && store_quanta != 2'd0) || sweep_write;
-  assign add_set = !store && sweep_write_set;
+  assign add_valid = (store && (store_quanta != 2'd0 || store_stale)) || sweep_write;
+  assign add_set = store ? store_stale : sweep_write_set;
   assign add_voq = store ? store_voq : sweep_write_voq;
   assign add_quanta = store ? store_quanta : sweep_write_quanta;
 

@@ -2,7 +2,7 @@
 
 module credit_tb;
 
-  localparam int VOQS = 256;
+  parameter int VOQS = 128;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -266,6 +266,7 @@ module credit_tb;
   int base;
   int sweep_51 = 0;
   int sweep_60 = 0;
+  int sweep_early = 0;
   int restart_0;
   int restart_1;
   int ready_cycle;
@@ -513,6 +514,54 @@ module credit_tb;
       end
       expect_true(restart_0 == 1 && restart_1 == 1, $sformatf("sweep restarted after %0d cycles requests once for VOQs 0 and 1", gap));
     end
+    @(negedge clk);
+    req_ready = 1'b0;
+
+    // cells accepted ahead of the sweep keep the requests of the rule, also when some of them are trimmed
+    // before the sweep reaches their VOQ: 220, 171 and 87 bytes ask for 2, 1 and 0 quanta of 352
+    lapse_limit = 7'd1;
+    @(negedge clk);
+    req_flush = 1'b1;
+    @(negedge clk);
+    req_flush = 1'b0;
+    accept(8'(VOQS - 2), 8'd100, 3'd6, 5'd4);
+    accept(8'(VOQS - 2), 8'd101, 3'd5, 5'd21);
+    accept(8'(VOQS - 2), 8'd102, 3'd2, 5'd9);
+    accept(8'd60, 8'd103, 3'd1, 5'd0);
+    base = log_count;
+    repeat (2) begin
+      @(negedge clk);
+      lapse_tick = 1'b1;
+      @(negedge clk);
+      lapse_tick = 1'b0;
+      idle(2);
+      for (int wait_cycles = 0; wait_cycles < 140 && !eligible[VOQS - 2]; wait_cycles++) begin
+        @(negedge clk);
+      end
+      select(8'(VOQS - 2));
+      settle();
+    end
+    expect_log(base, 8'(VOQS - 2), TRIM, 8'd100, "first trim ahead of the sweep");
+    expect_log(base + 1, 8'(VOQS - 2), TRIM, 8'd101, "second trim ahead of the sweep");
+    expect_true(dut.sweep_active && dut.sweep_voq < 9'(VOQS - 2), "both trims come before the sweep reaches their VOQ");
+    lapse_limit = 7'd8;
+    base = request_count;
+    req_ready = 1'b1;
+    idle(1500);
+    sweep_early = 0;
+    sweep_60 = 0;
+    for (int i = base; i < request_count; i++) begin
+      if (request_voq[i] == 8'(VOQS - 2)) begin
+        sweep_early++;
+        expect_true(request_bytes[i] == 16'd1056, $sformatf("cells ahead of the sweep request 1056 bytes, saw %0d", request_bytes[i]));
+      end
+      if (request_voq[i] == 8'd60) begin
+        sweep_60++;
+        // 13 cells of 64 bytes on no credit need four quanta, three from the acceptance and one from the sweep
+        expect_true(request_bytes[i] == 16'd1408, $sformatf("an acceptance into a deep stale VOQ requests 1408 bytes, saw %0d", request_bytes[i]));
+      end
+    end
+    expect_true(sweep_early == 1 && sweep_60 == 1, "one request each for the VOQs accepted into ahead of the sweep");
     @(negedge clk);
     req_ready = 1'b0;
 

@@ -1,5 +1,6 @@
 #!/bin/sh
-# builds and runs the unit benches of slice_credit and slice_sched; prints PASS only when every bench passes
+# builds and runs the unit benches of slice_credit and slice_sched at 128 and 256 VOQs (or the sizes in
+# $VOQS_SIZES); prints PASS only when every bench passes at every size
 set -u
 cd "$(dirname "$0")/../../.."
 if [ "$#" -eq 0 ]; then
@@ -11,16 +12,20 @@ rtl="rtl/slice_credit.sv rtl/slice_credit_bank.sv rtl/slice_credit_next.sv rtl/s
      rtl/slice_sched.sv rtl/slice_sched_arbiter.sv rtl/slice_sched_group.sv rtl/clock_gate.sv rtl/sram_rf64x64.sv rtl/sram_rf128x64.sv
      rtl/macro_models/fakeregfile_64x64.sv rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv"
 status=0
-for bench in "$@"; do
-  name=$(basename "$bench" .sv)
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" -Mdir "$out/$name" $rtl "$bench" > "$out/$name.build.log" 2>&1; then
-    echo "$name: build failed, see $out/$name.build.log"
-    status=1
-    continue
-  fi
-  "$out/$name/V$name" > "$out/$name.log" 2>&1
-  if ! grep -qx PASS "$out/$name.log" || grep -q FAIL "$out/$name.log"; then status=1; fi
-  grep -E "FAIL|PASS|errors" "$out/$name.log"
+for voqs in ${VOQS_SIZES:-128 256}; do
+  for bench in "$@"; do
+    name=$(basename "$bench" .sv)
+    run="$name.$voqs"
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" -GVOQS="$voqs" \
+        -Mdir "$out/$run" $rtl "$bench" > "$out/$run.build.log" 2>&1; then
+      echo "$run: build failed, see $out/$run.build.log"
+      status=1
+      continue
+    fi
+    "$out/$run/V$name" > "$out/$run.log" 2>&1
+    if ! grep -qx PASS "$out/$run.log" || grep -q FAIL "$out/$run.log"; then status=1; fi
+    grep -E "FAIL|PASS|errors" "$out/$run.log" | sed "s/^/$voqs VOQs: /"
+  done
 done
 if [ "$status" -eq 0 ]; then
   echo PASS

@@ -2,7 +2,7 @@
 
 module soak_tb;
 
-  localparam int VOQS = 256;
+  parameter int VOQS = 128;
   localparam int USED = 8;
   localparam int QUANTUM = 352;
   localparam int LIMIT = 700;
@@ -135,7 +135,7 @@ module soak_tb;
   );
 
   // reference state, applied in the order in which the operations read the banks
-  int voq_of [USED] = '{0, 1, 5, 63, 64, 130, 200, 255};
+  int voq_of [USED] = '{0, 1, 5, 63, 64, 130 % VOQS, 200 % VOQS, VOQS - 1};
   int balance [USED];
   int depth [USED];
   int excess [USED];

@@ -2,7 +2,8 @@
 
 module sched_tb;
 
-  localparam int VOQS = 256;
+  parameter int VOQS = 128;
+  localparam int HIGH = VOQS - 56;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -154,27 +155,27 @@ module sched_tb;
     base = sel_count;
     eligible[3] = 1'b1;
     eligible[17] = 1'b1;
-    eligible[200] = 1'b1;
+    eligible[HIGH] = 1'b1;
     idle(13);
     eligible = '0;
     idle(6);
-    expect_order(base, 6, '{3, 17, 200}, 2, "two-word round-robin");
+    expect_order(base, 6, '{3, 17, HIGH}, 2, "two-word round-robin");
 
     // a VOQ below the pointer waits for the wrap, one in the pointer's own group is taken first
     base = sel_count;
     eligible[2] = 1'b1;
     eligible[5] = 1'b1;
-    eligible[201] = 1'b1;
+    eligible[HIGH + 1] = 1'b1;
     idle(13);
     eligible = '0;
     idle(6);
     // the pointer sits just past the last selection of the run before
-    if (sel_log[base - 1] < 8'd2 || sel_log[base - 1] >= 8'd201) begin
-      expect_order(base, 6, '{2, 5, 201}, 2, "pointer order");
+    if (sel_log[base - 1] < 8'd2 || sel_log[base - 1] >= 8'(HIGH + 1)) begin
+      expect_order(base, 6, '{2, 5, HIGH + 1}, 2, "pointer order");
     end else if (sel_log[base - 1] < 8'd5) begin
-      expect_order(base, 6, '{5, 201, 2}, 2, "pointer order");
+      expect_order(base, 6, '{5, HIGH + 1, 2}, 2, "pointer order");
     end else begin
-      expect_order(base, 6, '{201, 2, 5}, 2, "pointer order");
+      expect_order(base, 6, '{HIGH + 1, 2, 5}, 2, "pointer order");
     end
     expect_true(sel_log[base - 1] == 8'd3, "the first run ends on VOQ 3");
 

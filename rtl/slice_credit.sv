@@ -588,6 +588,11 @@ module slice_credit #(
   // the link written by an acceptance in this cycle is not yet in the table
   assign next_head = (store_link && store_tail == head) ? store_first : next_entry;
 
+  // balance less depth, the restarted excess of a stale VOQ
+  logic signed [17:0] sweep_excess;
+
+  assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});
+
   // acceptance
   logic               refuse;
   logic               was_empty;
@@ -669,10 +674,8 @@ module slice_credit #(
 
   // sweep step; a first visit of a stale VOQ only resets the excess, and a non-empty VOQ then gets visits that
   // add quanta until it reaches Q
-  logic signed [17:0] sweep_excess;
-  logic               sweep_holds;
+  logic sweep_holds;
 
-  assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});
   assign sweep_holds = depth_now != 14'd0;
   assign sweep_shortfall = sweep_holds && (sweep_set || step_shortfall);
 

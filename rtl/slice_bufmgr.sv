@@ -109,6 +109,25 @@ module slice_bufmgr (
     .read_data  (payload_data)
   );
 
+  // link writes are registered to take the free FIFO read out of the table's
+  // input fanout; no link is read within four cycles of its write
+  logic       link_write;
+  logic [7:0] link_write_addr;
+  logic [7:0] link_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_write <= 1'b0;
+    end else begin
+      link_write <= word_store && !word_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_write_addr <= cell_prev;
+    link_write_data <= word_addr;
+  end
+
   // link table, read at the decided head, by the sequencer and by the refusal walk
   logic [2:0][7:0] link_addr;
   logic [2:0][7:0] link_next;
@@ -119,9 +138,9 @@ module slice_bufmgr (
   ) u_link (
     .clk        (clk),
     .scan_en    (scan_en),
-    .write      (word_store && !word_first),
-    .write_addr (cell_prev),
-    .write_data (word_addr),
+    .write      (link_write),
+    .write_addr (link_write_addr),
+    .write_data (link_write_data),
     .read_addr  (link_addr),
     .read_data  (link_next)
   );

@@ -29,11 +29,12 @@ fakeram7_64x256.
    * - head bank
      - fakeregfile_64x64
      - 1
-     - head word address [7:0] and head time [15:8], four VOQs a row
+     - head word address [7:0], the head cell's length less one [10:8] and
+       empty count [15:11], four VOQs a row
    * - tail bank
      - fakeregfile_64x64
      - 1
-     - tail word address [7:0], four VOQs a row; [15:8] unused
+     - tail word address [7:0] and head time [15:8], four VOQs a row
    * - depth bank
      - fakeregfile_128x64
      - 1
@@ -94,13 +95,17 @@ Flip-flop tables beside the macros:
      - slice_credit
      - quanta requested and not yet sent
    * - header tags
-     - 64 x 24
+     - 64 x 16
      - slice_hdrq
-     - tag and VOQ of each queued header
+     - tag of each queued header, which also gives its VOQ
 
 The next-cell table exists because a VOQ's next head must be ready one cycle
 after the decision that sends its head. Walking the link table to the end of
-the cell would take the length of the cell.
+the cell would take the length of the cell. The head cell's length and empty
+count sit beside the head pointer, so that the decision reads them from the
+bank instead of looking up the cell table after the bank read. The cell table
+is read in S+2 for the cell that becomes the next head. The head time moves to
+the tail bank to make room, and the lapse scan reads the tail bank.
 
 Slice units
 -----------
@@ -160,22 +165,25 @@ cycle.
      - credit
      - in any cycle in which no decision or sweep reads the credit bank
    * - lapse scan
-     - head row
+     - tail row (head times)
      - none; sets lapsed bits
-     - in any cycle in which no decision reads the head bank
+     - in any cycle in which no acceptance reads the tail bank
    * - sweep
      - credit and depth rows
      - depth (excess)
-     - after a fab_clk reset, in cycles in which no decision reads either
-       bank; ahead of acceptances and grants
+     - after a fab_clk reset, in cycles in which no decision or acceptance
+       reads either bank; ahead of grants
 
 Decisions and acceptances each come at most once in two cycles, because a
-cell has at least two words. An acceptance therefore waits at most one cycle,
-except during a sweep. A grant finds the credit bank free in at least every
-other cycle. The head bank is read by decisions only, so the lapse scan has
-every other cycle and covers the 64 head rows in 128 cycles. An acceptance
-into an empty VOQ writes the head and head time without reading them, since
-the not-empty bit already says that the VOQ is empty.
+cell has at least two words. An acceptance therefore waits at most one cycle.
+The sweep comes after acceptances, because an offered acceptance has no ready
+and a second wait would lose the next offer; under two-word cells in and out
+at line rate the sweep therefore waits for a gap in the traffic. A grant finds
+the credit bank free in at least every other cycle. The tail bank is read by
+acceptances only, so the lapse scan has every other cycle and covers the 64
+rows in 128 cycles. An acceptance into an empty VOQ writes the head and head
+time without reading them, since the not-empty bit already says that the VOQ
+is empty.
 
 The order of two operations on one VOQ is the order of their reads of the
 bank that they share. Decisions and acceptances share the depth bank,
@@ -184,8 +192,8 @@ so the order is always defined.
 
 Decision (selection in cycle S)
   In S the selected VOQ addresses the credit, head and depth banks. In S+1 the
-  forwarded head h indexes the cell table (length L, empty) and the next-cell
-  table. The outcome is send when the VOQ is not empty, the forwarded balance
+  forwarded head row gives the head h with its length L and empty count, and
+  h indexes the next-cell table. The outcome is send when the VOQ is not empty, the forwarded balance
   is positive, and the link credit count covers L. It is trim when the VOQ is
   not empty, the balance is zero or less and the lapsed bit is set. Otherwise
   it is release. slice_sched learns in S+1 whether the next selection comes in

@@ -218,11 +218,13 @@ Grant
 
 Held requests
   A round-robin over the VOQs with held requests loads the request register
-  with the VOQ and its held quanta times Q, and clears the count. A VOQ that
-  gains quanta in the same cycle keeps those.
+  with the VOQ and its held quanta times Q, and clears the count. Quanta that
+  the VOQ gains while its request waits in the register are merged into it.
+  A request carries at most floor(65,535 / Q) quanta, and any more stay held
+  for the next request.
 
 Lapse scan
-  Reads one head row in each free cycle, in order. In the next cycle every
+  Reads one tail row in each free cycle, in order. In the next cycle every
   non-empty VOQ of the row whose head time, with forwarding, is LAPSE_LIMIT
   ticks or more behind the slice's 8-bit tick count gets its lapsed bit. The
   tick period of at least two cycles and the 128-cycle scan keep the age

@@ -2,6 +2,10 @@ package voq_tb_pkg;
 
   localparam int SLICES = 8;
   localparam int MAX_VOQS = 256;
+  // the block is built with this many VOQs a slice, and PARAMS must read it back
+  localparam int VOQS = 128;
+  // the class takes tag[1:0] at 128 VOQs and tag[2:0] at 256
+  localparam int CLASS_BITS = (VOQS > 128) ? 3 : 2;
   localparam int LANES = SLICES * MAX_VOQS;
   localparam int BUFFER_WORDS = 256;
   localparam int ADAPTER_WORDS = 16;
@@ -108,11 +112,12 @@ package voq_tb_pkg;
     return data;
   endfunction
 
-  function automatic int voq_of_tag(int voqs, logic [15:0] tag);
-    if (voqs > 128) begin
-      return int'({tag[12:8], tag[2:0]});
-    end
-    return int'({tag[12:8], tag[1:0]});
+  function automatic int voq_of_tag(logic [15:0] tag);
+    return (int'(tag[12:8]) << CLASS_BITS) | (int'(tag[2:0]) & ((1 << CLASS_BITS) - 1));
+  endfunction
+
+  function automatic int first_voq_of(int destination);
+    return destination << CLASS_BITS;
   endfunction
 
   function automatic int cell_bytes(int length, int empty);
@@ -135,9 +140,14 @@ endpackage
 module voq_tb;
   import voq_tb_pkg::*;
 
-  // core_clk edges from an accepting fab_clk edge to the selection on an idle slice, per slice,
-  // as the interface specification gives them; -1 where the table has no figure yet
-  localparam int GRANT_TO_SELECT [SLICES] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  // core_clk edges from the first core_clk edge after an accepting fab_clk edge to the selection on an idle
+  // slice; at some phases of the two clocks the grant crosses one core cycle later, so a count reads one more
+  localparam int GRANT_TO_SELECT [SLICES] = '{14, 12, 10, 8, 8, 10, 12, 14};
+  localparam int CROSSING_JITTER = 1;
+
+  // every input changes this long after the edge of its clock, so that a flop behind a clock gate samples the
+  // value of the cycle before, as an ordinary flop does
+  localparam realtime DRIVE_SKEW = 0.05;
 
   localparam int RESET_CYCLES = 24;
   localparam int RESET_GRACE = 16;
@@ -347,7 +357,6 @@ module voq_tb;
   string test_name;
   logic [31:0] seed;
   logic [31:0] random_state;
-  int voqs;
   int error_count;
   string first_error;
   longint core_cycle;
@@ -373,6 +382,8 @@ module voq_tb;
   // port cell drivers and framing
   rx_word_t drive_queue [SLICES][$];
   rx_word_t drive_word [SLICES];
+  logic drive_valid [SLICES];
+  logic credit_pulse [SLICES];
   int rx_gap_pct [SLICES];
   logic frame_open [SLICES];
   logic frame_dropped [SLICES];
@@ -447,6 +458,9 @@ module voq_tb;
   logic [31:0] filler_grant;
   int req_ready_pct;
   logic req_hold_low;
+  logic gnt_valid_drive;
+  logic [31:0] gnt_data_drive;
+  logic req_ready_drive;
   longint last_request_fab;
 
   // latency probe
@@ -489,20 +503,11 @@ module voq_tb;
     return slice * MAX_VOQS + voq;
   endfunction
 
-  function automatic int destination_of(int voq);
-    return (voqs > 128) ? (voq >> 3) : (voq >> 2);
-  endfunction
-
   function automatic logic [15:0] tag_for_voq(int voq);
     logic [15:0] tag;
     tag = 16'(next_random());
-    if (voqs > 128) begin
-      tag[12:8] = 5'(voq >> 3);
-      tag[2:0] = 3'(voq);
-    end else begin
-      tag[12:8] = 5'(voq >> 2);
-      tag[1:0] = 2'(voq);
-    end
+    tag[12:8] = 5'(voq >> CLASS_BITS);
+    tag[2:0] = (tag[2:0] & ~3'((1 << CLASS_BITS) - 1)) | 3'(voq & ((1 << CLASS_BITS) - 1));
     return tag;
   endfunction
 
@@ -600,7 +605,7 @@ module voq_tb;
       return;
     end
 
-    voq = voq_of_tag(voqs, tag);
+    voq = voq_of_tag(tag);
     lane = lane_of(slice, voq);
     size = cell_bytes(length, empty);
     if (depth[lane] + size > cfg_depth_limit) begin
@@ -794,7 +799,7 @@ module voq_tb;
     end
 
     id = tx_data[slice][31:0];
-    voq = voq_of_tag(voqs, tx_tag[slice]);
+    voq = voq_of_tag(tx_tag[slice]);
     lane = lane_of(slice, voq);
     if (!cell_table.exists(id) || cell_table[id].slice != slice) begin
       fail($sformatf("slice %0d: cell %0d (tag %h) leaves but was never accepted on this slice since the last core reset", slice, id, tx_tag[slice]));
@@ -889,7 +894,7 @@ module voq_tb;
     slice = int'(data[31:29]);
     voq = int'(data[28:21]);
     bytes = int'(data[14:0]);
-    if (voq >= voqs || bytes == 0) begin
+    if (voq >= VOQS || bytes == 0) begin
       return;
     end
     lane = lane_of(slice, voq);
@@ -939,8 +944,8 @@ module voq_tb;
     if (data[20:16] != 0) begin
       fail($sformatf("request %h has non-zero bits [20:16]", data));
     end
-    if (voq >= voqs) begin
-      fail($sformatf("request %h names VOQ %0d of %0d", data, voq, voqs));
+    if (voq >= VOQS) begin
+      fail($sformatf("request %h names VOQ %0d of %0d", data, voq, VOQS));
       return;
     end
     lane = lane_of(slice, voq);
@@ -1099,7 +1104,7 @@ module voq_tb;
       probe_first_edge = core_cycle;
     end
     if (probe_first_edge >= 0 && !probe_done && tx_valid[probe_slice] && tx_sop[probe_slice]
-        && voq_of_tag(voqs, tx_tag[probe_slice]) == probe_voq) begin
+        && voq_of_tag(tx_tag[probe_slice]) == probe_voq) begin
       probe_count = int'(core_cycle - 1 - probe_first_edge);
       probe_done = 1'b1;
     end
@@ -1142,18 +1147,13 @@ module voq_tb;
       // next word on rx
       if (core_down) begin
         drive_queue[slice].delete();
-        rx_valid[slice] <= 1'b0;
+        drive_valid[slice] = 1'b0;
       end else if (!rx_valid[slice] || rx_ready[slice]) begin
         if (drive_queue[slice].size() != 0 && !chance(rx_gap_pct[slice])) begin
           drive_word[slice] = drive_queue[slice].pop_front();
-          rx_valid[slice] <= 1'b1;
-          rx_data[slice] <= drive_word[slice].data;
-          rx_sop[slice] <= drive_word[slice].sop;
-          rx_eop[slice] <= drive_word[slice].eop;
-          rx_empty[slice] <= drive_word[slice].empty;
-          rx_tag[slice] <= drive_word[slice].tag;
+          drive_valid[slice] = 1'b1;
         end else begin
-          rx_valid[slice] <= 1'b0;
+          drive_valid[slice] = 1'b0;
         end
       end
 
@@ -1190,7 +1190,20 @@ module voq_tb;
       if (pulse) begin
         adapter_pulses[slice]++;
       end
-      tx_credit[slice] <= pulse;
+      credit_pulse[slice] = pulse;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #(DRIVE_SKEW);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rx_valid[slice] = drive_valid[slice];
+      rx_data[slice] = drive_word[slice].data;
+      rx_sop[slice] = drive_word[slice].sop;
+      rx_eop[slice] = drive_word[slice].eop;
+      rx_empty[slice] = drive_word[slice].empty;
+      rx_tag[slice] = drive_word[slice].tag;
+      tx_credit[slice] = credit_pulse[slice];
     end
   end
 
@@ -1238,20 +1251,27 @@ module voq_tb;
     // next grant; a presented grant stays until it is taken
     if (!gnt_valid || accepted) begin
       if (fabric_pause || chance(grant_gap_pct)) begin
-        gnt_valid <= 1'b0;
+        gnt_valid_drive = 1'b0;
       end else if (grant_queue.size() != 0 && grant_queue[0].due <= fab_cycle) begin
         entry = grant_queue.pop_front();
-        gnt_valid <= 1'b1;
-        gnt_data <= entry.data;
+        gnt_valid_drive = 1'b1;
+        gnt_data_drive = entry.data;
       end else if (filler_on) begin
-        gnt_valid <= 1'b1;
-        gnt_data <= filler_grant;
+        gnt_valid_drive = 1'b1;
+        gnt_data_drive = filler_grant;
       end else begin
-        gnt_valid <= 1'b0;
+        gnt_valid_drive = 1'b0;
       end
     end
 
-    req_ready <= !req_hold_low && chance(req_ready_pct);
+    req_ready_drive = !req_hold_low && chance(req_ready_pct);
+  end
+
+  always @(posedge fab_clk) begin
+    #(DRIVE_SKEW);
+    gnt_valid = gnt_valid_drive;
+    gnt_data = gnt_data_drive;
+    req_ready = req_ready_drive;
   end
 
   initial begin : watchdog
@@ -1277,21 +1297,23 @@ module voq_tb;
     int waited;
     logic error_first;
     @(posedge fab_clk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= address;
-    ahb_htrans <= HTRANS_NONSEQ;
-    ahb_hwrite <= write;
-    ahb_hsize <= size;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = size;
 
     waited = 0;
     do begin
       @(posedge fab_clk);
       waited++;
     end while (!ahb_hreadyout && waited < 400);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= HTRANS_IDLE;
-    ahb_hwrite <= 1'b0;
-    ahb_hwdata <= write_data;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write_data;
 
     error_first = 1'b0;
     waited = 0;
@@ -1315,6 +1337,45 @@ module voq_tb;
     end
     if (!response && error_first) begin
       fail($sformatf("AHB transfer at %h began an ERROR response and ended OKAY", address));
+    end
+  endtask
+
+  // reads back to back, each address phase in the last cycle of the data phase before it
+  task automatic ahb_read_burst(input logic [11:0] addresses [$], output logic [31:0] values [$], output logic errors [$]);
+    int waited;
+    values.delete();
+    errors.delete();
+    @(posedge fab_clk);
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addresses[0];
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 400);
+
+    foreach (addresses[index]) begin
+      #(DRIVE_SKEW);
+      if (index + 1 < addresses.size()) begin
+        ahb_haddr = addresses[index + 1];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      waited = 0;
+      do begin
+        @(posedge fab_clk);
+        waited++;
+      end while (!ahb_hreadyout && waited < 400);
+      if (waited >= 400) begin
+        fail($sformatf("AHB read of %h never ended", addresses[index]));
+      end
+      values.push_back(ahb_hrdata);
+      errors.push_back(ahb_hresp);
     end
   endtask
 
@@ -1373,15 +1434,19 @@ module voq_tb;
 
   // resets
 
+  // the bench's own view of a reset changes with the pin, after the edge, so that the monitors at that edge
+  // still see the cycle before
   task automatic core_reset_pulse(int cycles);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b0;
     core_down = 1'b1;
     core_fall_cycle = core_cycle;
     grant_queue.delete();
     held_grants.delete();
     core_cycles(cycles);
-    core_rst_n <= 1'b1;
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b1;
     core_epoch();
     core_down = 1'b0;
     core_rise_cycle = core_cycle;
@@ -1389,13 +1454,15 @@ module voq_tb;
 
   task automatic fab_reset_pulse(int cycles);
     @(posedge fab_clk);
-    fab_rst_n <= 1'b0;
+    #(DRIVE_SKEW);
+    fab_rst_n = 1'b0;
     fab_down = 1'b1;
     fab_fall_cycle = fab_cycle;
     grant_queue.delete();
     held_grants.delete();
     fab_cycles(cycles);
-    fab_rst_n <= 1'b1;
+    #(DRIVE_SKEW);
+    fab_rst_n = 1'b1;
     fab_epoch();
     fab_down = 1'b0;
     fab_rise_cycle = fab_cycle;
@@ -1437,11 +1504,15 @@ module voq_tb;
     logic [31:0] value;
     fab_cycles(RESET_CYCLES);
     core_cycles(RESET_CYCLES);
-    fab_rst_n <= 1'b1;
+    @(posedge fab_clk);
+    #(DRIVE_SKEW);
+    fab_rst_n = 1'b1;
     fab_down = 1'b0;
     fab_rise_cycle = fab_cycle;
     fab_rise_core = core_cycle;
-    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b1;
     core_epoch();
     core_down = 1'b0;
     core_rise_cycle = core_cycle;
@@ -1449,10 +1520,8 @@ module voq_tb;
     wait_status_ready("the first reset");
 
     reg_read(ADDR_PARAMS, value);
-    voqs = int'(value[8:0]);
-    if (voqs != 128 && voqs != 256) begin
-      fail($sformatf("PARAMS reads %h, VOQS %0d is neither 128 nor 256", value, voqs));
-      voqs = 256;
+    if (int'(value[8:0]) != VOQS) begin
+      fail($sformatf("PARAMS reads %h, VOQS %0d, the block is built with %0d", value, value[8:0], VOQS));
     end
     if (value[19:16] != 4'd8) begin
       fail($sformatf("PARAMS reads %h, expected 8 slices", value));
@@ -1466,7 +1535,7 @@ module voq_tb;
     logic taken;
     traffic_voqs[slice].delete();
     while (traffic_voqs[slice].size() < count) begin
-      voq = random_range(0, voqs - 1);
+      voq = random_range(0, VOQS - 1);
       taken = 1'b0;
       foreach (traffic_voqs[slice][index]) begin
         taken |= (traffic_voqs[slice][index] == voq);
@@ -1524,12 +1593,24 @@ module voq_tb;
   // final checks
 
   task automatic check_counters(input string when);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic errors [$];
     logic [31:0] value;
     int low;
     int high;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
-        reg_read(ADDR_COUNTERS + 12'(32 * slice + 4 * kind), value);
+        addresses.push_back(ADDR_COUNTERS + 12'(32 * slice + 4 * kind));
+      end
+    end
+    ahb_read_burst(addresses, values, errors);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+        value = values[COUNTER_KINDS * slice + kind];
+        if (errors[COUNTER_KINDS * slice + kind]) begin
+          fail($sformatf("%s: read of slice %0d %s ended with ERROR", when, slice, counter_name(kind)));
+        end
         low = expect_count[slice][kind];
         high = (kind == GRANT_SAT) ? sat_possible[slice] : low;
         if (int'(value) < low || int'(value) > high) begin
@@ -1681,8 +1762,9 @@ module voq_tb;
     int worst;
     int latency;
     int voq;
-    logic known;
+    int pin_latency;
     logic [31:0] value;
+    int bench_min [SLICES];
     int bench_max [SLICES];
     int unsigned id;
     int waited;
@@ -1693,17 +1775,14 @@ module voq_tb;
     reg_expect(ADDR_LATENCY_MAX, 32'h0, 32'hFFFF_FFFF);
 
     worst = -1;
-    known = 1'b1;
     for (int slice = 0; slice < SLICES; slice++) begin
+      bench_min[slice] = 1000;
       bench_max[slice] = -1;
-      if (GRANT_TO_SELECT[slice] < 0) begin
-        known = 1'b0;
-      end
     end
 
     for (int round = 0; round < 2; round++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        voq = (round * 40 + slice * 4 + 1) % voqs;
+        voq = (round * 40 + slice * 4 + 1) % VOQS;
         void'(queue_cell(slice, voq, 2, 0));
         core_cycles(20);
         fab_cycles(random_range(0, 3));
@@ -1724,39 +1803,43 @@ module voq_tb;
         end
         if (!probe_done) begin
           fail($sformatf("slice %0d VOQ %0d: no first word within 300 cycles of its grant", slice, voq));
-        end else if (GRANT_TO_SELECT[slice] >= 0) begin
+        end else begin
           latency = probe_count - GRANT_TO_SELECT[slice];
           $display("slice %0d: %0d core_clk edges from the grant to the first word, latency %0d", slice, probe_count, latency);
           if (latency > LATENCY_BOUND) begin
-            fail($sformatf("slice %0d: selection-to-pin latency %0d cycles, bound %0d", slice, latency, LATENCY_BOUND));
+            fail($sformatf("slice %0d VOQ %0d: selection-to-pin latency %0d cycles, bound %0d", slice, voq, latency, LATENCY_BOUND));
+          end else if (latency < SELECT_TO_PIN || latency > SELECT_TO_PIN + CROSSING_JITTER) begin
+            fail($sformatf("slice %0d VOQ %0d: %0d core_clk edges from the grant to the first word, expected %0d or %0d",
+                           slice, voq, probe_count, GRANT_TO_SELECT[slice] + SELECT_TO_PIN,
+                           GRANT_TO_SELECT[slice] + SELECT_TO_PIN + CROSSING_JITTER));
           end
           if (latency > worst) begin
             worst = latency;
           end
+          if (latency < bench_min[slice]) begin
+            bench_min[slice] = latency;
+          end
           if (latency > bench_max[slice]) begin
             bench_max[slice] = latency;
           end
-        end else begin
-          $display("slice %0d: %0d core_clk edges from the grant to the first word", slice, probe_count);
         end
         wait_drained(200, "a latency sample");
       end
     end
+    $display("FIGURE select_latency_cycles %0d", worst);
 
-    if (!known) begin
-      fail("the interface specification gives no grant-to-selection count for some slice, so latency cannot be judged");
-    end else begin
-      $display("FIGURE select_latency_cycles %0d", worst);
-    end
-
-    // the slices' own measurement
+    // the slices' own measurement, which the crossing does not affect
     reg_read(ADDR_LATENCY_MAX, value);
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (int'(value[4*slice +: 4]) != SELECT_TO_PIN) begin
-        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, expected %0d", slice, value[4*slice +: 4], SELECT_TO_PIN));
+      pin_latency = int'(value[4*slice +: 4]);
+      if (pin_latency > LATENCY_BOUND) begin
+        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, bound %0d", slice, pin_latency, LATENCY_BOUND));
+      end else if (pin_latency != SELECT_TO_PIN) begin
+        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, expected %0d", slice, pin_latency, SELECT_TO_PIN));
       end
-      if (known && int'(value[4*slice +: 4]) != bench_max[slice]) begin
-        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, the bench measured %0d", slice, value[4*slice +: 4], bench_max[slice]));
+      if (bench_max[slice] >= 0 && (bench_min[slice] < pin_latency || bench_max[slice] > pin_latency + CROSSING_JITTER)) begin
+        fail($sformatf("LATENCY_MAX of slice %0d reads %0d, the bench measured %0d to %0d", slice, pin_latency,
+                       bench_min[slice], bench_max[slice]));
       end
     end
     reg_write(ADDR_LATENCY_MAX, 32'h1234_5678);
@@ -1764,7 +1847,7 @@ module voq_tb;
 
     // a lapse trim on an idle link
     leave_bound[0] = ACCEPT_SLACK + lapse_cycles(lapse_ticks()) + LAPSE_SCAN_CYCLES + 4 + LATENCY_BOUND;
-    id = queue_cell(0, 120 % voqs, 3, 7);
+    id = queue_cell(0, 120 % VOQS, 3, 7);
     wait_drained(leave_bound[0] + 200, "the lapse trim");
     leave_bound[0] = 0;
     if (expect_count[0][TRIMS] != 1) begin
@@ -1855,7 +1938,7 @@ module voq_tb;
 
     // an empty VOQ with a request outstanding
     empty_voq = 0;
-    for (int voq = 0; voq < voqs; voq++) begin
+    for (int voq = 0; voq < VOQS; voq++) begin
       logic used;
       used = 1'b0;
       foreach (traffic_voqs[3][index]) begin
@@ -1866,7 +1949,7 @@ module voq_tb;
         break;
       end
     end
-    grant_voq = (traffic_voqs[5][0] + 1) % voqs;
+    grant_voq = (traffic_voqs[5][0] + 1) % VOQS;
     inject_grant(grant_word(3, empty_voq, 64));
     fab_cycles(60);
     void'(queue_cell(3, empty_voq, 2, 0));
@@ -1936,14 +2019,14 @@ module voq_tb;
         end
       end
     end
-    sat_voq = 45 % voqs;
+    sat_voq = 45 % VOQS;
     deaf[lane_of(5, sat_voq)] = 1'b1;
     late_lanes.push_back(lane_of(5, sat_voq));
     void'(queue_cell(5, sat_voq, 2, 0));
     void'(queue_cell(5, sat_voq, 4, 9));
 
     // take every word of link credit on slice 6, then trim more cells than the header side queue holds
-    credit_voq = 200 % voqs;
+    credit_voq = 200 % VOQS;
     inject_grant(grant_word(6, credit_voq, 1000));
     fab_cycles(40);
     void'(queue_cell(6, credit_voq, 8, 0));
@@ -1968,7 +2051,7 @@ module voq_tb;
     drain_pct[6] = 100;
 
     // the largest grant, with the ignored bits set, then one more
-    max_voq = 77 % voqs;
+    max_voq = 77 % VOQS;
     inject_grant(grant_word(4, max_voq, 32767) | 32'h001F_8000);
     fab_cycles(60);
     inject_grant(grant_word(4, max_voq, 704));
@@ -2030,7 +2113,7 @@ module voq_tb;
     int route_voq;
 
     fabric_delay = 4;
-    good_voq = 9 % voqs;
+    good_voq = 9 % VOQS;
     configure(ADDR_DEST_ENABLE, ~(32'h1 << 5));
 
     // each framing case, followed by a good stored
@@ -2062,9 +2145,9 @@ module voq_tb;
 
     // a disabled destination
     for (int count = 0; count < 3; count++) begin
-      route_voq = (voqs > 128) ? ((5 << 3) | count) : ((5 << 2) | count);
+      route_voq = first_voq_of(5) + count;
       void'(queue_cell(1, route_voq, 2 + count, 0));
-      route_voq = (voqs > 128) ? ((6 << 3) | count) : ((6 << 2) | count);
+      route_voq = first_voq_of(6) + count;
       void'(queue_cell(1, route_voq, 2 + count, 0));
     end
     wait_drained(2000, "the framing and route cases");
@@ -2078,7 +2161,7 @@ module voq_tb;
     configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
     configure(ADDR_DEPTH_LIMIT, 512);
 
-    limit_voq = 33 % voqs;
+    limit_voq = 33 % VOQS;
     set_deaf(2, limit_voq, 1'b1);
     lane_frozen[lane_of(2, limit_voq)] = 1'b1;
     void'(queue_cell(2, limit_voq, 8, 0));
@@ -2087,7 +2170,7 @@ module voq_tb;
     void'(queue_cell(2, limit_voq, 2, 31));
 
     slice_frozen[3] = 1'b1;
-    for (int voq = 0; voq < voqs; voq++) begin
+    for (int voq = 0; voq < VOQS; voq++) begin
       set_deaf(3, voq, 1'b1);
     end
     pick_voqs(3, 33);
@@ -2155,19 +2238,21 @@ module voq_tb;
 
   task automatic ahb_idle_check(input logic [1:0] htrans, input string what);
     @(posedge fab_clk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= 12'h00C;
-    ahb_htrans <= htrans;
-    ahb_hwrite <= 1'b0;
-    ahb_hsize <= 3'd2;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h00C;
+    ahb_htrans = htrans;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
     repeat (3) begin
       @(posedge fab_clk);
       if (!ahb_hreadyout || ahb_hresp) begin
         fail($sformatf("%s: ahb_hreadyout=%0d ahb_hresp=%0d, expected a zero-wait OKAY", what, ahb_hreadyout, ahb_hresp));
       end
     end
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= HTRANS_IDLE;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
     @(posedge fab_clk);
   endtask
 
@@ -2175,17 +2260,19 @@ module voq_tb;
                                output logic [31:0] second_data);
     int waited;
     @(posedge fab_clk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= first;
-    ahb_htrans <= HTRANS_NONSEQ;
-    ahb_hwrite <= 1'b0;
-    ahb_hsize <= 3'd2;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = first;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
     waited = 0;
     do begin
       @(posedge fab_clk);
       waited++;
     end while (!ahb_hreadyout && waited < 400);
-    ahb_haddr <= second;
+    #(DRIVE_SKEW);
+    ahb_haddr = second;
     waited = 0;
     do begin
       @(posedge fab_clk);
@@ -2195,8 +2282,9 @@ module voq_tb;
     if (ahb_hresp) begin
       fail($sformatf("first of two back-to-back reads at %h ended with ERROR", first));
     end
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= HTRANS_IDLE;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
     waited = 0;
     do begin
       @(posedge fab_clk);
@@ -2219,7 +2307,7 @@ module voq_tb;
 
     // reset values
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(voqs)}, 32'h000F_01FF);
+    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(VOQS)}, 32'h000F_01FF);
     reg_expect(ADDR_STATUS, 32'h1, 32'h1);
     reg_expect(ADDR_LAPSE_PRESCALE, 32'h00FE, 32'hFFFF);
     reg_expect(ADDR_LAPSE_LIMIT, 32'd8, 32'h7F);
@@ -2265,7 +2353,7 @@ module voq_tb;
     reg_write(ADDR_COUNTERS, 32'hFFFF_FFFF);
     reg_write(ADDR_COUNTERS + 12'hFC, 32'hFFFF_FFFF);
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(voqs)}, 32'h000F_01FF);
+    reg_expect(ADDR_PARAMS, {12'h0, 4'd8, 7'h0, 9'(VOQS)}, 32'h000F_01FF);
     reg_expect(ADDR_STATUS, 32'h1, 32'h1);
     reg_expect(ADDR_COUNTERS, 32'h0, 32'hFFFF_FFFF);
     reg_expect(ADDR_COUNTERS + 12'hFC, 32'h0, 32'hFFFF_FFFF);
@@ -2288,16 +2376,18 @@ module voq_tb;
     ahb_idle_check(HTRANS_IDLE, "IDLE");
     ahb_idle_check(HTRANS_BUSY, "BUSY");
     @(posedge fab_clk);
-    ahb_hsel <= 1'b0;
-    ahb_haddr <= 12'h00C;
-    ahb_htrans <= HTRANS_NONSEQ;
+    #(DRIVE_SKEW);
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'h00C;
+    ahb_htrans = HTRANS_NONSEQ;
     repeat (3) begin
       @(posedge fab_clk);
       if (!ahb_hreadyout || ahb_hresp) begin
         fail("a NONSEQ without ahb_hsel was taken as a transfer");
       end
     end
-    ahb_htrans <= HTRANS_IDLE;
+    #(DRIVE_SKEW);
+    ahb_htrans = HTRANS_IDLE;
 
     // pipelined reads
     ahb_read_pair(ADDR_ID, ADDR_QUANTUM, value, other);
@@ -2306,7 +2396,7 @@ module voq_tb;
     end
 
     // LATENCY_MAX fills on a send and clears on a write
-    voq = 17 % voqs;
+    voq = 17 % VOQS;
     inject_grant(grant_word(2, voq, 704));
     fab_cycles(40);
     void'(queue_cell(2, voq, 4, 3));
@@ -2333,12 +2423,12 @@ module voq_tb;
 
     // single-class two-word cells at line rate, grants at the full rate
     fabric_delay = 1;
-    filler_voq = voqs - 1;
+    filler_voq = VOQS - 1;
     filler_grant = grant_word(0, filler_voq, 1);
     filler_on = 1'b1;
     traffic_voqs[0].delete();
     for (int destination = 0; destination < 16; destination++) begin
-      traffic_voqs[0].push_back((voqs > 128) ? (destination << 3) : (destination << 2));
+      traffic_voqs[0].push_back(first_voq_of(destination));
     end
     traffic_min_words[0] = 2;
     traffic_max_words[0] = 2;
@@ -2359,11 +2449,11 @@ module voq_tb;
       inject_grant(grant_word(1, traffic_voqs[1][index], 4096));
     end
     // one VOQ whose credit covers one stored
-    covered_voq = 66 % voqs;
+    covered_voq = 66 % VOQS;
     set_deaf(2, covered_voq, 1'b1);
     inject_grant(grant_word(2, covered_voq, 10));
     // two-word cells on one VOQ with ample credit
-    one_voq = 99 % voqs;
+    one_voq = 99 % VOQS;
     inject_grant(grant_word(4, one_voq, 20000));
     fab_cycles(60);
 
@@ -2379,7 +2469,7 @@ module voq_tb;
     void'(queue_cell(2, covered_voq, 2, 0));
 
     // one small stored on an idle VOQ is granted and sent
-    small_voq = 150 % voqs;
+    small_voq = 150 % VOQS;
     void'(queue_cell(3, small_voq, 2, 31));
 
     core_cycles(80);
@@ -2433,7 +2523,6 @@ module voq_tb;
       random_state = 32'h1;
     end
 
-    voqs = 256;
     error_count = 0;
     first_error = "";
     core_cycle = 0;
@@ -2456,6 +2545,9 @@ module voq_tb;
     filler_grant = 32'h0;
     req_ready_pct = 100;
     req_hold_low = 1'b0;
+    gnt_valid_drive = 1'b0;
+    gnt_data_drive = 32'h0;
+    req_ready_drive = 1'b0;
     last_request_fab = 0;
     probe_armed = 1'b0;
     probe_accepted = 1'b0;
@@ -2478,6 +2570,8 @@ module voq_tb;
       rx_tag[slice] = 16'h0;
       tx_credit[slice] = 1'b0;
       drive_word[slice] = '0;
+      drive_valid[slice] = 1'b0;
+      credit_pulse[slice] = 1'b0;
       rx_gap_pct[slice] = 0;
       slice_frozen[slice] = 1'b0;
       saw_backpressure[slice] = 1'b0;

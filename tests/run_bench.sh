@@ -27,9 +27,14 @@ else
   mapfile -t runs < <(python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 fi
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module "$top" -j 2 --build-jobs 2 -Mdir "$build/obj" -o "$top" \
-  "${sources[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+# the build is kept while no source is newer than the binary
+binary="$build/obj/$top"
+if [ ! -x "$binary" ] || [ -n "$(find "${sources[@]}" "$0" -newer "$binary" 2>/dev/null)" ]; then
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" -j 2 --build-jobs 2 -Mdir "$build/obj" -o "$top" \
+    "${sources[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+  touch "$binary"
+fi
 
 failed=0
 start=$(date +%s.%N)
@@ -37,7 +42,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
   # shellcheck disable=SC2086
-  "$build/obj/$top" $run "+period_ns=$period" > "$log" 2>&1 || true
+  "$binary" $run "+period_ns=$period" > "$log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   grep -E '^FIGURE ' "$log" || true
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then

@@ -166,6 +166,52 @@ Second reading
        block, and the adapter returns one pulse per free word.
      - test=reset (core reset in mid-traffic)
 
+Model checking
+--------------
+
+The message and pipeline models (see the model-checking page) found these
+cases in the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Credit pulses that the adapter returns in the cycles after core_rst_n
+       rises reach a slice still in reset and are lost, so the link credit
+       stays short of the adapter's space for good.
+     - high
+     - The adapter announces its space only once rx{s}_ready has risen
+       after a core reset.
+     - the message model (adapter_early must fail); test=core_reset
+   * - M2
+     - An acceptance that waits behind a decision and then behind the sweep
+       waits two cycles, and the next offer, which has no ready, is lost.
+     - high
+     - Acceptances go ahead of the sweep, which waits for a gap in the
+       traffic.
+     - the pipeline model (sweep ahead of an acceptance must fail);
+       test=fab_reset
+   * - M3
+     - Credit owed by the fabric from before a reset is granted on top of
+       the requests made afresh after it.
+     - low
+     - None needed: no request is lost and the surplus is ordinary credit.
+       The interface specification says so.
+     - the message model
+   * - M4
+     - Held quanta times a quantum near its maximum exceed the 16-bit
+       request field.
+     - medium
+     - A request carries at most floor(65,535 / Q) quanta and the rest stay
+       held.
+     - not yet covered by a bench case
+
 Suspected and not shown
 -----------------------
 

@@ -102,10 +102,12 @@ module slice_credit #(
   logic [VOQS-1:0] lapsed;
 
   logic [255:0]    not_empty_index;
+  logic [255:0]    positive_index;
   logic [255:0]    lapsed_index;
 
   assign eligible = not_empty & (positive | lapsed);
   assign not_empty_index = 256'(not_empty);
+  assign positive_index = 256'(positive);
   assign lapsed_index = 256'(lapsed);
 
   // held acceptance
@@ -159,7 +161,6 @@ module slice_credit #(
   logic            stale_issue;
 
   assign stale_index = 256'(stale);
-  assign pending_stale = stale_index[pending_voq];
   assign stale_issue = acc_issue && pending_stale;
 
   // grants
@@ -225,6 +226,8 @@ module slice_credit #(
   logic [7:0]         decide_voq;
   logic               accept;
   logic               accept_stale;
+  logic               refuse;
+  logic               was_empty;
   logic [7:0]         accept_voq;
   logic [7:0]         accept_first;
   logic [2:0]         accept_len;
@@ -295,9 +298,11 @@ module slice_credit #(
   logic [7:0]         write_voq;
   logic [7:0]         write_next;
   logic [7:0]         write_time;
-  logic signed [15:0] write_balance;
-  logic [13:0]        write_depth;
-  logic signed [17:0] write_excess;
+  logic signed [15:0] charged_balance;
+  logic [13:0]        charged_depth;
+  logic signed [17:0] charged_excess;
+  logic               charged_left;
+  logic               charged_positive;
   logic               store;
   logic               store_stale;
   logic               store_head;
@@ -477,23 +482,21 @@ module slice_credit #(
   end
 
   assign balance = credit_forward[16*credit_lane +: 16];
-  assign head = head_forward[16*decide_voq[1:0] +: 8];
-  assign head_len = head_forward[16*decide_voq[1:0]+8 +: 3];
   assign head_empty = head_forward[16*decide_voq[1:0]+11 +: 5];
   assign depth = depth_lane ? depth_forward[45:32] : depth_forward[13:0];
   assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
   assign tail = tail_forward[16*accept_voq[1:0] +: 8];
 
-  // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
+  // The charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field. It is formed
+  // in the decision cycle beside the outcome and registered, so that a grant, acceptance or sweep that reads
+  // in S+1 takes it from a register.
   logic [7:0]         charge_less_one;
-  logic signed [15:0] charged_balance;
-  logic [13:0]        charged_depth;
-  logic signed [17:0] charged_excess;
+  logic signed [15:0] balance_charged;
+  logic [13:0]        depth_charged;
 
-  assign charge_less_one = {dec_len, ~dec_empty};
-  assign charged_balance = write_balance + $signed(~{8'd0, charge_less_one});
-  assign charged_depth = write_depth + ~{6'd0, charge_less_one};
-  assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
+  assign charge_less_one = {head_len, ~head_empty};
+  assign balance_charged = balance + $signed(~{8'd0, charge_less_one});
+  assign depth_charged = depth + ~{6'd0, charge_less_one};
 
   // grants, acceptances and sweeps also see a charge being written in this cycle
   logic signed [15:0] balance_now;
@@ -522,9 +525,41 @@ module slice_credit #(
   // the head's length and empty count come with its address from the head bank, and the cell table is read
   // for the next head in S+2, when that head is written
   assign look_addr = write_next;
+  // The decision takes the VOQ bits, the head and its length from flip-flops, which hold the same state as
+  // the forwarded banks in S+1, so that no bank read lies on the path to the next selection. The head and its
+  // length are read in S, with a bypass for an acceptance or decision that changes them at the end of S.
+  logic [7:0] head_addrs [VOQS];
+  logic [2:0] head_lengths [VOQS];
+  logic [7:0] decide_head;
+  logic [2:0] decide_len;
+  logic       accept_head;
+  logic       decision_head;
+  logic       head_from_accept;
+  logic       head_from_decision;
+
+  assign accept_head = accept && !refuse && was_empty;
+  assign decision_head = write_send || write_trim;
+  assign head_from_accept = accept_head && accept_voq == sel_voq;
+  assign head_from_decision = decision_head && write_voq == sel_voq;
+
+  always_ff @(posedge core_clk) begin
+    if (head_from_accept) begin
+      decide_head <= accept_first;
+      decide_len <= accept_len;
+    end else if (head_from_decision) begin
+      decide_head <= write_next;
+      decide_len <= look_len;
+    end else begin
+      decide_head <= head_addrs[sel_voq[$clog2(VOQS)-1:0]];
+      decide_len <= head_lengths[sel_voq[$clog2(VOQS)-1:0]];
+    end
+  end
+
+  assign head = decide_head;
+  assign head_len = decide_len;
   assign length = {1'b0, head_len} + 4'd1;
-  assign has_cell = depth != 14'd0;
-  assign has_credit = balance > 16'sd0;
+  assign has_cell = not_empty_index[decide_voq];
+  assign has_credit = positive_index[decide_voq];
   assign may_send = decide && has_cell && has_credit;
   assign link_covers = link_credit > {5'd0, head_len};
   assign send = may_send && link_covers;
@@ -535,13 +570,18 @@ module slice_credit #(
   assign res_words = send ? length : 4'd1;
   assign dec_next2 = trim ? head_len == 3'd1 : !may_send || !link_covers || head_len == 3'd1;
 
+  // dec_valid has a flip-flop of its own, to keep the load of write_send off the sequencer's read address
+  logic decided;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_send <= 1'b0;
       write_trim <= 1'b0;
+      decided <= 1'b0;
     end else begin
       write_send <= send;
       write_trim <= trim;
+      decided <= send || trim;
     end
   end
 
@@ -549,9 +589,11 @@ module slice_credit #(
     write_voq <= decide_voq;
     write_next <= next_head;
     write_time <= tick_count;
-    write_balance <= balance;
-    write_depth <= depth;
-    write_excess <= excess;
+    charged_balance <= balance_charged;
+    charged_depth <= depth_charged;
+    charged_excess <= trim ? excess + $signed({10'd0, charge_less_one}) + 18'sd1 : excess;
+    charged_left <= depth_charged != 14'd0;
+    charged_positive <= balance_charged > 16'sd0;
     dec_head <= head;
     dec_len <= head_len;
     dec_empty <= head_empty;
@@ -564,7 +606,7 @@ module slice_credit #(
     end
   end
 
-  assign dec_valid = write_send || write_trim;
+  assign dec_valid = decided;
   assign dec_done = dec_valid;
   assign dec_trim = write_trim;
   assign dec_voq = write_voq;
@@ -594,12 +636,11 @@ module slice_credit #(
   assign sweep_excess = 18'(balance_now) - $signed({4'd0, depth_now});
 
   // acceptance
-  logic               refuse;
-  logic               was_empty;
   logic               step_shortfall;
-  logic signed [17:0] step_base;
   logic signed [17:0] step_excess;
   logic [1:0]         step_quanta;
+  logic signed [17:0] restart_excess;
+  logic [1:0]         restart_quanta;
 
   assign refuse = $signed({1'b0, depth_now}) > accept_room;
   assign was_empty = depth_now == 14'd0;
@@ -607,11 +648,9 @@ module slice_credit #(
   assign acc_refuse_first = accept_first;
   assign acc_refuse_len = accept_len;
 
-  // a stale VOQ restarts from balance less depth
-  assign step_base = accept_stale ? sweep_excess : excess_now;
-
   slice_credit_step u_step (
-    .base         (step_base),
+    .base         (excess_now),
+    .minus        (14'd0),
     .offset_below (offset_below),
     .offset_zero  (offset_zero),
     .offset_one   (offset_one),
@@ -621,6 +660,24 @@ module slice_credit #(
     .quanta       (step_quanta),
     .shortfall    (step_shortfall)
   );
+
+  // a stale VOQ restarts from balance less depth, in a step of its own beside the usual one
+  /* verilator lint_off PINCONNECTEMPTY */
+  slice_credit_step #(
+    .SUBTRACT (1'b1)
+  ) u_restart (
+    .base         (18'(balance_now)),
+    .minus        (depth_now),
+    .offset_below (offset_below),
+    .offset_zero  (offset_zero),
+    .offset_one   (offset_one),
+    .offset_two   (offset_two),
+    .offset_three (offset_three),
+    .excess       (restart_excess),
+    .quanta       (restart_quanta),
+    .shortfall    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -646,8 +703,8 @@ module slice_credit #(
     store_empty <= accept_empty;
     store_time <= tick_count;
     store_depth <= depth_now + {5'd0, accept_bytes};
-    store_excess <= step_excess;
-    store_quanta <= step_quanta;
+    store_excess <= accept_stale ? restart_excess : step_excess;
+    store_quanta <= accept_stale ? restart_quanta : step_quanta;
   end
 
   // grant
@@ -719,6 +776,20 @@ module slice_credit #(
         sweep_voq <= sweep_voq + 9'd1;
         sweep_active <= sweep_voq + 9'd1 != 9'(VOQS);
       end
+    end
+  end
+
+  // the stale bit of the held acceptance's VOQ, registered so that gnt_ready comes from flip-flops
+  logic [7:0] pending_next_voq;
+
+  assign pending_next_voq = acc_valid ? acc_voq : pending_voq;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending_stale <= 1'b0;
+    end else begin
+      pending_stale <= req_flush || (stale_index[pending_next_voq] && !(sweep_issue && sweep_target == pending_next_voq)
+                                     && !(accept_stale && !refuse && accept_voq == pending_next_voq));
     end
   end
 
@@ -820,6 +891,8 @@ module slice_credit #(
 
   // lapse scan compare
   logic [3:0] scan_lapsed;
+  logic [3:0] scan_hit;
+  logic [5:0] scan_hit_row;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_scan
     logic [7:0] lane_voq;
@@ -828,6 +901,19 @@ module slice_credit #(
     assign lane_voq = {scanned_row, 2'(lane)};
     assign age = tick_count - tail_forward[16*lane+8 +: 8];
     assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit};
+
+    // the bit is set one cycle after the compare, and not at all when the head changed in the compare cycle
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        scan_hit[lane] <= 1'b0;
+      end else begin
+        scan_hit[lane] <= scan_lapsed[lane] && !(decide && decide_voq == lane_voq) && !(accept_head && accept_voq == lane_voq);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    scan_hit_row <= scanned_row;
   end
 
   // VOQ bit updates
@@ -847,8 +933,19 @@ module slice_credit #(
     assign decision_here = (write_send || write_trim) && write_voq == 8'(voq);
     assign accept_here = accept && !refuse && accept_voq == 8'(voq);
     assign grant_here = grant && grant_voq == 8'(voq);
-    assign scan_here = scan_lapsed[voq % 4] && scanned_row == 6'(voq / 4);
+    assign scan_here = scan_hit[voq % 4] && scan_hit_row == 6'(voq / 4);
     assign clear_here = (decide && decide_voq == 8'(voq)) || (accept_here && was_empty);
+
+    // head and its length; an acceptance into an empty VOQ wins over the decision that emptied it
+    always_ff @(posedge core_clk) begin
+      if (accept_here && was_empty) begin
+        head_addrs[voq] <= accept_first;
+        head_lengths[voq] <= accept_len;
+      end else if (decision_here) begin
+        head_addrs[voq] <= write_next;
+        head_lengths[voq] <= look_len;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -859,13 +956,13 @@ module slice_credit #(
         if (accept_here) begin
           not_empty[voq] <= 1'b1;
         end else if (decision_here) begin
-          not_empty[voq] <= charged_depth != 14'd0;
+          not_empty[voq] <= charged_left;
         end
 
         if (grant_here) begin
           positive[voq] <= grant_positive;
         end else if (decision_here && write_send) begin
-          positive[voq] <= charged_balance > 16'sd0;
+          positive[voq] <= charged_positive;
         end
 
         if (clear_here) begin

@@ -22,6 +22,26 @@ module slice_credit_req #(
   output logic [15:0] req_bytes
 );
 
+  // adds are registered once before they reach the held counts
+  logic       adding;
+  logic       adding_set;
+  logic [7:0] adding_voq;
+  logic [1:0] adding_quanta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adding <= 1'b0;
+    end else begin
+      adding <= add_valid && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    adding_set <= add_set;
+    adding_voq <= add_voq;
+    adding_quanta <= add_quanta;
+  end
+
   logic [4:0]      held [256];
   logic [VOQS-1:0] waiting;
   logic            take_valid;
@@ -33,13 +53,13 @@ module slice_credit_req #(
   logic merge_waiting;
   logic [5:0] add_sum;
 
-  assign merge_take = add_valid && !add_set && take_valid && add_voq == take_voq;
-  assign merge_waiting = add_valid && !add_set && req_valid && !req_ready && add_voq == req_voq;
-  assign add_sum = {1'b0, held[add_voq]} + {4'd0, add_quanta};
+  assign merge_take = adding && !adding_set && take_valid && adding_voq == take_voq;
+  assign merge_waiting = adding && !adding_set && req_valid && !req_ready && adding_voq == req_voq;
+  assign add_sum = {1'b0, held[adding_voq]} + {4'd0, adding_quanta};
 
   always_comb begin
-    if (add_set) begin
-      added = {3'd0, add_quanta};
+    if (adding_set) begin
+      added = {3'd0, adding_quanta};
     end else if (add_sum[5]) begin
       added = 5'd31;
     end else begin
@@ -55,7 +75,7 @@ module slice_credit_req #(
     logic       held_clk;
     logic [4:0] entry;
 
-    assign add_here = add_valid && add_voq == 8'(voq);
+    assign add_here = adding && adding_voq == 8'(voq);
     assign take_here = take_valid && take_voq == 8'(voq);
     assign load = !rst_n || flush || take_here || (add_here && !merge_waiting);
 
@@ -127,7 +147,7 @@ module slice_credit_req #(
   // count taken in one cycle, multiplied by the quantum in the next
   logic [5:0] taken;
 
-  assign taken = {1'b0, held[take_voq]} + (merge_take ? {4'd0, add_quanta} : 6'd0);
+  assign taken = {1'b0, held[take_voq]} + (merge_take ? {4'd0, adding_quanta} : 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -151,7 +171,7 @@ module slice_credit_req #(
   logic        request_clk;
 
   always_comb begin
-    case (add_quanta)
+    case (adding_quanta)
       2'd1: gained = {2'd0, quantum};
       2'd2: gained = quantum_two;
       2'd3: gained = quantum_three;

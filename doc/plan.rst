@@ -319,7 +319,9 @@ insertion.
        cycle
    * - sts_latency[3:0]
      - out
-     - cycles from selection to the tx pins of the latest send, 0 after reset
+     - cycles from selection to the tx pins of a send, given for one cycle
+       (the cycle after its first word is at the tx pins) and 0 in every
+       other cycle
    * - sts_ready
      - out
      - high once the VOQ state banks are cleared after a reset

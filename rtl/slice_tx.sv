@@ -35,17 +35,26 @@ module slice_tx (
 );
 
   // link credit
-  logic credit_pulse;
+  logic       credit_pulse;
+  logic [7:0] credit_count;
+  logic [3:0] pending_words;
 
+  // res_valid and res_words come late out of the decision, so the reservation is
+  // registered and taken off the count a cycle later. link_credit subtracts the
+  // pending reservation, which keeps it exact in every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
-      link_credit <= 8'd0;
+      credit_count <= 8'd0;
+      pending_words <= 4'd0;
     end else begin
       credit_pulse <= tx_credit;
-      link_credit <= link_credit + {7'd0, credit_pulse} - (res_valid ? {4'd0, res_words} : 8'd0) - {7'd0, hdr_slot};
+      credit_count <= credit_count + {7'd0, credit_pulse} - {4'd0, pending_words} - {7'd0, hdr_slot};
+      pending_words <= res_valid ? res_words : 4'd0;
     end
   end
+
+  assign link_credit = credit_count - {4'd0, pending_words};
 
   // pin registers; the scheduler keeps a header slot clear of cell words
   logic send_first;
@@ -91,7 +100,7 @@ module slice_tx (
     end
   end
 
-  // selection-to-pin latency of every send
+  // selection-to-pin latency of every send, one cycle for each
   logic [3:0] now;
   logic [3:0] selected_at;
   logic [3:0] stamps [4];
@@ -109,6 +118,7 @@ module slice_tx (
       if (dec_valid && !dec_trim) begin
         push_ptr <= push_ptr + 3'd1;
       end
+      sts_latency <= 4'd0;
       if (send_first && !header_valid) begin
         pop_ptr <= pop_ptr + 3'd1;
         sts_latency <= now + 4'd1 - stamps[pop_ptr[1:0]];

@@ -124,7 +124,8 @@ module voq_slice #(
     end
   end
 
-  // request pin stage
+  // request pin stage; a request still waiting here at req_flush belongs to
+  // the fab_clk side that was reset, so the flush drops it
   logic        request_valid;
   logic        request_ready;
   logic [23:0] request_data;
@@ -138,7 +139,7 @@ module voq_slice #(
   assign request_open = !req_valid || req_ready;
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (!reset_n || flush) begin
       req_valid <= 1'b0;
       request_skid_valid <= 1'b0;
     end else if (request_open) begin

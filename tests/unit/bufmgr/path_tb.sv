@@ -229,9 +229,13 @@ module path_tb;
     end
   end
 
-  // tx monitor
+  // tx monitor; sts_latency gives 5 with the first word of every send and 0 otherwise
   always @(posedge clk) begin
     #0.1;
+    if (sts_latency != ((tx_valid && tx_sop && !tx_trim) ? 4'd5 : 4'd0)) begin
+      $display("FAIL: cycle %0d: sts_latency %0d", cycle, sts_latency);
+      errors++;
+    end
     if (tx_valid) begin
       word_t want;
       words_out++;
@@ -412,10 +416,6 @@ module path_tb;
     decide(0);
     decide(0);
     idle(12);
-    if (sts_latency != 4'd5) begin
-      $display("FAIL: sts_latency %0d", sts_latency);
-      errors++;
-    end
 
     // drain while new cells arrive; the first of them drops the open cell
     fork

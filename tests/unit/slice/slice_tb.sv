@@ -34,6 +34,7 @@ module slice_tb;
   logic [14:0]  gnt_bytes = '0;
   logic         req_valid;
   logic         req_ready = 1'b1;
+  logic         req_flush = 1'b0;
   logic [7:0]   req_voq;
   logic [15:0]  req_bytes;
   logic         lapse_tick = 1'b0;
@@ -53,7 +54,7 @@ module slice_tb;
     .tx_empty (tx_empty), .tx_trim (tx_trim), .tx_tag (tx_tag), .tx_credit (tx_credit),
     .gnt_valid (gnt_valid), .gnt_ready (gnt_ready), .gnt_voq (gnt_voq), .gnt_bytes (gnt_bytes),
     .req_valid (req_valid), .req_ready (req_ready), .req_voq (req_voq), .req_bytes (req_bytes),
-    .req_flush (1'b0), .cfg_lapse_limit (7'd4), .cfg_quantum (14'd352),
+    .req_flush (req_flush), .cfg_lapse_limit (7'd4), .cfg_quantum (14'd352),
     .cfg_depth_limit (depth_limit), .cfg_dest_enable (32'hFFFF_FFFF), .lapse_tick (lapse_tick),
     .evt_rx_cell (events[0]), .evt_tx_cell (events[1]), .evt_trim (events[2]),
     .evt_drop_framing (events[3]), .evt_drop_route (events[4]), .evt_drop_limit (events[5]),
@@ -89,11 +90,13 @@ module slice_tb;
   } request_t;
 
   request_t requests [$];
+  int       requested [256];
 
   always @(posedge clk) begin
     #0.1;
     if (req_valid && req_ready) begin
       request_t one;
+      requested[req_voq] += int'(req_bytes);
       one.voq = req_voq;
       one.bytes = req_bytes;
       if (granting) begin
@@ -238,8 +241,21 @@ module slice_tb;
     return n;
   endfunction
 
+  // one sts_latency sample a send, zero in every other cycle
+  int latency_samples = 0;
+  int latency_max = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (sts_latency != 4'd0) begin
+      latency_samples++;
+      latency_max = sts_latency > latency_max ? int'(sts_latency) : latency_max;
+    end
+  end
+
   int start;
   int queued_max = 0;
+  logic [7:0] flush_voq;
   int tx_words = 0;
   int tx_first = 0;
   int tx_last = 0;
@@ -288,8 +304,8 @@ module slice_tb;
       $display("FAIL: %0d cells not sent", left());
       errors++;
     end
-    if (sts_latency != 4'd5) begin
-      $display("FAIL: sts_latency %0d", sts_latency);
+    if (latency_samples != cells_out || latency_max != 5) begin
+      $display("FAIL: %0d sts_latency samples for %0d cells, largest %0d", latency_samples, cells_out, latency_max);
       errors++;
     end
     $display("sent %0d cells, counters rx %0d tx %0d trim %0d, %0d words in %0d cycles at tx",
@@ -354,6 +370,36 @@ module slice_tb;
     end
     if (counts[0] != 221 || counts[1] != 209 || counts[2] != 12) begin
       $display("FAIL: event counts");
+      errors++;
+    end
+
+    // req_flush while a request waits at the req pins: the request is dropped,
+    // and the sweep asks again for the 96 bytes, two quanta
+    depth_limit = 14'd8192;
+    tick_period = 256;
+    req_ready = 1'b0;
+    repeat (300) @(posedge clk);
+    #0.05;
+    flush_voq = (voq_pkg::VOQS == 256) ? 8'h61 : 8'h31;
+    put_cell({3'd0, 5'd12, 5'd0, 3'd1}, 3, 5'd0);
+    repeat (20) @(posedge clk);
+    #0.05;
+    if (!req_valid || req_voq != flush_voq) begin
+      $display("FAIL: no request waiting at the pins before req_flush");
+      errors++;
+    end
+    req_flush = 1'b1;
+    @(posedge clk);
+    #0.05;
+    req_flush = 1'b0;
+    repeat (10) @(posedge clk);
+    #0.05;
+    requested[flush_voq] = 0;
+    req_ready = 1'b1;
+    repeat (400) @(posedge clk);
+    #0.05;
+    if (requested[flush_voq] != 704) begin
+      $display("FAIL: %0d bytes requested after req_flush, wanted 704", requested[flush_voq]);
       errors++;
     end
 

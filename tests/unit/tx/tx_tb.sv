@@ -60,8 +60,9 @@ module tx_tb;
     end
   endtask
 
-  // selection in S, decision in S+2, first word registered in slice_tx in S+4
-  task automatic send(input int len, input int gap);
+  // selection in S, decision in S+2, first word registered in slice_tx in S+4;
+  // sts_latency is checked in every cycle from the first word on
+  task automatic send(input int len, input int gap, input int latency);
     sel_valid = 1'b1;
     step();
     sel_valid = 1'b0;
@@ -77,8 +78,17 @@ module tx_tb;
       stream_tag = 16'hA5A5;
       stream_data = {8{32'(w)}};
       step();
+      if (int'(sts_latency) != (w == 0 ? latency : 0)) begin
+        $display("FAIL: latency %0d at word %0d, wanted %0d", sts_latency, w, w == 0 ? latency : 0);
+        errors++;
+      end
     end
     stream_valid = 1'b0;
+    step();
+    if (sts_latency != 4'd0) begin
+      $display("FAIL: latency %0d held after the cell", sts_latency);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -126,18 +136,8 @@ module tx_tb;
     end
 
     // latency of a send on the planned timing, then one a cycle late
-    send(3, 1);
-    step();
-    if (sts_latency != 4'd5) begin
-      $display("FAIL: latency %0d, wanted 5", sts_latency);
-      errors++;
-    end
-    send(2, 2);
-    step();
-    if (sts_latency != 4'd6) begin
-      $display("FAIL: latency %0d, wanted 6", sts_latency);
-      errors++;
-    end
+    send(3, 1, 5);
+    send(2, 2, 6);
 
     if (errors == 0) begin
       $display("PASS");

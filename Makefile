@@ -12,7 +12,7 @@ voq_top_JSON ?= designs/voq_top.json
 
 rtl_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1) 2>/dev/null)
 
-.PHONY: all slice top kit ci-flow early check-floorplan check-floorplan-top check-withdrawn pictures clean FORCE
+.PHONY: all slice top kit ci ci-signoff ci-model model ci-flow early check-floorplan check-floorplan-top check-withdrawn pictures clean FORCE
 
 all: top
 
@@ -97,7 +97,7 @@ build/$(1)/reports/place.%.metrics: build/$(1)/reports/place.%.inputs
 
 endef
 
-slice_views := build/voq_slice/abstract/voq_slice.lef build/voq_slice/abstract/voq_slice.slow.lib build/voq_slice/abstract/voq_slice.fast.lib
+slice_views := build/voq_slice/abstract/voq_slice.lef build/voq_slice/abstract/voq_slice.slow.lib build/voq_slice/abstract/voq_slice.typical.lib build/voq_slice/abstract/voq_slice.fast.lib
 
 $(eval $(call level,voq_slice,))
 $(eval $(call level,voq_top,$(slice_views)))
@@ -110,6 +110,7 @@ $(slice_views) &: build/voq_slice/abstract.inputs
 	@mkdir -p build/voq_slice/abstract
 	$(call run,voq_slice,abstract.lef,env VIEW=lef $(openroad) flow/abstract.tcl)
 	$(call run,voq_slice,abstract.slow,env VIEW=slow $(openroad) flow/abstract.tcl)
+	$(call run,voq_slice,abstract.typical,env VIEW=typical $(openroad) flow/abstract.tcl)
 	$(call run,voq_slice,abstract.fast,env VIEW=fast $(openroad) flow/abstract.tcl)
 
 # checks
@@ -126,7 +127,21 @@ ci-flow: build/voq_slice/reports/place.func.metrics build/voq_slice/reports/plac
 	scripts/check_withdrawn.sh build/voq_slice/synth.v build/voq_slice/scan.v
 	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) $(openroad) scripts/check_floorplan.tcl
 
-early: build/voq_slice/place.odb build/voq_top/synth.v
+# what CI runs on every landing
+ci: ci-model ci-signoff ci-flow early
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-signoff:
+	signoff run signoff/voq_slice.toml --only lock,design,bench
+	signoff run signoff/voq_top.toml --only lock,design,bench
+
+# model checking, outside CI
+model:
+	$(MAKE) -C model
+
+early: build/voq_slice/place.odb $(slice_views) build/voq_top/synth.v
 	signoff run signoff/voq_slice.toml --early build/voq_slice/place.odb
 	signoff run signoff/voq_top.toml --early $(if $(wildcard build/voq_top/place.odb),build/voq_top/place.odb,build/voq_top/synth.v)
 

@@ -86,12 +86,3 @@ set_false_path -hold -from $access_held -to [get_clocks core_clk]
 set access_read [get_cells u_hub_regs/u_rdata/value*]
 set_max_delay 909 -ignore_clock_latency -from $access_read -to [get_clocks fab_clk]
 set_false_path -hold -from $access_read -to [get_clocks fab_clk]
-
-# A scan chain may step between the clocks. That step carries data only in
-# shift, where both clocks run in phase, so in functional mode it is bounded
-# like the other crossings.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_inputs -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $scan_inputs -to [get_clocks fab_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -through $scan_inputs -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fab_clk] -through $scan_inputs -to [get_clocks core_clk]

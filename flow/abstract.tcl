@@ -10,8 +10,8 @@ if {$view eq "lef"} {
 }
 
 # one corner a session, or the fast view takes the slow clock-to-output
-set libs [expr {$view eq "slow" ? $slow_libs : $fast_libs}]
-set suffix [expr {$view eq "slow" ? "lib" : "fast.lib"}]
+set libs [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $view]
+set suffix [expr {$view eq "fast" ? "fast.lib" : "lib"}]
 foreach lib $libs {
   if {[regexp {_(LVT|RVT)_} $lib]} {
     read_liberty $lib

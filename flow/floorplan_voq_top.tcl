@@ -32,7 +32,7 @@ for {set index 0} {$index < 8} {incr index} {
   lappend slices $found
 }
 
-# hub width from the synthesised top logic, less what the strips and channels hold
+# hub width from the synthesised top logic, all of which the hub must be able to hold
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,10 +47,7 @@ set strip 10.8
 set channel 10.8
 set margin 0.864
 set core_height [expr {$slice_height + 2 * $strip}]
-set needed [expr {$cell_area * $growth / $utilisation}]
-set strips_area [expr {2 * $strip * (8 * $slice_width + 6 * $channel)}]
-set channels_area [expr {6 * $channel * $slice_height}]
-set hub_width [expr {max(30.0, ($needed - $strips_area - $channels_area) / $core_height)}]
+set hub_width [expr {max(30.0, $cell_area * $growth / $utilisation / $core_height)}]
 set hub_width [expr {ceil($hub_width / 2.16) * 2.16}]
 
 # Slices sit on a 0.432 um grid in x, a whole number of sites and of M5

@@ -5,6 +5,9 @@ load_stage $stage
 utl::teeStringBegin
 read_sdc [constraints_of $mode]
 set sdc_log [utl::teeStringEnd]
+if {$mode eq "func"} {
+  bound_scan_steps
+}
 if {$mode eq "shift"} {
   # OpenSTA passes no clock edge through an ICG whose SE is held high, so
   # shift is held at the flops' SE pins and the clock gates stay free.

@@ -99,6 +99,46 @@ if {$design eq "voq_top"} {
   if {[llength $slices] != 8} {
     error "scan: expected eight slices on the rx ports, found [llength $slices]"
   }
+  # the clock port behind a flop, through clock gates and buffers
+  proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+              set next [$input getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+
+  # Within each chain the fab_clk flops come first, so that the chain steps
+  # between the clocks once and enters the slices from a core_clk flop.
+  set ordered {}
+  foreach members $chains {
+    set fab {}
+    set core {}
+    foreach flop $members {
+      if {[clock_port $flop] eq "fab_clk"} {
+        lappend fab $flop
+      } else {
+        lappend core $flop
+      }
+    }
+    lappend ordered [concat $fab $core]
+  }
+  set chains $ordered
+
   # The hub's flops lead each chain, and the chain then runs from the far
   # slice back toward the hub, so that neither scan port reaches a far slice
   # within its half-cycle port budget.

@@ -93,11 +93,29 @@ proc constraints_of {mode} {
   return [expr {$mode eq "func" ? "constraints/$design.sdc" : "constraints/$design.$mode.sdc"}]
 }
 
+# A scan chain may step between core_clk and fab_clk. The flow's timer times
+# those steps at SI pins and slice scan inputs even with scan_en held low, at
+# the clocks' closest edges, while sign-off finds no such path. They carry
+# data only in shift, where both clocks run in phase, so the flow bounds them
+# like the other crossings instead of repairing them.
+proc bound_scan_steps {} {
+  global design
+  if {$design ne "voq_top"} {
+    return
+  }
+  set scan_inputs [concat [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"] [get_pins u_slice*/scan_in*]]
+  foreach {from to} {core_clk fab_clk fab_clk core_clk} {
+    set_max_delay 909 -ignore_clock_latency -from [get_clocks $from] -through $scan_inputs -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -through $scan_inputs -to [get_clocks $to]
+  }
+}
+
 proc load_constraints {} {
   global design kit
   read_sdc constraints/$design.sdc
   # scan_en stays free in the flow, so shift paths get hold repair too
   unset_case_analysis [get_ports scan_en]
+  bound_scan_steps
   source $kit/layer_rc.tcl
   # clock nets are estimated on M5 rather than the platform's average
   set_wire_rc -clock -layer M5

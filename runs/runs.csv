@@ -4,3 +4,13 @@ B,voq_slice,working tree 13:34,place,func,-852.8,-1218348.5,-11.6,0,not run,1611
 B,voq_slice,working tree 13:34,place,shift,met,0,-11.6,,not run,16116,82211,50.1,,slice_place_2
 D,voq_slice,2c7c573,place,func,-542.8,-255347.0,-10.6,0,not run,14612,69243,49.6,,slice_place_2
 D,voq_slice,2c7c573,place,shift,5845.0,0,-10.6,,not run,14612,69243,49.6,,slice_place_2
+E,voq_slice,2c7c573,place,func,-535.9,-296005.4,-10.9,0,not run,14613,69230,49.6,,slice_place_2
+E,voq_slice,2c7c573,place,shift,5843.7,0,-10.9,,not run,14613,69230,49.6,,slice_place_2
+F,voq_top,2c7c573,place,func,-858.0,-25950.0,-51.5,19483,not run,247059,46901,84.0,8.5 with slice views,top_place_1
+F,voq_top,2c7c573,place,shift,5357.2,0,-51.5,,not run,247059,46901,84.0,,top_place_1
+G,voq_top,2c7c573,place,func,-448.0,-26712.7,-52.7,9301,not run,247066,47243,83.2,9.5 top stages,top_place_1
+G,voq_top,2c7c573,place,shift,5343.2,0,-52.7,,not run,247066,47243,83.2,,top_place_1
+H,voq_slice,2c7c573,place,func,-535.9,-296005.4,-10.9,0,not run,14613,69230,49.6,,slice_place_2
+H,voq_slice,2c7c573,place,shift,5843.7,0,-10.9,,not run,14613,69230,49.6,,slice_place_2
+I,voq_top,2c7c573,place,func,-448.0,-26712.7,-52.7,9301,not run,247066,47243,83.2,,top_place_1
+I,voq_top,2c7c573,place,shift,5343.2,0,-52.7,,not run,247066,47243,83.2,,top_place_1

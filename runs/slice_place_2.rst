@@ -87,6 +87,11 @@ head's entry.
      - 0
      - 0
 
+Runs E and H repeat run D on the same commit after core_clk's pin was moved
+inside the die and the slice's views gained a trial clock tree. Both gave a
+WNS of -535.9 ps and a TNS of -296,005.4 ps with the same worst paths, and H
+gave exactly E's figures, so the flow repeats itself.
+
 The shift mode met setup in both runs. Hold is repaired after the clock tree
 and was not repaired here. The tx_data pin registers missed their 600 ps
 output budget by 16.5 ps with ideal clocks, which the clock tree's insertion

@@ -19,7 +19,7 @@ sdc = ["constraints/voq_top.shift.sdc"]
 name = "voq_slice"
 lef = "build/voq_slice/abstract/voq_slice.lef"
 gds = "build/voq_slice/final.gds"
-lib = { slow = "build/voq_slice/abstract/voq_slice.slow.lib", fast = "build/voq_slice/abstract/voq_slice.fast.lib" }
+lib = { slow = "build/voq_slice/abstract/voq_slice.slow.lib", typical = "build/voq_slice/abstract/voq_slice.typical.lib", fast = "build/voq_slice/abstract/voq_slice.fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

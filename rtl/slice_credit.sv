@@ -102,12 +102,10 @@ module slice_credit #(
   logic [VOQS-1:0] lapsed;
 
   logic [255:0]    not_empty_index;
-  logic [255:0]    positive_index;
   logic [255:0]    lapsed_index;
 
   assign eligible = not_empty & (positive | lapsed);
   assign not_empty_index = 256'(not_empty);
-  assign positive_index = 256'(positive);
   assign lapsed_index = 256'(lapsed);
 
   // held acceptance
@@ -298,11 +296,9 @@ module slice_credit #(
   logic [7:0]         write_voq;
   logic [7:0]         write_next;
   logic [7:0]         write_time;
-  logic signed [15:0] charged_balance;
-  logic [13:0]        charged_depth;
-  logic signed [17:0] charged_excess;
-  logic               charged_left;
-  logic               charged_positive;
+  logic signed [15:0] write_balance;
+  logic [13:0]        write_depth;
+  logic signed [17:0] write_excess;
   logic               store;
   logic               store_stale;
   logic               store_head;
@@ -356,7 +352,17 @@ module slice_credit #(
     charge_depth_match <= decide && decide_voq == depth_reader;
   end
 
-  // banks
+  // Each bank's forward enable has a flip-flop of its own, so that the widely loaded store and write_send
+  // flip-flops stay off the forwarding paths.
+  logic head_forward_en;
+  logic tail_forward_en;
+  logic depth_forward_en;
+
+  // banks; the recent and stored rows are read only where the head bank feeds the next-cell lookup and the
+  // tail bank the lapse scan
+  /* verilator lint_off PINCONNECTEMPTY */
+  logic [63:0] head_recent;
+  logic [63:0] tail_stored;
   logic [63:0] credit_forward;
   logic        credit_write;
   logic [7:0]  credit_write_voq;
@@ -383,6 +389,8 @@ module slice_credit #(
     .read_en        (credit_read),
     .read_row       (credit_row),
     .forward_row    (credit_forward),
+    .recent_row     (),
+    .stored_row     (),
     .next_write_voq (credit_next_voq),
     .write_en       (credit_write),
     .write_voq      (credit_write_voq),
@@ -401,12 +409,14 @@ module slice_credit #(
     .read_en        (sel_valid),
     .read_row       (sel_voq[7:2]),
     .forward_row    (head_forward),
+    .recent_row     (head_recent),
+    .stored_row     (),
     .next_write_voq (head_next_voq),
     .write_en       (head_write),
     .write_voq      (head_write_voq),
     .write_data     (head_write_data),
     .write_bits     (head_write_bits),
-    .forward_en     (store && store_head),
+    .forward_en     (head_forward_en),
     .forward_data   ({store_empty, store_len, store_first}),
     .clear_en       (!sts_ready),
     .clear_row      (clear_row[5:0])
@@ -419,12 +429,14 @@ module slice_credit #(
     .read_en        (tail_read),
     .read_row       (tail_row),
     .forward_row    (tail_forward),
+    .recent_row     (),
+    .stored_row     (tail_stored),
     .next_write_voq (tail_next_voq),
     .write_en       (tail_write),
     .write_voq      (tail_write_voq),
     .write_data     (tail_write_data),
     .write_bits     (tail_write_bits),
-    .forward_en     (tail_write),
+    .forward_en     (tail_forward_en),
     .forward_data   (tail_write_data),
     .clear_en       (!sts_ready),
     .clear_row      (clear_row[5:0])
@@ -437,22 +449,27 @@ module slice_credit #(
     .read_en        (depth_read),
     .read_row       (depth_row),
     .forward_row    (depth_forward),
+    .recent_row     (),
+    .stored_row     (),
     .next_write_voq (depth_next_voq),
     .write_en       (depth_write),
     .write_voq      (depth_write_voq),
     .write_data     (depth_write_data),
     .write_bits     (32'hffff_ffff),
-    .forward_en     (store || sweep_write),
+    .forward_en     (depth_forward_en),
     .forward_data   (depth_store_data),
     .clear_en       (!sts_ready),
     .clear_row      (clear_row)
   );
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // forwarded lanes of the operation in its compute stage
   logic [1:0]         credit_lane;
   logic               depth_lane;
   logic signed [15:0] balance;
   logic [7:0]         head;
+  logic [7:0]         head_linked;
   logic [2:0]         head_len;
   logic [4:0]         head_empty;
   logic [13:0]        depth;
@@ -482,21 +499,24 @@ module slice_credit #(
   end
 
   assign balance = credit_forward[16*credit_lane +: 16];
+  assign head = head_forward[16*decide_voq[1:0] +: 8];
+  assign head_linked = head_recent[16*decide_voq[1:0] +: 8];
+  assign head_len = head_forward[16*decide_voq[1:0]+8 +: 3];
   assign head_empty = head_forward[16*decide_voq[1:0]+11 +: 5];
   assign depth = depth_lane ? depth_forward[45:32] : depth_forward[13:0];
   assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
   assign tail = tail_forward[16*accept_voq[1:0] +: 8];
 
-  // The charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field. It is formed
-  // in the decision cycle beside the outcome and registered, so that a grant, acceptance or sweep that reads
-  // in S+1 takes it from a register.
+  // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
   logic [7:0]         charge_less_one;
-  logic signed [15:0] balance_charged;
-  logic [13:0]        depth_charged;
+  logic signed [15:0] charged_balance;
+  logic [13:0]        charged_depth;
+  logic signed [17:0] charged_excess;
 
-  assign charge_less_one = {head_len, ~head_empty};
-  assign balance_charged = balance + $signed(~{8'd0, charge_less_one});
-  assign depth_charged = depth + ~{6'd0, charge_less_one};
+  assign charge_less_one = {dec_len, ~dec_empty};
+  assign charged_balance = write_balance + $signed(~{8'd0, charge_less_one});
+  assign charged_depth = write_depth + ~{6'd0, charge_less_one};
+  assign charged_excess = write_trim ? write_excess + $signed({10'd0, charge_less_one}) + 18'sd1 : write_excess;
 
   // grants, acceptances and sweeps also see a charge being written in this cycle
   logic signed [15:0] balance_now;
@@ -525,41 +545,9 @@ module slice_credit #(
   // the head's length and empty count come with its address from the head bank, and the cell table is read
   // for the next head in S+2, when that head is written
   assign look_addr = write_next;
-  // The decision takes the VOQ bits, the head and its length from flip-flops, which hold the same state as
-  // the forwarded banks in S+1, so that no bank read lies on the path to the next selection. The head and its
-  // length are read in S, with a bypass for an acceptance or decision that changes them at the end of S.
-  logic [7:0] head_addrs [VOQS];
-  logic [2:0] head_lengths [VOQS];
-  logic [7:0] decide_head;
-  logic [2:0] decide_len;
-  logic       accept_head;
-  logic       decision_head;
-  logic       head_from_accept;
-  logic       head_from_decision;
-
-  assign accept_head = accept && !refuse && was_empty;
-  assign decision_head = write_send || write_trim;
-  assign head_from_accept = accept_head && accept_voq == sel_voq;
-  assign head_from_decision = decision_head && write_voq == sel_voq;
-
-  always_ff @(posedge core_clk) begin
-    if (head_from_accept) begin
-      decide_head <= accept_first;
-      decide_len <= accept_len;
-    end else if (head_from_decision) begin
-      decide_head <= write_next;
-      decide_len <= look_len;
-    end else begin
-      decide_head <= head_addrs[sel_voq[$clog2(VOQS)-1:0]];
-      decide_len <= head_lengths[sel_voq[$clog2(VOQS)-1:0]];
-    end
-  end
-
-  assign head = decide_head;
-  assign head_len = decide_len;
   assign length = {1'b0, head_len} + 4'd1;
-  assign has_cell = not_empty_index[decide_voq];
-  assign has_credit = positive_index[decide_voq];
+  assign has_cell = depth != 14'd0;
+  assign has_credit = balance > 16'sd0;
   assign may_send = decide && has_cell && has_credit;
   assign link_covers = link_credit > {5'd0, head_len};
   assign send = may_send && link_covers;
@@ -569,6 +557,19 @@ module slice_credit #(
   assign res_valid = send || (trim && header_link);
   assign res_words = send ? length : 4'd1;
   assign dec_next2 = trim ? head_len == 3'd1 : !may_send || !link_covers || head_len == 3'd1;
+
+  // bank forward enables
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head_forward_en <= 1'b0;
+      tail_forward_en <= 1'b0;
+      depth_forward_en <= 1'b0;
+    end else begin
+      head_forward_en <= accept && !refuse && was_empty;
+      tail_forward_en <= send || trim || (accept && !refuse);
+      depth_forward_en <= (accept && !refuse) || (sweep && !req_flush);
+    end
+  end
 
   // dec_valid has a flip-flop of its own, to keep the load of write_send off the sequencer's read address
   logic decided;
@@ -589,11 +590,9 @@ module slice_credit #(
     write_voq <= decide_voq;
     write_next <= next_head;
     write_time <= tick_count;
-    charged_balance <= balance_charged;
-    charged_depth <= depth_charged;
-    charged_excess <= trim ? excess + $signed({10'd0, charge_less_one}) + 18'sd1 : excess;
-    charged_left <= depth_charged != 14'd0;
-    charged_positive <= balance_charged > 16'sd0;
+    write_balance <= balance;
+    write_depth <= depth;
+    write_excess <= excess;
     dec_head <= head;
     dec_len <= head_len;
     dec_empty <= head_empty;
@@ -623,12 +622,13 @@ module slice_credit #(
     .write_en   (store_link),
     .write_addr (store_tail),
     .write_data (store_first),
-    .read_addr  (head),
+    .read_addr  (head_linked),
     .read_data  (next_entry)
   );
 
-  // the link written by an acceptance in this cycle is not yet in the table
-  assign next_head = (store_link && store_tail == head) ? store_first : next_entry;
+  // The link written by an acceptance in this cycle is not yet in the table. A head that an acceptance writes
+  // in S+1 is the VOQ's only cell, so the lookup takes the head before that forward.
+  assign next_head = (store_link && store_tail == head_linked) ? store_first : next_entry;
 
   // balance less depth, the restarted excess of a stale VOQ
   logic signed [17:0] sweep_excess;
@@ -891,29 +891,26 @@ module slice_credit #(
 
   // lapse scan compare
   logic [3:0] scan_lapsed;
-  logic [3:0] scan_hit;
-  logic [5:0] scan_hit_row;
+
+  // The scan compares the stored head time without forwarding. A VOQ whose head time is written in the read
+  // cycle or the compare cycle has a new head, which cannot have lapsed, so it is skipped.
+  logic time_write;
+
+  assign time_write = write_send || write_trim || (store && store_head);
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_scan
     logic [7:0] lane_voq;
     logic [7:0] age;
+    logic       skip;
+
+    always_ff @(posedge core_clk) begin
+      skip <= time_write && tail_write_voq == {scan_row, 2'(lane)};
+    end
 
     assign lane_voq = {scanned_row, 2'(lane)};
-    assign age = tick_count - tail_forward[16*lane+8 +: 8];
-    assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit};
-
-    // the bit is set one cycle after the compare, and not at all when the head changed in the compare cycle
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        scan_hit[lane] <= 1'b0;
-      end else begin
-        scan_hit[lane] <= scan_lapsed[lane] && !(decide && decide_voq == lane_voq) && !(accept_head && accept_voq == lane_voq);
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    scan_hit_row <= scanned_row;
+    assign age = tick_count - tail_stored[16*lane+8 +: 8];
+    assign scan_lapsed[lane] = scan && 9'(lane_voq) < 9'(VOQS) && not_empty_index[lane_voq] && age >= {1'b0, cfg_lapse_limit}
+                               && !skip && !(time_write && tail_write_voq == lane_voq);
   end
 
   // VOQ bit updates
@@ -933,19 +930,8 @@ module slice_credit #(
     assign decision_here = (write_send || write_trim) && write_voq == 8'(voq);
     assign accept_here = accept && !refuse && accept_voq == 8'(voq);
     assign grant_here = grant && grant_voq == 8'(voq);
-    assign scan_here = scan_hit[voq % 4] && scan_hit_row == 6'(voq / 4);
+    assign scan_here = scan_lapsed[voq % 4] && scanned_row == 6'(voq / 4);
     assign clear_here = (decide && decide_voq == 8'(voq)) || (accept_here && was_empty);
-
-    // head and its length; an acceptance into an empty VOQ wins over the decision that emptied it
-    always_ff @(posedge core_clk) begin
-      if (accept_here && was_empty) begin
-        head_addrs[voq] <= accept_first;
-        head_lengths[voq] <= accept_len;
-      end else if (decision_here) begin
-        head_addrs[voq] <= write_next;
-        head_lengths[voq] <= look_len;
-      end
-    end
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -956,13 +942,13 @@ module slice_credit #(
         if (accept_here) begin
           not_empty[voq] <= 1'b1;
         end else if (decision_here) begin
-          not_empty[voq] <= charged_left;
+          not_empty[voq] <= charged_depth != 14'd0;
         end
 
         if (grant_here) begin
           positive[voq] <= grant_positive;
         end else if (decision_here && write_send) begin
-          positive[voq] <= charged_positive;
+          positive[voq] <= charged_balance > 16'sd0;
         end
 
         if (clear_here) begin

@@ -7,6 +7,8 @@ module slice_credit_bank #(
   input  logic                read_en,
   input  logic [ROW_BITS-1:0] read_row,
   output logic [63:0]         forward_row,
+  output logic [63:0]         recent_row,
+  output logic [63:0]         stored_row,
 
   input  logic [7:0]          next_write_voq,
   input  logic                write_en,
@@ -31,6 +33,8 @@ module slice_credit_bank #(
   logic [ROW_BITS-1:0]    macro_row;
   logic                   macro_write;
   logic [63:0]            read_data;
+
+  assign stored_row = read_data;
 
   assign write_row = write_voq[7 -: ROW_BITS];
   assign write_lane = write_voq[SELECT_BITS-1:0];
@@ -96,6 +100,7 @@ module slice_credit_bank #(
 
     assign stored = read_data[LANE_BITS*lane +: LANE_BITS];
     assign after_history = match_history[lane] ? (history_data & history_bits) | (stored & ~history_bits) : stored;
+    assign recent_row[LANE_BITS*lane +: LANE_BITS] = after_history;
 
     always_comb begin
       if (forward_en && match_next[lane]) begin

@@ -168,11 +168,14 @@ module soak_tb;
   logic decide_next = 1'b0;
   int   decide_voq;
   logic accept_next = 1'b0;
+  logic look_check = 1'b0;
+  logic [7:0] look_expect;
   logic expect_refuse;
   logic [7:0] accept_first_next;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      look_check <= 1'b0;
       if (decide_next) begin
         automatic int v = index_of(decide_voq);
         automatic logic send = dut.send;
@@ -202,6 +205,8 @@ module soak_tb;
           end
           if (send || trim) begin
             void'(cells[v].pop_front());
+            look_check <= cells[v].size() != 0;
+            look_expect <= (cells[v].size() != 0) ? 8'(cells[v][0]) : 8'd0;
             depth[v] -= bytes;
             head_tick[v] = ticks;
             if (send) begin
@@ -224,6 +229,11 @@ module soak_tb;
         end
       end
 
+      // look_addr carries the VOQ's next head in S+2, the cycle after the decision
+      if (look_check && look_addr != look_expect) begin
+        $display("FAIL look_addr %0d in S+2, expected the next head %0d", look_addr, look_expect);
+        errors++;
+      end
       decide_next <= sel_valid;
       decide_voq <= int'(sel_voq);
       accept_next <= dut.acc_issue;

@@ -26,7 +26,6 @@ set site asap7sc7p5t
 
 # synthesis
 set clock_period_ps 909
-set synth_vts {L R}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
@@ -52,12 +51,9 @@ set clock_bottom_layer M4
 
 # scan
 set scan_chains [expr {$design eq "voq_slice" ? 8 : 16}]
-set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
 set place_density 0.62
-set hold_margin_ps 10
-set setup_margin_ps 0
 
 proc load_libraries {} {
   global slow_libs fast_libs kit sram_masters design

@@ -14,3 +14,5 @@ H,voq_slice,2c7c573,place,func,-535.9,-296005.4,-10.9,0,not run,14613,69230,49.6
 H,voq_slice,2c7c573,place,shift,5843.7,0,-10.9,,not run,14613,69230,49.6,,slice_place_2
 I,voq_top,2c7c573,place,func,-448.0,-26712.7,-52.7,9301,not run,247066,47243,83.2,,top_place_1
 I,voq_top,2c7c573,place,shift,5343.2,0,-52.7,,not run,247066,47243,83.2,,top_place_1
+J,voq_slice,7053d5b,place (make ci-flow),func,-259.8,-363082.6,-10.5,0,not run,16789,86590,48.7,16.9 ci-flow at 8 threads,slice_place_3
+J,voq_slice,7053d5b,place (make ci-flow),shift,5841.6,0,-10.5,,not run,16789,86590,48.7,,slice_place_3

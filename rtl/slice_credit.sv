@@ -354,6 +354,7 @@ module slice_credit #(
 
   // Each bank's forward enable has a flip-flop of its own, so that the widely loaded store and write_send
   // flip-flops stay off the forwarding paths.
+  logic credit_forward_en;
   logic head_forward_en;
   logic tail_forward_en;
   logic depth_forward_en;
@@ -396,7 +397,7 @@ module slice_credit #(
     .write_voq      (credit_write_voq),
     .write_data     (credit_write_data),
     .write_bits     (16'hffff),
-    .forward_en     (grant_write),
+    .forward_en     (credit_forward_en),
     .forward_data   (grant_write_balance),
     .clear_en       (!sts_ready),
     .clear_row      (clear_row[5:0])
@@ -476,25 +477,14 @@ module slice_credit #(
   logic signed [17:0] excess;
   logic [7:0]         tail;
 
-  always_comb begin
-    if (decide) begin
-      credit_lane = decide_voq[1:0];
-    end else if (sweep) begin
-      credit_lane = visit_voq[1:0];
-    end else if (accept_stale) begin
-      credit_lane = accept_voq[1:0];
+  // the lanes are taken from the reader's VOQ in the read cycle, so that no valid flag selects them
+  always_ff @(posedge core_clk) begin
+    if (sel_valid) begin
+      credit_lane <= sel_voq[1:0];
+      depth_lane <= sel_voq[0];
     end else begin
-      credit_lane = grant_voq[1:0];
-    end
-  end
-
-  always_comb begin
-    if (decide) begin
-      depth_lane = decide_voq[0];
-    end else if (accept) begin
-      depth_lane = accept_voq[0];
-    end else begin
-      depth_lane = visit_voq[0];
+      credit_lane <= credit_reader[1:0];
+      depth_lane <= depth_reader[0];
     end
   end
 
@@ -561,10 +551,12 @@ module slice_credit #(
   // bank forward enables
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      credit_forward_en <= 1'b0;
       head_forward_en <= 1'b0;
       tail_forward_en <= 1'b0;
       depth_forward_en <= 1'b0;
     end else begin
+      credit_forward_en <= grant && sts_ready;
       head_forward_en <= accept && !refuse && was_empty;
       tail_forward_en <= send || trim || (accept && !refuse);
       depth_forward_en <= (accept && !refuse) || (sweep && !req_flush);

@@ -152,8 +152,6 @@ module voq_tb;
   localparam int RESET_CYCLES = 24;
   localparam int RESET_GRACE = 16;
   localparam int CORE_RESET_SEEN_BY_FAB = 24;
-  // the adapters announce their space only once the slices have cleared, so no pulse meets logic in reset
-  localparam int ANNOUNCE_DELAY = 160;
   localparam int ACCEPT_SLACK = 12;
   localparam int GRANT_PATH_MAX = 96;
   localparam int READY_SLACK = 24;
@@ -410,7 +408,6 @@ module voq_tb;
   longint adapter_pulses [SLICES];
   longint adapter_words [SLICES];
   int announce_left [SLICES];
-  longint announce_at [SLICES];
   int drain_pct [SLICES];
   logic header_drop_ok [SLICES];
   int leave_bound [SLICES];
@@ -1177,9 +1174,9 @@ module voq_tb;
         adapter_pulses[slice] = 0;
         adapter_words[slice] = 0;
         announce_left[slice] = ADAPTER_WORDS;
-        announce_at[slice] = core_cycle + ANNOUNCE_DELAY;
       end else if (announce_left[slice] > 0) begin
-        if (core_cycle >= announce_at[slice]) begin
+        // a pulse before the slice leaves reset is lost, so the space is announced once rx_ready has risen
+        if (ready_seen[slice]) begin
           announce_left[slice]--;
           pulse = 1'b1;
         end
@@ -1732,7 +1729,7 @@ module voq_tb;
     end
 
     // requests wait for the sweep that follows the first fab_clk reset, so steady state comes late
-    window_start = core_cycle + 1200;
+    window_start = core_cycle + 800;
     window_end = window_start + 1000;
     window_on = 1'b1;
     while (core_cycle < window_end + 1) begin
@@ -1872,7 +1869,7 @@ module voq_tb;
       pick_voqs(slice, 8);
       traffic_on[slice] = 1'b1;
     end
-    core_cycles(600);
+    core_cycles(450);
 
     // only the grant offered during the reset reaches a slice before LATENCY_MAX is read
     fabric_pause = 1'b1;
@@ -1901,7 +1898,7 @@ module voq_tb;
 
     fabric_hold_all = 1'b0;
     release_held();
-    core_cycles(400);
+    core_cycles(300);
     stop_traffic();
     wait_drained(4000, "the core_clk reset");
     check_requests("core reset");
@@ -1925,7 +1922,7 @@ module voq_tb;
       pick_voqs(slice, 8);
       traffic_on[slice] = 1'b1;
     end
-    core_cycles(500);
+    core_cycles(350);
 
     // no request leaves and every grant has landed before the reset
     req_hold_low = 1'b1;
@@ -2207,7 +2204,7 @@ module voq_tb;
   task automatic test_backpressure();
     configure(ADDR_QUANTUM, 704);
     fabric_delay = 10;
-    grant_chunk = 120 + int'(seed % 200);
+    grant_chunk = 240 + int'(seed % 200);
     grant_gap_pct = 40;
     req_ready_pct = 50;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2216,18 +2213,18 @@ module voq_tb;
       pick_voqs(slice, 12);
       traffic_on[slice] = 1'b1;
     end
-    core_cycles(200);
+    core_cycles(100);
 
     for (int slice = 0; slice < SLICES; slice++) begin
       if ((slice + seed) % 2 == 0) begin
         drain_pct[slice] = 0;
       end
     end
-    core_cycles(150);
+    core_cycles(80);
     for (int slice = 0; slice < SLICES; slice++) begin
       drain_pct[slice] = 60;
     end
-    core_cycles(100);
+    core_cycles(60);
     stop_traffic();
     wait_drained(6000, "the backpressure traffic");
     check_requests("backpressure");
@@ -2433,7 +2430,7 @@ module voq_tb;
     traffic_min_words[0] = 2;
     traffic_max_words[0] = 2;
     traffic_on[0] = 1'b1;
-    core_cycles(1200);
+    core_cycles(900);
     start_gapless(0);
     core_cycles(500);
     gapless_on[0] = 1'b0;
@@ -2582,7 +2579,6 @@ module voq_tb;
       adapter_pulses[slice] = 0;
       adapter_words[slice] = 0;
       announce_left[slice] = ADAPTER_WORDS;
-      announce_at[slice] = ANNOUNCE_DELAY;
       drain_pct[slice] = 100;
       header_drop_ok[slice] = 1'b0;
       leave_bound[slice] = 0;

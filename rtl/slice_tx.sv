@@ -21,6 +21,7 @@ module slice_tx (
   input  logic [3:0]   res_words,
   input  logic         hdr_slot,
   output logic [7:0]   link_credit,
+  output logic [7:0]   decide_credit,
 
   output logic         tx_valid,
   output logic [255:0] tx_data,
@@ -37,24 +38,36 @@ module slice_tx (
   // link credit
   logic       credit_pulse;
   logic [7:0] credit_count;
+  logic       pending_valid;
+  logic [3:0] pending_count;
   logic [3:0] pending_words;
 
-  // res_valid and res_words come late out of the decision, so the reservation is
-  // registered and taken off the count a cycle later. link_credit subtracts the
-  // pending reservation, which keeps it exact in every cycle.
+  // res_valid and res_words come late out of the decision, so they go straight
+  // into registers, with no reset gate (slice_credit holds res_valid low in
+  // reset), and are taken off the count a cycle later. link_credit subtracts the
+  // pending reservation, which keeps it exact in every cycle. decide_credit is the
+  // count register alone. It is exact in every cycle that follows one without a
+  // reservation, which covers every decision, because decisions are at least two
+  // cycles apart.
+  always_ff @(posedge clk) begin
+    pending_valid <= res_valid;
+    pending_count <= res_words;
+  end
+
+  assign pending_words = pending_valid ? pending_count : 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
       credit_count <= 8'd0;
-      pending_words <= 4'd0;
     end else begin
       credit_pulse <= tx_credit;
       credit_count <= credit_count + {7'd0, credit_pulse} - {4'd0, pending_words} - {7'd0, hdr_slot};
-      pending_words <= res_valid ? res_words : 4'd0;
     end
   end
 
   assign link_credit = credit_count - {4'd0, pending_words};
+  assign decide_credit = credit_count;
 
   // pin registers; the scheduler keeps a header slot clear of cell words
   logic send_first;

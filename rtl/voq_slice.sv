@@ -86,7 +86,9 @@ module voq_slice #(
     end
   end
 
-  // grant pin stage, with a skid register so that gnt_ready comes from a flip-flop
+  // grant pin stage, with a skid register so that gnt_ready comes from a flip-flop.
+  // Each skid register loads in every cycle in which a push can come, because its
+  // entry is then never full, which keeps gnt_valid and req_ready off the enables.
   logic        grant_valid;
   logic [22:0] grant_data;
   logic        grant_skid_valid;
@@ -119,7 +121,7 @@ module voq_slice #(
     if (grant_open) begin
       grant_data <= grant_skid_valid ? grant_skid_data : {gnt_voq, gnt_bytes};
     end
-    if (!grant_open && grant_push) begin
+    if (gnt_ready) begin
       grant_skid_data <= {gnt_voq, gnt_bytes};
     end
   end
@@ -154,7 +156,7 @@ module voq_slice #(
     if (request_open) begin
       {req_voq, req_bytes} <= request_skid_valid ? request_skid_data : request_data;
     end
-    if (!request_open && request_push) begin
+    if (request_ready) begin
       request_skid_data <= request_data;
     end
   end
@@ -190,6 +192,7 @@ module voq_slice #(
   logic [VOQS-1:0] eligible;
 
   logic [7:0]   link_credit;
+  logic [7:0]   decide_credit;
   logic         res_valid;
   logic [3:0]   res_words;
   logic         hdrq_empty;
@@ -335,7 +338,7 @@ module voq_slice #(
     .look_addr        (look_addr),
     .look_len         (look_len),
     .look_empty       (look_empty),
-    .link_credit      (link_credit),
+    .link_credit      (decide_credit),
     .res_valid        (res_valid),
     .res_words        (res_words),
     .hdrq_empty       (hdrq_empty),
@@ -399,34 +402,35 @@ module voq_slice #(
   );
 
   slice_tx u_tx (
-    .clk          (core_clk),
-    .rst_n        (reset_n),
-    .stream_valid (stream_valid),
-    .stream_data  (stream_data),
-    .stream_sop   (stream_sop),
-    .stream_eop   (stream_eop),
-    .stream_empty (stream_empty),
-    .stream_trim  (stream_trim),
-    .stream_tag   (stream_tag),
-    .header_valid (header_valid),
-    .header_data  (header_word),
-    .header_tag   (header_word_tag),
-    .sel_valid    (sel_valid),
-    .dec_valid    (dec_valid),
-    .dec_trim     (dec_trim),
-    .res_valid    (res_valid),
-    .res_words    (res_words),
-    .hdr_slot     (hdr_slot),
-    .link_credit  (link_credit),
-    .tx_valid     (tx_valid),
-    .tx_data      (tx_data),
-    .tx_sop       (tx_sop),
-    .tx_eop       (tx_eop),
-    .tx_empty     (tx_empty),
-    .tx_trim      (tx_trim),
-    .tx_tag       (tx_tag),
-    .tx_credit    (tx_credit),
-    .sts_latency  (latency)
+    .clk           (core_clk),
+    .rst_n         (reset_n),
+    .stream_valid  (stream_valid),
+    .stream_data   (stream_data),
+    .stream_sop    (stream_sop),
+    .stream_eop    (stream_eop),
+    .stream_empty  (stream_empty),
+    .stream_trim   (stream_trim),
+    .stream_tag    (stream_tag),
+    .header_valid  (header_valid),
+    .header_data   (header_word),
+    .header_tag    (header_word_tag),
+    .sel_valid     (sel_valid),
+    .dec_valid     (dec_valid),
+    .dec_trim      (dec_trim),
+    .res_valid     (res_valid),
+    .res_words     (res_words),
+    .hdr_slot      (hdr_slot),
+    .link_credit   (link_credit),
+    .decide_credit (decide_credit),
+    .tx_valid      (tx_valid),
+    .tx_data       (tx_data),
+    .tx_sop        (tx_sop),
+    .tx_eop        (tx_eop),
+    .tx_empty      (tx_empty),
+    .tx_trim       (tx_trim),
+    .tx_tag        (tx_tag),
+    .tx_credit     (tx_credit),
+    .sts_latency   (latency)
   );
 
   // event and status pin registers

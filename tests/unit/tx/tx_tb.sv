@@ -25,6 +25,7 @@ module tx_tb;
   logic         hdr_slot = 1'b0;
   logic         tx_credit = 1'b0;
   logic [7:0]   link_credit;
+  logic [7:0]   decide_credit;
   logic         tx_valid;
   logic [255:0] tx_data;
   logic         tx_sop;
@@ -41,7 +42,7 @@ module tx_tb;
     .stream_tag (stream_tag), .header_valid (header_valid), .header_data (header_data),
     .header_tag (header_tag), .sel_valid (sel_valid), .dec_valid (dec_valid),
     .dec_trim (dec_trim), .res_valid (res_valid), .res_words (res_words), .hdr_slot (hdr_slot),
-    .link_credit (link_credit), .tx_valid (tx_valid), .tx_data (tx_data), .tx_sop (tx_sop),
+    .link_credit (link_credit), .decide_credit (decide_credit), .tx_valid (tx_valid), .tx_data (tx_data), .tx_sop (tx_sop),
     .tx_eop (tx_eop), .tx_empty (tx_empty), .tx_trim (tx_trim), .tx_tag (tx_tag),
     .tx_credit (tx_credit), .sts_latency (sts_latency)
   );
@@ -59,6 +60,18 @@ module tx_tb;
       errors++;
     end
   endtask
+
+  // the decision's count matches in every cycle after one without a reservation
+  logic reserved_before = 1'b0;
+
+  always @(posedge clk) begin
+    reserved_before <= res_valid;
+    #0.1;
+    if (rst_n && !reserved_before && decide_credit != link_credit) begin
+      $display("FAIL: decide credit %0d, link credit %0d", decide_credit, link_credit);
+      errors++;
+    end
+  end
 
   // selection in S, decision in S+2, first word registered in slice_tx in S+4;
   // sts_latency is checked in every cycle from the first word on

@@ -170,7 +170,7 @@ module slice_bufmgr_free (
     end
   end
 
-  // four words can still arrive before a low rx_ready takes effect
-  assign room = ready_count >= 5'd4;
+  // five words can still arrive before a low rx_ready takes effect
+  assign room = ready_count >= 5'd5;
 
 endmodule

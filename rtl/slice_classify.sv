@@ -29,7 +29,9 @@ module slice_classify #(
   output logic         evt_drop_route
 );
 
-  // port registers
+  // port registers; rx_ready is loaded from a register of its own so that it
+  // can sit at its pin, which costs one cycle of reaction to a full buffer
+  logic         ready_next;
   logic         in_valid;
   logic [255:0] in_data;
   logic         in_sop;
@@ -39,10 +41,12 @@ module slice_classify #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_next <= 1'b0;
       rx_ready <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      rx_ready <= sts_ready & buffer_room;
+      ready_next <= sts_ready & buffer_room;
+      rx_ready <= ready_next;
       in_valid <= rx_valid & rx_ready;
     end
   end

@@ -189,6 +189,12 @@ module classify_tb;
     buffer_room = 1'b1;
     @(posedge clk);
     #0.05;
+    if (rx_ready) begin
+      $display("FAIL: rx_ready rises one cycle after buffer room, wanted two");
+      errors++;
+    end
+    @(posedge clk);
+    #0.05;
     if (!rx_ready) begin
       $display("FAIL: rx_ready low with buffer room");
       errors++;

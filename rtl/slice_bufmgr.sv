@@ -57,6 +57,7 @@ module slice_bufmgr (
   logic       refuse_release;
   logic [7:0] refuse_release_addr;
   logic       refuse_backlog;
+  logic [7:0] refuse_lookup_addr;
 
   slice_bufmgr_free u_free (
     .clk            (clk),
@@ -209,11 +210,12 @@ module slice_bufmgr (
     .refuse_len   (acc_refuse_len),
     .release_word (refuse_release),
     .release_addr (refuse_release_addr),
+    .lookup_addr  (refuse_lookup_addr),
     .link_next    (link_next[1]),
     .backlog      (refuse_backlog)
   );
 
-  assign link_addr[1] = refuse_release_addr;
+  assign link_addr[1] = refuse_lookup_addr;
 
   // words of decided cells
   slice_bufmgr_seq u_seq (

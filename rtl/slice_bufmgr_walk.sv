@@ -8,6 +8,7 @@ module slice_bufmgr_walk (
 
   output logic       release_word,
   output logic [7:0] release_addr,
+  output logic [7:0] lookup_addr,
   input  logic [7:0] link_next,
 
   output logic       backlog
@@ -15,20 +16,15 @@ module slice_bufmgr_walk (
 
   localparam int DEPTH = 8;
 
-  // acc_refuse comes late in the acceptance's compute cycle, so it is registered first
+  // acc_refuse comes late in the acceptance's compute cycle, so it is registered
+  // first, with no reset gate in front. slice_credit holds it low in reset, and
+  // push_ptr is reset, so nothing is queued from it.
   logic       refused;
   logic [7:0] refused_first;
   logic [2:0] refused_len;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refused <= 1'b0;
-    end else begin
-      refused <= refuse;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    refused <= refuse;
     refused_first <= refuse_first;
     refused_len <= refuse_len;
   end
@@ -68,6 +64,8 @@ module slice_bufmgr_walk (
   // cycle of the last word, so the lookup always starts from a register
   logic       busy;
   logic [7:0] walk_addr;
+  logic [7:0] walk_next;
+  logic [7:0] lookup_inverted;
   logic [2:0] walk_left;
   logic       load;
 
@@ -75,6 +73,12 @@ module slice_bufmgr_walk (
   assign pop = load;
   assign release_word = busy;
   assign release_addr = walk_addr;
+  assign walk_next = load ? queue_first[pop_ptr[2:0]] : link_next;
+
+  // the link table lookup has an address register of its own, away from the
+  // free bitmap's release decode. It holds the inverted address, so that
+  // synthesis does not merge it with walk_addr.
+  assign lookup_addr = ~lookup_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,11 +89,11 @@ module slice_bufmgr_walk (
   end
 
   always_ff @(posedge clk) begin
+    walk_addr <= walk_next;
+    lookup_inverted <= ~walk_next;
     if (load) begin
-      walk_addr <= queue_first[pop_ptr[2:0]];
       walk_left <= queue_len[pop_ptr[2:0]];
     end else begin
-      walk_addr <= link_next;
       walk_left <= walk_left - 3'd1;
     end
   end

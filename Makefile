@@ -12,7 +12,7 @@ voq_top_JSON ?= designs/voq_top.json
 
 rtl_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1) 2>/dev/null)
 
-.PHONY: all slice top kit ci ci-signoff ci-model model ci-flow early check-floorplan check-floorplan-top check-withdrawn pictures clean FORCE
+.PHONY: all slice top kit ci ci-signoff ci-model model ci-flow early early-voq_slice early-voq_top check-floorplan check-floorplan-top check-withdrawn pictures clean FORCE
 
 all: top
 
@@ -45,6 +45,16 @@ build/kit/macros.txt: build/kit.inputs
 	scripts/setup_kit.sh build/kit
 
 kit: build/kit/macros.txt
+
+# timing, constraint, supply and macro checks of one stage in one mode
+define report
+build/$(1)/reports/$(2).$(3).inputs: flow/report.tcl flow/settings.tcl build/$(1)/$(2).odb constraints/$(1)$(if $(filter shift,$(3)),.shift).sdc $(4) FORCE
+	$$$$(stamp)
+
+build/$(1)/reports/$(2).$(3).metrics: build/$(1)/reports/$(2).$(3).inputs
+	$$$$(call run,$(1),report.$(2).$(3),env STAGE=$(2) MODE=$(3) $$$$(openroad) flow/report.tcl)
+
+endef
 
 # stages of one level
 define level
@@ -80,20 +90,19 @@ build/$(1)/scan.inputs: flow/scan.tcl flow/settings.tcl build/$(1)/pdn.odb FORCE
 build/$(1)/scan.odb: build/$(1)/scan.inputs
 	$$(call run,$(1),scan,$$(openroad) flow/scan.tcl)
 
-build/$(1)/place.inputs: flow/place.tcl flow/settings.tcl build/$(1)/scan.odb constraints/$(1).sdc $(2) FORCE
+build/$(1)/global_place.inputs: flow/global_place.tcl flow/settings.tcl build/$(1)/scan.odb constraints/$(1).sdc $(2) FORCE
+	$$(stamp)
+
+build/$(1)/global_place.odb: build/$(1)/global_place.inputs
+	$$(call run,$(1),global_place,$$(openroad) flow/global_place.tcl)
+
+build/$(1)/place.inputs: flow/place.tcl flow/settings.tcl build/$(1)/global_place.odb constraints/$(1).sdc $(2) FORCE
 	$$(stamp)
 
 build/$(1)/place.odb: build/$(1)/place.inputs
 	$$(call run,$(1),place,$$(openroad) flow/place.tcl)
 
-build/$(1)/reports/place.func.inputs: flow/report.tcl flow/settings.tcl build/$(1)/place.odb constraints/$(1).sdc $(2) FORCE
-	$$(stamp)
-
-build/$(1)/reports/place.shift.inputs: flow/report.tcl flow/settings.tcl build/$(1)/place.odb constraints/$(1).shift.sdc $(2) FORCE
-	$$(stamp)
-
-build/$(1)/reports/place.%.metrics: build/$(1)/reports/place.%.inputs
-	$$(call run,$(1),report.$$*,env MODE=$$* $$(openroad) flow/report.tcl)
+$(foreach stage,global_place place,$(foreach mode,func shift,$(call report,$(1),$(stage),$(mode),$(2))))
 
 endef
 
@@ -114,21 +123,26 @@ $(slice_views) &: build/voq_slice/abstract.inputs
 	$(call run,voq_slice,abstract.fast,env VIEW=fast $(openroad) flow/abstract.tcl)
 
 # checks
-check-withdrawn: build/voq_slice/synth.v
-	scripts/check_withdrawn.sh build/*/synth.v build/*/scan.v
+check-withdrawn: build/voq_slice/synth.v build/voq_slice/scan.v build/voq_top/synth.v
+	scripts/check_withdrawn.sh $^ $(wildcard build/voq_top/scan.v)
 
-check-floorplan: build/voq_slice/reports/place.func.metrics
-	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) $(openroad) scripts/check_floorplan.tcl
+build/voq_slice/reports/global_place.floorplan.txt: scripts/check_floorplan.tcl flow/settings.tcl build/voq_slice/global_place.odb
+	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) PLACED_ODB=build/voq_slice/global_place.odb $(openroad) scripts/check_floorplan.tcl | tee $@
+
+check-floorplan: build/voq_slice/reports/global_place.floorplan.txt
+	@cat $<
 
 check-floorplan-top: build/voq_top/reports/place.func.metrics
 	DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) $(openroad) scripts/check_floorplan.tcl
 
-ci-flow: build/voq_slice/reports/place.func.metrics build/voq_slice/reports/place.shift.metrics
+# the slice through global placement, as CI runs it
+ci-flow: build/voq_slice/reports/global_place.func.metrics build/voq_slice/reports/global_place.shift.metrics \
+  build/voq_slice/reports/global_place.floorplan.txt
 	scripts/check_withdrawn.sh build/voq_slice/synth.v build/voq_slice/scan.v
-	DESIGN=voq_slice DESIGN_JSON=$(voq_slice_JSON) $(openroad) scripts/check_floorplan.tcl
 
-# what CI runs on every landing
-ci: ci-model ci-signoff ci-flow early
+# what CI runs on every landing; every step runs after a failure too
+ci:
+	scripts/ci.sh
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -141,9 +155,14 @@ ci-signoff:
 model:
 	$(MAKE) -C model
 
-early: build/voq_slice/place.odb $(slice_views) build/voq_top/synth.v
-	signoff run signoff/voq_slice.toml --early build/voq_slice/place.odb
-	signoff run signoff/voq_top.toml --early $(if $(wildcard build/voq_top/place.odb),build/voq_top/place.odb,build/voq_top/synth.v)
+# constraints and taps on what CI builds: the slice through global placement, the top's netlist
+early: early-voq_slice early-voq_top
+
+early-voq_slice: build/voq_slice/global_place.odb
+	signoff run -j $(THREADS) signoff/voq_slice.toml --early $<
+
+early-voq_top: build/voq_top/synth.v
+	signoff run -j $(THREADS) signoff/voq_top.toml --early $<
 
 pictures: build/voq_slice/place.odb
 	DESIGN=voq_slice openroad -python -exit flow/picture.py

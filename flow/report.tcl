@@ -79,12 +79,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# macros placed inside the core, on the manufacturing grid, and clear of each other
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_faults {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {![$macro isPlaced]} {
+    lappend macro_faults "$name is not placed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_faults "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend macro_faults "$name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {[$other getName] <= $name} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+      lappend macro_faults "$name overlaps [$other getName]"
+    }
+  }
+}
+
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 set overflow NA
-if {$mode eq "func"} {
+if {$mode eq "func" && $stage ne "global_place"} {
   set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
   set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
   utl::teeStringBegin
@@ -110,17 +142,24 @@ puts $handle [format "core_area_um2 %.1f" $core_area]
 puts $handle [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $handle "unconstrained_endpoints [llength [lsearch -all -inline -not [split $unconstrained \n] {}]]"
 puts $handle "unconnected_supply_pins $unconnected_supply"
+puts $handle "illegal_macros [llength $macro_faults]"
 close $handle
 
+set failed 0
 if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log unmatched]} {
   puts "report: a constraint matches nothing: $unmatched"
-  exit 1
+  incr failed
 }
 if {$unconstrained ne ""} {
   puts "report: unconstrained endpoints in $mode, see $prefix.check_setup.txt"
-  exit 1
+  incr failed
 }
 if {$unconnected_supply > 0} {
   puts "report: $unconnected_supply supply pins are not connected"
-  exit 1
+  incr failed
 }
+if {[llength $macro_faults] > 0} {
+  puts "report: [llength $macro_faults] macro faults, the first: [lindex $macro_faults 0]"
+  incr failed
+}
+exit [expr {$failed ? 1 : 0}]

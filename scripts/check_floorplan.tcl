@@ -86,22 +86,42 @@ foreach macro $macros {
 }
 result [expr {[llength $channel_faults] == 0}] keepout/channels [expr {[llength $channel_faults] ? [lindex $channel_faults 0] : "[llength $macros] macros"}]
 
-set halo_faults 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  set box [$inst getBBox]
+# Rows must stop short of every macro halo. Cells are held to the halo only
+# once they are legalized, because global placement lets a few spill across
+# its edge and detailed placement puts them back on the rows.
+set halo [expr {round($macro_halo * $dbu)}]
+proc in_halo {box keep} {
+  global halo
+  return [expr {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && \
+    [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo}]
+}
+set row_faults 0
+foreach row [$block getRows] {
   foreach macro $macros {
-    set halo [expr {round($macro_halo * $dbu)}]
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && \
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      incr halo_faults
+    if {[in_halo [$row getBBox] [$macro getBBox]]} {
+      incr row_faults
     }
   }
 }
-result [expr {$halo_faults == 0}] keepout/halos "$halo_faults cells inside a ${macro_halo} um macro halo"
+result [expr {$row_faults == 0}] keepout/rows "$row_faults rows inside a ${macro_halo} um macro halo"
+
+set legal [expr {![catch {check_placement} message]}]
+if {$legal} {
+  set halo_faults 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    foreach macro $macros {
+      if {[in_halo [$inst getBBox] [$macro getBBox]]} {
+        incr halo_faults
+      }
+    }
+  }
+  result [expr {$halo_faults == 0}] keepout/halos "$halo_faults cells inside a ${macro_halo} um macro halo"
+} else {
+  puts [format "%-4s %-28s %s" "--" keepout/halos "not judged, the placement is not legalized"]
+}
 
 if {!$is_slice} {
   set strip_faults {}

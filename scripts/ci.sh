@@ -34,14 +34,14 @@ step "reference model" python3 -m pytest -q tests/model
 step "lock" signoff lock
 step "function voq_top" signoff_step build/signoff/ci_function_voq_top signoff/voq_top.toml --only lock,design,bench
 step "function voq_slice" signoff_step build/signoff/ci_function_voq_slice signoff/voq_slice.toml --only lock,design,bench
-step "flow voq_slice to global placement" make ci-flow NUM_THREADS="$threads"
-step "withdrawn shape" scripts/check_withdrawn.sh
-step "floorplan and scan targets" make check-floorplan
-step "early voq_slice" make early-voq_slice
-step "early voq_top" make early-voq_top
+step "flow voq_slice to global placement" make ci-flow THREADS="$threads"
+step "withdrawn shape" make check-withdrawn THREADS="$threads"
+step "floorplan and scan targets" make check-floorplan THREADS="$threads"
+step "early voq_slice" make early-voq_slice THREADS="$threads"
+step "early voq_top" make early-voq_top THREADS="$threads"
 
-echo "ci: $passed passed, $failed failed"
 for name in "${failures[@]}"; do
   echo "ci: failed step: $name"
 done
+echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -49,10 +49,10 @@ kit: build/kit/macros.txt
 # timing, constraint, supply and macro checks of one stage in one mode
 define report
 build/$(1)/reports/$(2).$(3).inputs: flow/report.tcl flow/settings.tcl build/$(1)/$(2).odb constraints/$(1)$(if $(filter shift,$(3)),.shift).sdc $(4) FORCE
-	$$$$(stamp)
+	$$(stamp)
 
 build/$(1)/reports/$(2).$(3).metrics: build/$(1)/reports/$(2).$(3).inputs
-	$$$$(call run,$(1),report.$(2).$(3),env STAGE=$(2) MODE=$(3) $$$$(openroad) flow/report.tcl)
+	$$(call run,$(1),report.$(2).$(3),env STAGE=$(2) MODE=$(3) $$(openroad) flow/report.tcl)
 
 endef
 

@@ -213,8 +213,12 @@ set north_control {}
 foreach pattern {tx_valid tx_sop tx_eop tx_empty* tx_trim tx_tag* tx_credit gnt_* req_* cfg_* lapse_tick evt_* sts_* core_rst_n scan_*} {
   set north_control [concat $north_control [port_names $pattern]]
 }
+# The control pins are spread along the whole north edge between the tx_data
+# groups. Each of them meets a strip stage or a port buffer in the top's
+# 10.8 um north strip, and packed over the header queue's channel they
+# overflowed the top's horizontal layers there.
 set_io_pin_constraint -pin_names $north_control \
-  -region top:[span $channel_from [expr {$margin + $core_width - $descriptor_width - 1.0}]]
+  -region top:[span [expr {$margin + 1.0}] [expr {$margin + $core_width - 1.0}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
   -exclude top:[span [expr {$centre - 1.0}] [expr {$centre + 1.0}]]
 

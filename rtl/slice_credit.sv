@@ -365,6 +365,9 @@ module slice_credit #(
   logic [63:0] head_recent;
   logic [63:0] tail_stored;
   logic [63:0] credit_forward;
+  logic [63:0] credit_stored;
+  logic [3:0]  credit_forward_take;
+  logic [3:0]  credit_history_take;
   logic        credit_write;
   logic [7:0]  credit_write_voq;
   logic [15:0] credit_write_data;
@@ -379,6 +382,9 @@ module slice_credit #(
   logic [15:0] tail_write_data;
   logic [15:0] tail_write_bits;
   logic [63:0] depth_forward;
+  logic [63:0] depth_stored;
+  logic [1:0]  depth_forward_take;
+  logic [1:0]  depth_history_take;
   logic        depth_write;
   logic [7:0]  depth_write_voq;
   logic [31:0] depth_write_data;
@@ -391,7 +397,9 @@ module slice_credit #(
     .read_row       (credit_row),
     .forward_row    (credit_forward),
     .recent_row     (),
-    .stored_row     (),
+    .stored_row     (credit_stored),
+    .forward_take   (credit_forward_take),
+    .history_take   (credit_history_take),
     .next_write_voq (credit_next_voq),
     .write_en       (credit_write),
     .write_voq      (credit_write_voq),
@@ -412,6 +420,8 @@ module slice_credit #(
     .forward_row    (head_forward),
     .recent_row     (head_recent),
     .stored_row     (),
+    .forward_take   (),
+    .history_take   (),
     .next_write_voq (head_next_voq),
     .write_en       (head_write),
     .write_voq      (head_write_voq),
@@ -432,6 +442,8 @@ module slice_credit #(
     .forward_row    (tail_forward),
     .recent_row     (),
     .stored_row     (tail_stored),
+    .forward_take   (),
+    .history_take   (),
     .next_write_voq (tail_next_voq),
     .write_en       (tail_write),
     .write_voq      (tail_write_voq),
@@ -451,7 +463,9 @@ module slice_credit #(
     .read_row       (depth_row),
     .forward_row    (depth_forward),
     .recent_row     (),
-    .stored_row     (),
+    .stored_row     (depth_stored),
+    .forward_take   (depth_forward_take),
+    .history_take   (depth_history_take),
     .next_write_voq (depth_next_voq),
     .write_en       (depth_write),
     .write_voq      (depth_write_voq),
@@ -497,6 +511,47 @@ module slice_credit #(
   assign excess = depth_lane ? depth_forward[63:46] : depth_forward[31:14];
   assign tail = tail_forward[16*accept_voq[1:0] +: 8];
 
+  // The decision tests flags of the stored, history and forwarded lanes under the banks' own selects, so that
+  // no compare follows the forwarding multiplexers. An accepted cell leaves its VOQ at least 33 bytes deep.
+  logic       grant_write_positive;
+  logic       credit_history_positive;
+  logic       store_filled;
+  logic       sweep_write_filled;
+  logic       depth_history_filled;
+  logic [3:0] credit_positive;
+  logic [1:0] depth_filled;
+
+  always_ff @(posedge core_clk) begin
+    credit_history_positive <= $signed(credit_write_data) > 16'sd0;
+    depth_history_filled <= depth_write_data[13:0] != 14'd0;
+  end
+
+  assign store_filled = store || sweep_write_filled;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_credit_flag
+    always_comb begin
+      if (credit_forward_take[lane]) begin
+        credit_positive[lane] = grant_write_positive;
+      end else if (credit_history_take[lane]) begin
+        credit_positive[lane] = credit_history_positive;
+      end else begin
+        credit_positive[lane] = $signed(credit_stored[16*lane +: 16]) > 16'sd0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_depth_flag
+    always_comb begin
+      if (depth_forward_take[lane]) begin
+        depth_filled[lane] = store_filled;
+      end else if (depth_history_take[lane]) begin
+        depth_filled[lane] = depth_history_filled;
+      end else begin
+        depth_filled[lane] = depth_stored[32*lane +: 14] != 14'd0;
+      end
+    end
+  end
+
   // the charge is 32 L less the empty count, {len, ~empty} + 1, folded into one adder per field
   logic [7:0]         charge_less_one;
   logic signed [15:0] charged_balance;
@@ -536,8 +591,8 @@ module slice_credit #(
   // for the next head in S+2, when that head is written
   assign look_addr = write_next;
   assign length = {1'b0, head_len} + 4'd1;
-  assign has_cell = depth != 14'd0;
-  assign has_credit = balance > 16'sd0;
+  assign has_cell = depth_lane ? depth_filled[1] : depth_filled[0];
+  assign has_credit = credit_positive[credit_lane];
   assign may_send = decide && has_cell && has_credit;
   assign link_covers = link_credit > {5'd0, head_len};
   assign send = may_send && link_covers;
@@ -719,6 +774,7 @@ module slice_credit #(
   always_ff @(posedge core_clk) begin
     grant_write_voq <= grant_voq;
     grant_write_balance <= saturate ? 16'sd32767 : granted[15:0];
+    grant_write_positive <= saturate || granted > 17'sd0;
   end
 
   // sweep step; a first visit of a stale VOQ only resets the excess, and a non-empty VOQ then gets visits that
@@ -740,6 +796,7 @@ module slice_credit #(
     sweep_write_set <= sweep_set;
     sweep_write_voq <= visit_voq;
     sweep_write_depth <= depth_now;
+    sweep_write_filled <= sweep_holds;
     if (sweep_set) begin
       sweep_write_excess <= sweep_excess;
     end else if (sweep_holds) begin

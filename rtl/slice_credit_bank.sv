@@ -1,6 +1,7 @@
 module slice_credit_bank #(
   parameter int ROW_BITS = 6,
-  localparam int LANE_BITS = 64 >> (8 - ROW_BITS)
+  localparam int LANE_BITS = 64 >> (8 - ROW_BITS),
+  localparam int LANES = 1 << (8 - ROW_BITS)
 ) (
   input  logic                clk,
 
@@ -9,6 +10,8 @@ module slice_credit_bank #(
   output logic [63:0]         forward_row,
   output logic [63:0]         recent_row,
   output logic [63:0]         stored_row,
+  output logic [LANES-1:0]    forward_take,
+  output logic [LANES-1:0]    history_take,
 
   input  logic [7:0]          next_write_voq,
   input  logic                write_en,
@@ -22,7 +25,6 @@ module slice_credit_bank #(
   input  logic [ROW_BITS-1:0] clear_row
 );
 
-  localparam int LANES = 1 << (8 - ROW_BITS);
   localparam int SELECT_BITS = 8 - ROW_BITS;
 
   logic [ROW_BITS-1:0]    write_row;
@@ -110,5 +112,8 @@ module slice_credit_bank #(
       end
     end
   end
+
+  assign forward_take = match_next & {LANES{forward_en}};
+  assign history_take = match_history;
 
 endmodule

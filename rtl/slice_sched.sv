@@ -45,25 +45,32 @@ module slice_sched #(
   // selection timing
   phase_t     phase;
   logic [2:0] count;
+  logic       due_waiting;
+  logic       deciding;
   logic       due;
   logic [3:0] reserved;
+  logic       header_ready;
+  logic       header_credit;
+  logic       header_first;
+  logic       select_when_due;
   logic       header_go;
   logic       select_go;
+  logic [7:0] pointer_next;
+  phase_t     phase_due;
+  phase_t     phase_waiting;
 
   always_comb begin
     case (phase)
-      PHASE_DUE: due = 1'b1;
-      PHASE_DECIDE: due = dec_next2;
-      PHASE_LENGTH: due = !dec_done || dec_len == 3'd2;
-      PHASE_COUNT: due = count == 3'd0;
-      default: due = 1'b0;
+      PHASE_DUE: due_waiting = 1'b1;
+      PHASE_LENGTH: due_waiting = !dec_done || dec_len == 3'd2;
+      PHASE_COUNT: due_waiting = count == 3'd0;
+      default: due_waiting = 1'b0;
     endcase
   end
 
   // a header slot never follows another, so hdr_avail has a cycle to catch up. The link credit is compared
   // with every possible reservation ahead of res_words, which comes late in the decision cycle.
   logic [8:0] credit_above;
-  logic       header_credit;
 
   for (genvar words = 0; words <= 8; words++) begin : gen_above
     assign credit_above[words] = link_credit > 8'(words);
@@ -71,8 +78,27 @@ module slice_sched #(
 
   assign reserved = res_valid ? res_words : 4'd0;
   assign header_credit = reserved > 4'd8 ? 1'b0 : credit_above[reserved];
-  assign header_go = due && hdr_avail && !hdr_slot && header_credit;
-  assign select_go = due && !header_go && candidate_valid;
+  assign header_ready = hdr_avail && !hdr_slot;
+  assign header_first = header_ready && header_credit;
+  assign select_when_due = candidate_valid && !header_first;
+
+  // dec_next2 and the reservation arrive late in the decision cycle, so every next state is formed for both
+  // values of due and due picks one at the last multiplexer
+  assign deciding = phase == PHASE_DECIDE;
+  assign due = deciding ? dec_next2 : due_waiting;
+  assign header_go = due && header_first;
+  assign select_go = due && select_when_due;
+  assign pointer_next = select_when_due ? candidate + 8'd1 : pointer;
+  assign phase_due = select_when_due ? PHASE_SELECT : PHASE_DUE;
+
+  always_comb begin
+    case (phase)
+      PHASE_SELECT: phase_waiting = PHASE_DECIDE;
+      PHASE_DECIDE: phase_waiting = PHASE_LENGTH;
+      PHASE_LENGTH: phase_waiting = PHASE_COUNT;
+      default: phase_waiting = phase;
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -84,23 +110,8 @@ module slice_sched #(
     end else begin
       sel_valid <= select_go;
       hdr_slot <= header_go;
-
-      if (select_go) begin
-        pointer <= candidate + 8'd1;
-      end
-
-      if (select_go) begin
-        phase <= PHASE_SELECT;
-      end else if (due) begin
-        phase <= PHASE_DUE;
-      end else begin
-        case (phase)
-          PHASE_SELECT: phase <= PHASE_DECIDE;
-          PHASE_DECIDE: phase <= PHASE_LENGTH;
-          PHASE_LENGTH: phase <= PHASE_COUNT;
-          default: phase <= phase;
-        endcase
-      end
+      pointer <= due ? pointer_next : pointer;
+      phase <= due ? phase_due : phase_waiting;
 
       if (phase == PHASE_LENGTH) begin
         count <= dec_len - 3'd3;

@@ -102,6 +102,7 @@ module slice_bufmgr (
 
   slice_bufmgr_payload u_payload (
     .clk        (clk),
+    .rst_n      (rst_n),
     .write      (word_store),
     .write_addr (word_addr),
     .write_data (word_data),

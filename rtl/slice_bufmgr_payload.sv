@@ -1,5 +1,6 @@
 module slice_bufmgr_payload (
   input  logic         clk,
+  input  logic         rst_n,
 
   input  logic         write,
   input  logic [7:0]   write_addr,
@@ -14,6 +15,15 @@ module slice_bufmgr_payload (
   logic [1:0][255:0] bank_data;
   logic              read_bank;
 
+  // The write mask is driven from one register, open from the cycle after
+  // reset, rather than tied high, because the flow gives every tied pin a tie
+  // cell of its own and the 512 mask pins would take 512 of them.
+  logic              mask_open;
+
+  always_ff @(posedge clk) begin
+    mask_open <= rst_n;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 4; k++) begin : g_lane
       sram_rf128x64 u_macro (
@@ -24,7 +34,7 @@ module slice_bufmgr_payload (
         .write_en   (write && (write_addr[7] == 1'(b))),
         .write_addr (write_addr[6:0]),
         .write_data (write_data[64*k +: 64]),
-        .write_mask ({64{1'b1}})
+        .write_mask ({64{mask_open}})
       );
     end
   end

@@ -231,10 +231,24 @@ Lapse scan
   below 256 ticks when it is read, so the 8-bit time never wraps unseen.
 
 Sweep after a fab_clk reset
-  req_flush clears every held request and the request register. The sweep
-  then visits every VOQ and sets its excess to balance less depth, and a
-  non-empty VOQ whose excess is below Q requests by the same rule as an
-  acceptance.
+  req_flush clears every held request and the request register and marks
+  every VOQ stale. A stale VOQ's excess restarts from balance less depth at
+  whichever comes first, its sweep visit or its first acceptance, and a
+  non-empty VOQ whose excess is then below Q requests by the same rule as an
+  acceptance. An acceptance into a stale VOQ also reads the credit bank, so
+  a grant waits one cycle then. A trim of a VOQ that is still stale is taken
+  into the old excess, which the visit then replaces, so its request total can
+  differ from the rule applied at the reset. Requests leave only once the
+  sweep has visited every VOQ.
+
+Timing details
+  The lapse scan compares the head time as stored, and skips a VOQ whose head
+  time is being written, since such a head is new. Quanta reach the held
+  counts through one register, so a request leaves one cycle after the
+  acceptance's compute cycle. The decision's balance-positive and
+  depth-non-zero tests are formed in every forwarding lane before the
+  forwarding multiplexers, and slice_sched forms its next state for both
+  values of dec_next2, which picks one at the last multiplexer.
 
 Selection and transmit timing
 -----------------------------

@@ -140,7 +140,7 @@ puts $handle [format "cell_area_um2 %.1f" $cell_area]
 puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "core_area_um2 %.1f" $core_area]
 puts $handle [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-puts $handle "unconstrained_endpoints [llength [lsearch -all -inline -not [split $unconstrained \n] {}]]"
+puts $handle "unconstrained_endpoints [llength [lsearch -all -regexp [split $unconstrained \n] {^\s+\S}]]"
 puts $handle "unconnected_supply_pins $unconnected_supply"
 puts $handle "illegal_macros [llength $macro_faults]"
 close $handle

@@ -16,3 +16,5 @@ I,voq_top,2c7c573,place,func,-448.0,-26712.7,-52.7,9301,not run,247066,47243,83.
 I,voq_top,2c7c573,place,shift,5343.2,0,-52.7,,not run,247066,47243,83.2,,top_place_1
 J,voq_slice,7053d5b,place (make ci-flow),func,-259.8,-363082.6,-10.5,0,not run,16789,86590,48.7,16.9 ci-flow at 8 threads,slice_place_3
 J,voq_slice,7053d5b,place (make ci-flow),shift,5841.6,0,-10.5,,not run,16789,86590,48.7,,slice_place_3
+K,voq_slice,8513555,global_place (make ci),func,-2770.6,-9113809.1,-13.7,not run,not run,15090.7,73469,48.7,10.0 make ci at 8 threads,ci_time_1
+K,voq_slice,8513555,global_place (make ci),shift,-60687.2,-54038191.8,-13.7,,not run,15090.7,73469,48.7,,ci_time_1

@@ -7,13 +7,13 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $cloc
 
 # timing-driven global placement, from the positions of the first pass
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
 
 # Synthesis leaves one tie cell of each kind in a module, and repair_design
 # never buffers a tie net, so one TIEHI drove 321 pins at 1.5 ns of slew.
 # Every tied pin gets a tie cell of its own beside it instead.
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_tie_fanout -separation 1.0 [join $tie_low /]
+estimate_parasitics -placement
 
 # slew, capacitance and fanout; setup is repaired once the clock tree is built
 repair_design

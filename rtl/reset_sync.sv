@@ -24,8 +24,8 @@ module reset_sync (
   logic fab_reset_in_core;
   logic [LATE_STAGES-1:0] core_late;
   logic [LATE_STAGES-1:0] fab_late;
-  logic [7:1] west_stage;
-  logic [7:1] east_stage;
+  logic [6:0] west_chain;
+  logic [6:0] east_chain;
   logic fab_reset_seen;
   logic [2:0] block_hold;
 
@@ -75,23 +75,59 @@ module reset_sync (
   assign fab_fifo_clear = fab_late[LATE_STAGES-1] | core_reset_in_fab;
 
   // north strip reset pipeline
-  always_ff @(posedge core_clk) begin
-    west_stage <= {west_stage[6:1], core_reset};
-    east_stage <= {east_stage[6:1], core_reset};
+  // Every depth has three registers loading the same value: a chain register
+  // that feeds only the next depth, a tap for the strip registers of that
+  // depth and, at a slice, a register for its core_rst_n. Each is an instance
+  // of its own so that synthesis cannot merge them, or the two sides, into one
+  // register whose net spans the strip.
+  assign west_chain[0] = core_reset;
+  assign east_chain[0] = core_reset;
+
+  for (genvar depth = 1; depth < 8; depth++) begin : g_depth
+    if (depth < 7) begin : g_chain
+      strip_register u_west_chain (
+        .clk      (core_clk),
+        .in_data  (west_chain[depth-1]),
+        .out_data (west_chain[depth])
+      );
+
+      strip_register u_east_chain (
+        .clk      (core_clk),
+        .in_data  (east_chain[depth-1]),
+        .out_data (east_chain[depth])
+      );
+    end
+
+    strip_register u_west_tap (
+      .clk      (core_clk),
+      .in_data  (west_chain[depth-1]),
+      .out_data (west_reset[depth])
+    );
+
+    strip_register u_east_tap (
+      .clk      (core_clk),
+      .in_data  (east_chain[depth-1]),
+      .out_data (east_reset[depth])
+    );
   end
 
-  assign west_reset = {west_stage, core_reset};
-  assign east_reset = {east_stage, core_reset};
+  assign west_reset[0] = core_reset;
+  assign east_reset[0] = core_reset;
 
   // slice s sits at depth 7 - 2s in the west and 2s - 7 in the east
-  assign slice_rst_n[0] = !west_stage[7];
-  assign slice_rst_n[1] = !west_stage[5];
-  assign slice_rst_n[2] = !west_stage[3];
-  assign slice_rst_n[3] = !west_stage[1];
-  assign slice_rst_n[4] = !east_stage[1];
-  assign slice_rst_n[5] = !east_stage[3];
-  assign slice_rst_n[6] = !east_stage[5];
-  assign slice_rst_n[7] = !east_stage[7];
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    localparam int DEPTH = slice < 4 ? 7 - 2 * slice : 2 * slice - 7;
+
+    logic slice_reset;
+
+    strip_register u_slice (
+      .clk      (core_clk),
+      .in_data  (slice < 4 ? west_chain[DEPTH-1] : east_chain[DEPTH-1]),
+      .out_data (slice_reset)
+    );
+
+    assign slice_rst_n[slice] = !slice_reset;
+  end
 
   // request flush after a fab_clk reset
   // req_block covers the flush pulse and four cycles after it, so that no

@@ -34,11 +34,25 @@ module strip_config #(
   assign east_block_at[0] = hub_block;
 
   // one register at every depth of each side; static fields take no reset
+  // Each side's static register is an instance of its own. In one module the
+  // two sides hold equal values and synthesis merged them into one chain,
+  // which then drove slice 0 and slice 7 from the same register.
   for (genvar depth = 1; depth < 8; depth++) begin : g_depth
-    always_ff @(posedge clk) begin
-      west_static[depth] <= west_static[depth-1];
-      east_static[depth] <= east_static[depth-1];
-    end
+    strip_register #(
+      .WIDTH (WIDTH)
+    ) u_west_static (
+      .clk      (clk),
+      .in_data  (west_static[depth-1]),
+      .out_data (west_static[depth])
+    );
+
+    strip_register #(
+      .WIDTH (WIDTH)
+    ) u_east_static (
+      .clk      (clk),
+      .in_data  (east_static[depth-1]),
+      .out_data (east_static[depth])
+    );
 
     always_ff @(posedge clk) begin
       if (west_reset[depth]) begin

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 build=build/unit_top
 mkdir -p "$build"
 rtl="rtl/sync_bit.sv rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/cdc_fifo.sv rtl/strip_stage.sv rtl/strip_lane.sv
-     rtl/strip_delay.sv rtl/strip_config.sv rtl/strip_status.sv rtl/hub_register.sv rtl/hub_ahb.sv rtl/hub_regs.sv
+     rtl/strip_delay.sv rtl/strip_register.sv rtl/strip_config.sv rtl/strip_status.sv rtl/hub_register.sv rtl/hub_ahb.sv rtl/hub_regs.sv
      rtl/grant_cdc.sv rtl/grant_steer.sv rtl/req_cdc.sv rtl/req_merge.sv rtl/lapse_timebase.sv rtl/reset_sync.sv"
 benches=${*:-cdc_fifo_tb hub_ahb_tb grant_steer_tb req_merge_tb}
 failed=0

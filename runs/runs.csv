@@ -18,3 +18,7 @@ J,voq_slice,7053d5b,place (make ci-flow),func,-259.8,-363082.6,-10.5,0,not run,1
 J,voq_slice,7053d5b,place (make ci-flow),shift,5841.6,0,-10.5,,not run,16789,86590,48.7,,slice_place_3
 K,voq_slice,8513555,global_place (make ci),func,-2770.6,-9113809.1,-13.7,not run,not run,15090.7,73469,48.7,10.0 make ci at 8 threads,ci_time_1
 K,voq_slice,8513555,global_place (make ci),shift,-60687.2,-54038191.8,-13.7,,not run,15090.7,73469,48.7,,ci_time_1
+L,voq_slice,2886713,place,func,-761.4,-209592.8,-10.5,0,not run,15249.0,74993,49.2,19.8 make slice top at 8 threads,slice_top_place_1
+L,voq_slice,2886713,place,shift,5829.6,0,-10.5,,not run,15249.0,74993,49.2,,slice_top_place_1
+M,voq_top,2886713,place,func,-45.4,-2559.5,-36.6,0,not run,259334.3,47297,83.5,,slice_top_place_1
+M,voq_top,2886713,place,shift,5354.0,0,-36.6,,not run,259334.3,47297,83.5,,slice_top_place_1

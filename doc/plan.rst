@@ -397,3 +397,319 @@ Unit connections inside a slice
      - slice_bufmgr to slice_tx and slice_hdrq
      - the register beside the macros: valid, data, sop, eop, empty, trim,
        tag, VOQ, and whether a header goes to the queue
+
+Floorplan
+---------
+
+The block is a long row. From west to east it holds u_slice0 to u_slice3,
+the hub, and u_slice4 to u_slice7, with a north strip between the slices and
+the north edge and a south strip between the slices and the south edge. The
+strips hold the top's port buffers and the pipeline stages of the buses that
+run along the row. Every size below is computed by the floorplan scripts from
+the synthesised netlist of the run named with it, so a change of RTL moves
+the die without a change of script. Rows are 0.27 um high and sites
+0.054 um wide, and heights are whole multiples of 2.16 um so that macros
+placed on the row grid keep their pins on the M4 tracks.
+
+Slice size
+~~~~~~~~~~
+
+The slice core is sized for 53% utilisation once the clock tree and timing
+repair have been added. Scan flops are counted at their own area, because the
+netlist holds plain flops until the scan stage swaps them, and the standard
+cells get 15% of growth for the clock tree and repair:
+
+.. math::
+
+   A_{core} = \frac{1.15\,(A_{cells} + A_{scan}) + A_{macros}}{0.53}
+
+The core is made square unless the macro column needs more height (two
+payload macros, the state bank above them and two channels of 10 um). Both
+sides are rounded up to 2.16 um.
+
+.. list-table:: slice size, run L
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesised cells
+     - 67,351
+   * - flip-flops (all scan flops after the scan stage)
+     - 11,738
+   * - standard cell area from synthesis
+     - 8,852.0 um2
+   * - added by the scan flops
+     - 855.7 um2
+   * - macro area (3 fakeregfile_64x64, 9 fakeregfile_128x64,
+       fakeram7_256x34, fakeram7_64x256)
+     - 5,161.5 um2
+   * - core area at 53%
+     - 30,802.6 um2 (30,988.9 after rounding)
+   * - slice core
+     - 174.96 x 177.12 um
+   * - utilisation after placement, before the clock tree
+     - 49.2%
+
+The plan's first estimate was a core of about 145 x 135 um from 21,000
+cells. The RTL synthesises to about three times as many cells, so the slice
+is larger and the die longer than that estimate.
+
+Slice macros and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The payload datapath is bit-sliced into four columns of 64 bits. Each column
+holds its bank A and bank B fakeregfile_128x64 stacked at the column's east
+side, above a south band for slice_classify and slice_bufmgr logic. The
+floorplan finds the column of each payload macro by tracing its write data
+back to the rx_data bits, so rx bits enter under the column that stores them
+and tx bits leave above it. The four state banks sit at the north edge above
+the columns, the descriptor in the north-east corner, and the header side
+queue against the east edge with a 12 um channel of its own in front of its
+521 pins. Every macro is placed R0, which puts the fakeram pins on its west
+edge facing the logic of its column. Macros lie flush with a core edge or
+leave at least 10 um to the next macro or edge, and rows stop 2 um short of
+every macro.
+
+.. list-table:: slice pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - rx_data[64c+63:64c]
+     - south
+     - under payload column c, in bit order
+   * - rx_valid, rx_ready, rx_sop, rx_eop, rx_empty, rx_tag
+     - south
+     - under the header queue's channel
+   * - tx_data[64c+63:64c]
+     - north
+     - above payload column c, in bit order
+   * - core_clk
+     - north
+     - the centre of the edge, on M5
+   * - tx control, tx_credit, gnt, req, cfg, lapse_tick, evt, sts,
+       core_rst_n, req_flush, scan
+     - north
+     - spread along the whole edge between the tx_data groups
+
+Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart.
+The control pins are spread along the north edge because each of them meets a
+strip stage or a port buffer in the top's north strip. Packed over the header
+queue's channel, about 200 of them came within 35 um of each other, and in
+run G the top's global routing overflowed above those pins of u_slice3 and
+u_slice4 (9,301 in all, most of it on M2 and M4). With the pins spread, run M
+routed globally with no overflow, although its RTL had changed as well.
+
+Top size
+~~~~~~~~
+
+The slices are placed as blocks from the slice's abstract, with a channel of
+10.8 um between neighbours and on each side of the hub. The hub is sized to
+hold all of the top's synthesised logic at 53% with the same 15% growth, over
+the core height, with 30 um at least. The strips are 10.8 um, inside the
+specification's 12 um for plain top channels. Slices sit on a 0.432 um grid
+in x, a whole number of sites and of M5 tracks, so their pins stay on the
+top's tracks.
+
+.. list-table:: top size, run M
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - top cells from synthesis
+     - 29,231
+   * - top standard cell area from synthesis
+     - 4,013.2 um2
+   * - slice block (run L)
+     - 177.12 x 179.28 um
+   * - hub width
+     - 45.36 um
+   * - strips and channels
+     - 10.8 um
+   * - core height (slice height and two strips)
+     - 200.88 um
+   * - die
+     - 1,550.45 x 202.61 um
+
+In run M the hub needs 1.15 x 4,013.2 / 0.53 / 200.88 = 43.3 um, rounded up
+to 45.36 um. The core is eight slices, eight channels and the hub wide
+(8 x 177.12 + 8 x 10.8 + 45.36 = 1,548.72 um), and the die adds a margin of
+0.864 um on every side.
+
+Port pins of the rx and tx buses are placed straight across the strip from
+the slice pins that they feed, rx on the south edge and tx on the north edge,
+so those nets cross the strip without turning. core_clk sits at the north
+centre of the hub. The grant, request, AHB-Lite, reset, fab_clk and scan pins
+are spread along the north edge above the hub.
+
+Every layer from M1 to M6 is blocked over each slice, so the top routes over
+a slice only on M7, which runs north to south in this kit. Every east-west
+top net therefore runs in a strip or through the hub.
+
+Clocks
+------
+
+core_clk enters at the north centre of the die. The top's tree runs along
+the north strip to the core_clk pin at the centre of each slice's north edge,
+and to the registers of the hub and the strips. fab_clk also enters at the
+north centre and clocks only the hub's fab_clk logic. The insertion budget
+from the block pin to every sink and the skew over all sinks are the
+specification's:
+
+.. list-table:: core_clk insertion budget
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - block pin to each slice's core_clk pin
+     - 300 ps
+   * - slice pin to every register and macro in the slice
+     - 250 ps
+   * - margin
+     - 45 ps
+   * - total
+     - 595 ps
+   * - skew over all sinks, slices and macros included
+     - 100 ps
+
+In run M's die about 690 um of trunk runs from the pin to u_slice0 and as
+much to u_slice7, which does not fit 300 ps with RVT buffers at minimum
+width. The trunk therefore uses LVT clock
+buffers and a non-default rule of double width and spacing on M6 and M7. The
+registers of the hub and strips are balanced to the mean arrival inside the
+slices. The SRAM clock pins hang on the register tree, not on a separate
+macro tree, because the tree builder otherwise clocks the SRAMs well ahead of
+the flops around them.
+
+Clock gates sit behind the clock_gate wrapper of ICGx1_ASAP7_75t_R with the
+test enable on scan_en. The flow estimates clock wires on M5 rather than on
+the platform's average layer.
+
+The flow does not build the clock tree yet, and every placement figure uses
+ideal clocks. The slice's timing views for the top are written after a trial
+tree that is not kept in the database. In run M that trial tree gave
+326.6 ps to 440.3 ps from the slice pin to its sinks in the slow
+view, which is over the slice's 250 ps share.
+
+Power grid
+----------
+
+.. list-table:: supply straps
+   :header-rows: 1
+
+   * - layer
+     - slice
+     - top
+   * - M1, M2
+     - 0.018 um rails on every row
+     - the same in the strips and the hub
+   * - M5
+     - 0.12 um straps at a 5.4 um pitch, and 0.12 um at 2.16 um over every
+       macro to reach its M4 supply pins
+     - 0.12 um at 5.4 um
+   * - M6
+     - 0.288 um straps at a 4.32 um pitch, which are the slice's supply pins
+     - 0.288 um at 4.32 um
+   * - M7
+     - none
+     - 0.544 um at 10.8 um over the whole row, joined to each slice's M6 pins
+   * - M8, M9
+     - none
+     - 1.6 um at 21.6 um, with the block's supply pins on the M9 straps
+
+The M6 to M7 vias are placed with a cut pitch of 0.34 by 0.08 um and the M8
+to M9 vias with 0.114 um, because the default via arrays break the kit's cut
+spacing rules. The chip grid feeds the M9 straps along their whole length.
+
+The specification's static IR-drop limit of 3% a rail is shared out as 1%
+inside a slice and 2% in the top grid, since the drop of a slice adds to the
+drop of the top grid that feeds it. The specification's current assumption
+is 1.0 mW for each SRAM other than a 256x64 macro, which the block does not
+use, so the 14 macros of a slice draw 14 mW. No power or IR-drop analysis has
+been run yet.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, func and shift, read from the project's
+root. Times are in ps and capacitances in fF. Every port delay counts from
+the mean clock arrival at the registers, so the budgets stay right once the
+tree is built.
+
+.. list-table:: voq_top, func
+   :header-rows: 1
+
+   * - clock or interface
+     - constraint
+   * - core_clk
+     - 909 ps, setup uncertainty 30 ps, hold 8 ps
+   * - fab_clk
+     - 1,250 ps, setup uncertainty 35 ps, hold 8 ps, asynchronous to core_clk
+   * - port cells (rx)
+     - 410 ps outside the block on core_clk
+   * - fabric links (tx, tx_credit)
+     - 500 ps on core_clk, 10 fF on every tx output
+   * - grants and requests
+     - 560 ps on fab_clk
+   * - AHB-Lite
+     - 620 ps on fab_clk
+   * - core_rst_n, scan_en, scan_in, scan_out
+     - 455 ps on core_clk
+   * - fab_rst_n
+     - 625 ps on fab_clk
+   * - every input and output
+     - driven by BUFx4_ASAP7_75t_R, 4 fF on outputs
+   * - every cell and net
+     - derates of 5% early and late
+
+The resets and the scan ports have no budget of the specification. They are
+given half a cycle of their clock outside the block.
+
+voq_slice has one clock, core_clk, with the same period and uncertainty.
+Every slice port except the scan ports is registered beside its pin, so the
+slice gives every port a budget of 600 ps outside it, which leaves the top
+its port buffers, the strip stages and up to 600 um of strip wiring within
+the cycle. The four SRAM types have only a typical view, so their cells are
+derated by a further 10% early and late. In shift both levels run their
+clocks at 10 ns, in phase, with scan_en held high and 2 ns outside the block
+at every port.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - where
+     - reason
+   * - scan_en held at 0 by case analysis
+     - func, both levels
+     - scan_en is low outside scan shift
+   * - scan_en held at 1 by case analysis
+     - shift, both levels
+     - scan_en is high throughout scan shift
+   * - set_max_delay 909 -ignore_clock_latency and set_false_path -hold to
+       the D pin of every synchroniser's first stage
+     - func, voq_top
+     - the first stage samples a bit of the other clock or a reset pin, and
+       the bound keeps the crossing within one core_clk period
+   * - the same bound from the grant and request crossing FIFOs' word
+       registers to the reading clock
+     - func, voq_top
+     - a word is read only once the Gray write pointer has crossed, so it has
+       been stable for at least two cycles of the reading clock
+   * - the same bound from the held AHB-Lite address, write flag and write
+       data to core_clk, and from the read data register to fab_clk
+     - func, voq_top
+     - both sides hold these registers until the handshake has crossed
+   * - the same bound on scan steps between core_clk and fab_clk, through a
+       flop's SI pin or a slice scan_in pin
+     - the flow's own timing sessions of voq_top only
+     - the flow's timer times these steps with scan_en free, at the closest
+       edges of the two clocks. They carry data only in shift, where both
+       clocks run in phase, and the sign-off modes find no such path
+
+No path is declared false as a whole, and no clock group is used, so every
+crossing keeps a bound.

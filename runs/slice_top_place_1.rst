@@ -13,14 +13,18 @@ Slew
 ----
 
 Run J left 454 max slew violations after repair_design, the worst at 1.23 ns
-in slice_credit's state banks. They were all on tie nets. Synthesis gives
-each module one TIEHI and one TIELO cell (hilomap -singleton), and
-repair_design does not buffer a net that a tie cell drives. A trial on run
-J's netlist showed one TIEHIx1 driving 321 pins::
+in slice_credit's state banks. Synthesis gives each module one TIEHI and one
+TIELO cell (hilomap -singleton), and repair_design does not buffer a net that
+a tie cell drives. A trial on run J's netlist, with a plain global placement,
+repair_design and detailed placement, left 441 violations (worst 1.53 ns),
+and the worst pin's net was a tie net::
 
   net u_credit/_20245_
   pins 321
   driver u_credit/_38799_/H TIEHIx1_ASAP7_75t_L
+
+repair_tie_fanout on that database added 832 TIEHI and 25 TIELO cells and
+left no slew, capacitance or fanout violation.
 
 The place stage now runs repair_tie_fanout for both tie cells after the
 timing-driven global placement, which gives every tied pin a tie cell of its

@@ -15,17 +15,20 @@ module slice_bufmgr_payload (
   logic [1:0][255:0] bank_data;
   logic              read_bank;
 
-  // The write mask is driven from one register, open from the cycle after
-  // reset, rather than tied high, because the flow gives every tied pin a tie
-  // cell of its own and the 512 mask pins would take 512 of them.
-  logic              mask_open;
-
-  always_ff @(posedge clk) begin
-    mask_open <= rst_n;
-  end
-
+  // Each macro's write mask comes from a register of its own, open from the
+  // cycle after reset, rather than tied high, because the flow gives every
+  // tied pin a tie cell of its own. One register for all 512 pins was placed
+  // as a long buffer chain that missed setup by 760 ps.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 4; k++) begin : g_lane
+      logic mask_open;
+
+      slice_bufmgr_mask u_mask (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .mask_open (mask_open)
+      );
+
       sram_rf128x64 u_macro (
         .clk        (clk),
         .read_en    (read && (read_addr[7] == 1'(b))),

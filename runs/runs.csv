@@ -22,3 +22,5 @@ L,voq_slice,2886713,place,func,-761.4,-209592.8,-10.5,0,not run,15249.0,74993,49
 L,voq_slice,2886713,place,shift,5829.6,0,-10.5,,not run,15249.0,74993,49.2,,slice_top_place_1
 M,voq_top,2886713,place,func,-45.4,-2559.5,-36.6,0,not run,259334.3,47297,83.5,,slice_top_place_1
 M,voq_top,2886713,place,shift,5354.0,0,-36.6,,not run,259334.3,47297,83.5,,slice_top_place_1
+N,voq_slice,82da8db,place,func,-249.1,-99605.0,-10.3,0,not run,15260.8,75065,49.2,make slice at 6 threads,slice_place_4
+N,voq_slice,82da8db,place,shift,5835.8,0,-10.3,,not run,15260.8,75065,49.2,,slice_place_4

@@ -1650,7 +1650,7 @@ module voq_tb;
     $finish(0);
   endtask
 
-  // helpers for the runs
+  // tasks shared by the runs
 
   task automatic wait_lane_empty(int lane, int limit, input string what);
     int waited;

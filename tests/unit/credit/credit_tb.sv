@@ -198,7 +198,7 @@ module credit_tb;
     end
   end
 
-  // stimulus helpers, all driven after the falling edge
+  // stimulus tasks, all driven after the falling edge
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask

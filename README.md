@@ -59,8 +59,8 @@ Closed at this commit:
 - RTL of every unit at full size; reference model with its tests; the
   self-checking top-level bench (nine runs, all passing); both Murphi models
   (`make model`).
-- `signoff run --only lock,design,bench` passes at both levels; mutants at
-  the top pass their bars (26 min at four cores).
+- `signoff run --only lock,design,bench` passes at both levels, and mutants
+  at the top pass their bars; both run in CI.
 - The flow through placement at both levels; `signoff run --early` at both
   levels; the floorplan and withdrawn-shape checks.
 
@@ -71,13 +71,14 @@ Open (each stands in signoff/pending):
   gate-level simulation, equivalence, crossings on a final netlist, coverage.
 - The project's own scripts for insertion delay and skew, SLVT share, scan
   shift simulation, four-state simulation and flat timing are not written.
-- Seven mutants survived the top's mutant run, which still met its bars:
-  the positive bit's reset value (slice_credit), one configuration bit on
-  the east strip, an 8-word reservation bit seen by the header-slot check,
-  the refusal queue with eight or more waiting refusals, AHB write data
-  captured while the previous acknowledge is high, and two tag rows of the
-  header side queue. Each needs a stronger bench check; a first attempt
-  made the bench too large for Verilator to build in time and was not kept.
+- Seven mutants survived the top's mutant run at 82da8db, which still met
+  its bars (make ci in a clean export, 1,116 s for that step): a next-cell
+  table bit, a reset constant of slice_sched's phase, a reset constant of
+  the east configuration strip, the refusal queue with eight or more waiting
+  refusals, a stuck term of dec_next2, AHB write data captured while the
+  previous acknowledge is high, and tag row 52 of slice 7's header side
+  queue. Each needs a stronger bench check. A first attempt made the bench
+  too large for Verilator to build in time and was not kept.
 
 ## Layout of the repository
 

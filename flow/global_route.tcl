@@ -13,7 +13,21 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/gl
 
 # Repair again on the routes' own parasitics, because the placement estimate
 # of the slice was about 200 ps too kind and missed slew on the scan_en tree.
+# Each repair reroutes the nets it touches, and with M2 and M3 at half their
+# tracks that rerouting took over 30 minutes without finishing one pass of
+# repair_design (run V). GR_REPAIR=0 leaves the repair to the routed
+# database, and the routes stand as the first pass gave them.
 set_propagated_clock [all_clocks]
+if {[info exists ::env(GR_REPAIR)] && $::env(GR_REPAIR) == 0} {
+  puts "global_route: no repair on the global routes (GR_REPAIR=0)"
+  set antenna_nets [check_antennas -report_file $build/reports/global_route.antenna.txt]
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  write_db $build/global_route.odb
+  return
+}
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental

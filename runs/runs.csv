@@ -40,3 +40,6 @@ T,voq_top,8869871,global_route,func,-269.8,-27487.0,-32.4,0,not run,259862.4,450
 T,voq_top,8869871,route (stopped in the 2nd optimization pass),func,,,,,983,,,,72,top_route_1
 U,voq_slice,52f9489 with backend of ff7f231,final (one detailed-route pass),func,-31.7,-248.7,-4.9,,21024 router violations,27980.6,506559 with fill,,about 47 at 6 threads from cts to views,slice_full_1
 U,voq_slice,52f9489 with backend of ff7f231,final (one detailed-route pass),shift,5822.0,0,-4.9,,21024 router violations,27980.6,506559 with fill,,,slice_full_1
+V,voq_slice,a69254f with e17039c,place,func,3.3,,,,not run,,68347,,about 10 from synthesis at 10 threads,slice_full_2
+V,voq_slice,a69254f with e17039c,cts,func,0.05,,10.0,,not run,,80071,,3,slice_full_2
+V,voq_slice,a69254f with e17039c,global_route (no repair),func,-1105.7,-41644.5,-296.7,0,not run,,80071,,21,slice_full_2

@@ -135,10 +135,39 @@ A word without sop outside a cell is dropped alone and counted once for
 each such run of words. A dropped cell leaves no trace beyond its counter.
 An accepted cell is counted in RX_CELLS.
 
-rx{s}_ready is low while core_clk logic is in reset or clearing, and while
-the payload buffer (256 words) has no room for the next word. Backpressure
-never drops a word. A slice accepts one word in every cycle while the buffer
-has room.
+rx{s}_ready is low while core_clk logic is in reset or clearing. Otherwise
+it is low only while at most 4 words of the payload buffer (256 words) are
+free, and a slice accepts one word in every cycle while more are free.
+rx{s}_ready comes from a register and the slice counts an accepted word some
+cycles after it arrives, so up to 4 words can still be accepted once the
+buffer reaches that point. Those 4 words are a reserve kept for them, and a
+sender that holds rx{s}_valid high fills all 256 words. Backpressure never
+drops a word.
+
+The count that rx{s}_ready follows lags the ports. The value of rx{s}_ready
+before a rising edge of core_clk counts the words accepted up to 5 edges
+earlier and the words freed up to 3 edges earlier. A word is in use from the
+edge that accepts it until it is freed, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - its words are freed
+   * - sent
+     - each at the edge that takes it from tx{s}_data
+   * - trimmed, header on the link at once
+     - one an edge, from the edge that takes the header from tx{s}_data
+   * - trimmed, header queued or dropped
+     - one an edge, at the trim, before the header leaves
+   * - dropped for framing
+     - at the edge that accepts the word which ends the cell
+   * - dropped for its route
+     - never in use
+   * - dropped at the depth limit
+     - one an edge, from 10 edges after the edge that accepts its last word
+       (11 when its acceptance waits a cycle behind a selection), and after
+       the words of earlier cells dropped at the depth limit
 
 Fabric links (tx)
 -----------------

@@ -154,7 +154,14 @@ module voq_tb;
   localparam int CORE_RESET_SEEN_BY_FAB = 24;
   localparam int ACCEPT_SLACK = 12;
   localparam int GRANT_PATH_MAX = 96;
-  localparam int READY_SLACK = 24;
+  // rx_ready follows an acceptance after five edges and a freed word after three, and the reserve takes the
+  // words that arrive meanwhile
+  localparam int READY_RESERVE = 4;
+  localparam int ACCEPT_TO_READY = 5;
+  localparam int FREE_TO_READY = 3;
+  // a refused cell's acceptance can wait a cycle behind a selection, which the bench cannot see, so its words
+  // are counted free at the later of the two edges
+  localparam int REFUSAL_TO_FREE = 11;
   localparam int CONFIG_SETTLE = 20;
   localparam int SWEEP_CYCLES = 1024;
   localparam real WATCHDOG_NS = 60000.0;
@@ -383,13 +390,20 @@ module voq_tb;
   logic drive_valid [SLICES];
   logic credit_pulse [SLICES];
   int rx_gap_pct [SLICES];
+  int rx_every [SLICES];
   logic frame_open [SLICES];
   logic frame_dropped [SLICES];
   logic stray_run [SLICES];
   int frame_words [SLICES];
   logic [15:0] frame_tag [SLICES];
   logic [31:0] frame_id [SLICES];
-  int stored_words [SLICES];
+  logic frame_counted [SLICES];
+  int accepted_words [SLICES];
+  int freed_words [SLICES];
+  int accepted_history [SLICES][8];
+  int freed_history [SLICES][8];
+  longint free_due [SLICES][$];
+  longint walk_next [SLICES];
   logic slice_frozen [SLICES];
   logic saw_backpressure [SLICES];
   logic ready_seen [SLICES];
@@ -585,8 +599,21 @@ module voq_tb;
 
   // acceptance side of the scoreboard
 
+  // a trimmed or refused cell frees its words one an edge
+  function automatic void free_later(int slice, longint first, int length);
+    for (int index = 0; index < length; index++) begin
+      free_due[slice].push_back(first + index);
+    end
+  endfunction
+
+  function automatic int words_in_use(int slice);
+    return accepted_words[slice] - freed_words[slice];
+  endfunction
+
   function automatic void drop_open(int slice);
-    stored_words[slice] -= frame_words[slice];
+    if (frame_counted[slice]) begin
+      accepted_words[slice] -= frame_words[slice];
+    end
     frame_open[slice] = 1'b0;
     expect_count[slice][DROP_FRAMING]++;
   endfunction
@@ -605,7 +632,6 @@ module voq_tb;
     int size;
     int quanta;
 
-    stored_words[slice] -= length;
     if (!cfg_dest_enable[tag[12:8]]) begin
       expect_count[slice][DROP_ROUTE]++;
       return;
@@ -617,6 +643,11 @@ module voq_tb;
     if (depth[lane] + size > cfg_depth_limit) begin
       if (slice_frozen[slice] || lane_frozen[lane]) begin
         expect_count[slice][DROP_LIMIT]++;
+        if (walk_next[slice] < core_cycle + REFUSAL_TO_FREE) begin
+          walk_next[slice] = core_cycle + REFUSAL_TO_FREE;
+        end
+        free_later(slice, walk_next[slice], length);
+        walk_next[slice] += length;
       end else begin
         fail($sformatf("slice %0d VOQ %0d: the bench cannot tell whether cell %0d meets the depth limit", slice, voq, id));
       end
@@ -643,7 +674,6 @@ module voq_tb;
 
     cell_table[id] = stored;
     voq_queue[lane].push_back(id);
-    stored_words[slice] += length;
     depth[lane] += size;
     outstanding++;
     expect_count[slice][RX_CELLS]++;
@@ -673,13 +703,16 @@ module voq_tb;
       frame_words[slice] = 0;
       frame_tag[slice] = word.tag;
       frame_id[slice] = word.id;
+      frame_counted[slice] = cfg_dest_enable[word.tag[12:8]];
     end else if (frame_dropped[slice]) begin
       frame_dropped[slice] = !word.eop;
       return;
     end
 
     frame_words[slice]++;
-    stored_words[slice]++;
+    if (frame_counted[slice]) begin
+      accepted_words[slice]++;
+    end
     if ((word.sop && word.eop) || (word.empty != 0 && !word.eop) || frame_words[slice] > 8) begin
       frame_dropped[slice] = !word.eop;
       drop_open(slice);
@@ -708,7 +741,6 @@ module voq_tb;
   function automatic void leave(int lane, cell_t stored);
     voq_queue[lane].pop_front();
     depth[lane] -= stored.size;
-    stored_words[stored.slice] -= stored.length;
     outstanding--;
   endfunction
 
@@ -799,6 +831,7 @@ module voq_tb;
         fail($sformatf("slice %0d: cell %0d word %0d empty %0d, expected %0d", slice, id, tx_index[slice], tx_empty[slice], expect_empty));
       end
       tx_index[slice]++;
+      freed_words[slice]++;
       if (tx_eop[slice] || tx_index[slice] >= stored.length) begin
         tx_active[slice] = 1'b0;
         expect_count[slice][TX_CELLS]++;
@@ -847,6 +880,7 @@ module voq_tb;
         count_trim(lane, dropped);
         expect_count[slice][DROP_HEADER]++;
         leave(lane, dropped);
+        free_later(slice, core_cycle, dropped.length);
         cell_table.delete(dropped.id);
       end
     end
@@ -866,6 +900,7 @@ module voq_tb;
       check_trim(slice, lane, stored, launch);
       count_trim(lane, stored);
       leave(lane, stored);
+      free_later(slice, core_cycle, stored.length);
       cell_table.delete(id);
       return;
     end
@@ -885,6 +920,7 @@ module voq_tb;
     balance_high[lane] -= stored.size;
     last_send_launch[lane] = launch;
     leave(lane, stored);
+    freed_words[slice]++;
     tx_active[slice] = 1'b1;
     tx_id[slice] = id;
     tx_index[slice] = 1;
@@ -1041,7 +1077,14 @@ module voq_tb;
       frame_dropped[slice] = 1'b0;
       stray_run[slice] = 1'b0;
       frame_words[slice] = 0;
-      stored_words[slice] = 0;
+      accepted_words[slice] = 0;
+      freed_words[slice] = 0;
+      for (int step = 0; step < 8; step++) begin
+        accepted_history[slice][step] = 0;
+        freed_history[slice][step] = 0;
+      end
+      free_due[slice].delete();
+      walk_next[slice] = 0;
       ready_seen[slice] = 1'b0;
       tx_active[slice] = 1'b0;
       sat_possible[slice] = 0;
@@ -1114,6 +1157,7 @@ module voq_tb;
   always @(posedge core_clk) begin
     logic window;
     logic pulse;
+    int free_seen;
     core_cycle = core_cycle + 1;
     window = core_window();
 
@@ -1131,6 +1175,9 @@ module voq_tb;
     end
 
     for (int slice = 0; slice < SLICES; slice++) begin
+      free_seen = BUFFER_WORDS - accepted_history[slice][(core_cycle + 8 - ACCEPT_TO_READY) % 8]
+                  + freed_history[slice][(core_cycle + 8 - FREE_TO_READY) % 8];
+
       // port cells accepted in this cycle
       if (rx_valid[slice] && rx_ready[slice]) begin
         if (window) begin
@@ -1147,13 +1194,17 @@ module voq_tb;
       end
       if (!window && !core_down && ready_seen[slice] && !rx_ready[slice]) begin
         saw_backpressure[slice] = 1'b1;
-        if (stored_words[slice] < BUFFER_WORDS - READY_SLACK
-            || (slice_frozen[slice] && stored_words[slice] < BUFFER_WORDS)) begin
-          fail($sformatf("slice %0d: rx_ready low with at most %0d of %0d buffer words in use", slice, stored_words[slice], BUFFER_WORDS));
+        if (free_seen > READY_RESERVE) begin
+          fail($sformatf("slice %0d: rx_ready low with %0d buffer words free, reserve %0d", slice, free_seen, READY_RESERVE));
         end
       end
-      if (slice_frozen[slice] && stored_words[slice] > BUFFER_WORDS) begin
-        fail($sformatf("slice %0d: %0d words accepted into a buffer of %0d with nothing leaving", slice, stored_words[slice], BUFFER_WORDS));
+      // with nothing leaving, the free count is exact, so rx_ready must also stay high above the reserve
+      if (slice_frozen[slice] && !window && !core_down && ready_seen[slice] && rx_ready[slice]
+          && free_seen <= READY_RESERVE) begin
+        fail($sformatf("slice %0d: rx_ready high with %0d buffer words free, reserve %0d", slice, free_seen, READY_RESERVE));
+      end
+      if (slice_frozen[slice] && words_in_use(slice) > BUFFER_WORDS) begin
+        fail($sformatf("slice %0d: %0d words accepted into a buffer of %0d with nothing leaving", slice, words_in_use(slice), BUFFER_WORDS));
       end
 
       // traffic
@@ -1166,7 +1217,7 @@ module voq_tb;
         drive_queue[slice].delete();
         drive_valid[slice] = 1'b0;
       end else if (!rx_valid[slice] || rx_ready[slice]) begin
-        if (drive_queue[slice].size() != 0 && !chance(rx_gap_pct[slice])) begin
+        if (drive_queue[slice].size() != 0 && core_cycle % rx_every[slice] == 0 && !chance(rx_gap_pct[slice])) begin
           drive_word[slice] = drive_queue[slice].pop_front();
           drive_valid[slice] = 1'b1;
         end else begin
@@ -1176,6 +1227,14 @@ module voq_tb;
 
       // fabric link
       tx_word(slice);
+      for (int index = free_due[slice].size() - 1; index >= 0; index--) begin
+        if (free_due[slice][index] <= core_cycle) begin
+          freed_words[slice]++;
+          free_due[slice].delete(index);
+        end
+      end
+      accepted_history[slice][core_cycle % 8] = accepted_words[slice];
+      freed_history[slice][core_cycle % 8] = freed_words[slice];
       if (window_on && core_cycle > window_start && core_cycle <= window_end && tx_valid[slice]) begin
         window_words[slice]++;
       end
@@ -1792,6 +1851,7 @@ module voq_tb;
         count_trim(lane, dropped);
         expect_count[slice][DROP_HEADER]++;
         leave(lane, dropped);
+        free_later(slice, core_cycle, dropped.length);
         cell_table.delete(dropped.id);
       end
     end
@@ -2147,6 +2207,7 @@ module voq_tb;
   // framing, disabled destination, depth limit and a full buffer
 
   task automatic test_limits();
+    int first_voq;
     int good_voq;
     int unsigned id;
     int limit_voq [SLICES];
@@ -2249,8 +2310,9 @@ module voq_tb;
     if (!saw_backpressure[3]) begin
       fail("slice 3: rx_ready never went low with no credit");
     end
-    if (stored_words[3] != BUFFER_WORDS || drive_queue[3].size() == 0) begin
-      fail($sformatf("slice 3: %0d words stored with no credit, expected a full buffer of %0d words", stored_words[3],
+    // the sender never paused, so the words that arrived after rx_ready fell took the reserve
+    if (words_in_use(3) != BUFFER_WORDS || drive_queue[3].size() == 0) begin
+      fail($sformatf("slice 3: %0d words stored with no credit, expected a full buffer of %0d words", words_in_use(3),
                      BUFFER_WORDS));
     end
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2272,6 +2334,41 @@ module voq_tb;
     void'(queue_cell(2, limit_voq[2], 8, 0));
     void'(queue_cell(2, limit_voq[2], 8, 0));
     wait_drained(1000, "the depth limit");
+
+    // the same fill with a word every second cycle on VOQs that still have no credit, so that the free count
+    // is never ahead of the search for free words and rx_ready follows the reserve exactly
+    first_voq = traffic_voqs[3][$] + 1;
+    traffic_voqs[3].delete();
+    for (int voq = first_voq; traffic_voqs[3].size() < 33; voq++) begin
+      if (voq % (1 << CLASS_BITS) != 3 % (1 << CLASS_BITS) && voq != limit_voq[3]) begin
+        traffic_voqs[3].push_back(voq);
+      end
+    end
+    slice_frozen[3] = 1'b1;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      set_deaf(3, voq, 1'b1);
+    end
+    rx_every[3] = 2;
+    saw_backpressure[3] = 1'b0;
+    foreach (traffic_voqs[3][index]) begin
+      void'(queue_cell(3, traffic_voqs[3][index], 8, 0));
+    end
+    core_cycles(800);
+    if (!saw_backpressure[3]) begin
+      fail("slice 3: rx_ready never went low with no credit and a paced sender");
+    end
+    if (words_in_use(3) < BUFFER_WORDS - READY_RESERVE || drive_queue[3].size() == 0) begin
+      fail($sformatf("slice 3: %0d words stored with no credit and a paced sender, expected at least %0d",
+                     words_in_use(3), BUFFER_WORDS - READY_RESERVE));
+    end
+    slice_frozen[3] = 1'b0;
+    rx_every[3] = 1;
+    for (int voq = 0; voq < MAX_VOQS; voq++) begin
+      set_deaf(3, voq, 1'b0);
+    end
+    release_held();
+    wait_drained(4000, "the paced fill");
+
     check_requests("limits");
     check_counters("limits");
   endtask
@@ -2852,6 +2949,7 @@ module voq_tb;
       drive_valid[slice] = 1'b0;
       credit_pulse[slice] = 1'b0;
       rx_gap_pct[slice] = 0;
+      rx_every[slice] = 1;
       slice_frozen[slice] = 1'b0;
       saw_backpressure[slice] = 1'b0;
       traffic_on[slice] = 1'b0;

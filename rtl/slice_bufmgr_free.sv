@@ -16,15 +16,16 @@ module slice_bufmgr_free (
 
   localparam int DEPTH = 16;
 
-  // free bitmap, one bit a payload word, 1 when free
+  // free bitmap, one bit a payload word, 1 when free and not held in a slot
   logic [255:0] free_map;
-  logic [255:0] found_mask;
+  logic [255:0] load_mask;
   logic [255:0] release_mask;
 
-  // lowest free word of each group of 16, one cycle behind the bitmap
-  logic [15:0]      candidate_valid;
-  logic [15:0][3:0] candidate;
+  // each group of 16 holds its lowest free word in a slot, out of the bitmap
+  logic [15:0]      slot_valid;
+  logic [15:0][3:0] slot;
   logic [15:0]      group_pick;
+  logic [15:0]      slot_load;
   logic             search;
   logic [3:0]       group_index;
   logic [3:0]       word_index;
@@ -45,7 +46,7 @@ module slice_bufmgr_free (
     end
   endfunction
 
-  assign group_pick = lowest_one(candidate_valid) & {16{search}};
+  assign group_pick = lowest_one(slot_valid) & {16{search}};
 
   always_comb begin
     group_index = 4'd0;
@@ -53,41 +54,39 @@ module slice_bufmgr_free (
     for (int g = 0; g < 16; g++) begin
       if (group_pick[g]) begin
         group_index = group_index | 4'(g);
-        word_index = word_index | candidate[g];
+        word_index = word_index | slot[g];
       end
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      for (int b = 0; b < 16; b++) begin
-        found_mask[16*g+b] = group_pick[g] && (candidate[g] == 4'(b));
-      end
-    end
-  end
-
-  // a group that gives its word has no candidate in the next cycle, so the
-  // pick only gates the valid bit and stays out of the search path
-  logic [15:0]      next_valid;
-  logic [15:0][3:0] next_candidate;
+  // a picked slot reloads in the same edge, so one group can give a word every
+  // cycle; the pick only enables the reload and stays out of the search path
+  logic [15:0][15:0] lowest_free;
+  logic [15:0]       group_free;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      next_candidate[g] = encode(lowest_one(free_map[16*g +: 16]));
-      next_valid[g] = !group_pick[g] && (free_map[16*g +: 16] != 16'd0);
+      lowest_free[g] = lowest_one(free_map[16*g +: 16]);
+      group_free[g] = free_map[16*g +: 16] != 16'd0;
+      slot_load[g] = !slot_valid[g] || group_pick[g];
+      load_mask[16*g +: 16] = lowest_free[g] & {16{slot_load[g]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 16'd0;
+      slot_valid <= 16'd0;
     end else begin
-      candidate_valid <= next_valid;
+      slot_valid <= (slot_valid & ~group_pick) | group_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate <= next_candidate;
+    for (int g = 0; g < 16; g++) begin
+      if (slot_load[g]) begin
+        slot[g] <= encode(lowest_free[g]);
+      end
+    end
   end
 
   always_comb begin
@@ -104,7 +103,7 @@ module slice_bufmgr_free (
     if (!rst_n) begin
       free_map <= {256{1'b1}};
     end else begin
-      free_map <= (free_map & ~found_mask) | release_mask;
+      free_map <= (free_map & ~load_mask) | release_mask;
     end
   end
 

@@ -29,6 +29,7 @@ run() {
 }
 
 run classify "$root/tests/unit/classify/classify_tb.sv" "$rtl/slice_classify.sv"
+run free "$root/tests/unit/bufmgr/free_tb.sv" "$rtl/slice_bufmgr_free.sv"
 run path "$root/tests/unit/bufmgr/path_tb.sv" "$rtl/slice_classify.sv" "$rtl"/slice_bufmgr*.sv \
   "$rtl/slice_hdrq.sv" "$rtl/slice_tx.sv" $models
 run hdrq "$root/tests/unit/hdrq/hdrq_tb.sv" "$rtl/slice_hdrq.sv" $models

@@ -484,6 +484,8 @@ module voq_tb;
   int probe_slice;
   int probe_voq;
   int probe_count;
+  logic watch_sends;
+  longint sent_at [int unsigned];
 
   function automatic void fail(string message);
     error_count++;
@@ -919,6 +921,9 @@ module voq_tb;
     sent_bytes[lane] += stored.size;
     balance_high[lane] -= stored.size;
     last_send_launch[lane] = launch;
+    if (watch_sends) begin
+      sent_at[id] = core_cycle;
+    end
     leave(lane, stored);
     freed_words[slice]++;
     tx_active[slice] = 1'b1;
@@ -2638,6 +2643,18 @@ module voq_tb;
 
   // cases from the design review
 
+  function automatic int fresh_voq(int slice, int from);
+    int lane;
+    for (int voq = from; voq < VOQS; voq++) begin
+      lane = lane_of(slice, voq);
+      if (granted[lane] == 0 && model_req[lane] == 0 && voq_queue[lane].size() == 0 && !deaf[lane]) begin
+        return voq;
+      end
+    end
+    fail($sformatf("bench: slice %0d has no unused VOQ from %0d", slice, from));
+    return from;
+  endfunction
+
   task automatic test_review();
     int voq;
     int lane;
@@ -2648,6 +2665,10 @@ module voq_tb;
     int meet_voq;
     int filler_voq;
     string streams [SLICES];
+    int release_voq [SLICES][3];
+    logic release_seen [SLICES];
+    int unsigned first_id [SLICES];
+    int unsigned second_id [SLICES];
 
     // single-class two-word cells at line rate, grants at the full rate
     fabric_delay = 1;
@@ -2785,6 +2806,63 @@ module voq_tb;
     if (expect_count[3][TRIMS] != 0) begin
       fail("slice 3: the 33-byte cell on an idle VOQ was trimmed");
     end
+
+    // A is chosen again two cycles after its two-word cell, from eligibility that does not yet show the charge,
+    // and released. B's cell comes one cycle later in each round, so in some round B is the selection two
+    // cycles after the release, four cycles after A's cell. A's second cell is the head at the release.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      release_voq[slice][0] = fresh_voq(slice, 100);
+      release_voq[slice][1] = fresh_voq(slice, release_voq[slice][0] + 1);
+      release_voq[slice][2] = fresh_voq(slice, release_voq[slice][1] + 1);
+      release_seen[slice] = 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        set_deaf(slice, release_voq[slice][index], 1'b1);
+      end
+      inject_grant(grant_word(slice, release_voq[slice][2], 4096));
+    end
+    watch_sends = 1'b1;
+    for (int spacing = 0; spacing < 9; spacing++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        inject_grant(grant_word(slice, release_voq[slice][0], 64));
+        inject_grant(grant_word(slice, release_voq[slice][1], 64));
+      end
+      fab_cycles(28);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(queue_cell(slice, release_voq[slice][2], 8, 0));
+        first_id[slice] = queue_cell(slice, release_voq[slice][0], 2, 0);
+        void'(queue_cell(slice, release_voq[slice][0], 3, 0));
+      end
+      while (drive_queue[0].size() != 0) begin
+        @(posedge core_clk);
+      end
+      core_cycles(spacing);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        second_id[slice] = queue_cell(slice, release_voq[slice][1], 2, 0);
+      end
+      core_cycles(40);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!sent_at.exists(first_id[slice]) || !sent_at.exists(second_id[slice])) begin
+          fail($sformatf("slice %0d: cells %0d and %0d not sent around a release", slice, first_id[slice],
+                         second_id[slice]));
+        end else if (sent_at[second_id[slice]] - sent_at[first_id[slice]] == 4) begin
+          release_seen[slice] = 1'b1;
+        end
+        inject_grant(grant_word(slice, release_voq[slice][0], 96));
+      end
+      wait_drained(400, "the cells around a release");
+    end
+    watch_sends = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!release_seen[slice]) begin
+        fail($sformatf("slice %0d: no cell followed a release of VOQ %0d two cycles after it", slice,
+                       release_voq[slice][0]));
+      end
+      for (int index = 0; index < 3; index++) begin
+        set_deaf(slice, release_voq[slice][index], 1'b0);
+      end
+    end
+    release_held();
+    wait_drained(1000, "the releases");
     check_requests("review");
     check_counters("review");
   endtask
@@ -2937,6 +3015,7 @@ module voq_tb;
     window_on = 1'b0;
     window_start = 0;
     window_end = 0;
+    watch_sends = 1'b0;
     for (int slice = 0; slice < SLICES; slice++) begin
       rx_valid[slice] = 1'b0;
       rx_data[slice] = '0;

@@ -339,8 +339,8 @@ module path_tb;
   endtask
 
   function automatic int free_words();
-    return $countones(dut.u_free.free_map) + int'(5'(dut.u_free.write_ptr - dut.u_free.commit_ptr))
-           + int'(dut.u_free.found_valid);
+    return $countones(dut.u_free.free_map) + $countones(dut.u_free.slot_valid)
+           + int'(5'(dut.u_free.write_ptr - dut.u_free.commit_ptr)) + int'(dut.u_free.found_valid);
   endfunction
 
   task automatic idle(input int n);

@@ -279,8 +279,8 @@ module slice_tb;
   end
 
   function automatic int free_words();
-    return $countones(dut.u_bufmgr.u_free.free_map) + int'(5'(dut.u_bufmgr.u_free.write_ptr - dut.u_bufmgr.u_free.commit_ptr))
-           + int'(dut.u_bufmgr.u_free.found_valid);
+    return $countones(dut.u_bufmgr.u_free.free_map) + $countones(dut.u_bufmgr.u_free.slot_valid)
+           + int'(5'(dut.u_bufmgr.u_free.write_ptr - dut.u_bufmgr.u_free.commit_ptr)) + int'(dut.u_bufmgr.u_free.found_valid);
   endfunction
 
   int start;

@@ -15,32 +15,26 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/gl
 # of the slice was about 200 ps too kind and missed slew on the scan_en tree.
 # Each repair reroutes the nets it touches, and with M2 and M3 at half their
 # tracks that rerouting took over 30 minutes without finishing one pass of
-# repair_design (run V). GR_REPAIR=0 leaves the repair to the routed
-# database, and the routes stand as the first pass gave them.
+# repair_design (run V). GR_REPAIR=0 routes without it, so that the
+# global routes' timing can be read.
 set_propagated_clock [all_clocks]
 if {[info exists ::env(GR_REPAIR)] && $::env(GR_REPAIR) == 0} {
   puts "global_route: no repair on the global routes (GR_REPAIR=0)"
-  set antenna_nets [check_antennas -report_file $build/reports/global_route.antenna.txt]
+} else {
   estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  write_db $build/global_route.odb
-  return
-}
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
-check_placement -verbose
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
+  check_placement -verbose
+}
 
 # The technology LEF of this kit states no antenna rules, so the check
 # normally finds nothing and no repair runs.

@@ -53,7 +53,10 @@ set clock_bottom_layer M4
 set scan_chains [expr {$design eq "voq_slice" ? 8 : 16}]
 
 # placement
-set place_density 0.62
+# The slice spreads further than the top: at 0.62 its global routes crowded
+# M2 and M3 to half their tracks around the next-cell table and the payload
+# stream registers, and detoured a clock leaf to 615 ps of slew (run V).
+set place_density [expr {$design eq "voq_slice" ? 0.55 : 0.62}]
 
 proc load_libraries {} {
   global slow_libs fast_libs kit sram_masters design

@@ -54,8 +54,43 @@ set_output_delay {*}$fab_outside -max 620 [get_ports {ahb_hreadyout ahb_hrdata[*
 set_output_delay {*}$fab_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 
 # resets and scan, half a cycle outside the block
-set_input_delay {*}$core_outside -max 455 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 455 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# A scan input reaches only the first flop of its chain, and a chain starts
+# with its fab_clk flops where it has any. Each scan input is timed against
+# the clock of the flop that it feeds, because a step between the clocks
+# from a port keeps the reference pin's latency under
+# set_max_delay -ignore_clock_latency.
+set fab_registers [lmap cell [all_registers -clock fab_clk] {get_full_name $cell}]
+set registers [lmap cell [all_registers] {get_full_name $cell}]
+foreach port [get_ports {scan_in[*]}] {
+  set clock core_clk
+
+  # through the port buffers to the first register
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]
+  for {set depth 0} {$depth < 8 && [llength $loads]} {incr depth} {
+    set next {}
+    foreach pin $loads {
+      set cell [get_cells -of_objects $pin]
+      if {[get_full_name $cell] in $fab_registers} {
+        set clock fab_clk
+      } elseif {[get_full_name $cell] ni $registers} {
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+        }
+      }
+    }
+    set loads $next
+  }
+  if {$clock eq "fab_clk"} {
+    set_input_delay {*}$fab_outside -max 625 $port
+    set_input_delay {*}$fab_outside -min 0 $port
+  } else {
+    set_input_delay {*}$core_outside -max 455 $port
+    set_input_delay {*}$core_outside -min 0 $port
+  }
+}
 
 # The reset pins reach only the synchronisers' first stages, which the
 # set_max_delay below bounds. Their delay counts from the clock edge, since
@@ -77,6 +112,16 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -filter "direction == input && name == D"]
 set_max_delay 909 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
+
+# Each scan chain steps once from its fab_clk flops to its core_clk flops.
+# In func that step ends on an SI pin, which the flop ignores while scan_en
+# is low, and in shift both clocks run in phase and the step is timed there.
+# The synthesised netlist has no scan flops yet.
+set scan_steps [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_steps]} {
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -through $scan_steps -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks fab_clk] -through $scan_steps -to [get_clocks core_clk]
+}
 
 # crossing FIFO words are read once the Gray pointer has crossed
 set grant_words [get_cells u_grant_cdc/u_fifo/g_entry*word*]

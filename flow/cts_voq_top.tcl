@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # The trunk is instead an H-tree along the north strip, in which every slice
 # pin is the same distance and the same number of repeaters from the port.
 # A tap buffer at each slice pin feeds the registers nearest to it, and one
-# more, fed from the innermost slice pin, feeds the hub.
+# more, fed from the root, feeds the hub.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set repeater_pitch [expr {round(150 * $dbu)}]
 set port [$block findBTerm core_clk]
@@ -102,13 +102,10 @@ set trunk_nets [list $root_net]
 set taps {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
-set nearest [lindex $taps 0]
-foreach tap $taps {
-  if {abs([lindex $tap 1] - $root_x) < abs([lindex $nearest 1] - $root_x)} {
-    set nearest $tap
-  }
-}
-lappend taps [list hub $root_x [lindex $nearest 2]]
+# The hub's tap drives about 2,700 registers through a deeper tree than the
+# other taps. Fed from a slice pin it came 110 ps after them and set the
+# goal, so it is fed from the root and padded up to the goal instead.
+lappend taps [list hub $root_x $root_net]
 
 # registers to the tap nearest them along the row
 set tap_nets {}
@@ -331,6 +328,83 @@ proc pad {loads x y measure goal} {
     }
   }
 }
+
+# Within a tap, the registers behind a clock gate came 35 to 90 ps after the
+# ungated ones, because the tree builder leaves the gate's own delay in.
+# Every gate and every ungated branch of a tap is therefore padded to the
+# latest branch of its tap. A branch starts at the first clock gate above
+# its registers, or else at the tap net's load that leads to them.
+set tap_net_names [lmap net $tap_nets {$net getName}]
+proc branch_of {iterm} {
+  global tap_net_names
+  set load $iterm
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL" || [$net getName] in $tap_net_names} {
+      return $load
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return $load
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set load [$inst findITerm A]
+    if {$load eq "NULL"} {
+      return $driver
+    }
+    set net [$load getNet]
+  }
+  return $load
+}
+
+set branches {}
+dict for {tap pins} $tap_pins {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [branch_of [sta::sta_to_db_pin $pin]] $pin
+  }
+  set late 0.0
+  dict for {load members} $groups {
+    set late [expr {max($late, [mean_arrival $members])}]
+  }
+  dict for {load members} $groups {
+    lappend branches [list $load $members $late]
+  }
+}
+
+# All branches are padded together, in the same two rounds as a tap.
+set padded {}
+foreach branch $branches {
+  lassign $branch load members late
+  set before [mean_arrival $members]
+  if {$late - $before >= 10.0} {
+    lassign [$load getAvgXY] found x y
+    delay_in_front [list $load] 1 $x $y
+    lappend padded [list $load $members $late $before $x $y]
+  }
+}
+estimate_parasitics -placement
+foreach branch $padded {
+  lassign $branch load members late before x y
+  set step [expr {[mean_arrival $members] - $before}]
+  if {$step <= 0.5} {
+    error "cts: a delay buffer added $step ps"
+  }
+  set count [expr {int(round(($late - $before - $step) / $step))}]
+  if {$count > 0} {
+    delay_in_front [list $load] $count $x $y
+  }
+}
+estimate_parasitics -placement
+puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 
 # Every tap is padded to the latest, or later if a slice needs it, and each
 # slice then to the registers' mean less its own.

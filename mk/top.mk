@@ -50,5 +50,5 @@ build/voq_top/reports/final.func.inputs build/voq_top/reports/final.shift.inputs
 build/voq_top/reports/final.over_slices.txt: flow/over_slices_voq_top.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef
 	python3 $^ | tee $@
 
-top-picture: build/voq_top/final.odb
-	DESIGN=voq_top STAGE=route openroad -python -exit flow/picture.py
+top-picture: build/voq_top/final/voq_top.gds
+	DESIGN=voq_top $(PYTHON_EXE) flow/picture_gds.py

@@ -9,7 +9,7 @@ top_final := build/voq_top/final/voq_top.gds build/voq_top/reports/final.over_sl
 
 top-final: $(top_final)
 
-# The top has its own clock tree, global route and detailed route. The
+# The top has its own clock tree and global route. Detailed route, the
 # final netlist, parasitics and GDS come from the slice's scripts.
 build/voq_top/cts.inputs: flow/cts_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/place.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)
@@ -23,11 +23,11 @@ build/voq_top/global_route.inputs: flow/global_route_voq_top.tcl flow/backend.tc
 build/voq_top/global_route.odb: build/voq_top/global_route.inputs
 	$(call run,voq_top,global_route,$(openroad) flow/global_route_voq_top.tcl)
 
-build/voq_top/route.inputs: flow/route_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/global_route.odb FORCE
+build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl build/voq_top/global_route.odb FORCE
 	$(stamp)
 
 build/voq_top/route.odb: build/voq_top/route.inputs
-	$(call run,voq_top,route,$(openroad) flow/route_voq_top.tcl)
+	$(call run,voq_top,route,$(openroad) flow/route.tcl)
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb FORCE
 	$(stamp)

@@ -16,6 +16,20 @@ set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $ro
 # router and stands in the stage's report.
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
+
+# repair on the routes' own parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt
 check_placement -verbose
 global_connect
 

@@ -113,16 +113,6 @@ set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -
 set_max_delay 909 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
-# Each scan chain steps once from its fab_clk flops to its core_clk flops.
-# In func that step ends on an SI pin, which the flop ignores while scan_en
-# is low, and in shift both clocks run in phase and the step is timed there.
-# The synthesised netlist has no scan flops yet.
-set scan_steps [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-if {[llength $scan_steps]} {
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -through $scan_steps -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks fab_clk] -through $scan_steps -to [get_clocks core_clk]
-}
-
 # crossing FIFO words are read once the Gray pointer has crossed
 set grant_words [get_cells u_grant_cdc/u_fifo/g_entry*word*]
 set_max_delay 909 -ignore_clock_latency -from $grant_words -to [get_clocks core_clk]

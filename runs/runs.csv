@@ -40,3 +40,7 @@ T,voq_top,8869871,global_route,func,-269.8,-27487.0,-32.4,0,not run,259862.4,450
 T,voq_top,8869871,route (stopped in the 2nd optimization pass),func,,,,,983,,,,72,top_route_1
 U,voq_slice,52f9489 with backend of ff7f231,final (one detailed-route pass),func,-31.7,-248.7,-4.9,,21024 router violations,27980.6,506559 with fill,,about 47 at 6 threads from cts to views,slice_full_1
 U,voq_slice,52f9489 with backend of ff7f231,final (one detailed-route pass),shift,5822.0,0,-4.9,,21024 router violations,27980.6,506559 with fill,,,slice_full_1
+V,voq_top,922ab2b to 047a755,cts,func,-29.3,-132.5,-44.1,0,not run,254124.5,57725,83.6,34,top_route_2
+V,voq_top,922ab2b to 047a755,cts,shift,5361.9,0.0,-366.5,,not run,254124.5,57725,83.6,34,top_route_2
+V,voq_top,922ab2b to 047a755,global_route,func,-206.9,-304.9,-33.5,0,not run,,,,21,top_route_2
+V,voq_top,922ab2b to 047a755,route (two passes),func,,,,,1521 router violations,,,,71,top_route_2

@@ -230,6 +230,39 @@ No stage repairs them, because bound_scan_steps gives every step between
 the clocks a false hold path in the flow's func view. A lockup latch on
 each step, or hold repair in the flow's shift view, would fix them.
 
+Sign-off (``signoff run signoff/voq_top.toml -j 4 --only`` lock, size,
+structure, crossings, placement, macros, grid, routing, antenna, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels;
+DRC, LVS, function, power and IR left out) passes placement, antenna, grid,
+macros and corners on their items and fails on these, among the checks that
+had reported when this record was written:
+
+.. list-table:: sign-off on the final database of run V
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup func SS
+     - -187.4 ps, scan_in[0] to an SI pin of u_strip_status, 37 endpoints
+   * - hold func SS
+     - -295.2 ps, u_reset_sync/fab_late[7] to an SI pin of u_hub_regs/counter[1131], 41 endpoints
+   * - hold func FF
+     - -190.1 ps, 193 endpoints
+   * - hold shift SS
+     - -314.9 ps, u_grant_cdc/u_fifo/write_gray[1] to its synchroniser's first stage, 304 endpoints
+   * - hold shift FF
+     - -194.1 ps, 469 endpoints
+   * - parasitics
+     - 319 of 50,194 nets without full parasitics, led by the trunk's nets
+   * - electrical
+     - 19 pins over the slew limit at SS, worst 870.4 ps at the same SI pin
+
+Sign-off times SI pins in func after all: the steps from fab_clk to core_clk
+flops fail hold there, although the early run had rejected a bound on them
+as matching no path. In shift, every path from fab_clk to core_clk flops
+fails hold, because fab_clk's tree is about 350 ps shorter than core_clk's
+and the two clocks run in phase.
+
 Not run or unchecked: the stage reports of the final database (their make
 rule reran the finish stage and was stopped), more detailed-route passes,
 DRC and LVS of the merged GDS, and the function, power and IR checks of

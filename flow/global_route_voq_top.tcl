@@ -16,6 +16,24 @@ set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $ro
 # router and stands in the stage's report.
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
+
+# repair on the routes' own parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+
+# Hold is left as the tree's repair made it. On the global routes the hold
+# repair stalled at -10.1 ps against its margin on one scan input of the
+# hub's counters and added a buffer an iteration without gain, and its
+# buffer cap stops the script with an error (RSZ-0060).
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt
 check_placement -verbose
 global_connect
 

@@ -43,3 +43,7 @@ U,voq_slice,52f9489 with backend of ff7f231,final (one detailed-route pass),shif
 V,voq_slice,a69254f with e17039c,place,func,3.3,,,,not run,,68347,,about 10 from synthesis at 10 threads,slice_full_2
 V,voq_slice,a69254f with e17039c,cts,func,0.05,,10.0,,not run,,80071,,3,slice_full_2
 V,voq_slice,a69254f with e17039c,global_route (no repair),func,-1105.7,-41644.5,-296.7,0,not run,,80071,,21,slice_full_2
+X,voq_top,922ab2b to 047a755,cts,func,-29.3,-132.5,-44.1,0,not run,254124.5,57725,83.6,34,top_route_2
+X,voq_top,922ab2b to 047a755,cts,shift,5361.9,0.0,-366.5,,not run,254124.5,57725,83.6,34,top_route_2
+X,voq_top,922ab2b to 047a755,global_route,func,-206.9,-304.9,-33.5,0,not run,,,,21,top_route_2
+X,voq_top,922ab2b to 047a755,route (two passes),func,,,,,1521 router violations,,,,71,top_route_2

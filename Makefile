@@ -213,7 +213,7 @@ early-voq_top: build/voq_top/synth.v
 
 pictures: build/voq_slice/place.odb
 	DESIGN=voq_slice openroad -python -exit flow/picture.py
-	$(if $(wildcard build/voq_slice/final.odb),DESIGN=voq_slice STAGE=route openroad -python -exit flow/picture.py)
+	$(if $(wildcard build/voq_slice/final/voq_slice.gds),DESIGN=voq_slice WIDTH=900 $(PYTHON_EXE) flow/picture_gds.py)
 	$(if $(wildcard build/voq_top/place.odb),DESIGN=voq_top openroad -python -exit flow/picture.py)
 
 include mk/top.mk mk/checks.mk

@@ -47,3 +47,6 @@ X,voq_top,922ab2b to 047a755,cts,func,-29.3,-132.5,-44.1,0,not run,254124.5,5772
 X,voq_top,922ab2b to 047a755,cts,shift,5361.9,0.0,-366.5,,not run,254124.5,57725,83.6,34,top_route_2
 X,voq_top,922ab2b to 047a755,global_route,func,-206.9,-304.9,-33.5,0,not run,,,,21,top_route_2
 X,voq_top,922ab2b to 047a755,route (two passes),func,,,,,1521 router violations,,,,71,top_route_2
+W,voq_slice,d8f9e4c (frozen RTL of 83ba619),place,func,0.004,,,,not run,,68527,,about 12 from synthesis at 10 threads,slice_full_2
+W,voq_slice,d8f9e4c (frozen RTL of 83ba619),cts,func,0.15,,10.0,,not run,,80362,,3,slice_full_2
+W,voq_slice,d8f9e4c (frozen RTL of 83ba619),global_route (stopped in overflow iterations),func,,,,,not run,,80362,,45 stopped,slice_full_2

@@ -1,5 +1,5 @@
-Second pass of the slice after placement
-========================================
+Second and third passes of the slice after placement
+===================================================
 
 Run V took the slice of the current RTL (commit a69254f, RTL of 0f4a3eb
 with the request limit and rx_ready fixes) from an empty build folder with
@@ -99,3 +99,17 @@ What failed or went unchecked
   nets before the signal nets are the next things to judge at global route.
 - The RTL moves on after this run (the free-word search fix), so the next
   pass starts from synthesis in any case.
+
+Run W: the frozen RTL
+---------------------
+
+Run W took the frozen RTL (83ba619) with a slice placement density of 0.55
+(commit d8f9e4c) through the same stages with `GR_REPAIR=0 make
+build/voq_slice/global_route.odb THREADS=10`. Placement met at +0.004 ps
+(68,527 cells), and the tree at +0.15 ps with 2,054 hold buffers and 3.0%
+SLVT (80,362 cells). Global routing again needed rounds of extra iterations
+to clear overflow. With the machine shared by other runs it had not
+finished after 56 extra iterations (45 minutes) and was stopped, so the
+lower density is not judged at global route yet. The crowding is therefore
+not a matter of density alone; spreading the next-cell table by padding or
+a region, and routing its clock nets first, are still to be tried.

@@ -1,5 +1,5 @@
 Second and third passes of the slice after placement
-===================================================
+====================================================
 
 Run V took the slice of the current RTL (commit a69254f, RTL of 0f4a3eb
 with the request limit and rx_ready fixes) from an empty build folder with

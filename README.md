@@ -10,96 +10,122 @@ that waits too long without credit is trimmed to a one-word header. The hub
 between slices 3 and 4 holds the fabric-clock crossing, grant steering,
 request merge, lapse timebase and the AHB-Lite registers.
 
-**Status: nothing is signed off.** Both levels are synthesised and placed at
-full size (8 slices, 14 SRAM macros each, 112 in all) and meet the placed
-timing goal. The slice has been taken once through every stage to GDS and
-timing views with a single detailed-route pass (run U, 21,024 router
-violations left); the top has no GDS, and neither level has had a whole
-sign-off run.
+**Status: nothing is signed off.** The RTL is frozen at commit 83ba619
+(doc/plan.rst, RTL freeze), and every run of the bench passes on it. The
+first pass through layout was made on the RTL before the freeze. The slice
+went once through every stage to GDS and timing views with a single
+detailed-route pass (run U, 52f9489), and that database had the slice's
+first sign-off run (runs/slice_signoff_1.rst). The slice of later RTL
+reached global routing only (runs V and W), where detours in the crowded
+lower layers cost up to a nanosecond. The top went
+through every stage to a merged GDS on run U's slice views, with two
+detailed-route passes (run X, 1,521 router violations left), and had a
+sign-off run of its logic, layout and timing checks that was stopped before
+the last of them reported.
 
 ## Layout
 
-![voq_slice after placement](runs/voq_slice.place.png)
+![voq_top after detailed routing](runs/voq_top.route.png)
 
-The placed slice (run Q): four payload columns of two stacked 128x64
+The routed top (run X): a row of eight slices with the hub in the middle,
+and only vertical top wires over the slices. The routed slice of run U is
+runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
-the header side queue on the east side. The placed top, a row of eight
-slices with the hub in the middle, is runs/voq_top.place.png (run R).
+the header side queue on the east side. The placement pictures are
+runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 
 ## Targets and results
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
-commit). The table stands for the repository as of commit 58cea7f. SRAM timing rests on typical-only models, so every timing figure is
-an estimate.
+commit). The table stands for the repository as of commit COMMIT. SRAM
+timing rests on typical-only models, so every timing figure is an estimate.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice -16.3 ps, top +16.9 ps (ideal clocks, setup repaired in the functional mode) | runs Q and R, 10e9e4e: runs/slice_place_7.rst, runs/top_place_2.rst |
-| core_clk, after the tree | met at sign-off | slice -0.6 ps after the tree, -0.9 ps at global route; -31.7 ps and hold -4.9 ps on extracted parasitics after one route pass | runs S and U, 52f9489: runs/slice_full_1.rst |
-| fab_clk | 800 MHz | no failing fab_clk path in the top's placement | run R |
-| sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, make ci at this commit |
-| selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, make ci at this commit |
-| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised and scan netlist; the check fails on tests/cases/withdrawn_shape.v; final netlists not yet written | make check-withdrawn |
-| core_clk insertion | at most 595 ps, block pin to every sink | 778.3 ps over every sink of the top after its tree, on the placed slice's views; slice alone 311.4 ps; not measured flat on final netlists | runs T and S |
-| core_clk skew | at most 100 ps | 137.3 ps over every sink of the top; slice alone 118.2 ps | runs T and S |
-| SLVT share | at most 25% | slice 2.9% of cells in its final netlist (fill included) | run U |
-| partition utilisation | 53% | 48.8% placed, 52.6% after the tree and repair | runs Q and S |
-| plain top channels | at most 12 um | 10.8 um | top placement |
-| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl | make check-floorplan |
-| static IR drop | 3% a rail (1% slice, 2% top) | not measured | open |
-| slice size | planned 21,000 cells | 73,764 placed (bar 63,000) | run Q |
+| core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
+| core_clk, after the tree | met at sign-off | slice +0.15 ps after the tree (run W); on run U's extracted parasitics -34.8 ps setup and -5.0 ps hold at sign-off; top -187.4 ps setup and -295.2 ps hold at sign-off (run X) | runs/slice_signoff_1.rst, runs/top_route_2.rst |
+| core_clk, on global routes | met at sign-off | slice of the RTL before the freeze -1105.7 ps before repair (run V); frozen RTL at a placement density of 0.55 (run W): global routing stopped in its overflow iterations | runs/slice_full_2.rst |
+| fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
+| sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
+| selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.66% and 98.41%; 93.3% and 90% (survivors below) | CI on 440c8be |
+| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
+| core_clk insertion | at most 595 ps, block pin to every sink | FLAT_INSERTION | make own-flat_timing on runs U and X |
+| core_clk skew | at most 100 ps | FLAT_SKEW | make own-flat_timing on runs U and X |
+| flat timing | met across the hierarchy | FLAT_TIMING | make own-flat_timing on runs U and X |
+| SLVT share | at most 25% | slice 4.31%, top 2.08% of the cells in the final netlists | make own-slvt_share on runs U and X |
+| partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.58 um south strip | make own-utilisation on run X |
+| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
+| static IR drop | 3% a rail (1% slice, 2% top) | slice 1.21% VDD and 1.16% VSS on run U; top not measured | runs/slice_signoff_1.rst |
+| slice size | at most 63,000 logic cells (1.5 x 42,000) | 59,786 logic cells, buffers and ties aside, in run U's netlist | runs/slice_signoff_1.rst |
+| scan | 8 chains a slice, every chain shifts | 8 chains, 11,519 flops, no wrong bit on run U's final netlist; the top's 16 chains are not simulated | make own-scan_shift |
+
+Routed cell area, fill left out: slice 10,794.5 um2 of standard cells (80,390
+instances, taps included) and 5,161.5 um2 of SRAM macros in run U; top
+6,218.1 um2 of standard cells (57,739 instances) in run X, on a die of
+1,533.17 x 200.45 um that holds the eight slices.
 
 VOQS was set from the first synthesis: 70,263 cells at 256 VOQs and 59,207
 at 128, so the block is built with 128 VOQs a slice, the nearer to the
-planned 21,000. Timing registers added since have grown the slice to the
-figure above, which is over the size bar and stands in signoff/pending.
+planned 21,000. Sign-off counts logic cells without buffers and ties, and
+the slice of run U has 59,786 of them, under the bar of 63,000.
 
 ## What is closed and what is open
 
 Closed at this commit:
 - Specification (doc/interface.rst), plan (doc/plan.rst), review table
   (doc/design_review.rst), integration notes and the model-checking record.
-- RTL of every unit at full size; reference model with its tests; the
-  self-checking top-level bench; both Murphi models (`make model`).
-- `signoff run --only lock,design,bench` at both levels, with mutants and
-  coverage at the top, runs in CI; the bench check fails on the one run
-  listed below.
-- Placed timing within the -45 ps goal at both levels (runs Q and R).
+- RTL of every unit at full size, frozen at 83ba619; reference model with
+  its tests; the self-checking top-level bench; both Murphi models
+  (`make model`).
+- Every bench run passes at both levels, with rx_ready judged by the exact
+  reserve rule of doc/interface.rst "Port cells (rx)". `signoff run --only
+  lock,design,bench` at both levels, with mutants and coverage at the top,
+  runs in CI (bench 14 of 14 items, lines 99.66% and branches 98.41%, mutants 28 of
+  30 and 18 of 20 in control logic, on a clean export of 440c8be).
+- Placed timing within the -45 ps goal at both levels (runs Q, R and W).
 - The flow through placement at both levels, `signoff run --early` at both
   levels, and the floorplan and withdrawn-shape checks in CI.
 - Scripts for every stage after placement (clock tree, global and detailed
   route, finish, GDS, timing views one corner a session) and `make signoff`.
+- On the slice's routed database of run U, fourteen sign-off checks pass:
+  size (59,786 logic cells against 63,000), equiv, structure, crossings,
+  placement, macros, grid, antenna, power, corners, parasitics, sdc,
+  constrained and exceptions (runs/slice_signoff_1.rst).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
-  netlist. Of these, only the four-state simulation (no unknown control
-  output after reset at either level) and the scan shift simulation on the
-  slice's scan netlist (8 chains, 11,519 flops, no wrong bit) have run on
-  real inputs; the rest need the final netlists.
+  netlist. OWN_CHECKS
 
 Open (each stands in signoff/pending):
-- Detailed routing of the slice to convergence (run U stopped after one
-  pass with 21,024 violations), and the slice's sign-off run.
-- The top's clock tree and global route ran on the placed slice's views
-  (run T, global route -269.8 ps); its detailed route was stopped with 983
-  violations, so the top has no GDS and no sign-off run.
-- The bench's test=limits run finds rx_ready low with 250 of 256 buffer words
-  in use: rx_ready is registered and waits for five found free addresses,
-  so it falls while the free-address prefetch lags the bitmap. Either the
-  rule in doc/interface.rst or slice_bufmgr_free must change. Until then
-  signoff's bench check fails at both levels, and the mutant and coverage
-  checks, which need every run to pass, cannot be judged in CI. On a copy
-  of the bench with that run relaxed, 26 of 30 mutants were killed and
-  coverage was 99.65% of lines and 98.37% of branches at the top.
-- Clock tree insertion and skew: the top's trunk to the outer slices takes
-  about 322 ps and the slice's own tree up to 445 ps in the views of the
-  placed slice, so 595 ps needs a shorter slice tree as well as the trunk.
-- The top SDC leaves scan-input steps unbounded, which the flat timing
-  script sees as functional paths.
-- Slice size over the 1.5 x 42,000 bar.
-- RTL freeze is not declared: the full pass has not yet given the reports
-  that would call for the last RTL changes.
+- The slice of the frozen RTL has no routed database. On the RTL before the
+  freeze, global routes crowded M2 and M3 to about half their tracks around
+  the next-cell table and the payload stream registers. A stream net and
+  the table's row clocks detoured (-1105.7 ps setup, -296.7 ps hold before
+  repair, run V), and the repair on the global routes stalled in the maze
+  router. On the frozen RTL at a lower placement density (run W),
+  placement and the tree met (+0.004 ps, +0.15 ps), but global routing
+  still needed rounds of overflow iterations and was stopped after 45
+  minutes.
+- Run U's route was one pass (21,024 router violations), so its routing,
+  DRC and LVS results say little. Its timing was -34.8 ps setup, -5.0 ps
+  hold, 97 ps of clock slew at TT on 29 flops, and its IR drop 1.21%
+  against 1%.
+- The top (run X) has 1,521 router violations after two passes, most in
+  the north strip. Sign-off on it: setup -187.4 ps (scan_in[0] into a strip
+  SI pin), func hold -295.2 ps on the fab_clk to core_clk scan steps, and
+  shift hold -314.9 ps, since fab_clk's tree is about 350 ps shorter than
+  core_clk's and shift runs them in phase; no stage repairs these yet. The
+  top's delay buffers share their names with their output nets, which
+  Yosys refuses, so structure and crossings could not run. About 6,760
+  hold buffers serve the rx inputs at the fast corner.
+- Clock tree insertion and skew over every sink (595 ps, 100 ps).
+- `make signoff` has not been run from a clean checkout in one go; its
+  steps have been run one by one as recorded in runs/.
+- tests/run_bench.sh builds the bench as one large C++ file that takes over
+  40 minutes to compile; signoff's own bench build is what CI uses.
 
 ## Layout of the repository
 

@@ -37,7 +37,7 @@ runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 ## Targets and results
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
-commit). The table stands for the repository as of commit COMMIT. SRAM
+commit). The table stands for the repository as of commit fbed2e0. SRAM
 timing rests on typical-only models, so every timing figure is an estimate.
 
 | target | specification | result | run, commit |
@@ -50,9 +50,9 @@ timing rests on typical-only models, so every timing figure is an estimate.
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.66% and 98.41%; 93.3% and 90% (survivors below) | CI on 440c8be |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
-| core_clk insertion | at most 595 ps, block pin to every sink | FLAT_INSERTION | make own-flat_timing on runs U and X |
-| core_clk skew | at most 100 ps | FLAT_SKEW | make own-flat_timing on runs U and X |
-| flat timing | met across the hierarchy | FLAT_TIMING | make own-flat_timing on runs U and X |
+| core_clk insertion | at most 595 ps, block pin to every sink | 559.1 ps at the slow corner, latest sink a hub register (u_hub_regs/counter[1920]); 371.1 ps at the fast corner | make own-flat_timing on runs U and X |
+| core_clk skew | at most 100 ps | 268.1 ps over 98,739 sinks at the slow corner (earliest 291.0 ps, a next-cell table row of slice 0) | make own-flat_timing on runs U and X |
+| flat timing | met across the hierarchy | func setup -324.3 ps (u_req_merge/grant[1] into slice 7's scan chain through its scan_in pin) and hold -295.2 ps at the slow corner; shift hold -314.9 ps | make own-flat_timing on runs U and X |
 | SLVT share | at most 25% | slice 4.31%, top 2.08% of the cells in the final netlists | make own-slvt_share on runs U and X |
 | partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
 | plain top channels | at most 12 um | 10.80 um between slices, 10.58 um south strip | make own-utilisation on run X |
@@ -84,7 +84,9 @@ Closed at this commit:
   lock,design,bench` at both levels, with mutants and coverage at the top,
   runs in CI (bench 14 of 14 items, lines 99.66% and branches 98.41%, mutants 28 of
   30 and 18 of 20 in control logic, on a clean export of 440c8be).
-- Placed timing within the -45 ps goal at both levels (runs Q, R and W).
+- Placed timing within the -45 ps goal at both levels (slice run W on the
+  frozen RTL, top run R); the top placed on run U's views read -47.8 ps
+  (run X).
 - The flow through placement at both levels, `signoff run --early` at both
   levels, and the floorplan and withdrawn-shape checks in CI.
 - Scripts for every stage after placement (clock tree, global and detailed
@@ -97,7 +99,9 @@ Closed at this commit:
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
-  netlist. OWN_CHECKS
+  netlist. On the final netlists of runs U and X: four-state, scan shift
+  (the slice's 8 chains), SLVT share, utilisation and channels, and the
+  withdrawn shape pass; flat timing and skew fail (in the table above).
 
 Open (each stands in signoff/pending):
 - The slice of the frozen RTL has no routed database. On the RTL before the
@@ -121,7 +125,18 @@ Open (each stands in signoff/pending):
   top's delay buffers share their names with their output nets, which
   Yosys refuses, so structure and crossings could not run. About 6,760
   hold buffers serve the rx inputs at the fast corner.
-- Clock tree insertion and skew over every sink (595 ps, 100 ps).
+- Clock skew over every sink, flat over runs U and X: 268.1 ps against
+  100 ps, with the slices' next-cell table rows first (291.0 ps) and the
+  hub's registers last; insertion, 559.1 ps, meets 595 ps.
+- Four mutants survive, none of them visible at the pins: the reset value
+  of slice_sched's phase (settles within 9 cycles, inside the 128-cycle
+  clearing), strip_config's east_block_at reset (only flushes empty request
+  lanes during clearing), slice_credit's forwarded write_positive (needs
+  one VOQ selected in two consecutive cycles, which cannot happen) and
+  hub_ahb's capture_wdata (HWDATA is stable while hreadyout is low). Three
+  branches cannot be reached (the hub_ahb and hub_regs case defaults and
+  the descriptor read forwarding of slice_bufmgr_desc), and the held-request
+  branches of slice_credit_req past 186 quanta have no test.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
 - tests/run_bench.sh builds the bench as one large C++ file that takes over

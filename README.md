@@ -139,6 +139,9 @@ Open (each stands in signoff/pending):
   branches of slice_credit_req past 186 quanta have no test.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
+- The top SDC walks from each scan_in port to its first register, and
+  sign-off's early run of the top now takes about 28 minutes against about
+  2 before.
 - tests/run_bench.sh builds the bench as one large C++ file that takes over
   40 minutes to compile; signoff's own bench build is what CI uses.
 

@@ -128,7 +128,15 @@ build/$(1)/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl build
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run,$(1),route,$$(openroad) flow/route.tcl)
 
-build/$(1)/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/$(1)/route.odb FORCE
+# timing repair on the detailed routes' own parasitics, rerouting only the
+# nets it touches
+build/$(1)/eco.inputs: flow/eco.tcl flow/backend.tcl flow/settings.tcl build/$(1)/route.odb constraints/$(1).sdc FORCE
+	$$(stamp)
+
+build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$$(call run,$(1),eco,$$(openroad) flow/eco.tcl)
+
+build/$(1)/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/$(1)/eco.odb FORCE
 	$$(stamp)
 
 build/$(1)/final.odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).pwr.v $(foreach corner,slow typical fast,build/$(1)/final/$(1).$(corner).spef) &: build/$(1)/finish.inputs

@@ -503,9 +503,10 @@ floorplan finds the column of each payload macro by tracing its write data
 back to the rx_data bits, so rx bits enter under the column that stores them
 and tx bits leave above it. The four state banks sit at the north edge above
 the columns, the descriptor in the north-east corner, and the header side
-queue against the east edge with a 12 um channel of its own in front of its
-521 pins. Every macro is placed R0, which puts the fakeram pins on its west
-edge facing the logic of its column. Macros lie flush with a core edge or
+queue against the east edge with a 20 um channel of its own in front of its
+521 pins, since its write data comes from all four columns. Every macro is
+placed R0, which puts the fakeram pins on its west edge facing the logic of
+its column. Macros lie flush with a core edge or
 leave at least 10 um to the next macro or edge, and rows stop 2 um short of
 every macro.
 
@@ -644,7 +645,7 @@ Power grid
      - 0.018 um rails on every row
      - the same in the strips and the hub
    * - M5
-     - 0.12 um straps at a 5.4 um pitch, and 0.12 um at 2.16 um over every
+     - 0.12 um straps at a 2.7 um pitch, and 0.12 um at 2.16 um over every
        macro to reach its M4 supply pins
      - 0.12 um at 5.4 um
    * - M6

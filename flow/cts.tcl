@@ -59,6 +59,19 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+# The non-default rule stays on the register tree alone. On the 256 row
+# trees of the next-cell table the global router could not clear its
+# overflow and dropped the rule one net at a time, 97 nets in 20 minutes
+# (run W). Without it the first global route left 345 overflowing gcells.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![string match *core_clk* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+puts "cts: non-default rule taken off $rule_nets gated tree nets"
+
 # SRAM clock pins on the nearest leaf that clocks flops, since the leaves
 # that feed clock gates arrive a gate delay earlier
 set leaves {}

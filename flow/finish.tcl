@@ -1,5 +1,5 @@
 source flow/backend.tcl
-load_stage route
+load_stage eco
 
 # fill every gap in the rows
 filler_placement $fill_cells

@@ -126,7 +126,10 @@ proc snap {value step} {
 }
 set row_step 2.16
 set site_step 0.054
-set queue_channel 12.0
+# The header side queue takes its 256 write-data bits from all four payload
+# columns, and at 12 um its channel held 184 of the 205 overflowing gcells
+# of the first global route of the frozen RTL (run W).
+set queue_channel 20.0
 set core_height [expr {max(sqrt($core_area), $macro_channel * 2 + 2 * $payload_height + $north_height)}]
 set core_height [snap $core_height $row_step]
 set core_width [snap [expr {$core_area / $core_height}] [expr {$site_step * 40}]]

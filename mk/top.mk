@@ -29,7 +29,13 @@ build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl bu
 build/voq_top/route.odb: build/voq_top/route.inputs
 	$(call run,voq_top,route,$(openroad) flow/route.tcl)
 
-build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb FORCE
+build/voq_top/eco.inputs: flow/eco.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
+	$(stamp)
+
+build/voq_top/eco.odb: build/voq_top/eco.inputs
+	$(call run,voq_top,eco,$(openroad) flow/eco.tcl)
+
+build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
 	$(stamp)
 
 build/voq_top/final.odb build/voq_top/final/voq_top.def build/voq_top/final/voq_top.v build/voq_top/final/voq_top.pwr.v \

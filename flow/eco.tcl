@@ -20,31 +20,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# Only the nets whose pins change lose their wires. Every other net keeps
-# its detailed route, so the router works on the repair alone.
-set before [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
@@ -65,21 +45,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set after [net_signatures $block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+# Every net is routed again. Rerouting only the nets that the repair touched
+# (global_route -start_incremental, their wires destroyed) left the detailed
+# router with 3.3 million violations and broken row clocks in its first
+# pass (run Y), while the whole route converges in about half an hour.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "eco: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
+set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/eco.congestion.rpt
 
 detailed_route -output_drc $build/reports/eco.drc.rpt -verbose 1
 puts "eco: [detailed_route_num_drvs] violations left by the detailed router"

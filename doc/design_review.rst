@@ -214,7 +214,8 @@ cases in the plan as first written.
      - medium
      - A request carries at most floor(65,535 / Q) quanta and the rest stay
        held.
-     - not yet covered by a bench case
+     - test=backpressure (five quanta of 16,383 bytes held on one VOQ of
+       every slice leave as 65,532 bytes and then 16,383)
 
 Suspected and not shown
 -----------------------

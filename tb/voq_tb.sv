@@ -446,6 +446,7 @@ module voq_tb;
   int excess [LANES];
   longint model_req [LANES];
   longint seen_req [LANES];
+  int largest_req [LANES];
   logic req_exact [LANES];
   longint granted [LANES];
   longint sent_bytes [LANES];
@@ -1011,6 +1012,9 @@ module voq_tb;
       fail($sformatf("slice %0d VOQ %0d: request of %0d bytes is not a whole number of %0d-byte quanta", slice, voq, bytes, cfg_quantum));
     end
     seen_req[lane] += bytes;
+    if (bytes > largest_req[lane]) begin
+      largest_req[lane] = bytes;
+    end
     if (seen_req[lane] > model_req[lane]) begin
       fail($sformatf("slice %0d VOQ %0d: %0d bytes requested in all, the request rule allows %0d", slice, voq, seen_req[lane], model_req[lane]));
     end
@@ -1057,6 +1061,7 @@ module voq_tb;
   function automatic void clear_lane_requests(int lane);
     model_req[lane] = 0;
     seen_req[lane] = 0;
+    largest_req[lane] = 0;
     req_exact[lane] = 1'b1;
   endfunction
 
@@ -2380,9 +2385,30 @@ module voq_tb;
 
   // valid and ready on every port, link credit starvation
 
+  // the first VOQ from first on that the random traffic left untouched on every slice
+  function automatic int untouched_voq(int first);
+    logic used;
+    for (int voq = first; voq < VOQS; voq++) begin
+      used = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (traffic_voqs[slice][index]) begin
+          used |= (traffic_voqs[slice][index] == voq);
+        end
+      end
+      if (!used) begin
+        return voq;
+      end
+    end
+    return VOQS;
+  endfunction
+
   task automatic test_backpressure();
     int busy_voq;
-    logic used;
+    int cap_voq;
+    int cap_quanta;
+    int cap_blocks;
+    longint cap_start [SLICES];
+    logic below_cap;
 
     configure(ADDR_QUANTUM, 704);
     fabric_delay = 10;
@@ -2432,17 +2458,9 @@ module voq_tb;
     while (core_cycle < fab_rise_core + SWEEP_CYCLES) begin
       @(posedge core_clk);
     end
-    // a VOQ that the traffic above left untouched on every slice
-    for (busy_voq = 0; busy_voq < 60; busy_voq++) begin
-      used = 1'b0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        foreach (traffic_voqs[slice][index]) begin
-          used |= (traffic_voqs[slice][index] == busy_voq);
-        end
-      end
-      if (!used) begin
-        break;
-      end
+    busy_voq = untouched_voq(0);
+    if (busy_voq >= 60) begin
+      fail("backpressure: no VOQ below 60 is free of random traffic on every slice");
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       inject_grant(grant_word(slice, busy_voq, 16000));
@@ -2461,6 +2479,63 @@ module voq_tb;
     req_hold_low = 1'b0;
     wait_drained(2000, "the held requests");
     check_requests("held requests");
+
+    // At the largest quantum a request carries 4 quanta (65,532 bytes). A fresh VOQ with credit granted ahead
+    // earns 2 quanta with its first cell and one for every further 16,383 bytes, so 49,152 bytes hold 5.
+    configure(ADDR_QUANTUM, 16383);
+    cap_quanta = 65535 / cfg_quantum;
+    cap_voq = untouched_voq(84);
+    if (cap_voq >= VOQS) begin
+      fail("backpressure: no VOQ above 83 is free of random traffic on every slice");
+    end
+    req_hold_low = 1'b1;
+    for (int voq = 60; voq < 84; voq++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(queue_cell(slice, voq, 2, 0));
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cap_start[slice] = model_req[lane_of(slice, cap_voq)];
+    end
+
+    // credit for 32 cells at a time keeps the balance within 16,384 bytes and the cells clear of a lapse
+    cap_blocks = 0;
+    do begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        inject_grant(grant_word(slice, cap_voq, 8192));
+        for (int count = 0; count < 32; count++) begin
+          void'(queue_cell(slice, cap_voq, 8, 0));
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        while (drive_queue[slice].size() != 0 || rx_valid[slice]) begin
+          @(posedge core_clk);
+        end
+      end
+      cap_blocks++;
+      below_cap = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        below_cap |= (model_req[lane_of(slice, cap_voq)] - cap_start[slice] <= cap_quanta * cfg_quantum);
+      end
+    end while (below_cap && cap_blocks < 8);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_lane_empty(lane_of(slice, cap_voq), 1000, "the VOQ with more quanta held than a request carries");
+      // its own requests are not answered, so that its balance stays clear of saturation
+      set_deaf(slice, cap_voq, 1'b1);
+    end
+    req_hold_low = 1'b0;
+    wait_drained(2000, "the held requests of the largest quantum");
+    check_requests("held requests of the largest quantum");
+    $display("VOQ %0d, largest quantum: %0d cells a slice, %0d bytes held and %0d in the largest request on slice 0",
+             cap_voq, 32 * cap_blocks, model_req[lane_of(0, cap_voq)] - cap_start[0], largest_req[lane_of(0, cap_voq)]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (largest_req[lane_of(slice, cap_voq)] != cap_quanta * cfg_quantum) begin
+        fail($sformatf("slice %0d VOQ %0d: %0d bytes held, the largest request %0d bytes, expected one of %0d quanta (%0d bytes)",
+                       slice, cap_voq, model_req[lane_of(slice, cap_voq)] - cap_start[slice],
+                       largest_req[lane_of(slice, cap_voq)], cap_quanta, cap_quanta * cfg_quantum));
+      end
+      set_deaf(slice, cap_voq, 1'b0);
+    end
     check_counters("backpressure");
   endtask
 

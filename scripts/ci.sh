@@ -31,6 +31,7 @@ signoff_step() {
 }
 
 step "reference model" python3 -m pytest -q tests/model
+step "free-word search unit bench" tests/unit/bufmgr/run.sh free
 step "lock" signoff lock
 step "function voq_top" signoff_step build/signoff/ci_function_voq_top signoff/voq_top.toml --only lock,design,bench,mutants,coverage
 step "function voq_slice" signoff_step build/signoff/ci_function_voq_slice signoff/voq_slice.toml --only lock,design,bench

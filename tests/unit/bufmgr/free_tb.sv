@@ -7,6 +7,8 @@ module free_tb;
   // room follows a take at the next edge and a release four edges later
   localparam int TAKE_TO_ROOM = 1;
   localparam int RELEASE_TO_ROOM = 4;
+  localparam int RANDOM_CYCLES = 60000;
+  localparam int PAIRED_MIN = 5000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -51,6 +53,11 @@ module free_tb;
   int   release_queue [$];
   logic release_on_b = 1'b0;
   logic release_alternate = 1'b0;
+
+  // a second schedule on port b, so that both ports can free a word in one edge
+  int   paired_queue [$];
+  logic port_b_busy;
+  int   paired_edges = 0;
 
   // word accounting
   logic in_use [WORDS];
@@ -134,12 +141,17 @@ module free_tb;
     end
 
     // releases
+    if (release_a && release_b) begin
+      paired_edges++;
+    end
     release_a <= 1'b0;
     release_b <= 1'b0;
+    port_b_busy = 1'b0;
     if (release_queue.size() != 0) begin
       if (release_on_b) begin
         release_b <= 1'b1;
         release_b_addr <= 8'(release_queue.pop_front());
+        port_b_busy = 1'b1;
       end else begin
         release_a <= 1'b1;
         release_a_addr <= 8'(release_queue.pop_front());
@@ -148,10 +160,32 @@ module free_tb;
         release_on_b <= !release_on_b;
       end
     end
+    if (paired_queue.size() != 0 && !port_b_busy) begin
+      release_b <= 1'b1;
+      release_b_addr <= 8'(paired_queue.pop_front());
+    end
   end
 
   function automatic int words_in_use();
     return take_total - release_total;
+  endfunction
+
+  logic [31:0] random_state = 32'd1;
+
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  function automatic int pick_taken();
+    int index;
+    int word;
+    index = random_below(taken.size());
+    word = taken[index];
+    taken.delete(index);
+    return word;
   endfunction
 
   task automatic idle(input int n);
@@ -197,7 +231,51 @@ module free_tb;
     idle(32);
   endtask
 
+  // Words are freed on both ports at random, each port at the same rate, in phases that fill the buffer
+  // or drain it. Any word that the unit loses shows as room low above the reserve and as a short fill at
+  // the end.
+  task automatic random_run(input int cycles);
+    int rate;
+    int phase_left;
+    int count;
+    phase_left = 0;
+    rate = 0;
+    send_every = 1;
+    release_on_b = 1'b0;
+    release_alternate = 1'b0;
+    repeat (cycles) begin
+      if (phase_left == 0) begin
+        rate = 20 + random_below(50);
+        phase_left = 200 + random_below(800);
+        sending = random_below(8) != 0;
+      end
+      phase_left--;
+      @(posedge clk);
+      if (taken.size() != 0 && random_below(100) < rate) begin
+        release_queue.push_back(pick_taken());
+      end
+      if (taken.size() != 0 && random_below(100) < rate) begin
+        paired_queue.push_back(pick_taken());
+      end
+    end
+    sending = 1'b0;
+    idle(16);
+
+    // the rest in pairs
+    count = taken.size();
+    while (taken.size() != 0) begin
+      release_queue.push_back(pick_taken());
+      if (taken.size() != 0) begin
+        paired_queue.push_back(pick_taken());
+      end
+    end
+    idle(count + 16);
+  endtask
+
   initial begin
+    if ($value$plusargs("seed=%d", random_state) && random_state == 0) begin
+      random_state = 32'd1;
+    end
     idle(4);
     rst_n = 1'b1;
     idle(32);
@@ -231,6 +309,18 @@ module free_tb;
     fill(1, WORDS, "fill after drain");
     free_all(1'b0);
 
+    // frees on both ports in the same edge
+    random_run(RANDOM_CYCLES);
+    if (words_in_use() != 0 || !room) begin
+      error($sformatf("%0d words in use after the random run, room %0d", words_in_use(), room));
+    end
+    $display("random run: %0d cycles, %0d edges freed a word on both ports", RANDOM_CYCLES, paired_edges);
+    if (paired_edges < PAIRED_MIN) begin
+      error($sformatf("%0d edges freed a word on both ports, expected at least %0d", paired_edges, PAIRED_MIN));
+    end
+    fill(1, WORDS, "fill after the random run");
+    free_all(1'b0);
+
     if (words_in_use() != 0) begin
       error($sformatf("%0d words in use at the end", words_in_use()));
     end
@@ -243,7 +333,7 @@ module free_tb;
   end
 
   initial begin
-    #20000;
+    #80000;
     $display("FAIL: watchdog");
     $finish;
   end

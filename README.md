@@ -48,7 +48,7 @@ timing rests on typical-only models, so every timing figure is an estimate.
 | fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.66% and 98.41%; 93.3% and 90% (survivors below) | CI on 440c8be |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.66% and 98.41%; 93.3% and 90% (survivors below); 99.66% and 99.00% with the largest-quantum run of 90b7d63 | CI on 440c8be; signoff --only coverage on 90b7d63 |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
 | core_clk insertion | at most 595 ps, block pin to every sink | 559.1 ps at the slow corner, latest sink a hub register (u_hub_regs/counter[1920]); 371.1 ps at the fast corner | make own-flat_timing on runs U and X |
 | core_clk skew | at most 100 ps | 268.1 ps over 98,739 sinks at the slow corner (earliest 291.0 ps, a next-cell table row of slice 0) | make own-flat_timing on runs U and X |
@@ -135,8 +135,21 @@ Open (each stands in signoff/pending):
   one VOQ selected in two consecutive cycles, which cannot happen) and
   hub_ahb's capture_wdata (HWDATA is stable while hreadyout is low). Three
   branches cannot be reached (the hub_ahb and hub_regs case defaults and
-  the descriptor read forwarding of slice_bufmgr_desc), and the held-request
-  branches of slice_credit_req past 186 quanta have no test.
+  the descriptor read forwarding of slice_bufmgr_desc). The request split
+  at floor(65,535 / Q) quanta is tested from the pins at the largest
+  quantum (test=backpressure, 4 of 5 held quanta in one request); the held
+  count saturating at 255 quanta has no test.
+- Listed miss: the free-word unit bench (tests/unit/bufmgr/free_tb.sv)
+  fails on the frozen slice_bufmgr_free. When two words are freed in the
+  same edge near a full buffer, the search takes one group a cycle, so the
+  second word reaches the prefetch FIFO an edge late and rx_ready stays low
+  for an edge with 5 to 8 words free, against the rule of
+  doc/interface.rst "Port cells (rx)" (424 errors at seed 1; no word is
+  lost or given twice). At the pins this needs a send and a depth-limit
+  refusal freeing words in the same edge. CI runs the bench as a listed
+  miss (scripts/ci.sh), which fails if the bench passes or fails in any
+  other way. The mend is an RTL change (two groups a cycle) after the
+  freeze, with this bench as its reason.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
 - The top SDC walks from each scan_in port to its first register, and

@@ -3,6 +3,7 @@ load_stage route
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer

@@ -26,9 +26,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The repair is made against the routes it then loses, so it keeps 20 ps in
+# hand for the new routes on both sides.
+set eco_margin_ps 20
 repair_design
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -setup -setup_margin $eco_margin_ps -verbose
+repair_timing -hold -hold_margin $eco_margin_ps -verbose
 
 # Cells that the repair left alone are locked, so that legalisation moves
 # only new and resized cells.

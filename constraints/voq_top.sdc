@@ -57,13 +57,18 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] 
 set_input_delay {*}$core_outside -max 455 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# A scan input reaches only the first flop of its chain, and a chain starts
-# with its fab_clk flops where it has any. Each scan input is timed against
-# the clock of the flop that it feeds, because a step between the clocks
-# from a port keeps the reference pin's latency under
-# set_max_delay -ignore_clock_latency.
-set fab_registers [lmap cell [all_registers -clock fab_clk] {get_full_name $cell}]
-set registers [lmap cell [all_registers] {get_full_name $cell}]
+# A scan input reaches only the first flop of its chain. Each scan input is
+# timed against the clock of the flop that it feeds, because a step between
+# the clocks from a port keeps the reference pin's latency under
+# set_max_delay -ignore_clock_latency. The walk stops at a slice, which a
+# scan input crosses only through the slice's own flops. Walking on through
+# every slice output took the early run on the netlist half an hour.
+foreach cell [all_registers -clock fab_clk] {
+  set fab_register([get_full_name $cell]) 1
+}
+foreach cell [all_registers] {
+  set register([get_full_name $cell]) 1
+}
 foreach port [get_ports {scan_in[*]}] {
   set clock core_clk
 
@@ -73,9 +78,10 @@ foreach port [get_ports {scan_in[*]}] {
     set next {}
     foreach pin $loads {
       set cell [get_cells -of_objects $pin]
-      if {[get_full_name $cell] in $fab_registers} {
+      set name [get_full_name $cell]
+      if {[info exists fab_register($name)]} {
         set clock fab_clk
-      } elseif {[get_full_name $cell] ni $registers} {
+      } elseif {![info exists register($name)] && [get_property $cell ref_name] ne "voq_slice"} {
         foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
           lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
         }

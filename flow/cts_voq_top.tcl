@@ -45,7 +45,9 @@ proc place_buffer {master name x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+
+  # Yosys refuses a netlist in which a net and an instance share a name.
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   return $output
@@ -110,10 +112,12 @@ lappend taps [list hub $root_x $root_net]
 # registers to the tap nearest them along the row
 set tap_nets {}
 set tap_inputs {}
+set tap_of_net [dict create]
 foreach tap $taps {
   lassign $tap name x net
   set tap_net [place_buffer $trunk_buffer core_clk_tap_$name $x [expr {$trunk_y - round(1.08 * $dbu)}] $net]
   lappend tap_nets $tap_net
+  dict set tap_of_net [$tap_net getName] $name
   dict set tap_inputs $name [[$tap_net get1stITerm] getInst]
 }
 foreach iterm $registers {
@@ -201,7 +205,7 @@ set internal [expr {($internal_min + $internal_max) / 2.0}]
 
 # each register's tap, found up its clock net
 proc tap_of {iterm} {
-  global tap_cache
+  global tap_cache tap_of_net
   set net [$iterm getNet]
   set seen {}
   while {$net ne "NULL"} {
@@ -209,8 +213,8 @@ proc tap_of {iterm} {
     if {[info exists tap_cache($name)]} {
       break
     }
-    if {[string match core_clk_tap_* $name]} {
-      set tap_cache($name) [regsub {_regs$} [string range $name 13 end] ""]
+    if {[dict exists $tap_of_net $name]} {
+      set tap_cache($name) [dict get $tap_of_net $name]
       break
     }
     lappend seen $name

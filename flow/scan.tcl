@@ -122,34 +122,48 @@ if {$design eq "voq_top"} {
     return ""
   }
 
-  # Within each chain the fab_clk flops come first, so that the chain steps
-  # between the clocks once and enters the slices from a core_clk flop.
-  set ordered {}
-  foreach members $chains {
-    set fab {}
-    set core {}
-    foreach flop $members {
-      if {[clock_port $flop] eq "fab_clk"} {
-        lappend fab $flop
-      } else {
-        lappend core $flop
-      }
+  # Chains are kept within one clock, so that no chain steps between
+  # core_clk and fab_clk. In shift both clocks run in phase, and fab_clk's
+  # tree is much shorter than core_clk's, so such a step missed hold by about
+  # 300 ps, and in func it was a crossing without a bound. The fab_clk flops
+  # form the last chain alone, and the other fifteen carry the core_clk flops
+  # and the slices' 64 chains.
+  set fab {}
+  set core {}
+  foreach flop $flops {
+    if {[clock_port $flop] eq "fab_clk"} {
+      lappend fab $flop
+    } else {
+      lappend core $flop
     }
-    lappend ordered [concat $fab $core]
   }
-  set chains $ordered
+  set core_chains [expr {$scan_chains - 1}]
+  set chains [concat [slabs $core $core_chains] [slabs $fab 1]]
 
   # The hub's flops lead each chain, and the chain then runs from the far
   # slice back toward the hub, so that neither scan port reaches a far slice
-  # within its half-cycle port budget.
+  # within its half-cycle port budget. The west chains take slice chain c of
+  # u_slice0 to u_slice3. The seven east chains take slice chain c of u_slice4
+  # to u_slice7, and the first four of them also chain 7 of one east slice.
   set joined {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
     set segments {}
-    foreach index [expr {$chain < 8 ? {0 1 2 3} : {7 6 5 4}}] {
-      lappend segments [list [lindex $slices $index] [expr {$chain % 8}]]
+    if {$chain < 8} {
+      foreach index {0 1 2 3} {
+        lappend segments [list [lindex $slices $index] $chain]
+      }
+    } else {
+      set east [expr {$chain - 8}]
+      foreach index {7 6 5 4} {
+        lappend segments [list [lindex $slices $index] $east]
+        if {$index == 7 - $east} {
+          lappend segments [list [lindex $slices $index] 7]
+        }
+      }
     }
     lappend joined [concat [lindex $chains $chain] $segments]
   }
+  lappend joined [lindex $chains end]
   set chains $joined
 }
 
@@ -178,7 +192,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # a chain must not end on a synchroniser's first stage
   set tail [lindex $members end]
   if {[llength $tail] == 1 && [string match *first_stage* [$tail getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 $tail]
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      set member [lindex $members $index]
+      if {[llength $member] == 2 || ![string match *first_stage* [$member getName]]} {
+        set members [concat [lreplace $members $index $index] [list $member]]
+        break
+      }
+    }
   }
 
   set previous [port_net "scan_in\[$chain\]"]

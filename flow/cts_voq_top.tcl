@@ -146,6 +146,25 @@ foreach iterm $registers {
   $iterm connect [lindex $tap_nets $best]
 }
 
+# a tap left with no register is taken out again
+set kept_taps {}
+set kept_nets {}
+foreach tap $taps tap_net $tap_nets {
+  if {[llength [$tap_net getITerms]] > 1} {
+    lappend kept_taps $tap
+    lappend kept_nets $tap_net
+    continue
+  }
+  set name [lindex $tap 0]
+  dict unset tap_of_net [$tap_net getName]
+  odb::dbInst_destroy [dict get $tap_inputs $name]
+  dict unset tap_inputs $name
+  odb::dbNet_destroy $tap_net
+  puts "cts: tap $name has no register"
+}
+set taps $kept_taps
+set tap_nets $kept_nets
+
 # The trunk takes double width and spacing on the clock layers, to keep its
 # resistance and coupling down over 680 um from the port to each slice.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}

@@ -448,6 +448,26 @@ foreach slice $slices {
   lassign [$pin getAvgXY] found pin_x pin_y
   pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $internal}]
 }
+
+# fab_clk to the core_clk registers
+#
+# Scan shift runs both clocks in phase, and fab_clk's own tree is about 350 ps
+# shorter than core_clk's, so every path from a fab_clk register to a
+# core_clk register (crossing FIFOs, register handshake, reset synchronisers)
+# missed hold in shift by up to 315 ps. fab_clk's root is delayed to the mean
+# arrival of the top's core_clk registers. fab_clk's port budgets count from
+# its own mean arrival, and its crossings are bounded without clock latency,
+# so nothing in func moves.
+set fab_port [$block findBTerm fab_clk]
+set fab_loads {}
+foreach iterm [[$fab_port getNet] getITerms] {
+  lappend fab_loads $iterm
+}
+set fab_box [[lindex [$fab_port getBPins] 0] getBBox]
+set fab_x [expr {([$fab_box xMin] + [$fab_box xMax]) / 2}]
+set fab_pins [get_pins [all_registers -clock fab_clk -clock_pins]]
+set core_pins [concat {*}[dict values $tap_pins]]
+pad $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [list mean_arrival $fab_pins] [mean_arrival $core_pins]
 detailed_placement
 
 # balance at the slow corner
@@ -469,6 +489,9 @@ foreach slice $slices {
   set high [expr {max($high, $arrival + $internal_max)}]
   puts $handle [format "%s_pin_ps %.1f" [$slice getName] $arrival]
 }
+puts $handle [format "fab_clk_ps %.1f %.1f mean %.1f registers %d" \
+  [tcl::mathfunc::min {*}[lmap pin $fab_pins {get_property $pin arrival_max_rise}]] \
+  [tcl::mathfunc::max {*}[lmap pin $fab_pins {get_property $pin arrival_max_rise}]] [mean_arrival $fab_pins] [llength $fab_pins]]
 puts $handle [format "insertion_ps %.1f\nskew_ps %.1f\ndelay_buffers %d" $high [expr {$high - $low}] $delay_count]
 close $handle
 

@@ -11,11 +11,12 @@ top-final: $(top_final)
 
 # The top has its own clock tree and global route. Detailed route, the
 # final netlist, parasitics and GDS come from the slice's scripts.
-build/voq_top/cts.inputs: flow/cts_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/place.odb constraints/voq_top.sdc $(slice_views) FORCE
+build/voq_top/cts.inputs: flow/cts_voq_top.tcl flow/cts_shift_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/place.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) FORCE
 	$(stamp)
 
 build/voq_top/cts.odb: build/voq_top/cts.inputs
 	$(call run,voq_top,cts,$(openroad) flow/cts_voq_top.tcl)
+	$(call run,voq_top,cts_shift,$(openroad) flow/cts_shift_voq_top.tcl)
 
 build/voq_top/global_route.inputs: flow/global_route_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/cts.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)

@@ -507,7 +507,13 @@ estimate_parasitics -placement
 set_dont_use $dont_use
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The kit's delay cells (HB*xp67) are barred with the other xp cells. They
+# are freed for hold repair alone, since the rx inputs took about 6,760
+# BUFx2 at the fast corner, three to a bit.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $dont_use
 
 # legal placement
 detailed_placement

@@ -50,3 +50,6 @@ X,voq_top,922ab2b to 047a755,route (two passes),func,,,,,1521 router violations,
 W,voq_slice,d8f9e4c (frozen RTL of 83ba619),place,func,0.004,,,,not run,,68527,,about 12 from synthesis at 10 threads,slice_full_2
 W,voq_slice,d8f9e4c (frozen RTL of 83ba619),cts,func,0.15,,10.0,,not run,,80362,,3,slice_full_2
 W,voq_slice,d8f9e4c (frozen RTL of 83ba619),global_route (stopped in overflow iterations),func,,,,,not run,,80362,,45 stopped,slice_full_2
+Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),place,func,-53.2,-53.2,2.8,0,not run,5294.7,47103,83.3,about 10 from synthesis,top_route_3
+Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),cts,func,-19.2,,,,not run,,,,25 and 1 in shift,top_route_3
+Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),global_route,func,-73.5,-73.5,-38.5,0,not run,,,,14,top_route_3

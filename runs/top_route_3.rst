@@ -7,7 +7,7 @@ slice, to judge the fixes below at the stage that each one affects. SRAM
 timing inside the slice rests on typical-only models, so every timing figure
 is an estimate. The final slice views of the frozen RTL came in during the
 run, and the top was started again on them (``make top-final``). That run
-is not recorded here.
+is recorded at the end.
 
 Scan chains and shift hold
 --------------------------
@@ -154,3 +154,25 @@ as the tree's repair made it. The own check of the chains (scan/balance)
 will fail on the new chains, since chain 15 holds 366 own flops against 431
 to 432 in the others. Insertion and skew on the global routes miss their
 targets.
+
+The final slice views
+---------------------
+
+The views of the frozen RTL's routed slice arrived while run Z was in
+global routing. Its abstract is larger (177.12 x 179.28 um against 174.96 x
+177.12 um) and its pins moved, so the top was built again from the
+floorplan on those views with the same scripts (``make top-final``). Its
+slow view gives 178.6 ps to 307.1 ps from the slice pin to its sinks, which
+is over the slice's 250 ps share. The tree then balanced as follows, with
+227 delay buffers::
+
+  goal_ps 580.7
+  u_slice0_pin_ps 329.0
+  fab_clk_ps 615.8 652.7 mean 645.1 registers 366
+  insertion_ps 647.7
+  skew_ps 144.0
+
+The slice pins at 325.1 ps to 329.0 ps and the slice's own 307.1 ps already
+give about 636 ps, so the insertion target of 595 ps cannot be met on these
+views by the top alone. No top register lay nearest u_slice7's tap this
+time, and that tap was taken out.

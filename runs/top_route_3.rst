@@ -176,3 +176,12 @@ The slice pins at 325.1 ps to 329.0 ps and the slice's own 307.1 ps already
 give about 636 ps, so the insertion target of 595 ps cannot be met on these
 views by the top alone. No top register lay nearest u_slice7's tap this
 time, and that tap was taken out.
+
+After the tree the repair inserted 3,722 hold buffers, and shift hold went
+from -56.9 ps on 29 endpoints to +10.2 ps with 35 buffers. Global routing
+took 4 minutes with no overflow. In the flow's view the worst setup path is
+scan_out[15] at -612.9 ps, and hold is -10.7 ps. scan_out[15] now leaves the
+fab_clk chain, but its output delay still counts from core_clk. Sign-off
+holds scan_en low in func, where scan_out is constant, so only the flow's
+timer, which leaves scan_en free, sees that crossing. The detailed route had
+started when this record was written.

@@ -45,7 +45,9 @@ proc place_buffer {master name x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+
+  # Yosys refuses a netlist in which a net and an instance share a name.
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   return $output
@@ -110,10 +112,12 @@ lappend taps [list hub $root_x $root_net]
 # registers to the tap nearest them along the row
 set tap_nets {}
 set tap_inputs {}
+set tap_of_net [dict create]
 foreach tap $taps {
   lassign $tap name x net
   set tap_net [place_buffer $trunk_buffer core_clk_tap_$name $x [expr {$trunk_y - round(1.08 * $dbu)}] $net]
   lappend tap_nets $tap_net
+  dict set tap_of_net [$tap_net getName] $name
   dict set tap_inputs $name [[$tap_net get1stITerm] getInst]
 }
 foreach iterm $registers {
@@ -141,6 +145,25 @@ foreach iterm $registers {
   }
   $iterm connect [lindex $tap_nets $best]
 }
+
+# a tap left with no register is taken out again
+set kept_taps {}
+set kept_nets {}
+foreach tap $taps tap_net $tap_nets {
+  if {[llength [$tap_net getITerms]] > 1} {
+    lappend kept_taps $tap
+    lappend kept_nets $tap_net
+    continue
+  }
+  set name [lindex $tap 0]
+  dict unset tap_of_net [$tap_net getName]
+  odb::dbInst_destroy [dict get $tap_inputs $name]
+  dict unset tap_inputs $name
+  odb::dbNet_destroy $tap_net
+  puts "cts: tap $name has no register"
+}
+set taps $kept_taps
+set tap_nets $kept_nets
 
 # The trunk takes double width and spacing on the clock layers, to keep its
 # resistance and coupling down over 680 um from the port to each slice.
@@ -201,7 +224,7 @@ set internal [expr {($internal_min + $internal_max) / 2.0}]
 
 # each register's tap, found up its clock net
 proc tap_of {iterm} {
-  global tap_cache
+  global tap_cache tap_of_net
   set net [$iterm getNet]
   set seen {}
   while {$net ne "NULL"} {
@@ -209,8 +232,8 @@ proc tap_of {iterm} {
     if {[info exists tap_cache($name)]} {
       break
     }
-    if {[string match core_clk_tap_* $name]} {
-      set tap_cache($name) [regsub {_regs$} [string range $name 13 end] ""]
+    if {[dict exists $tap_of_net $name]} {
+      set tap_cache($name) [dict get $tap_of_net $name]
       break
     }
     lappend seen $name
@@ -425,6 +448,26 @@ foreach slice $slices {
   lassign [$pin getAvgXY] found pin_x pin_y
   pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $internal}]
 }
+
+# fab_clk to the core_clk registers
+#
+# Scan shift runs both clocks in phase, and fab_clk's own tree is about 350 ps
+# shorter than core_clk's, so every path from a fab_clk register to a
+# core_clk register (crossing FIFOs, register handshake, reset synchronisers)
+# missed hold in shift by up to 315 ps. fab_clk's root is delayed to the mean
+# arrival of the top's core_clk registers. fab_clk's port budgets count from
+# its own mean arrival, and its crossings are bounded without clock latency,
+# so nothing in func moves.
+set fab_port [$block findBTerm fab_clk]
+set fab_loads {}
+foreach iterm [[$fab_port getNet] getITerms] {
+  lappend fab_loads $iterm
+}
+set fab_box [[lindex [$fab_port getBPins] 0] getBBox]
+set fab_x [expr {([$fab_box xMin] + [$fab_box xMax]) / 2}]
+set fab_pins [get_pins [all_registers -clock fab_clk -clock_pins]]
+set core_pins [concat {*}[dict values $tap_pins]]
+pad $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [list mean_arrival $fab_pins] [mean_arrival $core_pins]
 detailed_placement
 
 # balance at the slow corner
@@ -446,6 +489,9 @@ foreach slice $slices {
   set high [expr {max($high, $arrival + $internal_max)}]
   puts $handle [format "%s_pin_ps %.1f" [$slice getName] $arrival]
 }
+puts $handle [format "fab_clk_ps %.1f %.1f mean %.1f registers %d" \
+  [tcl::mathfunc::min {*}[lmap pin $fab_pins {get_property $pin arrival_max_rise}]] \
+  [tcl::mathfunc::max {*}[lmap pin $fab_pins {get_property $pin arrival_max_rise}]] [mean_arrival $fab_pins] [llength $fab_pins]]
 puts $handle [format "insertion_ps %.1f\nskew_ps %.1f\ndelay_buffers %d" $high [expr {$high - $low}] $delay_count]
 close $handle
 
@@ -461,7 +507,13 @@ estimate_parasitics -placement
 set_dont_use $dont_use
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The kit's delay cells (HB*xp67) are barred with the other xp cells. They
+# are freed for hold repair alone, since the rx inputs took about 6,760
+# BUFx2 at the fast corner, three to a bit.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $dont_use
 
 # legal placement
 detailed_placement

@@ -20,9 +20,11 @@ endef
 
 .PHONY: own-checks own-checks-cases $(addprefix own-,$(own_checks))
 
+# the slice alone, then the top's chains through the hub and all eight slices
 own-scan_shift: build/kit/macros.txt
-	$(call own_check,scan_shift,python3 scripts/scan_shift_sim.py --top voq_slice --chains 8 \
-	  --work build/checks/scan_shift build/voq_slice/final/voq_slice.v)
+	$(call own_check,scan_shift,python3 scripts/scan_shift_sim.py --work build/checks/scan_shift \
+	  --level voq_slice 8 constraints/voq_slice.shift.sdc build/voq_slice/final/voq_slice.v \
+	  --level voq_top 16 constraints/voq_top.shift.sdc build/voq_top/final/voq_top.v build/voq_slice/final/voq_slice.v)
 
 own-four_state: build/kit/macros.txt
 	$(call own_check,four_state,python3 scripts/four_state.py)
@@ -58,8 +60,10 @@ own-checks-cases: build/kit/macros.txt
 	  elif grep -E "^CHECK [a-z_]+ -?[0-9]" $(cases)/last.log; then :; \
 	  else echo "case did not run: $$*"; tail -3 $(cases)/last.log; failed=1; fi; \
 	}; \
-	expect_fail python3 scripts/scan_shift_sim.py --top scan_shift_gated --chains 2 --extra 50 --work $(cases)/scan_shift \
-	  --result $(cases)/scan_shift.txt tests/cases/scan_shift_gated.v; \
+	expect_fail python3 scripts/scan_shift_sim.py --extra 50 --work $(cases)/scan_shift --result $(cases)/scan_shift.txt \
+	  --level scan_shift_gated 2 constraints/voq_slice.shift.sdc tests/cases/scan_shift_gated.v; \
+	expect_fail python3 scripts/scan_shift_sim.py --extra 50 --work $(cases)/scan_shift_top --result $(cases)/scan_shift_top.txt \
+	  --level scan_shift_top 4 constraints/voq_top.shift.sdc tests/cases/scan_shift_top.v tests/cases/scan_shift_slice.v; \
 	expect_fail python3 scripts/four_state.py --work $(cases)/four_state --patch tests/cases/four_state_unreset.patch \
 	  --result $(cases)/four_state.txt; \
 	expect_fail python3 scripts/slvt_share.py --result $(cases)/slvt_share.txt tests/cases/slvt_heavy.v; \

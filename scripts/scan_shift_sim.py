@@ -791,9 +791,9 @@ def main():
                     blocks.append(head)
             clock_counts = ", ".join("%s %s" % (count(domains.count(clock)), clock) for clock in clocks + ["?"]
                                      if domains.count(clock))
-            print("%s chain %d: %s flops (%s), %s in %s%s, %d steps between clocks, %s, last %s" % (
+            print("%s chain %d: %s flops (%s), %s in %s%s, %d %s between clocks, %s, last %s" % (
                 top, index, count(len(flops)), clock_counts, count(len(own)), top,
-                ", then " + " ".join(blocks) if blocks else "", steps,
+                ", then " + " ".join(blocks) if blocks else "", steps, "step" if steps == 1 else "steps",
                 "inverting" if inversions % 2 else "not inverting", flops[-1] if flops else "-"))
 
         # random bits into every chain, outputs compared after each chain's length

@@ -99,8 +99,8 @@ First reading
      - scan_en, scan_in and scan_out are not registered; scan_en is held by
        case analysis in func.
      - the scan shift simulation through every chain (make own-checks,
-       scan_shift: 8 chains and 11,519 flops of the slice's scan netlist at 52f9489,
-       no wrong bit; the top's chains are not yet simulated)
+       scan_shift: the slice's 8 chains of 11,519 flops in run U and the
+       top's 16 chains of 98,993 flops in run X, no wrong bit)
    * - R10
      - A trimmed header through the single-port queue reaches the pins in
        7 cycles on an idle link.

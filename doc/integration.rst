@@ -94,6 +94,39 @@ Scan
 
 Sixteen chains run from scan_in[c] to scan_out[c]. Chain c (0 to 7) passes
 the hub's flip-flops of that chain and then chain c of u_slice0 to u_slice3;
-chain c + 8 does the same through u_slice4 to u_slice7. scan_out is low while
-scan_en is low. Shift corrupts the VOQ state banks, so functional operation
-after shift starts with a core reset.
+chain c + 8 does the same through u_slice4 to u_slice7. Within the hub a
+chain takes its fab_clk flip-flops first, so it steps from fab_clk to
+core_clk at most once. Both clocks must run in phase at the shift rate with
+scan_en high. scan_out is low while scan_en is low. Shift corrupts the VOQ
+state banks, so functional operation after shift starts with a core reset.
+
+.. list-table:: chains of run X on run U's slice
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flip-flops
+     - length
+   * - voq_slice
+     - 8
+     - 11,519
+     - 1,439 to 1,440
+   * - voq_top
+     - 16
+     - 98,993
+     - 6,183 to 6,188
+
+Eight of the top's chains (4 to 11) hold fab_clk flip-flops, between 23 and
+85 of them. The others are on core_clk alone.
+
+The own check scan_shift (make own-scan_shift) traces every chain of the
+slice netlist and of the top netlist with its slices, then shifts random bits
+through all of them at once and compares each scan_out with what went into
+scan_in one chain length earlier. It simulates the netlists cycle by cycle
+with the cell functions of the kit's Liberty, in values 0, 1 and unknown and
+without delays. The outputs of the SRAM macros are left unknown, because in
+shift they reach only D pins and clock gate enables, which scan_en overrides.
+A clock edge to or from an unknown value leaves a flip-flop unknown unless
+its old and new values agree, which is stricter than an event simulator. An
+unknown bit at scan_out counts as wrong. Hold between fab_clk and core_clk
+at the chains' steps is a timing matter that this check does not see.

@@ -53,3 +53,8 @@ W,voq_slice,d8f9e4c (frozen RTL of 83ba619),global_route (stopped in overflow it
 Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),place,func,-53.2,-53.2,2.8,0,not run,5294.7,47103,83.3,about 10 from synthesis,top_route_3
 Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),cts,func,-19.2,,,,not run,,,,25 and 1 in shift,top_route_3
 Z,voq_top,0b62ee9 to ddc8bca (frozen RTL of 83ba619),global_route,func,-73.5,-73.5,-38.5,0,not run,,,,14,top_route_3
+Y,voq_slice,83ba619 with 4a8096e to e23aa1b,place,func,0.296,,,,not run,,68198,,about 10,slice_full_3
+Y,voq_slice,83ba619 with 4a8096e to e23aa1b,cts,func,0.208,,10.0,,not run,11256.5,85561,,5,slice_full_3
+Y,voq_slice,83ba619 with 4a8096e to e23aa1b,global_route,func,-13.7,-67.9,3.7,0,not run,,,,20,slice_full_3
+Y,voq_slice,83ba619 with 4a8096e to e23aa1b,route,func,-54.4,-832.7,-6.9,,0 router violations,,,,29.5,slice_full_3
+Y,voq_slice,83ba619 with 4a8096e to e23aa1b,sign-off (eco rerouted),func,-141.2,,-30.6,,drc and lvs clean,11271,,,55,slice_full_3

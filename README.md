@@ -11,24 +11,23 @@ between slices 3 and 4 holds the fabric-clock crossing, grant steering,
 request merge, lapse timebase and the AHB-Lite registers.
 
 **Status: nothing is signed off.** The RTL is frozen at commit 83ba619
-(doc/plan.rst, RTL freeze), and every run of the bench passes on it. The
-first pass through layout was made on the RTL before the freeze. The slice
-went once through every stage to GDS and timing views with a single
-detailed-route pass (run U, 52f9489), and that database had the slice's
-first sign-off run (runs/slice_signoff_1.rst). The slice of later RTL
-reached global routing only (runs V and W), where detours in the crowded
-lower layers cost up to a nanosecond. The top went
-through every stage to a merged GDS on run U's slice views, with two
-detailed-route passes (run X, 1,521 router violations left), and had a
-sign-off run of its logic, layout and timing checks that was stopped before
-the last of them reported.
+(doc/plan.rst, RTL freeze). Every run of the top bench passes on it, and
+one unit bench fails as a listed miss (below). The slice of the frozen RTL
+went through every stage to GDS and timing views with a clean detailed
+route (run Y), and its whole sign-off run fails on timing, clock slew,
+slew, the rtl match and the slice's mutant draw, while routing, DRC, LVS,
+IR drop, gatesim and power pass (runs/slice_full_3.rst). The top went
+through every stage to a merged GDS on the older slice views of run U (run
+X, 1,521 router violations left). On run Y's views it reached global
+routing with its chains kept within one clock each (run Z,
+runs/top_route_3.rst).
 
 ## Layout
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
 The routed top (run X): a row of eight slices with the hub in the middle,
-and only vertical top wires over the slices. The routed slice of run U is
+and only vertical top wires over the slices. The routed slice of run Y is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
 the header side queue on the east side. The placement pictures are
@@ -37,14 +36,15 @@ runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 ## Targets and results
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
-commit). The table stands for the repository as of commit fbed2e0. SRAM
+commit). The table stands for the repository as of commit 11974d1. SRAM
 timing rests on typical-only models, so every timing figure is an estimate.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
-| core_clk, after the tree | met at sign-off | slice +0.15 ps after the tree (run W); on run U's extracted parasitics -34.8 ps setup and -5.0 ps hold at sign-off; top -187.4 ps setup and -295.2 ps hold at sign-off (run X) | runs/slice_signoff_1.rst, runs/top_route_2.rst |
-| core_clk, on global routes | met at sign-off | slice of the RTL before the freeze -1105.7 ps before repair (run V); frozen RTL at a placement density of 0.55 (run W): global routing stopped in its overflow iterations | runs/slice_full_2.rst |
+| core_clk, after the tree | met at sign-off | slice +0.208 ps after the tree (run Y); top -19.2 ps on run U's views (run Z) | runs/slice_full_3.rst, runs/top_route_3.rst |
+| core_clk, on global routes | met at sign-off | slice -13.7 ps setup and +3.7 ps hold after repair, no overflow (run Y); top -73.5 ps (run Z) | runs/slice_full_3.rst, runs/top_route_3.rst |
+| core_clk, at sign-off | met | slice setup -141.2 ps, output setup -63.6 ps, hold -30.6 ps at FF (run Y, after an ECO without its dont-use list); top -187.4 ps setup and -295.2 ps hold on run U's views (run X) | runs/slice_full_3.rst, runs/top_route_2.rst |
 | fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
@@ -53,23 +53,26 @@ timing rests on typical-only models, so every timing figure is an estimate.
 | core_clk insertion | at most 595 ps, block pin to every sink | 559.1 ps at the slow corner, latest sink a hub register (u_hub_regs/counter[1920]); 371.1 ps at the fast corner | make own-flat_timing on runs U and X |
 | core_clk skew | at most 100 ps | 268.1 ps over 98,739 sinks at the slow corner (earliest 291.0 ps, a next-cell table row of slice 0) | make own-flat_timing on runs U and X |
 | flat timing | met across the hierarchy | func setup -324.3 ps (u_req_merge/grant[1] into slice 7's scan chain through its scan_in pin) and hold -295.2 ps at the slow corner; shift hold -314.9 ps | make own-flat_timing on runs U and X |
-| SLVT share | at most 25% | slice 4.31%, top 2.08% of the cells in the final netlists | make own-slvt_share on runs U and X |
+| SLVT share | at most 25% | slice 3.51% in run Y's final netlist (4.31% in run U), top 2.08% (run X) | scripts/slvt_share.py on runs Y and X |
 | partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
 | plain top channels | at most 12 um | 10.80 um between slices, 10.58 um south strip | make own-utilisation on run X |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
-| static IR drop | 3% a rail (1% slice, 2% top) | slice 1.21% VDD and 1.16% VSS on run U; top not measured | runs/slice_signoff_1.rst |
-| slice size | at most 63,000 logic cells (1.5 x 42,000) | 59,786 logic cells, buffers and ties aside, in run U's netlist | runs/slice_signoff_1.rst |
-| scan | 8 chains a slice, every chain shifts | 8 chains, 11,519 flops, no wrong bit on run U's final netlist; the top's 16 chains are not simulated | make own-scan_shift |
+| static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% VDD and 0.528% VSS with M5 straps at 2.7 um (run Y; 1.21% at 5.4 um in run U); top not measured | runs/slice_full_3.rst |
+| slice size | at most 63,000 logic cells (1.5 x 42,000) | sign-off's size check passes on run Y (67,252 cells in the synthesised netlist with buffers and ties) | runs/slice_full_3.rst |
+| routing, DRC, LVS | clean | slice: 0 router violations, 258 deck rules clean, 0 shorts and 0 opens (run Y); top: 1,521 router violations (run X) | runs/slice_full_3.rst, runs/top_route_2.rst |
+| scan | 8 chains a slice, every chain shifts | slice: 8 chains, 12,018 flops, no wrong bit on run Y's final netlist; top: 16 chains, 98,993 flops through the hub and every slice, no wrong bit (run X on run U) | scripts/scan_shift_sim.py on run Y; make own-scan_shift on runs X and U |
 
-Routed cell area, fill left out: slice 10,794.5 um2 of standard cells (80,390
-instances, taps included) and 5,161.5 um2 of SRAM macros in run U; top
+Routed cell area, fill left out: slice 11,271 um2 of standard cells and
+5,161.5 um2 of SRAM macros on a die of 177.12 x 179.28 um in run Y
+(sign-off's figures; 10,794.5 um2 on 174.96 x 177.12 um in run U); top
 6,218.1 um2 of standard cells (57,739 instances) in run X, on a die of
 1,533.17 x 200.45 um that holds the eight slices.
 
 VOQS was set from the first synthesis: 70,263 cells at 256 VOQs and 59,207
 at 128, so the block is built with 128 VOQs a slice, the nearer to the
 planned 21,000. Sign-off counts logic cells without buffers and ties, and
-the slice of run U has 59,786 of them, under the bar of 63,000.
+the slice of run U had 59,786 of them, under the bar of 63,000; run Y
+passes the same check.
 
 ## What is closed and what is open
 
@@ -91,40 +94,50 @@ Closed at this commit:
   levels, and the floorplan and withdrawn-shape checks in CI.
 - Scripts for every stage after placement (clock tree, global and detailed
   route, finish, GDS, timing views one corner a session) and `make signoff`.
-- On the slice's routed database of run U, fourteen sign-off checks pass:
-  size (59,786 logic cells against 63,000), equiv, structure, crossings,
-  placement, macros, grid, antenna, power, corners, parasitics, sdc,
-  constrained and exceptions (runs/slice_signoff_1.rst).
+- The slice of the frozen RTL routed clean (run Y): no overflow at global
+  routing once the gated trees dropped the non-default rule and the header
+  queue got a 20 um channel, and 0 violations after detailed routing and
+  after the ECO stage. Its whole sign-off run passes lock, size, structure,
+  grid, crossings, equiv, design, placement, parasitics, corners, bench,
+  coverage, macros, power, exceptions, constrained and sdc, and routing,
+  DRC, LVS, IR drop (0.548%) and gatesim pass but for their stale pending
+  rows, now removed (runs/slice_full_3.rst).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
   netlist. On the final netlists of runs U and X: four-state, scan shift
-  (the slice's 8 chains), SLVT share, utilisation and channels, and the
-  withdrawn shape pass; flat timing and skew fail (in the table above).
+  (the slice's 8 chains and the top's 16), SLVT share, utilisation and
+  channels, and the withdrawn shape pass; flat timing and skew fail (in the
+  table above). On run Y, SLVT share passes (3.51%).
 
 Open (each stands in signoff/pending):
-- The slice of the frozen RTL has no routed database. On the RTL before the
-  freeze, global routes crowded M2 and M3 to about half their tracks around
-  the next-cell table and the payload stream registers. A stream net and
-  the table's row clocks detoured (-1105.7 ps setup, -296.7 ps hold before
-  repair, run V), and the repair on the global routes stalled in the maze
-  router. On the frozen RTL at a lower placement density (run W),
-  placement and the tree met (+0.004 ps, +0.15 ps), but global routing
-  still needed rounds of overflow iterations and was stopped after 45
-  minutes.
-- Run U's route was one pass (21,024 router violations), so its routing,
-  DRC and LVS results say little. Its timing was -34.8 ps setup, -5.0 ps
-  hold, 97 ps of clock slew at TT on 29 flops, and its IR drop 1.21%
-  against 1%.
-- The top (run X) has 1,521 router violations after two passes, most in
-  the north strip. Sign-off on it: setup -187.4 ps (scan_in[0] into a strip
-  SI pin), func hold -295.2 ps on the fab_clk to core_clk scan steps, and
-  shift hold -314.9 ps, since fab_clk's tree is about 350 ps shorter than
-  core_clk's and shift runs them in phase; no stage repairs these yet. The
-  top's delay buffers share their names with their output nets, which
-  Yosys refuses, so structure and crossings could not run. About 6,760
-  hold buffers serve the rx inputs at the fast corner.
+- The slice's sign-off (run Y) misses timing: setup -141.2 ps behind an
+  HB1xp67 wire repeater that the ECO session placed without the flow's
+  dont-use list, output setup -63.6 ps, hold -30.6 ps at FF on rx inputs
+  and scan steps whose clocks moved when every net was routed again; clock
+  slew 112 ps at TT against 60 ps on 100 clock pins of the link table's
+  rows; 171 pins over the 320 ps slew limit. The ECO stage now keeps the
+  dont-use list and a 20 ps margin (8b80ecf); its run on run Y's routes had
+  not finished at this commit.
+- The rtl check on run Y finds 628 registers and 35 macro inputs of the RTL
+  without a match in the final netlist and one differing register
+  (u_credit.u_tail_bank.history_bits), while equiv passes; not yet read.
+- The slice's own mutant draw catches 24 of 30 (80% against 85%); its eight
+  survivors are listed in signoff/pending and have no new tests yet.
+- The top has not been routed on run Y's views. Run Z (runs/top_route_3.rst)
+  fixed the tree's buffer names, keeps each chain within one clock, delays
+  fab_clk's root to core_clk's registers, repairs shift hold, frees the
+  kit's HB cells for hold (1,209 hold buffers instead of 9,281 on run U's
+  views) and sped up the top SDC (71 s early run). On run Y's views it
+  reached global routing with no overflow and hold -10.7 ps. Open there:
+  scan_out[15] is timed from core_clk in the flow while its chain now ends
+  on fab_clk, the scan steps into the far slices (-73.5 ps to
+  u_slice7/scan_in[1]), insertion 647.7 ps against 595 (the slice's own
+  tree reaches 307.1 ps) and the north strip's route (1,521 violations in
+  run X). The new top chains (366 fab_clk flops in chain 15 against about
+  431 elsewhere) have not been judged against the chain balance rule of
+  scripts/check_floorplan.tcl (a spread of at most 1.1).
 - Clock skew over every sink, flat over runs U and X: 268.1 ps against
   100 ps, with the slices' next-cell table rows first (291.0 ps) and the
   hub's registers last; insertion, 559.1 ps, meets 595 ps.
@@ -152,9 +165,6 @@ Open (each stands in signoff/pending):
   freeze, with this bench as its reason.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
-- The top SDC walks from each scan_in port to its first register, and
-  sign-off's early run of the top now takes about 28 minutes against about
-  2 before.
 - tests/run_bench.sh builds the bench as one large C++ file that takes over
   40 minutes to compile; signoff's own bench build is what CI uses.
 

@@ -157,10 +157,21 @@ What failed or went unchecked
 
 - Timing, clock slew and slew fail, most of it from the ECO session
   without its dont-use list and from the reroute of every net after the
-  repair. The ECO with the list and a 20 ps margin (8b80ecf) was started
-  on run Y's routed database. Its first attempt was stopped by the
-  machine's out-of-memory killer during detailed routing while the sign-off
-  run compiled its benches, and it was started again.
+  repair.
+- The ECO with the list and a 20 ps margin (8b80ecf) ran on run Y's routed
+  database in a separate build folder (its first attempt was stopped by
+  the machine's out-of-memory killer while the sign-off run compiled its
+  benches). It repaired to +2.4 ps setup with 8,658 hold buffers (+3.8%
+  area) and routed again to 0 violations, but the flow's final report
+  reads setup -123.0 ps (u_bufmgr/u_walk/lookup_inverted[4] into
+  release_addr[5]) and hold -59.1 ps at FF, and it had no sign-off run.
+  The hold miss is a scan step into u_classify/in_data[226], whose clock
+  arrives at 253.6 ps against 175.9 ps at its neighbour. The input
+  registers' and the link table rows' leaf clocks move by tens of ps with
+  every reroute, which is also where the clock slew misses sit. A full
+  reroute after the repair therefore does not hold the repaired slack: the
+  tree's leaves need a slew and span bound, and the ECO needs a reroute of
+  the touched nets alone that the detailed router accepts.
 - The clock slew misses sit on row clocks of the link table; the tree has
   no slew target of its own yet.
 - The rtl check's unmatched registers are not yet explained.

@@ -118,8 +118,11 @@ Open (each stands in signoff/pending):
   and scan steps whose clocks moved when every net was routed again; clock
   slew 112 ps at TT against 60 ps on 100 clock pins of the link table's
   rows; 171 pins over the 320 ps slew limit. The ECO stage now keeps the
-  dont-use list and a 20 ps margin (8b80ecf); its run on run Y's routes had
-  not finished at this commit.
+  dont-use list and a 20 ps margin (8b80ecf). Run on run Y's routes, it
+  routed clean but read -123.0 ps setup and -59.1 ps hold in the flow's
+  final report, since the leaf clocks of the input registers and link
+  table rows move with every full reroute; that database has no sign-off
+  run (runs/slice_full_3.rst).
 - The rtl check on run Y finds 628 registers and 35 macro inputs of the RTL
   without a match in the final netlist and one differing register
   (u_credit.u_tail_bank.history_bits), while equiv passes; not yet read.

@@ -121,6 +121,115 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $gates_split clock gates split into $gate_copies more copies"
+
+# Test-enable tree
+# The copies' test enables stayed on the placement repair's scan_en nets,
+# some 70 pins across the slice behind one buffer, and routed at up to
+# 433 ps of slew (run BA), although repair on the estimated wires passed
+# them. They get a tree by location instead, and the old buffers that fed
+# them alone are removed.
+set enable_leaf_span_um 30
+set enable_leaf_pins 12
+set enable_span_um 60
+set enable_fanout 8
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "cts: scan_en has [llength $port_loads] loads, not its port buffer alone"
+}
+set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set enable_pins {}
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net ne $enable_root && $net ni $old_nets} {
+    lappend old_nets $net
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend enable_pins [list $iterm $x $y]
+  $iterm disconnect
+}
+
+proc remove_unloaded_buffers {block nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || [llength [$net getBTerms]] || $driver eq {}} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set nets [lsort -unique $next]
+  }
+  return $removed
+}
+
+set enable_buffers 0
+set level 0
+set loads $enable_pins
+while {[llength $loads] > $enable_fanout || $level == 0} {
+  if {$level == 0} {
+    set clusters [split_sinks $loads [expr {$enable_leaf_span_um * $dbu}] $enable_leaf_pins]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  } else {
+    set clusters [split_sinks $loads [expr {$enable_span_um * $dbu * $level}] $enable_fanout]
+    set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+  }
+  set next {}
+  set index 0
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach load $cluster {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    set buffer [odb::dbInst_create $block $buffer_master "test_enable_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "test_enable_${level}_$index"]
+    $net setSigType SIGNAL
+    [$buffer findITerm Y] connect $net
+    foreach load $cluster {
+      [lindex $load 0] connect $net
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+    incr enable_buffers
+  }
+  set loads $next
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $enable_root
+}
+puts "cts: [llength $enable_pins] clock-gate test enables on $enable_buffers buffers in $level levels, [remove_unloaded_buffers $block $old_nets] old buffers removed"
 detailed_placement
 
 # A gate whose registers spread wider than the span gets a small tree of its
@@ -166,8 +275,11 @@ foreach net [$block getNets] {
 }
 puts "cts: non-default rule taken off $rule_nets gated tree nets"
 
-# SRAM clock pins on the nearest leaf that clocks flops, since the leaves
-# that feed clock gates arrive a gate delay earlier
+# SRAM clock pins beside the nearest leaf that clocks flops, since the leaves
+# that feed clock gates arrive a gate delay earlier. Each SRAM gets a leaf
+# buffer of its own on that leaf's input: its clock pins load 25 fF each,
+# and hung on the leaf itself they left 85 ps of clock slew at the leaf's
+# far flops.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -177,7 +289,7 @@ foreach inst [$block getInsts] {
   foreach load [$net getITerms] {
     if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend leaves [list $x $y $net]
+      lappend leaves [list $x $y [[$inst findITerm A] getNet]]
       break
     }
   }
@@ -185,18 +297,39 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "cts: the tree has no leaf buffers to hang the SRAMs on"
 }
+set sram_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set sram_buffers {}
 foreach iterm $sram_clocks {
+  set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+  if {![dict exists $sram_buffers [$sram getName]]} {
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf x y net
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
     }
+    set index [dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
+    [$buffer findITerm A] connect [lindex $best 1]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set edge [[$sram getBBox] xMin]
+    if {$pin_x > [[$sram getBBox] xMax] - $dbu} {
+      set edge [expr {[[$sram getBBox] xMax] + $dbu}]
+    } else {
+      set edge [expr {$edge - $dbu - [$sram_buffer_master getWidth]}]
+    }
+    $buffer setLocation $edge [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers [$sram getName] $net
   }
-  $iterm connect [lindex $best 1]
+  $iterm connect [dict get $sram_buffers [$sram getName]]
 }
+puts "cts: [llength $sram_clocks] SRAM clock pins on [dict size $sram_buffers] leaf buffers of their own"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

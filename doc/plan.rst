@@ -637,8 +637,16 @@ The slice's tree is built in three steps:
 - The tree builder makes one tree for the gates, with leaves of at most 8
   gates within 30 um, and one for the free registers. It pads the root of
   the register tree to balance the two.
-- The SRAM clock pins are taken off the clock net before the tree and hung
-  on the nearest register leaf after it.
+- The SRAM clock pins are taken off the clock net before the tree. After
+  it each SRAM gets a leaf buffer of its own, driven from the input of the
+  nearest register leaf and placed at the SRAM's pin edge. Its two clock
+  pins load 25 fF each, and hung on a register leaf they left 82.7 ps of
+  clock slew at TT on that leaf's far registers (run BA).
+
+The test enables of the gates and their copies are fed by a buffer tree
+built by location in the same stage, with leaves of at most 12 pins within
+30 um. On the placement repair's scan_en nets, some 70 copies shared one
+buffer across the slice and routed at up to 433 ps of slew (run BA).
 
 The slice's timing views for the top are written from the routed slice, one
 corner a session.

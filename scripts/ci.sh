@@ -62,7 +62,20 @@ listed_miss "free-word search unit bench" \
   "two words freed in one edge near a full buffer keep room low one edge too long (5 to 8 words free)" \
   build/unit/free.log "^FAIL: cycle [0-9]+: room low with [5-8] words free, reserve 4$" \
   tests/unit/bufmgr/run.sh free
+# each proof must also fail, with a counterexample, on its bad input
+mutant_proofs() {
+  python3 tests/proof/prove_mutants.py arbiter || return 1
+  python3 tests/proof/prove_mutants.py stream || return 1
+  for proof in arbiter stream; do
+    if python3 tests/proof/prove_mutants.py "$proof" --bad; then
+      return 1
+    fi
+    grep -q "model found" "build/proof/${proof}_bad/proof.log" || return 1
+  done
+}
+
 step "lock" signoff lock
+step "equivalent mutant proofs" mutant_proofs
 step "function voq_top" signoff_step build/signoff/ci_function_voq_top signoff/voq_top.toml --only lock,design,bench,mutants,coverage
 step "function voq_slice" signoff_step build/signoff/ci_function_voq_slice signoff/voq_slice.toml --only lock,design,bench
 step "flow voq_slice to global placement" make ci-flow THREADS="$threads"

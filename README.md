@@ -128,8 +128,9 @@ Open (each stands in signoff/pending):
   c4d8ec1 leaves one register (u_credit.u_tail_bank.history_bits, proved
   equal by a cone proof of its own) and has not been through layout.
 - The slice's own mutant draw catches 24 of 30 in run BA's sign-off run
-  and 25 of 30 with the bench of 1f6cc46 (85% needs 26). Survivors and the
-  reasoning for each stand in signoff/pending. A stream over every VOQ,
+  and 25 of 30 with the bench of 1f6cc46 (85% needs 26). Two survivors are
+  proved equivalent by tests/proof/prove_mutants.py, and the others and
+  the tests tried for them are in runs/slice_mutants_1.rst. A stream over every VOQ,
   tried for one survivor, showed one idle cycle in 232 words on every slice
   with the unmutated RTL; its cause has not been read.
 - The top on run BA's views (run AA, runs/top_route_4.rst) reached a

@@ -35,6 +35,19 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Nets that the repair touches are estimated on their global routes. With
+# only the SPEF read, the resizer took them for wires of no length (EST-0027):
+# run BC's first round met setup by 10 ps on that estimate and read -21.8 ps
+# once they were routed. The SPEF is read again over the estimates, so that
+# untouched nets keep their extracted parasitics.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$to/$from.spef
+}
+puts "eco: timing with the routes' estimates under the SPEF"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # The repair keeps some margin for the detailed routes of the nets it touches.
 set eco_setup_margin_ps 10
 set eco_hold_margin_ps 12

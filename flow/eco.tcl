@@ -35,21 +35,24 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# Nets that the repair touches are estimated on their global routes. With
-# only the SPEF read, the resizer took them for wires of no length (EST-0027):
-# run BC's first round met setup by 10 ps on that estimate and read -21.8 ps
-# once they were routed. The SPEF is read again over the estimates, so that
+# Nets that the repair touches are estimated from their placement. With
+# only the SPEF read, the resizer took every net it buffered or rerouted for
+# a wire of no length (EST-0027): run BC's first round met setup by 10 ps on
+# that estimate and read -21.8 ps once routed. Estimates from the global
+# routes stopped the second round (RSZ-0074, a net whose guide reached one
+# of its two pins). The SPEF is read again over the estimates, so that
 # untouched nets keep their extracted parasitics.
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$to/$from.spef
 }
-puts "eco: timing with the routes' estimates under the SPEF"
+puts "eco: timing with the placement estimates under the SPEF"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The repair keeps some margin for the detailed routes of the nets it touches.
-set eco_setup_margin_ps 10
+# The repair keeps some margin for the detailed routes of the nets it
+# touches. A round repaired to 10 ps read -15.0 ps once routed (run BC).
+set eco_setup_margin_ps 25
 set eco_hold_margin_ps 12
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ps -verbose

@@ -811,8 +811,11 @@ Timing repair after routing
 The slice is repaired twice on its detailed routes' own parasitics, each
 round in a stage of its own (eco and eco2). A round extracts the routes,
 reads them for the slow and fast corners, repairs slew, setup and hold
-with 10 ps of setup and 12 ps of hold margin, and legalises only new and
-resized cells. An incremental global route updates the guides of the
+with 25 ps of setup and 12 ps of hold margin, and legalises only new and
+resized cells. Nets that the repair touches are estimated from their
+placement, with the SPEF read over the estimates for the others. Without
+an estimate the resizer takes a new net for a wire of no length, and a
+round repaired to 10 ps of margin read -21.8 ps once routed (run BC). An incremental global route updates the guides of the
 nets that the repair touched. Every wire is then destroyed and the
 detailed router retraces every net on its guides, so that untouched nets,
 clock leaves included, keep their routes closely.

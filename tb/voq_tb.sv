@@ -2269,14 +2269,56 @@ module voq_tb;
     int route_voq;
     int bursts;
     int pair;
+    int parts;
+    int lone_words [3];
+    int lone_order [3];
+    int lone_voq;
+    int left;
+    int length;
 
     fabric_delay = 4;
     good_voq = 9 % VOQS;
 
-    // A fill from an empty buffer in bursts of 16 words, with a pause after each, must still take all 256
-    // words. The cells take the class that the route cases below grant on each slice.
     configure(ADDR_LAPSE_LIMIT, 127);
     configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+
+    // After reset the buffer hands out its words in address order, so VOQs holding 32, 111 and 8 words leave
+    // the third VOQ's first word (143) alone at the top of its group of 16. It is freed while the first VOQ's
+    // words lie free in lower groups, and the fill below must still take all 256 words.
+    lone_words = '{32, 111, 8};
+    lone_order = '{0, 2, 1};
+    parts = 3;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int part = 0; part < parts; part++) begin
+        lone_voq = first_voq_of(20 + part) + slice % (1 << CLASS_BITS);
+        set_deaf(slice, lone_voq, 1'b1);
+        left = lone_words[part];
+        while (left > 0) begin
+          length = 8;
+          if (left < 8) begin
+            length = left;
+          end
+          void'(queue_cell(slice, lone_voq, length, 0));
+          left -= length;
+        end
+      end
+    end
+    wait_senders_idle(400, "the cells around the lone word");
+    core_cycles(8);
+    for (int index = 0; index < parts; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set_deaf(slice, first_voq_of(20 + lone_order[index]) + slice % (1 << CLASS_BITS), 1'b0);
+      end
+      release_held();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_lane_empty(lane_of(slice, first_voq_of(20 + lone_order[index]) + slice % (1 << CLASS_BITS)), 1000,
+                        "a VOQ around the lone word");
+      end
+    end
+    wait_drained(1000, "the cells around the lone word");
+
+    // A fill from an empty buffer in bursts of 16 words, with a pause after each, must still take all 256
+    // words. The cells take the class that the route cases below grant on each slice.
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_frozen[slice] = 1'b1;
       for (int voq = 0; voq < VOQS; voq++) begin

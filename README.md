@@ -49,7 +49,7 @@ timing rests on typical-only models, so every timing figure is an estimate.
 | fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 24 of 30 there, 25 of 30 with the bench of 1f6cc46 | CI; runs/slice_full_4.rst |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 26 of 30 (86.7%) and 19 of 20 (95%) with the current bench (24 of 30 in run BA's sign-off run) | CI; runs/slice_full_4.rst, runs/slice_mutants_2.rst |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
 | core_clk insertion | at most 595 ps, block pin to every sink | 559.1 ps at the slow corner flat over runs U and X (latest sink a hub register); the slice alone in run BA: 191.0 to 305.0 ps at SS in the flow's final report, the port's driving cell (about 45 ps) included (run Y: 200.1 to 357.6 ps) | make own-flat_timing on runs U and X; runs/slice_full_4.rst |
 | core_clk skew | at most 100 ps | 268.1 ps over 98,739 sinks at the slow corner flat over runs U and X; inside the slice 114.1 ps at SS and 94.2 ps at FF in run BA (run Y: 157.4 ps) | make own-flat_timing on runs U and X; runs/slice_full_4.rst |
@@ -88,6 +88,17 @@ Closed at this commit:
   lock,design,bench` at both levels, with mutants and coverage at the top,
   runs in CI (bench 14 of 14 items, lines 99.66% and branches 98.41%, mutants 28 of
   30 and 18 of 20 in control logic, on a clean export of 440c8be).
+- The slice's own mutant draw (`signoff run signoff/voq_slice.toml --only
+  mutants --out build/mut_slice2 -j 2`) catches 26 of 30 (85% needs 26) and
+  19 of 20 in control logic with the current bench, after the limits run
+  gained a test for the lost free word of group 8 (runs/slice_mutants_2.rst).
+  Run BA's sign-off run, on an older bench, caught 24 of 30. Survivors 9 and
+  21 are proved equivalent by tests/proof/prove_mutants.py. Survivor 30 (VOQ
+  89 eligible for a cycle on an acceptance into VOQ 81) and 33 (request
+  timing alone) have no test, and the tests tried for them are in
+  runs/slice_mutants_1.rst. A stream over every VOQ, tried for survivor 30,
+  showed one idle cycle in 232 words on every slice with the unmutated RTL,
+  and its cause has not been read.
 - Placed timing within the -45 ps goal at both levels (slice run W on the
   frozen RTL, top run R); the top placed on run U's views read -47.8 ps
   (run X).
@@ -127,12 +138,6 @@ Open (each stands in signoff/pending):
   synthesis, shows 629 registers and 35 macro inputs; the synthesis of
   c4d8ec1 leaves one register (u_credit.u_tail_bank.history_bits, proved
   equal by a cone proof of its own) and has not been through layout.
-- The slice's own mutant draw catches 24 of 30 in run BA's sign-off run
-  and 25 of 30 with the bench of 1f6cc46 (85% needs 26). Two survivors are
-  proved equivalent by tests/proof/prove_mutants.py, and the others and
-  the tests tried for them are in runs/slice_mutants_1.rst. A stream over every VOQ,
-  tried for one survivor, showed one idle cycle in 232 words on every slice
-  with the unmutated RTL; its cause has not been read.
 - The top on run BA's views (run AA, runs/top_route_4.rst) reached a
   detailed route of two passes with 1,656 violations, 1,314 of them in the
   north strip (303 on the trunk's M4 and M5 wires), and reads -86.5 ps

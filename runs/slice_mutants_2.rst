@@ -7,8 +7,8 @@ slice_bufmgr_free. The flag is then cleared in every cycle in which the slot
 is not picked and the group's bitmap holds nothing else, so the word in the
 slot is neither in the bitmap nor in a slot, and the buffer has lost it for
 good. In a fill from reset the words are taken in address order, and the
-search picks group 8's last word in the cycle after it is loaded, so no run
-reached that state.
+search picks group 8's last word in the cycle after it is loaded, so no
+earlier run reached that state.
 
 Test
 ----
@@ -25,8 +25,9 @@ the search first, and the faulty flag drops the word. The fill in bursts of
 reserve rule of the interface specification ("Port cells (rx)") in every
 cycle.
 
-The new part was checked on the draw's own build before the draw went on,
-with the one run and the mutant switched on by hand::
+The new part was checked before the draw went on, by running the draw's
+own bench build for test=limits alone with the mutant switched on
+(+signoff_mutant=0)::
 
   ERROR at 1098.527 ns: slice 0: rx_ready low with 5 buffer words free, reserve 4
   ERROR at 1174.883 ns: a burst of 16 words still not taken after 100 cycles
@@ -68,26 +69,34 @@ The mutants.csv line of the former survivor::
 
   0,all,caught,test=limits,"rtl/slice_bufmgr_free.sv:80: u_bufmgr.u_free.slot_valid[8] stuck at 0 ..."
 
-TOP_LINES
+The top's draw did not finish. Its bench build was killed for memory in the
+C++ compile, with two other flow runs holding about 39 GB of the machine's
+47 GB::
+
+  ERROR mutants      0 of 1 items passed, 1398 s
+          error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus; ...
+
+It was not started again, because the free memory stayed at 7 to 8 GB,
+below the 20 GB that a build of this bench needs beside other runs.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - bench of 1f6cc46
+     - before
      - this bench
    * - slice, all modules (85%)
-     - 25 of 30 (83.3%), survivors 0, 9, 21, 30, 33
+     - 25 of 30 (83.3%), survivors 0, 9, 21, 30, 33 (bench of 1f6cc46)
      - 26 of 30 (86.7%), survivors 9, 21, 30, 33
    * - slice, control logic (70%)
      - 19 of 20, survivor 95
      - 19 of 20, survivor 95
    * - top, all modules (85%)
      - 28 of 30 (CI on 440c8be)
-     - TOP_ALL
+     - not run (build killed for memory)
    * - top, control logic (70%)
      - 18 of 20 (CI on 440c8be)
-     - TOP_CONTROL
+     - not run
 
 What failed or went unchecked
 -----------------------------
@@ -97,7 +106,13 @@ What failed or went unchecked
   ample credit, beside VOQ 89 with credit and no cell, would leave no VOQ
   that empties while it has credit, so that every release and every idle
   cycle on that link is a fault. It has not been built or run.
+- The top's draw has not been run on this bench. Its last figures, 28 of
+  30 and 18 of 20, are from CI on 440c8be, before the bench changes of
+  1f6cc46 and the one recorded here.
 - The mutant was not made in a separate copy of the RTL. The bench build of
   that copy, without split output, was still in the C++ compiler after 40
   minutes and was stopped, and the check above ran on the draw's build
   instead.
+- `signoff run --only lock,design,bench` was not run on this bench. The
+  slice draw's baseline ran every bench run twice on the same sources, and
+  all of them passed.

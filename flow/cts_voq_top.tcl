@@ -31,7 +31,11 @@ foreach inst [$block getInsts] {
 # pin is the same distance and the same number of repeaters from the port.
 # A tap buffer at each slice pin feeds the registers nearest to it, and one
 # more, fed from the root, feeds the hub.
-set trunk_buffer BUFx16f_ASAP7_75t_SL
+#
+# BUFx12f repeaters brought the slice pins about 10 ps earlier than BUFx16f
+# on the global routes at the same pitch, since the trunk's delay is mostly
+# in its cells and BUFx16f loads the stage before it more.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set repeater_pitch [expr {round(150 * $dbu)}]
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
@@ -165,9 +169,11 @@ foreach tap $taps tap_net $tap_nets {
 set taps $kept_taps
 set tap_nets $kept_nets
 
-# The trunk takes double width and spacing on the clock layers, to keep its
-# resistance and coupling down over 680 um from the port to each slice.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunk keeps the minimum width, because the kit allows no wire of twice
+# that width (the LEF's width table, and the M4.W.3 to M7.W.3 rules of the
+# deck), and takes double spacing on M6 and M7 against coupling. At double
+# width the router left 303 violations on its M4 and M5 wires in run AA.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -197,7 +203,7 @@ foreach inst [$block getInsts] {
 
 # Local trees under the taps, and the fab_clk tree. Clock wires are
 # estimated on M6 here, since most of the clock wire is the trunk, which
-# runs east to west at double width.
+# runs east to west on M6.
 set_wire_rc -clock -layer M6
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
@@ -510,6 +516,11 @@ write_balance $handle ""
 # or lose whole delay buffers until they sit at the slice pins plus the
 # slices' mean internal arrival on those routes. The global route stage
 # routes afresh.
+#
+# Clock nets above the leaves stay on M5 to M7, so that the trunk runs east
+# to west on M6 alone. With M4 allowed, the global router ran the whole
+# trunk on M4, the strip's busiest horizontal layer.
+set clock_bottom_layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
 global_route -congestion_iterations 10 -allow_congestion

@@ -6,7 +6,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
 # The floorplan blocks M1 to M6 over every slice, so a top net crosses a
-# slice only on M7, which runs north to south.
+# slice only on M7, which runs north to south. Clock nets above the leaves
+# stay on M5 to M7, as in the tree stage, so that the trunk runs on M6.
+set clock_bottom_layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
 

@@ -563,7 +563,11 @@ proc trim {loads x y mean goal} {
   return $count
 }
 
+# The registers' mean is read before any tap is trimmed. Read after, it
+# already holds the trims, which were then counted twice and left fab_clk's
+# registers 32 ps before core_clk's (run AB).
 global_route -start_incremental
+set core_before [mean_arrival $core_pins]
 set core_shift 0.0
 set core_count 0
 foreach tap $taps {
@@ -575,7 +579,7 @@ foreach tap $taps {
   incr core_count [llength $pins]
   puts $handle [format "routed_trim_%s %d" $name $count]
 }
-set core_mean [expr {[mean_arrival $core_pins] + $core_shift / $core_count}]
+set core_mean [expr {$core_before + $core_shift / $core_count}]
 set count [trim $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [mean_arrival $fab_pins] $core_mean]
 puts $handle [format "routed_goal_ps %.1f\nrouted_step_ps %.1f\nrouted_trim_fab_clk %d" $routed_goal $step $count]
 detailed_placement

@@ -12,10 +12,10 @@ set clock_bottom_layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
 
-# The north strip beside the slices' clock pins stays short of tracks, and
-# the router drops the trunk's wide rule there one net every 30 iterations
-# without ever clearing it. The overflow is let through to the detailed
-# router and stands in the stage's report.
+# Near the hub the router takes the double spacing off a few clock nets
+# (GRT-0273, eight in run AC, the trunk's root net among them) while it
+# clears overflow. Overflow that it cannot clear is let through to the
+# detailed router and stands in the stage's report.
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 

@@ -69,3 +69,7 @@ AA,voq_top,e238fbc to 4373eac (frozen RTL of 83ba619),cts,func,-19.5,,-7.0 again
 AA,voq_top,e238fbc to 4373eac (frozen RTL of 83ba619),global_route,func,0.9,0.0,0.0,0,not run,,,,7,top_route_4
 AA,voq_top,e238fbc to 4373eac (frozen RTL of 83ba619),route (two passes),func,,,,,1656 router violations,,,,70,top_route_4
 BA,voq_slice,83ba619 with 50cbdfd and 1455a59 (second ECO round),final (flow report),func,6.6,0.0,8.9,,0 router violations,,,,about 40,slice_full_4
+AB,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),global_route,func,3.2,0.0,0.4,0,not run,,,,35 tree and 23 global route (slice views of the slice's global route stage),top_route_5
+AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),global_route,func,2.7,0.0,0.0,0,not run,,,,36 tree and 23 global route (views of the routed slice),top_route_5
+AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),route (one pass),func,,,,,11428 router violations (7171 in the north strip),,,,30,top_route_5
+AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),final (flow report; no ECO stage),func,-17.9,-21.3,-25.3,,11428 router violations,,1408152 with fill,,5,top_route_5

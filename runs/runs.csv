@@ -73,3 +73,8 @@ AB,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),global_route,func,3.2,0.0
 AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),global_route,func,2.7,0.0,0.0,0,not run,,,,36 tree and 23 global route (views of the routed slice),top_route_5
 AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),route (one pass),func,,,,,11428 router violations (7171 in the north strip),,,,30,top_route_5
 AC,voq_top,a575880 and d080cf8 (frozen RTL of 83ba619),final (flow report; no ECO stage),func,-17.9,-21.3,-25.3,,11428 router violations,,1408152 with fill,,5,top_route_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,place,func,-1.2,-1.4,-9.7,0,not run,9990.1,74005,48.9,about 11 from an empty build,slice_full_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,cts,func,-3.6,-5.2,5.7,,not run,11653.7,84143,54.3,4,slice_full_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,global_route,func,-0.8,-0.8,9.0,0,not run,,,,17,slice_full_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,route (extracted),func,-30.7,-334.8,2.9,,0 router violations,,,,44,slice_full_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,first ECO round (routed again and extracted),func,-17.3,,9.4,,0 router violations,,,,about 50,slice_full_5

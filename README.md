@@ -12,14 +12,17 @@ request merge, lapse timebase and the AHB-Lite registers.
 
 **Status: nothing is signed off.** The RTL is frozen at commit 83ba619
 (doc/plan.rst, RTL freeze). Every run of the top bench passes on it, and
-one unit bench fails as a listed miss (below). The slice of the frozen RTL
-with cloned clock gates and one ECO round (run BA, runs/slice_full_4.rst)
-ends its whole sign-off run SIGNOFF OPEN: 22 checks pass, among them
-routing, DRC, LVS, IR drop and gatesim, and setup (-8.1 ps on 5 endpoints),
-clock slew, test-enable slew, the rtl match and the slice's mutant draw are
-open. The top went through every stage to a merged GDS on the older slice
-views of run U (run X); its route on run BA's views is recorded in
-runs/top_route_4.rst.
+one unit bench fails as a listed miss (below). The last whole sign-off run
+of the slice (run BA, runs/slice_full_4.rst) ends SIGNOFF OPEN with 22
+checks passed; setup (-8.1 ps on 5 endpoints), clock slew, test-enable
+slew, the rtl match and the mutant draw were open there. Since then the
+slice's mutant draw passes (26 of 30), the tree stage gives the test
+enables a tree of their own and each SRAM a leaf buffer, and the slice was
+rebuilt on the synthesis of c4d8ec1 from an empty build folder (run BC,
+runs/slice_full_5.rst) through detailed routing and one ECO round, where it
+misses setup by 17.3 ps in the flow. The top was routed in one pass and
+finished to a merged GDS on views from run BC's databases (runs AB and AC,
+runs/top_route_5.rst), with no ECO stage or sign-off run.
 
 ## Layout
 
@@ -39,6 +42,9 @@ commit). The table stands for the repository as of commit 25a17e3, whose
 slice figures come from run BA (flow of 3d85b8c); synthesis changed after it
 (c4d8ec1) and has been through the flow to global routing only (run BB). SRAM
 timing rests on typical-only models, so every timing figure is an estimate.
+Run BC's stage figures (the slice on the synthesis of c4d8ec1, up to its
+first ECO round) and the top's runs AB and AC are in runs/runs.csv and
+their records, and are not yet in this table.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -126,32 +132,39 @@ Closed at this commit:
   table above). On run Y, SLVT share passes (3.51%).
 
 Open (each stands in signoff/pending):
-- The slice's sign-off (run BA) misses setup by 8.1 ps on 5 endpoints from
-  req_ready, clock slew (82.7 ps at TT against 60 ps on 29 pins) and the
-  slew limit on 102 test-enable pins of clock-gate copies (412 ps against
-  320 ps). The second ECO round, now in the flow, met setup (+6.6 ps) and
-  hold (+8.9 ps) in its final report but left the test-enable slew as it
-  was; it has no views or sign-off run. Clock slew and the test-enable
-  nets need changes of their own.
+- The slice's setup. Run BA's sign-off run missed it by 8.1 ps on 5
+  endpoints. Run BC, on the new synthesis, reads -17.3 ps in the flow after
+  its first ECO round, on the path from u_credit/u_next/address[1] through
+  the next-cell table's read select into u_head_bank's write data. The
+  round's repair estimates the nets it touches from their placement, which
+  reads that path about 40 ps short of its routes, so the repair stops
+  early (runs/slice_full_5.rst). Run BC's second ECO round, finish, views,
+  GDS and sign-off run were not finished.
+- Clock slew and test-enable slew, open in run BA's sign-off run, read
+  35.2 ps at TT (limit 60 ps) and 256.0 ps at SS (limit 320 ps) on run BC's
+  detailed routes in the flow's own timer, not yet in a sign-off run. The
+  enables of u_bufmgr/u_link's widest clock gates read up to 506.6 ps
+  before the first ECO round and were not read after it.
 - The rtl check pairs merged and copied flops on a synthesised netlist but
   not after scan insertion (a 'tool:' row). Run BA, from the older
   synthesis, shows 629 registers and 35 macro inputs; the synthesis of
   c4d8ec1 leaves one register (u_credit.u_tail_bank.history_bits, proved
-  equal by a cone proof of its own) and has not been through layout.
-- The top on run BA's views (run AA, runs/top_route_4.rst) reached a
-  detailed route of two passes with 1,656 violations, 1,314 of them in the
-  north strip (303 on the trunk's M4 and M5 wires), and reads -86.5 ps
-  setup and -64.7 ps hold on its extracted routes. Its tree was balanced to
-  run Y's slice timing. Each scan output is now timed from the clock of the
-  flop that ends its chain, and the tree is trimmed on the global routes by
-  whole delay buffers. Insertion is 719.5 ps and skew 194.9 ps on the
-  extracted routes (slice pins at 353.1 to 390.9 ps), against 595 ps and
-  100 ps: the trunk's wire alone costs about 0.45 ps a um over 686 um, so
-  the plan's 300 ps to a slice pin is not reached, and the slice's own
-  spread (88 ps in run BA's view) leaves little of the skew budget. No ECO,
-  finish, GDS or sign-off run of the top on the frozen RTL yet. The chain
-  balance rule of scripts/check_floorplan.tcl has not been judged on the
-  top's per-clock chains.
+  equal by a cone proof of its own). That synthesis went through layout in
+  run BC, which has had no sign-off run, so the check was not tried again.
+- The top (runs AB and AC, runs/top_route_5.rst) was routed and finished to
+  a merged GDS on views written from the slice's own databases of run BC,
+  since the slice's final views were not ready. Its clock trunk now keeps
+  the kit's minimum width with double spacing on M6 and M7 (the double
+  width of earlier runs breaks the kit's width rules). On the extracted
+  one-pass route the slice pins come at 300.7 to 317.9 ps (run AA: 353.1 to
+  390.9 ps), insertion is 559.3 ps and skew 106.7 ps over all sinks
+  (595 ps and 100 ps allowed); these rest on a route with 11,428 router
+  violations (7,171 in the north strip, mostly M2 and M3 where the strip
+  meets the hub), so they are indicative. The route reads -17.9 ps setup
+  and -25.3 ps hold. The second route pass, the ECO stage and a sign-off
+  run of the top were not run; the ECO check, finish and GDS ran outside
+  make. The chain balance rule of scripts/check_floorplan.tcl has not been
+  judged on the top's per-clock chains.
 - Clock skew over every sink, flat over runs U and X: 268.1 ps against
   100 ps, with the slices' next-cell table rows first (291.0 ps) and the
   hub's registers last; insertion, 559.1 ps, meets 595 ps.

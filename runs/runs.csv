@@ -78,3 +78,4 @@ BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1
 BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,global_route,func,-0.8,-0.8,9.0,0,not run,,,,17,slice_full_5
 BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,route (extracted),func,-30.7,-334.8,2.9,,0 router violations,,,,44,slice_full_5
 BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,first ECO round (routed again and extracted),func,-17.3,,9.4,,0 router violations,,,,about 50,slice_full_5
+BC,voq_slice,b069404 with b118e9e (tree) and 8691874 (ECO); synthesis of c4d8ec1,final (flow report after the second ECO round),func,-9.7,-9.7,10.3,,0 router violations,23575.0 with fill,504108 with fill,,about 55 for the round and 6 for finish,slice_full_5

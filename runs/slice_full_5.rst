@@ -5,7 +5,8 @@ Run BC takes the frozen RTL through the synthesis of c4d8ec1 (one flop for
 every RTL register) and the whole flow, `make slice-final THREADS=8` from an
 empty build folder, on the flow of b118e9e (clock tree stage) and 8691874
 (ECO stage). SRAM timing inside the slice rests on typical-only models, so
-every timing figure is an estimate.
+every timing figure is an estimate. Its final report misses setup by
+9.7 ps on one endpoint, and it has had no sign-off run yet.
 
 Test enables and SRAM clocks
 ----------------------------
@@ -85,6 +86,10 @@ Timing through the stages
      - -17.3 ps
      - +9.4 ps
      - 92 slew repairs (132 buffers), 1,101 hold buffers, 0 violations
+   * - final, after the second round (finish report)
+     - -9.7 ps
+     - +10.3 ps
+     - one endpoint (req_bytes[10]), TNS -9.7 ps, 0 violations, 4.8% SLVT; registers at 171.9 to 268.3 ps (skew 96.4 ps), fast 111.1 to 186.3 ps (75.1 ps)
 
 The first round's repair ended at +7.3 ps against its 25 ps margin. Once
 routed, the worst path is the same as before the round, cell for cell.
@@ -115,13 +120,18 @@ The placement estimate takes about 40 ps off this path, and the repair
 stops there. The global-route estimate is close on it but stopped the
 second round (above).
 
+After the second round the u_head_bank path reads +0.95 ps, and the one
+miss left is req_bytes[10] (-9.7 ps). The routed slice's GDS is
+runs/voq_slice.route.png.
+
 Not run or unchecked
 --------------------
 
-The second ECO round, finish, GDS, the slice's timing views and a sign-off
-run of run BC were not finished in this record. The test-enable and clock
-slews above come from the flow's own timer on the extracted routes
-(TT for clock pins, SS for the slew limit), not from sign-off. The
-clock-gate enables (ENA) of u_bufmgr/u_link's widest gates read up to
-506.6 ps of slew on the detailed routes before the first round, which
-repaired 92 slew misses; they were not read again after it.
+Run BC has its GDS and timing views (`make slice-final` finished at
+05:45), but no sign-off run, so routing, DRC, LVS, gatesim, the rtl match
+and the rest were not judged on it. The test-enable and clock slews above
+come from the flow's own timer on the extracted routes (TT for clock pins,
+SS for the slew limit), not from sign-off. The clock-gate enables (ENA) of
+u_bufmgr/u_link's widest gates read up to 506.6 ps of slew on the detailed
+routes before the first round, which repaired 92 slew misses; they were
+not read again after it.

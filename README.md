@@ -19,8 +19,8 @@ slew, the rtl match and the mutant draw were open there. Since then the
 slice's mutant draw passes (26 of 30), the tree stage gives the test
 enables a tree of their own and each SRAM a leaf buffer, and the slice was
 rebuilt on the synthesis of c4d8ec1 from an empty build folder (run BC,
-runs/slice_full_5.rst) through detailed routing and one ECO round, where it
-misses setup by 17.3 ps in the flow. The top was routed in one pass and
+runs/slice_full_5.rst) to GDS and timing views, where its final report
+misses setup by 9.7 ps on one endpoint; it has had no sign-off run. The top was routed in one pass and
 finished to a merged GDS on views from run BC's databases (runs AB and AC,
 runs/top_route_5.rst), with no ECO stage or sign-off run.
 
@@ -42,8 +42,8 @@ commit). The table stands for the repository as of commit 25a17e3, whose
 slice figures come from run BA (flow of 3d85b8c); synthesis changed after it
 (c4d8ec1) and has been through the flow to global routing only (run BB). SRAM
 timing rests on typical-only models, so every timing figure is an estimate.
-Run BC's stage figures (the slice on the synthesis of c4d8ec1, up to its
-first ECO round) and the top's runs AB and AC are in runs/runs.csv and
+Run BC's stage figures (the slice on the synthesis of c4d8ec1, to GDS,
+without a sign-off run) and the top's runs AB and AC are in runs/runs.csv and
 their records, and are not yet in this table.
 
 | target | specification | result | run, commit |
@@ -138,8 +138,9 @@ Open (each stands in signoff/pending):
   the next-cell table's read select into u_head_bank's write data. The
   round's repair estimates the nets it touches from their placement, which
   reads that path about 40 ps short of its routes, so the repair stops
-  early (runs/slice_full_5.rst). Run BC's second ECO round, finish, views,
-  GDS and sign-off run were not finished.
+  early (runs/slice_full_5.rst). After the second round the final report
+  reads -9.7 ps on one endpoint (req_bytes[10]) and +10.3 ps hold. Run BC
+  has its GDS and views but no sign-off run.
 - Clock slew and test-enable slew, open in run BA's sign-off run, read
   35.2 ps at TT (limit 60 ps) and 256.0 ps at SS (limit 320 ps) on run BC's
   detailed routes in the flow's own timer, not yet in a sign-off run. The

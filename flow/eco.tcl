@@ -29,10 +29,13 @@ proc read_routes {spef} {
 }
 
 # A swap between threshold voltages keeps the footprint and pins of a cell,
-# so the extracted timing of the routes stays exact. Swaps that bring a hold
-# path below its slack before the pass, or below the flow's hold margin, are
-# taken back. A net that loses its wires in the pass counts as a miss, so
-# that the round routes again.
+# so the extracted timing of the routes stays exact. The swaps are made with
+# replace_cell outside the incremental global router: repair_timing on a
+# routed database hands every net it touches to that router, which drops
+# their wires when it ends (147 nets for 63 swaps in run BE) or stops the
+# tool when no incremental route is open. Swaps that bring a hold path below
+# its slack before the pass, or below the flow's hold margin, are taken
+# back. A net that loses its wires in the pass counts as a miss.
 set vt_setup_margin_ps 10
 
 proc unrouted_nets {} {
@@ -49,26 +52,117 @@ proc unrouted_nets {} {
   return $names
 }
 
-proc swap_vt {} {
-  global block vt_setup_margin_ps hold_margin_ps
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+proc faster_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
   }
-  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin_ps)}]
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
 
-  set unrouted [unrouted_nets]
-  # without the skips repair_timing also swaps pins and buffers
-  repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin_ps -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-
-  set swapped [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
-      dict set swapped $name [dict get $before $name]
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
     }
   }
+  return 0
+}
+
+proc swap_vt {} {
+  global block vt_setup_margin_ps hold_margin_ps slvt_share_limit
+  set db [ord::get_db]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin_ps)}]
+  set unrouted [unrouted_nets]
+
+  # each step speeds up to three cells on every path below the margin, the
+  # cells shared by the most such paths first
+  set swapped [dict create]
+  for {set step 0} {$step < 12} {incr step} {
+    set path_ends [find_timing_paths -path_delay max -slack_max $vt_setup_margin_ps -group_path_count 5000 -endpoint_path_count 1]
+    if {$path_ends eq {}} {
+      break
+    }
+    set uses [dict create]
+    set paths {}
+    foreach path_end $path_ends {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        if {$name ni $names} {
+          lappend names $name
+          dict incr uses $name
+        }
+      }
+      lappend paths $names
+    }
+    set picks {}
+    foreach names $paths {
+      set ranked {}
+      foreach name $names {
+        lappend ranked [list [dict get $uses $name] $name]
+      }
+      set taken 0
+      foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+        if {$taken >= 3} {
+          break
+        }
+        set name [lindex $entry 1]
+        if {$name in $picks} {
+          incr taken
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [drives_clock $inst]} {
+          continue
+        }
+        set faster [faster_master [[$inst getMaster] getName]]
+        if {$faster eq "" || [$db findMaster $faster] eq "NULL"} {
+          continue
+        }
+        if {[string match *_SL $faster] && $slvt + 1 > $slvt_share_limit * $cells} {
+          continue
+        }
+        lappend picks $name
+        incr taken
+      }
+    }
+    if {$picks eq {}} {
+      break
+    }
+    foreach name $picks {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set faster [faster_master $master]
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name $master
+      }
+      replace_cell $name $faster
+      if {[string match *_SL $faster]} {
+        incr slvt
+      }
+    }
+    puts [format "eco: step %d, %d paths below %d ps, %d swaps, setup %.1f ps" $step [llength $path_ends] $vt_setup_margin_ps [llength $picks] [sta::worst_slack -max]]
+  }
+
   set reverted 0
   for {set round 0} {$round < 5} {incr round} {
     set back {}
@@ -129,13 +223,6 @@ proc misses {} {
   return $found
 }
 
-# the global router follows every swap from here on (a swap before this
-# stopped the tool in the router's callback)
-if {![grt::have_routes]} {
-  error "eco: $build/$from.odb holds no global routes"
-}
-global_route -start_incremental
-
 puts "eco: routed timing before repair"
 read_routes $build/$to/$from.spef
 swap_vt
@@ -147,6 +234,12 @@ if {$found eq {}} {
   exit
 }
 puts "eco: a routing round for [join $found {, }]"
+
+# the global router follows every change of the round
+if {![grt::have_routes]} {
+  error "eco: $build/$from.odb holds no global routes"
+}
+global_route -start_incremental
 
 set masters {}
 foreach inst [$block getInsts] {
@@ -223,12 +316,9 @@ puts "eco: [detailed_route_num_drvs] violations left by the detailed router"
 global_connect
 check_antennas -report_file $build/reports/$to.antenna.txt
 
-# A swap on the routed database can take the wires off some of the cell's
-# nets (2 nets for one swap in run BD's second round), so the last pass runs
-# only for a setup miss, and a lost route stops the stage.
 puts "eco: timing on the new routes"
 read_routes $build/$to/$to.spef
-if {[sta::worst_slack -max] < 0 && [swap_vt] ne {}} {
+if {[swap_vt] ne {}} {
   write_db $build/$to.lost_routes.odb
   error "eco: routes lost in the last threshold-voltage pass, see $build/$to.lost_routes.odb"
 }

@@ -133,17 +133,19 @@ build/$(1)/route.odb: build/$(1)/route.inputs
 # every net again on its old guides only while misses remain. The second
 # mends what the first round's routes missed (slew on the clock gates' test
 # enables in run BA).
-build/$(1)/eco.inputs: flow/eco.tcl flow/backend.tcl flow/settings.tcl build/$(1)/route.odb constraints/$(1).sdc FORCE
+build/$(1)/eco.inputs: flow/eco.tcl flow/eco_apply.tcl flow/backend.tcl flow/settings.tcl build/$(1)/route.odb constraints/$(1).sdc FORCE
 	$$(stamp)
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run,$(1),eco,$$(openroad) flow/eco.tcl)
+	$$(call run,$(1),eco_apply,$$(openroad) flow/eco_apply.tcl)
 
-build/$(1)/eco2.inputs: flow/eco.tcl flow/backend.tcl flow/settings.tcl build/$(1)/eco.odb constraints/$(1).sdc FORCE
+build/$(1)/eco2.inputs: flow/eco.tcl flow/eco_apply.tcl flow/backend.tcl flow/settings.tcl build/$(1)/eco.odb constraints/$(1).sdc FORCE
 	$$(stamp)
 
 build/$(1)/eco2.odb: build/$(1)/eco2.inputs
 	$$(call run,$(1),eco2,env ECO_FROM=eco ECO_TO=eco2 $$(openroad) flow/eco.tcl)
+	$$(call run,$(1),eco2_apply,env ECO_TO=eco2 $$(openroad) flow/eco_apply.tcl)
 
 build/$(1)/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/$(1)/eco2.odb FORCE
 	$$(stamp)

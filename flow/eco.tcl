@@ -223,6 +223,42 @@ proc misses {} {
   return $found
 }
 
+# Extraction drops the detailed router's patches from the database (the
+# min-area and end-of-line patches, about 20,000 M2 min-area misses in run
+# BE's sign-off run), so no database is written after it. The stage ends
+# with the swaps as a list, which flow/eco_apply.tcl makes on the database
+# from before the extraction.
+proc masters_of {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc write_swaps {base masters} {
+  global block build to
+  set handle [open $build/$to/swaps.tcl w]
+  puts $handle "set base $base"
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      error "eco: $name is not in $base"
+    }
+    if {[dict get $masters $name] ne $master} {
+      puts $handle [list replace_cell $name $master]
+      incr count
+    }
+  }
+  close $handle
+  puts "eco: $count swaps for $base in $build/$to/swaps.tcl"
+}
+
+set base_masters [masters_of]
+
 puts "eco: routed timing before repair"
 read_routes $build/$to/$from.spef
 swap_vt
@@ -230,7 +266,7 @@ swap_vt
 set found [misses]
 if {$found eq {}} {
   puts "eco: nothing left for a routing round after the threshold-voltage pass"
-  write_db $build/$to.odb
+  write_swaps $build/$from.odb $base_masters
   exit
 }
 puts "eco: a routing round for [join $found {, }]"
@@ -315,12 +351,12 @@ detailed_route -output_drc $build/reports/$to.drc.rpt -verbose 1 {*}$pass_limit
 puts "eco: [detailed_route_num_drvs] violations left by the detailed router"
 global_connect
 check_antennas -report_file $build/reports/$to.antenna.txt
+write_db $build/$to.routed.odb
+set base_masters [masters_of]
 
 puts "eco: timing on the new routes"
 read_routes $build/$to/$to.spef
 if {[swap_vt] ne {}} {
-  write_db $build/$to.lost_routes.odb
-  error "eco: routes lost in the last threshold-voltage pass, see $build/$to.lost_routes.odb"
+  error "eco: routes lost in the last threshold-voltage pass"
 }
-
-write_db $build/$to.odb
+write_swaps $build/$to.routed.odb $base_masters

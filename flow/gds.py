@@ -25,8 +25,50 @@ options.lefdef_config.lef_files = [f"{kit}/lef/tech.lef"] + [f"{kit}/lef/cells_{
 if design == "voq_top":
     options.lefdef_config.lef_files.append(os.path.abspath("build/voq_slice/abstract/voq_slice.lef"))
 
+
+# The router ends some wires with a step of a few nm and no extension, as in
+# "( 50730 * ) ( 50733 * 0 )". The DEF reader takes that last extension for
+# the whole path and cuts off the end of the segment before it, which the
+# database extends by half its width (15 M2 ends in run BE). A step that ends
+# within the narrowest half width (9 nm on M1 to M3) adds no metal, so it is
+# left out of the DEF that the reader sees.
+point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)")
+
+
+def trim_end_steps(path):
+    points = list(point.finditer(path))
+    if len(points) < 2 or points[-1].group(3) is None:
+        return path, 0
+    last, previous = points[-1], points[-2]
+    if path[previous.end():last.start()].strip():
+        return path, 0
+    x = y = None
+    for match in points[:-1]:
+        x = x if match.group(1) == "*" else int(match.group(1))
+        y = y if match.group(2) == "*" else int(match.group(2))
+    end_x = x if last.group(1) == "*" else int(last.group(1))
+    end_y = y if last.group(2) == "*" else int(last.group(2))
+    step = abs(end_x - x) + abs(end_y - y)
+    if step == 0 or step + int(last.group(3)) > 9:
+        return path, 0
+    return path[:previous.end()] + path[last.end():], 1
+
+
+text = open(f"{build}/final/{top}.def").read()
+nets_start = text.index("\nNETS ")
+nets_end = text.index("\nEND NETS", nets_start)
+pieces = re.split(r"(\+ ROUTED|\bNEW\b|;)", text[nets_start:nets_end])
+trimmed = 0
+for index in range(0, len(pieces), 2):
+    pieces[index], count = trim_end_steps(pieces[index])
+    trimmed += count
+print(f"gds: {trimmed} wire ends of a few nm left out of the reader's DEF")
+reader_def = f"{build}/final/{top}.reader.def"
+with open(reader_def, "w") as handle:
+    handle.write(text[:nets_start] + "".join(pieces) + text[nets_end:])
+
 layout = db.Layout()
-layout.read(f"{build}/final/{top}.def", options)
+layout.read(reader_def, options)
 top_index = layout.cell(top).cell_index()
 
 # Cell views from the DEF reader give way to the cells' own layout. A master

@@ -811,15 +811,23 @@ Timing repair after routing
 The slice is repaired twice on its detailed routes' own parasitics, each
 round in a stage of its own (eco and eco2). A round extracts the routes and
 reads them for the slow and fast corners. It first swaps cells on failing
-setup paths to another threshold voltage, with 10 ps of setup margin.
-The flavours of a cell share their footprint and pins, so the routes stay
-as they are and the timing on the extracted routes stays exact. A swap that
-brings a hold path below its slack before the pass, or below 10 ps, is
-taken back. Where setup, hold, slew or capacitance misses remain, the round
-then repairs slew, setup and hold with 25 ps of setup and 12 ps of hold
-margin, legalises only new and resized cells, routes again as below,
+setup paths to a faster threshold voltage, with 10 ps of setup margin. Each
+step takes up to three cells on every path below the margin, those shared
+by the most such paths first, and RVT goes to LVT and LVT to SLVT within the
+SLVT share. The flavours of a cell share their footprint and pins, so the
+routes stay as they are and the timing on the extracted routes stays exact.
+A swap that brings a hold path below its slack before the pass, or below
+10 ps, is taken back. Where setup, hold, slew or capacitance misses remain,
+the round then repairs slew, setup and hold with 25 ps of setup and 12 ps of
+hold margin, legalises only new and resized cells, routes again as below,
 extracts the new routes and ends with another threshold-voltage pass. A
-round that finds no miss after its first pass writes the routes unchanged. A swap on the routed database can take the wires off some of the cell's nets (run BD), so a net without wires counts as a miss, and the pass after the new routes runs only for a setup miss.
+round that finds no miss after its first pass writes the routes unchanged.
+
+The swaps are made with replace_cell while no incremental global route is
+open. The resizer's own repair on a routed database hands every net that it
+touches to the incremental global router, which drops the nets' wires when
+it closes (147 nets for 63 swaps in run BE's first try) and stops the tool
+when no incremental route is open. A net without wires counts as a miss.
 In run BC the placement estimate read the worst routed path (the next-cell
 table's read select into u_head_bank) about 40 ps short, so two routing
 rounds left it at -9.7 ps.

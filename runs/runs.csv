@@ -93,3 +93,7 @@ AE,voq_top,2f09af8 (frozen RTL of 83ba619),route (extracted; slice views of run 
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),ECO round (three router passes),func,,,,,296 router violations,,,,53,top_route_6
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),final (flow report),func,-3.6,-3.6,7.7,,296 router violations,45260.4 with fill,1408211 with fill,,about 5 for finish and GDS,top_route_6
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),final (flow report),shift,5239.2,0.0,-41.3,,296 router violations,45260.4 with fill,1408211 with fill,,,top_route_6
+BE,voq_slice,0fda332 (ECO) on run BD's route; synthesis of c4d8ec1,first ECO round (threshold-voltage pass on the routes),func,2.8,0.0,4.3,,,,,,,slice_full_7
+BE,voq_slice,0fda332 (ECO) on run BD's route; synthesis of c4d8ec1,first ECO round (routed again and extracted),func,3.1,0.0,9.6,,0 router violations,,,,about 52,slice_full_7
+BE,voq_slice,0fda332 (ECO) on run BD's route; synthesis of c4d8ec1,second ECO round (routed again and extracted),func,11.9,0.0,10.9,,0 router violations,,,,about 55,slice_full_7
+BE,voq_slice,0fda332 (ECO) on run BD's route; synthesis of c4d8ec1,final report,func,11.9,0.0,10.9,,,23575.0,503917,92.7,,slice_full_7

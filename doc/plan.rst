@@ -828,6 +828,14 @@ open. The resizer's own repair on a routed database hands every net that it
 touches to the incremental global router, which drops the nets' wires when
 it closes (147 nets for 63 swaps in run BE's first try) and stops the tool
 when no incremental route is open. A net without wires counts as a miss.
+
+Extraction drops the detailed router's patches from the database, so the
+stage never writes a database after it. A round writes its routes before
+extracting them, and the stage ends with its swaps as a list, which a second
+session (flow/eco_apply.tcl) makes on the database from before the
+extraction. Run BE's first sign-off run, on a database written after
+extraction, found 20,261 M2 min-area misses.
+
 In run BC the placement estimate read the worst routed path (the next-cell
 table's read select into u_head_bank) about 40 ps short, so two routing
 rounds left it at -9.7 ps.

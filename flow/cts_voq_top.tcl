@@ -768,6 +768,15 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# The trunk, taps and their delay buffers are fixed where they now stand,
+# so that no later legalisation moves them off the balance above or makes
+# the incremental global router reroute a trunk net.
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_(trunk|tap|delay)_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -clocks core_clk -scenes $corner -include_internal_latency -digits 1 > $build/reports/cts.latency.$corner.txt

@@ -62,6 +62,46 @@ if {$antenna_nets > 0} {
   check_antennas -report_file $build/reports/global_route.antenna.txt
 }
 
+# Trunk on M6
+# With the clock nets held to M5 to M7, the global router still put one
+# west trunk leg (core_clk_trunk_0_1, 135 um) on M4 in the strip above
+# u_slice2 and u_slice3, and the detailed router followed it there: that
+# leg took 56.7 ps of wire where its east twin on M6 took 20.0 ps, and
+# the west slices got the clock 42 ps late (run AE). A fresh global route
+# of the same database gives the same M4 route, and so does an incremental
+# reroute of the leg. Every long horizontal guide of a trunk net off M6 is
+# therefore moved to M6, with the layers between kept at both ends so that
+# the pins still connect, and the detailed router routes the leg on M6.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set trunk_layer [$tech findLayer M6]
+set handle [open $build/reports/global_route.trunk.txt w]
+foreach net [$block getNets] {
+  if {![string match core_clk_trunk_* [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [$guide getLayer]
+    if {$layer eq $trunk_layer || [$layer getDirection] ne "HORIZONTAL" || [$box dx] < 4 * [$box dy]} {
+      continue
+    }
+    set height [$box dy]
+    set ends [list [odb::new_Rect [$box xMin] [$box yMin] [expr {[$box xMin] + $height}] [$box yMax]] \
+      [odb::new_Rect [expr {[$box xMax] - $height}] [$box yMin] [$box xMax] [$box yMax]]]
+    odb::dbGuide_create $net $trunk_layer $trunk_layer $box 0
+    for {set level [$layer getRoutingLevel]} {$level < [$trunk_layer getRoutingLevel]} {incr level} {
+      set between [$tech findRoutingLayer $level]
+      foreach end $ends {
+        odb::dbGuide_create $net $between $between $end 0
+      }
+    }
+    puts $handle [format "%s %.1f um moved from %s to M6" [$net getName] [expr {[$box dx] / 1000.0}] [$layer getName]]
+    odb::dbGuide_destroy $guide
+  }
+}
+close $handle
+
 # timing on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

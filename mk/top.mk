@@ -32,18 +32,22 @@ build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl bu
 build/voq_top/route.odb: build/voq_top/route.inputs
 	$(call run,voq_top,route,$(if $(top_route_passes),env ROUTE_PASSES=$(top_route_passes)) $(openroad) flow/route.tcl)
 
-build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/eco.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
+build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)
 
-# The slice's ECO stage, only when the routed top misses setup or hold. Its
-# detailed route is bounded to a few passes, since the first alone takes
-# about half an hour at the top.
-top_eco_passes := 3
+# The top's own ECO round, only when the routed top misses setup or hold. It
+# keeps the wires of every net that it does not change. top_eco_passes
+# bounds its detailed router, whose first three passes route only the
+# changed nets.
+top_eco_passes := 10
 
+# The swap step writes eco.odb itself when its swaps close timing, and
+# eco_swap.odb for the repair step otherwise.
 build/voq_top/eco.odb: build/voq_top/eco.inputs
-	@rm -f $@
-	$(call run,voq_top,eco_check,$(openroad) flow/eco_voq_top.tcl)
-	@test -f $@ || { echo "voq_top: eco"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ROUTE_PASSES=$(top_eco_passes) $(openroad) flow/eco.tcl > build/voq_top/logs/eco.log 2>&1 || { tail -25 build/voq_top/logs/eco.log; exit 1; }; }
+	@rm -f $@ build/voq_top/eco_swap.odb
+	$(call run,voq_top,eco_swap,env ECO_STEP=swap $(openroad) flow/eco_voq_top.tcl)
+	@test -f $@ || test -f build/voq_top/eco_swap.odb || { echo "voq_top: the swap step wrote no database"; exit 1; }
+	@test -f $@ || { echo "voq_top: eco_repair"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ECO_STEP=repair ROUTE_PASSES=$(top_eco_passes) $(openroad) flow/eco_voq_top.tcl > build/voq_top/logs/eco_repair.log 2>&1 || { tail -25 build/voq_top/logs/eco_repair.log; exit 1; }; }
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
 	$(stamp)

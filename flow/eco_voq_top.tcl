@@ -1,15 +1,15 @@
 source flow/backend.tcl
 
-# ECO_STEP swap reads the detailed route and tries threshold-voltage swaps,
-# ECO_STEP repair adds cells on the swapped database and routes them.
+# ECO_STEP swap reads the detailed route and chooses threshold-voltage
+# swaps for setup, apply makes them on the routed database and swaps cells
+# on failing hold paths.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
-load_stage [expr {$step eq "swap" ? "route" : "eco_swap"}]
+load_stage route
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 
 # parasitics of the detailed routes, read for each corner
 file mkdir $build/eco
@@ -70,12 +70,13 @@ if {$step eq "swap"} {
   }
 
   # Threshold-voltage pass
-  # A swap keeps the cell's footprint and pins, so it needs no routing. A
-  # swap stops the tool in the global router's callback unless the
-  # incremental router has been started, and the end of the incremental
-  # router destroys the wires of every net of a swapped cell. The router
-  # is therefore started and never ended in this session, which writes
-  # the swapped database for the repair step to start from afresh.
+  # A swap keeps the cell's footprint and pins, so it needs no routing.
+  # repair_timing stops the tool in the global router's callback unless
+  # the incremental router has been started, and with it started the
+  # swapped cells' nets lose their wires (40 nets for 17 swaps on run AE's
+  # route). A swap by odb alone keeps them. The swaps are therefore chosen
+  # here and made on the routed database in the apply step.
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
   global_route -start_incremental
 
   # The resizer works with placement estimates under the SPEF, so that a
@@ -128,90 +129,121 @@ if {$step eq "swap"} {
       incr reverted
     }
   }
-  puts "eco: [dict size $swapped] cells swapped to another threshold voltage, $reverted taken back for hold"
-  keep_routes "the threshold-voltage pass"
-
-  puts "eco: timing after the threshold-voltage pass"
-  read_routes $build/eco/swap.spef
-  lassign [slacks] setup hold
-  puts [format "eco: setup %.1f ps, hold %.1f ps after the threshold-voltage pass" $setup $hold]
-  write_db [expr {$setup >= 0 && $hold >= 0 ? "$build/eco.odb" : "$build/eco_swap.odb"}]
+  puts "eco: [dict size $swapped] cells chosen for another threshold voltage, $reverted taken back for hold"
+  set handle [open $build/eco/swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $swapped $name]} {
+      puts $handle "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $handle
   exit
 }
 
-# Repair with new cells
-# Only the nets that the repair changes lose their wires: the incremental
-# global router gives them new guides and destroys their wires at its end,
-# and the detailed router routes just those nets in its first three passes,
-# with every other wire kept in place.
-keep_routes "loading the swapped database"
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco/swap.spef
-}
-lassign [slacks] setup hold
-puts [format "eco: setup %.1f ps, hold %.1f ps before the repair" $setup $hold]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 10 -skip_vt_swap -verbose
-}
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
-set_dont_use $dont_use
-
-# Cells that the repair left alone are locked, so that legalisation moves
-# only new and resized cells and no kept wire loses its pin.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco.congestion.rpt
-
-# every net without wires must belong to a new or changed cell
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set changed_nets [[$iterm getNet] getName] 1
-      }
+# Hold pass
+# Each cell on a failing hold path that has setup slack to spare is swapped
+# to the next slower threshold voltage, and the swap is kept only when the
+# path's hold slack rises and the cell's setup slack stays above the
+# margin. Hold buffers would need routing, and the detailed router could not
+# route new nets beside the kept wires: on run AE's route its first pass
+# counted 36,852 violations in the first tenth of the block and outgrew the
+# memory, with or without the guides of the kept nets.
+proc slower_master {master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $master]} {
+      return [[ord::get_db] findMaster "[string range $master 0 end-[string length $from]]$to"]
     }
   }
-}
-set unrouted [unrouted_nets]
-set untouched [lmap name $unrouted {expr {[dict exists $changed_nets $name] ? [continue] : $name}}]
-puts "eco: [llength $unrouted] nets to route after the repair, [llength $untouched] of them on no changed cell"
-if {$untouched ne {}} {
-  puts "eco: untouched nets without wires: [lrange $untouched 0 9]"
+  return NULL
 }
 
-# ROUTE_PASSES bounds the router's passes.
-set pass_limit {}
-if {[info exists ::env(ROUTE_PASSES)]} {
-  set pass_limit [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
+proc output_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
 }
-detailed_route -output_drc $build/reports/eco.drc.rpt -verbose 1 {*}$pass_limit
-puts "eco: [detailed_route_num_drvs] violations left by the detailed router"
-global_connect
-keep_routes "the detailed route of the changed nets"
-check_antennas -report_file $build/reports/eco.antenna.txt
 
-puts "eco: timing on the new routes"
-read_routes $build/eco/eco.spef
-lassign [slacks] setup hold
-puts [format "eco: setup %.1f ps, hold %.1f ps after the repair" $setup $hold]
-write_db $build/eco.odb
+# A path found by find_timing_paths is stale after the next timing update,
+# so each round takes its endpoints and pins first and swaps after.
+proc hold_pass {target setup_floor} {
+  set kept 0
+  for {set round 0} {$round < 20} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 300 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path_end points] {
+        lappend pins [get_property $point pin]
+      }
+      lappend ends [list [$path_end pin] $pins]
+    }
+    set changed 0
+    foreach end $ends {
+      lassign $end endpoint pins
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= $target} {
+        continue
+      }
+      set candidates {}
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [slower_master [[$inst getMaster] getName]] eq "NULL"} {
+          continue
+        }
+        set spare [output_setup_slack $cell]
+        if {$spare > $setup_floor} {
+          lappend candidates [list $spare $inst $cell]
+        }
+      }
+      foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate spare inst cell
+        set master [$inst getMaster]
+        $inst swapMaster [slower_master [$master getName]]
+        if {[get_property $endpoint slack_min] > $slack + 0.5 && [output_setup_slack $cell] > $setup_floor} {
+          incr kept
+          incr changed
+          break
+        }
+        $inst swapMaster $master
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $kept
+}
+
+if {$step eq "apply"} {
+  set count 0
+  foreach line [read_list $build/eco/swaps.txt] {
+    if {$line ne ""} {
+      set split [string last " " $line]
+      set inst [$block findInst [string range $line 0 $split-1]]
+      $inst swapMaster [[ord::get_db] findMaster [string range $line $split+1 end]]
+      incr count
+    }
+  }
+  puts "eco: $count cells swapped to another threshold voltage for setup"
+  keep_routes "the setup swaps"
+  read_routes $build/eco/swap.spef
+  lassign [slacks] setup hold
+  puts [format "eco: setup %.1f ps, hold %.1f ps after the setup swaps" $setup $hold]
+
+  if {$hold < 0} {
+    puts "eco: [hold_pass 0.0 10.0] cells swapped to a slower threshold voltage for hold"
+    keep_routes "the hold swaps"
+    read_routes $build/eco/eco.spef
+    lassign [slacks] setup hold
+  }
+  report_checks -path_delay max -group_path_count 10 -digits 1 > $build/reports/eco.setup.txt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/eco.hold.txt
+  puts [format "eco: setup %.1f ps, hold %.1f ps at the end of the round" $setup $hold]
+  write_db $build/eco.odb
+}

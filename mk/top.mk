@@ -35,19 +35,14 @@ build/voq_top/route.odb: build/voq_top/route.inputs
 build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)
 
-# The top's own ECO round, only when the routed top misses setup or hold. It
-# keeps the wires of every net that it does not change. top_eco_passes
-# bounds its detailed router, whose first three passes route only the
-# changed nets.
-top_eco_passes := 10
-
-# The swap step writes eco.odb itself when its swaps close timing, and
-# eco_swap.odb for the repair step otherwise.
+# The top's own ECO round, only when the routed top misses setup or hold:
+# threshold-voltage swaps, which keep every wire. The swap step chooses the
+# setup swaps in a session whose global router then holds stale state, so
+# the apply step makes them, and the hold swaps, in a session of its own.
 build/voq_top/eco.odb: build/voq_top/eco.inputs
-	@rm -f $@ build/voq_top/eco_swap.odb
+	@rm -f $@ build/voq_top/eco/swaps.txt
 	$(call run,voq_top,eco_swap,env ECO_STEP=swap $(openroad) flow/eco_voq_top.tcl)
-	@test -f $@ || test -f build/voq_top/eco_swap.odb || { echo "voq_top: the swap step wrote no database"; exit 1; }
-	@test -f $@ || { echo "voq_top: eco_repair"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ECO_STEP=repair ROUTE_PASSES=$(top_eco_passes) $(openroad) flow/eco_voq_top.tcl > build/voq_top/logs/eco_repair.log 2>&1 || { tail -25 build/voq_top/logs/eco_repair.log; exit 1; }; }
+	@test -f $@ || { echo "voq_top: eco_apply"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ECO_STEP=apply $(openroad) flow/eco_voq_top.tcl > build/voq_top/logs/eco_apply.log 2>&1 || { tail -25 build/voq_top/logs/eco_apply.log; exit 1; }; }
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
 	$(stamp)

@@ -65,7 +65,7 @@ if {$step eq "swap"} {
   lassign [slacks] setup hold
   puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
   if {$setup >= 0 && $hold >= 0} {
-    write_db $build/eco.odb
+    close [open $build/eco/swaps.txt w]
     exit
   }
 
@@ -220,6 +220,85 @@ proc hold_pass {target setup_floor} {
   return $kept
 }
 
+# Skew trim
+# The slices' sinks are their core_clk pin plus the internal arrival of the
+# slow view, the top's sinks its registers. While the sinks spread wider
+# than the limit, the trunk buffer that drives a slice whose earliest sink
+# lies below the window is swapped to a slower threshold voltage, and the
+# swap is kept only when no sink comes later than the window's end.
+# On run AG's route three registers of one u_slice1 leaf came at 571.0 ps
+# and u_slice7's earliest sink at 469.4 ps, 1.6 ps over the limit.
+proc view_latency {kind} {
+  set handle [open build/voq_slice/abstract/voq_slice.slow.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*?values\\s*\\(\\s*\"(\[-0-9.eE\]+)\"" $text -> value]} {
+    error "eco: no ${kind}_clock_tree_path in the slice's slow view"
+  }
+  return $value
+}
+
+proc sink_window {} {
+  global internal_min internal_max
+  set early 1e9
+  set late -1e9
+  foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$master eq "voq_slice"} {
+      set early [expr {min($early, $arrival + $internal_min)}]
+      set late [expr {max($late, $arrival + $internal_max)}]
+    } else {
+      set early [expr {min($early, $arrival)}]
+      set late [expr {max($late, $arrival)}]
+    }
+  }
+  return [list $early $late]
+}
+
+set internal_min [view_latency min]
+set internal_max [view_latency max]
+
+proc clock_trim {limit} {
+  global block internal_min internal_max
+  set kept 0
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [sink_window] early late
+    puts [format "eco: core_clk sinks from %.1f to %.1f ps, skew %.1f ps" $early $late [expr {$late - $early}]]
+    if {$late - $early <= $limit} {
+      break
+    }
+    set changed 0
+    foreach slice [get_cells -filter "ref_name == voq_slice"] {
+      set pin [get_pins -of_objects $slice -filter "name == core_clk"]
+      if {[get_property $pin arrival_max_rise] + $internal_min >= $late - $limit} {
+        continue
+      }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstDriverTerm]
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set slower [slower_master [$master getName]]
+      if {![string match core_clk_trunk_* [$inst getName]] || $slower eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      if {[get_property $pin arrival_max_rise] + $internal_max > $late || [lindex [sink_window] 1] > $late} {
+        $inst swapMaster $master
+        continue
+      }
+      incr kept
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $kept
+}
+
 if {$step eq "apply"} {
   set count 0
   foreach line [read_list $build/eco/swaps.txt] {
@@ -236,14 +315,18 @@ if {$step eq "apply"} {
   lassign [slacks] setup hold
   puts [format "eco: setup %.1f ps, hold %.1f ps after the setup swaps" $setup $hold]
 
+  puts "eco: [clock_trim 100.0] trunk buffers swapped to a slower threshold voltage for skew"
+  lassign [slacks] setup hold
   if {$hold < 0} {
     puts "eco: [hold_pass 0.0 10.0] cells swapped to a slower threshold voltage for hold"
-    keep_routes "the hold swaps"
-    read_routes $build/eco/eco.spef
-    lassign [slacks] setup hold
   }
+  keep_routes "the clock and hold swaps"
+  read_routes $build/eco/eco.spef
+  lassign [slacks] setup hold
   report_checks -path_delay max -group_path_count 10 -digits 1 > $build/reports/eco.setup.txt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/eco.hold.txt
+  lassign [sink_window] early late
+  puts [format "eco: core_clk sinks from %.1f to %.1f ps, skew %.1f ps" $early $late [expr {$late - $early}]]
   puts [format "eco: setup %.1f ps, hold %.1f ps at the end of the round" $setup $hold]
   write_db $build/eco.odb
 }

@@ -35,10 +35,11 @@ build/voq_top/route.odb: build/voq_top/route.inputs
 build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)
 
-# The top's own ECO round, only when the routed top misses setup or hold:
-# threshold-voltage swaps, which keep every wire. The swap step chooses the
-# setup swaps in a session whose global router then holds stale state, so
-# the apply step makes them, and the hold swaps, in a session of its own.
+# The top's own ECO round, by threshold-voltage swaps alone, which keep
+# every wire: for setup, for the skew over all clock sinks and for hold.
+# The swap step chooses the setup swaps in a session whose global router
+# then holds stale state, so the apply step makes them, and the others, in
+# a session of its own.
 build/voq_top/eco.odb: build/voq_top/eco.inputs
 	@rm -f $@ build/voq_top/eco/swaps.txt
 	$(call run,voq_top,eco_swap,env ECO_STEP=swap $(openroad) flow/eco_voq_top.tcl)

@@ -277,8 +277,15 @@ proc clock_trim {limit} {
       if {[get_property $pin arrival_max_rise] + $internal_min >= $late - $limit} {
         continue
       }
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstDriverTerm]
-      set inst [$driver getInst]
+      set inst ""
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq ""} {
+        continue
+      }
       set master [$inst getMaster]
       set slower [slower_master [$master getName]]
       if {![string match core_clk_trunk_* [$inst getName]] || $slower eq "NULL"} {

@@ -93,3 +93,15 @@ AE,voq_top,2f09af8 (frozen RTL of 83ba619),route (extracted; slice views of run 
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),ECO round (three router passes),func,,,,,296 router violations,,,,53,top_route_6
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),final (flow report),func,-3.6,-3.6,7.7,,296 router violations,45260.4 with fill,1408211 with fill,,about 5 for finish and GDS,top_route_6
 AE,voq_top,2f09af8 (frozen RTL of 83ba619),final (flow report),shift,5239.2,0.0,-41.3,,296 router violations,45260.4 with fill,1408211 with fill,,,top_route_6
+AF,voq_top,a8950de and 94a7dcf on run AE's route (frozen RTL of 83ba619),ECO round by swaps (slice views of run BD's first ECO round),func,10.1,0.0,-18.6,,1 router violation (no net rerouted),,,,about 10,top_route_7
+AF,voq_top,a8950de on run AE's route (frozen RTL of 83ba619),ECO with hold buffers and an incremental detailed route (stopped),func,,,,,36852 router violations at 10% of the first pass,,,,about 10,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),cts (stage report; clock wires estimated on M5),func,-27.9,-59.8,-37.3,0,not run,5919.8,51942,,41,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),global_route,func,0.7,0.0,0.2,0,not run,,,,5,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),route (extracted; slice views of run BD's first ECO round),func,-34.8,-126.3,0.2,,1 router violation,,,,67,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),ECO round (32 swaps; no net rerouted),func,14.5,0.0,0.2,,1 router violation,,,,about 5,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),final (flow report),func,14.5,0.0,0.2,,1 router violation,45260.4 with fill,1409013 with fill,,about 5 for finish and GDS,top_route_7
+AG,voq_top,0189a9d (ECO of 94a7dcf; frozen RTL of 83ba619),final (flow report),shift,5199.0,0.0,-19.8,,1 router violation,45260.4 with fill,1409013 with fill,,,top_route_7
+AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),route (extracted; slice views of run BE's final slice),func,-34.8,-125.9,0.6,,1 router violation,,,,,top_route_7
+AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),ECO round (32 setup swaps and 2 trunk buffers; no net rerouted),func,14.6,0.0,0.6,,1 router violation,,,,about 5,top_route_7
+AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),func,14.6,0.0,0.6,,1 router violation,45260.4 with fill,1409013 with fill,,about 5 for finish and GDS,top_route_7
+AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),shift,5198.5,0.0,-19.8,,1 router violation,45260.4 with fill,1409013 with fill,,,top_route_7

@@ -651,6 +651,13 @@ buffer across the slice and routed at up to 433 ps of slew (run BA).
 The slice's timing views for the top are written from the routed slice, one
 corner a session.
 
+The top's trunk legs run east to west on M6. The global router can leave a
+clock net's layer range while it clears overflow, and in run AE it put one
+west leg on M4, which made the west slices 42 ps late. The global route
+stage therefore moves every long horizontal guide of a trunk net that lies
+off M6 to M6, and the trunk, tap and delay buffers are fixed once the tree
+is built.
+
 Power grid
 ----------
 
@@ -832,6 +839,14 @@ incremental global route updates the guides of the nets that the repair
 touched. Every wire is then destroyed and the
 detailed router retraces every net on its guides, so that untouched nets,
 clock leaves included, keep their routes closely.
+
+The top's round reroutes nothing. It swaps cells between threshold
+voltages for setup, swaps the trunk buffer of a slice whose earliest sink
+lies more than the skew limit before the latest sink, and swaps cells on
+failing hold paths to slower ones where their setup slack allows. The
+setup swaps are chosen in one session and made by odb in a second,
+because repair_timing needs the incremental global router, which takes
+the wires off the swapped cells' nets (run AF).
 
 A new global route of every net moved the leaf clocks of the input
 registers by tens of ps and lost about 60 ps of hold (run Y). Keeping the

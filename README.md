@@ -24,16 +24,17 @@ misses setup by 9.7 ps on one endpoint; it has had no sign-off run. Run BD
 (runs/slice_full_6.rst) tried threshold-voltage passes in the ECO stage,
 which took the routed slice from -25.1 ps to +2.8 ps without routing, and
 stopped in its second round on nets that a swap left without wires; it has
-no final database. The top was taken through make top-final on views of
-run BD's routed slice (run AE, runs/top_route_6.rst): its detailed route
-converged to one router violation, the bounded ECO round left 296, and it
-has had no sign-off run.
+no final database. The top was routed on views of run BD's routed slice
+and finished on views of run BE's final slice (runs AG and AH,
+runs/top_route_7.rst): its detailed route converged to one router
+violation, its ECO round of threshold-voltage swaps keeps every wire, and
+it has had no sign-off run.
 
 ## Layout
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
-The routed top (run X): a row of eight slices with the hub in the middle,
+The routed top (run AH): a row of eight slices with the hub in the middle,
 and only vertical top wires over the slices. The routed slice of run BA is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
@@ -62,8 +63,8 @@ their records, and are not yet in this table.
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4 (24 of 30 in run BA's sign-off run) | CI; runs/slice_full_4.rst, runs/slice_mutants_3.rst |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
-| core_clk insertion | at most 595 ps, block pin to every sink | 559.1 ps at the slow corner flat over runs U and X (latest sink a hub register); the slice alone in run BA: 191.0 to 305.0 ps at SS in the flow's final report, the port's driving cell (about 45 ps) included (run Y: 200.1 to 357.6 ps) | make own-flat_timing on runs U and X; runs/slice_full_4.rst |
-| core_clk skew | at most 100 ps | 268.1 ps over 98,739 sinks at the slow corner flat over runs U and X; inside the slice 114.1 ps at SS and 94.2 ps at FF in run BA (run Y: 157.4 ps) | make own-flat_timing on runs U and X; runs/slice_full_4.rst |
+| core_clk insertion | at most 595 ps, block pin to every sink | 571.0 ps at the slow corner over all sinks on run AH's final top, slices counted by run BE's slow view (166.9 to 254.2 ps inside); 559.1 ps flat over runs U and X | runs/top_route_7.rst; make own-flat_timing on runs U and X |
+| core_clk skew | at most 100 ps | 99.8 ps over all sinks on run AH's final top, after the ECO round's trunk trim, read by the flow, not yet by sign-off; 268.1 ps flat over runs U and X | runs/top_route_7.rst; make own-flat_timing on runs U and X |
 | flat timing | met across the hierarchy | func setup -324.3 ps (u_req_merge/grant[1] into slice 7's scan chain through its scan_in pin) and hold -295.2 ps at the slow corner; shift hold -314.9 ps | make own-flat_timing on runs U and X |
 | SLVT share | at most 25% | slice 5.7% after the tree (run BA; 3.51% in run Y's final netlist), top 2.08% (run X) | runs/slice_full_4.rst; scripts/slvt_share.py on runs Y and X |
 | partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
@@ -158,15 +159,16 @@ Open (each stands in signoff/pending):
   c4d8ec1 leaves one register (u_credit.u_tail_bank.history_bits, proved
   equal by a cone proof of its own). That synthesis went through layout in
   run BC, which has had no sign-off run, so the check was not tried again.
-- The top of run AE (runs/top_route_6.rst), on views of run BD's routed
-  slice, places at a density of 0.45, splits its clock gates and keeps M2
-  and M3 back in the global route. Its detailed route converged to one
-  violation in six passes (run AC: 11,428 after one). On the extracted
-  route setup reads -16.5 ps, hold -27.8 ps, insertion 610.4 ps and skew
-  135.2 ps over all sinks, the west half of the trunk coming 42 ps after
-  the east half. The ECO round, bounded to three passes, left 296 router
-  violations, and the final report reads -3.6 ps setup and +7.7 ps hold in
-  func and -41.3 ps hold in shift.
+- The top of runs AG and AH (runs/top_route_7.rst) holds every clock trunk
+  leg on M6, where run AE's global route had put one west leg on M4 and
+  made the west slices 42 ps late. Its detailed route converged to one
+  router violation in seven passes. Its ECO round makes threshold-voltage
+  swaps alone and reroutes no net: on run BE's final slice views the final
+  report reads +14.6 ps setup and +0.6 ps hold in func and -19.8 ps hold
+  in shift, with insertion 571.0 ps and skew 99.8 ps over all sinks. Hold
+  buffers after routing are not used, because the incremental detailed
+  router failed beside the kept wires (run AF). The one router violation,
+  shift hold and a sign-off run are open.
 - Before it, the top (runs AB and AC, runs/top_route_5.rst) was routed and finished to
   a merged GDS on views written from the slice's own databases of run BC,
   since the slice's final views were not ready. Its clock trunk now keeps

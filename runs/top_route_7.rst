@@ -339,10 +339,23 @@ Summary
      - final +14.5 ps, +0.2 ps, shift hold -19.8 ps
      - final +14.6 ps, +0.6 ps, shift hold -19.8 ps; insertion 571.0 ps
 
+Quick checks of sign-off
+------------------------
+
+``signoff run signoff/voq_top.toml --only structure,crossings`` on run
+AH's final top ended SIGNOFF PARTIAL with both groups open. structure
+passed 4 of 6 items: five constant outputs (req_data[16] to req_data[20])
+and seven unread inputs (ahb_htrans[0], gnt_data[15] to gnt_data[20]) are
+not listed under [[allow]]. crossings passed 6 of 8 items: 32 crossings
+from u_hub_regs.u_rdata.value to u_hub_ahb.ahb_hrdata have no [[crossing]]
+entry, and the entry for u_hub_ahb.access_word and u_hub_regs.access_rdata
+matches no crossing. Neither result concerns the clock tree or the ECO
+round.
+
 Not run or unchecked
 --------------------
 
-- Sign-off, and any quick check of signoff on the final database.
+- Sign-off, apart from the quick check of structure and crossings above.
 - A route of the top on run BE's views: run AH reuses run AG's route, which
   was placed and routed on the views of run BD's first ECO round.
 - The skew limit is met by 0.2 ps in the flow's own reading; it has not

@@ -32,18 +32,18 @@ build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl bu
 build/voq_top/route.odb: build/voq_top/route.inputs
 	$(call run,voq_top,route,$(if $(top_route_passes),env ROUTE_PASSES=$(top_route_passes)) $(openroad) flow/route.tcl)
 
-build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/eco.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
+build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
 	$(stamp)
 
-# The slice's ECO stage, only when the routed top misses setup or hold. Its
-# detailed route is bounded to a few passes, since the first alone takes
-# about half an hour at the top.
-top_eco_passes := 3
-
+# The top's own ECO round, by threshold-voltage swaps alone, which keep
+# every wire: for setup, for the skew over all clock sinks and for hold.
+# The swap step chooses the setup swaps in a session whose global router
+# then holds stale state, so the apply step makes them, and the others, in
+# a session of its own.
 build/voq_top/eco.odb: build/voq_top/eco.inputs
-	@rm -f $@
-	$(call run,voq_top,eco_check,$(openroad) flow/eco_voq_top.tcl)
-	@test -f $@ || { echo "voq_top: eco"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ROUTE_PASSES=$(top_eco_passes) $(openroad) flow/eco.tcl > build/voq_top/logs/eco.log 2>&1 || { tail -25 build/voq_top/logs/eco.log; exit 1; }; }
+	@rm -f $@ build/voq_top/eco/swaps.txt
+	$(call run,voq_top,eco_swap,env ECO_STEP=swap $(openroad) flow/eco_voq_top.tcl)
+	@test -f $@ || { echo "voq_top: eco_apply"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ECO_STEP=apply $(openroad) flow/eco_voq_top.tcl > build/voq_top/logs/eco_apply.log 2>&1 || { tail -25 build/voq_top/logs/eco_apply.log; exit 1; }; }
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
 	$(stamp)

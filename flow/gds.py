@@ -39,8 +39,10 @@ def trim_end_steps(path):
     points = list(point.finditer(path))
     if len(points) < 2 or points[-1].group(3) is None:
         return path, 0
+    if len(points) < 3:
+        return path, 0
     last, previous = points[-1], points[-2]
-    if path[previous.end():last.start()].strip():
+    if path[previous.end():last.start()].strip() or path[points[-3].end():previous.start()].strip():
         return path, 0
     x = y = None
     for match in points[:-1]:
@@ -54,15 +56,60 @@ def trim_end_steps(path):
     return path[:previous.end()] + path[last.end():], 1
 
 
+# A path of its own as short as "( 132810 91917 ) ( 132813 * 0 )" comes out
+# of the reader with no metal (2 M2 ends in run BE), so it is written as the
+# rectangle that the database holds.
+tech = open(f"{kit}/lef/tech.lef").read()
+half_widths = {}
+for layer, body in re.findall(r"\bLAYER (\S+)\s*\n(.*?)\bEND \1", tech, flags=re.S):
+    width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, flags=re.M)
+    if re.search(r"TYPE ROUTING", body) and width:
+        half_widths[layer] = round(float(width.group(1)) * 1000) // 2
+short_path = re.compile(r"^(\s*)(\w+)\s*(\([^()]*\))\s*(\([^()]*\))(\s*)$")
+
+
+def short_path_as_rect(path):
+    found = short_path.match(path)
+    if not found or found.group(2) not in half_widths:
+        return path, 0
+    half = half_widths[found.group(2)]
+    first, second = point.match(found.group(3)), point.match(found.group(4))
+    if not first or not second or "*" in first.group(1, 2):
+        return path, 0
+    x1, y1 = int(first.group(1)), int(first.group(2))
+    x2 = x1 if second.group(1) == "*" else int(second.group(1))
+    y2 = y1 if second.group(2) == "*" else int(second.group(2))
+    begin = half if first.group(3) is None else int(first.group(3))
+    end = half if second.group(3) is None else int(second.group(3))
+    length = abs(x2 - x1) + abs(y2 - y1)
+    if first.group(3) is None and second.group(3) is None:
+        return path, 0
+    if length == 0 or length >= half or (x1 != x2 and y1 != y2):
+        return path, 0
+    if x1 != x2:
+        low, high = (x1 - begin, x2 + end) if x2 > x1 else (x2 - end, x1 + begin)
+        box = (low - x1, -half, high - x1, half)
+    else:
+        low, high = (y1 - begin, y2 + end) if y2 > y1 else (y2 - end, y1 + begin)
+        box = (-half, low - y1, half, high - y1)
+    rect = f"{found.group(1)}{found.group(2)} ( {x1} {y1} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ){found.group(5)}"
+    return rect, 1
+
+
 text = open(f"{build}/final/{top}.def").read()
 nets_start = text.index("\nNETS ")
 nets_end = text.index("\nEND NETS", nets_start)
 pieces = re.split(r"(\+ ROUTED|\bNEW\b|;)", text[nets_start:nets_end])
 trimmed = 0
+rects = 0
 for index in range(0, len(pieces), 2):
     pieces[index], count = trim_end_steps(pieces[index])
     trimmed += count
-print(f"gds: {trimmed} wire ends of a few nm left out of the reader's DEF")
+    pieces[index], count = short_path_as_rect(pieces[index])
+    rects += count
+print(f"gds: {trimmed} wire ends of a few nm left out of the reader's DEF, {rects} short paths written as rectangles")
+if not half_widths:
+    sys.exit("gds: no routing layer width in the technology LEF")
 reader_def = f"{build}/final/{top}.reader.def"
 with open(reader_def, "w") as handle:
     handle.write(text[:nets_start] + "".join(pieces) + text[nets_end:])

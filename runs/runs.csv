@@ -109,3 +109,4 @@ AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),route 
 AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),ECO round (32 setup swaps and 2 trunk buffers; no net rerouted),func,14.6,0.0,0.6,,1 router violation,,,,about 5,top_route_7
 AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),func,14.6,0.0,0.6,,1 router violation,45260.4 with fill,1409013 with fill,,about 5 for finish and GDS,top_route_7
 AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),shift,5198.5,0.0,-19.8,,1 router violation,45260.4 with fill,1409013 with fill,,,top_route_7
+BE,voq_slice,a68fdb5 (ECO) on run BE's first round; synthesis of c4d8ec1,second ECO round again (routes written before extraction),func,11.9,0.0,10.9,,0 router violations,,,,about 50,slice_full_7

@@ -12,19 +12,16 @@ request merge, lapse timebase and the AHB-Lite registers.
 
 **Status: nothing is signed off.** The RTL is frozen at commit 83ba619
 (doc/plan.rst, RTL freeze). Every run of the top bench passes on it, and
-one unit bench fails as a listed miss (below). The last whole sign-off run
-of the slice (run BA, runs/slice_full_4.rst) ends SIGNOFF OPEN with 22
-checks passed; setup (-8.1 ps on 5 endpoints), clock slew, test-enable
-slew, the rtl match and the mutant draw were open there. Since then the
-slice's mutant draw passes (28 of 30), the tree stage gives the test
-enables a tree of their own and each SRAM a leaf buffer, and the slice was
-rebuilt on the synthesis of c4d8ec1 from an empty build folder (run BC,
-runs/slice_full_5.rst) to GDS and timing views, where its final report
-misses setup by 9.7 ps on one endpoint; it has had no sign-off run. Run BD
-(runs/slice_full_6.rst) tried threshold-voltage passes in the ECO stage,
-which took the routed slice from -25.1 ps to +2.8 ps without routing, and
-stopped in its second round on nets that a swap left without wires; it has
-no final database. The top was routed on views of run BD's routed slice
+one unit bench fails as a listed miss (below). The slice of run BE
+(runs/slice_full_7.rst, synthesis of c4d8ec1) meets setup by 11.9 ps and
+hold by 10.9 ps at sign-off. Its threshold-voltage swaps after routing now
+keep every wire. Its first sign-off run passed 20 checks, among them
+slack, clocks, electrical, bench, equiv, gatesim, power, ir and mutants,
+and failed on routing, drc and lvs, because the ECO stage wrote its
+database after extraction, which drops the router's patches, and because
+the GDS lost 15 M2 wire ends. With both mended (a68fdb5, 8230e1d), the
+slice's sign-off run ends SIGNOFF OPEN with 26 checks passed, routing, drc
+and lvs among them; only the rtl check stays open, on a 'tool:' row. The top was routed on views of run BD's routed slice
 and finished on views of run BE's final slice (runs AG and AH,
 runs/top_route_7.rst): its detailed route converged to one router
 violation, its ECO round of threshold-voltage swaps keeps every wire, and
@@ -44,35 +41,32 @@ runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 ## Targets and results
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
-commit). The table stands for the repository as of commit 25a17e3, whose
-slice figures come from run BA (flow of 3d85b8c); synthesis changed after it
-(c4d8ec1) and has been through the flow to global routing only (run BB). SRAM
-timing rests on typical-only models, so every timing figure is an estimate.
-Run BC's stage figures (the slice on the synthesis of c4d8ec1, to GDS,
-without a sign-off run) and the top's runs AB and AC are in runs/runs.csv and
-their records, and are not yet in this table.
+commit). The slice's figures are of run BE (synthesis of c4d8ec1, ECO stage
+of a68fdb5) unless a row names another run; the top's are of the runs named.
+SRAM timing rests on typical-only models, so every timing figure is an
+estimate.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
 | core_clk, after the tree | met at sign-off | slice -2.5 ps setup and +5.8 ps hold in the stage report (run BA); top on run BA's views in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
 | core_clk, on global routes | met at sign-off | slice -0.3 ps setup and +7.7 ps hold after repair, no overflow (run BA); -27.5 ps with the synthesis of c4d8ec1 (run BB) | runs/slice_full_4.rst |
-| core_clk, at sign-off | met | slice setup -8.1 ps at SS on 5 endpoints (req_ready into req_voq[0]), hold and output setup met at every corner (run BA); top -187.4 ps setup and -295.2 ps hold on run U's views (run X) | runs/slice_full_4.rst, runs/top_route_2.rst |
+| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE's first sign-off run); top -187.4 ps setup and -295.2 ps hold on run U's views (run X) | runs/slice_full_7.rst, runs/top_route_2.rst |
 | fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4 (24 of 30 in run BA's sign-off run) | CI; runs/slice_full_4.rst, runs/slice_mutants_3.rst |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4, and the mutants check passes in run BE's sign-off run (24 of 30 in run BA's) | CI; runs/slice_mutants_3.rst, runs/slice_full_7.rst |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
-| core_clk insertion | at most 595 ps, block pin to every sink | 571.0 ps at the slow corner over all sinks on run AH's final top, slices counted by run BE's slow view (166.9 to 254.2 ps inside); 559.1 ps flat over runs U and X | runs/top_route_7.rst; make own-flat_timing on runs U and X |
-| core_clk skew | at most 100 ps | 99.8 ps over all sinks on run AH's final top, after the ECO round's trunk trim, read by the flow, not yet by sign-off; 268.1 ps flat over runs U and X | runs/top_route_7.rst; make own-flat_timing on runs U and X |
+| core_clk insertion | at most 595 ps, block pin to every sink | 571.0 ps at the slow corner over all sinks on run AH's final top, slices counted by run BE's slow view (166.9 to 254.2 ps inside); 559.1 ps flat over runs U and X; the slice alone in run BE: 183.8 to 295.8 ps at SS in the flow's final report, the port's driving cell (about 45 ps) included | runs/top_route_7.rst, runs/slice_full_7.rst; make own-flat_timing on runs U and X |
+| core_clk skew | at most 100 ps | 99.8 ps over all sinks on run AH's final top, after the ECO round's trunk trim, read by the flow, not yet by sign-off; 268.1 ps flat over runs U and X; inside the slice 112.0 ps at SS and 90.5 ps at FF in run BE, whose sign-off clocks check passes | runs/top_route_7.rst, runs/slice_full_7.rst; make own-flat_timing on runs U and X |
 | flat timing | met across the hierarchy | func setup -324.3 ps (u_req_merge/grant[1] into slice 7's scan chain through its scan_in pin) and hold -295.2 ps at the slow corner; shift hold -314.9 ps | make own-flat_timing on runs U and X |
-| SLVT share | at most 25% | slice 5.7% after the tree (run BA; 3.51% in run Y's final netlist), top 2.08% (run X) | runs/slice_full_4.rst; scripts/slvt_share.py on runs Y and X |
+| SLVT share | at most 25% | slice 4.6% in run BE's final report (3.51% in run Y's final netlist), top 2.08% (run X) | runs/slice_full_4.rst; scripts/slvt_share.py on runs Y and X |
 | partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
 | plain top channels | at most 12 um | 10.80 um between slices, 10.58 um south strip | make own-utilisation on run X |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
-| static IR drop | 3% a rail (1% slice, 2% top) | slice passes sign-off's 1% in run BA (0.548% VDD and 0.528% VSS in run Y); top not measured | runs/slice_full_4.rst, runs/slice_full_3.rst |
+| static IR drop | 3% a rail (1% slice, 2% top) | slice passes sign-off's 1% in runs BA and BE (0.548% VDD and 0.528% VSS in run Y); top not measured | runs/slice_full_4.rst, runs/slice_full_3.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: 0 router violations, DRC and LVS pass (run BA); top in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
+| routing, DRC, LVS | clean | slice: 0 router violations, routing, drc and lvs pass at sign-off (run BE); top in runs/top_route_7.rst | runs/slice_full_7.rst, runs/top_route_7.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains, 12,018 flops, no wrong bit on run Y's final netlist; top: 16 chains, 98,993 flops through the hub and every slice, no wrong bit (run X on run U) | scripts/scan_shift_sim.py on run Y; make own-scan_shift on runs X and U |
 
 Routed cell area, fill left out: slice 11,667.5 um2 of standard cells and
@@ -127,6 +121,10 @@ Closed at this commit:
   structure, placement, design, equiv, crossings, lvs, grid, parasitics,
   corners, coverage, bench, power, gatesim, ir, routing, drc, macros,
   exceptions, constrained and sdc (runs/slice_full_4.rst).
+- The slice at sign-off (run BE): SIGNOFF OPEN with 26 checks passed and
+  only the rtl 'tool:' row open; slack, clocks and electrical pass, with setup met by 11.9 ps and hold by
+  10.9 ps, and the ECO stage's threshold-voltage swaps keep every wire
+  (runs/slice_full_7.rst).
 - Synthesis keeps one flop for every RTL register (c4d8ec1). Its slice
   passes the flow to global routing (run BB) and the CI flow steps.
 - The project's own checks under `make own-checks`, each seen to fail on
@@ -139,26 +137,13 @@ Closed at this commit:
   table above). On run Y, SLVT share passes (3.51%).
 
 Open (each stands in signoff/pending):
-- The slice's setup. Run BA's sign-off run missed it by 8.1 ps on 5
-  endpoints. Run BC, on the new synthesis, reads -17.3 ps in the flow after
-  its first ECO round, on the path from u_credit/u_next/address[1] through
-  the next-cell table's read select into u_head_bank's write data. The
-  round's repair estimates the nets it touches from their placement, which
-  reads that path about 40 ps short of its routes, so the repair stops
-  early (runs/slice_full_5.rst). After the second round the final report
-  reads -9.7 ps on one endpoint (req_bytes[10]) and +10.3 ps hold. Run BC
-  has its GDS and views but no sign-off run.
-- Clock slew and test-enable slew, open in run BA's sign-off run, read
-  35.2 ps at TT (limit 60 ps) and 256.0 ps at SS (limit 320 ps) on run BC's
-  detailed routes in the flow's own timer, not yet in a sign-off run. The
-  enables of u_bufmgr/u_link's widest clock gates read up to 506.6 ps
-  before the first ECO round and were not read after it.
+- The slice of run BE was not built in one go from an empty build folder:
+  its stages to the detailed route are run BD's, its first ECO round is of
+  0fda332 and its second of a68fdb5 (runs/slice_full_7.rst).
 - The rtl check pairs merged and copied flops on a synthesised netlist but
-  not after scan insertion (a 'tool:' row). Run BA, from the older
-  synthesis, shows 629 registers and 35 macro inputs; the synthesis of
-  c4d8ec1 leaves one register (u_credit.u_tail_bank.history_bits, proved
-  equal by a cone proof of its own). That synthesis went through layout in
-  run BC, which has had no sign-off run, so the check was not tried again.
+  not after scan insertion (a 'tool:' row). Tried again on run BE, it
+  leaves one register group unpaired (u_credit.u_tail_bank.history_bits,
+  proved equal by a cone proof of its own).
 - The top of runs AG and AH (runs/top_route_7.rst) holds every clock trunk
   leg on M6, where run AE's global route had put one west leg on M4 and
   made the west slices 42 ps late. Its detailed route converged to one

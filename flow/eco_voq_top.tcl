@@ -204,8 +204,10 @@ proc hold_pass {target setup_floor} {
       foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         lassign $candidate spare inst cell
         set master [$inst getMaster]
+        set slew_misses [sta::max_slew_violation_count]
         $inst swapMaster [slower_master [$master getName]]
-        if {[get_property $endpoint slack_min] > $slack + 0.5 && [output_setup_slack $cell] > $setup_floor} {
+        if {[get_property $endpoint slack_min] > $slack + 0.5 && [output_setup_slack $cell] > $setup_floor
+            && [sta::max_slew_violation_count] <= $slew_misses} {
           incr kept
           incr changed
           break
@@ -217,6 +219,86 @@ proc hold_pass {target setup_floor} {
       break
     }
   }
+  return $kept
+}
+
+# Slew pass
+# The driver of each pin over its slew limit is swapped to the next faster
+# threshold voltage, which keeps its footprint and pins, and the swap is
+# kept when the pin's slew falls and no other pin goes over. Run AH's final
+# top had 11 pins over 320 ps at SS, the worst 434.3 ps on the grant bytes
+# from u_grant_steer into u_slice7, and the round repaired none of them.
+proc faster_master {master} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *_ASAP7_75t$from $master]} {
+      return [[ord::get_db] findMaster "[string range $master 0 end-[string length $from]]$to"]
+    }
+  }
+  return NULL
+}
+
+proc slew_violators {} {
+  set file $::build/eco/slew.txt
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  foreach line [read_list $file] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+proc pin_driver {name} {
+  set pin [get_pins $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
+    return ""
+  }
+  if {[$db_pin isOutputSignal]} {
+    return [$db_pin getInst]
+  }
+  foreach iterm [[$db_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc slew_pass {} {
+  set kept 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach name [slew_violators] {
+      set inst [pin_driver $name]
+      if {$inst eq "" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set faster [faster_master [$master getName]]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set pin [get_pins $name]
+      set slew [get_property $pin slew_max]
+      set misses [sta::max_slew_violation_count]
+      $inst swapMaster $faster
+      if {[get_property $pin slew_max] < $slew && [sta::max_slew_violation_count] <= $misses} {
+        incr kept
+        incr changed
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the slew pass"
   return $kept
 }
 
@@ -323,6 +405,8 @@ if {$step eq "apply"} {
   puts [format "eco: setup %.1f ps, hold %.1f ps after the setup swaps" $setup $hold]
 
   puts "eco: [clock_trim 100.0] trunk buffers swapped to a slower threshold voltage for skew"
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit before the slew pass"
+  puts "eco: [slew_pass] drivers swapped to a faster threshold voltage for slew"
   lassign [slacks] setup hold
   if {$hold < 0} {
     puts "eco: [hold_pass 0.0 10.0] cells swapped to a slower threshold voltage for hold"

@@ -27,33 +27,59 @@ if design == "voq_top":
 
 
 # The router ends some wires with a step of a few nm and no extension, as in
-# "( 50730 * ) ( 50733 * 0 )". The DEF reader takes that last extension for
-# the whole path and cuts off the end of the segment before it, which the
-# database extends by half its width (15 M2 ends in run BE). A step that ends
-# within the narrowest half width (9 nm on M1 to M3) adds no metal, so it is
-# left out of the DEF that the reader sees.
+# "( 50730 * ) ( 50733 * 0 )", and starts some the same way, as in
+# "( 703377 193365 0 ) ( 703380 * ) ( 705105 * )". The DEF reader takes that
+# extension for the whole path and cuts off the other end, which the
+# database extends by half its width (15 M2 ends in run BE's slice, 5 in run
+# AH's top, one of them at a start). A step that ends within the narrowest
+# half width (9 nm on M1 to M3) of a segment on the same layer adds no metal
+# there, since the database extends that segment by half its width, so it
+# is left out of the DEF that the reader sees. A via at the point where
+# that segment starts does not change its layer.
 point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)")
+
+
+def coordinates(points):
+    x = y = None
+    found = []
+    for match in points:
+        x = x if match.group(1) == "*" else int(match.group(1))
+        y = y if match.group(2) == "*" else int(match.group(2))
+        found.append((x, y))
+    return found
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def trim_end_steps(path):
     points = list(point.finditer(path))
-    if len(points) < 2 or points[-1].group(3) is None:
-        return path, 0
-    if len(points) < 3:
+    if len(points) < 3 or points[-1].group(3) is None:
         return path, 0
     last, previous = points[-1], points[-2]
-    if path[previous.end():last.start()].strip() or path[points[-3].end():previous.start()].strip():
+    if path[previous.end():last.start()].strip():
         return path, 0
-    x = y = None
-    for match in points[:-1]:
-        x = x if match.group(1) == "*" else int(match.group(1))
-        y = y if match.group(2) == "*" else int(match.group(2))
-    end_x = x if last.group(1) == "*" else int(last.group(1))
-    end_y = y if last.group(2) == "*" else int(last.group(2))
-    step = abs(end_x - x) + abs(end_y - y)
-    if step == 0 or step + int(last.group(3)) > 9:
+    where = coordinates(points)
+    step = distance(where[-2], where[-1])
+    if step == 0 or distance(where[-3], where[-2]) == 0 or step + int(last.group(3)) > 9:
         return path, 0
     return path[:previous.end()] + path[last.end():], 1
+
+
+def trim_start_steps(path):
+    points = list(point.finditer(path))
+    if len(points) < 3 or points[0].group(3) is None or points[1].group(3) is not None:
+        return path, 0
+    first, second, third = points[0], points[1], points[2]
+    if path[first.end():second.start()].strip() or path[second.end():third.start()].strip():
+        return path, 0
+    where = coordinates(points)
+    step = distance(where[0], where[1])
+    if step == 0 or distance(where[1], where[2]) == 0 or step + int(first.group(3)) > 9:
+        return path, 0
+    x, y = where[1]
+    return path[:first.start()] + f"( {x} {y} )" + path[second.end():], 1
 
 
 # A path of its own as short as "( 132810 91917 ) ( 132813 * 0 )" comes out
@@ -104,6 +130,8 @@ trimmed = 0
 rects = 0
 for index in range(0, len(pieces), 2):
     pieces[index], count = trim_end_steps(pieces[index])
+    trimmed += count
+    pieces[index], count = trim_start_steps(pieces[index])
     trimmed += count
     pieces[index], count = short_path_as_rect(pieces[index])
     rects += count

@@ -28,8 +28,11 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 
 # repair on the routes' own parasitics
+# Slew is repaired with a margin: pins at 306 to 319 ps on run AG's global
+# routes came to 402 to 434 ps on its detailed routes (the grant bytes into
+# u_slice7 from u_grant_steer), against the limit of 320 ps.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route.congestion.rpt

@@ -60,7 +60,14 @@ opt_expr
 opt_clean
 check
 opt -nodffe -nosdff
-fsm
+# The top keeps the RTL's state encoding. With every flop kept, fsm left the
+# RTL's three state flops of hub_ahb beside its one-hot recoding, and the rtl
+# check paired neither them nor access_request, whose next state they feed
+# (run AH's sign-off run). The slice's recoded phase register pairs, and its
+# netlist stays that of run BE.
+if {$top ne "voq_top"} {
+  fsm
+}
 opt
 wreduce t:$*dff* %n
 peepopt

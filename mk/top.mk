@@ -18,11 +18,13 @@ build/voq_top/cts.odb: build/voq_top/cts.inputs
 	$(call run,voq_top,cts,$(openroad) flow/cts_voq_top.tcl)
 	$(call run,voq_top,cts_shift,$(openroad) flow/cts_shift_voq_top.tcl)
 
-build/voq_top/global_route.inputs: flow/global_route_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/cts.odb constraints/voq_top.sdc $(slice_views) FORCE
+build/voq_top/global_route.inputs: flow/global_route_voq_top.tcl flow/global_route_shift_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/cts.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) FORCE
 	$(stamp)
 
+# func repairs on the global routes, then shift hold repair in a session of its own
 build/voq_top/global_route.odb: build/voq_top/global_route.inputs
 	$(call run,voq_top,global_route,$(openroad) flow/global_route_voq_top.tcl)
+	$(call run,voq_top,global_route_shift,$(openroad) flow/global_route_shift_voq_top.tcl)
 
 build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl build/voq_top/global_route.odb FORCE
 	$(stamp)

@@ -46,11 +46,27 @@ lef = "build/kit/macros/fakeram7_64x256.lef"
 lib = { typical = "build/kit/macros/fakeram7_64x256.lib" }
 model = ["rtl/macro_models/fakeram7_64x256.sv"]
 
+# ports that the interface specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]"]
+reason = "the interface specification, Requests (req): req_data holds zero in bits [20:16]"
+
+[[allow]]
+what = "unread_input"
+names = ["gnt_data[15]", "gnt_data[16]", "gnt_data[17]", "gnt_data[18]", "gnt_data[19]", "gnt_data[20]"]
+reason = "the interface specification, Grants (gnt): bits [20:15] of gnt_data are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the interface specification, Register access (ahb): a transfer starts on NONSEQ or SEQ, which are the codes with bit 1 high, and IDLE and BUSY both get a zero-wait OKAY, so bit 0 changes no response"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the hub's flops are swapped for scan flops and stitched into the sixteen chains through the slices in the database"
+reason = "the hub's flops are swapped for scan flops and stitched into the sixteen chains through the slices in the database, which rewires the scan_in pins of the slices that a hub segment feeds; with scan_en at 0 those pins reach only the scan inputs of the slice's chain heads, which its scan flops do not select"
 
 # resets
 [[crossing]]
@@ -83,5 +99,5 @@ reason = "request and acknowledge of the register access handshake, and the read
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hub_ahb.access_word", "u_hub_ahb.access_write", "u_hub_ahb.access_wdata", "u_hub_regs.access_rdata"]
+from = ["u_hub_ahb.access_word", "u_hub_ahb.access_write", "u_hub_ahb.access_wdata", "u_hub_regs.u_rdata.value"]
 reason = "address, write data and read data are held until the other side has seen the request or the acknowledge"

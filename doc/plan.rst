@@ -808,6 +808,12 @@ for this:
   would leave an unnamed copy of the read pointer (pop_ptr in
   slice_bufmgr_walk and slice_tx).
 
+The top keeps the RTL's state encoding: with every flop kept, Yosys's fsm
+pass left the three state flops of hub_ahb beside their one-hot recoding,
+and the rtl check paired neither them nor access_request, whose next state
+they feed (run AH's sign-off run). The slice's recoded phase register of
+slice_sched pairs, so the slice keeps the pass.
+
 Flops that nothing reads are removed once the logic is mapped. This costs a
 few dozen flops in the slice, and four in the top, where the Gray pointer
 bits of the crossing FIFOs that equal a binary pointer bit now stay apart.
@@ -858,11 +864,27 @@ clock leaves included, keep their routes closely.
 
 The top's round reroutes nothing. It swaps cells between threshold
 voltages for setup, swaps the trunk buffer of a slice whose earliest sink
-lies more than the skew limit before the latest sink, and swaps cells on
-failing hold paths to slower ones where their setup slack allows. The
-setup swaps are chosen in one session and made by odb in a second,
-because repair_timing needs the incremental global router, which takes
-the wires off the swapped cells' nets (run AF).
+lies more than the skew limit before the latest sink, swaps the driver of
+each pin over its slew limit to a faster threshold voltage, and swaps cells
+on failing hold paths to slower ones where their setup slack allows and no
+pin goes over its slew limit. The setup swaps are chosen in one session
+and made by odb in a second, because repair_timing needs the incremental
+global router, which takes the wires off the swapped cells' nets (run AF).
+The second session extracts the routes to judge the other swaps, so a
+third session makes every swap on the routed database and writes it: run
+AH's database, written after extraction, had lost every router patch, and
+sign-off counted 36,630 V1 enclosure and 1,505 corner spacing misses in its
+GDS.
+
+The top's shift hold is repaired twice: on placement estimates after the
+tree, and on the global routes after the func repairs (flow/
+global_route_shift_voq_top.tcl), with 25 ps more margin between the two
+clocks than inside one. The two trees are built apart, and once routed the
+gap between their insertions at the hub moved by 21.7 ps (run AG: +1.9 ps on
+the global routes, -19.8 ps on the detailed routes), which is common to both
+ends of a path inside one clock. The global route stage repairs slew with
+25% margin, since pins at 306 to 319 ps there came to 402 to 434 ps on the
+detailed routes of run AG.
 
 A new global route of every net moved the leaf clocks of the input
 registers by tens of ps and lost about 60 ps of hold (run Y). Keeping the

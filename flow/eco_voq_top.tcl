@@ -1,8 +1,12 @@
 source flow/backend.tcl
 
 # ECO_STEP swap reads the detailed route and chooses threshold-voltage
-# swaps for setup, apply makes them on the routed database and swaps cells
-# on failing hold paths.
+# swaps for setup; apply makes them on the routed database and chooses the
+# swaps for skew, slew and hold; write makes every swap on the routed
+# database in a session of its own and writes it. Extraction drops the
+# router's patches, so no database that has been extracted is written: run
+# AH's eco.odb, written after extraction, had no patch left, and sign-off's
+# routing check counted 2,931 corner spacing misses on M2 to M6 in its GDS.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 load_stage route
 set ::clock_tree_built 1
@@ -378,6 +382,7 @@ proc clock_trim {limit} {
         $inst swapMaster $master
         continue
       }
+      lappend ::trimmed [list $inst $master]
       incr kept
       incr changed
     }
@@ -388,7 +393,27 @@ proc clock_trim {limit} {
   return $kept
 }
 
+if {$step eq "write"} {
+  set count 0
+  foreach line [read_list $build/eco/eco_swaps.txt] {
+    if {$line ne ""} {
+      set split [string last " " $line]
+      set inst [$block findInst [string range $line 0 $split-1]]
+      $inst swapMaster [[ord::get_db] findMaster [string range $line $split+1 end]]
+      incr count
+    }
+  }
+  puts "eco: $count cells swapped to another threshold voltage on the routed database"
+  keep_routes "the swaps"
+  write_db $build/eco.odb
+  exit
+}
+
 if {$step eq "apply"} {
+  set routed_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
   set count 0
   foreach line [read_list $build/eco/swaps.txt] {
     if {$line ne ""} {
@@ -404,7 +429,25 @@ if {$step eq "apply"} {
   lassign [slacks] setup hold
   puts [format "eco: setup %.1f ps, hold %.1f ps after the setup swaps" $setup $hold]
 
+  # A trim is kept only when it brings the skew within the limit. In run AI
+  # 14 trims took the skew from 136.2 to 133.0 ps only, and made the slice
+  # pins later, which cost hold at the slices' rx inputs.
+  set ::trimmed {}
   puts "eco: [clock_trim 100.0] trunk buffers swapped to a slower threshold voltage for skew"
+  lassign [sink_window] early late
+  if {$late - $early > 100.0 && $::trimmed ne {}} {
+    foreach pair $::trimmed {
+      lassign $pair inst master
+      $inst swapMaster $master
+    }
+    puts "eco: [llength $::trimmed] trunk swaps taken back, since the skew stays over the limit"
+  }
+
+  # The port budgets follow the registers' mean arrival as the constraints
+  # found it when the session read them, so a kept trim leaves them stale
+  # for the passes below: run AI's round read +0.3 ps of hold with its 14
+  # trims, and its final report -12.2 ps at u_slice4's rx_data pins. Reading
+  # the constraints again in the session did not end within 15 minutes.
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit before the slew pass"
   puts "eco: [slew_pass] drivers swapped to a faster threshold voltage for slew"
   lassign [slacks] setup hold
@@ -419,5 +462,15 @@ if {$step eq "apply"} {
   lassign [sink_window] early late
   puts [format "eco: core_clk sinks from %.1f to %.1f ps, skew %.1f ps" $early $late [expr {$late - $early}]]
   puts [format "eco: setup %.1f ps, hold %.1f ps at the end of the round" $setup $hold]
-  write_db $build/eco.odb
+  set handle [open $build/eco/eco_swaps.txt w]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+      puts $handle "$name [[$inst getMaster] getName]"
+      incr changed
+    }
+  }
+  close $handle
+  puts "eco: $changed cells listed for the write step"
 }

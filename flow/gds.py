@@ -172,5 +172,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"gds: {errors} faults, no GDS written")
 
-merged.write(f"{build}/final/{top}.gds")
+# written without timestamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(f"{build}/final/{top}.gds", save)
 print(f"gds: {build}/final/{top}.gds written")

@@ -40,12 +40,15 @@ build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tc
 # The top's own ECO round, by threshold-voltage swaps alone, which keep
 # every wire: for setup, for the skew over all clock sinks and for hold.
 # The swap step chooses the setup swaps in a session whose global router
-# then holds stale state, so the apply step makes them, and the others, in
-# a session of its own.
+# then holds stale state, so the apply step makes them, and chooses the
+# others, in a session of its own. The write step makes them all on the
+# routed database, which is never extracted, since extraction drops the
+# router's patches.
 build/voq_top/eco.odb: build/voq_top/eco.inputs
-	@rm -f $@ build/voq_top/eco/swaps.txt
+	@rm -f $@ build/voq_top/eco/swaps.txt build/voq_top/eco/eco_swaps.txt
 	$(call run,voq_top,eco_swap,env ECO_STEP=swap $(openroad) flow/eco_voq_top.tcl)
-	@test -f $@ || { echo "voq_top: eco_apply"; DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) ECO_STEP=apply $(openroad) flow/eco_voq_top.tcl > build/voq_top/logs/eco_apply.log 2>&1 || { tail -25 build/voq_top/logs/eco_apply.log; exit 1; }; }
+	$(call run,voq_top,eco_apply,env ECO_STEP=apply $(openroad) flow/eco_voq_top.tcl)
+	$(call run,voq_top,eco_write,env ECO_STEP=write $(openroad) flow/eco_voq_top.tcl)
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
 	$(stamp)

@@ -110,3 +110,8 @@ AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),ECO ro
 AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),func,14.6,0.0,0.6,,1 router violation,45260.4 with fill,1409013 with fill,,about 5 for finish and GDS,top_route_7
 AH,voq_top,run AG's route with the ECO of e744869 (frozen RTL of 83ba619),final (flow report),shift,5198.5,0.0,-19.8,,1 router violation,45260.4 with fill,1409013 with fill,,,top_route_7
 BE,voq_slice,a68fdb5 (ECO) on run BE's first round; synthesis of c4d8ec1,second ECO round again (routes written before extraction),func,11.9,0.0,10.9,,0 router violations,,,,about 50,slice_full_7
+AI,voq_top,b570ad4 (frozen RTL of 83ba619),cts (stage report; clock wires estimated on M5),func,-103.5,-2797.8,-38.0,0,not run,5923.4,52013,,40,top_route_8
+AI,voq_top,b570ad4 (frozen RTL of 83ba619),global_route (with the shift session),func,-76.4,-91.3,0.4,0,not run,,,,about 10,top_route_8
+AI,voq_top,b570ad4 (frozen RTL of 83ba619),route (extracted; slice views of run BE),func,-5.0,,4.1,,0 router violations,,,,46,top_route_8
+AI,voq_top,b570ad4 (frozen RTL of 83ba619),final (flow report),func,4.1,0.0,3.7,,0 router violations,45260.4 with fill,1409301 with fill,,about 15 for the ECO round and finish,top_route_8
+AI,voq_top,b570ad4 (frozen RTL of 83ba619),final (flow report),shift,5156.9,0.0,-36.9,,0 router violations,45260.4 with fill,1409301 with fill,,,top_route_8

@@ -13,25 +13,25 @@ request merge, lapse timebase and the AHB-Lite registers.
 **Status: nothing is signed off.** The RTL is frozen at commit 83ba619
 (doc/plan.rst, RTL freeze). Every run of the top bench passes on it, and
 one unit bench fails as a listed miss (below). The slice of run BE
-(runs/slice_full_7.rst, synthesis of c4d8ec1) meets setup by 11.9 ps and
-hold by 10.9 ps at sign-off. Its threshold-voltage swaps after routing now
-keep every wire. Its first sign-off run passed 20 checks, among them
-slack, clocks, electrical, bench, equiv, gatesim, power, ir and mutants,
-and failed on routing, drc and lvs, because the ECO stage wrote its
-database after extraction, which drops the router's patches, and because
-the GDS lost 15 M2 wire ends. With both mended (a68fdb5, 8230e1d), the
-slice's sign-off run ends SIGNOFF OPEN with 26 checks passed, routing, drc
-and lvs among them; only the rtl check stays open, on a 'tool:' row. The top was routed on views of run BD's routed slice
-and finished on views of run BE's final slice (runs AG and AH,
-runs/top_route_7.rst): its detailed route converged to one router
-violation, its ECO round of threshold-voltage swaps keeps every wire, and
-it has had no sign-off run.
+(runs/slice_full_7.rst, synthesis of c4d8ec1) ends its sign-off run
+SIGNOFF OPEN with 26 checks passed, setup met by 11.9 ps and hold by
+10.9 ps; only the rtl check stays open, on a 'tool:' row, and a second run on its
+GDS without timestamps gave the same result. The top of run AI
+(runs/top_route_8.rst, flow of b570ad4) was built by make from synthesis
+to GDS on run BE's views. Its detailed route converged to 0 violations,
+and its whole sign-off run ends SIGNOFF FAIL with 20 checks passed; rtl,
+routing, drc and lvs passed every item of their own and failed only on
+pending rows that were taken out while the run went on. It stays open on
+hold (func at the fast corner at the slices' rx pins, and shift between the clocks), on 3 pins over the slew
+limit, on clock slew at the typical corner, and on the static drop, where
+the check draws each slice's current from its centre (a 'tool:' row).
+The figures below come from commit b570ad4 and the runs named.
 
 ## Layout
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
-The routed top (run AH): a row of eight slices with the hub in the middle,
+The routed top (run AI): a row of eight slices with the hub in the middle,
 and only vertical top wires over the slices. The routed slice of run BA is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
@@ -42,7 +42,8 @@ runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
 commit). The slice's figures are of run BE (synthesis of c4d8ec1, ECO stage
-of a68fdb5) unless a row names another run; the top's are of the runs named.
+of a68fdb5) unless a row names another run; the top's are of run AI (flow
+of b570ad4) unless a row names another run.
 SRAM timing rests on typical-only models, so every timing figure is an
 estimate.
 
@@ -51,29 +52,29 @@ estimate.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
 | core_clk, after the tree | met at sign-off | slice -2.5 ps setup and +5.8 ps hold in the stage report (run BA); top on run BA's views in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
 | core_clk, on global routes | met at sign-off | slice -0.3 ps setup and +7.7 ps hold after repair, no overflow (run BA); -27.5 ps with the synthesis of c4d8ec1 (run BB) | runs/slice_full_4.rst |
-| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE's first sign-off run); top -187.4 ps setup and -295.2 ps hold on run U's views (run X) | runs/slice_full_7.rst, runs/top_route_2.rst |
-| fab_clk | 800 MHz | no failing fab_clk setup path at sign-off on run X; shift hold between the clocks fails (above) | run X |
+| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE); top: func setup met at every corner (+4.1 ps in the flow's final report), func hold -30.2 ps at FF on 865 endpoints at the slices' rx pins and -10.6 ps at SS on 2 scan inputs, shift hold -30.5 ps (run AI's sign-off run) | runs/slice_full_7.rst, runs/top_route_8.rst |
+| fab_clk | 800 MHz | no failing fab_clk setup path at sign-off (run AI); shift hold between the clocks fails (above) | runs/top_route_8.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4, and the mutants check passes in run BE's sign-off run (24 of 30 in run BA's) | CI; runs/slice_mutants_3.rst, runs/slice_full_7.rst |
-| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs U and X |
-| core_clk insertion | at most 595 ps, block pin to every sink | 571.0 ps at the slow corner over all sinks on run AH's final top, slices counted by run BE's slow view (166.9 to 254.2 ps inside); 559.1 ps flat over runs U and X; the slice alone in run BE: 183.8 to 295.8 ps at SS in the flow's final report, the port's driving cell (about 45 ps) included | runs/top_route_7.rst, runs/slice_full_7.rst; make own-flat_timing on runs U and X |
-| core_clk skew | at most 100 ps | 99.8 ps over all sinks on run AH's final top, after the ECO round's trunk trim, read by the flow, not yet by sign-off; 268.1 ps flat over runs U and X; inside the slice 112.0 ps at SS and 90.5 ps at FF in run BE, whose sign-off clocks check passes | runs/top_route_7.rst, runs/slice_full_7.rst; make own-flat_timing on runs U and X |
-| flat timing | met across the hierarchy | func setup -324.3 ps (u_req_merge/grant[1] into slice 7's scan chain through its scan_in pin) and hold -295.2 ps at the slow corner; shift hold -314.9 ps | make own-flat_timing on runs U and X |
-| SLVT share | at most 25% | slice 4.6% in run BE's final report (3.51% in run Y's final netlist), top 2.08% (run X) | runs/slice_full_4.rst; scripts/slvt_share.py on runs Y and X |
-| partition utilisation | 53% | 52.78% in run U's final slice, whose die of 174.96 x 177.12 um the 53% target sized | make own-utilisation on run U |
-| plain top channels | at most 12 um | 10.80 um between slices, 10.58 um south strip | make own-utilisation on run X |
+| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs BE and AI |
+| core_clk insertion | at most 595 ps, block pin to every sink | 598.8 ps flat over 102,957 sinks at the slow corner (run AI over run BE); the round's own reading with the slices by their slow view 607.4 ps; run AH had 571.0 ps | make own-flat_timing on run AI; runs/top_route_8.rst |
+| core_clk skew | at most 100 ps | 138.3 ps flat over all sinks (run AI over run BE), the earliest a u_grant_steer register at 475.8 ps; inside the slice 112.0 ps at SS and 90.5 ps at FF in run BE, whose sign-off clocks check passes | make own-flat_timing on run AI; runs/slice_full_7.rst |
+| flat timing | met across the hierarchy | func slow setup -19.4 ps and hold -2.0 ps, func fast hold +0.3 ps, shift hold -30.7 ps (slow) and -3.2 ps (fast), run AI over run BE | make own-flat_timing on run AI |
+| SLVT share | at most 25% | slice 6.13% and top 4.82% of cells in the final netlists of runs BE and AI | make own-slvt_share on run AI |
+| partition utilisation | 53% | 54.88% in run BE's final slice (fill left out), whose die the 53% target sized at run U's placement (52.78%); a listed miss | make own-utilisation on run AI |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AI |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
-| static IR drop | 3% a rail (1% slice, 2% top) | slice passes sign-off's 1% in runs BA and BE (0.548% VDD and 0.528% VSS in run Y); top not measured | runs/slice_full_4.rst, runs/slice_full_3.rst |
+| static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% at sign-off (run BE); top 4.09% VDD and 3.42% VSS at sign-off at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_7.rst, runs/top_route_8.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: 0 router violations, routing, drc and lvs pass at sign-off (run BE); top in runs/top_route_7.rst | runs/slice_full_7.rst, runs/top_route_7.rst |
-| scan | 8 chains a slice, every chain shifts | slice: 8 chains, 12,018 flops, no wrong bit on run Y's final netlist; top: 16 chains, 98,993 flops through the hub and every slice, no wrong bit (run X on run U) | scripts/scan_shift_sim.py on run Y; make own-scan_shift on runs X and U |
+| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations, and routing, drc (656 of 3,276 windows drawn) and lvs find nothing at sign-off (run AI) | runs/slice_full_7.rst, runs/top_route_8.rst |
+| scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AI over run BE) | make own-scan_shift on run AI |
 
-Routed cell area, fill left out: slice 11,667.5 um2 of standard cells and
-5,161.5 um2 of SRAM macros on a die of 177.12 x 179.28 um in run BA
-(sign-off's figures, 54.8% of the core; 11,271 um2 in run Y); top
-6,218.1 um2 of standard cells (57,739 instances) in run X, on a die of
-1,533.17 x 200.45 um that holds the eight slices.
+Routed cell area, fill left out, at sign-off: slice 11,684.8 um2 of
+standard cells and 5,161.5 um2 of SRAM macros on a die of 177.12 x
+179.28 um (run BE, 54.88% of the core with taps); top 5,540.5 um2 of
+standard cells (39,022 instances) in run AI, on a die of 1,550.45 x
+202.61 um that holds the eight slices.
 
 VOQS was set from the first synthesis: 70,263 cells at 256 VOQs and 59,207
 at 128, so the block is built with 128 VOQs a slice, the nearer to the
@@ -127,14 +128,21 @@ Closed at this commit:
   (runs/slice_full_7.rst).
 - Synthesis keeps one flop for every RTL register (c4d8ec1). Its slice
   passes the flow to global routing (run BB) and the CI flow steps.
+- The top built by make from synthesis to GDS on run BE's views (run AI,
+  runs/top_route_8.rst): 0 router violations, and in its sign-off run
+  routing, lvs, rtl, equiv, structure, crossings, gatesim, power,
+  parasitics, sdc, constrained, exceptions and func setup pass. The
+  constant and unread ports that the interface specification names are
+  listed under [[allow]], and equiv holds the slices' rewired scan_in pins
+  at 0 with scan_en.
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
-  netlist. On the final netlists of runs U and X: four-state, scan shift
-  (the slice's 8 chains and the top's 16), SLVT share, utilisation and
-  channels, and the withdrawn shape pass; flat timing and skew fail (in the
-  table above). On run Y, SLVT share passes (3.51%).
+  netlist. On the final netlists of runs BE and AI: four-state, scan shift
+  (the slice's 8 chains and the top's 16), SLVT share, channels and the
+  withdrawn shape pass; utilisation, flat timing, insertion and skew fail
+  (in the table above).
 
 Open (each stands in signoff/pending):
 - The slice of run BE was not built in one go from an empty build folder:
@@ -144,33 +152,27 @@ Open (each stands in signoff/pending):
   not after scan insertion (a 'tool:' row). Tried again on run BE, it
   leaves one register group unpaired (u_credit.u_tail_bank.history_bits,
   proved equal by a cone proof of its own).
-- The top of runs AG and AH (runs/top_route_7.rst) holds every clock trunk
-  leg on M6, where run AE's global route had put one west leg on M4 and
-  made the west slices 42 ps late. Its detailed route converged to one
-  router violation in seven passes. Its ECO round makes threshold-voltage
-  swaps alone and reroutes no net: on run BE's final slice views the final
-  report reads +14.6 ps setup and +0.6 ps hold in func and -19.8 ps hold
-  in shift, with insertion 571.0 ps and skew 99.8 ps over all sinks. Hold
-  buffers after routing are not used, because the incremental detailed
-  router failed beside the kept wires (run AF). The one router violation,
-  shift hold and a sign-off run are open.
-- Before it, the top (runs AB and AC, runs/top_route_5.rst) was routed and finished to
-  a merged GDS on views written from the slice's own databases of run BC,
-  since the slice's final views were not ready. Its clock trunk now keeps
-  the kit's minimum width with double spacing on M6 and M7 (the double
-  width of earlier runs breaks the kit's width rules). On the extracted
-  one-pass route the slice pins come at 300.7 to 317.9 ps (run AA: 353.1 to
-  390.9 ps), insertion is 559.3 ps and skew 106.7 ps over all sinks
-  (595 ps and 100 ps allowed); these rest on a route with 11,428 router
-  violations (7,171 in the north strip, mostly M2 and M3 where the strip
-  meets the hub), so they are indicative. The route reads -17.9 ps setup
-  and -25.3 ps hold. The second route pass, the ECO stage and a sign-off
-  run of the top were not run; the ECO check, finish and GDS ran outside
-  make. The chain balance rule of scripts/check_floorplan.tcl has not been
-  judged on the top's per-clock chains.
-- Clock skew over every sink, flat over runs U and X: 268.1 ps against
-  100 ps, with the slices' next-cell table rows first (291.0 ps) and the
-  hub's registers last; insertion, 559.1 ps, meets 595 ps.
+- The top of run AI at sign-off (runs/top_route_8.rst): func hold at the
+  fast corner misses by 30.2 ps on 865 endpoints at the slices' rx pins
+  through the slow views, where flat timing of the same netlists reads
+  +0.3 ps; shift hold misses by 30.5 ps between the clocks, which the
+  global route stage repaired with 25 ps of extra margin and the detailed
+  route lost again; 3 pins are over the slew limit (535.6 ps at the SI pin
+  that scan_in[1] reaches over 219 ps of wire); clock slew at the typical
+  corner is 172 ps at 18 clock pins on long strip leaves; drc is in the
+  record. The ECO round's take-back of the trunk trim reverts its swaps in
+  the order made, so seven trunk buffers of run AI stand at LVT instead of
+  SLVT.
+- The top's static drop (a 'tool:' row): the check draws each slice's
+  180 mA from one column of nodes at its centre and reads 4.09% there; the
+  same run's files give at most 0.61% at a top cell. No drop with the
+  slices' current spread over their area has been computed.
+- Insertion (598.8 ps flat, at most 595) and skew (138.3 ps flat, at most
+  100) over all core_clk sinks of run AI; run AH had 571.0 ps and 99.8 ps in
+  the flow's reading. The cause of run AI's wider tree has not been read.
+- Slice utilisation 54.88% in run BE, against the 53% that sized its die.
+- Levels: the slice's sign-off run stays SIGNOFF OPEN on its rtl 'tool:'
+  row, so the top's levels check stays open.
 - Four mutants survive, none of them visible at the pins: the reset value
   of slice_sched's phase (settles within 9 cycles, inside the 128-cycle
   clearing), strip_config's east_block_at reset (only flushes empty request

@@ -436,7 +436,8 @@ if {$step eq "apply"} {
   puts "eco: [clock_trim 100.0] trunk buffers swapped to a slower threshold voltage for skew"
   lassign [sink_window] early late
   if {$late - $early > 100.0 && $::trimmed ne {}} {
-    foreach pair $::trimmed {
+    # latest first, so that a buffer swapped twice returns to its first master
+    foreach pair [lreverse $::trimmed] {
       lassign $pair inst master
       $inst swapMaster $master
     }

@@ -253,5 +253,6 @@ Not run or unchecked
 - Shift hold after the detailed route: the round works on func alone, and
   the margin on the global routes was too small for run AI.
 - The top's static drop with the slices' current spread over their area.
-- The take-back of the trunk trim (above) is wrong when a buffer was
-  swapped twice.
+- The take-back of the trunk trim (above) was wrong when a buffer was
+  swapped twice; flow/eco_voq_top.tcl now reverts the latest swap first,
+  and run AI has not been made again with it.

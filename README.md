@@ -160,9 +160,10 @@ Open (each stands in signoff/pending):
   route lost again; 3 pins are over the slew limit (535.6 ps at the SI pin
   that scan_in[1] reaches over 219 ps of wire); clock slew at the typical
   corner is 172 ps at 18 clock pins on long strip leaves; drc is in the
-  record. The ECO round's take-back of the trunk trim reverts its swaps in
+  record. The ECO round's take-back of the trunk trim reverted its swaps in
   the order made, so seven trunk buffers of run AI stand at LVT instead of
-  SLVT.
+  SLVT; the script now reverts the latest swap first, and run AI has not
+  been made again with it.
 - The top's static drop (a 'tool:' row): the check draws each slice's
   180 mA from one column of nodes at its centre and reads 4.09% there; the
   same run's files give at most 0.61% at a top cell. No drop with the

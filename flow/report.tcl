@@ -4,6 +4,15 @@ source [expr {$tree_built ? "flow/backend.tcl" : "flow/settings.tcl"}]
 set mode $::env(MODE)
 load_stage $stage
 set ::clock_tree_built $tree_built
+# At the final stage the parasitics come before the constraints, as
+# sign-off reads them: the port budgets take the register nearest the mean
+# clock arrival when the constraints are read (run AI's final top, read
+# the other way round, took one whose arrival came 86 ps later at FF).
+if {$stage eq "final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final/$top.$corner.spef
+  }
+}
 utl::teeStringBegin
 read_sdc [constraints_of $mode]
 set sdc_log [utl::teeStringEnd]
@@ -18,11 +27,7 @@ if {$mode eq "shift"} {
 }
 source $kit/layer_rc.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "final"} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/final/$top.$corner.spef
-  }
-} else {
+if {$stage ne "final"} {
   estimate_parasitics -placement
 }
 

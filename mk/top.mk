@@ -4,7 +4,7 @@
 
 slice_gds := build/voq_slice/final/voq_slice.gds
 
-top_final := build/voq_top/final/voq_top.gds build/voq_top/reports/final.over_slices.txt \
+top_final := build/voq_top/final/voq_top.gds build/voq_top/reports/final.over_slices.txt build/voq_top/final_judge/done \
   $(foreach stage,cts final,$(foreach mode,func shift,build/voq_top/reports/$(stage).$(mode).metrics))
 
 top-final: $(top_final)
@@ -50,12 +50,36 @@ build/voq_top/eco.odb: build/voq_top/eco.inputs
 	$(call run,voq_top,eco_apply,env ECO_STEP=apply $(openroad) flow/eco_voq_top.tcl)
 	$(call run,voq_top,eco_write,env ECO_STEP=write $(openroad) flow/eco_voq_top.tcl)
 
-build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb FORCE
+# The hold round times each mode at each corner in a session of its own, as
+# sign-off does, then buffers the hold misses and the slew misses and routes
+# the changed nets on the routed database.
+hold_judge = DESIGN=voq_top DESIGN_JSON=$(voq_top_JSON) HOLD_STEP=judge HOLD_FROM=$(1) HOLD_SPEF=$(2) HOLD_OUT=$(3) MODE=$(4) CORNER=$(5) \
+  $(openroad) flow/hold_voq_top.tcl > $(3)/judge.$(4).$(5).log 2>&1 || echo $(4).$(5) >> $(3)/failed
+
+define hold_judges
+	@rm -rf $(3) && mkdir -p $(3)
+	@echo "voq_top: hold judge of $(1)"
+	@$(call hold_judge,$(1),$(2),$(3),func,slow) & $(call hold_judge,$(1),$(2),$(3),func,fast) & \
+	  $(call hold_judge,$(1),$(2),$(3),shift,slow) & $(call hold_judge,$(1),$(2),$(3),shift,fast) & \
+	  $(call hold_judge,$(1),$(2),$(3),func,typical) & wait
+	@if [ -s $(3)/failed ]; then for f in $$(cat $(3)/failed); do tail -25 $(3)/judge.$$f.log; done; exit 1; fi
+	@grep -h "^hold: " $(3)/judge.*.log
+endef
+
+build/voq_top/hold.inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) FORCE
+	$(stamp)
+
+build/voq_top/hold.odb: build/voq_top/hold.inputs
+	@rm -f $@
+	$(call hold_judges,eco,build/voq_top/eco/eco.spef,build/voq_top/hold)
+	$(call run,voq_top,hold_fix,env HOLD_STEP=fix HOLD_SPEF=build/voq_top/eco/eco.spef $(openroad) flow/hold_voq_top.tcl)
+
+build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold.odb FORCE
 	$(stamp)
 
 build/voq_top/final.odb build/voq_top/final/voq_top.def build/voq_top/final/voq_top.v build/voq_top/final/voq_top.pwr.v \
   $(foreach corner,slow typical fast,build/voq_top/final/voq_top.$(corner).spef) &: build/voq_top/finish.inputs
-	$(call run,voq_top,finish,$(openroad) flow/finish.tcl)
+	$(call run,voq_top,finish,env FINISH_FROM=hold $(openroad) flow/finish.tcl)
 
 build/voq_top/gds.inputs: flow/gds.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef $(slice_gds) FORCE
 	$(stamp)
@@ -66,6 +90,11 @@ build/voq_top/final/voq_top.gds: build/voq_top/gds.inputs
 $(foreach stage,cts final,$(foreach mode,func shift,$(eval $(call report,voq_top,$(stage),$(mode),$(slice_views) flow/backend.tcl))))
 
 build/voq_top/reports/final.func.inputs build/voq_top/reports/final.shift.inputs: $(foreach corner,slow fast,build/voq_top/final/voq_top.$(corner).spef)
+
+# the final layout timed as in the hold round, one mode and corner a session
+build/voq_top/final_judge/done: flow/hold_voq_top.tcl build/voq_top/final.odb build/voq_top/final/voq_top.slow.spef
+	$(call hold_judges,final,build/voq_top/final/voq_top.slow.spef,build/voq_top/final_judge)
+	@touch $@
 
 # top wires over a slice only north to south on M7
 build/voq_top/reports/final.over_slices.txt: flow/over_slices_voq_top.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef

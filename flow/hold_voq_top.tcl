@@ -1,0 +1,534 @@
+source flow/backend.tcl
+
+# The top's hold round, after the threshold-voltage round and before fill.
+#
+# HOLD_STEP judge times one mode (MODE) at one corner (CORNER) in a session
+# of its own, as sign-off does, and lists the hold misses, the setup slack of
+# every endpoint within reach and the pins over their slew limit. With both
+# corners in one session the port budgets' reference register is the one
+# nearest the mean at both corners together, while sign-off takes the one
+# nearest the mean at the corner it times: run AI's flow read +3.7 ps of
+# hold where sign-off read -30.2 ps at FF on 865 of u_slice4's rx inputs,
+# whose reference register came 0.2958 ns into the tree there.
+#
+# HOLD_STEP fix reads the four lists, inserts hold buffers at each failing
+# endpoint and a buffer halfway along each net that breaks the slew limit,
+# legalises the new cells alone, and routes the changed nets on the routed
+# database. It writes $build/hold.odb. The database is never extracted in
+# this step, since extraction drops the detailed router's patches.
+#
+# HOLD_FROM names the stage read (eco), HOLD_SPEF its parasitics, and
+# HOLD_OUT the folder for the lists.
+set step $::env(HOLD_STEP)
+set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "eco"}]
+set from_db [expr {[string match *.odb $from] ? $from : "$build/$from.odb"}]
+set spef $::env(HOLD_SPEF)
+set out [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "$build/hold"}]
+file mkdir $out
+
+# a hold endpoint is repaired to this slack, at both corners
+set hold_target_ps 8.0
+# and keeps this much setup slack at the slow corner, in every mode
+set hold_setup_floor_ps 25.0
+# setup slack listed by the judge; an endpoint not listed has more
+set setup_listed_ps 300.0
+# hold slack listed by the judge, so that a later capture clock can be
+# counted in at endpoints that met the target
+set hold_listed_ps 60.0
+# register clock pin slew at the typical corner that a clock net is
+# buffered above, short of sign-off's 60 ps for ASAP7
+set clock_slew_ps 57.0
+set clock_cell BUFx12f_ASAP7_75t_SL
+
+# delay cells for hold, the kit's hold buffers, weakest first
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set slew_cell BUFx4_ASAP7_75t_L
+
+proc load_one_corner {corner} {
+  global slow_libs fast_libs typical_libs kit sram_masters
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners $corner
+  set libs [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  foreach master $sram_masters {
+    read_liberty $kit/macros/$master.[expr {$corner eq "fast" ? "fast.lib" : "lib"}]
+  }
+  read_liberty build/voq_slice/abstract/voq_slice.$corner.lib
+}
+
+# The mode's constraints as sign-off reads them. In shift, scan_en is held
+# at the flops' SE pins rather than at the port, since OpenSTA passes no
+# clock edge through a clock gate whose SE is held high (sign-off times
+# those registers).
+proc read_mode {mode} {
+  global kit
+  set ::clock_tree_built 1
+  read_sdc [constraints_of $mode]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  }
+  set_propagated_clock [all_clocks]
+  source $kit/layer_rc.tcl
+  set_wire_rc -clock -layer M5
+}
+
+if {$step eq "judge"} {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  set_thread_count $threads
+  load_one_corner $corner
+  read_db $from_db
+  # parasitics before the constraints, as sign-off reads them: the port
+  # budgets take the register nearest the mean arrival when the constraints
+  # are read, and run AI's eco.odb read without parasitics took one whose
+  # arrival came 382.3 ps into the tree at FF once extracted, where sign-off
+  # took one at 295.8 ps (hold +56.3 against -30.2 ps at u_slice4's rx_data[197])
+  read_spef $spef
+  read_mode $mode
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set file $out/judge.$mode.$corner.tsv
+  set handle [open $file w]
+  puts $handle "worst\t$mode\t$corner\t[format %.1f $setup]\t[format %.1f $hold]"
+  set misses 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_listed_ps -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    puts $handle "hold\t[get_full_name [$path_end pin]]\t[format %.2f $slack]"
+    if {$slack < $hold_target_ps} {
+      incr misses
+    }
+  }
+  set listed 0
+  if {$corner eq "slow"} {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_listed_ps -group_path_count 1000000 -endpoint_path_count 1] {
+      puts $handle "setup\t[get_full_name [$path_end pin]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
+      incr listed
+    }
+    report_check_types -max_slew -violators > $out/slew.$mode.$corner.txt
+    foreach line [read_list $out/slew.$mode.$corner.txt] {
+      if {[string match *VIOLATED* $line]} {
+        puts $handle "slew\t[lindex $line 0]\t[lindex $line 2]"
+      }
+    }
+  }
+  # clock pins over the slew limit at the typical corner, where sign-off
+  # judges clock slew
+  if {$corner eq "typical"} {
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $clock_slew_ps} {
+        puts $handle "clock_slew\t[get_full_name $pin]\t[format %.1f $slew]"
+      }
+    }
+  }
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.$mode.$corner.txt
+  close $handle
+  puts [format "hold: %s at %s, setup %.1f ps, hold %.1f ps, %d endpoints below %.1f ps of hold, %d setup endpoints listed" \
+    $mode $corner $setup $hold $misses $hold_target_ps $listed]
+  exit
+}
+
+if {$step ne "fix"} {
+  error "hold: HOLD_STEP is judge or fix, not $step"
+}
+
+# The lists of the five judge sessions: the worst hold slack of each
+# endpoint at each corner over both modes
+set slack_fast [dict create]
+set slack_slow [dict create]
+set setup_room [dict create]
+set slew_pins [dict create]
+set clock_pins [dict create]
+foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
+  if {1} {
+    set file $out/judge.$mode.$corner.tsv
+    set lines [read_list $file]
+    if {[lindex [split [lindex $lines 0] \t] 0] ne "worst"} {
+      error "hold: $file has no worst line"
+    }
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line \t] kind pin value
+      switch $kind {
+        hold {
+          # a typical-corner need is met with the fast corner's delays,
+          # which are shorter
+          set table [expr {$corner eq "slow" ? "slack_slow" : "slack_fast"}]
+          if {![dict exists [set $table] $pin] || [dict get [set $table] $pin] > $value} {
+            dict set $table $pin $value
+          }
+        }
+        setup {
+          if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $value} {
+            dict set setup_room $pin $value
+          }
+        }
+        slew {
+          dict set slew_pins $pin $value
+        }
+        clock_slew {
+          dict set clock_pins $pin $value
+        }
+        default {
+          error "hold: unread line in $file: $line"
+        }
+      }
+    }
+  }
+}
+puts "hold: [dict size $slack_fast] and [dict size $slack_slow] endpoints listed at the fast and slow corners, [dict size $slew_pins] pins over the slew limit, [dict size $clock_pins] clock pins over $clock_slew_ps ps at the typical corner"
+
+set_thread_count $threads
+load_libraries
+read_db $from_db
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+read_mode func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {![grt::have_routes]} {
+  error "hold: $from_db holds no global routes"
+}
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+global_route -start_incremental
+# new nets get placement estimates, the others keep their extraction
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+set old_insts {}
+foreach inst [$block getInsts] {
+  lappend old_insts $inst
+}
+set touched_nets {}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc to_um {dbu_value} {
+  return [expr {double($dbu_value) / $::dbu}]
+}
+
+proc arrivals {pin} {
+  set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  return [list $early $late]
+}
+
+proc register_clocks {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set found [get_full_name [get_cells -of_objects $pin]] [arrivals $pin]
+  }
+  return $found
+}
+
+# Clock slew: a clock buffer halfway between the net's driver and its pins
+# over the limit. Run AI's final top had 18 clock pins over 60 ps at TT, the
+# worst 172 ps on u_strip_config's registers at the far end of a leaf that
+# spans 110 um of the strip. The registers whose clock moves carry the
+# change into the hold needs of their data pins.
+set clock_buffers 0
+set clocks_before [register_clocks]
+set by_clock_net [dict create]
+# the pins of a net on either side of its driver get a buffer each
+dict for {name slew} $clock_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "hold: clock pin $name is no instance pin"
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "hold: clock net [$net getName] has no driving cell, left"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [pin_xy $pin] x y
+  dict lappend by_clock_net [list [get_full_name [get_nets -of_objects $pin]] [expr {$x < $dx ? "west" : "east"}]] $pin
+}
+dict for {key pins} $by_clock_net {
+  lassign $key net_name side
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr {($dx + $sx / [llength $pins]) / 2}]
+  set y [expr {($dy + $sy / [llength $pins]) / 2}]
+  lappend touched_nets [$net getName]
+  set buffer [insert_buffer -buffer_cell $clock_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [to_um $x] [to_um $y]] -buffer_name hold_clk_ -net_name hold_clknet_]
+  # the new net is a clock net, so that the router and the tree reports treat it so
+  [[sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction == output"]] getNet] setSigType CLOCK
+  incr clock_buffers
+  puts [format "hold: clock buffer on %s for %d pins to its %s, at (%.1f, %.1f) um" $net_name [llength $pins] $side [to_um $x] [to_um $y]]
+}
+set clock_shift [dict create]
+if {$clock_buffers} {
+  dict for {name times} [register_clocks] {
+    if {[dict exists $clocks_before $name]} {
+      lassign [dict get $clocks_before $name] early0 late0
+      lassign $times early late
+      if {abs($early - $early0) > 0.05 || abs($late - $late0) > 0.05} {
+        dict set clock_shift $name [list [expr {$early - $early0}] [expr {($late - $late0) * 0.95 / 1.05}]]
+      }
+    }
+  }
+  puts "hold: the clock buffers moved the clock of [dict size $clock_shift] registers"
+  dict for {name shift} $clock_shift {
+    puts [format "hold: clock of %s moved %.1f ps at the fast corner, %.1f ps at the slow corner" $name {*}$shift]
+  }
+}
+
+# hold needs, with the capture clock's move counted in
+set need_fast [dict create]
+set need_slow [dict create]
+foreach {table slacks index} {need_fast slack_fast 0 need_slow slack_slow 1} {
+  dict for {name slack} [set $slacks] {
+    set move 0.0
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set owner [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_shift $owner]} {
+        set move [lindex [dict get $clock_shift $owner] $index]
+      }
+    }
+    set need [expr {$hold_target_ps - $slack + $move}]
+    if {$need > 0} {
+      dict set $table $name $need
+    }
+  }
+}
+# A register whose clock came earlier launches earlier: its paths are timed
+# again here, in func, where the reference of the port budgets does not
+# enter a path between registers.
+set relaunched 0
+dict for {name shift} $clock_shift {
+  if {min([lindex $shift 0], [lindex $shift 1]) > -0.5} {
+    continue
+  }
+  foreach path_end [find_timing_paths -from [get_cells $name] -path_delay min -slack_max $hold_target_ps -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [$path_end pin]]
+    set need [expr {$hold_target_ps - [sta::time_sta_ui [$path_end slack]]}]
+    if {![dict exists $need_fast $endpoint] || [dict get $need_fast $endpoint] < $need} {
+      dict set need_fast $endpoint $need
+      incr relaunched
+    }
+  }
+}
+puts "hold: $relaunched endpoints after registers whose clock came earlier"
+puts "hold: [dict size $need_fast] endpoints to repair at the fast corner, [dict size $need_slow] at the slow corner"
+
+# Slew: one buffer halfway between the driver and the pins over the limit
+set slew_buffers 0
+set by_net [dict create]
+dict for {name slew} $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $name] eq ""} {
+      error "hold: slew pin $name is neither a pin nor a port"
+    }
+    puts "hold: slew pin $name is a port, left"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    puts "hold: slew pin $name is on a clock or no net, left"
+    continue
+  }
+  dict lappend by_net [$net getName] $pin
+}
+dict for {net_name pins} $by_net {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] ok dx dy
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] ok dx dy
+  }
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr {($dx + $sx / [llength $pins]) / 2}]
+  set y [expr {($dy + $sy / [llength $pins]) / 2}]
+  lappend touched_nets $net_name
+  insert_buffer -buffer_cell $slew_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [to_um $x] [to_um $y]] -buffer_name hold_slew_ -net_name hold_slew_net_
+  incr slew_buffers
+  puts [format "hold: buffer on %s for %d pins over the slew limit, at (%.1f, %.1f) um" $net_name [llength $pins] [to_um $x] [to_um $y]]
+}
+
+# Hold: a chain of hold buffers at the endpoint, each sized up before the
+# next is added, measured after each change: the fast corner's earliest
+# arrival for the fast-corner need, the slow corner's latest (less its
+# derate) for the slow-corner need, and the setup slack left at the slow
+# corner. A change that takes the setup slack below the floor is undone.
+set endpoints [lsort -unique [concat [dict keys $need_fast] [dict keys $need_slow]]]
+set hold_buffers 0
+set repaired 0
+set short {}
+foreach name $endpoints {
+  set fast [expr {[dict exists $need_fast $name] ? [dict get $need_fast $name] : 0.0}]
+  set slow [expr {[dict exists $need_slow $name] ? [dict get $need_slow $name] : 0.0}]
+  set room [expr {([dict exists $setup_room $name] ? [dict get $setup_room $name] : $setup_listed_ps) - $hold_setup_floor_ps}]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $name] eq ""} {
+      error "hold: endpoint $name is neither a pin nor a port"
+    }
+    lappend short [format "%s (a port, fast %.1f ps, slow %.1f ps)" $name $fast $slow]
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  lappend touched_nets [$net getName]
+  lassign [arrivals $pin] early0 late0
+  lassign [pin_xy $pin] x y
+  set chain {}
+  set added_fast 0.0
+  set added_slow 0.0
+  set added_late 0.0
+  while {$added_fast < $fast || $added_slow < $slow} {
+    set last [lindex $chain end]
+    set index [expr {$last eq "" ? 4 : [lsearch $hold_cells [[[$block findInst $last] getMaster] getName]]}]
+    if {$index < [llength $hold_cells] - 1} {
+      set inst [$block findInst $last]
+      set before [$inst getMaster]
+      replace_cell $last [lindex $hold_cells $index+1]
+      set undo [list replace_cell $last [$before getName]]
+    } else {
+      # the first cell is chosen from the fast-corner need, the next one weakest
+      set size 0
+      if {$chain eq {}} {
+        foreach limit {13 20 28} {
+          if {$fast > $limit} {
+            incr size
+          }
+        }
+      }
+      # insert_buffer appends a number to the names that it is given
+      set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $pin \
+        -location [list [to_um $x] [to_um $y]] -buffer_name hold_buf_ -net_name hold_net_]]
+      if {[$block findInst $buffer] eq "NULL"} {
+        error "hold: no cell $buffer after insert_buffer"
+      }
+      incr hold_buffers
+      lappend chain $buffer
+      # remove_buffers with no argument would strip every buffer
+      set undo [list remove_buffers $buffer]
+    }
+    lassign [arrivals $pin] early late
+    set added_fast [expr {($early - $early0)}]
+    set added_late [expr {($late - $late0)}]
+    set added_slow [expr {$added_late * 0.95 / 1.05}]
+    if {$added_late > $room} {
+      {*}$undo
+      if {[lindex $undo 0] eq "remove_buffers"} {
+        set chain [lrange $chain 0 end-1]
+      }
+      lassign [arrivals $pin] early late
+      set added_fast [expr {($early - $early0)}]
+      set added_slow [expr {($late - $late0) * 0.95 / 1.05}]
+      break
+    }
+  }
+  if {$added_fast < $fast || $added_slow < $slow} {
+    lappend short [format "%s (fast %.1f of %.1f ps, slow %.1f of %.1f ps, setup room %.1f ps)" $name $added_fast $fast $added_slow $slow $room]
+  } else {
+    incr repaired
+  }
+}
+puts "hold: $clock_buffers clock buffers, $hold_buffers hold buffers and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
+foreach line $short {
+  puts "hold: short of its need: $line"
+}
+
+# only the new cells move
+set locked {}
+foreach inst $old_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $build/reports/hold.congestion.rpt
+# HOLD_STOP=place ends a trial here, with nothing written
+if {[info exists ::env(HOLD_STOP)] && $::env(HOLD_STOP) eq "place"} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  exit
+}
+
+# Nets that lost or gained a pin are routed again; the others keep their
+# wires and the router's patches.
+set destroyed 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "hold: wires of $destroyed changed nets destroyed"
+detailed_route -output_drc $build/reports/hold.drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "hold: $violations violations left by the detailed router"
+check_antennas -report_file $build/reports/hold.antenna.txt
+
+set lost 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts "hold: no wires on [$net getName]"
+    incr lost
+  }
+}
+if {$lost} {
+  error "hold: $lost nets without wires after the detailed route"
+}
+write_db $build/hold.odb

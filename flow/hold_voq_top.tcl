@@ -43,6 +43,8 @@ set clock_cell BUFx12f_ASAP7_75t_SL
 # delay cells for hold, the kit's hold buffers, weakest first
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_cell BUFx4_ASAP7_75t_L
+# the driver of a slice pin that gets hold buffers
+set macro_driver_cell BUFx4_ASAP7_75t_R
 
 proc load_one_corner {corner} {
   global slow_libs fast_libs typical_libs kit sram_masters
@@ -403,6 +405,7 @@ dict for {net_name pins} $by_net {
 # corner. A change that takes the setup slack below the floor is undone.
 set endpoints [lsort -unique [concat [dict keys $need_fast] [dict keys $need_slow]]]
 set hold_buffers 0
+set hold_drivers 0
 set repaired 0
 set short {}
 foreach name $endpoints {
@@ -425,6 +428,21 @@ foreach name $endpoints {
   set added_fast 0.0
   set added_slow 0.0
   set added_late 0.0
+  # A slice's pin gets a buffer of its own in front, so that no weak hold
+  # buffer drives the slice's wire behind the pin, which its views do not
+  # show: in run AJ an HB3xp67 at u_slice5/rx_data[213] took 227.4 ps at
+  # SS in flat timing, and the slice's input buffer behind it 117.9 ps.
+  set chain_pin $pin
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set driver [insert_buffer -buffer_cell $macro_driver_cell -load_pins $pin \
+      -location [list [to_um $x] [to_um $y]] -buffer_name hold_drv_ -net_name hold_drvnet_]
+    incr hold_drivers
+    set chain_pin [get_pins -of_objects $driver -filter "direction == input"]
+    lassign [arrivals $pin] early late
+    set added_fast [expr {($early - $early0)}]
+    set added_late [expr {($late - $late0)}]
+    set added_slow [expr {$added_late * 0.95 / 1.05}]
+  }
   while {$added_fast < $fast || $added_slow < $slow} {
     set last [lindex $chain end]
     set index [expr {$last eq "" ? 4 : [lsearch $hold_cells [[[$block findInst $last] getMaster] getName]]}]
@@ -438,13 +456,13 @@ foreach name $endpoints {
       set size 0
       if {$chain eq {}} {
         foreach limit {13 20 28} {
-          if {$fast > $limit} {
+          if {$fast - $added_fast > $limit} {
             incr size
           }
         }
       }
       # insert_buffer appends a number to the names that it is given
-      set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $pin \
+      set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $chain_pin \
         -location [list [to_um $x] [to_um $y]] -buffer_name hold_buf_ -net_name hold_net_]]
       if {[$block findInst $buffer] eq "NULL"} {
         error "hold: no cell $buffer after insert_buffer"
@@ -475,7 +493,7 @@ foreach name $endpoints {
     incr repaired
   }
 }
-puts "hold: $clock_buffers clock buffers, $hold_buffers hold buffers and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
+puts "hold: $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
 foreach line $short {
   puts "hold: short of its need: $line"
 }

@@ -126,6 +126,27 @@ if {$step eq "judge"} {
         puts $handle "clock_slew\t[get_full_name $pin]\t[format %.1f $slew]"
       }
     }
+    # registers on port paths, whose clock sign-off holds near the mean
+    set port_registers {}
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend pins [$path_end pin]
+    }
+    foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 10] {
+      lappend pins [get_property $path_end startpoint]
+    }
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend port_registers [get_full_name $cell]
+      }
+    }
+    foreach name [lsort -unique $port_registers] {
+      puts $handle "port_register\t$name\t-"
+    }
   }
   report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.$mode.$corner.txt
   close $handle
@@ -145,6 +166,7 @@ set slack_slow [dict create]
 set setup_room [dict create]
 set slew_pins [dict create]
 set clock_pins [dict create]
+set port_registers [dict create]
 foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
   if {1} {
     set file $out/judge.$mode.$corner.tsv
@@ -173,6 +195,9 @@ foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
         }
         clock_slew {
           dict set clock_pins $pin $value
+        }
+        port_register {
+          dict set port_registers $pin 1
         }
         default {
           error "hold: unread line in $file: $line"
@@ -267,8 +292,28 @@ dict for {name slew} $clock_pins {
   lassign [pin_xy $pin] x y
   dict lappend by_clock_net [list [get_full_name [get_nets -of_objects $pin]] [expr {$x < $dx ? "west" : "east"}]] $pin
 }
+# A register on a port path stays on its net, and the others of its group
+# move, which takes their load off the net: run AJ's clock buffer made
+# u_strip_status/g_lane[6].u_lane/link_data[41] 48.7 ps later than the mean
+# at FF, where sign-off allows 45.45 ps to a port register.
 dict for {key pins} $by_clock_net {
   lassign $key net_name side
+  set moved {}
+  set kept {}
+  foreach pin $pins {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend kept [get_full_name $pin]
+    } else {
+      lappend moved $pin
+    }
+  }
+  if {$kept ne {}} {
+    puts "hold: port registers left on $net_name: [join $kept {, }]"
+  }
+  if {$moved eq {}} {
+    continue
+  }
+  set pins $moved
   set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -886,7 +886,36 @@ ends of a path inside one clock. The global route stage repairs slew with
 25% margin, since pins at 306 to 319 ps there came to 402 to 434 ps on the
 detailed routes of run AG.
 
+The top then has a hold round of its own (flow/hold_voq_top.tcl), after
+the ECO round and before fill. It times each mode at each corner in a
+session of its own, as sign-off does, with the parasitics read before the
+constraints: the port budgets take as their reference the register nearest
+the mean clock arrival when the constraints are read, so a session that
+reads them first, or loads both corners, times the ports against another
+register. Run AI's final top, read that way, showed +3.7 ps of hold where
+sign-off read -30.2 ps at FF on u_slice4's rx inputs; the register that the
+flow took came 382.3 ps into the tree at FF, the one that sign-off took
+295.8 ps. The round's five sessions (func and shift at the slow and fast
+corners, func at the typical corner) read run AI's database within 0.5 ps
+of sign-off's figures. It then puts a chain of the kit's hold buffers
+(HB1xp67 to HB4xp67, each sized up before another is added) at every
+endpoint below 8 ps of hold at any corner, as long as 25 ps of setup slack
+stays at the slow corner; a buffer halfway along each net with pins over
+the slew limit; and a clock buffer halfway to the register clock pins over
+57 ps at the typical corner, on either side of the net's driver. The
+clock's move at each register is counted into the hold needs at its data
+pins, and the paths of registers whose clock came earlier are timed again.
+Only the new cells are legalised, and the incremental global route and the
+detailed router route the changed nets on the routed database, whose other
+wires and patches stay, since the round never extracts. The stages before
+the ECO round still read their constraints before any parasitics, so the
+round takes up what their hold repair missed at the ports (992 endpoints in
+run AJ, runs/top_route_9.rst).
+
 A new global route of every net moved the leaf clocks of the input
 registers by tens of ps and lost about 60 ps of hold (run Y). Keeping the
 wires of untouched nets and routing only the changed ones broke the
-detailed router in both tries (run Y, run BA).
+detailed router in both tries (run Y, run BA). At the top, the hold round's
+route of the changed nets alone, on a database that had never been
+extracted, converged to 0 violations in 28.8 minutes at eight threads
+(1,000 new cells, run AJ).

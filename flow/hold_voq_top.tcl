@@ -105,6 +105,8 @@ if {$step eq "judge"} {
     }
   }
   set listed 0
+  set slew_misses 0
+  set clock_misses 0
   if {$corner eq "slow"} {
     foreach path_end [find_timing_paths -path_delay max -slack_max $setup_listed_ps -group_path_count 1000000 -endpoint_path_count 1] {
       puts $handle "setup\t[get_full_name [$path_end pin]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
@@ -114,6 +116,7 @@ if {$step eq "judge"} {
     foreach line [read_list $out/slew.$mode.$corner.txt] {
       if {[string match *VIOLATED* $line]} {
         puts $handle "slew\t[lindex $line 0]\t[lindex $line 2]"
+        incr slew_misses
       }
     }
   }
@@ -124,6 +127,7 @@ if {$step eq "judge"} {
       set slew [get_property $pin slew_max]
       if {$slew > $clock_slew_ps} {
         puts $handle "clock_slew\t[get_full_name $pin]\t[format %.1f $slew]"
+        incr clock_misses
       }
     }
     # registers on port paths, whose clock sign-off holds near the mean
@@ -150,8 +154,8 @@ if {$step eq "judge"} {
   }
   report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.$mode.$corner.txt
   close $handle
-  puts [format "hold: %s at %s, setup %.1f ps, hold %.1f ps, %d endpoints below %.1f ps of hold, %d setup endpoints listed" \
-    $mode $corner $setup $hold $misses $hold_target_ps $listed]
+  puts [format "hold: %s at %s, setup %.1f ps, hold %.1f ps, %d endpoints below %.1f ps of hold, %d setup endpoints listed, %d pins over the slew limit, %d register clock pins over %.1f ps" \
+    $mode $corner $setup $hold $misses $hold_target_ps $listed $slew_misses $clock_misses $clock_slew_ps]
   exit
 }
 

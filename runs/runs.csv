@@ -115,3 +115,8 @@ AI,voq_top,b570ad4 (frozen RTL of 83ba619),global_route (with the shift session)
 AI,voq_top,b570ad4 (frozen RTL of 83ba619),route (extracted; slice views of run BE),func,-5.0,,4.1,,0 router violations,,,,46,top_route_8
 AI,voq_top,b570ad4 (frozen RTL of 83ba619),final (flow report),func,4.1,0.0,3.7,,0 router violations,45260.4 with fill,1409301 with fill,,about 15 for the ECO round and finish,top_route_8
 AI,voq_top,b570ad4 (frozen RTL of 83ba619),final (flow report),shift,5156.9,0.0,-36.9,,0 router violations,45260.4 with fill,1409301 with fill,,,top_route_8
+AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),hold round judges on the ECO database (run AI's route; one mode and corner a session),func,12.3,,-30.1,,0 router violations,,,,about 9 for the ECO round and the judges,top_route_9
+AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),hold round judges on the ECO database (run AI's route; one mode and corner a session),shift,5156.9,,-34.6,,0 router violations,,,,,top_route_9
+AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),final (judges; 1000 cells of the hold round routed on the routed database),func,12.5,,7.6,,0 router violations,5618.6,40022,,28.8 for the detailed route,top_route_9
+AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),final (judges),shift,5159.9,,7.6,,0 router violations,5618.6,40022,,,top_route_9
+AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),sign-off (SIGNOFF FAIL, 25 passed),func,12.5,,7.6,,drc passes (656 of 3276 windows),5618.6,,,75,top_route_9

@@ -225,4 +225,8 @@ core_clk trunk to u_slice0 with RVT buffers (the plan uses LVT buffers and a
 wide rule), top rows for the rx port buffers (the plan has a south strip),
 hold buffers at about 2,000 macro inputs, pin access at the 521 pins of
 fakeram7_64x256, and the descriptor at one access per cycle with two-word
-cells.
+cells. Of these, the hold buffers at macro inputs have been
+seen at the top: its hold round put hold buffers at 992 endpoints, most of
+them the slices' rx pins, each slice pin with a driver of its own, and
+routed the 1,638 new cells on the routed database to 0 violations (run AK,
+runs/top_route_9.rst).

@@ -140,3 +140,70 @@ show (HB3xp67 227.4 ps at SS, the slice's input buffer behind it
 u_strip_status/g_lane[1].u_lane/link_data[60] and skew 135.9 ps (at most
 100). scan_shift, four_state, slvt_share (6.13% and 4.73%) and withdrawn
 pass; utilisation fails at 54.88% as before.
+
+Run AK
+------
+
+Run AK repeats run AJ's hold round with the flow of 74e2357 on the same
+ECO database, at six threads (``make -j2 top-final THREADS=6``), in a
+build folder of its own. Two changes answer run AJ's sign-off run:
+
+- a slice pin that gets hold buffers gets a BUFx4 driver of its own in
+  front of the chain, so that no hold buffer drives the slice's wire
+  behind the pin;
+- a register on a port path stays on its clock net when the round buffers
+  the net for clock slew, and the others of its group move, which takes
+  their load off the net (u_strip_status/g_lane[6].u_lane/link_data[41]
+  stays on clknet_leaf_3_core_clk_tap_u_slice5_output_regs).
+
+.. list-table:: run AK by stage
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - hold round, judges on the ECO database
+     - as in run AJ
+   * - hold round, repair
+     - 5 clock buffers, 875 BUFx4 drivers of slice pins, 756 hold buffers
+       (602 HB1xp67, 114 HB2xp67, 35 HB3xp67, 5 HB4xp67) at 992
+       endpoints, 2 slew buffers; 1,638 new cells legalised with at most
+       4.4 um of displacement; the detailed route of the changed nets
+       converged to 0 violations in 39.8 minutes at six threads, 16.0 GB
+       at its peak; 0 antenna violations
+   * - judges on the final database
+     - func: setup +12.5 ps and hold +9.1 ps at SS, hold +7.6 ps at FF,
+       setup +106.5 ps and hold +14.1 ps at TT; shift: hold +9.1 ps at SS
+       and +7.6 ps at FF; no pin over the slew limit at SS; no register
+       clock pin over 57 ps at TT
+   * - flat timing over run BE (``make own-checks``)
+     - hold met in both modes (func +1.2 ps slow and +7.8 ps fast, shift
+       +1.2 ps and +9.3 ps); func slow setup -24.9 ps on the one scan step
+       into u_slice7's chain (total -24.9 ps), the rx inputs now met;
+       insertion 605.9 ps and skew 135.9 ps as in run AJ; scan_shift,
+       four_state, slvt_share and withdrawn pass, utilisation fails at
+       54.88%
+
+A first sign-off run of run AK at 12 cores, beside the flat timing check,
+was stopped by the machine's memory limit (the kernel ended signoff's main
+process at 20 GB) after placement; it was run again alone.
+
+Sign-off of run AK
+------------------
+
+``signoff run signoff/voq_top.toml -j 10 --record --out
+build/signoff/top_ak`` was stopped at the session's end after 98 minutes,
+with drc still running and levels, goals and record not reached, so it has
+no verdict and wrote no figures. Its checks that ended:
+
+- pass: lock, size, structure, equiv, design, rtl, bench, coverage,
+  gatesim, crossings, grid, placement, mutants, macros, power, parasitics,
+  electrical (13 of 13), slack (30 of 30), corners, exceptions, clocks (16
+  of 16, port skew and clock slew at TT included), constrained, sdc, lvs,
+  routing;
+- open: ir, the 'tool:' row (4.0871% on VDD, 3.4209% on VSS, the same
+  nodes as before).
+
+So run AK answers both of run AJ's failed checks. Its drc has not been
+judged; run AJ's, on the same stages before the round, passed. The
+pending rows for clocks and electrical stay until a whole run has judged
+run AK.

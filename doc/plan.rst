@@ -912,6 +912,23 @@ the ECO round still read their constraints before any parasitics, so the
 round takes up what their hold repair missed at the ports (992 endpoints in
 run AJ, runs/top_route_9.rst).
 
+Before its clock buffers, the round holds the top's registers to a clock
+window. A stage of its own times the routed slice alone at SS and gives
+the earliest and latest sink behind its clock pin (184.0 and 266.9 ps for
+run BE). With the slices' clock pin arrivals from the func judge at SS, a
+top register must come no earlier than the latest slice sink less the
+skew limit, and no later than the earliest slice sink plus the skew limit
+or the insertion limit, each with 10 ps kept for flat timing, which read
+the top's registers up to 8.5 ps earlier than the flow in run AK. A group
+of early registers on one clock net gets a clock buffer in front (up to
+three), and a late register moves to the nearest leaf of the same clock
+branch, within 60 um, whose driver leaves it inside the window. A buffer
+left without a load is removed. In run AK, flat timing read 135.9 ps of
+skew between 26 registers of u_grant_steer's side 1 behind two clock gate
+copies at 470.0 ps and u_strip_status/g_lane[1].u_lane/link_data[60] at
+605.9 ps, which sat 160 um from its leaf buffer behind a repair buffer and
+the round's own clock buffer.
+
 A new global route of every net moved the leaf clocks of the input
 registers by tens of ps and lost about 60 ps of hold (run Y). Keeping the
 wires of untouched nets and routing only the changed ones broke the

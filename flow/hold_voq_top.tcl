@@ -40,6 +40,16 @@ set hold_listed_ps 60.0
 set clock_slew_ps 57.0
 set clock_cell BUFx12f_ASAP7_75t_SL
 
+# The specification's core_clk limits, over every sink of the block with
+# the slices' own, and the room kept from them for flat timing, which read
+# the top's registers up to 8.5 ps earlier than this flow in run AK
+set insertion_limit_ps 595.0
+set skew_limit_ps 100.0
+set clock_window_margin_ps 10.0
+set slice_sinks build/voq_slice/reports/final.sinks.slow.txt
+# a top register moves to another leaf of its clock within this distance
+set leaf_reach_um 60.0
+
 # delay cells for hold, the kit's hold buffers, weakest first
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_cell BUFx4_ASAP7_75t_L
@@ -112,6 +122,23 @@ if {$step eq "judge"} {
       puts $handle "setup\t[get_full_name [$path_end pin]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
       incr listed
     }
+    if {$mode eq "func"} {
+      # the top registers' clocks against the slices'
+      foreach slice [get_cells -filter "ref_name == voq_slice" *] {
+        set pin [get_pins [get_full_name $slice]/core_clk]
+        puts $handle "slice_clock\t[get_full_name $pin]\t[format %.2f [get_property $pin arrival_max_rise]]"
+      }
+      foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+          continue
+        }
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+          continue
+        }
+        puts $handle "clock_arrival\t[get_full_name $pin]\t[format %.2f [get_property $pin arrival_max_rise]]"
+      }
+    }
     report_check_types -max_slew -violators > $out/slew.$mode.$corner.txt
     foreach line [read_list $out/slew.$mode.$corner.txt] {
       if {[string match *VIOLATED* $line]} {
@@ -171,6 +198,8 @@ set setup_room [dict create]
 set slew_pins [dict create]
 set clock_pins [dict create]
 set port_registers [dict create]
+set slice_clocks [dict create]
+set clock_arrivals [dict create]
 foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
   if {1} {
     set file $out/judge.$mode.$corner.tsv
@@ -203,12 +232,49 @@ foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
         port_register {
           dict set port_registers $pin 1
         }
+        slice_clock {
+          dict set slice_clocks $pin $value
+        }
+        clock_arrival {
+          dict set clock_arrivals $pin $value
+        }
         default {
           error "hold: unread line in $file: $line"
         }
       }
     }
   }
+}
+# The window for the top's registers: within the skew limit of the slices'
+# earliest and latest sinks, and short of the insertion limit
+set slice_earliest ""
+set slice_latest ""
+foreach line [read_list $slice_sinks] {
+  lassign [split $line \t] kind value
+  switch $kind {
+    earliest {
+      set slice_earliest $value
+    }
+    latest {
+      set slice_latest $value
+    }
+  }
+}
+if {$slice_earliest eq "" || $slice_latest eq ""} {
+  error "hold: $slice_sinks gives no earliest or latest sink"
+}
+if {[dict size $slice_clocks] == 0 || [dict size $clock_arrivals] == 0} {
+  error "hold: the judge lists give no clock arrivals"
+}
+set slice_pin_early [tcl::mathfunc::min {*}[dict values $slice_clocks]]
+set slice_pin_late [tcl::mathfunc::max {*}[dict values $slice_clocks]]
+set window_low [expr {$slice_pin_late + $slice_latest - $skew_limit_ps + $clock_window_margin_ps}]
+set window_high [expr {min($slice_pin_early + $slice_earliest + $skew_limit_ps, $insertion_limit_ps) - $clock_window_margin_ps}]
+puts [format "hold: slice clock pins at %.1f to %.1f ps, the slices' sinks %.1f to %.1f ps behind them, so the top's registers are kept within %.1f to %.1f ps" \
+  $slice_pin_early $slice_pin_late $slice_earliest $slice_latest $window_low $window_high]
+if {$slice_pin_late + $slice_latest > $insertion_limit_ps - $clock_window_margin_ps} {
+  puts [format "hold: the slices' latest sink comes at %.1f ps, within %.1f ps of the insertion limit or over it" \
+    [expr {$slice_pin_late + $slice_latest}] $clock_window_margin_ps]
 }
 puts "hold: [dict size $slack_fast] and [dict size $slack_slow] endpoints listed at the fast and slow corners, [dict size $slew_pins] pins over the slew limit, [dict size $clock_pins] clock pins over $clock_slew_ps ps at the typical corner"
 
@@ -232,9 +298,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# by name, since a destroyed cell's handle can come back as a new cell's
 set old_insts {}
 foreach inst [$block getInsts] {
-  lappend old_insts $inst
+  lappend old_insts [$inst getName]
 }
 set touched_nets {}
 
@@ -274,9 +341,192 @@ proc register_clocks {} {
 # change into the hold needs of their data pins.
 set clock_buffers 0
 set clocks_before [register_clocks]
+
+# the rising edge, which clocks every register of the top
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the first cell above a clock net that is not a buffer, or the port
+proc clock_root {net} {
+  global clock_roots
+  set name [$net getName]
+  if {[info exists clock_roots($name)]} {
+    return $clock_roots($name)
+  }
+  set root $name
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set root [$inst getName]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set root [clock_root [$iterm getNet]]
+        }
+      }
+    }
+  }
+  set clock_roots($name) $root
+  return $root
+}
+
+# A buffer left with no load goes, and so on up the tree.
+proc remove_unloaded {net} {
+  global touched_nets block
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set inst [$driver getInst]
+  set above ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set above [$iterm getNet]
+    }
+  }
+  puts "hold: [$inst getName] drives no load and is removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$above ne ""} {
+    lappend touched_nets [$above getName]
+    remove_unloaded $above
+  }
+}
+
+# Clock window: a register of the top that comes earlier than the window
+# gets a clock buffer in front, with the others of its net that are early;
+# one that comes later moves to the nearest leaf of the same clock branch
+# whose driver leaves it inside. In run AK, flat timing read 135.9 ps of
+# skew between u_grant_steer's side 1 stages, 26 registers behind two clock
+# gates at 470 ps, and u_strip_status/g_lane[1].u_lane/link_data[60] at
+# 605.9 ps, 160 um from its leaf buffer behind a repair buffer.
+set window_pins [dict create]
+set early_by_net [dict create]
+set late_pins {}
+dict for {name arrival} $clock_arrivals {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "hold: clock pin $name is no instance pin"
+  }
+  if {$arrival < $window_low} {
+    dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $name
+  } elseif {$arrival > $window_high} {
+    lappend late_pins $name
+  }
+}
+set window_buffers 0
+dict for {net_name names} $early_by_net {
+  set pins [lmap name $names {get_pins $name}]
+  set first [tcl::mathfunc::min {*}[lmap name $names {dict get $clock_arrivals $name}]]
+  set before [late_arrival [lindex $pins 0]]
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  foreach name $names {
+    dict set window_pins $name 1
+  }
+  set x [expr {$sx / [llength $pins]}]
+  set y [expr {$sy / [llength $pins]}]
+  lappend touched_nets $net_name
+  set added 0.0
+  set count 0
+  while {$first + $added < $window_low && $count < 3} {
+    set buffer [insert_buffer -buffer_cell $clock_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [to_um $x] [to_um $y]] -buffer_name hold_clkwin_ -net_name hold_clkwinnet_]
+    [[sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction == output"]] getNet] setSigType CLOCK
+    incr window_buffers
+    incr count
+    set added [expr {[late_arrival [lindex $pins 0]] - $before}]
+  }
+  puts [format "hold: %d clock buffers on %s for %d registers from %.1f ps, %.1f ps later" $count $net_name [llength $pins] $first $added]
+  if {$first + $added < $window_low || $first + $added > $window_high} {
+    puts [format "hold: the registers on %s stay outside the window at %.1f ps" $net_name [expr {$first + $added}]]
+  }
+}
+
+# the nets of the registers' clock pins that a buffer drives
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves [$net getName] $net
+  }
+}
+set leaves [dict values $leaves]
+set window_moves 0
+foreach name $late_pins {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set root [clock_root $old_net]
+  lassign [pin_xy $pin] x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {$net eq $old_net || [clock_root $net] ne $root} {
+      continue
+    }
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [to_um [expr {abs($dx - $x) + abs($dy - $y)}]]
+    if {$distance > $leaf_reach_um || ($best ne "" && $distance >= $best_distance)} {
+      continue
+    }
+    set arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival < $window_low || $arrival > $window_high - 15.0} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    puts [format "hold: no leaf of %s within %.0f um for %s at %.1f ps" $root $leaf_reach_um $name [dict get $clock_arrivals $name]]
+    continue
+  }
+  set before [late_arrival $pin]
+  $iterm disconnect
+  $iterm connect $best
+  lappend touched_nets [$old_net getName] [$best getName]
+  dict set window_pins $name 1
+  incr window_moves
+  puts [format "hold: %s moves from %s to %s, %.1f um away, %.1f ps earlier" $name [$old_net getName] [$best getName] \
+    $best_distance [expr {$before - [late_arrival $pin]}]]
+  remove_unloaded $old_net
+}
+puts "hold: clock window: $window_buffers clock buffers, $window_moves registers moved to another leaf"
 set by_clock_net [dict create]
 # the pins of a net on either side of its driver get a buffer each
 dict for {name slew} $clock_pins {
+  if {[dict exists $window_pins $name]} {
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     error "hold: clock pin $name is no instance pin"
@@ -542,15 +792,16 @@ foreach name $endpoints {
     incr repaired
   }
 }
-puts "hold: $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
+puts "hold: $window_buffers clock window buffers, $window_moves registers on another leaf, $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
 foreach line $short {
   puts "hold: short of its need: $line"
 }
 
 # only the new cells move
 set locked {}
-foreach inst $old_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+foreach name $old_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

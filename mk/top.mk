@@ -66,7 +66,8 @@ define hold_judges
 	@grep -h "^hold: " $(3)/judge.*.log
 endef
 
-build/voq_top/hold.inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) FORCE
+build/voq_top/hold.inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) \
+  build/voq_slice/reports/final.sinks.slow.txt FORCE
 	$(stamp)
 
 build/voq_top/hold.odb: build/voq_top/hold.inputs

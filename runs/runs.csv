@@ -122,3 +122,4 @@ AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),final (judges),shift,5159.9,,7.6,,0 r
 AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),sign-off (SIGNOFF FAIL, 25 passed),func,12.5,,7.6,,drc passes (656 of 3276 windows),5618.6,,,75,top_route_9
 AK,voq_top,74e2357 (frozen RTL of 83ba619),final (judges; 1638 cells of the hold round routed on the routed database),func,12.5,,7.6,,0 router violations,,40660,,39.8 for the detailed route,top_route_9
 AK,voq_top,74e2357 (frozen RTL of 83ba619),final (judges),shift,5159.9,,7.6,,0 router violations,,40660,,,top_route_9
+AK,voq_top,74e2357 (frozen RTL of 83ba619),sign-off (SIGNOFF OPEN, 27 passed; open: ir and levels),func,12.5,,7.6,,drc passes (656 of 3276 windows),5678.3,,,81,top_route_9

@@ -15,22 +15,18 @@ request merge, lapse timebase and the AHB-Lite registers.
 one unit bench fails as a listed miss (below). The slice of run BE
 (runs/slice_full_7.rst, synthesis of c4d8ec1) ends its sign-off run
 SIGNOFF OPEN with 26 checks passed, setup met by 11.9 ps and hold by
-10.9 ps; only the rtl check stays open, on a 'tool:' row, and a second run on its
-GDS without timestamps gave the same result. The top of run AK
+10.9 ps; only the rtl check stays open, on a 'tool:' row. The top of run AK
 (runs/top_route_9.rst, flow of 74e2357) is run AI's detailed route
 (runs/top_route_8.rst, built by make from synthesis on run BE's views)
-taken through the ECO round and a new hold round, which times each mode and
+taken through the ECO round and the hold round, which times each mode and
 corner as sign-off does and routes its 1,638 new cells on the routed
-database to 0 violations. Its whole sign-off run has no verdict, since it was stopped in drc after
-98 minutes at the session's end, before levels, goals and record; of the
-rest, slack passes in both modes at every corner (setup +12.5 ps, hold
-+7.6 ps), and electrical, clocks, rtl, routing, lvs and equiv pass.
-Run AJ's drc, on the same stages before the round, passed. What stays open
-is drc for run AK, the static drop, where the check draws each slice's
-current from its centre (a 'tool:' row), and levels, since the slice's run
-is OPEN on its own 'tool:' row. Run AJ, the same round before its last two
-changes, failed on 8 hold-buffer outputs over the slew limit and one port
-register late at FF.
+database to 0 violations. Its whole sign-off run ends SIGNOFF OPEN with 27
+checks passed: slack in both modes at every corner (setup +12.5 ps, hold
++7.6 ps), electrical, clocks, drc, lvs, routing, rtl and equiv pass. Only
+two checks stay open: ir, where the check draws each slice's current from
+its centre (a 'tool:' row), and levels, since the slice's run is OPEN on
+its own 'tool:' row. The project's own checks still miss flat timing,
+insertion and skew, and slice utilisation (table below).
 The figures below come from commit 74e2357 and the runs named.
 
 ## Layout
@@ -73,15 +69,14 @@ estimate.
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% at sign-off (run BE); top 4.09% VDD and 3.42% VSS at sign-off at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_7.rst, runs/top_route_8.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off in run AJ, routing and lvs in run AK (its drc stopped) | runs/slice_full_7.rst, runs/top_route_9.rst |
+| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (run AK) | runs/slice_full_7.rst, runs/top_route_9.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AK over run BE) | make own-scan_shift on run AK |
 
 Routed cell area, fill left out, at sign-off: slice 11,684.8 um2 of
 standard cells and 5,161.5 um2 of SRAM macros on a die of 177.12 x
-179.28 um (run BE, 54.88% of the core with taps); top 5,618.6 um2 of
-standard cells in run AJ (sign-off's figure), and 40,660 instances in run
-AK, whose area sign-off had not yet reported, on a die of 1,550.45 x
-202.61 um that holds the eight slices.
+179.28 um (run BE, 54.88% of the core with taps); top 5,678.3 um2 of
+standard cells and 40,660 instances in run AK (sign-off's figure), on a
+die of 1,550.45 x 202.61 um that holds the eight slices.
 
 VOQS was set from the first synthesis: 70,263 cells at 256 VOQs and 59,207
 at 128, so the block is built with 128 VOQs a slice, the nearer to the
@@ -146,7 +141,8 @@ Closed at this commit:
   under [[allow]], and equiv holds the slices' rewired scan_in pins at 0
   with scan_en. Run AK, the round with a driver of its own at each slice
   pin and port registers left on their clock nets, passes electrical and
-  clocks as well in a sign-off run stopped in drc (runs/top_route_9.rst).
+  clocks as well: its whole sign-off run ends SIGNOFF OPEN with 27 checks
+  passed, open only on ir and levels (runs/top_route_9.rst).
 - The top's hold round (flow/hold_voq_top.tcl) times each mode at each
   corner in a session of its own with the parasitics read before the
   constraints, as sign-off does, and its readings of run AI's database lie

@@ -50,17 +50,6 @@ set slice_sinks build/voq_slice/reports/final.sinks.slow.txt
 # a top register moves to another leaf of its clock within this distance
 set leaf_reach_um 60.0
 
-# Slice input pins over this slew at SS get a driver of their own. The
-# slice was closed with a BUFx4 at each input, and its views are scalar in
-# the input slew: in run AK, u_slice7/scan_in[1] came in at 221.7 ps at the
-# end of 187 um of wire, and flat timing read the path 69 ps worse than the
-# views. A driver goes at the pin, or halfway along a wire longer than the
-# reach, where a faster one takes the second half.
-set slice_pin_slew_ps 60.0
-set slice_pin_reach_um 100.0
-set slice_pin_near_cell BUFx4_ASAP7_75t_R
-set slice_pin_far_cell BUFx6f_ASAP7_75t_SL
-
 # delay cells for hold, the kit's hold buffers, weakest first
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_cell BUFx4_ASAP7_75t_L
@@ -134,16 +123,10 @@ if {$step eq "judge"} {
       incr listed
     }
     if {$mode eq "func"} {
-      # the top registers' clocks against the slices', and the slices' pin slews
+      # the top registers' clocks against the slices'
       foreach slice [get_cells -filter "ref_name == voq_slice" *] {
         set pin [get_pins [get_full_name $slice]/core_clk]
         puts $handle "slice_clock\t[get_full_name $pin]\t[format %.2f [get_property $pin arrival_max_rise]]"
-        foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
-          set slew [get_property $pin slew_max]
-          if {$slew ne "" && $slew > $slice_pin_slew_ps} {
-            puts $handle "pin_slew\t[get_full_name $pin]\t[format %.1f $slew]"
-          }
-        }
       }
       foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -217,7 +200,6 @@ set clock_pins [dict create]
 set port_registers [dict create]
 set slice_clocks [dict create]
 set clock_arrivals [dict create]
-set slice_pin_slews [dict create]
 foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
   if {1} {
     set file $out/judge.$mode.$corner.tsv
@@ -255,9 +237,6 @@ foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
         }
         clock_arrival {
           dict set clock_arrivals $pin $value
-        }
-        pin_slew {
-          dict set slice_pin_slews $pin $value
         }
         default {
           error "hold: unread line in $file: $line"
@@ -315,35 +294,6 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $cloc
 global_route -start_incremental
 # new nets get placement estimates, the others keep their extraction
 estimate_parasitics -placement
-
-# The delay from the driver's inputs to each slice pin over its slew, on
-# estimates alone, so that a new driver's cost at the pin is weighed on
-# estimates on both sides and not against the extracted wire.
-proc input_late {pin} {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set late 0.0
-  if {$driver ne "" && [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
-    # a slice's output is timed from its own pins' arrivals: start at the output
-    set late [expr {max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
-  } elseif {$driver ne ""} {
-    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-      set arrival [get_property $input arrival_max_rise]
-      if {$arrival ne "" && abs($arrival) < 1e20} {
-        set late [expr {max($late, $arrival, [get_property $input arrival_max_fall])}]
-      }
-    }
-  }
-  return $late
-}
-set estimated_delay [dict create]
-dict for {name slew} $slice_pin_slews {
-  set pin [get_pins $name]
-  set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-  if {abs($late) < 1e20} {
-    dict set estimated_delay $name [expr {$late - [input_late $pin]}]
-  }
-}
-
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -698,61 +648,6 @@ dict for {name shift} $clock_shift {
 puts "hold: $relaunched endpoints after registers whose clock came earlier"
 puts "hold: [dict size $need_fast] endpoints to repair at the fast corner, [dict size $need_slow] at the slow corner"
 
-# Slice pins over their slew get a driver. One that costs more setup slack
-# than the floor leaves is taken out again, by hand, since remove_buffers
-# took out a second buffer with it in a trial.
-set slice_drivers [dict create]
-set slice_driver_count 0
-set slice_driver_short {}
-dict for {name slew} $slice_pin_slews {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "hold: slice pin $name is no instance pin"
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set driver [net_driver $net]
-  lassign [pin_xy $pin] x y
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] ok dx dy
-  } else {
-    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok dx dy
-  }
-  set cell $slice_pin_near_cell
-  if {[to_um [expr {abs($dx - $x) + abs($dy - $y)}]] > $slice_pin_reach_um} {
-    set x [expr {($dx + $x) / 2}]
-    set y [expr {($dy + $y) / 2}]
-    set cell $slice_pin_far_cell
-  }
-  set room [expr {([dict exists $setup_room $name] ? [dict get $setup_room $name] : $setup_listed_ps) - $hold_setup_floor_ps}]
-  lassign [arrivals $pin] early0 late0
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-    -location [list [to_um $x] [to_um $y]] -buffer_name hold_pin_ -net_name hold_pinnet_]
-  lassign [arrivals $pin] early late
-  # a pin held by case analysis has no arrival
-  set cost 0.0
-  if {[dict exists $estimated_delay $name] && abs($late) < 1e20} {
-    set cost [expr {$late - [input_late $pin] - [dict get $estimated_delay $name]}]
-  }
-  if {$cost > max($room, 0.0)} {
-    set inst [$block findInst [get_full_name $buffer]]
-    set new_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $new_net
-    lappend slice_driver_short [format "%s (%.1f ps of slew; %s cost %.1f ps of setup against %.1f ps of room)" $name $slew $cell $cost $room]
-    continue
-  }
-  lappend touched_nets [$net getName]
-  dict set slice_drivers $name [list $buffer $early0 $late0]
-  incr slice_driver_count
-}
-puts "hold: $slice_driver_count drivers for [dict size $slice_pin_slews] slice pins over $slice_pin_slew_ps ps at SS"
-foreach line $slice_driver_short {
-  puts "hold: slice pin left without a driver: $line"
-}
-
 # Slew: one buffer halfway between the driver and the pins over the limit
 set slew_buffers 0
 set by_net [dict create]
@@ -837,16 +732,7 @@ foreach name $endpoints {
   # show: in run AJ an HB3xp67 at u_slice5/rx_data[213] took 227.4 ps at
   # SS in flat timing, and the slice's input buffer behind it 117.9 ps.
   set chain_pin $pin
-  if {[dict exists $slice_drivers $name]} {
-    # the pin's driver from the slew step serves, counted from before it
-    lassign [dict get $slice_drivers $name] driver early0 late0
-    set chain_pin [get_pins -of_objects $driver -filter "direction == input"]
-    lassign [pin_xy $chain_pin] x y
-    lassign [arrivals $pin] early late
-    set added_fast [expr {($early - $early0)}]
-    set added_late [expr {($late - $late0)}]
-    set added_slow [expr {$added_late * 0.95 / 1.05}]
-  } elseif {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     set driver [insert_buffer -buffer_cell $macro_driver_cell -load_pins $pin \
       -location [list [to_um $x] [to_um $y]] -buffer_name hold_drv_ -net_name hold_drvnet_]
     incr hold_drivers
@@ -906,7 +792,7 @@ foreach name $endpoints {
     incr repaired
   }
 }
-puts "hold: $window_buffers clock window buffers, $window_moves registers on another leaf, $slice_driver_count drivers of slice pins over their slew, $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
+puts "hold: $window_buffers clock window buffers, $window_moves registers on another leaf, $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"
 foreach line $short {
   puts "hold: short of its need: $line"
 }

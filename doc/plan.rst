@@ -622,6 +622,20 @@ slices. The SRAM clock pins hang on the register tree, not on a separate
 macro tree, because the tree builder otherwise clocks the SRAMs well ahead of
 the flops around them.
 
+The top is balanced at the slow corner, with chains of BUFx4 (LVT) delay
+buffers in front of the hub's and strips' branches (462 in run AI). Their
+delay falls by a factor of 1.77 from SS to FF, while the slices' own
+latency, which is largely wire, falls by 1.31 to 1.39 (184.0 to 266.9 ps at
+SS, 132.2 to 203.8 ps at FF behind the clock pin, run BE). A top balanced
+within the skew limit at SS therefore has its registers 36 ps too early at
+FF: flat timing of run AL read 98.0 ps of skew at SS and 135.5 ps at FF,
+between u_hub_regs at 297.6 ps and the slices' SRAM clock pins at
+433.1 ps. The delay buffers of the SLVT flavour fall by 1.67, which
+changes little. The top has to be balanced at both corners at once: in
+run AK's flat arrivals, padding the 2,612 top registers that are early at
+FF with buffers that fall by 1.67 would keep all but one of them inside
+the window at SS.
+
 Clock gates sit behind the clock_gate wrapper of ICGx1_ASAP7_75t_R with the
 test enable on scan_en. The flow estimates clock wires on M5 rather than on
 the platform's average layer.
@@ -928,6 +942,21 @@ skew between 26 registers of u_grant_steer's side 1 behind two clock gate
 copies at 470.0 ps and u_strip_status/g_lane[1].u_lane/link_data[60] at
 605.9 ps, which sat 160 um from its leaf buffer behind a repair buffer and
 the round's own clock buffer.
+
+The slice is closed with a BUFx4 driving each of its inputs, and its
+timing views are scalar in the input slew, while the top drives 1,435 slice
+pins with more than 60 ps of slew at SS (run AK, the worst
+u_slice0/scan_in[7] at 816.4 ps), and run AK's electrical check passed
+with them. Only flat timing sees the slice's input buffers slow down behind a
+slow edge: at u_slice7/scan_in[1], 221.7 ps at the end of 187 um of wire,
+it read the scan step into the slice at -24.9 ps where the views gave
++44.2 ps. A driver at each such pin (a BUFx4 at the pin, or a BUFx6f of
+the SLVT flavour halfway along a wire over 100 um) was tried in run AM and
+not kept: it left that step at -18.2 ps, because the slice's own input
+buffer still took 100.4 ps to drive its wire inside the slice, and with
+its 1,434 drivers run AM's final database had two clock pins over 60 ps at
+TT and a pin over the slew limit at SS, which run AL's, without them, did
+not (runs/top_route_10.rst).
 
 A new global route of every net moved the leaf clocks of the input
 registers by tens of ps and lost about 60 ps of hold (run Y). Keeping the

@@ -123,3 +123,8 @@ AJ,voq_top,e1c3ab1 (frozen RTL of 83ba619),sign-off (SIGNOFF FAIL, 25 passed),fu
 AK,voq_top,74e2357 (frozen RTL of 83ba619),final (judges; 1638 cells of the hold round routed on the routed database),func,12.5,,7.6,,0 router violations,,40660,,39.8 for the detailed route,top_route_9
 AK,voq_top,74e2357 (frozen RTL of 83ba619),final (judges),shift,5159.9,,7.6,,0 router violations,,40660,,,top_route_9
 AK,voq_top,74e2357 (frozen RTL of 83ba619),sign-off (SIGNOFF OPEN, 27 passed; open: ir and levels),func,12.5,,7.6,,drc passes (656 of 3276 windows),5678.3,,,81,top_route_9
+AL,voq_top,036c23a (frozen RTL of 83ba619),final (judges; the hold round with the clock window on run AI's ECO database),func,13.2,,3.4,,0 router violations,,40684,,38.8 for the detailed route,top_route_10
+AL,voq_top,036c23a (frozen RTL of 83ba619),final (judges),shift,5159.5,,3.4,,0 router violations,,40684,,,top_route_10
+AM,voq_top,fd0bbbc (frozen RTL of 83ba619),final (judges; run AL's round with drivers at 1434 slice pins),func,16.5,,1.2,,0 router violations,,42104,,43.4 for the detailed route,top_route_10
+AM,voq_top,fd0bbbc (frozen RTL of 83ba619),final (judges),shift,5112.7,,1.2,,0 router violations,,42104,,,top_route_10
+AL,voq_top,036c23a (frozen RTL of 83ba619),sign-off (SIGNOFF OPEN, 27 passed; open: ir and levels),func,13.2,,3.4,,drc passes (656 of 3276 windows),5680.4,,,89,top_route_10

@@ -83,6 +83,28 @@ u_grant_steer/g_side[1].g_depth[0].u_stage/out_data[16], whose clock the
 window moved 6.7 ps later at FF and whose hold chain stopped 3.5 ps short
 of its need.
 
+Sign-off of run AL
+------------------
+
+``signoff run -j 10 signoff/voq_top.toml --out build/signoff/top_al
+--record``, from a checkout of 63768a3, took 89 minutes (drc 5,097 s)::
+
+  SIGNOFF OPEN voq_top (not signed off): 27 passed; open: ir, levels;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack passes its 30 items with setup +13.2 ps at SS and hold +3.4 ps at FF
+in both modes, the judges' figures to the tenth of a ps. Electrical (13 of
+13), clocks (16 of 16), drc (656 windows), lvs, routing, rtl, equiv and
+the rest pass. ir stays open on its 'tool:' row (4.0871% and 3.4209%, the
+same nodes) and levels on the slice's run. Cell area is 5,680.4 um2 and
+power 1,021.4 mW (runs/signoff.csv).
+
+The own checks of run AL over run BE (``make own-checks``): scan_shift,
+four_state, slvt_share (6.13% slice, 4.66% top of 40,684 cells) and
+withdrawn pass; flat_timing (-24.7 ps), insertion_skew (577.7 ps and
+135.5 ps) and utilisation (54.88%) fail. The widest plain top channel is
+10.80 um.
+
 Skew at FF
 ----------
 
@@ -90,8 +112,14 @@ At FF the top's registers lie 297.6 to 380 ps and the slices' sinks 353.6
 to 433.1 ps. The top is balanced at SS with BUFx4 (LVT) delay buffers,
 whose delay falls 1.77 times from SS to FF in the kit's tables (at 10 ps of
 input slew and 11.5 fF), while the slices' latency falls 1.31 to 1.39
-times, being largely wire. No window at SS alone can hold the FF skew: it
-needs the top balanced at both corners (doc/plan.rst, Clocks).
+times, being largely wire. BUFx4 and BUFx12f fall 1.61 to 1.93 times in
+the LVT, RVT and SLVT flavours alike. The top's registers lie 492.4 to
+524.1 ps at SS (5th to 95th percentile) against a median slice sink of
+531.4 ps, and 303.5 to 355.2 ps at FF against 385.4 ps; the hub's
+registers, which need the most padding, form the early group at FF. No
+window at SS alone can hold the FF skew: it needs the top balanced at both
+corners, or its branches delayed in wire as the slices are (doc/plan.rst,
+Clocks).
 
 Run AM: drivers at the slice pins (flow of fd0bbbc, taken out by 7aef0a0)
 --------------------------------------------------------------------------

@@ -15,25 +15,27 @@ request merge, lapse timebase and the AHB-Lite registers.
 one unit bench fails as a listed miss (below). The slice of run BE
 (runs/slice_full_7.rst, synthesis of c4d8ec1) ends its sign-off run
 SIGNOFF OPEN with 26 checks passed, setup met by 11.9 ps and hold by
-10.9 ps; only the rtl check stays open, on a 'tool:' row. The top of run AK
-(runs/top_route_9.rst, flow of 74e2357) is run AI's detailed route
+10.9 ps; only the rtl check stays open, on a 'tool:' row. The top of run AL
+(runs/top_route_10.rst, flow of 036c23a) is run AI's detailed route
 (runs/top_route_8.rst, built by make from synthesis on run BE's views)
 taken through the ECO round and the hold round, which times each mode and
-corner as sign-off does and routes its 1,638 new cells on the routed
-database to 0 violations. Its whole sign-off run ends SIGNOFF OPEN with 27
-checks passed: slack in both modes at every corner (setup +12.5 ps, hold
-+7.6 ps), electrical, clocks, drc, lvs, routing, rtl and equiv pass. Only
+corner as sign-off does, keeps the top's registers in a clock window set
+by the slices' own sinks, and routes its new cells on the routed database
+to 0 violations. Its whole sign-off run ends SIGNOFF OPEN with 27 checks
+passed: slack in both modes at every corner (setup +13.2 ps, hold
++3.4 ps), electrical, clocks, drc, lvs, routing, rtl and equiv pass. Only
 two checks stay open: ir, where the check draws each slice's current from
 its centre (a 'tool:' row), and levels, since the slice's run is OPEN on
-its own 'tool:' row. The project's own checks still miss flat timing,
-insertion and skew, and slice utilisation (table below).
-The figures below come from commit 74e2357 and the runs named.
+its own 'tool:' row. Of the project's own checks, insertion now passes
+(577.7 ps flat), while skew at FF (135.5 ps), flat func setup on one scan
+step (-24.7 ps) and slice utilisation (54.88%) stay open (table below).
+The figures below come from commit 036c23a and the runs named.
 
 ## Layout
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
-The routed top (run AK): a row of eight slices with the hub in the middle,
+The routed top (run AL): a row of eight slices with the hub in the middle,
 and only vertical top wires over the slices. The routed slice of run BA is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
@@ -44,8 +46,8 @@ runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 
 Figures come from the runs in runs/ (runs/runs.csv names the run and
 commit). The slice's figures are of run BE (synthesis of c4d8ec1, ECO stage
-of a68fdb5) unless a row names another run; the top's are of run AK (flow
-of 74e2357) unless a row names another run.
+of a68fdb5) unless a row names another run; the top's are of run AL (flow
+of 036c23a) unless a row names another run.
 SRAM timing rests on typical-only models, so every timing figure is an
 estimate.
 
@@ -54,29 +56,29 @@ estimate.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
 | core_clk, after the tree | met at sign-off | slice -2.5 ps setup and +5.8 ps hold in the stage report (run BA); top on run BA's views in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
 | core_clk, on global routes | met at sign-off | slice -0.3 ps setup and +7.7 ps hold after repair, no overflow (run BA); -27.5 ps with the synthesis of c4d8ec1 (run BB) | runs/slice_full_4.rst |
-| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE); top setup +12.5 ps and hold +7.6 ps, met in func and shift at every corner (runs AJ and AK; run AI had func hold -30.2 ps and shift hold -30.5 ps) | runs/slice_full_7.rst, runs/top_route_9.rst |
-| fab_clk | 800 MHz | met at sign-off in both modes (run AK) | runs/top_route_9.rst |
+| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE); top setup +13.2 ps and hold +3.4 ps, met in func and shift at every corner (run AL; run AK +12.5 ps and +7.6 ps; run AI had func hold -30.2 ps and shift hold -30.5 ps) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| fab_clk | 800 MHz | met at sign-off in both modes (run AL) | runs/top_route_10.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4, and the mutants check passes in run BE's sign-off run (24 of 30 in run BA's) | CI; runs/slice_mutants_3.rst, runs/slice_full_7.rst |
-| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs BE and AK |
-| core_clk insertion | at most 595 ps, block pin to every sink | 605.9 ps flat over 102,957 sinks at the slow corner, at a strip register behind two repair buffers (run AK over run BE, as in run AJ); run AH had 571.0 ps in the flow's reading | make own-flat_timing on run AK; runs/top_route_9.rst |
-| core_clk skew | at most 100 ps | 135.9 ps flat over all sinks (run AJ over run BE), the earliest a u_grant_steer register at 470.0 ps (run AK over run BE); inside the slice 112.0 ps at SS and 90.5 ps at FF in run BE, whose sign-off clocks check passes | make own-flat_timing on run AK; runs/slice_full_7.rst |
-| flat timing | met across the hierarchy | hold met in both modes (func +1.2 ps slow, +7.8 ps fast; shift +1.2 ps and +9.3 ps); func slow setup -24.9 ps on one path, the scan step from the hub into u_slice7's chain, timed at the func period (run AK over run BE; run AJ also missed by up to 20.2 ps at three rx inputs behind weak hold buffers) | make own-flat_timing on run AK |
-| SLVT share | at most 25% | slice 6.13% and top 4.66% of cells in the final netlists of runs BE and AK | make own-slvt_share on run AK |
-| partition utilisation | 53% | 54.88% in run BE's final slice (fill left out), whose die the 53% target sized at run U's placement (52.78%); a listed miss | make own-utilisation on run AK |
-| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AK |
+| withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs BE and AL |
+| core_clk insertion | at most 595 ps, block pin to every sink | 577.7 ps at SS and 433.1 ps at FF, flat over 102,957 sinks, at u_slice4's payload SRAM (run AL over run BE, the hold round's clock window; run AK: 605.9 ps at a strip register behind two repair buffers) | make own-flat_timing on run AL; runs/top_route_10.rst |
+| core_clk skew | at most 100 ps | 98.0 ps at SS, but 135.5 ps at FF, flat over all sinks (run AL over run BE): at FF u_hub_regs comes at 297.6 ps and the slices' SRAMs at up to 433.1 ps, since the top is balanced at SS with LVT delay buffers; a listed miss | make own-flat_timing on run AL; runs/top_route_10.rst |
+| flat timing | met across the hierarchy | hold met in both modes (func +1.2 ps slow, +7.5 ps fast; shift +1.2 ps and +9.3 ps); func slow setup -24.7 ps on one path, the scan step from the hub into u_slice7's chain, timed at the func period (run AL over run BE) | make own-flat_timing on run AL |
+| SLVT share | at most 25% | slice 6.13% and top 4.66% of cells in the final netlists of runs BE and AL | make own-slvt_share on run AL |
+| partition utilisation | 53% | 54.88% in run BE's final slice (fill left out), whose die the 53% target sized at run U's placement (52.78%); a listed miss | make own-utilisation on run AL |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AL |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% at sign-off (run BE); top 4.09% VDD and 3.42% VSS at sign-off at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_7.rst, runs/top_route_8.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (run AK) | runs/slice_full_7.rst, runs/top_route_9.rst |
-| scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AK over run BE) | make own-scan_shift on run AK |
+| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (runs AK and AL) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AL over run BE) | make own-scan_shift on run AL |
 
 Routed cell area, fill left out, at sign-off: slice 11,684.8 um2 of
 standard cells and 5,161.5 um2 of SRAM macros on a die of 177.12 x
-179.28 um (run BE, 54.88% of the core with taps); top 5,678.3 um2 of
-standard cells and 40,660 instances in run AK (sign-off's figure), on a
-die of 1,550.45 x 202.61 um that holds the eight slices.
+179.28 um (run BE, 54.88% of the core with taps); top 5,680.4 um2 of
+standard cells (sign-off's figure) and 40,684 cells in run AL, on a die of
+1,550.45 x 202.61 um that holds the eight slices.
 
 VOQS was set from the first synthesis: 70,263 cells at 256 VOQs and 59,207
 at 128, so the block is built with 128 VOQs a slice, the nearer to the
@@ -142,7 +144,9 @@ Closed at this commit:
   with scan_en. Run AK, the round with a driver of its own at each slice
   pin and port registers left on their clock nets, passes electrical and
   clocks as well: its whole sign-off run ends SIGNOFF OPEN with 27 checks
-  passed, open only on ir and levels (runs/top_route_9.rst).
+  passed, open only on ir and levels (runs/top_route_9.rst). Run AL adds
+  the clock window to the round and signs off the same way, with
+  core_clk's flat insertion brought within 595 ps (runs/top_route_10.rst).
 - The top's hold round (flow/hold_voq_top.tcl) times each mode at each
   corner in a session of its own with the parasitics read before the
   constraints, as sign-off does, and its readings of run AI's database lie
@@ -154,10 +158,10 @@ Closed at this commit:
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
-  netlist. On the final netlists of runs BE and AJ: four-state, scan shift
+  netlist. On the final netlists of runs BE and AL: four-state, scan shift
   (the slice's 8 chains and the top's 16), SLVT share, channels and the
-  withdrawn shape pass; utilisation, flat timing, insertion and skew fail
-  (in the table above).
+  withdrawn shape pass; utilisation, flat timing and insertion and skew
+  (on skew at FF) fail (in the table above).
 
 Open (each stands in signoff/pending):
 - The slice of run BE was not built in one go from an empty build folder:
@@ -175,12 +179,22 @@ Open (each stands in signoff/pending):
   180 mA from one column of nodes at its centre and reads 4.09% there; the
   same run's files give at most 0.61% at a top cell. No drop with the
   slices' current spread over their area has been computed.
-- Insertion (605.9 ps flat, at most 595) and skew (135.9 ps flat, at most
-  100) over all core_clk sinks of run AJ; run AH had 571.0 ps and 99.8 ps in
-  the flow's reading. The cause of run AI's wider tree has not been read.
-- Flat func setup at the slow corner misses by 24.9 ps (run AK) on the
+- Skew at FF: 135.5 ps flat over all core_clk sinks in run AL (at most
+  100; 98.0 ps at SS, where insertion is now 577.7 ps). The top is
+  balanced at SS with chains of LVT delay buffers, whose delay falls 1.77
+  times from SS to FF, while the slices' latency, largely wire, falls 1.31
+  to 1.39 times; the hub's registers, which need the most padding, come
+  36 ps too early at FF. The kit's BUFx4 and BUFx12f fall 1.61 to 1.93
+  times in every flavour, so the top's branches need delay in wire (an
+  equal-length trunk) or a balance struck at both corners at once
+  (runs/top_route_10.rst).
+- Flat func setup at the slow corner misses by 24.7 ps (run AL) on the
   scan step from the hub into u_slice7's chain, which flat timing times at
-  the func period; it carries data only in shift.
+  the func period; it carries data only in shift. The hub's chain enters
+  u_slice7 at the east end of its north edge, 187 um past its last
+  repeater, and the slice's views, scalar in the input slew, read the step
+  69 ps better than flat timing. Drivers at the slice pins (run AM) took
+  it only to -18.2 ps.
 - A sign-off run of the top beside the flat timing check outgrew the
   machine's 47 GB and was stopped by the kernel; they are run one after
   the other.

@@ -230,3 +230,11 @@ seen at the top: its hold round put hold buffers at 992 endpoints, most of
 them the slices' rx pins, each slice pin with a driver of its own, and
 routed the 1,638 new cells on the routed database to 0 violations (run AK,
 runs/top_route_9.rst).
+
+Flat timing has since shown a case that no reading raised: the top is
+balanced at SS with LVT delay buffers, whose delay falls 1.77 times from SS
+to FF, while the slices' latency, largely wire, falls 1.31 to 1.39 times.
+Skew over all core_clk sinks is 98.0 ps at SS and 135.5 ps at FF in run
+AL (runs/top_route_10.rst), the hub's registers coming earliest at FF. It
+is carried as an open miss (insertion_skew in signoff/pending) until the
+clock plan balances the top at both corners.

@@ -48,7 +48,9 @@ The rest of the round was as in run AK: 4 clock buffers, 778 hold buffers
 and 875 drivers at 1,014 endpoints, 2 slew buffers; 1,663 new cells
 legalised with at most 4.4 um of displacement. The detailed route of the
 changed nets converged to 0 violations in 38.8 minutes at six threads,
-16.5 GB at its peak, with 0 antenna violations.
+16.5 GB at its peak, with 0 antenna violations. The make of run AL was
+stopped by hand during that route; the stage's own process ran to its end
+and wrote hold.odb, and a second make went on from fill.
 
 .. list-table:: run AL against run AK
    :header-rows: 1

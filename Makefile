@@ -189,12 +189,14 @@ $(slice_views) &: build/voq_slice/abstract.inputs
 	$(call run,voq_slice,abstract.fast,env VIEW=fast $(openroad) flow/abstract.tcl)
 
 # the slice's earliest and latest sinks behind its clock pin, for the top's clock window
+# at each corner in a session of its own
 build/voq_slice/sinks.inputs: flow/sinks_voq_slice.tcl flow/backend.tcl flow/settings.tcl build/voq_slice/final.odb \
-  build/voq_slice/final/voq_slice.slow.spef constraints/voq_slice.sdc FORCE
+  build/voq_slice/final/voq_slice.slow.spef build/voq_slice/final/voq_slice.fast.spef constraints/voq_slice.sdc FORCE
 	$(stamp)
 
-build/voq_slice/reports/final.sinks.slow.txt: build/voq_slice/sinks.inputs
-	$(call run,voq_slice,sinks,$(openroad) flow/sinks_voq_slice.tcl)
+build/voq_slice/reports/final.sinks.slow.txt build/voq_slice/reports/final.sinks.fast.txt &: build/voq_slice/sinks.inputs
+	$(call run,voq_slice,sinks.slow,env SINKS_CORNER=slow $(openroad) flow/sinks_voq_slice.tcl)
+	$(call run,voq_slice,sinks.fast,env SINKS_CORNER=fast $(openroad) flow/sinks_voq_slice.tcl)
 
 # checks
 check-withdrawn: build/voq_slice/synth.v build/voq_slice/scan.v build/voq_top/synth.v

@@ -275,11 +275,15 @@ foreach net [$block getNets] {
 }
 puts "cts: non-default rule taken off $rule_nets gated tree nets"
 
-# SRAM clock pins beside the nearest leaf that clocks flops, since the leaves
-# that feed clock gates arrive a gate delay earlier. Each SRAM gets a leaf
-# buffer of its own on that leaf's input: its clock pins load 25 fF each,
-# and hung on the leaf itself they left 85 ps of clock slew at the leaf's
-# far flops.
+# SRAM clock pins on a leaf level of their own, since the leaves that feed
+# clock gates arrive a gate delay earlier. Each SRAM gets a leaf buffer of
+# its own beside its clock pins: its pins load 25 fF each, and hung on a
+# leaf itself they left 85 ps of clock slew at the leaf's far flops. The
+# buffer takes the input net of a leaf that clocks flops, the one whose
+# driver stands nearest to it. Chosen by the leaf nearest to the pins
+# instead, one payload SRAM's buffer hung 49 um from that net's driver and
+# its clock came 42 ps late on the wire alone, 266.9 ps behind the slice's
+# clock pin against 200.6 to 250.1 for 98% of the sinks (run BE, SS).
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -288,8 +292,18 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm Y] getNet]
   foreach load [$net getITerms] {
     if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $x $y [[$inst findITerm A] getNet]]
+      set input [[$inst findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: leaf [$inst getName] has no driver on its input net [$input getName]"
+      }
+      lassign [$driver getLocation] x y
+      lappend leaves [list $x $y $input]
       break
     }
   }
@@ -303,10 +317,17 @@ foreach iterm $sram_clocks {
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {![dict exists $sram_buffers [$sram getName]]} {
+    set edge [[$sram getBBox] xMin]
+    if {$pin_x > [[$sram getBBox] xMax] - $dbu} {
+      set edge [expr {[[$sram getBBox] xMax] + $dbu}]
+    } else {
+      set edge [expr {$edge - $dbu - [$sram_buffer_master getWidth]}]
+    }
+    set buffer_y [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
     set best {}
     foreach leaf $leaves {
       lassign $leaf x y net
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set distance [expr {abs($x - $edge) + abs($y - $buffer_y)}]
       if {$best eq {} || $distance < [lindex $best 0]} {
         set best [list $distance $net]
       }
@@ -317,14 +338,9 @@ foreach iterm $sram_clocks {
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    set edge [[$sram getBBox] xMin]
-    if {$pin_x > [[$sram getBBox] xMax] - $dbu} {
-      set edge [expr {[[$sram getBBox] xMax] + $dbu}]
-    } else {
-      set edge [expr {$edge - $dbu - [$sram_buffer_master getWidth]}]
-    }
-    $buffer setLocation $edge [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
+    $buffer setLocation $edge $buffer_y
     $buffer setPlacementStatus PLACED
+    puts [format "cts: [$sram getName] on [[lindex $best 1] getName], %.1f um from its driver" [expr {[lindex $best 0] / double($dbu)}]]
     dict set sram_buffers [$sram getName] $net
   }
   $iterm connect [dict get $sram_buffers [$sram getName]]

@@ -32,7 +32,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # floorplan
 set utilisation 0.53
-set growth 1.15
+# The cells' growth from the synthesised netlist with its scan flops to the
+# routed block: the clock tree, timing and hold repair, taps and ties. The
+# slice grew 1.215 times in run BE and reached 54.88% in a core sized at
+# 1.15; 1.25 keeps a little in hand. The hub's width keeps 1.15.
+set growth [expr {$design eq "voq_slice" ? 1.25 : 1.15}]
 set macro_channel 10.0
 set macro_halo 2.0
 set pin_layer_vertical M5

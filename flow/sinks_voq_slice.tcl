@@ -1,21 +1,23 @@
 source flow/backend.tcl
 
 # The earliest and latest core_clk arrival at the slice's registers and
-# macros, from its clock pin, at the slow corner of the routed slice. The
-# top's hold round keeps its own registers within the skew limit of these.
+# macros, from its clock pin, at one corner (SINKS_CORNER, slow or fast) of
+# the routed slice, in a session of its own. The top's hold round keeps its
+# own registers within the skew limit of these at both corners.
 set_thread_count $threads
-foreach lib $slow_libs {
+set corner [expr {[info exists ::env(SINKS_CORNER)] ? $::env(SINKS_CORNER) : "slow"}]
+foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
 foreach master $sram_masters {
-  read_liberty $kit/macros/$master.lib
+  read_liberty $kit/macros/$master.[expr {$corner eq "fast" ? "fast.lib" : "lib"}]
 }
 read_db $build/final.odb
-read_spef $build/final/$top.slow.spef
+read_spef $build/final/$top.$corner.spef
 
 # without set_driving_cell, as for the views, since the top drives core_clk
 # from its own tree
-set sdc $build/reports/sinks.sdc
+set sdc $build/reports/sinks.$corner.sdc
 set source [open constraints/$design.sdc]
 set target [open $sdc w]
 foreach line [split [read $source] \n] {
@@ -45,9 +47,9 @@ foreach pin [all_registers -clock_pins] {
   }
   incr count
 }
-set handle [open $build/reports/final.sinks.slow.txt w]
+set handle [open $build/reports/final.sinks.$corner.txt w]
 puts $handle "sinks\t$count"
 puts $handle [format "earliest\t%.1f\t%s" {*}$earliest]
 puts $handle [format "latest\t%.1f\t%s" {*}$latest]
 close $handle
-puts [format "sinks: %d, earliest %.1f ps at %s, latest %.1f ps at %s" $count {*}$earliest {*}$latest]
+puts [format "sinks at $corner: %d, earliest %.1f ps at %s, latest %.1f ps at %s" $count {*}$earliest {*}$latest]

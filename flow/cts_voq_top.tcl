@@ -123,7 +123,7 @@ puts "cts: $gates_split clock gates split into $gate_copies more copies"
 # The trunk is instead an H-tree along the north strip, in which every slice
 # pin is the same distance and the same number of repeaters from the port.
 # A tap buffer at each slice pin feeds the registers nearest to it, and one
-# more, fed from the root, feeds the hub.
+# more, on a leg of its own, feeds the hub.
 #
 # BUFx12f repeaters brought the slice pins about 10 ps earlier than BUFx16f
 # on the global routes at the same pitch, since the trunk's delay is mostly
@@ -177,7 +177,7 @@ proc leg {from to net name} {
 # Each node splits its slices in two and drives a leg to the middle of
 # each half, down to a leg that ends at a slice pin.
 proc branch {x net stops name} {
-  global taps
+  global taps last_legs
   if {[llength $stops] == 1} {
     lassign [lindex $stops 0] pin_x slice
     [$slice findITerm core_clk] connect $net
@@ -187,6 +187,9 @@ proc branch {x net stops name} {
   set half [expr {[llength $stops] / 2}]
   foreach side {0 1} part [list [lrange $stops 0 $half-1] [lrange $stops $half end]] {
     set middle [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
+    if {[llength $part] == 1} {
+      lappend last_legs [list $middle $x $net]
+    }
     branch $middle [leg $x $middle $net ${name}$side] $part ${name}$side
   }
 }
@@ -199,12 +202,22 @@ foreach slice $slices {
 set root_net [place_buffer $trunk_buffer core_clk_trunk_root $root_x $trunk_y $port_net]
 set trunk_nets [list $root_net]
 set taps {}
+set last_legs {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
-# The hub's tap drives about 2,700 registers through a deeper tree than the
-# other taps. Fed from a slice pin it came 110 ps after them and set the
-# goal, so it is fed from the root and padded up to the goal instead.
-lappend taps [list hub $root_x $root_net]
+# The hub's tap has a leg of its own from the node that feeds the last leg
+# of the slice pin nearest to it, so that it sits as deep in the trunk as a
+# slice pin. Fed from the root and padded up to the goal with about 300 ps
+# of LVT delay buffers instead, the hub's registers came 12 ps before the
+# slices' median at SS but 75 ps before it at FF, since those buffers lose
+# 1.73 times their delay from SS to FF while the trunk, mostly wire, loses
+# 1.36 times, and the slices' own latency 1.31 to 1.39 times (run AL, flat).
+set nearest [lindex [lsort -real -index 0 [lmap entry $last_legs {
+  list [expr {abs([lindex $entry 0] - $root_x)}] {*}[lrange $entry 1 2]
+}]] 0]
+lassign $nearest distance hub_from hub_from_net
+set hub_net [leg $hub_from $root_x $hub_from_net core_clk_trunk_hub]
+lappend taps [list hub $root_x $hub_net]
 
 # registers to the tap nearest them along the row
 set tap_nets {}
@@ -629,6 +642,34 @@ set core_pins [concat {*}[dict values $tap_pins]]
 pad $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [list mean_arrival $fab_pins] [mean_arrival $core_pins]
 detailed_placement
 
+# The fast view's shortest and longest path from the slice pin to its sinks,
+# for the balance report at FF
+set fast_view build/voq_slice/abstract/voq_slice.fast.lib
+set fast_internal_min [view_latency $fast_view min]
+set fast_internal_max [view_latency $fast_view max]
+
+# The balance at FF, from the earliest arrivals, which with both corners
+# loaded are the fast corner's
+proc fast_balance {handle prefix} {
+  global tap_pins slices fast_internal_min fast_internal_max
+  set low 1e9
+  set high 0.0
+  dict for {tap pins} $tap_pins {
+    set arrivals [lmap pin $pins {get_property $pin arrival_min_rise}]
+    set low [expr {min($low, [tcl::mathfunc::min {*}$arrivals])}]
+    set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals])}]
+    puts $handle [format "%sfast_tap_%s_ps %.1f %.1f mean %.1f" $prefix $tap [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  foreach slice $slices {
+    set arrival [get_property [get_pins [$slice getName]/core_clk] arrival_min_rise]
+    set low [expr {min($low, $arrival + $fast_internal_min)}]
+    set high [expr {max($high, $arrival + $fast_internal_max)}]
+    puts $handle [format "%sfast_%s_pin_ps %.1f" $prefix [$slice getName] $arrival]
+  }
+  puts $handle [format "%sfast_insertion_ps %.1f\n%sfast_skew_ps %.1f" $prefix $high $prefix [expr {$high - $low}]]
+}
+
 # balance at the slow corner
 proc write_balance {handle prefix} {
   global tap_pins slices fab_pins internal_min internal_max delay_count
@@ -651,6 +692,7 @@ proc write_balance {handle prefix} {
   puts $handle [format "%sfab_clk_ps %.1f %.1f mean %.1f registers %d" $prefix \
     [tcl::mathfunc::min {*}$fab_arrivals] [tcl::mathfunc::max {*}$fab_arrivals] [mean_arrival $fab_pins] [llength $fab_pins]]
   puts $handle [format "%sinsertion_ps %.1f\n%sskew_ps %.1f\n%sdelay_buffers %d" $prefix $high $prefix [expr {$high - $low}] $prefix $delay_count]
+  fast_balance $handle $prefix
 }
 estimate_parasitics -placement
 set handle [open $build/reports/cts.balance.txt w]

@@ -47,6 +47,7 @@ set insertion_limit_ps 595.0
 set skew_limit_ps 100.0
 set clock_window_margin_ps 10.0
 set slice_sinks build/voq_slice/reports/final.sinks.slow.txt
+set slice_sinks_fast build/voq_slice/reports/final.sinks.fast.txt
 # a top register moves to another leaf of its clock within this distance
 set leaf_reach_um 60.0
 
@@ -147,6 +148,23 @@ if {$step eq "judge"} {
       }
     }
   }
+  # the clocks at FF too, for the clock window there
+  if {$corner eq "fast" && $mode eq "func"} {
+    foreach slice [get_cells -filter "ref_name == voq_slice" *] {
+      set pin [get_pins [get_full_name $slice]/core_clk]
+      puts $handle "slice_clock_fast\t[get_full_name $pin]\t[format %.2f [get_property $pin arrival_max_rise]]"
+    }
+    foreach pin [all_registers -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+      }
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+        continue
+      }
+      puts $handle "clock_arrival_fast\t[get_full_name $pin]\t[format %.2f [get_property $pin arrival_max_rise]]"
+    }
+  }
   # clock pins over the slew limit at the typical corner, where sign-off
   # judges clock slew
   if {$corner eq "typical"} {
@@ -200,6 +218,8 @@ set clock_pins [dict create]
 set port_registers [dict create]
 set slice_clocks [dict create]
 set clock_arrivals [dict create]
+set slice_clocks_fast [dict create]
+set clock_arrivals_fast [dict create]
 foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
   if {1} {
     set file $out/judge.$mode.$corner.tsv
@@ -238,6 +258,12 @@ foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
         clock_arrival {
           dict set clock_arrivals $pin $value
         }
+        slice_clock_fast {
+          dict set slice_clocks_fast $pin $value
+        }
+        clock_arrival_fast {
+          dict set clock_arrivals_fast $pin $value
+        }
         default {
           error "hold: unread line in $file: $line"
         }
@@ -245,37 +271,46 @@ foreach {mode corner} {func slow func fast shift slow shift fast func typical} {
     }
   }
 }
-# The window for the top's registers: within the skew limit of the slices'
-# earliest and latest sinks, and short of the insertion limit
-set slice_earliest ""
-set slice_latest ""
-foreach line [read_list $slice_sinks] {
-  lassign [split $line \t] kind value
-  switch $kind {
-    earliest {
-      set slice_earliest $value
-    }
-    latest {
-      set slice_latest $value
+# The window for the top's registers at each corner: within the skew limit
+# of the slices' earliest and latest sinks, and short of the insertion limit
+proc clock_window {corner sinks_file slice_pins} {
+  global skew_limit_ps insertion_limit_ps clock_window_margin_ps
+  set earliest ""
+  set latest ""
+  foreach line [read_list $sinks_file] {
+    lassign [split $line \t] kind value
+    switch $kind {
+      earliest {
+        set earliest $value
+      }
+      latest {
+        set latest $value
+      }
     }
   }
+  if {$earliest eq "" || $latest eq ""} {
+    error "hold: $sinks_file gives no earliest or latest sink"
+  }
+  if {[dict size $slice_pins] == 0} {
+    error "hold: the judge lists give no slice clock pin at the $corner corner"
+  }
+  set pin_early [tcl::mathfunc::min {*}[dict values $slice_pins]]
+  set pin_late [tcl::mathfunc::max {*}[dict values $slice_pins]]
+  set low [expr {$pin_late + $latest - $skew_limit_ps + $clock_window_margin_ps}]
+  set high [expr {min($pin_early + $earliest + $skew_limit_ps, $insertion_limit_ps) - $clock_window_margin_ps}]
+  puts [format "hold: at the %s corner, slice clock pins at %.1f to %.1f ps, the slices' sinks %.1f to %.1f ps behind them, so the top's registers are kept within %.1f to %.1f ps" \
+    $corner $pin_early $pin_late $earliest $latest $low $high]
+  if {$pin_late + $latest > $insertion_limit_ps - $clock_window_margin_ps} {
+    puts [format "hold: the slices' latest sink comes at %.1f ps at the %s corner, within %.1f ps of the insertion limit or over it" \
+      [expr {$pin_late + $latest}] $corner $clock_window_margin_ps]
+  }
+  return [list $low $high]
 }
-if {$slice_earliest eq "" || $slice_latest eq ""} {
-  error "hold: $slice_sinks gives no earliest or latest sink"
-}
-if {[dict size $slice_clocks] == 0 || [dict size $clock_arrivals] == 0} {
+if {[dict size $clock_arrivals] == 0 || [dict size $clock_arrivals_fast] == 0} {
   error "hold: the judge lists give no clock arrivals"
 }
-set slice_pin_early [tcl::mathfunc::min {*}[dict values $slice_clocks]]
-set slice_pin_late [tcl::mathfunc::max {*}[dict values $slice_clocks]]
-set window_low [expr {$slice_pin_late + $slice_latest - $skew_limit_ps + $clock_window_margin_ps}]
-set window_high [expr {min($slice_pin_early + $slice_earliest + $skew_limit_ps, $insertion_limit_ps) - $clock_window_margin_ps}]
-puts [format "hold: slice clock pins at %.1f to %.1f ps, the slices' sinks %.1f to %.1f ps behind them, so the top's registers are kept within %.1f to %.1f ps" \
-  $slice_pin_early $slice_pin_late $slice_earliest $slice_latest $window_low $window_high]
-if {$slice_pin_late + $slice_latest > $insertion_limit_ps - $clock_window_margin_ps} {
-  puts [format "hold: the slices' latest sink comes at %.1f ps, within %.1f ps of the insertion limit or over it" \
-    [expr {$slice_pin_late + $slice_latest}] $clock_window_margin_ps]
-}
+lassign [clock_window slow $slice_sinks $slice_clocks] window_low window_high
+lassign [clock_window fast $slice_sinks_fast $slice_clocks_fast] window_low_fast window_high_fast
 puts "hold: [dict size $slack_fast] and [dict size $slack_slow] endpoints listed at the fast and slow corners, [dict size $slew_pins] pins over the slew limit, [dict size $clock_pins] clock pins over $clock_slew_ps ps at the typical corner"
 
 set_thread_count $threads
@@ -419,6 +454,32 @@ proc remove_unloaded {net} {
 # skew between u_grant_steer's side 1 stages, 26 registers behind two clock
 # gates at 470 ps, and u_strip_status/g_lane[1].u_lane/link_data[60] at
 # 605.9 ps, 160 um from its leaf buffer behind a repair buffer.
+#
+# The window holds at both corners: the judge's arrivals at each, and in
+# this session the fast corner's from the earliest arrivals, which with both
+# corners loaded are the fast corner's, scaled from the early derate to the
+# late one that flat timing reads.
+# a buffer taken out again, its loads back on its input net
+proc undo_buffer {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "hold: no cell $name to take out"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+proc fast_arrival {pin} {
+  return [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
+}
 set window_pins [dict create]
 set early_by_net [dict create]
 set late_pins {}
@@ -427,9 +488,13 @@ dict for {name arrival} $clock_arrivals {
   if {$pin eq ""} {
     error "hold: clock pin $name is no instance pin"
   }
-  if {$arrival < $window_low} {
+  if {![dict exists $clock_arrivals_fast $name]} {
+    error "hold: clock pin $name has no arrival at the fast corner"
+  }
+  set arrival_fast [dict get $clock_arrivals_fast $name]
+  if {$arrival < $window_low || $arrival_fast < $window_low_fast} {
     dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $name
-  } elseif {$arrival > $window_high} {
+  } elseif {$arrival > $window_high || $arrival_fast > $window_high_fast} {
     lappend late_pins $name
   }
 }
@@ -437,7 +502,11 @@ set window_buffers 0
 dict for {net_name names} $early_by_net {
   set pins [lmap name $names {get_pins $name}]
   set first [tcl::mathfunc::min {*}[lmap name $names {dict get $clock_arrivals $name}]]
+  set first_fast [tcl::mathfunc::min {*}[lmap name $names {dict get $clock_arrivals_fast $name}]]
+  set last [tcl::mathfunc::max {*}[lmap name $names {dict get $clock_arrivals $name}]]
+  set last_fast [tcl::mathfunc::max {*}[lmap name $names {dict get $clock_arrivals_fast $name}]]
   set before [late_arrival [lindex $pins 0]]
+  set before_fast [fast_arrival [lindex $pins 0]]
   set sx 0
   set sy 0
   foreach pin $pins {
@@ -452,18 +521,30 @@ dict for {net_name names} $early_by_net {
   set y [expr {$sy / [llength $pins]}]
   lappend touched_nets $net_name
   set added 0.0
+  set added_fast 0.0
   set count 0
-  while {$first + $added < $window_low && $count < 3} {
+  # a buffer is kept only while the group's latest stays inside the window
+  while {($first + $added < $window_low || $first_fast + $added_fast < $window_low_fast) && $count < 3} {
     set buffer [insert_buffer -buffer_cell $clock_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [to_um $x] [to_um $y]] -buffer_name hold_clkwin_ -net_name hold_clkwinnet_]
+    set step [expr {[late_arrival [lindex $pins 0]] - $before - $added}]
+    set step_fast [expr {[fast_arrival [lindex $pins 0]] - $before_fast - $added_fast}]
+    if {$last + $added + $step > $window_high || $last_fast + $added_fast + $step_fast > $window_high_fast} {
+      undo_buffer [get_full_name $buffer]
+      puts [format "hold: a clock buffer on %s would take its latest register past the window (%.1f ps, %.1f ps at FF), taken out" \
+        $net_name [expr {$last + $added + $step}] [expr {$last_fast + $added_fast + $step_fast}]]
+      break
+    }
     [[sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction == output"]] getNet] setSigType CLOCK
     incr window_buffers
     incr count
-    set added [expr {[late_arrival [lindex $pins 0]] - $before}]
+    set added [expr {$added + $step}]
+    set added_fast [expr {$added_fast + $step_fast}]
   }
-  puts [format "hold: %d clock buffers on %s for %d registers from %.1f ps, %.1f ps later" $count $net_name [llength $pins] $first $added]
-  if {$first + $added < $window_low || $first + $added > $window_high} {
-    puts [format "hold: the registers on %s stay outside the window at %.1f ps" $net_name [expr {$first + $added}]]
+  puts [format "hold: %d clock buffers on %s for %d registers from %.1f ps (%.1f ps at FF), %.1f ps later (%.1f ps at FF)" \
+    $count $net_name [llength $pins] $first $first_fast $added $added_fast]
+  if {$first + $added < $window_low || $first_fast + $added_fast < $window_low_fast} {
+    puts [format "hold: the registers on %s stay outside the window at %.1f ps (%.1f ps at FF)" $net_name [expr {$first + $added}] [expr {$first_fast + $added_fast}]]
   }
 }
 
@@ -499,8 +580,10 @@ foreach name $late_pins {
     if {$distance > $leaf_reach_um || ($best ne "" && $distance >= $best_distance)} {
       continue
     }
-    set arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    if {$arrival < $window_low || $arrival > $window_high - 15.0} {
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [late_arrival $driver_pin]
+    set arrival_fast [fast_arrival $driver_pin]
+    if {$arrival < $window_low || $arrival > $window_high - 15.0 || $arrival_fast < $window_low_fast || $arrival_fast > $window_high_fast - 10.0} {
       continue
     }
     set best $net
@@ -697,6 +780,59 @@ dict for {net_name pins} $by_net {
   puts [format "hold: buffer on %s for %d pins over the slew limit, at (%.1f, %.1f) um" $net_name [llength $pins] [to_um $x] [to_um $y]]
 }
 
+# Long slice inputs: repeaters evenly along the way. The slice's views are
+# scalar in input slew, so a long wire into a slice pin is timed at the top
+# without the slew that it gives the slice's first cells. In run AL the
+# hub's scan chain reached u_slice7/scan_in[1] 189 um from its last
+# repeater, with 221.7 ps of slew at the pin, and flat timing read -24.7 ps
+# on that step where the views read +44.2 ps; 194 slice inputs lay more than
+# 100 um from their drivers, the farthest 426 um.
+set slice_input_reach_um 100.0
+set reach_buffers 0
+set reach_pins 0
+# the pins' arrivals before their repeaters, which the hold repair below
+# counts from, so that the repeaters' delay counts toward a hold need
+set reach_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "voq_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL SCAN RESET TIEOFF}} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$iterm getAvgXY] ok px py
+    set distance [to_um [expr {abs($dx - $px) + abs($dy - $py)}]]
+    if {$distance <= $slice_input_reach_um} {
+      continue
+    }
+    set count [expr {int(ceil($distance / $slice_input_reach_um)) - 1}]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $pin_name]
+    dict set reach_before $pin_name [arrivals $pin]
+    lappend touched_nets [$net getName]
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {$dx + ($px - $dx) * $index / double($count + 1)}]
+      set y [expr {$dy + ($py - $dy) * $index / double($count + 1)}]
+      insert_buffer -buffer_cell $slew_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [to_um $x] [to_um $y]] -buffer_name hold_reach_ -net_name hold_reach_net_
+      incr reach_buffers
+    }
+    incr reach_pins
+    puts [format "hold: %d repeaters to %s, %.1f um from its driver" $count $pin_name $distance]
+  }
+}
+puts "hold: $reach_buffers repeaters to $reach_pins slice inputs more than $slice_input_reach_um um from their drivers"
+
 # Hold: a chain of hold buffers at the endpoint, each sized up before the
 # next is added, measured after each change: the fast corner's earliest
 # arrival for the fast-corner need, the slow corner's latest (less its
@@ -722,6 +858,9 @@ foreach name $endpoints {
   set net [[sta::sta_to_db_pin $pin] getNet]
   lappend touched_nets [$net getName]
   lassign [arrivals $pin] early0 late0
+  if {[dict exists $reach_before $name]} {
+    lassign [dict get $reach_before $name] early0 late0
+  }
   lassign [pin_xy $pin] x y
   set chain {}
   set added_fast 0.0

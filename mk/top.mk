@@ -67,7 +67,7 @@ define hold_judges
 endef
 
 build/voq_top/hold.inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/eco.odb constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) \
-  build/voq_slice/reports/final.sinks.slow.txt FORCE
+  build/voq_slice/reports/final.sinks.slow.txt build/voq_slice/reports/final.sinks.fast.txt FORCE
 	$(stamp)
 
 build/voq_top/hold.odb: build/voq_top/hold.inputs

@@ -216,7 +216,11 @@ set nearest [lindex [lsort -real -index 0 [lmap entry $last_legs {
   list [expr {abs([lindex $entry 0] - $root_x)}] {*}[lrange $entry 1 2]
 }]] 0]
 lassign $nearest distance hub_from hub_from_net
-set hub_net [leg $hub_from $root_x $hub_from_net core_clk_trunk_hub]
+# One repeater halfway, as the slice pins' last legs have one: with one at
+# each 150 um, as the other legs, the hub's registers came 37 ps after the
+# slices' mean on the global routes.
+set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_1 [expr {($hub_from + $root_x) / 2}] $trunk_y $hub_from_net]
+lappend trunk_nets $hub_net
 lappend taps [list hub $root_x $hub_net]
 
 # registers to the tap nearest them along the row
@@ -521,6 +525,8 @@ proc pad {loads x y measure goal} {
       delay_in_front $loads $count $x $y
       estimate_parasitics -placement
     }
+    puts [format "cts: padded %s from %.1f to %.1f ps (goal %.1f) with %d delay buffers" \
+      [[[lindex $loads 0] getInst] getName] $before [{*}$measure] $goal [expr {$count + 1}]]
   }
 }
 
@@ -601,12 +607,12 @@ foreach branch $padded {
 estimate_parasitics -placement
 puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 
-# Every tap is padded to the latest, or later if a slice needs it, and each
-# slice then to the registers' mean less its own.
+# Every tap is padded to the latest slice's mean, and each slice then to
+# that goal less its own. A tap that comes later stays: the goal taken as
+# the latest tap, the hub's at 552.7 ps on its new leg, put delay buffers on
+# the slice pins and the slices' latest sinks 45 ps later, over the
+# insertion limit at SS (trial on run AL's placement).
 set goal 0.0
-dict for {tap pins} $tap_pins {
-  set goal [expr {max($goal, [mean_arrival $pins])}]
-}
 foreach slice $slices {
   set goal [expr {max($goal, [pin_arrival $slice] + $internal)}]
 }

@@ -216,9 +216,23 @@ set nearest [lindex [lsort -real -index 0 [lmap entry $last_legs {
   list [expr {abs([lindex $entry 0] - $root_x)}] {*}[lrange $entry 1 2]
 }]] 0]
 lassign $nearest distance hub_from hub_from_net
-# One repeater halfway, as the slice pins' last legs have one: with one at
-# each 150 um, as the other legs, the hub's registers came 37 ps after the
-# slices' mean on the global routes.
+# The leg starts one repeater further up, on the net into the repeater that
+# drives that node, and has one repeater halfway. From the node itself with
+# one repeater, the hub's registers came 30 ps after the slices' mean at SS
+# on the global routes and 11 ps before it at FF, since the hub's tree
+# grows more on the routes than the slices' pins do; with a repeater every
+# 150 um, as the other legs, 37 ps after it (trials on run AL's placement).
+set node_driver ""
+foreach iterm [$hub_from_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set node_driver [$iterm getInst]
+  }
+}
+if {$node_driver eq "" || ![string match core_clk_trunk_* [$node_driver getName]]} {
+  error "cts: the hub's node is not driven by a trunk repeater"
+}
+set hub_from_net [[$node_driver findITerm A] getNet]
+set hub_from [expr {[lindex [$node_driver getLocation] 0] + [[$node_driver getMaster] getWidth] / 2}]
 set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_1 [expr {($hub_from + $root_x) / 2}] $trunk_y $hub_from_net]
 lappend trunk_nets $hub_net
 lappend taps [list hub $root_x $hub_net]

@@ -177,7 +177,7 @@ proc leg {from to net name} {
 # Each node splits its slices in two and drives a leg to the middle of
 # each half, down to a leg that ends at a slice pin.
 proc branch {x net stops name} {
-  global taps last_legs
+  global taps
   if {[llength $stops] == 1} {
     lassign [lindex $stops 0] pin_x slice
     [$slice findITerm core_clk] connect $net
@@ -187,9 +187,6 @@ proc branch {x net stops name} {
   set half [expr {[llength $stops] / 2}]
   foreach side {0 1} part [list [lrange $stops 0 $half-1] [lrange $stops $half end]] {
     set middle [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
-    if {[llength $part] == 1} {
-      lappend last_legs [list $middle $x $net]
-    }
     branch $middle [leg $x $middle $net ${name}$side] $part ${name}$side
   }
 }
@@ -202,39 +199,27 @@ foreach slice $slices {
 set root_net [place_buffer $trunk_buffer core_clk_trunk_root $root_x $trunk_y $port_net]
 set trunk_nets [list $root_net]
 set taps {}
-set last_legs {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
-# The hub's tap has a leg of its own from the node that feeds the last leg
-# of the slice pin nearest to it, so that it sits as deep in the trunk as a
-# slice pin. Fed from the root and padded up to the goal with about 300 ps
-# of LVT delay buffers instead, the hub's registers came 12 ps before the
-# slices' median at SS but 75 ps before it at FF, since those buffers lose
-# 1.73 times their delay from SS to FF while the trunk, mostly wire, loses
-# 1.36 times, and the slices' own latency 1.31 to 1.39 times (run AL, flat).
-set nearest [lindex [lsort -real -index 0 [lmap entry $last_legs {
-  list [expr {abs([lindex $entry 0] - $root_x)}] {*}[lrange $entry 1 2]
-}]] 0]
-lassign $nearest distance hub_from hub_from_net
-# The leg starts one repeater further up, on the net into the repeater that
-# drives that node, and has one repeater halfway. From the node itself with
-# one repeater, the hub's registers came 30 ps after the slices' mean at SS
-# on the global routes and 11 ps before it at FF, since the hub's tree
-# grows more on the routes than the slices' pins do; with a repeater every
-# 150 um, as the other legs, 37 ps after it (trials on run AL's placement).
-set node_driver ""
-foreach iterm [$hub_from_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set node_driver [$iterm getInst]
-  }
+# The hub's tap has a leg of its own from the root, folded back and forth
+# beside it: five repeaters and about 600 um of wire, against six repeaters
+# and about 690 um to a slice pin, so that the hub's feed falls from SS to
+# FF as the trunk does. Fed from the root and padded up to the goal with
+# about 300 ps of LVT delay buffers instead, the hub's registers came 12 ps
+# before the slices' median at SS but 75 ps before it at FF, since those
+# buffers lose 1.73 times their delay from SS to FF while the trunk, mostly
+# wire, loses 1.36 times, and the slices' own latency 1.31 to 1.39 times
+# (run AL, flat). The hub's tree grows more on the global routes than the
+# slices' pins do, so its feed is one repeater short of a slice pin's: fed
+# as deep as a slice pin, it came 30 ps after the slices' mean at SS there.
+# Hung on the trunk itself, the leg loaded the trunk's nodes and made two
+# slices late (trials on run AL's placement).
+set hub_fold [expr {round(75 * $dbu)}]
+set hub_net $root_net
+foreach step {1 2 3 4 5} offset [list -$hub_fold $hub_fold -$hub_fold $hub_fold 0] {
+  set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_$step [expr {$root_x + $offset}] $trunk_y $hub_net]
+  lappend trunk_nets $hub_net
 }
-if {$node_driver eq "" || ![string match core_clk_trunk_* [$node_driver getName]]} {
-  error "cts: the hub's node is not driven by a trunk repeater"
-}
-set hub_from_net [[$node_driver findITerm A] getNet]
-set hub_from [expr {[lindex [$node_driver getLocation] 0] + [[$node_driver getMaster] getWidth] / 2}]
-set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_1 [expr {($hub_from + $root_x) / 2}] $trunk_y $hub_from_net]
-lappend trunk_nets $hub_net
 lappend taps [list hub $root_x $hub_net]
 
 # registers to the tap nearest them along the row

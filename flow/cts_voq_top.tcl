@@ -201,23 +201,27 @@ set trunk_nets [list $root_net]
 set taps {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
-# The hub's tap has a leg of its own from the root, folded back and forth
-# beside it: five repeaters and about 600 um of wire, against six repeaters
-# and about 690 um to a slice pin, so that the hub's feed falls from SS to
-# FF as the trunk does. Fed from the root and padded up to the goal with
-# about 300 ps of LVT delay buffers instead, the hub's registers came 12 ps
-# before the slices' median at SS but 75 ps before it at FF, since those
-# buffers lose 1.73 times their delay from SS to FF while the trunk, mostly
-# wire, loses 1.36 times, and the slices' own latency 1.31 to 1.39 times
-# (run AL, flat). The hub's tree grows more on the global routes than the
-# slices' pins do, so its feed is one repeater short of a slice pin's: fed
-# as deep as a slice pin, it came 30 ps after the slices' mean at SS there.
-# Hung on the trunk itself, the leg loaded the trunk's nodes and made two
-# slices late (trials on run AL's placement).
-set hub_fold [expr {round(75 * $dbu)}]
+# The hub's tap has a leg of its own from the root, folded up and down the
+# hub below it: five repeaters and about 615 um of wire, against six
+# repeaters and about 690 um to a slice pin, so that the hub's feed falls
+# from SS to FF as the trunk does. Fed from the root and padded up to the
+# goal with about 300 ps of LVT delay buffers instead, the hub's registers
+# came 12 ps before the slices' median at SS but 75 ps before it at FF,
+# since those buffers lose 1.73 times their delay from SS to FF while the
+# trunk, mostly wire, loses 1.36 times, and the slices' own latency 1.31 to
+# 1.39 times (run AL, flat). The hub's tree grows more on the global routes
+# than the slices' pins do, so its feed is one repeater short of a slice
+# pin's: fed as deep as a slice pin, it came 30 ps after the slices' mean at
+# SS there. Hung on the trunk, the leg loaded the trunk's nodes and made two
+# slices late; folded along the strip beside the root, it crowded the
+# trunk's M6 and the west slices came 20 ps late on the global routes
+# (trials on run AL's placement). Folded across the hub, it runs on the
+# vertical layers.
+set hub_top [expr {$trunk_y - round(10 * $dbu)}]
+set hub_bottom [expr {$trunk_y - round(160 * $dbu)}]
 set hub_net $root_net
-foreach step {1 2 3 4 5} offset [list -$hub_fold $hub_fold -$hub_fold $hub_fold 0] {
-  set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_$step [expr {$root_x + $offset}] $trunk_y $hub_net]
+foreach step {1 2 3 4 5} y [list $hub_bottom $hub_top $hub_bottom $hub_top [expr {$trunk_y - round(5 * $dbu)}]] {
+  set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_$step $root_x $y $hub_net]
   lappend trunk_nets $hub_net
 }
 lappend taps [list hub $root_x $hub_net]
@@ -606,14 +610,20 @@ foreach branch $padded {
 estimate_parasitics -placement
 puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 
-# Every tap is padded to the latest slice's mean, and each slice then to
-# that goal less its own. A tap that comes later stays: the goal taken as
-# the latest tap, the hub's at 552.7 ps on its new leg, put delay buffers on
-# the slice pins and the slices' latest sinks 45 ps later, over the
-# insertion limit at SS (trial on run AL's placement).
+# Every tap is padded to the latest slice's mean and a little more, and each
+# slice then to that goal less its own. A tap that comes later stays: the
+# goal taken as the latest tap, the hub's at 552.7 ps on its first leg, put
+# delay buffers on the slice pins and the slices' latest sinks 45 ps later,
+# over the insertion limit at SS. The top's branches lose more of their
+# delay from SS to FF than the slices do: balanced at SS, every tap came
+# about 40 ps before the slices' mean at FF on the global routes (trials on
+# run AL's placement). The goal therefore lies goal_offset_ps after the
+# slices' mean at SS, which puts the top's registers nearer the middle of
+# the skew window at both corners.
+set goal_offset_ps 10.0
 set goal 0.0
 foreach slice $slices {
-  set goal [expr {max($goal, [pin_arrival $slice] + $internal)}]
+  set goal [expr {max($goal, [pin_arrival $slice] + $internal + $goal_offset_ps)}]
 }
 foreach tap $taps {
   lassign $tap name x net
@@ -623,7 +633,7 @@ foreach tap $taps {
 foreach slice $slices {
   set pin [$slice findITerm core_clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $internal}]
+  pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $goal_offset_ps - $internal}]
 }
 
 # fab_clk to the core_clk registers
@@ -740,7 +750,7 @@ set pin_total 0.0
 foreach slice $slices {
   set pin_total [expr {$pin_total + [pin_arrival $slice]}]
 }
-set routed_goal [expr {$pin_total / [llength $slices] + $internal}]
+set routed_goal [expr {$pin_total / [llength $slices] + $internal + $goal_offset_ps}]
 
 # delay buffers in front of the loads, as many as the difference asks for
 proc trim {loads x y mean goal} {

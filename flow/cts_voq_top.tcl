@@ -202,7 +202,7 @@ set taps {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
 # The hub's tap has a leg of its own from the root, folded up and down the
-# hub below it: five repeaters and about 615 um of wire, against six
+# hub below it: five repeaters and about 610 um of wire, against six
 # repeaters and about 690 um to a slice pin, so that the hub's feed falls
 # from SS to FF as the trunk does. Fed from the root and padded up to the
 # goal with about 300 ps of LVT delay buffers instead, the hub's registers
@@ -214,13 +214,14 @@ branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 # pin's: fed as deep as a slice pin, it came 30 ps after the slices' mean at
 # SS there. Hung on the trunk, the leg loaded the trunk's nodes and made two
 # slices late; folded along the strip beside the root, it crowded the
-# trunk's M6 and the west slices came 20 ps late on the global routes
-# (trials on run AL's placement). Folded across the hub, it runs on the
-# vertical layers.
+# trunk's M6 and the west slices came 20 ps late on the global routes.
+# Folded across the hub, it runs on the vertical layers; its first repeater
+# stands beside the root, since with the first fold on the root's own net
+# every slice pin came about 15 ps later (trials on run AL's placement).
 set hub_top [expr {$trunk_y - round(10 * $dbu)}]
 set hub_bottom [expr {$trunk_y - round(160 * $dbu)}]
 set hub_net $root_net
-foreach step {1 2 3 4 5} y [list $hub_bottom $hub_top $hub_bottom $hub_top [expr {$trunk_y - round(5 * $dbu)}]] {
+foreach step {1 2 3 4 5} y [list $trunk_y $hub_bottom $hub_top $hub_bottom $hub_top] {
   set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_$step $root_x $y $hub_net]
   lappend trunk_nets $hub_net
 }

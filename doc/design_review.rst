@@ -235,6 +235,10 @@ Flat timing has since shown a case that no reading raised: the top is
 balanced at SS with LVT delay buffers, whose delay falls 1.77 times from SS
 to FF, while the slices' latency, largely wire, falls 1.31 to 1.39 times.
 Skew over all core_clk sinks is 98.0 ps at SS and 135.5 ps at FF in run
-AL (runs/top_route_10.rst), the hub's registers coming earliest at FF. It
-is carried as an open miss (insertion_skew in signoff/pending) until the
-clock plan balances the top at both corners.
+AL (runs/top_route_10.rst), the hub's registers coming earliest at FF. The
+hub's tap now has a leg of its own built as the trunk is, the balance
+aims 10 ps after the slices' mean, and the hold round keeps the top's
+registers inside the skew window at both corners (doc/plan.rst, Clocks;
+trials in runs/top_cts_1.rst). No top has yet been routed with these, so
+the miss stays open (insertion_skew in signoff/pending) until flat timing
+of such a top reads the skew at both corners.

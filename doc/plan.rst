@@ -623,18 +623,30 @@ macro tree, because the tree builder otherwise clocks the SRAMs well ahead of
 the flops around them.
 
 The top is balanced at the slow corner, with chains of BUFx4 (LVT) delay
-buffers in front of the hub's and strips' branches (462 in run AI). Their
-delay falls by a factor of 1.77 from SS to FF, while the slices' own
-latency, which is largely wire, falls by 1.31 to 1.39 (184.0 to 266.9 ps at
-SS, 132.2 to 203.8 ps at FF behind the clock pin, run BE). A top balanced
-within the skew limit at SS therefore has its registers 36 ps too early at
-FF: flat timing of run AL read 98.0 ps of skew at SS and 135.5 ps at FF,
-between u_hub_regs at 297.6 ps and the slices' SRAM clock pins at
-433.1 ps. The delay buffers of the SLVT flavour fall by 1.67, which
-changes little. The top has to be balanced at both corners at once: in
-run AK's flat arrivals, padding the 2,612 top registers that are early at
-FF with buffers that fall by 1.67 would keep all but one of them inside
-the window at SS.
+buffers in front of the strips' branches and taps. Their delay falls by a
+factor of 1.77 from SS to FF, while the slices' own latency, which is
+largely wire, falls by 1.31 to 1.39 (184.0 to 266.9 ps at SS, 132.2 to
+203.8 ps at FF behind the clock pin, run BE), and the trunk's by 1.36. Up
+to run AL the hub's tap was fed from the root through about 300 ps of
+delay buffers: flat timing of run AL read 98.0 ps of skew at SS and
+135.5 ps at FF, the hub's registers 12 ps before the slices' median at SS
+and 75 ps before it at FF (runs/top_cts_1.rst).
+
+The hub's tap is therefore fed by a leg of its own from the root, built as
+the trunk is: five BUFx12f repeaters, the first beside the root, and about
+610 um of wire folded up and down across the hub on the vertical layers,
+one repeater short of a slice pin's path, since the hub's tree is deeper
+than a slice's. The goal of the balance is the slices' mean internal
+arrival (the slow view's shortest and longest clock tree path) behind the
+latest slice pin, plus 10 ps, since every tap balanced at SS came about
+40 ps before the slices' mean at FF on the global routes. On run AL's
+placement the hub then came 3 ps before the slices' mean at SS and 36 ps
+before it at FF on the global routes, with the slice pins where they were
+(runs/top_cts_1.rst). The hold round's clock window then keeps every top
+register within the skew limit of the slices' sinks at both corners, from
+the slice's own sinks at each corner (build/voq_slice/reports/
+final.sinks.slow.txt and final.sinks.fast.txt), and short of the insertion
+limit at SS.
 
 Clock gates sit behind the clock_gate wrapper of ICGx1_ASAP7_75t_R with the
 test enable on scan_en. The flow estimates clock wires on M5 rather than on
@@ -652,10 +664,14 @@ The slice's tree is built in three steps:
   gates within 30 um, and one for the free registers. It pads the root of
   the register tree to balance the two.
 - The SRAM clock pins are taken off the clock net before the tree. After
-  it each SRAM gets a leaf buffer of its own, driven from the input of the
-  nearest register leaf and placed at the SRAM's pin edge. Its two clock
-  pins load 25 fF each, and hung on a register leaf they left 82.7 ps of
-  clock slew at TT on that leaf's far registers (run BA).
+  it each SRAM gets a leaf buffer of its own, placed at the SRAM's pin edge
+  and driven from the input net of a register leaf, the one whose driver
+  stands nearest to the buffer. Its two clock pins load 25 fF each, and
+  hung on a register leaf they left 82.7 ps of clock slew at TT on that
+  leaf's far registers (run BA). Chosen by the leaf nearest the pins, one
+  payload SRAM's buffer hung 49 um from its net's driver and its clock came
+  266.9 ps behind the slice pin at SS, against 200.6 to 250.1 ps for 98% of
+  the sinks (run BE).
 
 The test enables of the gates and their copies are fed by a buffer tree
 built by location in the same stage, with leaves of at most 12 pins within
@@ -927,16 +943,30 @@ round takes up what their hold repair missed at the ports (992 endpoints in
 run AJ, runs/top_route_9.rst).
 
 Before its clock buffers, the round holds the top's registers to a clock
-window. A stage of its own times the routed slice alone at SS and gives
-the earliest and latest sink behind its clock pin (184.0 and 266.9 ps for
-run BE). With the slices' clock pin arrivals from the func judge at SS, a
-top register must come no earlier than the latest slice sink less the
-skew limit, and no later than the earliest slice sink plus the skew limit
-or the insertion limit, each with 10 ps kept for flat timing, which read
-the top's registers up to 8.5 ps earlier than the flow in run AK. A group
-of early registers on one clock net gets a clock buffer in front (up to
-three), and a late register moves to the nearest leaf of the same clock
-branch, within 60 um, whose driver leaves it inside the window. A buffer
+window at both corners. A stage of its own times the routed slice alone,
+at SS and at FF in a session each, and gives the earliest and latest sink
+behind its clock pin (184.0 and 266.9 ps at SS, 132.2 and 203.8 ps at FF
+for run BE). With the slices' clock pin arrivals from the func judges at
+each corner, a top register must come no earlier than the latest slice
+sink less the skew limit, and no later than the earliest slice sink plus
+the skew limit or the insertion limit, each with 10 ps kept for flat
+timing, which read the top's registers up to 8.5 ps earlier than the flow
+in run AK. A group of early registers on one clock net, early at either
+corner, gets a clock buffer in front (up to three), each kept only while
+the group's latest register stays inside the window at both corners; the
+FF arrivals in the round's own session are the earliest arrivals, scaled
+from the early derate to the late one. A late register moves to the
+nearest leaf of the same clock branch, within 60 um, whose driver leaves
+it inside the window at both corners.
+
+The round also puts repeaters on every top net that reaches a slice input
+more than 100 um from its driver, evenly along the way. The slice's views
+are scalar in input slew, so such a wire is timed at the top without the
+slew that it gives the slice's first cells: in run AL the hub's scan chain
+reached u_slice7/scan_in[1] 189 um past its last repeater with 221.7 ps of
+slew, and flat timing read -24.7 ps on that step where the views read
++44.2 ps; 194 slice inputs lay more than 100 um from their drivers. The
+hold repair counts from those pins' arrivals before their repeaters. A buffer
 left without a load is removed. In run AK, flat timing read 135.9 ps of
 skew between 26 registers of u_grant_steer's side 1 behind two clock gate
 copies at 470.0 ps and u_strip_status/g_lane[1].u_lane/link_data[60] at

@@ -275,6 +275,88 @@ foreach net [$block getNets] {
 }
 puts "cts: non-default rule taken off $rule_nets gated tree nets"
 
+# Leaves re-parented by distance. The tree builder's level above the leaves
+# is balanced, but it can give one buffer leaves across the slice: in run BG
+# clkbuf_5_26__f_core_clk drove 14 leaves up to 114 um away, and the 610
+# registers behind the gates on its far leaves came 60 ps after the rest
+# (282.4 ps behind the slice pin at SS against 192.3 to 240 ps), a 76 ps
+# wire from 139.2 to 215.1 ps. A leaf farther than leaf_reach_um from its
+# driver moves to the input net of the nearest driver of the same level and
+# tree, if that one stands at least leaf_gain_um nearer.
+set leaf_reach_um 40
+set leaf_gain_um 15
+set parents [dict create]
+set leaf_list {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  # the tree is named after its root net: core_clk or core_clk_regs
+  regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree
+  lassign [$driver getLocation] dx dy
+  dict set parents $tree [$input getName] [list $dx $dy $input]
+  lappend leaf_list [list $inst $tree $input $dx $dy]
+}
+set leaves_moved 0
+foreach entry $leaf_list {
+  lassign $entry inst tree input dx dy
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+  if {$distance <= $leaf_reach_um} {
+    continue
+  }
+  set best ""
+  set best_distance $distance
+  dict for {name parent} [dict get $parents $tree] {
+    lassign $parent px py net
+    set candidate [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+    if {$candidate < $best_distance} {
+      set best $net
+      set best_distance $candidate
+    }
+  }
+  if {$best eq "" || $distance - $best_distance < $leaf_gain_um} {
+    continue
+  }
+  set iterm [$inst findITerm A]
+  $iterm disconnect
+  $iterm connect $best
+  incr leaves_moved
+  puts [format "cts: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$input getName] $distance [$best getName] $best_distance]
+}
+# a driver left with no leaf is taken out
+set drivers_removed 0
+dict for {tree nets} $parents {
+  dict for {name parent} $nets {
+    set net [lindex $parent 2]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne ""} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr drivers_removed
+    }
+  }
+}
+puts "cts: $leaves_moved leaves moved to a nearer driver, $drivers_removed drivers left without a leaf removed"
+
 # SRAM clock pins on a leaf level of their own, since the leaves that feed
 # clock gates arrive a gate delay earlier. Each SRAM gets a leaf buffer of
 # its own beside its clock pins: its pins load 25 fF each, and hung on a

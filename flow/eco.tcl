@@ -26,7 +26,16 @@ proc read_routes {spef} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+  puts [format "eco: worst slew and capacitance slack %.1f%% and %.1f%% of the limit" \
+    [expr {100.0 * [sta::max_slew_check_slack_limit]}] [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
 }
+
+# Slew and capacitance count as missed within this share of their limits.
+# Sign-off extracts on its own: run BG's final slice read 0 capacitance
+# misses here, while sign-off read u_bufmgr/u_link/_26111_/Y at 23.7 fF
+# against 23.04 fF. The violation count read 0 on that database even with
+# the worst capacitance slack at -2.9% of the limit, so the slacks are read.
+set electrical_margin 0.05
 
 # A swap between threshold voltages keeps the footprint and pins of a cell,
 # so the extracted timing of the routes stays exact. The swaps are made with
@@ -211,10 +220,10 @@ proc misses {} {
   if {[sta::worst_slack -min] < 0} {
     lappend found hold
   }
-  if {[sta::max_slew_violation_count] > 0} {
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_slew_check_slack_limit] < $::electrical_margin} {
     lappend found slew
   }
-  if {[sta::max_capacitance_violation_count] > 0} {
+  if {[sta::max_capacitance_violation_count] > 0 || [sta::max_capacitance_check_slack_limit] < $::electrical_margin} {
     lappend found capacitance
   }
   if {[unrouted_nets] ne {}} {

@@ -128,3 +128,9 @@ AL,voq_top,036c23a (frozen RTL of 83ba619),final (judges),shift,5159.5,,3.4,,0 r
 AM,voq_top,fd0bbbc (frozen RTL of 83ba619),final (judges; run AL's round with drivers at 1434 slice pins),func,16.5,,1.2,,0 router violations,,42104,,43.4 for the detailed route,top_route_10
 AM,voq_top,fd0bbbc (frozen RTL of 83ba619),final (judges),shift,5112.7,,1.2,,0 router violations,,42104,,,top_route_10
 AL,voq_top,036c23a (frozen RTL of 83ba619),sign-off (SIGNOFF OPEN, 27 passed; open: ir and levels),func,13.2,,3.4,,drc passes (656 of 3276 windows),5680.4,,,89,top_route_10
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,clock tree,func,-2.6,-3.6,3.7,,,,84717,51.1,,slice_full_8
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,global route,func,-1.7,,9.0,0,,,,,,slice_full_8
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,first ECO round (routed again and extracted),func,-2.7,,9.0,,0 router violations,,,,38.9 for the detailed route,slice_full_8
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,second ECO round (routed again and extracted),func,5.0,,7.0,,0 router violations,,,,39.0 for the detailed route,slice_full_8
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,final report,func,7.7,0.0,5.6,,,,570632,,179 from synthesis to sinks,slice_full_8
+BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,sign-off (SIGNOFF FAIL; failed: electrical on one pin and record; open: rtl),func,8.1,,6.1,,drc passes (73 of 361 windows),11698.3,,51.71,34,slice_full_8

@@ -1,9 +1,9 @@
 name,figure,value
 voq_slice,bench_select_latency_cycles,6
 voq_slice,bench_slice_gbps_min,281.63
-voq_slice,cell_area_um2,11684.8
-voq_slice,core_area_um2,30988.9
-voq_slice,die_area_um2,31754.1
+voq_slice,cell_area_um2,11698.3
+voq_slice,core_area_um2,32920.5
+voq_slice,die_area_um2,33709
 voq_slice,excepted_endpoints,0
 voq_slice,exceptions,2
 voq_slice,hold_slack_ns,0.01091

@@ -29,14 +29,28 @@ its centre (a 'tool:' row), and levels, since the slice's run is OPEN on
 its own 'tool:' row. Of the project's own checks, insertion now passes
 (577.7 ps flat), while skew at FF (135.5 ps), flat func setup on one scan
 step (-24.7 ps) and slice utilisation (54.88%) stay open (table below).
-The figures below come from commit 036c23a and the runs named.
+
+The slice of the current flow is run BG (runs/slice_full_8.rst, flow of
+d5eac6d, one make from an empty build folder): its die is sized for the
+growth that run BE showed, and its utilisation is 51.71%, within 53%. Its
+sign-off run ends SIGNOFF FAIL on one pin's capacitance (23.70 fF against
+23.04 fF, which the flow's ECO stage did not count; mended in dcf0ea4, not
+yet run) and on the record of the die area, since renewed; slack passes
+(setup +8.1 ps, hold +6.1 ps). Its own clock sinks spread over 90 ps,
+since 610 gated registers on far leaves come 60 ps after the rest, which
+leaves the top almost none of the 100 ps skew limit. The top's clock tree
+now feeds the hub by a leg of its own and the hold round holds the top's
+registers to the skew window at both corners (runs/top_cts_1.rst); no top
+has been routed with them, and the top of run AL stays built on run BE.
+The figures below come from commits 036c23a (top, run AL), a68fdb5 (slice,
+run BE) and d5eac6d (slice, run BG), and the runs named.
 
 ## Layout
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
 The routed top (run AL): a row of eight slices with the hub in the middle,
-and only vertical top wires over the slices. The routed slice of run BA is
+and only vertical top wires over the slices. The routed slice of run BG is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
 the header side queue on the east side. The placement pictures are
@@ -56,7 +70,7 @@ estimate.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
 | core_clk, after the tree | met at sign-off | slice -2.5 ps setup and +5.8 ps hold in the stage report (run BA); top on run BA's views in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
 | core_clk, on global routes | met at sign-off | slice -0.3 ps setup and +7.7 ps hold after repair, no overflow (run BA); -27.5 ps with the synthesis of c4d8ec1 (run BB) | runs/slice_full_4.rst |
-| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE); top setup +13.2 ps and hold +3.4 ps, met in func and shift at every corner (run AL; run AK +12.5 ps and +7.6 ps; run AI had func hold -30.2 ps and shift hold -30.5 ps) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE; run BG +8.1 ps and +6.1 ps); top setup +13.2 ps and hold +3.4 ps, met in func and shift at every corner (run AL; run AK +12.5 ps and +7.6 ps; run AI had func hold -30.2 ps and shift hold -30.5 ps) | runs/slice_full_7.rst, runs/top_route_10.rst |
 | fab_clk | 800 MHz | met at sign-off in both modes (run AL) | runs/top_route_10.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
@@ -66,12 +80,12 @@ estimate.
 | core_clk skew | at most 100 ps | 98.0 ps at SS, but 135.5 ps at FF, flat over all sinks (run AL over run BE): at FF u_hub_regs comes at 297.6 ps and the slices' SRAMs at up to 433.1 ps, since the top is balanced at SS with LVT delay buffers; a listed miss | make own-flat_timing on run AL; runs/top_route_10.rst |
 | flat timing | met across the hierarchy | hold met in both modes (func +1.2 ps slow, +7.5 ps fast; shift +1.2 ps and +9.3 ps); func slow setup -24.7 ps on one path, the scan step from the hub into u_slice7's chain, timed at the func period (run AL over run BE) | make own-flat_timing on run AL |
 | SLVT share | at most 25% | slice 6.13% and top 4.66% of cells in the final netlists of runs BE and AL | make own-slvt_share on run AL |
-| partition utilisation | 53% | 54.88% in run BE's final slice (fill left out), whose die the 53% target sized at run U's placement (52.78%); a listed miss | make own-utilisation on run AL |
+| partition utilisation | 53% | 51.71% in run BG's final slice (fill left out), on a die sized for a growth of 1.25 (scripts/utilisation.tcl; the whole check, which also judges the top, has not run on run BG); run BE's slice, under run AL's top, 54.88%, a listed miss | scripts/utilisation.tcl on run BG; make own-utilisation on run AL |
 | plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AL |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% at sign-off (run BE); top 4.09% VDD and 3.42% VSS at sign-off at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_7.rst, runs/top_route_8.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (run BE); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (runs AK and AL) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (runs BE and BG; run BG fails electrical on one pin's capacitance); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (runs AK and AL) | runs/slice_full_7.rst, runs/top_route_10.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AL over run BE) | make own-scan_shift on run AL |
 
 Routed cell area, fill left out, at sign-off: slice 11,684.8 um2 of
@@ -164,6 +178,20 @@ Closed at this commit:
   (on skew at FF) fail (in the table above).
 
 Open (each stands in signoff/pending):
+- The slice of the current flow (run BG) fails electrical at sign-off on
+  u_bufmgr/u_link/_26111_/Y, 23.70 fF against 23.04 fF. The flow's ECO
+  stage counted no capacitance miss, since the tool's violation count read
+  0 with that pin over its limit; the stage now counts misses from the
+  worst slacks within 5% of the limits (dcf0ea4), not yet run.
+- Run BG's slice spreads its own clock sinks over 90 ps at SS (192.3 to
+  282.4 ps behind its pin) and 89 ps at FF: one leaf driver of the gates'
+  tree drives leaves up to 114 um away, and the 610 gated registers behind
+  them come 60 ps after the rest. Moving far leaves to the nearest driver
+  of their level (e4ed68a) took the clock tree stage's skew from 135.9 to
+  122.1 ps in a trial; the west edge still needs a driver of its own.
+- No top has been built on run BG's slice, nor routed with the hub's new
+  leg, the goal offset, the clock window at both corners or the
+  repeaters to far slice inputs (runs/top_cts_1.rst).
 - The slice of run BE was not built in one go from an empty build folder:
   its stages to the detailed route are run BD's, its first ECO round is of
   0fda332 and its second of a68fdb5 (runs/slice_full_7.rst).

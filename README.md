@@ -226,7 +226,10 @@ Open (each stands in signoff/pending):
 - A sign-off run of the top beside the flat timing check outgrew the
   machine's 47 GB and was stopped by the kernel; they are run one after
   the other.
-- Slice utilisation 54.88% in run BE, against the 53% that sized its die.
+- Slice utilisation: 54.88% in run BE, against the 53% that sized its die;
+  run BG's slice, on a die sized for the growth that run BE showed, reads
+  51.71%, but the whole check (which also judges the top's channels) has
+  not run on a top built on it.
 - Levels: the slice's sign-off run stays SIGNOFF OPEN on its rtl 'tool:'
   row, so the top's levels check stays open.
 - Four mutants survive, none of them visible at the pins: the reset value

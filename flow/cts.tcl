@@ -334,6 +334,55 @@ foreach entry $leaf_list {
   incr leaves_moved
   puts [format "cts: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$input getName] $distance [$best getName] $best_distance]
 }
+# Leaves still farther than leaf_reach_um get a copy of their driver among
+# them, on the driver's own input net: the far end of the wire then drives
+# no leaves. In the trial on run BG's placement the moves alone left the
+# gated leaves on the west edge 66 um and more from any driver of their
+# level, and the stage's skew at 122.1 ps.
+set copies 0
+set far_by_driver [dict create]
+foreach entry $leaf_list {
+  set inst [lindex $entry 0]
+  set input [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $leaf_reach_um} {
+    dict lappend far_by_driver [$driver getName] $inst
+  }
+}
+dict for {driver_name far} $far_by_driver {
+  set driver [$block findInst $driver_name]
+  set sx 0
+  set sy 0
+  foreach inst $far {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] ${driver_name}_far]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block [[[$driver findITerm Y] getNet] getName]_far]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  foreach inst $far {
+    set iterm [$inst findITerm A]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr copies
+  puts [format "cts: %s copied for %d far leaves, at (%.1f, %.1f) um" $driver_name [llength $far] \
+    [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
+}
+puts "cts: $copies leaf drivers copied among their far leaves"
+
 # a driver left with no leaf is taken out
 set drivers_removed 0
 dict for {tree nets} $parents {

@@ -114,5 +114,18 @@ A trial of the clock tree stage on run BG's placement with leaves moved to
 the nearest driver of their level (e4ed68a) moved 8 leaves; the stage's
 report read 122.1 ps of skew at SS and 102.8 ps at FF (135.9 and 117.2 ps
 in run BG). The far leaves on the west edge found no driver of their level
-nearer than 66 um, so the tree there needs a driver of its own. That is
-open, with the electrical fix, for the next slice run.
+nearer than 66 um, so the tree there needs a driver of its own.
+
+A second trial (357580b) gives the leaves that are still far a copy of
+their driver among them, on the driver's own input net: 7 drivers were
+copied, two of them for 10 and 11 gated leaves on the west edge, and one
+driver left without a leaf was removed. The stage's report then read::
+
+  insertion_slow_ps 197.7 290.6
+  skew_slow_ps 92.9
+  insertion_fast_ps 124.1 188.2
+  skew_fast_ps 64.0
+
+against 135.9 and 117.2 ps in run BG and 94.1 and 67.7 ps in run BE. Both
+changes, and the ECO stage's electrical margin, go into the next slice run;
+none has been routed yet.

@@ -187,8 +187,11 @@ Open (each stands in signoff/pending):
   282.4 ps behind its pin) and 89 ps at FF: one leaf driver of the gates'
   tree drives leaves up to 114 um away, and the 610 gated registers behind
   them come 60 ps after the rest. Moving far leaves to the nearest driver
-  of their level (e4ed68a) took the clock tree stage's skew from 135.9 to
-  122.1 ps in a trial; the west edge still needs a driver of its own.
+  of their level (e4ed68a), and giving those still far a copy of their
+  driver among them (357580b), took the clock tree stage's skew from
+  135.9 to 92.9 ps at SS and from 117.2 to 64.0 ps at FF in a trial on run
+  BG's placement (runs/slice_full_8.rst); no slice has been routed with
+  them.
 - No top has been built on run BG's slice, nor routed with the hub's new
   leg, the goal offset, the clock window at both corners or the
   repeaters to far slice inputs (runs/top_cts_1.rst).

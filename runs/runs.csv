@@ -134,3 +134,6 @@ BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1
 BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,second ECO round (routed again and extracted),func,5.0,,7.0,,0 router violations,,,,39.0 for the detailed route,slice_full_8
 BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,final report,func,7.7,0.0,5.6,,,,570632,,179 from synthesis to sinks,slice_full_8
 BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1,sign-off (SIGNOFF FAIL; failed: electrical on one pin and record; open: rtl),func,8.1,,6.1,,drc passes (73 of 361 windows),11698.3,,51.71,34,slice_full_8
+AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,global route,func,1.6,,1.7,0,,,38415,,,top_route_11
+AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges; stopped in the hold round's fix step),func,3.6,,-9.0,,0 router violations,,,,40.8 for the detailed route,top_route_11
+AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges),shift,4977.4,,-78.3,,0 router violations,,,,,top_route_11

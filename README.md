@@ -43,7 +43,8 @@ now feeds the hub by a leg of its own and the hold round holds the top's
 registers to the skew window at both corners (runs/top_cts_1.rst); no top
 has been routed with them, and the top of run AL stays built on run BE.
 The figures below come from commits 036c23a (top, run AL), a68fdb5 (slice,
-run BE) and d5eac6d (slice, run BG), and the runs named.
+run BE), d5eac6d (slice, run BG) and 802b093 (top, run AN, stopped), and
+the runs named.
 
 ## Layout
 
@@ -192,9 +193,15 @@ Open (each stands in signoff/pending):
   135.9 to 92.9 ps at SS and from 117.2 to 64.0 ps at FF in a trial on run
   BG's placement (runs/slice_full_8.rst); no slice has been routed with
   them.
-- No top has been built on run BG's slice, nor routed with the hub's new
-  leg, the goal offset, the clock window at both corners or the
-  repeaters to far slice inputs (runs/top_cts_1.rst).
+- Run AN built the top on run BG's slice with the hub's new leg and the
+  goal offset (runs/top_cts_1.rst) through the ECO round, routed to 0
+  violations, and was stopped after the hold round's judges
+  (runs/top_route_11.rst). Its slice pins came at 314.0 to 337.0 ps at SS
+  (run AL: 304.9 to 312.2 ps) on a die 50 um longer, with the trunk's west
+  half 10 to 15 ps behind its east half, so that the slices alone reach
+  619.4 ps of insertion and spread over 113 ps. The clock window at both
+  corners and the repeaters to far slice inputs have been run on it only
+  up to routing (943 clock buffers, 216 repeaters), and not routed.
 - The slice of run BE was not built in one go from an empty build folder:
   its stages to the detailed route are run BD's, its first ECO round is of
   0fda332 and its second of a68fdb5 (runs/slice_full_7.rst).

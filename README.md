@@ -40,8 +40,10 @@ yet run) and on the record of the die area, since renewed; slack passes
 since 610 gated registers on far leaves come 60 ps after the rest, which
 leaves the top almost none of the 100 ps skew limit. The top's clock tree
 now feeds the hub by a leg of its own and the hold round holds the top's
-registers to the skew window at both corners (runs/top_cts_1.rst); no top
-has been routed with them, and the top of run AL stays built on run BE.
+registers to the skew window at both corners (runs/top_cts_1.rst). Run AN
+routed a top with that clock plan on run BG's slice to 0 violations and
+was stopped after the hold round's judges (runs/top_route_11.rst); the top
+of run AL, built on run BE, stays the latest signed off.
 The figures below come from commits 036c23a (top, run AL), a68fdb5 (slice,
 run BE), d5eac6d (slice, run BG) and 802b093 (top, run AN, stopped), and
 the runs named.

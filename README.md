@@ -43,7 +43,7 @@ now feeds the hub by a leg of its own and the hold round holds the top's
 registers to the skew window at both corners (runs/top_cts_1.rst). Run AN
 routed a top with that clock plan on run BG's slice to 0 violations and
 was stopped after the hold round's judges (runs/top_route_11.rst); the top
-of run AL, built on run BE, stays the latest signed off.
+of run AL, built on run BE, stays the latest top with a whole sign-off run.
 The figures below come from commits 036c23a (top, run AL), a68fdb5 (slice,
 run BE), d5eac6d (slice, run BG) and 802b093 (top, run AN, stopped), and
 the runs named.

@@ -137,3 +137,5 @@ BG,voq_slice,d5eac6d (one make from an empty build folder); synthesis of c4d8ec1
 AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,global route,func,1.6,,1.7,0,,,38415,,,top_route_11
 AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges; stopped in the hold round's fix step),func,3.6,,-9.0,,0 router violations,,,,40.8 for the detailed route,top_route_11
 AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges),shift,4977.4,,-78.3,,0 router violations,,,,,top_route_11
+BH,voq_slice,a2d5d58 (one make from an empty build folder); synthesis of c4d8ec1,global route,func,-15.3,,10.0,0,,,,,,slice_full_8
+BH,voq_slice,a2d5d58 (one make from an empty build folder); synthesis of c4d8ec1,detailed route (stopped in the first ECO round),func,,,,,0 router violations,,,,32.4 for the detailed route,slice_full_8

@@ -129,3 +129,16 @@ driver left without a leaf was removed. The stage's report then read::
 against 135.9 and 117.2 ps in run BG and 94.1 and 67.7 ps in run BE. Both
 changes, and the ECO stage's electrical margin, go into the next slice run;
 none has been routed yet.
+
+Run BH, started
+---------------
+
+Run BH builds the slice with these fixes (`make THREADS=8 slice-final
+build/voq_slice/reports/final.sinks.slow.txt`, flow of a2d5d58) from an
+empty build folder. Its clock tree stage copied 8 leaf drivers among their
+far leaves and moved 8 leaves; its global route had no overflow (788,412
+um) with setup -15.3 ps and hold +10.0 ps after repair, and its detailed
+route ended with 0 violations in 32.4 minutes. Its first ECO round read
+241 slew misses, the worst slew slack at -62.2% of the limit, and was
+stopped before it routed, so that the session could end with nothing
+running. None of its clock figures after the tree stage has been read.

@@ -275,11 +275,146 @@ foreach net [$block getNets] {
 }
 puts "cts: non-default rule taken off $rule_nets gated tree nets"
 
-# SRAM clock pins beside the nearest leaf that clocks flops, since the leaves
-# that feed clock gates arrive a gate delay earlier. Each SRAM gets a leaf
-# buffer of its own on that leaf's input: its clock pins load 25 fF each,
-# and hung on the leaf itself they left 85 ps of clock slew at the leaf's
-# far flops.
+# Leaves re-parented by distance. The tree builder's level above the leaves
+# is balanced, but it can give one buffer leaves across the slice: in run BG
+# clkbuf_5_26__f_core_clk drove 14 leaves up to 114 um away, and the 610
+# registers behind the gates on its far leaves came 60 ps after the rest
+# (282.4 ps behind the slice pin at SS against 192.3 to 240 ps), a 76 ps
+# wire from 139.2 to 215.1 ps. A leaf farther than leaf_reach_um from its
+# driver moves to the input net of the nearest driver of the same level and
+# tree, if that one stands at least leaf_gain_um nearer.
+set leaf_reach_um 40
+set leaf_gain_um 15
+set parents [dict create]
+set leaf_list {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  # the tree is named after its root net: core_clk or core_clk_regs
+  regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree
+  lassign [$driver getLocation] dx dy
+  dict set parents $tree [$input getName] [list $dx $dy $input]
+  lappend leaf_list [list $inst $tree $input $dx $dy]
+}
+set leaves_moved 0
+foreach entry $leaf_list {
+  lassign $entry inst tree input dx dy
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+  if {$distance <= $leaf_reach_um} {
+    continue
+  }
+  set best ""
+  set best_distance $distance
+  dict for {name parent} [dict get $parents $tree] {
+    lassign $parent px py net
+    set candidate [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+    if {$candidate < $best_distance} {
+      set best $net
+      set best_distance $candidate
+    }
+  }
+  if {$best eq "" || $distance - $best_distance < $leaf_gain_um} {
+    continue
+  }
+  set iterm [$inst findITerm A]
+  $iterm disconnect
+  $iterm connect $best
+  incr leaves_moved
+  puts [format "cts: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$input getName] $distance [$best getName] $best_distance]
+}
+# Leaves still farther than leaf_reach_um get a copy of their driver among
+# them, on the driver's own input net: the far end of the wire then drives
+# no leaves. In the trial on run BG's placement the moves alone left the
+# gated leaves on the west edge 66 um and more from any driver of their
+# level, and the stage's skew at 122.1 ps.
+set copies 0
+set far_by_driver [dict create]
+foreach entry $leaf_list {
+  set inst [lindex $entry 0]
+  set input [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $leaf_reach_um} {
+    dict lappend far_by_driver [$driver getName] $inst
+  }
+}
+dict for {driver_name far} $far_by_driver {
+  set driver [$block findInst $driver_name]
+  set sx 0
+  set sy 0
+  foreach inst $far {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] ${driver_name}_far]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block [[[$driver findITerm Y] getNet] getName]_far]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  foreach inst $far {
+    set iterm [$inst findITerm A]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr copies
+  puts [format "cts: %s copied for %d far leaves, at (%.1f, %.1f) um" $driver_name [llength $far] \
+    [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
+}
+puts "cts: $copies leaf drivers copied among their far leaves"
+
+# a driver left with no leaf is taken out
+set drivers_removed 0
+dict for {tree nets} $parents {
+  dict for {name parent} $nets {
+    set net [lindex $parent 2]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne ""} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr drivers_removed
+    }
+  }
+}
+puts "cts: $leaves_moved leaves moved to a nearer driver, $drivers_removed drivers left without a leaf removed"
+
+# SRAM clock pins on a leaf level of their own, since the leaves that feed
+# clock gates arrive a gate delay earlier. Each SRAM gets a leaf buffer of
+# its own beside its clock pins: its pins load 25 fF each, and hung on a
+# leaf itself they left 85 ps of clock slew at the leaf's far flops. The
+# buffer takes the input net of a leaf that clocks flops, the one whose
+# driver stands nearest to it. Chosen by the leaf nearest to the pins
+# instead, one payload SRAM's buffer hung 49 um from that net's driver and
+# its clock came 42 ps late on the wire alone, 266.9 ps behind the slice's
+# clock pin against 200.6 to 250.1 for 98% of the sinks (run BE, SS).
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -288,8 +423,18 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm Y] getNet]
   foreach load [$net getITerms] {
     if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $x $y [[$inst findITerm A] getNet]]
+      set input [[$inst findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: leaf [$inst getName] has no driver on its input net [$input getName]"
+      }
+      lassign [$driver getLocation] x y
+      lappend leaves [list $x $y $input]
       break
     }
   }
@@ -303,10 +448,17 @@ foreach iterm $sram_clocks {
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {![dict exists $sram_buffers [$sram getName]]} {
+    set edge [[$sram getBBox] xMin]
+    if {$pin_x > [[$sram getBBox] xMax] - $dbu} {
+      set edge [expr {[[$sram getBBox] xMax] + $dbu}]
+    } else {
+      set edge [expr {$edge - $dbu - [$sram_buffer_master getWidth]}]
+    }
+    set buffer_y [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
     set best {}
     foreach leaf $leaves {
       lassign $leaf x y net
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set distance [expr {abs($x - $edge) + abs($y - $buffer_y)}]
       if {$best eq {} || $distance < [lindex $best 0]} {
         set best [list $distance $net]
       }
@@ -317,14 +469,9 @@ foreach iterm $sram_clocks {
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    set edge [[$sram getBBox] xMin]
-    if {$pin_x > [[$sram getBBox] xMax] - $dbu} {
-      set edge [expr {[[$sram getBBox] xMax] + $dbu}]
-    } else {
-      set edge [expr {$edge - $dbu - [$sram_buffer_master getWidth]}]
-    }
-    $buffer setLocation $edge [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
+    $buffer setLocation $edge $buffer_y
     $buffer setPlacementStatus PLACED
+    puts [format "cts: [$sram getName] on [[lindex $best 1] getName], %.1f um from its driver" [expr {[lindex $best 0] / double($dbu)}]]
     dict set sram_buffers [$sram getName] $net
   }
   $iterm connect [dict get $sram_buffers [$sram getName]]

@@ -123,7 +123,7 @@ puts "cts: $gates_split clock gates split into $gate_copies more copies"
 # The trunk is instead an H-tree along the north strip, in which every slice
 # pin is the same distance and the same number of repeaters from the port.
 # A tap buffer at each slice pin feeds the registers nearest to it, and one
-# more, fed from the root, feeds the hub.
+# more, on a leg of its own, feeds the hub.
 #
 # BUFx12f repeaters brought the slice pins about 10 ps earlier than BUFx16f
 # on the global routes at the same pitch, since the trunk's delay is mostly
@@ -201,10 +201,31 @@ set trunk_nets [list $root_net]
 set taps {}
 branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
 
-# The hub's tap drives about 2,700 registers through a deeper tree than the
-# other taps. Fed from a slice pin it came 110 ps after them and set the
-# goal, so it is fed from the root and padded up to the goal instead.
-lappend taps [list hub $root_x $root_net]
+# The hub's tap has a leg of its own from the root, folded up and down the
+# hub below it: five repeaters and about 610 um of wire, against six
+# repeaters and about 690 um to a slice pin, so that the hub's feed falls
+# from SS to FF as the trunk does. Fed from the root and padded up to the
+# goal with about 300 ps of LVT delay buffers instead, the hub's registers
+# came 12 ps before the slices' median at SS but 75 ps before it at FF,
+# since those buffers lose 1.73 times their delay from SS to FF while the
+# trunk, mostly wire, loses 1.36 times, and the slices' own latency 1.31 to
+# 1.39 times (run AL, flat). The hub's tree grows more on the global routes
+# than the slices' pins do, so its feed is one repeater short of a slice
+# pin's: fed as deep as a slice pin, it came 30 ps after the slices' mean at
+# SS there. Hung on the trunk, the leg loaded the trunk's nodes and made two
+# slices late; folded along the strip beside the root, it crowded the
+# trunk's M6 and the west slices came 20 ps late on the global routes.
+# Folded across the hub, it runs on the vertical layers; its first repeater
+# stands beside the root, since with the first fold on the root's own net
+# every slice pin came about 15 ps later (trials on run AL's placement).
+set hub_top [expr {$trunk_y - round(10 * $dbu)}]
+set hub_bottom [expr {$trunk_y - round(160 * $dbu)}]
+set hub_net $root_net
+foreach step {1 2 3 4 5} y [list $trunk_y $hub_bottom $hub_top $hub_bottom $hub_top] {
+  set hub_net [place_buffer $trunk_buffer core_clk_trunk_hub_$step $root_x $y $hub_net]
+  lappend trunk_nets $hub_net
+}
+lappend taps [list hub $root_x $hub_net]
 
 # registers to the tap nearest them along the row
 set tap_nets {}
@@ -508,6 +529,8 @@ proc pad {loads x y measure goal} {
       delay_in_front $loads $count $x $y
       estimate_parasitics -placement
     }
+    puts [format "cts: padded %s from %.1f to %.1f ps (goal %.1f) with %d delay buffers" \
+      [[[lindex $loads 0] getInst] getName] $before [{*}$measure] $goal [expr {$count + 1}]]
   }
 }
 
@@ -588,14 +611,20 @@ foreach branch $padded {
 estimate_parasitics -placement
 puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 
-# Every tap is padded to the latest, or later if a slice needs it, and each
-# slice then to the registers' mean less its own.
+# Every tap is padded to the latest slice's mean and a little more, and each
+# slice then to that goal less its own. A tap that comes later stays: the
+# goal taken as the latest tap, the hub's at 552.7 ps on its first leg, put
+# delay buffers on the slice pins and the slices' latest sinks 45 ps later,
+# over the insertion limit at SS. The top's branches lose more of their
+# delay from SS to FF than the slices do: balanced at SS, every tap came
+# about 40 ps before the slices' mean at FF on the global routes (trials on
+# run AL's placement). The goal therefore lies goal_offset_ps after the
+# slices' mean at SS, which puts the top's registers nearer the middle of
+# the skew window at both corners.
+set goal_offset_ps 10.0
 set goal 0.0
-dict for {tap pins} $tap_pins {
-  set goal [expr {max($goal, [mean_arrival $pins])}]
-}
 foreach slice $slices {
-  set goal [expr {max($goal, [pin_arrival $slice] + $internal)}]
+  set goal [expr {max($goal, [pin_arrival $slice] + $internal + $goal_offset_ps)}]
 }
 foreach tap $taps {
   lassign $tap name x net
@@ -605,7 +634,7 @@ foreach tap $taps {
 foreach slice $slices {
   set pin [$slice findITerm core_clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $internal}]
+  pad [list $pin] $pin_x [expr {$trunk_y + round(2.16 * $dbu)}] [list pin_arrival $slice] [expr {$goal - $goal_offset_ps - $internal}]
 }
 
 # fab_clk to the core_clk registers
@@ -629,6 +658,34 @@ set core_pins [concat {*}[dict values $tap_pins]]
 pad $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [list mean_arrival $fab_pins] [mean_arrival $core_pins]
 detailed_placement
 
+# The fast view's shortest and longest path from the slice pin to its sinks,
+# for the balance report at FF
+set fast_view build/voq_slice/abstract/voq_slice.fast.lib
+set fast_internal_min [view_latency $fast_view min]
+set fast_internal_max [view_latency $fast_view max]
+
+# The balance at FF, from the earliest arrivals, which with both corners
+# loaded are the fast corner's
+proc fast_balance {handle prefix} {
+  global tap_pins slices fast_internal_min fast_internal_max
+  set low 1e9
+  set high 0.0
+  dict for {tap pins} $tap_pins {
+    set arrivals [lmap pin $pins {get_property $pin arrival_min_rise}]
+    set low [expr {min($low, [tcl::mathfunc::min {*}$arrivals])}]
+    set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals])}]
+    puts $handle [format "%sfast_tap_%s_ps %.1f %.1f mean %.1f" $prefix $tap [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  foreach slice $slices {
+    set arrival [get_property [get_pins [$slice getName]/core_clk] arrival_min_rise]
+    set low [expr {min($low, $arrival + $fast_internal_min)}]
+    set high [expr {max($high, $arrival + $fast_internal_max)}]
+    puts $handle [format "%sfast_%s_pin_ps %.1f" $prefix [$slice getName] $arrival]
+  }
+  puts $handle [format "%sfast_insertion_ps %.1f\n%sfast_skew_ps %.1f" $prefix $high $prefix [expr {$high - $low}]]
+}
+
 # balance at the slow corner
 proc write_balance {handle prefix} {
   global tap_pins slices fab_pins internal_min internal_max delay_count
@@ -651,6 +708,7 @@ proc write_balance {handle prefix} {
   puts $handle [format "%sfab_clk_ps %.1f %.1f mean %.1f registers %d" $prefix \
     [tcl::mathfunc::min {*}$fab_arrivals] [tcl::mathfunc::max {*}$fab_arrivals] [mean_arrival $fab_pins] [llength $fab_pins]]
   puts $handle [format "%sinsertion_ps %.1f\n%sskew_ps %.1f\n%sdelay_buffers %d" $prefix $high $prefix [expr {$high - $low}] $prefix $delay_count]
+  fast_balance $handle $prefix
 }
 estimate_parasitics -placement
 set handle [open $build/reports/cts.balance.txt w]
@@ -693,7 +751,7 @@ set pin_total 0.0
 foreach slice $slices {
   set pin_total [expr {$pin_total + [pin_arrival $slice]}]
 }
-set routed_goal [expr {$pin_total / [llength $slices] + $internal}]
+set routed_goal [expr {$pin_total / [llength $slices] + $internal + $goal_offset_ps}]
 
 # delay buffers in front of the loads, as many as the difference asks for
 proc trim {loads x y mean goal} {

@@ -195,6 +195,10 @@ Open (each stands in signoff/pending):
   135.9 to 92.9 ps at SS and from 117.2 to 64.0 ps at FF in a trial on run
   BG's placement (runs/slice_full_8.rst); no slice has been routed with
   them.
+- Run BH, the slice with the clock tree stage's leaf fixes and the ECO
+  stage's electrical margin (flow of a2d5d58), reached the detailed route
+  (0 violations) and was stopped in its first ECO round
+  (runs/slice_full_8.rst); none of its clock figures has been read.
 - Run AN built the top on run BG's slice with the hub's new leg and the
   goal offset (runs/top_cts_1.rst) through the ECO round, routed to 0
   violations, and was stopped after the hold round's judges

@@ -322,6 +322,62 @@ set_wire_rc -clock -layer M6
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+# Wide leaves split by location
+# Along the narrow strip the tree builder gave some leaf buffers registers
+# far apart: in run AN clkbuf_leaf_8_core_clk_tap_u_slice1_output_regs drove
+# 13 registers across 198 um (234 um of wire), and its far registers came
+# at 625.7 ps at SS, 70 ps after the strip's median and over the insertion
+# limit of 595 ps; clkbuf_leaf_4_core_clk_tap_u_slice3_output_regs drove 27
+# across 157 um (607.2 ps). Each leaf whose loads span more than
+# leaf_span_um is split, as the clock gates are, into copies on its own
+# input net, each among a cluster of its loads. The copies are moved with
+# the tree's other buffers below.
+set leaf_span_um 40
+set leaves_split 0
+set leaf_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set clusters [split_sinks $sinks [expr {$leaf_span_um * $dbu}] [llength $sinks]]
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+    [$copy findITerm A] connect $input
+    set net [odb::dbNet_create $block "[$output getName]_part$index"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+  incr leaves_split
+}
+puts "cts: $leaves_split wide leaves split into $leaf_copies more copies"
+
 # Tree buffers re-embedded
 # In the narrow strip the tree builder placed some leaf buffers far from
 # their registers, one 110 um away, which put 73 ps on its leaf wire and set
@@ -484,6 +540,15 @@ proc delay_in_front {loads count x y} {
   }
 }
 
+proc is_delay_driven {loads} {
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match core_clk_delay_* [[$iterm getInst] getName]]
+    }
+  }
+  return 0
+}
+
 proc remove_delay {loads} {
   global delay_count
   foreach iterm [[[lindex $loads 0] getNet] getITerms] {
@@ -504,10 +569,33 @@ proc remove_delay {loads} {
 
 # Each branch is padded in two rounds: one buffer first to see what a
 # buffer adds there, then the rest.
+# A chain that overshoots by more than 10 ps loses buffers again while that
+# brings it nearer the goal: in a trial on run AN's placement fab_clk's root
+# took 21 buffers in the second round and came at 680.5 ps for a goal of
+# 570.7 ps, since its first buffer, which drives the tree's root, added less
+# than the chain's later ones.
 proc pad {loads x y measure goal} {
   for {set round 0} {$round < 2} {incr round} {
     set before [{*}$measure]
     set short [expr {$goal - $before}]
+    if {$short < -10.0} {
+      set removed 0
+      while {[is_delay_driven $loads]} {
+        remove_delay $loads
+        estimate_parasitics -placement
+        set after [{*}$measure]
+        if {abs($goal - $after) >= abs($goal - $before)} {
+          delay_in_front $loads 1 $x $y
+          estimate_parasitics -placement
+          break
+        }
+        incr removed
+        set before $after
+      }
+      puts [format "cts: trimmed %s to %.1f ps (goal %.1f) by %d delay buffers" \
+        [[[lindex $loads 0] getInst] getName] [{*}$measure] $goal $removed]
+      return
+    }
     if {$short < 10.0} {
       return
     }
@@ -715,89 +803,17 @@ set handle [open $build/reports/cts.balance.txt w]
 puts $handle [format "goal_ps %.1f\nslice_internal_ps %.1f %.1f" $goal $internal_min $internal_max]
 write_balance $handle ""
 
-# Balance on the global routes
-#
-# On the global routes of run Z the slice pins came about 13 ps and the top's
-# registers about 25 ps later than the M6 estimate that the padding above
-# uses, with fab_clk 50 ps after core_clk's registers. The block is
-# therefore routed globally once here, and each tap and fab_clk's root gain
-# or lose whole delay buffers until they sit at the slice pins plus the
-# slices' mean internal arrival on those routes. The global route stage
-# routes afresh.
-#
-# Clock nets above the leaves stay on M5 to M7, so that the trunk runs east
-# to west on M6 alone. With M4 allowed, the global router ran the whole
-# trunk on M4, the strip's busiest horizontal layer.
-set clock_bottom_layer M5
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-# the global route stage's adjustments
-set top_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
-foreach {layer adjustment} $top_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 10 -allow_congestion
-estimate_parasitics -global_routing
-write_balance $handle "routed_"
-
-set steps {}
-foreach inst [$block getInsts] {
-  if {[string match core_clk_delay_* [$inst getName]]} {
-    set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-    lappend steps [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $input}]
-  }
-}
-set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 25.0}]
-set pin_total 0.0
-foreach slice $slices {
-  set pin_total [expr {$pin_total + [pin_arrival $slice]}]
-}
-set routed_goal [expr {$pin_total / [llength $slices] + $internal + $goal_offset_ps}]
-
-# delay buffers in front of the loads, as many as the difference asks for
-proc trim {loads x y mean goal} {
-  global step block
-  set count [expr {int(round(($goal - $mean) / $step))}]
-  if {$count > 0} {
-    delay_in_front $loads $count $x $y
-  }
-  for {set index 0} {$index < -$count} {incr index} {
-    set driver ""
-    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    if {![string match core_clk_delay_* $driver]} {
-      return [expr {-$index}]
-    }
-    remove_delay $loads
-  }
-  return $count
-}
-
-# The registers' mean is read before any tap is trimmed. Read after, it
-# already holds the trims, which were then counted twice and left fab_clk's
-# registers 32 ps before core_clk's (run AB).
-global_route -start_incremental
-set core_before [mean_arrival $core_pins]
-set core_shift 0.0
-set core_count 0
-foreach tap $taps {
-  lassign $tap name x net
-  set pins [dict get $tap_pins $name]
-  set buffer [dict get $tap_inputs $name]
-  set count [trim [list [$buffer findITerm A]] $x [expr {$trunk_y + round(1.08 * $dbu)}] [mean_arrival $pins] $routed_goal]
-  set core_shift [expr {$core_shift + $count * $step * [llength $pins]}]
-  incr core_count [llength $pins]
-  puts $handle [format "routed_trim_%s %d" $name $count]
-}
-set core_mean [expr {$core_before + $core_shift / $core_count}]
-set count [trim $fab_loads $fab_x [expr {$trunk_y + round(3.24 * $dbu)}] [mean_arrival $fab_pins] $core_mean]
-puts $handle [format "routed_goal_ps %.1f\nrouted_step_ps %.1f\nrouted_trim_fab_clk %d" $routed_goal $step $count]
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-write_balance $handle "trimmed_"
+# No balance on the global routes
+# Until run AN the stage routed the block globally here and trimmed whole
+# delay buffers off each tap until it sat at the goal on those routes. On
+# run AN's detailed routes the placement estimate above (clock wire on M6)
+# came out the nearer: the slice pins read 324.9 to 327.5 ps on placement,
+# 353.1 to 356.3 ps on the global routes and 314.0 to 337.0 ps (mean 326.3)
+# after extraction, and the hub's tap, trimmed by two buffers (58 ps) from
+# 644.9 ps on the global routes, came at 509.7 ps mean for u_hub_regs, 40 ps
+# before the slices' mean, against 575.7 - 58.4 = 517.3 ps on placement.
+# Its shift paths into u_hub_ahb then missed hold by up to 78 ps. The
+# padding on the placement estimate therefore stands as built.
 close $handle
 
 # Port budgets follow the built tree, so the constraints are read again

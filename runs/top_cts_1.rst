@@ -103,3 +103,41 @@ Every tap came about 40 ps before the slices' mean at FF on the routes of
 trials 4 to 6 once balanced at SS, so the goal lies 10 ps after the slices'
 mean (goal_offset_ps). The hold round's clock window now holds the top's
 registers at both corners and takes the rest (doc/plan.rst, Clocks).
+
+Trial 7: no trim on the global routes, wide leaves split
+--------------------------------------------------------
+
+Run AN (runs/top_route_11.rst) showed the stage's own global routes to be
+the worse guide: the slice pins read 324.9 to 327.5 ps on placement,
+353.1 to 356.3 ps on the stage's global routes and 314.0 to 337.0 ps
+(mean 326.3 ps) on the extracted detailed routes of its ECO database; the
+hub's tap, trimmed by two delay buffers from 644.9 ps on the global
+routes, came at 509.7 ps mean for u_hub_regs there, 40 ps before the
+slices' mean, and shift hold into u_hub_ahb missed by up to 78.3 ps. Two
+u_strip_config leaves set the latest top registers (625.7 ps, over the
+595 ps insertion limit): clkbuf_leaf_8_core_clk_tap_u_slice1_output_regs
+drove 13 registers across 198 um. Trial 7 (the flow of this commit's
+parent branch, flow/cts_voq_top.tcl alone, on run AN's placement and run
+BG's slice views, 4 threads, run to the end of the stage) takes out the
+trim on the global routes, splits each leaf whose loads span more than
+40 um into copies among its loads (47 leaves, 73 copies), and lets a pad
+chain that overshoots by more than 10 ps lose buffers again. On placement,
+against run AN's stage (build/voq_top/reports/cts.balance.txt of each)::
+
+  tap            run AN: min / max / mean    trial 7: min / max / mean
+  hub            554.8 / 585.7 / 575.7       554.7 / 585.6 / 576.1
+  u_slice1       539.7 / 601.1 / 561.5       545.8 / 585.2 / 563.3
+  u_slice2       537.4 / 571.5 / 556.0       548.2 / 574.6 / 563.8
+  u_slice3       553.2 / 604.0 / 562.1       558.0 / 591.1 / 566.0
+  u_slice5       551.4 / 587.9 / 565.3       566.6 / 594.1 / 577.3
+  u_slice6       534.4 / 573.8 / 560.5       548.2 / 576.1 / 565.4
+  fab_clk        646.0 / 664.5 / 652.8       568.2 / 592.6 / 577.0
+  insertion      604.0 (SS), 414.5 (FF)      596.5 (SS), 414.5 (FF)
+  skew           106.9 (SS), 98.4 (FF)       99.4 (SS), 94.0 (FF)
+
+fab_clk's root had taken 21 buffers and come at 680.5 ps for a goal of
+570.7 ps, since its first buffer, which drives the tree's root, added less
+than the later ones; four came out again. The top's registers now span
+545.8 to 594.1 ps at SS on placement (run AN: 534.4 to 604.0 ps). The
+insertion figure is the latest slice pin plus run BG's slow view (327.5 +
+269.0 ps). Nothing of trial 7 was routed.

@@ -648,6 +648,20 @@ the slice's own sinks at each corner (build/voq_slice/reports/
 final.sinks.slow.txt and final.sinks.fast.txt), and short of the insertion
 limit at SS.
 
+The balance rests on the placement estimate with clock wire on M6. Up to
+run AN the stage also routed the block globally and trimmed whole delay
+buffers off each tap to the goal on those routes; on run AN's detailed
+routes the placement estimate was the nearer (slice pins 324.9 to 327.5 ps
+on placement, 353.1 to 356.3 ps on the global routes, 314.0 to 337.0 ps
+extracted), and the hub, trimmed by two buffers, came 40 ps before the
+slices' mean. The trim is gone. The tree builder's leaves can take
+registers far apart in the narrow strip (13 registers across 198 um on one
+leaf in run AN, 625.7 ps at SS), so a leaf whose loads span more than
+40 um is split into copies among them, as the clock gates are. A pad chain
+that overshoots by more than 10 ps loses buffers again (fab_clk's root:
+680.5 ps for a goal of 570.7 ps, 577.0 ps after the trim; trial 7 in
+runs/top_cts_1.rst).
+
 Clock gates sit behind the clock_gate wrapper of ICGx1_ASAP7_75t_R with the
 test enable on scan_en. The flow estimates clock wires on M5 rather than on
 the platform's average layer.

@@ -116,8 +116,8 @@ routes, came at 509.7 ps mean for u_hub_regs there, 40 ps before the
 slices' mean, and shift hold into u_hub_ahb missed by up to 78.3 ps. Two
 u_strip_config leaves set the latest top registers (625.7 ps, over the
 595 ps insertion limit): clkbuf_leaf_8_core_clk_tap_u_slice1_output_regs
-drove 13 registers across 198 um. Trial 7 (the flow of this commit's
-parent branch, flow/cts_voq_top.tcl alone, on run AN's placement and run
+drove 13 registers across 198 um. Trial 7 (flow/cts_voq_top.tcl of
+ef35677 alone, on run AN's placement and run
 BG's slice views, 4 threads, run to the end of the stage) takes out the
 trim on the global routes, splits each leaf whose loads span more than
 40 um into copies among its loads (47 leaves, 73 copies), and lets a pad

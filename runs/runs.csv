@@ -139,3 +139,8 @@ AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges; 
 AN,voq_top,802b093 (frozen RTL of 83ba619) on run BG's slice,ECO round (judges),shift,4977.4,,-78.3,,0 router violations,,,,,top_route_11
 BH,voq_slice,a2d5d58 (one make from an empty build folder); synthesis of c4d8ec1,global route,func,-15.3,,10.0,0,,,,,,slice_full_8
 BH,voq_slice,a2d5d58 (one make from an empty build folder); synthesis of c4d8ec1,detailed route (stopped in the first ECO round),func,,,,,0 router violations,,,,32.4 for the detailed route,slice_full_8
+BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first ECO round); synthesis of c4d8ec1,clock tree,func,-1.1,,5.6,,,,,,,slice_full_9
+BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first ECO round); synthesis of c4d8ec1,first ECO round (routed again and extracted),func,15.6,,,,0 router violations,,,,,slice_full_9
+BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first ECO round); synthesis of c4d8ec1,second ECO round (routed again and extracted),func,11.0,,,,0 router violations,,,,,slice_full_9
+BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first ECO round); synthesis of c4d8ec1,final report,func,11.0,0.0,8.1,,,,570554,,96 from the first ECO round to sinks,slice_full_9
+BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first ECO round); synthesis of c4d8ec1,sign-off (SIGNOFF FAIL; failed: clocks on port skew and electrical on its stale pending row; open: rtl),func,11.0,,8.5,,drc passes,11700,,51.71,31,slice_full_9

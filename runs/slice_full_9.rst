@@ -99,3 +99,29 @@ read::
 The placement estimate shows the branch 14 ps after the rest where the
 routes showed 44 ps, so the fix is judged on the global routes of run BI
 (below) and finally on its routes.
+
+Run BI, to the global route
+---------------------------
+
+Run BI takes run BH's synthesis, floorplan and placement (their files and
+stamps copied into a new build folder, whose make then found them up to
+date) through the clock tree stage with the fix and the global route
+(`make THREADS=4 build/voq_slice/global_route.odb`, flow of 27647ac), from
+21:49 to 22:17. It then stopped, since the top's detailed route of the
+same hour needed the memory. The clock tree stage made the same 8 copies
+and 8 moves as run BH's. The global route had no overflow (785,816 um),
+setup -0.7 ps and hold +10.0 ps after repair (run BH: -15.3 and +10.0 ps).
+
+Every sink's arrival on each run's global routes (estimate_parasitics
+-global_routing on build/voq_slice/global_route.odb, SS)::
+
+            p5     p50    p95    p99    latest   branch below clkbuf_4_5_0 (419)   rest
+  run BH    258.5  273.9  293.3  317.7  325.6    312.8 mean                        273.9
+  run BI    258.8  275.9  295.0  301.4  316.1    288.0 mean                        276.3
+
+On its global routes run BH showed the branch 38.9 ps after the rest, near
+the 43.8 ps of its extracted routes; run BI shows it 11.7 ps after. The
+u_tx and u_classify port registers span 269.0 ps mean to 300.0 ps latest in
+run BI (273.2 to 322.5 ps in run BH). The latest sink of run BI is one
+payload SRAM's read clock, u_bufmgr/u_payload/g_bank[0].g_lane[2], at
+316.1 ps. Run BI's detailed route and ECO rounds are still to run.

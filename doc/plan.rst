@@ -666,7 +666,7 @@ Clock gates sit behind the clock_gate wrapper of ICGx1_ASAP7_75t_R with the
 test enable on scan_en. The flow estimates clock wires on M5 rather than on
 the platform's average layer.
 
-The slice's tree is built in three steps:
+The slice's tree is built in four steps:
 
 - Each clock gate is split by location into copies of ICGx4_ASAP7_75t_SL.
   A copy drives at most 16 registers within 20 um directly, and every copy
@@ -677,6 +677,15 @@ The slice's tree is built in three steps:
 - The tree builder makes one tree for the gates, with leaves of at most 8
   gates within 30 um, and one for the free registers. It pads the root of
   the register tree to balance the two.
+- A leaf more than 40 um from its driver moves to the nearest driver of
+  its level if that one stands at least 15 um nearer. Leaves still far get
+  a copy of their driver among them, fed by a copy of the driver's parent
+  beside the parent. In run BG one driver took leaves up to 114 um away
+  and 610 gated registers came 60 ps after the rest; in run BH the copy
+  hung on the parent's own net stretched it to 159 um, and the 419
+  registers below that parent came 44 ps after the rest and failed the
+  port skew limit. Fed beside the parent, that branch came 11.7 ps after
+  the rest on run BI's global routes (runs/slice_full_9.rst).
 - The SRAM clock pins are taken off the clock net before the tree. After
   it each SRAM gets a leaf buffer of its own, placed at the SRAM's pin edge
   and driven from the input net of a register leaf, the one whose driver

@@ -26,27 +26,34 @@ passed: slack in both modes at every corner (setup +13.2 ps, hold
 +3.4 ps), electrical, clocks, drc, lvs, routing, rtl and equiv pass. Only
 two checks stay open: ir, where the check draws each slice's current from
 its centre (a 'tool:' row), and levels, since the slice's run is OPEN on
-its own 'tool:' row. Of the project's own checks, insertion now passes
-(577.7 ps flat), while skew at FF (135.5 ps), flat func setup on one scan
-step (-24.7 ps) and slice utilisation (54.88%) stay open (table below).
+its own 'tool:' row. Of the project's own checks on run AL, insertion
+passed (577.7 ps flat), while skew at FF (135.5 ps) and flat func setup on
+one scan step (-24.7 ps) missed; utilisation, which run AL's slice missed
+(54.88%), passes on run AO over run BH (51.71%).
 
-The slice of the current flow is run BG (runs/slice_full_8.rst, flow of
-d5eac6d, one make from an empty build folder): its die is sized for the
-growth that run BE showed, and its utilisation is 51.71%, within 53%. Its
-sign-off run ends SIGNOFF FAIL on one pin's capacitance (23.70 fF against
-23.04 fF, which the flow's ECO stage did not count; mended in dcf0ea4, not
-yet run) and on the record of the die area, since renewed; slack passes
-(setup +8.1 ps, hold +6.1 ps). Its own clock sinks spread over 90 ps,
-since 610 gated registers on far leaves come 60 ps after the rest, which
-leaves the top almost none of the 100 ps skew limit. The top's clock tree
-now feeds the hub by a leg of its own and the hold round holds the top's
-registers to the skew window at both corners (runs/top_cts_1.rst). Run AN
-routed a top with that clock plan on run BG's slice to 0 violations and
-was stopped after the hold round's judges (runs/top_route_11.rst); the top
-of run AL, built on run BE, stays the latest top with a whole sign-off run.
+The slice of the current flow is run BH (runs/slice_full_9.rst, flow of
+a2d5d58): utilisation 51.71%, within 53%, and a sign-off run that ends
+SIGNOFF FAIL with 25 checks passed. Slack passes (setup +11.0 ps, hold
++8.5 ps) and so does electrical on every pin (its one failing item is run
+BG's stale pending row, now removed). clocks fails: 57 of 729 port
+registers lie up to 49.7 ps from their mean at SS, against 45.45 ps. The
+clock tree stage's copy of a leaf driver for two far leaves hung on its
+parent's net and made a whole branch of 419 registers 44 ps late. Fed
+beside the parent instead (27647ac), that branch comes 11.7 ps after the
+rest on the global routes of run BI, the next slice, which has reached its
+detailed route.
+
+Run AO built the top on run BH's slice with the top's clock plan through
+the hold round, routed, to GDS (runs/top_route_12.rst, flow of ef35677):
+the hub's tap no longer comes 40 ps early, but the ECO round's skew trim
+made the slice pins late, and the hold round's leaf moves put 164 late
+registers on other leaves, which made them later and broke hold (-68.0 ps
+at SS, -77.4 ps at FF). Flat timing reads 624.6 ps of insertion and
+111.6 ps of skew at SS. The fixes (24e3de5) are not yet run. The top of
+run AL, built on run BE, stays the latest top with a whole sign-off run.
 The figures below come from commits 036c23a (top, run AL), a68fdb5 (slice,
-run BE), d5eac6d (slice, run BG) and 802b093 (top, run AN, stopped), and
-the runs named.
+run BE), a2d5d58 (slice, run BH), ef35677 (top, run AO) and the runs
+named.
 
 ## Layout
 
@@ -73,22 +80,22 @@ estimate.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +0.004 ps on the frozen RTL, top -47.8 ps on run U's views (+16.9 ps on the placed slice's) | runs W (d8f9e4c), X and R |
 | core_clk, after the tree | met at sign-off | slice -2.5 ps setup and +5.8 ps hold in the stage report (run BA); top on run BA's views in runs/top_route_4.rst | runs/slice_full_4.rst, runs/top_route_4.rst |
 | core_clk, on global routes | met at sign-off | slice -0.3 ps setup and +7.7 ps hold after repair, no overflow (run BA); -27.5 ps with the synthesis of c4d8ec1 (run BB) | runs/slice_full_4.rst |
-| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE; run BG +8.1 ps and +6.1 ps); top setup +13.2 ps and hold +3.4 ps, met in func and shift at every corner (run AL; run AK +12.5 ps and +7.6 ps; run AI had func hold -30.2 ps and shift hold -30.5 ps) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| core_clk, at sign-off | met | slice setup +11.9 ps and hold +10.9 ps, met at every corner (run BE; run BH +11.0 ps and +8.5 ps); top setup +13.2 ps and hold +3.4 ps, met in func and shift at every corner (run AL); run AO on run BH's slice misses func setup by 33.0 ps on the scan step into u_slice7 and hold by up to 77.4 ps after its hold round's leaf moves (signoff --only) | runs/slice_full_7.rst, runs/slice_full_9.rst, runs/top_route_10.rst, runs/top_route_12.rst |
 | fab_clk | 800 MHz | met at sign-off in both modes (run AL) | runs/top_route_10.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 440c8be |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 440c8be |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top draw 93.3% and 90% (CI on 440c8be); slice lines 99.79% and branches 99.25% (run BA's sign-off run); the slice's own draw 28 of 30 (93.3%) and 19 of 20 (95%) with the bench of 7352aa4, and the mutants check passes in run BE's sign-off run (24 of 30 in run BA's) | CI; runs/slice_mutants_3.rst, runs/slice_full_7.rst |
 | withdrawn fakeram_256x128 | in no netlist | absent from every synthesised, scan and final netlist of both levels | make own-withdrawn on runs BE and AL |
-| core_clk insertion | at most 595 ps, block pin to every sink | 577.7 ps at SS and 433.1 ps at FF, flat over 102,957 sinks, at u_slice4's payload SRAM (run AL over run BE, the hold round's clock window; run AK: 605.9 ps at a strip register behind two repair buffers) | make own-flat_timing on run AL; runs/top_route_10.rst |
-| core_clk skew | at most 100 ps | 98.0 ps at SS, but 135.5 ps at FF, flat over all sinks (run AL over run BE): at FF u_hub_regs comes at 297.6 ps and the slices' SRAMs at up to 433.1 ps, since the top is balanced at SS with LVT delay buffers; a listed miss | make own-flat_timing on run AL; runs/top_route_10.rst |
-| flat timing | met across the hierarchy | hold met in both modes (func +1.2 ps slow, +7.5 ps fast; shift +1.2 ps and +9.3 ps); func slow setup -24.7 ps on one path, the scan step from the hub into u_slice7's chain, timed at the func period (run AL over run BE) | make own-flat_timing on run AL |
-| SLVT share | at most 25% | slice 6.13% and top 4.66% of cells in the final netlists of runs BE and AL | make own-slvt_share on run AL |
-| partition utilisation | 53% | 51.71% in run BG's final slice (fill left out), on a die sized for a growth of 1.25 (scripts/utilisation.tcl; the whole check, which also judges the top, has not run on run BG); run BE's slice, under run AL's top, 54.88%, a listed miss | scripts/utilisation.tcl on run BG; make own-utilisation on run AL |
-| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AL |
+| core_clk insertion | at most 595 ps, block pin to every sink | 624.6 ps at SS, flat over 102,957 sinks, at a u_strip_config register that the hold round moved (run AO over run BH, a listed miss); run AL over run BE read 577.7 ps | make own-flat_timing on runs AO and AL; runs/top_route_12.rst |
+| core_clk skew | at most 100 ps | 111.6 ps at SS and 99.4 ps at FF, flat over all sinks (run AO over run BH, a listed miss); run AL over run BE read 98.0 ps at SS and 135.5 ps at FF | make own-flat_timing on runs AO and AL; runs/top_route_12.rst |
+| flat timing | met across the hierarchy | run AO over run BH: func slow setup -73.3 ps on the scan step into u_slice7, hold -67.6 ps (slow) and -76.4 ps (fast) in both modes, a listed miss; run AL over run BE: hold met, func slow setup -24.7 ps on the same kind of scan step | make own-flat_timing on runs AO and AL |
+| SLVT share | at most 25% | slice 6.15% and top 2.60% of cells in the final netlists of runs BH and AO | make own-slvt_share on run AO |
+| partition utilisation | 53% | 51.71% in run BH's final slice (fill left out), on a die sized for a growth of 1.25 | make own-utilisation on run AO over run BH |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AO |
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py on run X |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.548% at sign-off (run BE); top 4.09% VDD and 3.42% VSS at sign-off at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_7.rst, runs/top_route_8.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,168 logic cells in run BA's synthesis, 62,471 with c4d8ec1 | runs/slice_full_4.rst |
-| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (runs BE and BG; run BG fails electrical on one pin's capacitance); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (runs AK and AL) | runs/slice_full_7.rst, runs/top_route_10.rst |
+| routing, DRC, LVS | clean | slice: routing, drc and lvs pass at sign-off (runs BE, BG and BH); top: 0 router violations; routing, drc (656 of 3,276 windows drawn) and lvs pass at sign-off (runs AK and AL); run AO's lvs passes (signoff --only, drc not run) | runs/slice_full_9.rst, runs/top_route_10.rst, runs/top_route_12.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains, no wrong bit; top: 16 chains through the hub and every slice, no wrong bit (run AL over run BE) | make own-scan_shift on run AL |
 
 Routed cell area, fill left out, at sign-off: slice 11,684.8 um2 of
@@ -181,33 +188,27 @@ Closed at this commit:
   (on skew at FF) fail (in the table above).
 
 Open (each stands in signoff/pending):
-- The slice of the current flow (run BG) fails electrical at sign-off on
-  u_bufmgr/u_link/_26111_/Y, 23.70 fF against 23.04 fF. The flow's ECO
-  stage counted no capacitance miss, since the tool's violation count read
-  0 with that pin over its limit; the stage now counts misses from the
-  worst slacks within 5% of the limits (dcf0ea4), not yet run.
-- Run BG's slice spreads its own clock sinks over 90 ps at SS (192.3 to
-  282.4 ps behind its pin) and 89 ps at FF: one leaf driver of the gates'
-  tree drives leaves up to 114 um away, and the 610 gated registers behind
-  them come 60 ps after the rest. Moving far leaves to the nearest driver
-  of their level (e4ed68a), and giving those still far a copy of their
-  driver among them (357580b), took the clock tree stage's skew from
-  135.9 to 92.9 ps at SS and from 117.2 to 64.0 ps at FF in a trial on run
-  BG's placement (runs/slice_full_8.rst); no slice has been routed with
-  them.
-- Run BH, the slice with the clock tree stage's leaf fixes and the ECO
-  stage's electrical margin (flow of a2d5d58), reached the detailed route
-  (0 violations) and was stopped in its first ECO round
-  (runs/slice_full_8.rst); none of its clock figures has been read.
-- Run AN built the top on run BG's slice with the hub's new leg and the
-  goal offset (runs/top_cts_1.rst) through the ECO round, routed to 0
-  violations, and was stopped after the hold round's judges
-  (runs/top_route_11.rst). Its slice pins came at 314.0 to 337.0 ps at SS
-  (run AL: 304.9 to 312.2 ps) on a die 50 um longer, with the trunk's west
-  half 10 to 15 ps behind its east half, so that the slices alone reach
-  619.4 ps of insertion and spread over 113 ps. The clock window at both
-  corners and the repeaters to far slice inputs have been run on it only
-  up to routing (943 clock buffers, 216 repeaters), and not routed.
+- The slice of the current flow (run BH) fails clocks at sign-off on
+  port skew: 49.7 ps from the mean at SS (at most 45.45 ps), on the u_tx
+  and u_classify port registers of one branch that the clock tree stage
+  made 44 ps late with a far-leaf copy on its parent's net. The fix
+  (27647ac) took that branch to 11.7 ps after the rest on run BI's global
+  routes; run BI (build of e1825f7) stands at its detailed route.
+- Run BH's slice spreads its own sinks over 84 ps at SS (185.0 to
+  269.1 ps behind its pin; 90% within 198.0 to 230.8 ps) and 75 ps at FF,
+  which leaves the top little of the 100 ps skew limit.
+- Run AO, the top on run BH's slice (runs/top_route_12.rst), misses at
+  the flow's final judges and in its signoff --only run: func setup
+  -33.0 ps on the scan step into u_slice7/scan_in[3], hold -68.0 ps at SS
+  and -77.4 ps at FF after the hold round moved 164 late registers onto
+  other leaves without a limit, and crossings, where two chains put a
+  synchroniser's first stage before u_slice7's scan_in. Flat, insertion is
+  624.6 ps and skew 111.6 ps at SS. The fixes are in the flow and not yet
+  run: each half of the trunk gets its own root, the ECO round's skew trim
+  stays under the insertion limit, a leaf takes at most two moved
+  registers (24e3de5), and the scan stage keeps first stages away from the
+  slices' scan_in (e1825f7). drc, ir, rtl, function and the other checks
+  were not run on run AO.
 - The slice of run BE was not built in one go from an empty build folder:
   its stages to the detailed route are run BD's, its first ECO round is of
   0fda332 and its second of a68fdb5 (runs/slice_full_7.rst).
@@ -223,29 +224,25 @@ Open (each stands in signoff/pending):
   180 mA from one column of nodes at its centre and reads 4.09% there; the
   same run's files give at most 0.61% at a top cell. No drop with the
   slices' current spread over their area has been computed.
-- Skew at FF: 135.5 ps flat over all core_clk sinks in run AL (at most
-  100; 98.0 ps at SS, where insertion is now 577.7 ps). The top is
-  balanced at SS with chains of LVT delay buffers, whose delay falls 1.77
-  times from SS to FF, while the slices' latency, largely wire, falls 1.31
-  to 1.39 times; the hub's registers, which need the most padding, come
-  36 ps too early at FF. The kit's BUFx4 and BUFx12f fall 1.61 to 1.93
-  times in every flavour, so the top's branches need delay in wire (an
-  equal-length trunk) or a balance struck at both corners at once
-  (runs/top_route_10.rst).
-- Flat func setup at the slow corner misses by 24.7 ps (run AL) on the
-  scan step from the hub into u_slice7's chain, which flat timing times at
-  the func period; it carries data only in shift. The hub's chain enters
-  u_slice7 at the east end of its north edge, 187 um past its last
-  repeater, and the slice's views, scalar in the input slew, read the step
-  69 ps better than flat timing. Drivers at the slice pins (run AM) took
-  it only to -18.2 ps.
+- Skew and insertion: run AO over run BH reads 111.6 ps of skew and
+  624.6 ps of insertion at SS and 99.4 ps of skew at FF, flat (at most
+  100 and 595 ps). Run AL over run BE read 98.0 ps at SS but 135.5 ps at
+  FF, with the hub balanced through LVT delay buffers, which lose 1.77
+  times their delay from SS to FF against 1.31 to 1.39 for the slices;
+  with the hub on its own leg from the root (runs/top_cts_1.rst), the
+  top's registers came within 1.2 ps of the slices' mean at FF in run AO. What remains is the slices'
+  own spread (84 ps at SS in run BH), the trunk's pins, made late by the
+  ECO round's trim, and the hold round's moved registers.
+- Flat func setup at the slow corner misses on the scan steps into
+  u_slice7's chains, which flat timing times at the func period though
+  they carry data only in shift: -24.7 ps in run AL, -73.3 ps in run AO,
+  whose hold round put repeaters and hold buffers on them. The hub's
+  chains enter u_slice7 at the east end of its north edge, about 200 um
+  from their last flops, and the slice's views, scalar in the input slew,
+  read the step better than flat timing does.
 - A sign-off run of the top beside the flat timing check outgrew the
   machine's 47 GB and was stopped by the kernel; they are run one after
   the other.
-- Slice utilisation: 54.88% in run BE, against the 53% that sized its die;
-  run BG's slice, on a die sized for the growth that run BE showed, reads
-  51.71%, but the whole check (which also judges the top's channels) has
-  not run on a top built on it.
 - Levels: the slice's sign-off run stays SIGNOFF OPEN on its rtl 'tool:'
   row, so the top's levels check stays open.
 - Four mutants survive, none of them visible at the pins: the reset value

@@ -147,5 +147,5 @@ BH,voq_slice,a2d5d58 (one make from an empty build folder; resumed at the first 
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,global route,func,4.1,,2.6,0,,,,,,top_route_12
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,ECO round (judges of the ECO database),func,6.5,,1.1,,0 router violations,,,,29.7 for the detailed route,top_route_12
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,ECO round (judges of the ECO database),shift,5066.8,,-90.1,,0 router violations,,,,,top_route_12
-AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,final judges after the hold round,func,-33.0,,-77.4,,0 router violations,,38978,51.71,108 from synthesis to the final judges,top_route_12
+AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,final judges after the hold round,func,-33.0,,-77.4,,0 router violations,,38978,,108 from synthesis to the final judges,top_route_12
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,flat timing (make own-flat_timing),func,-73.3,-260.9,-76.4,,,,,,,top_route_12

@@ -115,3 +115,30 @@ BH pass: slice utilisation 51.71% and the widest plain top channel
 10.80 um; SLVT 6.15% of the slice's cells and 2.60% of the top's; no
 withdrawn shape in any netlist. The scan shift and four-state simulations
 were not run on run AO.
+
+Sign-off checks
+---------------
+
+`signoff run -j 4 signoff/voq_top.toml --only
+placement,macros,grid,routing,lvs,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,structure,equiv,crossings`
+(2,634 s; a partial run, no sign-off; drc, ir, rtl, the function checks
+and record were left out)::
+
+  FAIL  crossings    6 of 8 items passed, 326 s
+          fail reset/core_rst_n: core_rst_n to u_reset_sync.u_core_sync.first_stage: stage 1 of 2 (u_reset_sync.u_core_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds u_reset_sync.u_core_sync.sync_out, u_slice7.scan_in[0]
+          fail synchroniser/u_hub_ahb.access_request: u_hub_ahb.access_request to u_hub_regs.u_request_sync.first_stage: stage 1 of 2 (u_hub_regs.u_request_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds u_hub_regs.u_request_sync.sync_out, u_slice7.scan_in[1]
+  FAIL  slack        23 of 30 items passed, 1040 s
+          fail setup/func/SS: -0.033038 ns (at least 0), u_req_merge/g_lane[5].u_lane/g_stage[2].u_stage/out_data[9]$_DFF_P_/QN to u_slice7/scan_in[3]; 3 of 17249 endpoints miss, by 0.08165 ns in all
+          fail hold/func/FF: -0.077429 ns (at least 0), u_strip_config/g_depth[4].u_west_static/out_data[56]$_DFF_P_/QN to u_strip_config/g_depth[4].u_west_static/out_data[6]$_DFF_P_/SI; 57 of 17226 endpoints miss, by 1.63
+  FAIL  clocks       14 of 16 items passed, 2398 s
+          fail slew/func/TT: 226.09 ps (at most 60), u_strip_config/g_depth[4].u_west_static/out_data[6]$_DFF_P_/CLK; 136 of 6839 pins over
+  SIGNOFF FAIL voq_top (not signed off): 13 passed; failed: crossings, slack, clocks; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, frozen, antenna, power, ir, drc, rebuilt, levels, goals, faults, record
+
+equiv, structure, placement, grid, lvs, parasitics, electrical, corners,
+macros, constrained, exceptions, sdc and routing pass. In run AL the same
+checks all passed. The crossings miss comes from the scan stage's chain
+order, not from the hold round: the flop before u_slice7's segments of
+chains 8 and 9 was a synchroniser's first stage (e1825f7 keeps such a
+flop away from the slices' scan_in; on run AO's top scan netlist neither
+chain does so any more, and the slice's scan netlist is unchanged byte for
+byte).

@@ -59,8 +59,8 @@ named.
 
 ![voq_top after detailed routing](runs/voq_top.route.png)
 
-The routed top (run AL): a row of eight slices with the hub in the middle,
-and only vertical top wires over the slices. The routed slice of run BG is
+The routed top (run AO, on run BH's slice, from its GDS by make top-picture): a row of eight slices with the hub in the middle,
+and only vertical top wires over the slices. The routed slice of run BH is
 runs/voq_slice.route.png: four payload columns of two stacked 128x64
 register files, the VOQ state banks and descriptor along the north edge, and
 the header side queue on the east side. The placement pictures are

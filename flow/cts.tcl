@@ -335,10 +335,25 @@ foreach entry $leaf_list {
   puts [format "cts: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$input getName] $distance [$best getName] $best_distance]
 }
 # Leaves still farther than leaf_reach_um get a copy of their driver among
-# them, on the driver's own input net: the far end of the wire then drives
-# no leaves. In the trial on run BG's placement the moves alone left the
-# gated leaves on the west edge 66 um and more from any driver of their
-# level, and the stage's skew at 122.1 ps.
+# them: the far end of the wire then drives no leaves. In the trial on run
+# BG's placement the moves alone left the gated leaves on the west edge
+# 66 um and more from any driver of their level, and the stage's skew at
+# 122.1 ps. The copy is fed by a copy of the driver's parent that stands
+# beside the parent, on the parent's input net, so that the long wire to
+# the far leaves loads no other branch. Hung on the driver's own input net
+# (run BH), the copy of clkbuf_5_10__f_core_clk_regs stood 83 um from
+# clkbuf_4_5_0_core_clk_regs, whose net grew to 159 um, and the 419
+# registers below that parent came at 245 to 266 ps at SS, against 198.0 to
+# 230.8 ps for 90% of the sinks; the port registers among them failed the
+# port skew limit (49.7 ps from the mean, at most 45.45 ps).
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set copies 0
 set far_by_driver [dict create]
 foreach entry $leaf_list {
@@ -366,7 +381,19 @@ dict for {driver_name far} $far_by_driver {
     incr sy $y
   }
   set copy [odb::dbInst_create $block [$driver getMaster] ${driver_name}_far]
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set feed [[$driver findITerm A] getNet]
+  set parent [net_driver $feed]
+  if {$parent ne "" && [string match clkbuf_* [$parent getName]]} {
+    set parent_copy [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_far_$copies"]
+    [$parent_copy findITerm A] connect [[$parent findITerm A] getNet]
+    set feed [odb::dbNet_create $block "[$feed getName]_far_$copies"]
+    $feed setSigType CLOCK
+    [$parent_copy findITerm Y] connect $feed
+    lassign [$parent getLocation] px py
+    $parent_copy setLocation $px $py
+    $parent_copy setPlacementStatus PLACED
+  }
+  [$copy findITerm A] connect $feed
   set net [odb::dbNet_create $block [[[$driver findITerm Y] getNet] getName]_far]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net

@@ -201,6 +201,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
+  # nor feed a slice's scan_in: the crossings check takes a hardened
+  # block's scan_in as a load of its own, and in run AO's top the flops
+  # before u_slice7's segments of chains 8 and 9 were the first stages of
+  # u_reset_sync.u_core_sync and u_hub_regs.u_request_sync. Such a flop
+  # trades places with the nearest flop before it that is no first stage.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set member [lindex $members $index]
+    set next [lindex $members [expr {$index + 1}]]
+    if {[llength $member] != 1 || [llength $next] != 2 || ![string match *first_stage* [$member getName]]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $members $other]
+      if {[llength $candidate] == 1 && ![string match *first_stage* [$candidate getName]]} {
+        set members [lreplace [lreplace $members $other $other $member] $index $index $candidate]
+        break
+      }
+    }
+  }
+
   set previous [port_net "scan_in\[$chain\]"]
   set flop_count 0
   foreach member $members {

@@ -196,10 +196,24 @@ foreach slice $slices {
   lassign [[$slice findITerm core_clk] getAvgXY] found pin_x pin_y
   lappend stops [list $pin_x $slice]
 }
-set root_net [place_buffer $trunk_buffer core_clk_trunk_root $root_x $trunk_y $port_net]
-set trunk_nets [list $root_net]
+# Each half of the row, and the hub's leg, has a root buffer of its own on
+# the port's net. With one root for all three, the root's net ran 302 um
+# and its west leg took 35.9 ps to the first repeater against 28.9 ps east,
+# and the west half's slice pins came 15 ps after the east half's on the
+# extracted routes of run AO's ECO database (run BH's slice) before the
+# skew trim.
+set stops [lsort -real -index 0 $stops]
+set half [expr {[llength $stops] / 2}]
+set trunk_nets {}
 set taps {}
-branch $root_x $root_net [lsort -real -index 0 $stops] core_clk_trunk_
+foreach side {0 1} part [list [lrange $stops 0 $half-1] [lrange $stops $half end]] {
+  set side_root [place_buffer $trunk_buffer core_clk_trunk_root$side $root_x $trunk_y $port_net]
+  lappend trunk_nets $side_root
+  set middle [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
+  branch $middle [leg $root_x $middle $side_root core_clk_trunk_$side] $part core_clk_trunk_$side
+}
+set root_net [place_buffer $trunk_buffer core_clk_trunk_root $root_x $trunk_y $port_net]
+lappend trunk_nets $root_net
 
 # The hub's tap has a leg of its own from the root, folded up and down the
 # hub below it: five repeaters and about 610 um of wire, against six
@@ -708,7 +722,15 @@ puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 # about 40 ps before the slices' mean at FF on the global routes (trials on
 # run AL's placement). The goal therefore lies goal_offset_ps after the
 # slices' mean at SS, which puts the top's registers nearer the middle of
-# the skew window at both corners.
+# the skew window at both corners. On run AO's extracted routes (run BH's
+# slice) the top's registers came 33.8 ps after the slices' mean at SS
+# (571.4 against 537.6 ps) and 1.2 ps before it at FF (397.8 against
+# 399.0 ps), and 383 of them after the window's end at SS (585.0 ps, held
+# below the insertion limit). An offset of 0 ps was tried on run AO's
+# placement (with the split roots below): the stage's hold repair then took
+# 2,865 buffers against 1,926,
+# since the top's registers launch into the slices' inputs earlier, so the
+# offset stays, and the late registers are met by the hold round.
 set goal_offset_ps 10.0
 set goal 0.0
 foreach slice $slices {

@@ -348,6 +348,23 @@ proc sink_window {} {
 set internal_min [view_latency min]
 set internal_max [view_latency max]
 
+# The slice's latest sink behind its pin, from the routed slice's own
+# sinks at SS: the slow view's longest clock tree path leaves the SRAMs'
+# clock pins out (256.3 ps in run BH's view, 269.1 ps at its u_hdrq SRAM).
+# A trim that would put a slice's latest sink over the insertion limit is
+# taken back: in run AO's top the trim made 6 slice pins 7 to 18 ps later
+# and the latest sink came at 611.3 ps, against at most 595 ps.
+set insertion_limit_ps 595.0
+set slice_latest ""
+foreach line [read_list build/voq_slice/reports/final.sinks.slow.txt] {
+  if {[lindex $line 0] eq "latest"} {
+    set slice_latest [lindex $line 1]
+  }
+}
+if {$slice_latest eq ""} {
+  error "eco: no latest sink in build/voq_slice/reports/final.sinks.slow.txt"
+}
+
 proc clock_trim {limit} {
   global block internal_min internal_max
   set kept 0
@@ -378,7 +395,8 @@ proc clock_trim {limit} {
         continue
       }
       $inst swapMaster $slower
-      if {[get_property $pin arrival_max_rise] + $internal_max > $late || [lindex [sink_window] 1] > $late} {
+      if {[get_property $pin arrival_max_rise] + $internal_max > $late || [lindex [sink_window] 1] > $late
+          || [get_property $pin arrival_max_rise] + $::slice_latest > $::insertion_limit_ps} {
         $inst swapMaster $master
         continue
       }

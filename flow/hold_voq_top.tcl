@@ -48,8 +48,13 @@ set skew_limit_ps 100.0
 set clock_window_margin_ps 10.0
 set slice_sinks build/voq_slice/reports/final.sinks.slow.txt
 set slice_sinks_fast build/voq_slice/reports/final.sinks.fast.txt
-# a top register moves to another leaf of its clock within this distance
+# a top register moves to another leaf of its clock within this distance,
+# and a leaf takes at most leaf_move_limit of them. Without a limit, run
+# AO's top moved 164 registers, some leaves took many, and their registers
+# came at up to 628.6 ps at SS on the final routes, with 138 clock pins over
+# the clock slew limit at TT and hold at -68.0 ps in func at SS.
 set leaf_reach_um 60.0
+set leaf_move_limit 2
 
 # delay cells for hold, the kit's hold buffers, weakest first
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -562,6 +567,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set leaves [dict values $leaves]
 set window_moves 0
+set moves_to [dict create]
 foreach name $late_pins {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
@@ -572,6 +578,9 @@ foreach name $late_pins {
   set best_distance 0
   foreach net $leaves {
     if {$net eq $old_net || [clock_root $net] ne $root} {
+      continue
+    }
+    if {[dict exists $moves_to [$net getName]] && [dict get $moves_to [$net getName]] >= $leaf_move_limit} {
       continue
     }
     set driver [net_driver $net]
@@ -597,6 +606,7 @@ foreach name $late_pins {
   $iterm disconnect
   $iterm connect $best
   lappend touched_nets [$old_net getName] [$best getName]
+  dict incr moves_to [$best getName]
   dict set window_pins $name 1
   incr window_moves
   puts [format "hold: %s moves from %s to %s, %.1f um away, %.1f ps earlier" $name [$old_net getName] [$best getName] \

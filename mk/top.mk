@@ -34,7 +34,7 @@ build/voq_top/route.inputs: flow/route.tcl flow/backend.tcl flow/settings.tcl bu
 build/voq_top/route.odb: build/voq_top/route.inputs
 	$(call run,voq_top,route,$(if $(top_route_passes),env ROUTE_PASSES=$(top_route_passes)) $(openroad) flow/route.tcl)
 
-build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) FORCE
+build/voq_top/eco.inputs: flow/eco_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/route.odb constraints/voq_top.sdc $(slice_views) build/voq_slice/reports/final.sinks.slow.txt FORCE
 	$(stamp)
 
 # The top's own ECO round, by threshold-voltage swaps alone, which keep

@@ -727,7 +727,7 @@ puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 # (571.4 against 537.6 ps) and 1.2 ps before it at FF (397.8 against
 # 399.0 ps), and 383 of them after the window's end at SS (585.0 ps, held
 # below the insertion limit). An offset of 0 ps was tried on run AO's
-# placement (with the split roots below): the stage's hold repair then took
+# placement (with the split roots above): the stage's hold repair then took
 # 2,865 buffers against 1,926,
 # since the top's registers launch into the slices' inputs earlier, so the
 # offset stays, and the late registers are met by the hold round.

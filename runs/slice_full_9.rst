@@ -125,3 +125,22 @@ u_tx and u_classify port registers span 269.0 ps mean to 300.0 ps latest in
 run BI (273.2 to 322.5 ps in run BH). The latest sink of run BI is one
 payload SRAM's read clock, u_bufmgr/u_payload/g_bank[0].g_lane[2], at
 316.1 ps. Run BI's detailed route and ECO rounds are still to run.
+
+Run BI's detailed route
+-----------------------
+
+Run BI's make was resumed to the end (`make THREADS=8 slice-final
+build/voq_slice/reports/final.sinks.slow.txt`) once the top's runs had
+freed the memory. Its detailed route ended with 0 violations in 34.7
+minutes. Every sink's arrival at SS on each run's routed database and the
+ECO stage's extraction of it (build/voq_slice/eco/route.spef), with the
+flow's constraints, whose driving cell adds about 30 ps to every arrival::
+
+            p5     p50    p95    p99    latest   branch below clkbuf_4_5_0 (419)   rest
+  run BH    229.8  244.8  262.3  293.5  300.3    289.8 mean                        244.1
+  run BI    229.3  245.8  263.1  274.7  288.7    261.4 mean                        245.1
+
+The branch comes 16.3 ps after the rest in run BI, against 45.7 ps in run
+BH. The u_tx and u_classify registers reach 34.4 ps after their mean
+(52.9 ps in run BH). The port skew check itself waits for run BI's final
+database and its sign-off run.

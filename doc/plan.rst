@@ -711,6 +711,18 @@ stage therefore moves every long horizontal guide of a trunk net that lies
 off M6 to M6, and the trunk, tap and delay buffers are fixed once the tree
 is built.
 
+Each half of the row and the hub's leg have a root buffer of their own on
+the port's net. With one root for all three, its net ran 302 um and the
+west half's slice pins came 15 ps after the east half's on run AO's
+extracted routes. The ECO round's skew trim, which swaps the trunk buffer
+of an early slice to a slower threshold voltage, keeps no swap that puts
+that slice's latest sink, from the routed slice's own sinks, over the
+insertion limit: in run AO it took the slices' latest sink to 611.3 ps.
+The hold round moves a register that comes after the clock window to
+another leaf within 60 um, and a leaf takes at most two: without a limit
+run AO's leaves took up to 628.6 ps and 226 ps of clock slew
+(runs/top_route_12.rst). None of this has been routed yet.
+
 Power grid
 ----------
 

@@ -144,3 +144,10 @@ The branch comes 16.3 ps after the rest in run BI, against 45.7 ps in run
 BH. The u_tx and u_classify registers reach 34.4 ps after their mean
 (52.9 ps in run BH). The port skew check itself waits for run BI's final
 database and its sign-off run.
+
+Its first ECO round read 196 slew misses (worst slack -58.5% of the
+limit) and setup -22.3 ps on the routes, made 81 threshold-voltage swaps
+(setup +10.4 ps) and a routing round for slew (0 violations), after which
+2 slew misses remained (worst slack -1.6%), for the second round. The make
+was stopped at the start of the second ECO round, with build/voq_slice/
+eco.odb written, so that the session could end with nothing running.

@@ -40,8 +40,9 @@ registers lie up to 49.7 ps from their mean at SS, against 45.45 ps. The
 clock tree stage's copy of a leaf driver for two far leaves hung on its
 parent's net and made a whole branch of 419 registers 44 ps late. Fed
 beside the parent instead (27647ac), that branch comes 11.7 ps after the
-rest on the global routes of run BI, the next slice, which has reached its
-detailed route.
+rest on the global routes and 16.3 ps after it on the extracted detailed
+routes of run BI, the next slice (flow of e1825f7), which was stopped
+after its first ECO round.
 
 Run AO built the top on run BH's slice with the top's clock plan through
 the hold round, routed, to GDS (runs/top_route_12.rst, flow of ef35677):
@@ -195,8 +196,9 @@ Open (each stands in signoff/pending):
   port skew: 49.7 ps from the mean at SS (at most 45.45 ps), on the u_tx
   and u_classify port registers of one branch that the clock tree stage
   made 44 ps late with a far-leaf copy on its parent's net. The fix
-  (27647ac) took that branch to 11.7 ps after the rest on run BI's global
-  routes; run BI (build of e1825f7) stands at its detailed route.
+  (27647ac) took that branch to 16.3 ps after the rest on run BI's
+  extracted detailed routes (45.7 ps in run BH); run BI (flow of e1825f7)
+  was stopped after its first ECO round, before its sign-off run.
 - Run BH's slice spreads its own sinks over 84 ps at SS (185.0 to
   269.1 ps behind its pin; 90% within 198.0 to 230.8 ps) and 75 ps at FF,
   which leaves the top little of the 100 ps skew limit.

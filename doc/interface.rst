@@ -45,19 +45,64 @@ Each reset input is synchronised in the hub. A reset must be held low for at
 least 16 cycles of its own clock with that clock running. Every flip-flop is
 reset synchronously or not at all. The hub's logic of each domain enters and
 leaves reset on the third rising edge of its clock after the reset input
-changes. The slices follow the core reset up to 7 core cycles later, by their
-distance from the hub.
+changes. The slices follow the core reset later, by two core cycles for each
+slice position away from the hub. Counting the first rising edge of core_clk
+after core_rst_n changes as edge 1, each slice's ports follow the reset at
+these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - first edge after core_rst_n falls that samples rx{s}_ready low
+     - 13
+     - 11
+     - 9
+     - 7
+     - 7
+     - 9
+     - 11
+     - 13
+   * - first edge after core_rst_n rises that counts a tx{s}_credit pulse
+     - 12
+     - 10
+     - 8
+     - 6
+     - 6
+     - 8
+     - 10
+     - 12
+   * - first edge after core_rst_n rises that samples rx{s}_ready high
+     - 142
+     - 140
+     - 138
+     - 136
+     - 136
+     - 138
+     - 140
+     - 142
 
 Reset of core_clk logic alone
   Every stored cell, VOQ state, link credit count, held request, event
   counter, configuration register and the latency maximum is discarded. Grants
   and requests in both crossing FIFOs are discarded. After core_rst_n rises,
-  each slice writes every row of its VOQ state banks (128 core cycles). Until
-  that has finished in every slice, rx{s}_ready and gnt_ready are low,
-  tx{s}_valid and req_valid are low, and an AHB access to any register ends
-  with an ERROR response. The fabric adapter's link side is reset with the
-  block, so the link credit count of every slice starts at zero. STATUS.READY
-  reads 1 once the clearing has finished.
+  each slice writes every row of its VOQ state banks (128 core cycles).
+  rx{s}_ready and tx{s}_valid stay low until the slice's own clearing has
+  finished, at the edge given in "Clocks and resets". Until it has finished
+  in every slice, gnt_ready and req_valid are low and an AHB access to any
+  register ends with an ERROR response. An access can still end with ERROR a
+  few fab_clk cycles after the last rx{s}_ready has risen (one issued 3
+  fab_clk cycles after it), so register access waits until a read of STATUS
+  ends with OKAY and READY set. The fabric adapter's link side is reset with
+  the block, so the link credit count of every slice starts at zero.
 
 Reset of fab_clk logic alone
   The AHB-Lite slave and the fabric side of both crossing FIFOs are reset.
@@ -69,10 +114,12 @@ Reset of fab_clk logic alone
   slice clears the requested-but-not-granted credit of every VOQ, empty ones
   included, drops the requests that it holds, and requests afresh by the
   request rule for every non-empty VOQ. Grants that had already left the
-  crossing FIFO are still applied. AHB transfers are accepted from the edge on
-  which fab_clk logic leaves reset. gnt_ready and req_valid stay low for 8
-  further fab_clk cycles, so that no grant or request crosses while the core
-  side is still being flushed.
+  crossing FIFO are still applied. AHB transfers are accepted from the fourth
+  rising fab_clk edge after fab_rst_n rises. A transfer whose address phase
+  comes earlier is ignored with an OKAY response, and a read returns 0.
+  gnt_ready and req_valid stay low for 8 further fab_clk cycles after fab_clk
+  logic leaves reset, so that no grant or request crosses while the core side
+  is still being flushed.
 
 Port cells (rx)
 ---------------
@@ -132,8 +179,13 @@ A cell is dropped, and counted once in its slice, in these cases:
      - DROP_LIMIT
 
 A word without sop outside a cell is dropped alone and counted once for
-each such run of words. A dropped cell leaves no trace beyond its counter.
-An accepted cell is counted in RX_CELLS.
+each such run of words. After a ninth word, or a non-zero empty count on a
+word without eop, the cell ends at that word, and the words that follow up to
+eop are dropped with it and counted with it once. A cell whose first word has
+eop or a non-zero empty count is counted in DROP_FRAMING. Otherwise a cell to
+a disabled destination is counted in DROP_ROUTE, whatever its later words. A
+dropped cell leaves no trace beyond its counter. An accepted cell is counted
+in RX_CELLS.
 
 rx{s}_ready is low while core_clk logic is in reset or clearing. Otherwise
 it is low only while at most 4 words of the payload buffer (256 words) are
@@ -219,9 +271,12 @@ of its words, and the count is reduced by the cell's length when the cell is
 selected. A trimmed header takes one word of credit. The adapter must return
 one pulse for each word that it frees and must not announce more than its own
 space. After a core reset the adapter announces its space only once
-rx{s}_ready has risen, because the slices leave reset up to 10 core cycles
-after core_rst_n rises and a pulse before that is lost. Full rate needs at least 12 words of adapter space and a credit pulse
-no later than 2 cycles after the word that frees it.
+rx{s}_ready has risen, because a pulse before the edge given in "Clocks and
+resets" is lost. The adapter must have space for at least 8 words, or full
+cells are never started. Full rate needs 15 words of space when the pulse for
+each word is sampled two core_clk edges after the edge that takes the word
+from tx{s}_data, and one word more for each further cycle of turnaround (16
+words with the pulse three edges after).
 
 Grants (gnt)
 ------------
@@ -276,12 +331,18 @@ rising edge of fab_clk.
      - out
      - slice[31:29], VOQ[28:21], zero in [20:16], requested bytes[15:0]
 
+Once req_valid has risen, it stays high and req_data holds until req_ready
+takes the request, unless a reset of either domain discards it.
+
 Requests ask ahead for credit. Each VOQ keeps its excess, which is credit in
 hand plus credit requested and not yet granted, less its byte depth. The byte
-depth is the sum of the bytes of the VOQ's stored cells. A grant does not
-change the excess. A send does not change it either, because it lowers the
-balance and the depth alike. A trim raises it by the trimmed cell's bytes,
-because a trim spends no credit.
+depth is the sum of the bytes of the VOQ's stored cells. A grant moves
+credit from requested to in hand, so it does not change the excess. A grant
+that saturates the balance leaves the excess unchanged too, and is the one
+exception to the definition, because the balance rises by less than the
+grant. A send does not change the excess, because it lowers the balance and
+the depth alike. A trim raises it by the trimmed cell's bytes, because a trim
+spends no credit.
 
 When a cell is accepted into a VOQ, the excess falls by the cell's bytes. If
 it is then below one quantum Q, the VOQ requests the difference rounded up to
@@ -289,15 +350,17 @@ whole quanta, k times Q with k = ceil((Q - excess) / Q), and the excess rises
 by that amount. An idle VOQ never requests. A request that cannot leave at
 once is held. Held requests of one VOQ are merged, so one request carries all
 the quanta that the VOQ holds, up to floor(65,535 / QUANTUM) quanta (186 at
-the reset value). Quanta beyond that leave in the slice's next request, again
-for that VOQ, so a request never exceeds 65,535 bytes. Apart from that, held
-requests leave in round-robin order over the VOQs of a slice, and the hub
-takes the slices' requests in round-robin order. The quantum is QUANTUM, at least 352 bytes, because eight
-slices at line rate need 281.6 GB/s of credit through 800 M requests per
-second.
+the reset value). Quanta beyond that leave in a later request for that VOQ,
+so a request never exceeds 65,535 bytes. Apart from that, held requests leave
+in round-robin order over the VOQs of a slice, and the hub takes the slices'
+requests in round-robin order. The quantum is QUANTUM, at least 352 bytes,
+because eight slices at line rate need 281.6 GB/s of credit through 800 M
+requests per second.
 
-A VOQ holds at most 255 quanta. It can reach that only when the fabric has
-granted it more credit than it requested, and quanta beyond 255 are then not
+A VOQ holds at most 255 quanta in its held count, and at most 255 more taken
+into a request and its leftover, so at most 510 of its quanta wait in the
+slice. It can reach either bound only when the fabric has granted it more
+credit than it requested, and quanta beyond the bound are then not
 requested.
 
 On an idle slice a request leaves as soon as it is made, so the time from
@@ -337,12 +400,13 @@ slices.
 After a fab_clk reset, the excess of every VOQ becomes its balance less its
 depth, held requests are dropped, and every non-empty VOQ whose excess is
 below Q requests by the same rule. Each slice visits its VOQs in turn for
-this, and its requests leave once it has visited every VOQ. A VOQ that
-receives a cell before its visit is requested for at the visit, by the same
-rule. Credit that the fabric still owes for
-requests from before the reset may be granted afterwards. It is applied like
-any grant, so a VOQ can then hold more credit than it asked for. No request is
-lost either way.
+this, and its requests leave once it has visited every VOQ. With no cell
+arriving meanwhile, the sweep takes about three core_clk cycles a VOQ, and
+the first request leaves about 415 core_clk cycles after fab_rst_n rises. A
+VOQ that receives a cell before its visit is requested for at the visit, by
+the same rule. Credit that the fabric still owes for requests from before the
+reset may be granted afterwards. It is applied like any grant, so a VOQ can
+then hold more credit than it asked for. No request is lost either way.
 
 Credit, lapse and trim
 ----------------------
@@ -379,9 +443,10 @@ A send can take the balance below zero by at most one cell. A trimmed header
 takes the link at once when the header side queue is empty and a word of link
 credit is free. Otherwise it waits in the header side queue (64 entries).
 Queued headers leave one at a time between cells, ahead of the next selected
-cell, whenever a word of link credit is free. A trim that finds the queue full
-frees the cell and sends nothing, and is counted in DROP_HEADER. Every trim is
-counted in TRIMS, every sent cell in TX_CELLS.
+cell, whenever a word of link credit is free. With no cell to send, they
+leave one every two cycles. A trim that finds the queue full frees the cell
+and sends nothing, and is counted in DROP_HEADER. Every trim is counted in
+TRIMS, every sent cell in TX_CELLS.
 
 Selection timing and latency
 ----------------------------
@@ -517,7 +582,8 @@ clearing. Writes to read-only registers are ignored with OKAY.
      - LAPSE_LIMIT
      - RW
      - 8
-     - [6:0] ticks as head before a cell lapses; 0 is taken as 1
+     - [6:0] ticks as head before a cell lapses; 0 is taken as 1 and reads
+       back as 0
    * - 0x018
      - QUANTUM
      - RW
@@ -576,7 +642,10 @@ clearing. Writes to read-only registers are ignored with OKAY.
      - grants that saturated a balance
 
 Configuration registers are static. They must be written while no cell is in
-flight, and a change reaches all slices within 16 core cycles.
+flight, and a change reaches all slices within 16 core cycles. QUANTUM must
+also be written only while no request is held (before traffic starts, for
+example), because held quanta leave multiplied by the quantum in force when
+they are taken, while the excess rose by the old one.
 
 Scan
 ----
@@ -597,8 +666,10 @@ Scan
      - out
      - chain outputs, low while scan_en is low
 
-Scan shift runs both clocks at 100 MHz. Shifting corrupts the VOQ state
-banks, so the return to functional mode goes through a core reset.
+Scan shift runs both clocks at 100 MHz. The chains pass the flip-flops of
+both clock domains, and shifting also corrupts the VOQ state banks, so
+functional operation after shift starts with a reset of both domains
+(core_rst_n and fab_rst_n).
 
 Requests that meet
 ------------------

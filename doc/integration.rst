@@ -40,8 +40,9 @@ Clocks and resets
 
 Both resets are active low, asynchronous, and must be held for at least 16
 cycles of their own clock with the clock running. Either can be applied
-alone. After core_rst_n rises, wait for STATUS.READY (or rx{s}_ready) before
-counting on the block, which takes about 140 core cycles.
+alone. After core_rst_n rises, poll STATUS until a read ends with OKAY and
+READY set before any other register access, which takes about 140 core
+cycles.
 
 Timing at the ports
 -------------------
@@ -77,9 +78,10 @@ Fabric adapter
 
 Each fabric link has no ready. The adapter returns one tx{s}_credit pulse for
 each word of its buffer that it frees, and after a core reset it announces its
-whole buffer once rx{s}_ready has risen. Full rate needs at least 12 words of
-adapter space and a credit returned within 2 cycles of the word that frees
-it.
+whole buffer once rx{s}_ready has risen. The buffer must hold at least 8
+words, and full rate needs 15 words with a credit pulse sampled two core_clk
+edges after the edge that takes the word, and one word more for each further
+cycle of turnaround.
 
 Configuration
 -------------
@@ -92,32 +94,37 @@ block raises a smaller value to 352.
 Scan
 ----
 
-Sixteen chains run from scan_in[c] to scan_out[c]. Chain c (0 to 7) passes
-the hub's flip-flops of that chain and then chain c of u_slice0 to u_slice3;
-chain c + 8 does the same through u_slice4 to u_slice7. Within the hub a
-chain takes its fab_clk flip-flops first, so it steps from fab_clk to
-core_clk at most once. Both clocks must run in phase at the shift rate with
-scan_en high. scan_out is low while scan_en is low. Shift corrupts the VOQ
-state banks, so functional operation after shift starts with a core reset.
+Sixteen chains run from scan_in[c] to scan_out[c], and every chain stays
+within one clock. Each core_clk chain begins with its share of the hub's
+core_clk flip-flops and then passes slice chains from the far slice back
+toward the hub, as below. Chain 15 holds the hub's fab_clk flip-flops alone
+and passes no slice.
 
-.. list-table:: chains of run X on run U's slice
+.. list-table::
    :header-rows: 1
 
-   * - level
-     - chains
-     - flip-flops
-     - length
-   * - voq_slice
-     - 8
-     - 11,519
-     - 1,439 to 1,440
-   * - voq_top
-     - 16
-     - 98,993
-     - 6,183 to 6,188
+   * - chain c
+     - slice chains after the hub's flip-flops
+   * - 0 to 7
+     - chain c of u_slice0, u_slice1, u_slice2 and u_slice3
+   * - 8 to 11
+     - chain c - 8 of u_slice7 to u_slice4, with chain 7 of u_slice(15 - c)
+       right after chain c - 8 of that slice
+   * - 12 to 14
+     - chain c - 8 of u_slice7 to u_slice4
+   * - 15
+     - none
 
-Eight of the top's chains (4 to 11) hold fab_clk flip-flops, between 23 and
-85 of them. The others are on core_clk alone.
+Both clocks must run in phase at the shift rate with scan_en high. scan_out
+is low while scan_en is low. Shift changes the state of both clock domains
+and corrupts the VOQ state banks, so functional operation after shift starts
+with a reset of both domains (core_rst_n and fab_rst_n).
+
+The slice has 8 chains of its own flip-flops. Chain lengths are those of the
+scan report of the handed-off run. build/voq_slice/reports/scan_chains.txt
+gives the flip-flops of each slice chain (own_flops), and
+build/voq_top/reports/scan_chains.txt the hub's flip-flops on each top chain,
+to which the lengths of the slice chains in the table above add.
 
 The own check scan_shift (make own-scan_shift) traces every chain of the
 slice netlist and of the top netlist with its slices, then shifts random bits
@@ -128,5 +135,4 @@ without delays. The outputs of the SRAM macros are left unknown, because in
 shift they reach only D pins and clock gate enables, which scan_en overrides.
 A clock edge to or from an unknown value leaves a flip-flop unknown unless
 its old and new values agree, which is stricter than an event simulator. An
-unknown bit at scan_out counts as wrong. Hold between fab_clk and core_clk
-at the chains' steps is a timing matter that this check does not see.
+unknown bit at scan_out counts as wrong.

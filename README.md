@@ -183,13 +183,13 @@ Closed at this commit:
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
   flat timing, insertion and skew, and the withdrawn shape in every
-  netlist. On the final netlists of runs BE and AL: four-state, scan shift
-  (the slice's 8 chains and the top's 16), SLVT share, channels and the
-  withdrawn shape pass; utilisation, flat timing and insertion and skew
-  (on skew at FF) fail. On runs BH and AO: utilisation and channels
-  (51.71%, 10.80 um), SLVT share and the withdrawn shape pass; flat timing
-  and insertion and skew fail (in the table above); four-state and scan
-  shift were not run on them.
+  netlist. Four-state passes on the RTL. On the final netlists of runs BE
+  and AL: scan shift (the slice's 8 chains and the top's 16), SLVT share,
+  channels and the withdrawn shape pass; utilisation, flat timing and
+  insertion and skew (on skew at FF) fail. On runs BH and AO: utilisation
+  and channels (51.71%, 10.80 um), SLVT share and the withdrawn shape pass;
+  flat timing and insertion and skew fail (in the table above); four-state
+  and scan shift were not run on them.
 
 Open (each stands in signoff/pending):
 - The slice of the current flow (run BH) fails clocks at sign-off on

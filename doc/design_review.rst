@@ -76,7 +76,8 @@ First reading
        first cell after a reset can link behind a stale tail.
      - high
      - Every bank row is written after each core reset with rx_ready and
-       gnt_ready low, and the return from shift goes through a core reset.
+       gnt_ready low, and the return from shift goes through a reset of both
+       clock domains.
      - gate-level simulation; test=reset (core reset in mid-traffic, a
        cell in the first cycle that rx_ready is high)
    * - R7

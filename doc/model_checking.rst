@@ -48,7 +48,7 @@ units scaled so that the quantum exceeds the largest cell, as 352 bytes exceed
      - 4 words
      - 2 cells
    * - adapter space
-     - 12 words for full rate
+     - 15 words for full rate
      - 3 words
      - not modelled
    * - header side queue
@@ -241,8 +241,8 @@ What the models found
 ---------------------
 
 Credit pulses after a core reset are lost when the adapter announces its
-space as soon as core_rst_n rises. The slices leave reset up to 7 core cycles
-after the hub, and the hub 3 cycles after the pin, so a slice still in reset
+space as soon as core_rst_n rises. The slices leave reset several core cycles
+after the pin (interface specification, "Clocks and resets"), so a slice still in reset
 ignores those pulses and its link credit stays short of the adapter space for
 good. A cell longer than the remaining credit then never starts. The models
 assume that the adapter announces its space only after rx{s}_ready has first

@@ -73,6 +73,9 @@ own-checks-cases: build/kit/macros.txt
 	  --result $(cases)/utilisation.txt; \
 	expect_fail python3 scripts/flat_timing.py --keys flat_timing --threads $(THREADS) --work $(cases)/flat_timing \
 	  --extra tests/cases/flat_timing_tight.tcl --results $(cases); \
+	expect_fail python3 scripts/flat_timing.py --keys flat_timing --threads $(THREADS) --work $(cases)/flat_timing_gated \
+	  --alone flat_timing_gated tests/cases/flat_timing_gated.v --extra tests/cases/flat_timing_port_held.tcl \
+	  --results $(cases)/flat_timing_gated; \
 	expect_fail python3 scripts/flat_timing.py --keys insertion_skew --threads $(THREADS) --work $(cases)/insertion_skew \
 	  --extra tests/cases/insertion_late.tcl --results $(cases); \
 	expect_fail python3 scripts/withdrawn.py --result $(cases)/withdrawn.txt build/voq_slice/synth.v tests/cases/withdrawn_shape.v; \

@@ -20,6 +20,8 @@ parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS",
 parser.add_argument("--timeout", type=int, default=3600)
 parser.add_argument("--keys", default="flat_timing,insertion_skew")
 parser.add_argument("--results", default="", help="folder for the result lines")
+parser.add_argument("--alone", nargs=2, metavar=("MODULE", "NETLIST"),
+                    help="a small netlist timed in shift alone, under the slice's shift constraints and without parasitics")
 options = parser.parse_args()
 
 keys = options.keys.split(",")
@@ -35,15 +37,23 @@ def inputs(folder, design, corner):
 
 # one sta session for each mode and corner, each with its own libraries
 def session(mode, corner):
-    slice_files = inputs(options.slice, "voq_slice", corner)
-    top_files = inputs(options.top, "voq_top", corner)
-    for path in list(slice_files.values()) + list(top_files.values()):
-        if not os.path.isfile(path) or os.path.getsize(path) == 0:
-            raise CheckError("%s is missing or empty" % path)
     prefix = os.path.join(options.work, "%s.%s" % (mode, corner))
-    environment = dict(os.environ, DESIGN="voq_top", DESIGN_JSON="designs/voq_top.json", MODE=mode, CORNER=corner,
-                       OUT=prefix, SLICE_NETLIST=slice_files["netlist"], TOP_NETLIST=top_files["netlist"],
-                       SLICE_SPEF=slice_files["spef"], TOP_SPEF=top_files["spef"], EXTRA=options.extra)
+    environment = dict(os.environ, MODE=mode, CORNER=corner, OUT=prefix, EXTRA=options.extra)
+    if options.alone:
+        module, netlist = options.alone
+        if not os.path.isfile(netlist):
+            raise CheckError("%s is missing" % netlist)
+        environment.update(DESIGN="voq_slice", DESIGN_JSON="designs/voq_slice.json", TOP_MODULE=module,
+                           SLICE_NETLIST="", TOP_NETLIST=netlist, SLICE_SPEF="", TOP_SPEF="")
+    else:
+        slice_files = inputs(options.slice, "voq_slice", corner)
+        top_files = inputs(options.top, "voq_top", corner)
+        for path in list(slice_files.values()) + list(top_files.values()):
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                raise CheckError("%s is missing or empty" % path)
+        environment.update(DESIGN="voq_top", DESIGN_JSON="designs/voq_top.json", TOP_MODULE="voq_top",
+                           SLICE_NETLIST=slice_files["netlist"], TOP_NETLIST=top_files["netlist"],
+                           SLICE_SPEF=slice_files["spef"], TOP_SPEF=top_files["spef"])
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(options.threads), "-exit", script]
     try:
@@ -60,10 +70,11 @@ def session(mode, corner):
     for line in output.splitlines():
         if line.startswith(("FIGURE", "slices:", "insertion_late")):
             print("%s %s: %s" % (mode, corner, line))
-    wanted = ["setup", "hold"] + (["sinks", "unreached", "insertion", "earliest"] if mode == "func" else [])
+    wanted = ["setup", "hold"] + (["sinks", "unreached", "insertion", "earliest"] if mode == "func" else ["untimed"])
     missing = [name for name in wanted if name not in figures]
-    if missing or "slices: 8" not in output:
-        raise CheckError("sta in %s at %s gave no %s" % (mode, corner, ", ".join(missing) or "eight slices"))
+    slices = "slices: 0" if options.alone else "slices: 8"
+    if missing or slices not in output:
+        raise CheckError("sta in %s at %s gave no %s" % (mode, corner, ", ".join(missing) or slices))
     try:
         return {name: float(figures[name]) for name in wanted}
     except ValueError:
@@ -79,21 +90,30 @@ def record(key, figure, limit, passed):
 def main():
     if shutil.which("sta") is None:
         raise CheckError("sta is not installed")
+    if options.alone and keys != ["flat_timing"]:
+        raise CheckError("a netlist alone gives flat_timing only")
     os.makedirs(options.work, exist_ok=True)
     sessions = {}
     for mode in ("func", "shift"):
-        if mode == "shift" and "flat_timing" not in keys:
+        if mode == "shift" and "flat_timing" not in keys or mode == "func" and options.alone:
             continue
         for corner in ("slow", "fast"):
             sessions[(mode, corner)] = session(mode, corner)
 
     worst_setup = min(figures["setup"] for figures in sessions.values())
     worst_hold = min(figures["hold"] for figures in sessions.values())
+    untimed = max(figures.get("untimed", 0) for figures in sessions.values())
     for (mode, corner), figures in sorted(sessions.items()):
         print("%s %s: setup WNS %.1f ps, hold WNS %.1f ps" % (mode, corner, figures["setup"], figures["hold"]))
-    flat_passed = worst_setup >= 0 and worst_hold >= 0
-    record("flat_timing", "%.1f" % min(worst_setup, worst_hold), 0, flat_passed)
+    for corner in ("slow", "fast"):
+        if ("shift", corner) in sessions:
+            print("shift %s: %d scan inputs and scan outputs without a setup or a hold path (%s)" % (
+                corner, sessions[("shift", corner)]["untimed"], os.path.join(options.work, "shift.%s.untimed.txt" % corner)))
+    flat_passed = worst_setup >= 0 and worst_hold >= 0 and untimed == 0
+    record("flat_timing", "%.1f/%d" % (min(worst_setup, worst_hold), untimed), "0/0", flat_passed)
 
+    if options.alone:
+        return flat_passed
     unreached = max(sessions[("func", corner)]["unreached"] for corner in ("slow", "fast"))
     insertion = max(sessions[("func", corner)]["insertion"] for corner in ("slow", "fast"))
     skew = max(sessions[("func", corner)]["insertion"] - sessions[("func", corner)]["earliest"] for corner in ("slow", "fast"))
@@ -111,6 +131,6 @@ try:
 except Exception as error:
     print("flat timing could not run: %s" % error)
     for key in keys:
-        record(key, "-", {"flat_timing": "0", "insertion_skew": "%g/%g" % (options.insertion, options.skew)}[key], False)
+        record(key, "-", {"flat_timing": "0/0", "insertion_skew": "%g/%g" % (options.insertion, options.skew)}[key], False)
     sys.exit(1)
 sys.exit(0 if passed else 1)

@@ -12,9 +12,11 @@ foreach master $sram_masters {
   read_liberty $kit/macros/$master.[expr {$corner eq "slow" ? "lib" : "fast.lib"}]
 }
 
-read_verilog $::env(SLICE_NETLIST)
+if {$::env(SLICE_NETLIST) ne ""} {
+  read_verilog $::env(SLICE_NETLIST)
+}
 read_verilog $::env(TOP_NETLIST)
-link_design voq_top
+link_design $::env(TOP_MODULE)
 
 set slices [get_cells -filter "ref_name == voq_slice" *]
 puts "slices: [llength $slices]"
@@ -28,6 +30,12 @@ if {$::env(TOP_SPEF) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc [constraints_of $mode]
+# OpenSTA passes no clock edge through an ICG whose SE is held high, so
+# shift is held at the flops' SE pins and the clock gates stay free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+}
 
 # The slices' SRAMs have only a typical view, and the top's constraints,
 # written for slice views, carry no derate for them.
@@ -44,6 +52,29 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.txt
 puts [format "FIGURE setup %.1f" [worst_slack -max]]
 puts [format "FIGURE hold %.1f" [worst_slack -min]]
 puts [format "FIGURE setup_tns %.1f" [total_negative_slack -max]]
+
+# Every scan step is timed in shift. A flop whose clock stops at a gate
+# leaves its own SI pin and the next one in the chain without a path, and
+# check_setup lists only the second.
+if {$mode eq "shift"} {
+  set untimed 0
+  set handle [open $out.untimed.txt w]
+  set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+  foreach pin [concat $scan_inputs [get_ports -quiet scan_out*]] {
+    set sides {}
+    foreach side {max min} {
+      if {[get_property $pin slack_$side] eq "INF"} {
+        lappend sides $side
+      }
+    }
+    if {[llength $sides]} {
+      puts $handle "[join $sides /] [get_full_name $pin]"
+      incr untimed
+    }
+  }
+  close $handle
+  puts "FIGURE untimed $untimed"
+}
 
 # core_clk arrival at every register and macro clock pin, slices included
 if {$mode eq "func"} {

@@ -25,6 +25,10 @@ foreach lib $libs {
 foreach master $sram_masters {
   read_liberty $kit/macros/$master.$suffix
 }
+# the top models its slices by their own views at the same corner
+if {$design eq "voq_top"} {
+  read_liberty build/voq_slice/abstract/voq_slice.$view.lib
+}
 read_db $build/$from.odb
 
 # The views are written from the constraints without set_driving_cell,
@@ -56,6 +60,7 @@ if {$from ne "final" && ![info exists ::env(VIEW_SPEF)]} {
   read_sdc $sdc
 }
 
-# scan_en stays free, so the chains through the slice keep their arcs at the top
+# scan_en stays free, so the chains through the block keep their arcs in
+# the level above
 unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${top}_$view -cell_name $top $out/$top.$view.lib

@@ -4,7 +4,9 @@
 
 slice_gds := build/voq_slice/final/voq_slice.gds
 
-top_final := build/voq_top/final/voq_top.gds build/voq_top/reports/final.over_slices.txt build/voq_top/final_judge/done \
+top_views := build/voq_top/abstract/voq_top.lef build/voq_top/abstract/voq_top.slow.lib build/voq_top/abstract/voq_top.fast.lib
+
+top_final := build/voq_top/final/voq_top.gds $(top_views) build/voq_top/reports/final.over_slices.txt build/voq_top/final_judge/done \
   $(foreach stage,cts final,$(foreach mode,func shift,build/voq_top/reports/$(stage).$(mode).metrics))
 
 top-final: $(top_final)
@@ -96,6 +98,18 @@ build/voq_top/reports/final.func.inputs build/voq_top/reports/final.shift.inputs
 build/voq_top/final_judge/done: flow/hold_voq_top.tcl build/voq_top/final.odb build/voq_top/final/voq_top.slow.spef
 	$(call hold_judges,final,build/voq_top/final/voq_top.slow.spef,build/voq_top/final_judge)
 	@touch $@
+
+# the top's abstract and timing views for the chip, from the routed top with
+# the slices' views, one corner a session
+build/voq_top/abstract.inputs: flow/abstract.tcl flow/backend.tcl flow/settings.tcl build/voq_top/final.odb \
+  $(foreach corner,slow fast,build/voq_top/final/voq_top.$(corner).spef) constraints/voq_top.sdc $(slice_views) FORCE
+	$(stamp)
+
+$(top_views) &: build/voq_top/abstract.inputs
+	@mkdir -p build/voq_top/abstract
+	$(call run,voq_top,abstract.lef,env VIEW=lef $(openroad) flow/abstract.tcl)
+	$(call run,voq_top,abstract.slow,env VIEW=slow $(openroad) flow/abstract.tcl)
+	$(call run,voq_top,abstract.fast,env VIEW=fast $(openroad) flow/abstract.tcl)
 
 # top wires over a slice only north to south on M7
 build/voq_top/reports/final.over_slices.txt: flow/over_slices_voq_top.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef

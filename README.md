@@ -309,7 +309,9 @@ fakeram_256x128 out.
   first). It prints `ci: N passed, M failed` last.
 - `make slice top` runs the flow of both levels through placement.
 - `make slice-final` and `make top-final` run each level on to GDS, the
-  netlists, SPEF and (for the slice) the timing views and abstract.
+  netlists, SPEF, the abstract LEF and the Liberty timing views, at the
+  slow, typical and fast corners for the slice and at the slow and fast
+  corners for the top, which are built with the slices' own views.
 - `make signoff` rebuilds every level from a clean checkout to GDS, runs
   `signoff run` on each, then `make own-checks`. It takes hours.
 - `make own-checks` runs the project's own checks on the final databases;

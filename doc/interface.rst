@@ -214,7 +214,8 @@ headers leave in the order in which they were trimmed. Cells of different
 VOQs may leave in any order.
 
 The link credit count of a slice is zero after a core reset and rises by one
-for each tx{s}_credit pulse. A cell is started only when the count covers all
+for each tx{s}_credit pulse. It holds up to 65,535 words, which is the largest
+adapter space. A cell is started only when the count covers all
 of its words, and the count is reduced by the cell's length when the cell is
 selected. A trimmed header takes one word of credit. The adapter must return
 one pulse for each word that it frees and must not announce more than its own

@@ -418,8 +418,8 @@ Unit connections inside a slice
      - the selection register (cycle S)
    * - link_credit, res_valid, res_words
      - slice_tx to slice_credit and back
-     - the unreserved link credit count; a reservation decided in a cycle is
-       counted from the next cycle on
+     - the link credit count held at 255, less the pending reservation; a
+       reservation decided in a cycle is counted from the next cycle on
    * - room_table
      - slice_credit to slice_sched
      - combinational in S+1: for each head length, whether a word of link

@@ -32,17 +32,18 @@ module slice_tx (
 );
 
   // link credit
-  logic       credit_pulse;
-  logic [7:0] credit_count;
-  logic       pending_valid;
-  logic [3:0] pending_count;
-  logic [3:0] pending_words;
+  logic        credit_pulse;
+  logic [15:0] credit_count;
+  logic [15:0] credit_next;
+  logic        pending_valid;
+  logic [3:0]  pending_count;
+  logic [3:0]  pending_words;
 
   // res_valid and res_words come late out of the decision, so they go straight
   // into registers, with no reset gate (slice_credit holds res_valid low in
   // reset), and are taken off the count a cycle later. link_credit subtracts the
-  // pending reservation, which keeps it exact in every cycle. decide_credit is the
-  // count register alone. It is exact in every cycle that follows one without a
+  // pending reservation, which keeps it exact in every cycle. decide_credit leaves
+  // it out, so it is exact in every cycle that follows one without a
   // reservation, which covers every decision, because decisions are at least two
   // cycles apart.
   always_ff @(posedge clk) begin
@@ -51,19 +52,24 @@ module slice_tx (
   end
 
   assign pending_words = pending_valid ? pending_count : 4'd0;
+  assign credit_next = credit_count + {15'd0, credit_pulse} - {12'd0, pending_words} - {15'd0, hdr_slot};
 
+  // The count has 16 bits, because an adapter may announce 256 words or more.
+  // decide_credit is the count held at 255, far above any cell's need, in a
+  // register of its own to keep the limit off the decision path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
-      credit_count <= 8'd0;
+      credit_count <= 16'd0;
+      decide_credit <= 8'd0;
     end else begin
       credit_pulse <= tx_credit;
-      credit_count <= credit_count + {7'd0, credit_pulse} - {4'd0, pending_words} - {7'd0, hdr_slot};
+      credit_count <= credit_next;
+      decide_credit <= (credit_next[15:8] != 8'd0) ? 8'hFF : credit_next[7:0];
     end
   end
 
-  assign link_credit = credit_count - {4'd0, pending_words};
-  assign decide_credit = credit_count;
+  assign link_credit = decide_credit - {4'd0, pending_words};
 
   // pin registers
   logic send_first;

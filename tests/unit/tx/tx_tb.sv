@@ -44,6 +44,7 @@ module tx_tb;
   );
 
   int errors = 0;
+  int credit;
 
   task automatic step();
     @(posedge clk);
@@ -155,6 +156,25 @@ module tx_tb;
     send(3, 1, 5);
     send(2, 2, 6);
 
+    // an adapter of 300 words: the count goes past 255 and is taken back down by
+    // reservations, and the outputs see it held at 255
+    tx_credit = 1'b1;
+    repeat (300) step();
+    tx_credit = 1'b0;
+    step();
+    credit = 302;
+    check_credit(255, "302 words");
+    while (credit >= 8) begin
+      res_valid = 1'b1;
+      res_words = 4'd8;
+      step();
+      res_valid = 1'b0;
+      check_credit((credit > 255 ? 255 : credit) - 8, "reservation from a count above 255");
+      credit -= 8;
+      step();
+      check_credit(credit > 255 ? 255 : credit, "after a reservation from a count above 255");
+    end
+
     if (errors == 0) begin
       $display("PASS");
     end else begin
@@ -164,7 +184,7 @@ module tx_tb;
   end
 
   initial begin
-    #1000;
+    #2000;
     $display("FAIL: watchdog");
     $finish;
   end

@@ -165,8 +165,8 @@ edge that accepts it until it is freed, as below.
    * - dropped for its route
      - never in use
    * - dropped at the depth limit
-     - one an edge, from 10 edges after the edge that accepts its last word
-       (11 when its acceptance waits a cycle behind a selection), and after
+     - one an edge, from 11 edges after the edge that accepts its last word
+       (12 when its acceptance waits a cycle behind a selection), and after
        the words of earlier cells dropped at the depth limit
 
 Fabric links (tx)

@@ -4,6 +4,7 @@ module slice_bufmgr_free (
 
   input  logic       take,
   input  logic       rewind,
+  input  logic       rewind_next,
   input  logic       commit,
   output logic [7:0] take_addr,
   output logic       room,
@@ -130,12 +131,10 @@ module slice_bufmgr_free (
   logic [4:0] commit_ptr;
   logic [4:0] take_from;
   logic [4:0] held;
-  logic [4:0] ready_count;
 
   assign take_from = rewind ? commit_ptr : take_ptr;
   assign take_addr = fifo[take_from[3:0]];
   assign held = write_ptr - commit_ptr;
-  assign ready_count = write_ptr - take_ptr;
 
   // the space check is registered and assumes a pick in this cycle, so the FIFO
   // fills to 15 and the pointer arithmetic stays out of the search path
@@ -169,7 +168,37 @@ module slice_bufmgr_free (
     end
   end
 
-  // five words can still arrive before a low rx_ready takes effect
-  assign room = ready_count >= 5'd5;
+  // Room follows a count of free words rather than the FIFO, because the search
+  // brings one word a cycle and two words freed in one edge would reach the FIFO
+  // an edge apart. A take counts at once and a release after three edges, as a
+  // lone release would reach the FIFO. The words of a dropped cell count from
+  // rewind_next, two edges before the rewind gives them back.
+  logic [1:0]      release_count;
+  logic [2:0][1:0] release_delay;
+  logic [8:0]      free_count;
+  logic [4:0]      open_words;
+  logic [9:0]      free_plain;
+  logic [9:0]      free_dropped;
+
+  assign release_count = {1'b0, release_a} + {1'b0, release_b};
+  assign open_words = take_ptr - commit_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_delay <= '0;
+      free_count <= 9'd256;
+    end else begin
+      release_delay <= {release_delay[1:0], release_count};
+      free_count <= free_count + {7'd0, release_delay[2]} + (rewind ? {4'd0, open_words} : 9'd0) - {8'd0, take};
+    end
+  end
+
+  assign free_plain = {1'b0, free_count} + (rewind ? {5'd0, open_words} : 10'd0);
+  assign free_dropped = {1'b0, free_count} + {5'd0, open_words} + {9'd0, take};
+
+  // Five words can still arrive before a low rx_ready takes effect. rewind_next
+  // comes late out of the framing checks of slice_classify, so it only picks one
+  // of two compares made on registers.
+  assign room = rewind_next ? free_dropped >= 10'd5 : free_plain >= 10'd5;
 
 endmodule

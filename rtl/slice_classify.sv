@@ -20,6 +20,7 @@ module slice_classify #(
   output logic         word_first,
   output logic         word_last,
   output logic         word_drop,
+  output logic         word_drop_next,
   output logic [255:0] word_data,
   output logic [4:0]   word_empty,
   output logic [15:0]  word_tag,
@@ -186,6 +187,9 @@ module slice_classify #(
       evt_drop_route <= route_error;
     end
   end
+
+  // the free-word count takes a dropped cell's words a cycle ahead of word_drop
+  assign word_drop_next = drop;
 
   // word to the buffer
   always_ff @(posedge clk) begin

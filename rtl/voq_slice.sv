@@ -169,6 +169,7 @@ module voq_slice #(
   logic         word_first;
   logic         word_last;
   logic         word_drop;
+  logic         word_drop_next;
   logic [255:0] word_data;
   logic [4:0]   word_empty;
   logic [15:0]  word_tag;
@@ -252,6 +253,7 @@ module voq_slice #(
     .word_first       (word_first),
     .word_last        (word_last),
     .word_drop        (word_drop),
+    .word_drop_next   (word_drop_next),
     .word_data        (word_data),
     .word_empty       (word_empty),
     .word_tag         (word_tag),
@@ -268,6 +270,7 @@ module voq_slice #(
     .word_first       (word_first),
     .word_last        (word_last),
     .word_drop        (word_drop),
+    .word_drop_next   (word_drop_next),
     .word_data        (word_data),
     .word_empty       (word_empty),
     .word_tag         (word_tag),

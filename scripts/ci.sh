@@ -22,33 +22,6 @@ step() {
   fi
 }
 
-# A listed miss is a test that fails on the frozen RTL and stays in until
-# the RTL is mended. Its step passes only while the test fails with the
-# listed message and no other, and fails once the test passes, so that the
-# listing is taken out.
-missed=()
-listed_miss() {
-  local name=$1
-  local reason=$2
-  local log=$3
-  local expected=$4
-  shift 4
-  echo "=== ci step: $name (listed miss: $reason)"
-  if "$@"; then
-    failed=$((failed + 1))
-    failures+=("$name passes but is listed as a miss: take it off the list")
-    echo "=== ci step FAILED: $name"
-  elif grep -q -E "$expected" "$log" && ! grep '^FAIL' "$log" | grep -v -q -E "$expected|^FAIL: [0-9]+ errors$"; then
-    passed=$((passed + 1))
-    missed+=("$name: $reason")
-    echo "=== ci step failed as listed: $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name fails otherwise than listed")
-    echo "=== ci step FAILED: $name (not as listed, see $log)"
-  fi
-}
-
 signoff_step() {
   local out=$1
   shift
@@ -58,10 +31,7 @@ signoff_step() {
 }
 
 step "reference model" python3 -m pytest -q tests/model
-listed_miss "free-word search unit bench" \
-  "two words freed in one edge near a full buffer keep room low one edge too long (5 to 8 words free)" \
-  build/unit/free.log "^FAIL: cycle [0-9]+: room low with [5-8] words free, reserve 4$" \
-  tests/unit/bufmgr/run.sh free
+step "free-word unit bench" tests/unit/bufmgr/run.sh free
 # each proof must also fail, with a counterexample, on its bad input
 mutant_proofs() {
   python3 tests/proof/prove_mutants.py arbiter || return 1
@@ -84,9 +54,6 @@ step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "early voq_slice" make early-voq_slice THREADS="$threads"
 step "early voq_top" make early-voq_top THREADS="$threads"
 
-for name in "${missed[@]}"; do
-  echo "ci: listed miss: $name"
-done
 for name in "${failures[@]}"; do
   echo "ci: failed step: $name"
 done

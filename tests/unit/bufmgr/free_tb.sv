@@ -4,11 +4,22 @@ module free_tb;
 
   localparam int WORDS = 256;
   localparam int RESERVE = 4;
-  // room follows a take at the next edge and a release four edges later
+  // room follows a take at the next edge, a release four edges later, and a
+  // dropped cell from the edge that raises rewind_next
   localparam int TAKE_TO_ROOM = 1;
   localparam int RELEASE_TO_ROOM = 4;
+  localparam int DROP_TO_ROOM = 1;
   localparam int RANDOM_CYCLES = 60000;
   localparam int PAIRED_MIN = 5000;
+  localparam int DROP_CYCLES = 40000;
+  localparam int DROP_MIN = 1000;
+  localparam int DROP_NEAR_FULL_MIN = 50;
+
+  // what the sender does with a word, when a plan is given
+  localparam int WORD_NEXT = 0;
+  localparam int WORD_LAST = 1;
+  localparam int WORD_RESTART = 2;
+  localparam int WORD_DISCARD = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -16,6 +27,8 @@ module free_tb;
   always #0.4545 clk = ~clk;
 
   logic       take = 1'b0;
+  logic       rewind = 1'b0;
+  logic       rewind_next = 1'b0;
   logic       commit = 1'b0;
   logic [7:0] take_addr;
   logic       room;
@@ -28,7 +41,8 @@ module free_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .take           (take),
-    .rewind         (1'b0),
+    .rewind         (rewind),
+    .rewind_next    (rewind_next),
     .commit         (commit),
     .take_addr      (take_addr),
     .room           (room),
@@ -47,7 +61,20 @@ module free_tb;
   logic ready_next = 1'b0;
   logic rx_ready = 1'b0;
   logic accepted = 1'b0;
+  logic accepted_last = 1'b0;
   int   cell_words = 0;
+  int   cell_length = 8;
+
+  // Framing drops: a word either ends the open cell and starts a new one (a second sop) or is dropped with
+  // it. Words are taken from a plan while it lasts, otherwise cells are 8 words long, or 2 to 8 with drops
+  // at random while drop_percent is not zero.
+  int   word_plan [$];
+  int   drop_percent = 0;
+  logic closing = 1'b0;
+  int   word_action;
+  logic word_moves;
+  int   drops = 0;
+  int   drops_near_full = 0;
 
   // release schedule, one word an edge on the chosen port
   int   release_queue [$];
@@ -64,8 +91,13 @@ module free_tb;
   int   taken [$];
   int   take_total = 0;
   int   release_total = 0;
+  int   drop_total = 0;
+  int   rewound_total = 0;
   int   take_history [8];
   int   release_history [8];
+  int   drop_history [8];
+  int   open_cell [$];
+  logic in_open_cell [WORDS];
   int   free_seen;
   int   failures_shown = 0;
   logic checking = 1'b0;
@@ -81,10 +113,12 @@ module free_tb;
   initial begin
     for (int word = 0; word < WORDS; word++) begin
       in_use[word] = 1'b0;
+      in_open_cell[word] = 1'b0;
     end
     for (int step = 0; step < 8; step++) begin
       take_history[step] = 0;
       release_history[step] = 0;
+      drop_history[step] = 0;
     end
   end
 
@@ -94,7 +128,8 @@ module free_tb;
     if (checking) begin
       // room against the free count
       free_seen = WORDS - take_history[(cycle + 8 - TAKE_TO_ROOM) % 8]
-                  + release_history[(cycle + 8 - RELEASE_TO_ROOM) % 8];
+                  + release_history[(cycle + 8 - RELEASE_TO_ROOM) % 8]
+                  + drop_history[(cycle + 8 - DROP_TO_ROOM) % 8];
       if (!room && free_seen > RESERVE) begin
         error($sformatf("room low with %0d words free, reserve %0d", free_seen, RESERVE));
       end
@@ -102,14 +137,40 @@ module free_tb;
         error($sformatf("room high with %0d words free, reserve %0d", free_seen, RESERVE));
       end
 
-      // words taken and freed at this edge
+      // words taken, given back and freed at this edge; a rewind gives back the
+      // open cell before the take of the same edge
+      if (rewind) begin
+        foreach (open_cell[index]) begin
+          in_use[open_cell[index]] = 1'b0;
+          in_open_cell[open_cell[index]] = 1'b0;
+          for (int place = 0; place < taken.size(); place++) begin
+            if (taken[place] == open_cell[index]) begin
+              taken.delete(place);
+              break;
+            end
+          end
+          rewound_total++;
+        end
+        open_cell.delete();
+      end
       if (take) begin
+        if (dut.write_ptr == dut.take_from) begin
+          error("take from an empty FIFO");
+        end
         if (in_use[take_addr]) begin
           error($sformatf("word %0d taken while in use", take_addr));
         end
         in_use[take_addr] = 1'b1;
         taken.push_back(int'(take_addr));
         take_total++;
+        open_cell.push_back(int'(take_addr));
+        in_open_cell[take_addr] = 1'b1;
+        if (commit) begin
+          foreach (open_cell[index]) begin
+            in_open_cell[open_cell[index]] = 1'b0;
+          end
+          open_cell.delete();
+        end
       end
       if (release_a) begin
         if (!in_use[release_a_addr]) begin
@@ -126,19 +187,45 @@ module free_tb;
         release_total++;
       end
     end
-    take_history[cycle % 8] = take_total;
-    release_history[cycle % 8] = release_total;
-
     // sender
     ready_next <= rst_n && room;
     rx_ready <= ready_next;
-    accepted <= sending && rx_ready && cycle % send_every == 0;
     take <= accepted;
-    commit <= 1'b0;
-    if (accepted) begin
-      commit <= cell_words == 7;
-      cell_words <= (cell_words + 1) % 8;
+    commit <= accepted_last;
+    rewind <= rewind_next;
+    accepted <= 1'b0;
+    accepted_last <= 1'b0;
+    rewind_next <= 1'b0;
+    word_moves = sending && rx_ready && cycle % send_every == 0 && !(closing && cell_words == 0);
+    if (word_moves) begin
+      if (word_plan.size() != 0) begin
+        word_action = word_plan.pop_front();
+      end else if (cell_words != 0 && drop_percent != 0 && random_below(100) < drop_percent) begin
+        word_action = random_below(2) == 0 ? WORD_RESTART : WORD_DISCARD;
+      end else begin
+        word_action = cell_words + 1 == cell_length ? WORD_LAST : WORD_NEXT;
+      end
+      if (word_action == WORD_RESTART || word_action == WORD_DISCARD) begin
+        rewind_next <= 1'b1;
+        drop_total += cell_words;
+        drops++;
+        if (words_in_use() >= WORDS - 12) begin
+          drops_near_full++;
+        end
+        cell_words = 0;
+      end
+      if (word_action != WORD_DISCARD) begin
+        accepted <= 1'b1;
+        accepted_last <= word_action == WORD_LAST;
+        cell_words = word_action == WORD_LAST ? 0 : cell_words + 1;
+      end
+      if (cell_words == 0 && drop_percent != 0) begin
+        cell_length = 2 + random_below(7);
+      end
     end
+    take_history[cycle % 8] = take_total;
+    release_history[cycle % 8] = release_total;
+    drop_history[cycle % 8] = drop_total;
 
     // releases
     if (release_a && release_b) begin
@@ -167,7 +254,7 @@ module free_tb;
   end
 
   function automatic int words_in_use();
-    return take_total - release_total;
+    return take_total - release_total - rewound_total;
   endfunction
 
   logic [31:0] random_state = 32'd1;
@@ -177,6 +264,19 @@ module free_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return int'(random_state % 32'(limit));
+  endfunction
+
+  // a word of a whole cell, or -1 if the pick falls in the open cell
+  function automatic int pick_whole();
+    int index;
+    int word;
+    index = random_below(taken.size());
+    word = taken[index];
+    if (in_open_cell[word]) begin
+      return -1;
+    end
+    taken.delete(index);
+    return word;
   endfunction
 
   function automatic int pick_taken();
@@ -272,6 +372,104 @@ module free_tb;
     idle(count + 16);
   endtask
 
+  task automatic free_whole();
+    int count;
+    int word;
+    count = taken.size();
+    for (int index = 0; index < count; index++) begin
+      word = taken.pop_front();
+      if (in_open_cell[word]) begin
+        taken.push_back(word);
+      end else begin
+        release_queue.push_back(word);
+      end
+    end
+    idle(count + 16);
+  endtask
+
+  // the sender ends its open cell, so that a drop gives back no word freed before
+  task automatic close_cell();
+    closing = 1'b1;
+    sending = 1'b1;
+    while (cell_words != 0) begin
+      @(posedge clk);
+    end
+    sending = 1'b0;
+    closing = 1'b0;
+    idle(16);
+  endtask
+
+  // 251 words in whole cells, two words of a cell that a new sop drops, then 8-word cells from a sender
+  // that never pauses. The two words count free from the drop, so the buffer still fills to the last word.
+  task automatic drop_near_full();
+    for (int count = 0; count < 31; count++) begin
+      repeat (7) word_plan.push_back(WORD_NEXT);
+      word_plan.push_back(WORD_LAST);
+    end
+    word_plan.push_back(WORD_NEXT);
+    word_plan.push_back(WORD_NEXT);
+    word_plan.push_back(WORD_LAST);
+    word_plan.push_back(WORD_NEXT);
+    word_plan.push_back(WORD_NEXT);
+    word_plan.push_back(WORD_RESTART);
+    cell_length = 8;
+    fill(1, WORDS, "fill across a framing drop");
+    if (rewound_total != drop_total) begin
+      error($sformatf("%0d words given back for %0d dropped", rewound_total, drop_total));
+    end
+  endtask
+
+  // frees on both ports and framing drops at random; only whole cells are freed,
+  // and the sender ends its last cell before the drain
+  task automatic drop_run(input int cycles);
+    int rate;
+    int phase_left;
+    int word;
+    phase_left = 0;
+    rate = 0;
+    send_every = 1;
+    release_on_b = 1'b0;
+    release_alternate = 1'b0;
+    drop_percent = 15;
+    repeat (cycles) begin
+      if (phase_left == 0) begin
+        rate = 10 + random_below(50);
+        phase_left = 200 + random_below(800);
+        sending = random_below(8) != 0;
+      end
+      phase_left--;
+      @(posedge clk);
+      if (taken.size() != 0 && random_below(100) < rate) begin
+        word = pick_whole();
+        if (word >= 0) begin
+          release_queue.push_back(word);
+        end
+      end
+      if (taken.size() != 0 && random_below(100) < rate) begin
+        word = pick_whole();
+        if (word >= 0) begin
+          paired_queue.push_back(word);
+        end
+      end
+    end
+    drop_percent = 0;
+    sending = 1'b0;
+    idle(16);
+    free_whole();
+    close_cell();
+    cell_length = 8;
+    while (taken.size() != 0) begin
+      release_queue.push_back(pick_taken());
+      if (taken.size() != 0) begin
+        paired_queue.push_back(pick_taken());
+      end
+    end
+    idle(WORDS + 16);
+    if (rewound_total != drop_total) begin
+      error($sformatf("%0d words given back for %0d dropped", rewound_total, drop_total));
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", random_state) && random_state == 0) begin
       random_state = 32'd1;
@@ -321,6 +519,26 @@ module free_tb;
     fill(1, WORDS, "fill after the random run");
     free_all(1'b0);
 
+    // framing drops
+    close_cell();
+    free_all(1'b0);
+    drop_near_full();
+    free_whole();
+    close_cell();
+    free_all(1'b0);
+    drop_run(DROP_CYCLES);
+    if (words_in_use() != 0 || !room) begin
+      error($sformatf("%0d words in use after the drop run, room %0d", words_in_use(), room));
+    end
+    $display("drop run: %0d cycles, %0d framing drops, %0d of them within 12 words of a full buffer", DROP_CYCLES,
+             drops, drops_near_full);
+    if (drops < DROP_MIN || drops_near_full < DROP_NEAR_FULL_MIN) begin
+      error($sformatf("%0d framing drops, %0d near a full buffer, expected at least %0d and %0d", drops,
+                      drops_near_full, DROP_MIN, DROP_NEAR_FULL_MIN));
+    end
+    fill(1, WORDS, "fill after the drop run");
+    free_all(1'b0);
+
     if (words_in_use() != 0) begin
       error($sformatf("%0d words in use at the end", words_in_use()));
     end
@@ -333,7 +551,7 @@ module free_tb;
   end
 
   initial begin
-    #80000;
+    #200000;
     $display("FAIL: watchdog");
     $finish;
   end

@@ -45,6 +45,7 @@ module path_tb;
   logic         word_first;
   logic         word_last;
   logic         word_drop;
+  logic         word_drop_next;
   logic [255:0] word_data;
   logic [4:0]   word_empty;
   logic [15:0]  word_tag;
@@ -92,7 +93,7 @@ module path_tb;
     .rx_eop (rx_eop), .rx_empty (rx_empty), .rx_tag (rx_tag),
     .cfg_dest_enable (32'hFFFF_FFFF), .sts_ready (sts_ready), .buffer_room (buffer_room),
     .word_store (word_store), .word_first (word_first), .word_last (word_last),
-    .word_drop (word_drop), .word_data (word_data), .word_empty (word_empty),
+    .word_drop (word_drop), .word_drop_next (word_drop_next), .word_data (word_data), .word_empty (word_empty),
     .word_tag (word_tag), .word_voq (word_voq),
     .evt_drop_framing (framing_event), .evt_drop_route (route_event)
   );
@@ -100,7 +101,7 @@ module path_tb;
   slice_bufmgr dut (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .word_store (word_store), .word_first (word_first), .word_last (word_last),
-    .word_drop (word_drop), .word_data (word_data), .word_empty (word_empty),
+    .word_drop (word_drop), .word_drop_next (word_drop_next), .word_data (word_data), .word_empty (word_empty),
     .word_tag (word_tag), .word_voq (word_voq), .buffer_room (buffer_room),
     .acc_valid (acc_valid), .acc_voq (acc_voq), .acc_first (acc_first), .acc_len (acc_len),
     .acc_empty (acc_empty), .acc_refuse (acc_refuse), .acc_refuse_first (acc_refuse_first),

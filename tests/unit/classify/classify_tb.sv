@@ -22,6 +22,7 @@ module classify_tb;
   logic         word_first;
   logic         word_last;
   logic         word_drop;
+  logic         word_drop_next;
   logic [255:0] word_data;
   logic [4:0]   word_empty;
   logic [15:0]  word_tag;
@@ -37,7 +38,7 @@ module classify_tb;
     .rx_eop (rx_eop), .rx_empty (rx_empty), .rx_tag (rx_tag),
     .cfg_dest_enable (dest_enable), .sts_ready (sts_ready), .buffer_room (buffer_room),
     .word_store (word_store), .word_first (word_first), .word_last (word_last),
-    .word_drop (word_drop), .word_data (word_data), .word_empty (word_empty),
+    .word_drop (word_drop), .word_drop_next (word_drop_next), .word_data (word_data), .word_empty (word_empty),
     .word_tag (word_tag), .word_voq (word_voq),
     .evt_drop_framing (framing_event), .evt_drop_route (route_event)
   );

@@ -11,8 +11,10 @@ between slices 3 and 4 holds the fabric-clock crossing, grant steering,
 request merge, lapse timebase and the AHB-Lite registers.
 
 **Status: nothing is signed off.** The RTL is frozen at commit 83ba619
-(doc/plan.rst, RTL freeze). Every run of the top bench passes on it, and
-one unit bench fails as a listed miss (below). The slice of run BE
+(doc/plan.rst, RTL freeze), and every run of the top bench passes on it.
+The link credit count of slice_tx and the free-word count of
+slice_bufmgr_free have changed since, and no layout has been made of them
+yet. The slice of run BE
 (runs/slice_full_7.rst, synthesis of c4d8ec1) ends its sign-off run
 SIGNOFF OPEN with 26 checks passed, setup met by 11.9 ps and hold by
 10.9 ps; only the rtl check stays open, on a 'tool:' row. The top of run AL
@@ -261,17 +263,6 @@ Open (each stands in signoff/pending):
   at floor(65,535 / Q) quanta is tested from the pins at the largest
   quantum (test=backpressure, 4 of 5 held quanta in one request), and the
   held count saturating at 255 quanta by test=saturation (1f6cc46).
-- Listed miss: the free-word unit bench (tests/unit/bufmgr/free_tb.sv)
-  fails on the frozen slice_bufmgr_free. When two words are freed in the
-  same edge near a full buffer, the search takes one group a cycle, so the
-  second word reaches the prefetch FIFO an edge late and rx_ready stays low
-  for an edge with 5 to 8 words free, against the rule of
-  doc/interface.rst "Port cells (rx)" (424 errors at seed 1; no word is
-  lost or given twice). At the pins this needs a send and a depth-limit
-  refusal freeing words in the same edge. CI runs the bench as a listed
-  miss (scripts/ci.sh), which fails if the bench passes or fails in any
-  other way. The mend is an RTL change (two groups a cycle) after the
-  freeze, with this bench as its reason.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
 - tests/run_bench.sh builds the bench as one large C++ file; with mix32 and

@@ -255,8 +255,12 @@ Sweep after a fab_clk reset
   restarted. The visit of a VOQ that is still stale restarts the excess, and
   the VOQ stays under the sweep while it holds a cell and its excess is below
   Q, each further visit adding quanta by the same rule as an acceptance. A
-  restarted VOQ is visited in the same way even if it is empty by then, so
-  the cells accepted before the visit are requested for. A trim of a VOQ that
+  restarted VOQ is visited in the same way even if it is empty by then, and
+  so is a VOQ that the visit before left below Q (sweep_more), so the cells
+  accepted before the visit are requested for. The second rule covers a cell
+  accepted just before the visit, whose write comes after the visit has
+  cleared stale, so that restarted is never set, and which can leave before
+  the next visit. A trim of a VOQ that
   is still stale is taken into the old excess, which the visit then replaces,
   so its request total can differ from the rule applied at the reset.
   Requests leave only once the sweep has visited every VOQ.

@@ -788,8 +788,12 @@ module slice_credit #(
   // visits that add quanta until it reaches Q. The sweep reads with no cell bytes, so the restart sum is
   // balance less depth.
   logic sweep_holds;
+  logic sweep_more;
 
-  assign sweep_holds = depth != 14'd0 || sweep_restarted;
+  // A visit that leaves its VOQ below Q keeps the next visit stepping even once the VOQ is empty. A cell
+  // accepted into a stale VOQ just before its visit, and sent before the next one, leaves no other trace,
+  // because the visit clears stale ahead of the acceptance's write and so restarted is never set.
+  assign sweep_holds = depth != 14'd0 || sweep_restarted || sweep_more;
 
   // the step comes last, so it meets only the final multiplexer
   logic               sweep_steps;
@@ -804,6 +808,14 @@ module slice_credit #(
       sweep_write <= 1'b0;
     end else begin
       sweep_write <= sweep && !req_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || req_flush) begin
+      sweep_more <= 1'b0;
+    end else if (sweep_write) begin
+      sweep_more <= sweep_write_shortfall;
     end
   end
 

@@ -265,6 +265,8 @@ module credit_tb;
   int sweep_early = 0;
   int restart_0;
   int restart_1;
+  int visit_requests;
+  int visit_bytes;
   int ready_cycle;
   int start_cycle;
 
@@ -560,6 +562,41 @@ module credit_tb;
     expect_true(sweep_early == 1 && sweep_60 == 1, "one request each for the VOQs accepted into ahead of the sweep");
     @(negedge clk);
     req_ready = 1'b0;
+
+    // a cell accepted into a stale VOQ around its visit and sent at once is requested for: the balance of 300
+    // less 64 bytes asks for one quantum, whichever reads first, the acceptance or the visit
+    grant_now(8'd90, 15'd300);
+    settle();
+    for (int delay = 0; delay < 10; delay++) begin
+      @(negedge clk);
+      req_flush = 1'b1;
+      @(negedge clk);
+      req_flush = 1'b0;
+      base = request_count;
+      req_ready = 1'b1;
+      while (!(dut.sweep_issue && dut.sweep_target == 8'd89)) @(negedge clk);
+      idle(delay);
+      offer(8'd90, 8'(140 + delay), 3'd1, 5'd0);
+      idle(1);
+      select(8'd90);
+      idle(1200);
+      visit_requests = 0;
+      visit_bytes = 0;
+      for (int i = base; i < request_count; i++) begin
+        if (request_voq[i] == 8'd90) begin
+          visit_requests++;
+          visit_bytes += int'(request_bytes[i]);
+        end
+      end
+      expect_true(visit_requests == 1 && visit_bytes == 352,
+                  $sformatf("cell accepted %0d cycles after the visit of VOQ 89 asks for 352 bytes, saw %0d in %0d requests",
+                            delay, visit_bytes, visit_requests));
+      expect_true(dut.restarted[90] == 1'b0, $sformatf("restarted bit of VOQ 90 left set at delay %0d", delay));
+      @(negedge clk);
+      req_ready = 1'b0;
+      grant_now(8'd90, 15'd64);
+      settle();
+    end
 
     // lapse and trim
     lapse_limit = 7'd2;

@@ -365,7 +365,8 @@ includes the effect of every grant, acceptance and earlier selection:
      - condition
      - effect
    * - send
-     - a cell, a positive balance, and link credit for all of its words
+     - a cell, a positive balance, an empty header side queue, and link
+       credit for all of its words
      - the balance and the depth fall by the cell's bytes; the cell leaves
    * - trim
      - a cell, a balance of zero or less, and a lapsed head
@@ -378,8 +379,9 @@ includes the effect of every grant, acceptance and earlier selection:
 A send can take the balance below zero by at most one cell. A trimmed header
 takes the link at once when the header side queue is empty and a word of link
 credit is free. Otherwise it waits in the header side queue (64 entries).
-Queued headers leave one at a time between cells, ahead of the next selected
-cell, whenever a word of link credit is free. A trim that finds the queue full
+Queued headers leave back to back, one a cycle while a word of link credit is
+free, ahead of the next selection. A cell is sent only while no trimmed header
+waits in the queue, so it never leaves ahead of a header of its own VOQ. A trim that finds the queue full
 frees the cell and sends nothing, and is counted in DROP_HEADER. Every trim is
 counted in TRIMS, every sent cell in TX_CELLS.
 

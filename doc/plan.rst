@@ -192,8 +192,8 @@ Decision (selection in cycle S)
   In S the selected VOQ addresses the credit, head and depth banks. In S+1 the
   forwarded head row gives the head h with its length L and empty count, and
   h is registered to index the next-cell table in S+2. The outcome is send
-  when the VOQ is not empty, its balance is positive, and the link credit
-  count covers L. It is
+  when the VOQ is not empty, its balance is positive, the header side queue
+  is empty, and the link credit count covers L. It is
   trim when the VOQ is not empty, the balance is zero or less and the lapsed
   bit, as it stands in S, is set. Otherwise it is release. Whether the VOQ is
   empty and whether its balance is positive are read from its not-empty and
@@ -317,10 +317,14 @@ Selection and transmit timing
 The sequencer reads and frees every word of a sent or trimmed cell, one a
 cycle, so a trim also occupies L cycles. Only the first word of a trimmed
 cell goes on, to the link or into the header side queue. The next selection
-follows L cycles after a send or a trim and two after a release. When the
+follows L cycles after a send or a trim and two after a release. While the
 header side queue holds a header and a word of link credit is free at the
-moment a selection is due, slice_sched delays the selection by one cycle and
-that header takes the free slot in slice_tx.
+moment a selection is due, slice_sched gives that header the slot and delays
+the selection by one cycle, so queued headers leave back to back ahead of the
+next selection. A decision sends only when the queue, counted from each
+header's decision, is empty, and otherwise releases. The queue then drains
+at the next due cycle, which keeps a cell behind every header trimmed before
+its decision.
 
 Slice ports
 -----------

@@ -313,7 +313,8 @@ class Slice:
         cell = voq.cells[0]
 
         if voq.balance > 0:
-            if self.link_credit < cell.length:
+            # a cell never overtakes a queued header, which drains ahead of every selection
+            if self.header_queue or self.link_credit < cell.length:
                 return "release"
             self.link_credit -= cell.length
             voq.balance -= cell.size

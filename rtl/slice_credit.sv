@@ -566,9 +566,10 @@ module slice_credit #(
     assign credit_spare[len] = link_credit > 8'(len + 1);
   end
 
-  // the head's length and empty count come with its address from the head bank
+  // A send waits until the header side queue is empty, headers on their way in included, so that no cell
+  // leaves ahead of a queued header of its own VOQ. The queue drains ahead of every selection.
   assign length = {1'b0, head_len} + 4'd1;
-  assign may_send = decide && has_cell && has_credit;
+  assign may_send = decide && has_cell && has_credit && hdrq_empty;
   assign link_covers = credit_covers[head_len];
   assign send = may_send && link_covers;
   assign trim = decide && has_cell && !has_credit && sel_lapsed;

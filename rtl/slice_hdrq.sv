@@ -42,7 +42,8 @@ module slice_hdrq (
 
   assign hdrq_empty = held == 7'd0;
   assign hdrq_full = held == 7'd64;
-  assign hdr_avail = stored != 7'd0;
+  // a header slot in this cycle takes a header that stored still counts, so the next slot needs one more
+  assign hdr_avail = stored > {6'd0, hdr_slot};
 
   // a slot in cycle X reads the macro in X+2, so the header is at the tx pins in X+5
   logic       slot_wait;

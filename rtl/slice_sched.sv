@@ -67,10 +67,11 @@ module slice_sched #(
     endcase
   end
 
-  // A header slot never follows another, so hdr_avail has a cycle to catch up. Only a decision reserves link
-  // credit, and slice_credit says whether a word is left beside its reservation.
-  assign header_credit = (phase == PHASE_DECIDE) ? room_table[decide_len] : link_credit != 8'd0;
-  assign header_ready = hdr_avail && !hdr_slot;
+  // Queued headers go out back to back ahead of the next selection. The word of a slot in this cycle is taken
+  // off link_credit only at its end, so the next slot needs one word more. In a decision cycle slice_credit says
+  // whether a word is left beside the decision's reservation.
+  assign header_credit = (phase == PHASE_DECIDE) ? room_table[decide_len] : link_credit > {7'd0, hdr_slot};
+  assign header_ready = hdr_avail;
   assign header_first = header_ready && header_credit;
   assign select_when_due = candidate_valid && !header_first;
 

@@ -27,13 +27,23 @@ module sched_tb;
   logic            dec_next2 = 1'b0;
   logic            dec_done = 1'b0;
   logic [2:0]      dec_len = 3'd0;
-  logic            hdr_avail = 1'b0;
+  // slice_hdrq stand-in: headers that can be read, less the one of a slot in this cycle
+  int              headers_left = 0;
+  logic            hdr_avail;
   logic            hdr_slot;
   logic [7:0]      link_credit = 8'd50;
   logic            res_valid = 1'b0;
   logic [3:0]      res_words = 4'd0;
   logic [7:0]      room_table;
   logic [7:0]      next2_table;
+
+  assign hdr_avail = headers_left > int'(hdr_slot);
+
+  always @(posedge clk) begin
+    if (hdr_slot) begin
+      headers_left <= headers_left - 1;
+    end
+  end
 
   // slice_credit's tables, the same for every head length
   assign room_table = {8{link_credit > 8'(res_valid ? res_words : 4'd0)}};
@@ -69,6 +79,7 @@ module sched_tb;
   logic [7:0] sel_log [256];
   int  slot_count = 0;
   int  slot_cycle [256];
+  int  slot_runs = 0;
   logic slot_d1 = 1'b0;
 
   always @(posedge clk) begin
@@ -81,8 +92,7 @@ module sched_tb;
       slot_cycle[slot_count] <= cycle;
       slot_count <= slot_count + 1;
       if (slot_d1) begin
-        $display("FAIL header slots in consecutive cycles");
-        errors++;
+        slot_runs <= slot_runs + 1;
       end
     end
     if (hdr_slot && sel_valid) begin
@@ -217,11 +227,11 @@ module sched_tb;
     eligible[70] = 1'b1;
     idle(7);
     @(negedge clk);
-    hdr_avail = 1'b1;
+    headers_left = 1;
     @(posedge clk);
     while (!hdr_slot) @(posedge clk);
     @(negedge clk);
-    hdr_avail = 1'b0;
+    headers_left = 0;
     idle(10);
     eligible = '0;
     idle(10);
@@ -234,14 +244,36 @@ module sched_tb;
       end
     end
 
-    // idle slice sends queued headers every other cycle
+    // an idle slice sends queued headers back to back
     slots = slot_count;
     @(negedge clk);
-    hdr_avail = 1'b1;
+    headers_left = 1000;
     idle(8);
-    hdr_avail = 1'b0;
+    headers_left = 0;
     idle(4);
-    expect_true(slot_count - slots == 4, $sformatf("four header slots in eight idle cycles, saw %0d", slot_count - slots));
+    expect_true(slot_count - slots == 8, $sformatf("eight header slots in eight idle cycles, saw %0d", slot_count - slots));
+
+    // queued headers all go ahead of the next selection, and a selection follows the last one
+    base = sel_count;
+    slots = slot_count;
+    cell_length[90] = 3;
+    eligible[90] = 1'b1;
+    idle(7);
+    @(negedge clk);
+    headers_left = 5;
+    idle(20);
+    eligible = '0;
+    idle(10);
+    expect_true(slot_count - slots == 5, $sformatf("five header slots in a row, saw %0d", slot_count - slots));
+    for (int i = slots + 1; i < slot_count; i++) begin
+      expect_true(slot_cycle[i] == slot_cycle[i - 1] + 1, "header slots in consecutive cycles");
+    end
+    for (int i = base; i < sel_count; i++) begin
+      expect_true(sel_cycle[i] < slot_cycle[slots] || sel_cycle[i] > slot_cycle[slot_count - 1], "no selection among queued headers");
+      if (sel_cycle[i] > slot_cycle[slot_count - 1] && sel_cycle[i - 1] < slot_cycle[slots]) begin
+        expect_true(sel_cycle[i] == slot_cycle[slot_count - 1] + 1, "selection right after the last header");
+      end
+    end
 
     // no header slot while the reservation of the decision leaves no link credit
     base = sel_count;
@@ -252,13 +284,13 @@ module sched_tb;
     eligible[80] = 1'b1;
     idle(2);
     @(negedge clk);
-    hdr_avail = 1'b1;
+    headers_left = 1000;
     idle(8);
     expect_true(slot_count == slots, "no header slot when the send reserves the last link credit");
     link_credit = 8'd3;
     idle(8);
     expect_true(slot_count > slots, "header slot once a word is left beyond the reservation");
-    hdr_avail = 1'b0;
+    headers_left = 0;
     eligible = '0;
     reserve_words = 1'b0;
     link_credit = 8'd50;
@@ -267,10 +299,10 @@ module sched_tb;
     // no header slot without link credit
     slots = slot_count;
     link_credit = 8'd0;
-    hdr_avail = 1'b1;
+    headers_left = 1000;
     idle(10);
     expect_true(slot_count == slots, "no header slot without link credit");
-    hdr_avail = 1'b0;
+    headers_left = 0;
 
     $display("sched_tb: %0d errors", errors);
     if (errors == 0) begin

@@ -365,8 +365,8 @@ includes the effect of every grant, acceptance and earlier selection:
      - condition
      - effect
    * - send
-     - a cell, a positive balance, an empty header side queue, and link
-       credit for all of its words
+     - a cell, a positive balance, no trimmed header queued ahead of it, and
+       link credit for all of its words, as set out below
      - the balance and the depth fall by the cell's bytes; the cell leaves
    * - trim
      - a cell, a balance of zero or less, and a lapsed head
@@ -380,10 +380,26 @@ A send can take the balance below zero by at most one cell. A trimmed header
 takes the link at once when the header side queue is empty and a word of link
 credit is free. Otherwise it waits in the header side queue (64 entries).
 Queued headers leave back to back, one a cycle while a word of link credit is
-free, ahead of the next selection. A cell is sent only while no trimmed header
-waits in the queue, so it never leaves ahead of a header of its own VOQ. A trim that finds the queue full
-frees the cell and sends nothing, and is counted in DROP_HEADER. Every trim is
-counted in TRIMS, every sent cell in TX_CELLS.
+free, ahead of the next selection. A cell is sent only while the queue is
+empty, or for a VOQ that keeps link credit as below, once the headers queued
+before its release have left. A cell therefore never leaves ahead of a
+trimmed header of its own VOQ. A trim that finds
+the queue full frees the cell and sends nothing, and is counted in
+DROP_HEADER. Every trim is counted in TRIMS, every sent cell in TX_CELLS.
+
+A VOQ that is released while it holds a cell and a positive balance keeps
+link credit for its head cell, unless another VOQ keeps it already. Until the
+cell is sent, another VOQ's cell is sent only when the link credit count
+covers both cells, and a trimmed header takes the link at once or leaves the
+queue only on a word beyond the kept ones. Headers queued before the release
+leave first, whatever the kept credit. The VOQ that keeps credit waits for
+those headers alone, not for headers queued after its release. It is chosen
+at its next turns in round-robin order as before, and it is sent at the first
+of them at which those headers have left and the count covers its cell. One
+VOQ keeps credit at a time, and a VOQ released while another keeps it can take
+over at a later turn. The adapter must therefore have space for at least 8
+words, because a VOQ with an 8-word cell could otherwise hold the link for
+good.
 
 Selection timing and latency
 ----------------------------

@@ -193,7 +193,8 @@ Decision (selection in cycle S)
   forwarded head row gives the head h with its length L and empty count, and
   h is registered to index the next-cell table in S+2. The outcome is send
   when the VOQ is not empty, its balance is positive, the header side queue
-  is empty, and the link credit count covers L. It is
+  is empty (for the holder below, the headers queued before its release have
+  left), and the link credit count covers L. It is
   trim when the VOQ is not empty, the balance is zero or less and the lapsed
   bit, as it stands in S, is set. Otherwise it is release. Whether the VOQ is
   empty and whether its balance is positive are read from its not-empty and
@@ -204,6 +205,14 @@ Decision (selection in cycle S)
   lowers the depth and raises the excess. If the depth reaches zero the VOQ is empty.
   Otherwise the next cell becomes the head with the lapse time of S+1. Every
   decision clears the lapsed bit, a release too.
+  A release of a VOQ with a cell and a positive balance, when no VOQ holds
+  link credit, makes it the holder: its VOQ number, its head's length and the
+  queue count (hdrq_held, less a slot in S+1) are registered. The holder's
+  send needs only that count to have run down by header slots, and every
+  other decision compares the link credit less the held length with L.
+  Queued headers keep the held length (link_reserve) free once the count is
+  zero. The holder's next decision that is not such a release ends the
+  hold.
 
 Acceptance (offered in cycle n)
   The tail and depth rows are read, and in the compute cycle the depth limit
@@ -433,13 +442,18 @@ Unit connections inside a slice
      - combinational in S+1: for each head length, whether a word of link
        credit is left beside the decision's reservation, so that a queued
        header can take a slot
-   * - hdrq_empty, hdrq_full
+   * - link_reserve
+     - slice_credit to slice_sched
+     - formed from flip-flops: the words held for a released VOQ, which a header
+       slot outside a decision cycle must leave free
+   * - hdrq_empty, hdrq_full, hdrq_held
      - slice_hdrq to slice_credit
-     - queue state including headers on their way in
+     - queue state and count, including headers on their way in
    * - hdr_avail, hdr_slot
-     - slice_hdrq and slice_sched
-     - a queued header can be read; hdr_slot in cycle X puts it in the tx pin
-       register in cycle X+5 and reserves one word of link credit
+     - slice_hdrq and slice_sched, hdr_slot also to slice_credit
+     - a queued header can be read beside the slot of this cycle; hdr_slot in
+       cycle X puts it in the tx pin register in cycle X+5 and reserves one
+       word of link credit
    * - word stream
      - slice_bufmgr to slice_tx and slice_hdrq
      - the register beside the macros: valid, data, sop, eop, empty, trim,

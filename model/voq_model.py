@@ -167,6 +167,9 @@ class Slice:
         self.stray_run = False
         self.select_pointer = 0
         self.request_pointer = 0
+        self.hold_voq = None
+        self.hold_words = 0
+        self.hold_ahead = 0
         self.departures = []
         self.latency = 0
 
@@ -312,10 +315,23 @@ class Slice:
             return "release"
         cell = voq.cells[0]
 
+        # a VOQ released with a cell and a positive balance holds the link credit of its head cell, and others
+        # spend only the credit beyond it
+        holder = self.hold_voq == number
+        reserve = self.hold_words if self.hold_voq is not None and not holder else 0
+
         if voq.balance > 0:
-            # a cell never overtakes a queued header, which drains ahead of every selection
-            if self.header_queue or self.link_credit < cell.length:
+            # a cell never overtakes a queued header, which drains ahead of every selection; the held VOQ waits
+            # only for the headers queued before it was released
+            clear = self.hold_ahead == 0 if holder else not self.header_queue
+            if not clear or self.link_credit < cell.length + reserve:
+                if self.hold_voq is None:
+                    self.hold_voq = number
+                    self.hold_words = cell.length
+                    self.hold_ahead = len(self.header_queue)
                 return "release"
+            if holder:
+                self.hold_voq = None
             self.link_credit -= cell.length
             voq.balance -= cell.size
             self._leave(voq)
@@ -327,7 +343,7 @@ class Slice:
             voq.excess += cell.size
             self._leave(voq)
             self.counters["TRIMS"] += 1
-            if not self.header_queue and self.link_credit >= 1:
+            if not self.header_queue and self.link_credit >= 1 + reserve:
                 self.link_credit -= 1
                 self.departures.append(Departure("trim", number, cell))
             elif len(self.header_queue) < HEADER_QUEUE_DEPTH:
@@ -345,9 +361,12 @@ class Slice:
         self.stored_words -= cell.length
 
     def send_header(self):
-        if self.header_queue and self.link_credit >= 1:
+        reserve = self.hold_words if self.hold_voq is not None and self.hold_ahead == 0 else 0
+        if self.header_queue and self.link_credit >= 1 + reserve:
             number, cell = self.header_queue.popleft()
             self.link_credit -= 1
+            if self.hold_ahead:
+                self.hold_ahead -= 1
             self.departures.append(Departure("trim", number, cell))
             return True
         return False

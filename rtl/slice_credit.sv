@@ -38,8 +38,11 @@ module slice_credit #(
   output logic            res_valid,
   output logic [3:0]      res_words,
   output logic [7:0]      room_table,
+  output logic [3:0]      link_reserve,
   input  logic            hdrq_empty,
   input  logic            hdrq_full,
+  input  logic [6:0]      hdrq_held,
+  input  logic            hdr_slot,
 
   output logic [7:0]      next2_table,
   output logic [2:0]      decide_len,
@@ -555,25 +558,75 @@ module slice_credit #(
   logic       send;
   logic       trim;
   logic       header_link;
+  logic       held_back;
 
-  // the link credit is compared with every length, and with every length and one word more, ahead of the
-  // head's length, which comes from a macro
-  logic [7:0] credit_covers;
-  logic [7:0] credit_spare;
+  // A VOQ released with a cell and a positive balance holds the link credit that its head needs. Others spend
+  // only the credit beyond it, and queued headers behind it do too, so that it is sent at its next turn once
+  // the count has come back. Headers that were queued ahead of it leave first, and it waits for them alone.
+  // One VOQ holds at a time, and the next one released takes over once it is sent.
+  logic       hold_valid;
+  logic [7:0] hold_voq;
+  logic [3:0] hold_words;
+  logic [6:0] hold_ahead;
+  logic       holder_selected;
+  logic       holder;
+  logic [3:0] reserve;
+  logic       order_clear;
+
+  always_ff @(posedge core_clk) begin
+    holder_selected <= sel_voq == hold_voq;
+  end
+
+  assign holder = hold_valid && holder_selected;
+  assign reserve = (hold_valid && !holder_selected) ? hold_words : 4'd0;
+  assign link_reserve = (hold_valid && hold_ahead == 7'd0) ? hold_words : 4'd0;
+  assign order_clear = holder ? hold_ahead == 7'd0 : hdrq_empty;
+
+  // the link credit beside the reserve is compared with every length, and with every length and one word
+  // more, ahead of the head's length, which comes from a macro
+  logic signed [8:0] margin;
+  logic [7:0]        credit_covers;
+  logic [7:0]        credit_spare;
+
+  assign margin = $signed({1'b0, link_credit}) - $signed({5'd0, reserve});
 
   for (genvar len = 0; len < 8; len++) begin : gen_covers
-    assign credit_covers[len] = link_credit > 8'(len);
-    assign credit_spare[len] = link_credit > 8'(len + 1);
+    assign credit_covers[len] = margin > 9'(len);
+    assign credit_spare[len] = margin > 9'(len + 1);
   end
 
   // A send waits until the header side queue is empty, headers on their way in included, so that no cell
   // leaves ahead of a queued header of its own VOQ. The queue drains ahead of every selection.
   assign length = {1'b0, head_len} + 4'd1;
-  assign may_send = decide && has_cell && has_credit && hdrq_empty;
+  assign may_send = decide && has_cell && has_credit && order_clear;
   assign link_covers = credit_covers[head_len];
   assign send = may_send && link_covers;
   assign trim = decide && has_cell && !has_credit && sel_lapsed;
-  assign header_link = hdrq_empty && link_credit != 8'd0;
+  assign header_link = hdrq_empty && margin > 9'sd0;
+  assign held_back = decide && has_cell && has_credit && !send;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_valid <= 1'b0;
+      hold_ahead <= 7'd0;
+    end else begin
+      if (decide && (holder || !hold_valid)) begin
+        hold_valid <= held_back;
+      end
+      if (decide && !hold_valid) begin
+        hold_ahead <= hdrq_held - {6'd0, hdr_slot};
+      end else if (hdr_slot && hold_ahead != 7'd0) begin
+        hold_ahead <= hold_ahead - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (decide && !hold_valid) begin
+      hold_voq <= decide_voq;
+      hold_words <= length;
+    end
+  end
 
   assign res_valid = send || (trim && header_link);
   assign res_words = send ? length : 4'd1;
@@ -590,9 +643,9 @@ module slice_credit #(
       if (may_send && credit_covers[len]) begin
         room_table[len] = credit_spare[len];
       end else if (trim && header_link) begin
-        room_table[len] = link_credit > 8'd1;
+        room_table[len] = margin > 9'sd1;
       end else begin
-        room_table[len] = link_credit != 8'd0;
+        room_table[len] = link_credit > {4'd0, link_reserve};
       end
     end
   end

@@ -15,6 +15,7 @@ module slice_hdrq (
   output logic         hdr_avail,
   output logic         hdrq_empty,
   output logic         hdrq_full,
+  output logic [6:0]   hdrq_held,
 
   output logic         out_valid,
   output logic [255:0] out_data,
@@ -40,6 +41,7 @@ module slice_hdrq (
     end
   end
 
+  assign hdrq_held = held;
   assign hdrq_empty = held == 7'd0;
   assign hdrq_full = held == 7'd64;
   // a header slot in this cycle takes a header that stored still counts, so the next slot needs one more

@@ -13,6 +13,7 @@ module slice_sched #(
   input  logic            hdr_avail,
   output logic            hdr_slot,
   input  logic [7:0]      link_credit,
+  input  logic [3:0]      link_reserve,
   input  logic [7:0]      room_table,
 
   output logic            sel_valid,
@@ -68,9 +69,12 @@ module slice_sched #(
   end
 
   // Queued headers go out back to back ahead of the next selection. The word of a slot in this cycle is taken
-  // off link_credit only at its end, so the next slot needs one word more. In a decision cycle slice_credit says
-  // whether a word is left beside the decision's reservation.
-  assign header_credit = (phase == PHASE_DECIDE) ? room_table[decide_len] : link_credit > {7'd0, hdr_slot};
+  // off link_credit only at its end, so the next slot needs one word more, and link_reserve is held back for a
+  // released VOQ. In a decision cycle slice_credit says whether a word is left beside the decision's reservation.
+  logic [4:0] header_floor;
+
+  assign header_floor = {1'b0, link_reserve} + {4'd0, hdr_slot};
+  assign header_credit = (phase == PHASE_DECIDE) ? room_table[decide_len] : link_credit > {3'd0, header_floor};
   assign header_ready = hdr_avail;
   assign header_first = header_ready && header_credit;
   assign select_when_due = candidate_valid && !header_first;

@@ -193,8 +193,10 @@ module voq_slice #(
   logic         res_valid;
   logic [3:0]   res_words;
   logic [7:0]   room_table;
+  logic [3:0]   link_reserve;
   logic         hdrq_empty;
   logic         hdrq_full;
+  logic [6:0]   hdrq_held;
   logic         hdr_avail;
   logic         hdr_slot;
 
@@ -338,8 +340,11 @@ module voq_slice #(
     .res_valid        (res_valid),
     .res_words        (res_words),
     .room_table       (room_table),
+    .link_reserve     (link_reserve),
     .hdrq_empty       (hdrq_empty),
     .hdrq_full        (hdrq_full),
+    .hdrq_held        (hdrq_held),
+    .hdr_slot         (hdr_slot),
     .next2_table      (next2_table),
     .decide_len       (decide_len),
     .dec_valid        (dec_valid),
@@ -365,19 +370,20 @@ module voq_slice #(
   slice_sched #(
     .VOQS (VOQS)
   ) u_sched (
-    .core_clk    (core_clk),
-    .core_rst_n  (reset_n),
-    .eligible    (eligible),
-    .next2_table (next2_table),
-    .decide_len  (decide_len),
-    .dec_done    (dec_done),
-    .dec_len     (dec_len),
-    .hdr_avail   (hdr_avail),
-    .hdr_slot    (hdr_slot),
-    .link_credit (link_credit),
-    .room_table  (room_table),
-    .sel_valid   (sel_valid),
-    .sel_voq     (sel_voq)
+    .core_clk     (core_clk),
+    .core_rst_n   (reset_n),
+    .eligible     (eligible),
+    .next2_table  (next2_table),
+    .decide_len   (decide_len),
+    .dec_done     (dec_done),
+    .dec_len      (dec_len),
+    .hdr_avail    (hdr_avail),
+    .hdr_slot     (hdr_slot),
+    .link_credit  (link_credit),
+    .link_reserve (link_reserve),
+    .room_table   (room_table),
+    .sel_valid    (sel_valid),
+    .sel_voq      (sel_voq)
   );
 
   slice_hdrq u_hdrq (
@@ -394,6 +400,7 @@ module voq_slice #(
     .hdr_avail    (hdr_avail),
     .hdrq_empty   (hdrq_empty),
     .hdrq_full    (hdrq_full),
+    .hdrq_held    (hdrq_held),
     .out_valid    (header_valid),
     .out_data     (header_word),
     .out_tag      (header_word_tag)

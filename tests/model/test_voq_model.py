@@ -186,6 +186,46 @@ def test_send_needs_link_credit_for_all_words():
     assert one.decide(8) == "send"
 
 
+def test_released_voq_holds_its_link_credit():
+    one = vm.Slice()
+    one.link_credit_pulse(5)
+    offer(one, make_cell(8, tag=0x0001))
+    offer(one, make_cell(2, tag=0x0002))
+    one.grant(1, 1000)
+    one.grant(2, 1000)
+    assert one.decide(1) == "release"
+    one.link_credit_pulse(4)
+    assert one.decide(2) == "release"
+    one.link_credit_pulse()
+    assert one.decide(2) == "send"
+    assert one.link_credit == 8
+    assert one.decide(1) == "send"
+    assert one.hold_voq is None
+
+
+def test_cell_waits_for_queued_header_of_its_voq():
+    one = vm.Slice()
+    for voq in range(1, 4):
+        offer(one, make_cell(2, tag=voq))
+    offer(one, make_cell(2, tag=0x0004))
+    tick(one, 8)
+    for voq in range(1, 5):
+        assert one.decide(voq) == "trim"
+    assert len(one.header_queue) == 4
+    offer(one, make_cell(2, tag=0x0004))
+    one.grant(4, 1000)
+    one.link_credit_pulse(16)
+    assert one.decide(4) == "release"
+    offer(one, make_cell(2, tag=0x0005))
+    tick(one, 8)
+    assert one.decide(5) == "trim"
+    while one.send_header():
+        pass
+    assert one.decide(4) == "send"
+    kinds = [(d.kind, d.voq) for d in one.departures]
+    assert kinds.index(("trim", 4)) < kinds.index(("send", 4))
+
+
 def test_lapse_and_trim():
     one = vm.Slice()
     one.link_credit_pulse(16)

@@ -42,6 +42,9 @@ module credit_tb;
   logic [7:0]  link_credit = 8'd100;
   logic        hdrq_empty = 1'b1;
   logic        hdrq_full = 1'b0;
+  logic [6:0]  hdrq_held = 7'd0;
+  logic        hdr_slot = 1'b0;
+  logic [3:0]  link_reserve;
 
   // outputs
   logic            gnt_ready;
@@ -108,8 +111,11 @@ module credit_tb;
     .link_credit      (link_credit),
     .res_valid        (res_valid),
     .res_words        (res_words),
+    .link_reserve     (link_reserve),
     .hdrq_empty       (hdrq_empty),
     .hdrq_full        (hdrq_full),
+    .hdrq_held        (hdrq_held),
+    .hdr_slot         (hdr_slot),
     .next2_table      (next2_table),
     .decide_len       (decide_len),
     .dec_valid        (dec_valid),
@@ -141,12 +147,12 @@ module credit_tb;
   logic [7:0] sel_voq_d1;
   logic [7:0] sel_voq_d2;
   int       log_count = 0;
-  outcome_t log_outcome [64];
-  logic [7:0] log_voq [64];
-  logic [7:0] log_head [64];
-  logic     log_next2 [64];
-  logic [3:0] log_reserved [64];
-  logic [1:0] log_header [64];
+  outcome_t log_outcome [128];
+  logic [7:0] log_voq [128];
+  logic [7:0] log_head [128];
+  logic     log_next2 [128];
+  logic [3:0] log_reserved [128];
+  logic [1:0] log_header [128];
   logic     next2_d1;
   logic [3:0] reserved_d1;
   int       rx_cells = 0;
@@ -624,6 +630,7 @@ module credit_tb;
     expect_true(!eligible[70], "the next head starts its own time");
     hdrq_empty = 1'b0;
     hdrq_full = 1'b1;
+    hdrq_held = 7'd64;
     select(8'd71);
     settle();
     expect_log(base + 1, 8'd71, TRIM, 8'd112, "second trim");
@@ -633,6 +640,7 @@ module credit_tb;
     settle();
     expect_log(base + 2, 8'd70, RELEASE, 8'd0, "a fresh head is released");
     hdrq_empty = 1'b1;
+    hdrq_held = 7'd0;
     lapse_limit = 7'd8;
 
     // link credit short of the cell
@@ -647,6 +655,70 @@ module credit_tb;
     settle();
     expect_log(base + 4, 8'd70, SEND, 8'd111, "send when it does");
     link_credit = 8'd100;
+
+    // a VOQ released for want of link credit holds its words: another VOQ sends only on the credit beyond them
+    grant_now(8'd73, 15'd1000);
+    grant_now(8'd74, 15'd1000);
+    accept(8'd73, 8'd150, 3'd7, 5'd0);
+    accept(8'd74, 8'd151, 3'd1, 5'd0);
+    settle();
+    link_credit = 8'd5;
+    select(8'd73);
+    settle();
+    expect_log(base + 5, 8'd73, RELEASE, 8'd0, "an eight-word cell on five words of link credit is released");
+    expect_true(link_reserve == 4'd8, $sformatf("eight words held back for it, saw %0d", link_reserve));
+    link_credit = 8'd9;
+    select(8'd74);
+    settle();
+    expect_log(base + 6, 8'd74, RELEASE, 8'd0, "a two-word cell is released on one word beyond the held eight");
+    link_credit = 8'd10;
+    select(8'd74);
+    settle();
+    expect_log(base + 7, 8'd74, SEND, 8'd151, "a two-word cell is sent on two words beyond the held eight");
+    link_credit = 8'd8;
+    select(8'd73);
+    settle();
+    expect_log(base + 8, 8'd73, SEND, 8'd150, "the held VOQ is sent on its eight words");
+    expect_true(link_reserve == 4'd0, "nothing held back once it is sent");
+    link_credit = 8'd100;
+
+    // a send waits for the headers queued ahead of it, and a VOQ released for them waits for those alone
+    grant_now(8'd75, 15'd1000);
+    accept(8'd75, 8'd152, 3'd1, 5'd0);
+    accept(8'd75, 8'd153, 3'd1, 5'd0);
+    settle();
+    hdrq_empty = 1'b0;
+    hdrq_held = 7'd3;
+    select(8'd75);
+    settle();
+    expect_log(base + 9, 8'd75, RELEASE, 8'd0, "a send is released while a header is queued");
+    expect_true(link_reserve == 4'd0, "no credit held back while headers ahead of the held VOQ wait");
+    repeat (3) begin
+      @(negedge clk);
+      hdr_slot = 1'b1;
+      @(negedge clk);
+      hdr_slot = 1'b0;
+      hdrq_held = hdrq_held - 7'd1;
+    end
+    // a header trimmed since then waits behind the held VOQ
+    hdrq_held = 7'd1;
+    settle();
+    expect_true(link_reserve == 4'd2, $sformatf("two words held back once the headers ahead have left, saw %0d", link_reserve));
+    select(8'd75);
+    settle();
+    expect_log(base + 10, 8'd75, SEND, 8'd152, "the held VOQ is sent once the headers ahead of it have left");
+    select(8'd75);
+    settle();
+    expect_log(base + 11, 8'd75, RELEASE, 8'd0, "the next cell waits for the header behind");
+    @(negedge clk);
+    hdr_slot = 1'b1;
+    @(negedge clk);
+    hdr_slot = 1'b0;
+    hdrq_empty = 1'b1;
+    hdrq_held = 7'd0;
+    select(8'd75);
+    settle();
+    expect_log(base + 12, 8'd75, SEND, 8'd153, "and is sent once the queue is empty");
 
     // trim with no link credit
     lapse_limit = 7'd2;
@@ -664,8 +736,8 @@ module credit_tb;
     select(8'd72);
     settle();
     link_credit = 8'd100;
-    expect_log(base + 5, 8'd72, TRIM, 8'd113, "trim without link credit");
-    expect_true(!log_next2[base + 5] && log_header[base + 5] == 2'b10 && log_reserved[base + 5] == 4'd0,
+    expect_log(base + 13, 8'd72, TRIM, 8'd113, "trim without link credit");
+    expect_true(!log_next2[base + 13] && log_header[base + 13] == 2'b10 && log_reserved[base + 13] == 4'd0,
                 "a three-word trim without link credit queues its header and is not due in two cycles");
     lapse_limit = 7'd8;
 

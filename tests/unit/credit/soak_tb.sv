@@ -56,6 +56,7 @@ module soak_tb;
   logic [5:0]      events;
   logic            sts_ready;
   logic            hdr_slot;
+  logic [3:0]      link_reserve;
   logic            sel_valid;
   logic [7:0]      sel_voq;
   logic [2:0]      cell_len [256];
@@ -95,8 +96,11 @@ module soak_tb;
     .res_valid        (res_valid),
     .res_words        (res_words),
     .room_table       (room_table),
+    .link_reserve     (link_reserve),
     .hdrq_empty       (1'b1),
     .hdrq_full        (1'b0),
+    .hdrq_held        (7'd0),
+    .hdr_slot         (hdr_slot),
     .next2_table      (next2_table),
     .decide_len       (decide_len),
     .dec_valid        (dec_valid),
@@ -129,6 +133,7 @@ module soak_tb;
     .hdr_avail   (1'b0),
     .hdr_slot    (hdr_slot),
     .link_credit (link_credit),
+    .link_reserve (link_reserve),
     .room_table  (room_table),
     .sel_valid   (sel_valid),
     .sel_voq     (sel_voq)
@@ -146,6 +151,7 @@ module soak_tb;
   int free_words [$];
   int ticks = 0;
   int sends = 0;
+  int holds_served = 0;
   int trims = 0;
   int releases = 0;
   int refusals = 0;
@@ -173,6 +179,11 @@ module soak_tb;
   logic expect_refuse;
   logic [7:0] accept_first_next;
 
+  // a VOQ released with a cell and a positive balance holds its words of link credit until it is sent, and
+  // other VOQs send only on the credit beyond them
+  int hold_voq = -1;
+  int hold_words = 0;
+
   always @(posedge clk) begin
     if (rst_n) begin
       look_check <= 1'b0;
@@ -189,15 +200,23 @@ module soak_tb;
         end else begin
           automatic int first = cells[v][0];
           automatic int bytes = bytes_of(first);
-          automatic logic covers = int'(link_credit) >= cell_len[first] + 1;
+          automatic int reserve = (hold_voq >= 0 && hold_voq != v) ? hold_words : 0;
+          automatic logic covers = int'(link_credit) >= cell_len[first] + 1 + reserve;
           if (dut.head != 8'(first)) begin
             $display("FAIL head of VOQ %0d is %0d, expected %0d", decide_voq, dut.head, first);
             errors++;
           end
           if (balance[v] > 0) begin
             if (send != covers || trim) begin
-              $display("FAIL VOQ %0d balance %0d link %0d: send %0b trim %0b", decide_voq, balance[v], link_credit, send, trim);
+              $display("FAIL VOQ %0d balance %0d link %0d reserve %0d: send %0b trim %0b", decide_voq, balance[v], link_credit, reserve, send, trim);
               errors++;
+            end
+            if (hold_voq == v && send) begin
+              hold_voq = -1;
+              holds_served++;
+            end else if (hold_voq < 0 && !send) begin
+              hold_voq = v;
+              hold_words = cell_len[first] + 1;
             end
           end else if (send || (trim && ticks - head_tick[v] < LAPSE - 1)) begin
             $display("FAIL VOQ %0d balance %0d age %0d: send %0b trim %0b", decide_voq, balance[v], ticks - head_tick[v], send, trim);
@@ -363,9 +382,9 @@ module soak_tb;
       $display("FAIL %0d saturations, expected %0d", dut_saturations, saturations);
       errors++;
     end
-    $display("soak_tb: %0d sends, %0d trims, %0d releases, %0d refusals, %0d saturations, %0d errors",
-             sends, trims, releases, refusals, saturations, errors);
-    if (sends < 1000 || trims < 20 || refusals < 20 || saturations < 2) begin
+    $display("soak_tb: %0d sends, %0d trims, %0d releases, %0d refusals, %0d saturations, %0d held VOQs sent, %0d errors",
+             sends, trims, releases, refusals, saturations, holds_served, errors);
+    if (sends < 1000 || trims < 20 || refusals < 20 || saturations < 2 || holds_served < 20) begin
       $display("FAIL the soak reached too few outcomes of some kind");
       errors++;
     end

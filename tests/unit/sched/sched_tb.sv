@@ -32,6 +32,7 @@ module sched_tb;
   logic            hdr_avail;
   logic            hdr_slot;
   logic [7:0]      link_credit = 8'd50;
+  logic [3:0]      link_reserve = 4'd0;
   logic            res_valid = 1'b0;
   logic [3:0]      res_words = 4'd0;
   logic [7:0]      room_table;
@@ -64,6 +65,7 @@ module sched_tb;
     .hdr_avail   (hdr_avail),
     .hdr_slot    (hdr_slot),
     .link_credit (link_credit),
+    .link_reserve (link_reserve),
     .room_table  (room_table),
     .sel_valid   (sel_valid),
     .sel_voq     (sel_voq)
@@ -303,6 +305,21 @@ module sched_tb;
     idle(10);
     expect_true(slot_count == slots, "no header slot without link credit");
     headers_left = 0;
+    link_credit = 8'd50;
+    idle(4);
+
+    // no header slot on link credit held back for a released VOQ
+    slots = slot_count;
+    link_credit = 8'd8;
+    link_reserve = 4'd8;
+    headers_left = 1000;
+    idle(10);
+    expect_true(slot_count == slots, "no header slot on held-back link credit");
+    link_credit = 8'd9;
+    idle(3);
+    expect_true(slot_count > slots, "header slot on the word beyond the held-back credit");
+    headers_left = 0;
+    link_reserve = 4'd0;
 
     $display("sched_tb: %0d errors", errors);
     if (errors == 0) begin

@@ -128,10 +128,12 @@ module slice_tb;
     end
   end
 
-  // adapter with room for 16 words; credit_hold keeps its credit back
+  // adapter with room for 16 words; credit_hold keeps its credit back, and credit_kept words of it are kept
+  // for good, which makes the adapter that much smaller
   logic [1:0] credit_delay = '0;
   int         credit_owed = 0;
   bit         credit_hold = 1'b0;
+  int         credit_kept = 0;
 
   always @(posedge clk) begin
     #0.1;
@@ -139,6 +141,9 @@ module slice_tb;
     if (credit_hold) begin
       tx_credit <= 1'b0;
       credit_owed <= credit_owed + int'(credit_delay[1]);
+    end else if (credit_delay[1] && credit_kept > 0) begin
+      tx_credit <= 1'b0;
+      credit_kept <= credit_kept - 1;
     end else if (credit_delay[1]) begin
       tx_credit <= 1'b1;
     end else if (credit_owed > 0) begin
@@ -477,6 +482,38 @@ module slice_tb;
     end
     $display("refusal burst: %0d words in %0d cycles, at most %0d refused cells queued", 42, burst_cycles, refusals_peak);
 
+    // on a 12-word adapter a VOQ with 8-word cells is sent among 3-word cells of another VOQ at line rate
+    depth_limit = 14'd8192;
+    for (int v = 0; v < 2; v++) begin
+      request_t one;
+      one.voq = (voq_pkg::VOQS == 256) ? {5'(13 + v), 3'(v)} : {1'b0, 5'(13 + v), 2'(v)};
+      one.bytes = 16'd30000;
+      requests.push_back(one);
+    end
+    while (requests.size() != 0 || gnt_valid) begin
+      @(posedge clk);
+    end
+    repeat (30) @(posedge clk);
+    #0.05;
+    credit_kept = 4;
+    long_sent = 0;
+    long_wait_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 30; j++) begin
+        put_cell({3'd0, 5'd13, 5'd0, 3'd0}, 3, 5'd0);
+      end
+      put_cell({3'd0, 5'd14, 5'd0, 3'd1}, 8, 5'd0);
+      long_accepted.push_back(cycle);
+    end
+    repeat (300) @(posedge clk);
+    #0.05;
+    if (pending[8'h68].size() != 0 || pending[8'h71].size() != 0 || long_sent != 8 || long_wait_max > 100) begin
+      $display("FAIL: %0d cells left, %0d of 8 long cells sent, the longest waited %0d cycles",
+               pending[8'h68].size() + pending[8'h71].size(), long_sent, long_wait_max);
+      errors++;
+    end
+    $display("long cells among short ones: %0d sent, the longest waited %0d cycles", long_sent, long_wait_max);
+
     if (errors == 0) begin
       $display("PASS");
     end else begin
@@ -485,8 +522,22 @@ module slice_tb;
     $finish;
   end
 
+  // cycles from the acceptance of each long cell to its first word at tx
+  int long_accepted [$];
+  int long_sent = 0;
+  int long_wait_max = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (tx_valid && tx_sop && !tx_trim && tx_tag == {3'd0, 5'd14, 5'd0, 3'd1} && long_accepted.size() != 0) begin
+      long_wait_max = (cycle - long_accepted[0] > long_wait_max) ? cycle - long_accepted[0] : long_wait_max;
+      void'(long_accepted.pop_front());
+      long_sent++;
+    end
+  end
+
   initial begin
-    #10000;
+    #20000;
     $display("FAIL: watchdog");
     $finish;
   end

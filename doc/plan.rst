@@ -192,8 +192,9 @@ Decision (selection in cycle S)
   In S the selected VOQ addresses the credit, head and depth banks. In S+1 the
   forwarded head row gives the head h with its length L and empty count, and
   h is registered to index the next-cell table in S+2. The outcome is send
-  when the VOQ is not empty, its balance is positive, and the link credit
-  count covers L. It is
+  when the VOQ is not empty, its balance is positive, the header side queue
+  is empty (for the holder below, the headers queued before its release have
+  left), and the link credit count covers L. It is
   trim when the VOQ is not empty, the balance is zero or less and the lapsed
   bit, as it stands in S, is set. Otherwise it is release. Whether the VOQ is
   empty and whether its balance is positive are read from its not-empty and
@@ -204,6 +205,14 @@ Decision (selection in cycle S)
   lowers the depth and raises the excess. If the depth reaches zero the VOQ is empty.
   Otherwise the next cell becomes the head with the lapse time of S+1. Every
   decision clears the lapsed bit, a release too.
+  A release of a VOQ with a cell and a positive balance, when no VOQ holds
+  link credit, makes it the holder: its VOQ number, its head's length and the
+  queue count (hdrq_held, less a slot in S+1) are registered. The holder's
+  send needs only that count to have run down by header slots, and every
+  other decision compares the link credit less the held length with L.
+  Queued headers keep the held length (link_reserve) free once the count is
+  zero. The holder's next decision that is not such a release ends the
+  hold.
 
 Acceptance (offered in cycle n)
   The tail and depth rows are read, and in the compute cycle the depth limit
@@ -255,8 +264,12 @@ Sweep after a fab_clk reset
   restarted. The visit of a VOQ that is still stale restarts the excess, and
   the VOQ stays under the sweep while it holds a cell and its excess is below
   Q, each further visit adding quanta by the same rule as an acceptance. A
-  restarted VOQ is visited in the same way even if it is empty by then, so
-  the cells accepted before the visit are requested for. A trim of a VOQ that
+  restarted VOQ is visited in the same way even if it is empty by then, and
+  so is a VOQ that the visit before left below Q (sweep_more), so the cells
+  accepted before the visit are requested for. The second rule covers a cell
+  accepted just before the visit, whose write comes after the visit has
+  cleared stale, so that restarted is never set, and which can leave before
+  the next visit. A trim of a VOQ that
   is still stale is taken into the old excess, which the visit then replaces,
   so its request total can differ from the rule applied at the reset.
   Requests leave only once the sweep has visited every VOQ.
@@ -313,10 +326,14 @@ Selection and transmit timing
 The sequencer reads and frees every word of a sent or trimmed cell, one a
 cycle, so a trim also occupies L cycles. Only the first word of a trimmed
 cell goes on, to the link or into the header side queue. The next selection
-follows L cycles after a send or a trim and two after a release. When the
+follows L cycles after a send or a trim and two after a release. While the
 header side queue holds a header and a word of link credit is free at the
-moment a selection is due, slice_sched delays the selection by one cycle and
-that header takes the free slot in slice_tx.
+moment a selection is due, slice_sched gives that header the slot and delays
+the selection by one cycle, so queued headers leave back to back ahead of the
+next selection. A decision sends only when the queue, counted from each
+header's decision, is empty, and otherwise releases. The queue then drains
+at the next due cycle, which keeps a cell behind every header trimmed before
+its decision.
 
 Slice ports
 -----------
@@ -425,13 +442,18 @@ Unit connections inside a slice
      - combinational in S+1: for each head length, whether a word of link
        credit is left beside the decision's reservation, so that a queued
        header can take a slot
-   * - hdrq_empty, hdrq_full
+   * - link_reserve
+     - slice_credit to slice_sched
+     - formed from flip-flops: the words held for a released VOQ, which a header
+       slot outside a decision cycle must leave free
+   * - hdrq_empty, hdrq_full, hdrq_held
      - slice_hdrq to slice_credit
-     - queue state including headers on their way in
+     - queue state and count, including headers on their way in
    * - hdr_avail, hdr_slot
-     - slice_hdrq and slice_sched
-     - a queued header can be read; hdr_slot in cycle X puts it in the tx pin
-       register in cycle X+5 and reserves one word of link credit
+     - slice_hdrq and slice_sched, hdr_slot also to slice_credit
+     - a queued header can be read beside the slot of this cycle; hdr_slot in
+       cycle X puts it in the tx pin register in cycle X+5 and reserves one
+       word of link credit
    * - word stream
      - slice_bufmgr to slice_tx and slice_hdrq
      - the register beside the macros: valid, data, sop, eop, empty, trim,

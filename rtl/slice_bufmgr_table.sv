@@ -37,8 +37,23 @@ module slice_bufmgr_table #(
     assign rows[r] = row_data;
   end
 
+  // each read is an and-or over one-hot row selects shared by every bit
   for (genvar p = 0; p < READS; p++) begin : g_read
-    assign read_data[p] = rows[read_addr[p]];
+    logic [15:0]  high_select;
+    logic [15:0]  low_select;
+    logic [WIDTH-1:0] terms [256];
+
+    for (genvar i = 0; i < 16; i++) begin : g_select
+      assign high_select[i] = read_addr[p][7:4] == 4'(i);
+      assign low_select[i] = read_addr[p][3:0] == 4'(i);
+    end
+
+    always_comb begin
+      read_data[p] = '0;
+      for (int r = 0; r < 256; r++) begin
+        read_data[p] = read_data[p] | (rows[r] & {WIDTH{high_select[r / 16] && low_select[r % 16]}});
+      end
+    end
   end
 
 endmodule

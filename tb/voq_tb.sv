@@ -427,6 +427,7 @@ module voq_tb;
   int unsigned tx_id [SLICES];
   int tx_index [SLICES];
   int adapter_fill [SLICES];
+  int adapter_space [SLICES];
   longint adapter_pulses [SLICES];
   longint adapter_words [SLICES];
   int announce_left [SLICES];
@@ -758,7 +759,12 @@ module voq_tb;
   endfunction
 
   function automatic void leave(int lane, cell_t stored);
-    voq_queue[lane].pop_front();
+    foreach (voq_queue[lane][index]) begin
+      if (voq_queue[lane][index] == stored.id) begin
+        voq_queue[lane].delete(index);
+        break;
+      end
+    end
     depth[lane] -= stored.size;
     outstanding--;
   endfunction
@@ -803,6 +809,7 @@ module voq_tb;
     cell_t stored;
     logic found;
     logic [4:0] expect_empty;
+    string what;
 
     if (!tx_valid[slice]) begin
       if (tx_active[slice]) begin
@@ -889,11 +896,17 @@ module voq_tb;
         fail($sformatf("slice %0d VOQ %0d: cell %0d leaves a second time", slice, voq, id));
         return;
       end
+      // headers that found the queue full leave nothing behind; any other overtaking is an order fault, and
+      // the cells overtaken stay queued for their own departure
       if (!(header_drop_ok[slice] && tx_trim[slice])) begin
-        fail($sformatf("slice %0d VOQ %0d: cell %0d leaves ahead of cell %0d, accepted earlier", slice, voq, id, voq_queue[lane][0]));
+        what = "cell";
+        if (tx_trim[slice]) begin
+          what = "the header of cell";
+        end
+        fail($sformatf("slice %0d VOQ %0d: %s %0d leaves ahead of cell %0d, accepted earlier (cells of one VOQ leave in acceptance order, sent or trimmed)",
+                       slice, voq, what, id, voq_queue[lane][0]));
       end
-      // headers that found the queue full leave nothing behind
-      while (voq_queue[lane][0] != id) begin
+      while (header_drop_ok[slice] && tx_trim[slice] && voq_queue[lane][0] != id) begin
         cell_t dropped;
         dropped = cell_table[voq_queue[lane][0]];
         count_trim(lane, dropped);
@@ -1281,7 +1294,7 @@ module voq_tb;
         adapter_fill[slice] = 0;
         adapter_pulses[slice] = 0;
         adapter_words[slice] = 0;
-        announce_left[slice] = ADAPTER_WORDS;
+        announce_left[slice] = adapter_space[slice];
       end else if (announce_left[slice] > 0) begin
         // a pulse before the slice leaves reset is lost, so the space is announced once rx_ready has risen
         if (ready_seen[slice]) begin
@@ -3351,6 +3364,91 @@ module voq_tb;
     check_counters("idle VOQs");
   endtask
 
+  // a core reset with new adapter sizes, which take effect as the link side leaves reset
+  task automatic restart_adapters(input string what);
+    core_reset_pulse(RESET_CYCLES);
+    wait_ready(what);
+    wait_status_ready(what);
+  endtask
+
+  task automatic wait_grants_landed();
+    while (grant_queue.size() != 0) begin
+      @(posedge fab_clk);
+    end
+    core_cycles(GRANT_PATH_MAX);
+  endtask
+
+  // a later cell of a VOQ behind its own trimmed header, with headers of ten other VOQs queued ahead
+
+  task automatic test_header_order();
+    int order_voq;
+    int others;
+
+    // an adapter of 8 words, so that one eight-word cell takes the whole link credit
+    for (int slice = 0; slice < SLICES; slice++) begin
+      adapter_space[slice] = 8;
+    end
+    restart_adapters("the core reset for adapters of 8 words");
+    configure(ADDR_LAPSE_PRESCALE, 0);
+    configure(ADDR_LAPSE_LIMIT, 2);
+    fabric_hold_all = 1'b1;
+
+    // VOQ 0 takes the link credit, and the adapter keeps its words
+    for (int slice = 0; slice < SLICES; slice++) begin
+      drain_pct[slice] = 0;
+      inject_grant(grant_word(slice, 0, 256));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      void'(queue_cell(slice, 0, 8, 0));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_lane_empty(lane_of(slice, 0), 400, "the cell that takes the link credit");
+    end
+
+    // headers of VOQs 1 to 10, then VOQ 40's, queue for link credit
+    others = 10;
+    for (int voq = 1; voq <= others; voq++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(queue_cell(slice, voq, 2, 0));
+      end
+    end
+    core_cycles(400);
+    order_voq = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      void'(queue_cell(slice, order_voq, 2, 0));
+    end
+    core_cycles(400);
+
+    // VOQ 40's second cell has credit and must wait for its own header
+    for (int slice = 0; slice < SLICES; slice++) begin
+      inject_grant(grant_word(slice, order_voq, 1000));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      void'(queue_cell(slice, order_voq, 2, 0));
+    end
+    core_cycles(200);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_count[slice][TRIMS] != 0 || voq_queue[lane_of(slice, order_voq)].size() != 2) begin
+        fail($sformatf("bench: slice %0d shows %0d trims and %0d cells of VOQ %0d before the link credit returns", slice,
+                       expect_count[slice][TRIMS], voq_queue[lane_of(slice, order_voq)].size(), order_voq));
+      end
+      drain_pct[slice] = 100;
+    end
+
+    wait_drained(2000, "the queued headers");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_count[slice][TRIMS] != others + 1) begin
+        fail($sformatf("slice %0d: %0d cells trimmed, expected %0d", slice, expect_count[slice][TRIMS], others + 1));
+      end
+    end
+    fabric_hold_all = 1'b0;
+    release_held();
+    check_requests("header order");
+    check_counters("header order");
+  endtask
+
   // main
 
   initial begin : main
@@ -3440,6 +3538,7 @@ module voq_tb;
       adapter_fill[slice] = 0;
       adapter_pulses[slice] = 0;
       adapter_words[slice] = 0;
+      adapter_space[slice] = ADAPTER_WORDS;
       announce_left[slice] = ADAPTER_WORDS;
       drain_pct[slice] = 100;
       header_drop_ok[slice] = 1'b0;
@@ -3471,6 +3570,7 @@ module voq_tb;
       "review": test_review();
       "headers": test_headers();
       "idle_voqs": test_idle_voqs();
+      "header_order": test_header_order();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

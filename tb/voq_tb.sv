@@ -428,6 +428,8 @@ module voq_tb;
   int tx_index [SLICES];
   int adapter_fill [SLICES];
   int adapter_space [SLICES];
+  int credit_lag [SLICES];
+  longint credit_due [SLICES][$];
   longint adapter_pulses [SLICES];
   longint adapter_words [SLICES];
   int announce_left [SLICES];
@@ -829,6 +831,9 @@ module voq_tb;
 
     adapter_words[slice]++;
     adapter_fill[slice]++;
+    if (credit_lag[slice] > 0) begin
+      credit_due[slice].push_back(core_cycle + credit_lag[slice]);
+    end
     if (adapter_words[slice] > adapter_pulses[slice]) begin
       fail($sformatf("slice %0d: tx word %0d sent with only %0d words of link credit returned", slice, adapter_words[slice], adapter_pulses[slice]));
     end
@@ -1295,10 +1300,18 @@ module voq_tb;
         adapter_pulses[slice] = 0;
         adapter_words[slice] = 0;
         announce_left[slice] = adapter_space[slice];
+        credit_due[slice].delete();
       end else if (announce_left[slice] > 0) begin
         // a pulse before the slice leaves reset is lost, so the space is announced once rx_ready has risen
         if (ready_seen[slice]) begin
           announce_left[slice]--;
+          pulse = 1'b1;
+        end
+      end else if (credit_lag[slice] > 0) begin
+        // each word is freed a fixed time after the adapter takes it
+        if (credit_due[slice].size() != 0 && credit_due[slice][0] <= core_cycle) begin
+          void'(credit_due[slice].pop_front());
+          adapter_fill[slice]--;
           pulse = 1'b1;
         end
       end else if (adapter_fill[slice] > 0 && chance(drain_pct[slice])) begin
@@ -3449,6 +3462,131 @@ module voq_tb;
     check_counters("header order");
   endtask
 
+  // An eight-word cell of VOQ B with credit must leave within STARVE_BOUND cycles of its acceptance while
+  // shorter cells of VOQ A fill the rest of the link. B waits at most for one cell of A and for the adapter
+  // to return the words in flight (24 words, 30 cycles apart, at the slower adapter here), under 70 cycles
+  // with the latency, so the bound leaves a wide margin.
+  localparam int STARVE_BOUND = 400;
+  localparam int TOPUP_BYTES = 16000;
+  localparam int STARVE_CELLS = 10;
+
+  task automatic test_starved_voq();
+    int short_voq [SLICES];
+    int long_voq [SLICES];
+    int unsigned long_id [SLICES];
+    int state [SLICES];
+    longint since [SLICES];
+    int left [SLICES];
+    int longest [SLICES];
+    int lane;
+    int waited;
+    longint next_topup;
+    logic done;
+
+    // even slices: the least adapter for full rate and three-word cells of A; odd slices: a congested fabric
+    // and two-word cells of A
+    for (int slice = 0; slice < SLICES; slice++) begin
+      adapter_space[slice] = (slice % 2 == 0) ? 12 : 24;
+      credit_lag[slice] = (slice % 2 == 0) ? 1 : 30;
+    end
+    restart_adapters("the core reset for adapters of 12 and 24 words");
+    configure(ADDR_LAPSE_LIMIT, 127);
+    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+    configure(ADDR_DEPTH_LIMIT, 16383);
+
+    // A's requests are not answered. Its own grants are topped up whenever they cannot saturate its balance,
+    // so that A never runs dry and GRANT_SAT stays exact.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      short_voq[slice] = 16 + slice;
+      long_voq[slice] = (short_voq[slice] + 1 + 17 * slice) % VOQS;
+      set_deaf(slice, short_voq[slice], 1'b1);
+      inject_grant(grant_word(slice, short_voq[slice], 32000));
+      inject_grant(grant_word(slice, long_voq[slice], 20000));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      traffic_voqs[slice].delete();
+      traffic_voqs[slice].push_back(short_voq[slice]);
+      traffic_min_words[slice] = (slice % 2 == 0) ? 3 : 2;
+      traffic_max_words[slice] = traffic_min_words[slice];
+      traffic_on[slice] = 1'b1;
+      state[slice] = 0;
+      since[slice] = core_cycle + 200;
+      left[slice] = STARVE_CELLS;
+      longest[slice] = 0;
+    end
+
+    // per slice: resting until since, cell queued, cell stored since its acceptance, finished
+    next_topup = core_cycle + 200;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period_ns / 2.0);
+      waited++;
+      if (core_cycle >= next_topup) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          lane = lane_of(slice, short_voq[slice]);
+          if (balance_high[lane] + TOPUP_BYTES <= BALANCE_MAX) begin
+            inject_grant(grant_word(slice, short_voq[slice], TOPUP_BYTES));
+          end
+        end
+        next_topup += 200;
+      end
+      done = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lane = lane_of(slice, long_voq[slice]);
+        case (state[slice])
+          0: begin
+            if (left[slice] == 0) begin
+              state[slice] = 3;
+            end else if (core_cycle >= since[slice]) begin
+              long_id[slice] = queue_cell(slice, long_voq[slice], 8, 0);
+              state[slice] = 1;
+            end
+          end
+          1: begin
+            if (cell_table.exists(long_id[slice])) begin
+              since[slice] = cell_table[long_id[slice]].eop_cycle;
+              state[slice] = 2;
+            end
+          end
+          2: begin
+            if (voq_queue[lane].size() == 0) begin
+              if (core_cycle - since[slice] > longest[slice]) begin
+                longest[slice] = int'(core_cycle - since[slice]);
+              end
+              left[slice]--;
+              since[slice] = core_cycle + random_range(0, 200);
+              state[slice] = 0;
+            end else if (core_cycle - since[slice] > STARVE_BOUND) begin
+              fail($sformatf("slice %0d VOQ %0d: an eight-word cell with %0d bytes of credit still waits %0d cycles after its acceptance while VOQ %0d sends (eligible VOQs are served in round-robin order)",
+                             slice, long_voq[slice], granted[lane] - sent_bytes[lane], core_cycle - since[slice], short_voq[slice]));
+              longest[slice] = int'(core_cycle - since[slice]);
+              state[slice] = 3;
+            end
+          end
+          default: ;
+        endcase
+        done &= (state[slice] == 3);
+      end
+    end while (!done && waited < 40000);
+    if (!done) begin
+      fail("bench: the cells of the starved VOQs were not all placed");
+    end
+    stop_traffic();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_deaf(slice, short_voq[slice], 1'b0);
+      $display("slice %0d, adapter of %0d words, cells of VOQ %0d: %0d of %0d sent, longest wait %0d cycles, bound %0d",
+               slice, adapter_space[slice], long_voq[slice], STARVE_CELLS - left[slice], STARVE_CELLS, longest[slice],
+               STARVE_BOUND);
+    end
+    // the fabric never answers A's requests
+    held_grants.delete();
+    wait_drained(8000, "the starved VOQs");
+    check_requests("starved VOQ");
+    check_counters("starved VOQ");
+  endtask
+
   // main
 
   initial begin : main
@@ -3540,6 +3678,7 @@ module voq_tb;
       adapter_words[slice] = 0;
       adapter_space[slice] = ADAPTER_WORDS;
       announce_left[slice] = ADAPTER_WORDS;
+      credit_lag[slice] = 0;
       drain_pct[slice] = 100;
       header_drop_ok[slice] = 1'b0;
       leave_bound[slice] = 0;
@@ -3571,6 +3710,7 @@ module voq_tb;
       "headers": test_headers();
       "idle_voqs": test_idle_voqs();
       "header_order": test_header_order();
+      "starved_voq": test_starved_voq();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

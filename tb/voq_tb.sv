@@ -3587,6 +3587,71 @@ module voq_tb;
     check_counters("starved VOQ");
   endtask
 
+  // adapters of 255 words and more, announced whole after a core reset
+
+  task automatic test_link_credit();
+    int spaces [SLICES];
+    int held;
+    int waited;
+    int cells;
+    logic busy;
+
+    spaces = '{255, 256, 257, 300, 511, 512, 1024, 4096};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      adapter_space[slice] = spaces[slice];
+    end
+    restart_adapters("the core reset for adapters of 255 to 4096 words");
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        busy |= announce_left[slice] != 0;
+      end
+      waited++;
+    end while (busy && waited < 5000);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int voq = 1; voq <= 4; voq++) begin
+        inject_grant(grant_word(slice, voq, 8000));
+      end
+    end
+    wait_grants_landed();
+    cells = 100;
+    for (int count = 0; count < cells; count++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(queue_cell(slice, 1 + count % 4, random_range(2, 8), random_range(0, 31)));
+      end
+    end
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        busy |= slice_backlog(slice) != 0 || drive_queue[slice].size() != 0 || tx_active[slice];
+      end
+      waited++;
+    end while (busy && waited < 4000);
+    busy = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      held = slice_backlog(slice);
+      if (held != 0 || drive_queue[slice].size() != 0) begin
+        fail($sformatf("slice %0d: %0d of %0d cells sent in %0d cycles with an adapter of %0d words that returned %0d credit pulses (a cell starts once the link credit count covers its words)",
+                       slice, cells - held, cells, waited, adapter_space[slice], adapter_pulses[slice]));
+        busy = 1'b1;
+      end
+    end
+    // cells that can never leave are discarded by a core reset
+    if (busy) begin
+      restart_adapters("the core reset after a stopped link");
+      return;
+    end
+    wait_drained(1000, "the cells on large adapters");
+    check_requests("link credit");
+    check_counters("link credit");
+  endtask
+
   // main
 
   initial begin : main
@@ -3711,6 +3776,7 @@ module voq_tb;
       "idle_voqs": test_idle_voqs();
       "header_order": test_header_order();
       "starved_voq": test_starved_voq();
+      "link_credit": test_link_credit();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

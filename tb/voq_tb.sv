@@ -503,6 +503,7 @@ module voq_tb;
   realtime request_accept_time;
   realtime request_seen_time;
   longint sent_at [int unsigned];
+  longint accepted_at [int unsigned];
 
   function automatic void fail(string message);
     error_count++;
@@ -693,6 +694,9 @@ module voq_tb;
 
     if (lane == request_lane && request_accept_time < 0) begin
       request_accept_time = $realtime;
+    end
+    if (watch_sends) begin
+      accepted_at[id] = core_cycle;
     end
     cell_table[id] = stored;
     voq_queue[lane].push_back(id);
@@ -3652,6 +3656,95 @@ module voq_tb;
     check_counters("link credit");
   endtask
 
+  // a cell accepted around its VOQ's sweep visit after a fab_clk reset, and sent before the visit ends
+
+  task automatic test_sweep_request();
+    int voq;
+    int lane;
+    int length;
+    int unsigned id [SLICES];
+    int misses [SLICES];
+    string missed_at [SLICES];
+    longint target;
+    int first_delay;
+    int last_delay;
+    logic waiting;
+
+    voq = 73;
+    first_delay = 212;
+    last_delay = 231;
+    configure(ADDR_LAPSE_LIMIT, 127);
+    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+    configure(ADDR_QUANTUM, 352);
+    // the fabric keeps back its answers, so the balance is 300 bytes at every reset
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_deaf(slice, voq, 1'b1);
+      inject_grant(grant_word(slice, voq, 300));
+      misses[slice] = 0;
+      missed_at[slice] = "";
+    end
+    wait_grants_landed();
+    watch_sends = 1'b1;
+
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      length = 2 + delay % 7;
+      fab_reset_pulse(18);
+
+      // the driver loads a word on the edge after the cell is queued, so the last word is taken on edge
+      // target + 1 + length
+      target = fab_rise_core + delay - length - 1;
+      while (core_cycle < target) begin
+        @(posedge core_clk);
+        #(core_period_ns / 2.0);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        id[slice] = queue_cell(slice, voq, length, 0);
+      end
+
+      // the request leaves once the sweep is over
+      do begin
+        @(posedge core_clk);
+        waiting = 1'b0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          waiting |= seen_req[lane_of(slice, voq)] < cfg_quantum || !sent_at.exists(id[slice]);
+        end
+      end while (waiting && core_cycle < fab_rise_core + SWEEP_CYCLES);
+      fab_cycles(16);
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lane = lane_of(slice, voq);
+        if (!sent_at.exists(id[slice])) begin
+          fail($sformatf("slice %0d VOQ %0d: cell %0d with credit not sent around the sweep", slice, voq, id[slice]));
+          continue;
+        end
+        if (accepted_at[id[slice]] - fab_rise_core != delay) begin
+          fail($sformatf("bench: slice %0d cell taken %0d cycles after fab_rst_n rose, aimed at %0d", slice,
+                         accepted_at[id[slice]] - fab_rise_core, delay));
+        end
+        if (seen_req[lane] != cfg_quantum) begin
+          fail($sformatf("slice %0d VOQ %0d: %0d bytes requested for a %0d-byte cell taken %0d core cycles after fab_rst_n rose, with a balance of 300 bytes the request rule gives %0d",
+                         slice, voq, seen_req[lane], cell_bytes(length, 0), delay, cfg_quantum));
+          misses[slice]++;
+          missed_at[slice] = $sformatf("%s %0d", missed_at[slice], delay);
+        end
+        // the cell's bytes are granted back for the next case
+        inject_grant(grant_word(slice, voq, cell_bytes(length, 0)));
+      end
+      wait_grants_landed();
+    end
+
+    watch_sends = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("slice %0d VOQ %0d: %0d of %0d cells around the sweep without a request%s", slice, voq, misses[slice],
+               last_delay - first_delay + 1, missed_at[slice]);
+      set_deaf(slice, voq, 1'b0);
+    end
+    held_grants.delete();
+    wait_drained(1000, "the cells around the sweep");
+    check_requests("sweep request");
+    check_counters("sweep request");
+  endtask
+
   // main
 
   initial begin : main
@@ -3777,6 +3870,7 @@ module voq_tb;
       "header_order": test_header_order();
       "starved_voq": test_starved_voq();
       "link_credit": test_link_credit();
+      "sweep_request": test_sweep_request();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

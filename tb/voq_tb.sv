@@ -430,6 +430,7 @@ module voq_tb;
   int adapter_space [SLICES];
   int credit_lag [SLICES];
   longint credit_due [SLICES][$];
+  int double_frees [SLICES];
   longint adapter_pulses [SLICES];
   longint adapter_words [SLICES];
   int announce_left [SLICES];
@@ -630,9 +631,10 @@ module voq_tb;
     return accepted_words[slice] - freed_words[slice];
   endfunction
 
+  // the open cell's words are freed at the edge that ends it, so rx_ready sees them three edges later
   function automatic void drop_open(int slice);
     if (frame_counted[slice]) begin
-      accepted_words[slice] -= frame_words[slice];
+      freed_words[slice] += frame_words[slice];
     end
     frame_open[slice] = 1'b0;
     expect_count[slice][DROP_FRAMING]++;
@@ -1246,7 +1248,8 @@ module voq_tb;
       if (!window && !core_down && ready_seen[slice] && !rx_ready[slice]) begin
         saw_backpressure[slice] = 1'b1;
         if (free_seen > READY_RESERVE) begin
-          fail($sformatf("slice %0d: rx_ready low with %0d buffer words free, reserve %0d", slice, free_seen, READY_RESERVE));
+          fail($sformatf("slice %0d: rx_ready low with %0d buffer words free by the count of Port cells (rx), reserve %0d",
+                         slice, free_seen, READY_RESERVE));
         end
       end
       // with nothing leaving, the free count is exact, so rx_ready must also stay high above the reserve
@@ -1283,6 +1286,10 @@ module voq_tb;
           freed_words[slice]++;
           free_due[slice].delete(index);
         end
+      end
+      if (freed_words[slice] - freed_history[slice][(core_cycle + 7) % 8] >= 2
+          && words_in_use(slice) >= BUFFER_WORDS - 8) begin
+        double_frees[slice]++;
       end
       accepted_history[slice][core_cycle % 8] = accepted_words[slice];
       freed_history[slice][core_cycle % 8] = freed_words[slice];
@@ -3745,6 +3752,109 @@ module voq_tb;
     check_counters("sweep request");
   endtask
 
+  // rx_ready near a full buffer after a framing drop, and with a send and a refusal freeing words in one edge
+
+  task automatic test_ready_reserve();
+    int fill_voq;
+    int open_voq;
+    int more_voq;
+    int refused_voq;
+    int send_voq;
+    int unsigned id;
+    int count;
+    int fill_cells;
+    int pairs;
+
+    configure(ADDR_LAPSE_LIMIT, 127);
+    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+
+    // 251 words of one VOQ, two words of an open cell, then a sop that drops it for framing, then more cells;
+    // nothing leaves, so the buffer must fill to the last word
+    fill_voq = 12;
+    open_voq = 13;
+    more_voq = 14;
+    fill_cells = 31;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_frozen[slice] = 1'b1;
+      for (int voq = 0; voq < VOQS; voq++) begin
+        set_deaf(slice, voq, 1'b1);
+      end
+      for (count = 0; count < fill_cells; count++) begin
+        void'(queue_cell(slice, fill_voq, 8, 0));
+      end
+      void'(queue_cell(slice, fill_voq, 3, 0));
+      id = next_id++;
+      queue_word(slice, 1'b1, 1'b0, 0, open_voq, id, 0);
+      queue_word(slice, 1'b0, 1'b0, 0, open_voq, id, 1);
+      for (count = 0; count < 4; count++) begin
+        void'(queue_cell(slice, more_voq, 8, 0));
+      end
+    end
+    core_cycles(400);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_count[slice][DROP_FRAMING] != 1) begin
+        fail($sformatf("bench: %0d framing drops generated on slice %0d", expect_count[slice][DROP_FRAMING], slice));
+      end
+      if (words_in_use(slice) != BUFFER_WORDS || drive_queue[slice].size() == 0) begin
+        fail($sformatf("slice %0d: %0d words stored after a framing drop near a full buffer, with the sender holding rx_valid high and nothing leaving; expected all %0d",
+                       slice, words_in_use(slice), BUFFER_WORDS));
+      end
+      slice_frozen[slice] = 1'b0;
+      for (int voq = 0; voq < MAX_VOQS; voq++) begin
+        set_deaf(slice, voq, 1'b0);
+      end
+    end
+    release_held();
+    wait_drained(4000, "the fill after a framing drop");
+
+    // 240 words held without credit, then eight-word cells of a VOQ with credit between refused cells of a
+    // VOQ at the depth limit, so that sends and refusals free two words in one edge near a full buffer
+    configure(ADDR_DEPTH_LIMIT, 1024);
+    refused_voq = 30;
+    send_voq = 40;
+    pairs = 30;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      inject_grant(grant_word(slice, send_voq, 30000));
+      double_frees[slice] = 0;
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int voq = 20; voq < 27; voq++) begin
+        set_deaf(slice, voq, 1'b1);
+        for (count = 0; count < ((voq < 26) ? 4 : 2); count++) begin
+          void'(queue_cell(slice, voq, 8, 0));
+        end
+      end
+      set_deaf(slice, refused_voq, 1'b1);
+      lane_frozen[lane_of(slice, refused_voq)] = 1'b1;
+      for (count = 0; count < 4; count++) begin
+        void'(queue_cell(slice, refused_voq, 8, 0));
+      end
+      for (count = 0; count < pairs; count++) begin
+        void'(queue_cell(slice, send_voq, 8, 0));
+        void'(queue_cell(slice, refused_voq, random_range(2, 7), random_range(0, 31)));
+      end
+    end
+    wait_senders_idle(4000, "the sends between refusals");
+    core_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("slice %0d: %0d edges freed two words within 8 words of a full buffer, %0d refusals", slice,
+               double_frees[slice], expect_count[slice][DROP_LIMIT]);
+      if (double_frees[slice] == 0) begin
+        fail($sformatf("bench: slice %0d freed no two words in one edge near a full buffer", slice));
+      end
+      lane_frozen[lane_of(slice, refused_voq)] = 1'b0;
+      set_deaf(slice, refused_voq, 1'b0);
+      for (int voq = 20; voq < 27; voq++) begin
+        set_deaf(slice, voq, 1'b0);
+      end
+    end
+    release_held();
+    wait_drained(4000, "the sends between refusals");
+    check_requests("ready reserve");
+    check_counters("ready reserve");
+  endtask
+
   // main
 
   initial begin : main
@@ -3837,6 +3947,7 @@ module voq_tb;
       adapter_space[slice] = ADAPTER_WORDS;
       announce_left[slice] = ADAPTER_WORDS;
       credit_lag[slice] = 0;
+      double_frees[slice] = 0;
       drain_pct[slice] = 100;
       header_drop_ok[slice] = 1'b0;
       leave_bound[slice] = 0;
@@ -3871,6 +3982,7 @@ module voq_tb;
       "starved_voq": test_starved_voq();
       "link_credit": test_link_credit();
       "sweep_request": test_sweep_request();
+      "ready_reserve": test_ready_reserve();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

@@ -505,6 +505,7 @@ module voq_tb;
   realtime request_seen_time;
   longint sent_at [int unsigned];
   longint accepted_at [int unsigned];
+  logic final_checks;
 
   function automatic void fail(string message);
     error_count++;
@@ -3395,6 +3396,12 @@ module voq_tb;
     wait_status_ready(what);
   endtask
 
+  task automatic configure_list(input logic [11:0] addresses [$], input logic [31:0] values [$]);
+    foreach (addresses[index]) begin
+      configure(addresses[index], values[index]);
+    end
+  endtask
+
   task automatic wait_grants_landed();
     while (grant_queue.size() != 0) begin
       @(posedge fab_clk);
@@ -3407,53 +3414,56 @@ module voq_tb;
   task automatic test_header_order();
     int order_voq;
     int others;
+    int slices;
+
+    // loop bounds held in variables keep the inlined cells from being unrolled
+    slices = SLICES;
 
     // an adapter of 8 words, so that one eight-word cell takes the whole link credit
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       adapter_space[slice] = 8;
     end
     restart_adapters("the core reset for adapters of 8 words");
-    configure(ADDR_LAPSE_PRESCALE, 0);
-    configure(ADDR_LAPSE_LIMIT, 2);
+    configure_list('{ADDR_LAPSE_PRESCALE, ADDR_LAPSE_LIMIT}, '{0, 2});
     fabric_hold_all = 1'b1;
 
     // VOQ 0 takes the link credit, and the adapter keeps its words
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       drain_pct[slice] = 0;
       inject_grant(grant_word(slice, 0, 256));
     end
     wait_grants_landed();
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       void'(queue_cell(slice, 0, 8, 0));
     end
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       wait_lane_empty(lane_of(slice, 0), 400, "the cell that takes the link credit");
     end
 
     // headers of VOQs 1 to 10, then VOQ 40's, queue for link credit
     others = 10;
     for (int voq = 1; voq <= others; voq++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         void'(queue_cell(slice, voq, 2, 0));
       end
     end
     core_cycles(400);
     order_voq = 40;
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       void'(queue_cell(slice, order_voq, 2, 0));
     end
     core_cycles(400);
 
     // VOQ 40's second cell has credit and must wait for its own header
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       inject_grant(grant_word(slice, order_voq, 1000));
     end
     wait_grants_landed();
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       void'(queue_cell(slice, order_voq, 2, 0));
     end
     core_cycles(200);
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       if (expect_count[slice][TRIMS] != 0 || voq_queue[lane_of(slice, order_voq)].size() != 2) begin
         fail($sformatf("bench: slice %0d shows %0d trims and %0d cells of VOQ %0d before the link credit returns", slice,
                        expect_count[slice][TRIMS], voq_queue[lane_of(slice, order_voq)].size(), order_voq));
@@ -3462,15 +3472,14 @@ module voq_tb;
     end
 
     wait_drained(2000, "the queued headers");
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       if (expect_count[slice][TRIMS] != others + 1) begin
         fail($sformatf("slice %0d: %0d cells trimmed, expected %0d", slice, expect_count[slice][TRIMS], others + 1));
       end
     end
     fabric_hold_all = 1'b0;
     release_held();
-    check_requests("header order");
-    check_counters("header order");
+    final_checks = 1'b1;
   endtask
 
   // An eight-word cell of VOQ B with credit must leave within STARVE_BOUND cycles of its acceptance while
@@ -3493,21 +3502,22 @@ module voq_tb;
     int waited;
     longint next_topup;
     logic done;
+    int slices;
+
+    slices = SLICES;
 
     // even slices: the least adapter for full rate and three-word cells of A; odd slices: a congested fabric
     // and two-word cells of A
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       adapter_space[slice] = (slice % 2 == 0) ? 12 : 24;
       credit_lag[slice] = (slice % 2 == 0) ? 1 : 30;
     end
     restart_adapters("the core reset for adapters of 12 and 24 words");
-    configure(ADDR_LAPSE_LIMIT, 127);
-    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
-    configure(ADDR_DEPTH_LIMIT, 16383);
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE, ADDR_DEPTH_LIMIT}, '{127, 16'hFFFF, 16383});
 
     // A's requests are not answered. Its own grants are topped up whenever they cannot saturate its balance,
     // so that A never runs dry and GRANT_SAT stays exact.
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       short_voq[slice] = 16 + slice;
       long_voq[slice] = (short_voq[slice] + 1 + 17 * slice) % VOQS;
       set_deaf(slice, short_voq[slice], 1'b1);
@@ -3515,7 +3525,7 @@ module voq_tb;
       inject_grant(grant_word(slice, long_voq[slice], 20000));
     end
     wait_grants_landed();
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       traffic_voqs[slice].delete();
       traffic_voqs[slice].push_back(short_voq[slice]);
       traffic_min_words[slice] = (slice % 2 == 0) ? 3 : 2;
@@ -3535,7 +3545,7 @@ module voq_tb;
       #(core_period_ns / 2.0);
       waited++;
       if (core_cycle >= next_topup) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
+        for (int slice = 0; slice < slices; slice++) begin
           lane = lane_of(slice, short_voq[slice]);
           if (balance_high[lane] + TOPUP_BYTES <= BALANCE_MAX) begin
             inject_grant(grant_word(slice, short_voq[slice], TOPUP_BYTES));
@@ -3544,7 +3554,7 @@ module voq_tb;
         next_topup += 200;
       end
       done = 1'b1;
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         lane = lane_of(slice, long_voq[slice]);
         case (state[slice])
           0: begin
@@ -3585,7 +3595,7 @@ module voq_tb;
       fail("bench: the cells of the starved VOQs were not all placed");
     end
     stop_traffic();
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       set_deaf(slice, short_voq[slice], 1'b0);
       $display("slice %0d, adapter of %0d words, cells of VOQ %0d: %0d of %0d sent, longest wait %0d cycles, bound %0d",
                slice, adapter_space[slice], long_voq[slice], STARVE_CELLS - left[slice], STARVE_CELLS, longest[slice],
@@ -3594,8 +3604,7 @@ module voq_tb;
     // the fabric never answers A's requests
     held_grants.delete();
     wait_drained(8000, "the starved VOQs");
-    check_requests("starved VOQ");
-    check_counters("starved VOQ");
+    final_checks = 1'b1;
   endtask
 
   // adapters of 255 words and more, announced whole after a core reset
@@ -3606,9 +3615,11 @@ module voq_tb;
     int waited;
     int cells;
     logic busy;
+    int slices;
 
+    slices = SLICES;
     spaces = '{255, 256, 257, 300, 511, 512, 1024, 4096};
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       adapter_space[slice] = spaces[slice];
     end
     restart_adapters("the core reset for adapters of 255 to 4096 words");
@@ -3616,13 +3627,13 @@ module voq_tb;
     do begin
       @(posedge core_clk);
       busy = 1'b0;
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         busy |= announce_left[slice] != 0;
       end
       waited++;
     end while (busy && waited < 5000);
 
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       for (int voq = 1; voq <= 4; voq++) begin
         inject_grant(grant_word(slice, voq, 8000));
       end
@@ -3630,7 +3641,7 @@ module voq_tb;
     wait_grants_landed();
     cells = 100;
     for (int count = 0; count < cells; count++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         void'(queue_cell(slice, 1 + count % 4, random_range(2, 8), random_range(0, 31)));
       end
     end
@@ -3639,13 +3650,13 @@ module voq_tb;
     do begin
       @(posedge core_clk);
       busy = 1'b0;
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         busy |= slice_backlog(slice) != 0 || drive_queue[slice].size() != 0 || tx_active[slice];
       end
       waited++;
     end while (busy && waited < 4000);
     busy = 1'b0;
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       held = slice_backlog(slice);
       if (held != 0 || drive_queue[slice].size() != 0) begin
         fail($sformatf("slice %0d: %0d of %0d cells sent in %0d cycles with an adapter of %0d words that returned %0d credit pulses (a cell starts once the link credit count covers its words)",
@@ -3653,14 +3664,12 @@ module voq_tb;
         busy = 1'b1;
       end
     end
-    // cells that can never leave are discarded by a core reset
+    // cells that can never leave end the run here
     if (busy) begin
-      restart_adapters("the core reset after a stopped link");
       return;
     end
     wait_drained(1000, "the cells on large adapters");
-    check_requests("link credit");
-    check_counters("link credit");
+    final_checks = 1'b1;
   endtask
 
   // a cell accepted around its VOQ's sweep visit after a fab_clk reset, and sent before the visit ends
@@ -3676,15 +3685,15 @@ module voq_tb;
     int first_delay;
     int last_delay;
     logic waiting;
+    int slices;
 
+    slices = SLICES;
     voq = 73;
     first_delay = 212;
     last_delay = 231;
-    configure(ADDR_LAPSE_LIMIT, 127);
-    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
-    configure(ADDR_QUANTUM, 352);
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE, ADDR_QUANTUM}, '{127, 16'hFFFF, 352});
     // the fabric keeps back its answers, so the balance is 300 bytes at every reset
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       set_deaf(slice, voq, 1'b1);
       inject_grant(grant_word(slice, voq, 300));
       misses[slice] = 0;
@@ -3704,7 +3713,7 @@ module voq_tb;
         @(posedge core_clk);
         #(core_period_ns / 2.0);
       end
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         id[slice] = queue_cell(slice, voq, length, 0);
       end
 
@@ -3712,13 +3721,13 @@ module voq_tb;
       do begin
         @(posedge core_clk);
         waiting = 1'b0;
-        for (int slice = 0; slice < SLICES; slice++) begin
+        for (int slice = 0; slice < slices; slice++) begin
           waiting |= seen_req[lane_of(slice, voq)] < cfg_quantum || !sent_at.exists(id[slice]);
         end
       end while (waiting && core_cycle < fab_rise_core + SWEEP_CYCLES);
       fab_cycles(16);
 
-      for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slice = 0; slice < slices; slice++) begin
         lane = lane_of(slice, voq);
         if (!sent_at.exists(id[slice])) begin
           fail($sformatf("slice %0d VOQ %0d: cell %0d with credit not sent around the sweep", slice, voq, id[slice]));
@@ -3741,15 +3750,14 @@ module voq_tb;
     end
 
     watch_sends = 1'b0;
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       $display("slice %0d VOQ %0d: %0d of %0d cells around the sweep without a request%s", slice, voq, misses[slice],
                last_delay - first_delay + 1, missed_at[slice]);
       set_deaf(slice, voq, 1'b0);
     end
     held_grants.delete();
     wait_drained(1000, "the cells around the sweep");
-    check_requests("sweep request");
-    check_counters("sweep request");
+    final_checks = 1'b1;
   endtask
 
   // rx_ready near a full buffer after a framing drop, and with a send and a refusal freeing words in one edge
@@ -3763,10 +3771,13 @@ module voq_tb;
     int unsigned id;
     int count;
     int fill_cells;
+    int more_cells;
     int pairs;
+    int held_voqs;
+    int slices;
 
-    configure(ADDR_LAPSE_LIMIT, 127);
-    configure(ADDR_LAPSE_PRESCALE, 16'hFFFF);
+    slices = SLICES;
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE}, '{127, 16'hFFFF});
 
     // 251 words of one VOQ, two words of an open cell, then a sop that drops it for framing, then more cells;
     // nothing leaves, so the buffer must fill to the last word
@@ -3774,7 +3785,8 @@ module voq_tb;
     open_voq = 13;
     more_voq = 14;
     fill_cells = 31;
-    for (int slice = 0; slice < SLICES; slice++) begin
+    more_cells = 4;
+    for (int slice = 0; slice < slices; slice++) begin
       slice_frozen[slice] = 1'b1;
       for (int voq = 0; voq < VOQS; voq++) begin
         set_deaf(slice, voq, 1'b1);
@@ -3786,12 +3798,12 @@ module voq_tb;
       id = next_id++;
       queue_word(slice, 1'b1, 1'b0, 0, open_voq, id, 0);
       queue_word(slice, 1'b0, 1'b0, 0, open_voq, id, 1);
-      for (count = 0; count < 4; count++) begin
+      for (count = 0; count < more_cells; count++) begin
         void'(queue_cell(slice, more_voq, 8, 0));
       end
     end
     core_cycles(400);
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       if (expect_count[slice][DROP_FRAMING] != 1) begin
         fail($sformatf("bench: %0d framing drops generated on slice %0d", expect_count[slice][DROP_FRAMING], slice));
       end
@@ -3809,25 +3821,26 @@ module voq_tb;
 
     // 240 words held without credit, then eight-word cells of a VOQ with credit between refused cells of a
     // VOQ at the depth limit, so that sends and refusals free two words in one edge near a full buffer
-    configure(ADDR_DEPTH_LIMIT, 1024);
+    configure_list('{ADDR_DEPTH_LIMIT}, '{1024});
     refused_voq = 30;
     send_voq = 40;
     pairs = 30;
-    for (int slice = 0; slice < SLICES; slice++) begin
+    held_voqs = 7;
+    for (int slice = 0; slice < slices; slice++) begin
       inject_grant(grant_word(slice, send_voq, 30000));
       double_frees[slice] = 0;
     end
     wait_grants_landed();
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int voq = 20; voq < 27; voq++) begin
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int voq = 20; voq < 20 + held_voqs; voq++) begin
         set_deaf(slice, voq, 1'b1);
-        for (count = 0; count < ((voq < 26) ? 4 : 2); count++) begin
+        for (count = 0; count < ((voq < 19 + held_voqs) ? 4 : 2); count++) begin
           void'(queue_cell(slice, voq, 8, 0));
         end
       end
       set_deaf(slice, refused_voq, 1'b1);
       lane_frozen[lane_of(slice, refused_voq)] = 1'b1;
-      for (count = 0; count < 4; count++) begin
+      for (count = 0; count < more_cells; count++) begin
         void'(queue_cell(slice, refused_voq, 8, 0));
       end
       for (count = 0; count < pairs; count++) begin
@@ -3837,7 +3850,7 @@ module voq_tb;
     end
     wait_senders_idle(4000, "the sends between refusals");
     core_cycles(40);
-    for (int slice = 0; slice < SLICES; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       $display("slice %0d: %0d edges freed two words within 8 words of a full buffer, %0d refusals", slice,
                double_frees[slice], expect_count[slice][DROP_LIMIT]);
       if (double_frees[slice] == 0) begin
@@ -3845,14 +3858,13 @@ module voq_tb;
       end
       lane_frozen[lane_of(slice, refused_voq)] = 1'b0;
       set_deaf(slice, refused_voq, 1'b0);
-      for (int voq = 20; voq < 27; voq++) begin
+      for (int voq = 20; voq < 20 + held_voqs; voq++) begin
         set_deaf(slice, voq, 1'b0);
       end
     end
     release_held();
     wait_drained(4000, "the sends between refusals");
-    check_requests("ready reserve");
-    check_counters("ready reserve");
+    final_checks = 1'b1;
   endtask
 
   // main
@@ -3920,6 +3932,7 @@ module voq_tb;
     window_start = 0;
     window_end = 0;
     watch_sends = 1'b0;
+    final_checks = 1'b0;
     request_lane = -1;
     request_accept_time = -1.0;
     request_seen_time = -1.0;
@@ -3985,6 +3998,11 @@ module voq_tb;
       "ready_reserve": test_ready_reserve();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
+    // one call site for the runs that end here keeps the bench's main process smaller
+    if (final_checks) begin
+      check_requests(test_name);
+      check_counters(test_name);
+    end
     finish_run();
   end
 

@@ -61,7 +61,12 @@
       "+test=ahb",
       "+test=review",
       "+test=headers",
-      "+test=idle_voqs"
+      "+test=idle_voqs",
+      "+test=header_order",
+      "+test=starved_voq",
+      "+test=link_credit",
+      "+test=sweep_request",
+      "+test=ready_reserve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -427,6 +427,10 @@ module voq_tb;
   int unsigned tx_id [SLICES];
   int tx_index [SLICES];
   int adapter_fill [SLICES];
+  int adapter_space [SLICES];
+  int credit_lag [SLICES];
+  longint credit_due [SLICES][$];
+  int double_frees [SLICES];
   longint adapter_pulses [SLICES];
   longint adapter_words [SLICES];
   int announce_left [SLICES];
@@ -500,6 +504,8 @@ module voq_tb;
   realtime request_accept_time;
   realtime request_seen_time;
   longint sent_at [int unsigned];
+  longint accepted_at [int unsigned];
+  logic final_checks;
 
   function automatic void fail(string message);
     error_count++;
@@ -626,9 +632,10 @@ module voq_tb;
     return accepted_words[slice] - freed_words[slice];
   endfunction
 
+  // the open cell's words are freed at the edge that ends it, so rx_ready sees them three edges later
   function automatic void drop_open(int slice);
     if (frame_counted[slice]) begin
-      accepted_words[slice] -= frame_words[slice];
+      freed_words[slice] += frame_words[slice];
     end
     frame_open[slice] = 1'b0;
     expect_count[slice][DROP_FRAMING]++;
@@ -690,6 +697,9 @@ module voq_tb;
 
     if (lane == request_lane && request_accept_time < 0) begin
       request_accept_time = $realtime;
+    end
+    if (watch_sends) begin
+      accepted_at[id] = core_cycle;
     end
     cell_table[id] = stored;
     voq_queue[lane].push_back(id);
@@ -758,7 +768,12 @@ module voq_tb;
   endfunction
 
   function automatic void leave(int lane, cell_t stored);
-    voq_queue[lane].pop_front();
+    foreach (voq_queue[lane][index]) begin
+      if (voq_queue[lane][index] == stored.id) begin
+        voq_queue[lane].delete(index);
+        break;
+      end
+    end
     depth[lane] -= stored.size;
     outstanding--;
   endfunction
@@ -803,6 +818,7 @@ module voq_tb;
     cell_t stored;
     logic found;
     logic [4:0] expect_empty;
+    string what;
 
     if (!tx_valid[slice]) begin
       if (tx_active[slice]) begin
@@ -822,6 +838,9 @@ module voq_tb;
 
     adapter_words[slice]++;
     adapter_fill[slice]++;
+    if (credit_lag[slice] > 0) begin
+      credit_due[slice].push_back(core_cycle + credit_lag[slice]);
+    end
     if (adapter_words[slice] > adapter_pulses[slice]) begin
       fail($sformatf("slice %0d: tx word %0d sent with only %0d words of link credit returned", slice, adapter_words[slice], adapter_pulses[slice]));
     end
@@ -889,11 +908,17 @@ module voq_tb;
         fail($sformatf("slice %0d VOQ %0d: cell %0d leaves a second time", slice, voq, id));
         return;
       end
+      // headers that found the queue full leave nothing behind; any other overtaking is an order fault, and
+      // the cells overtaken stay queued for their own departure
       if (!(header_drop_ok[slice] && tx_trim[slice])) begin
-        fail($sformatf("slice %0d VOQ %0d: cell %0d leaves ahead of cell %0d, accepted earlier", slice, voq, id, voq_queue[lane][0]));
+        what = "cell";
+        if (tx_trim[slice]) begin
+          what = "the header of cell";
+        end
+        fail($sformatf("slice %0d VOQ %0d: %s %0d leaves ahead of cell %0d, accepted earlier (cells of one VOQ leave in acceptance order, sent or trimmed)",
+                       slice, voq, what, id, voq_queue[lane][0]));
       end
-      // headers that found the queue full leave nothing behind
-      while (voq_queue[lane][0] != id) begin
+      while (header_drop_ok[slice] && tx_trim[slice] && voq_queue[lane][0] != id) begin
         cell_t dropped;
         dropped = cell_table[voq_queue[lane][0]];
         count_trim(lane, dropped);
@@ -1224,7 +1249,8 @@ module voq_tb;
       if (!window && !core_down && ready_seen[slice] && !rx_ready[slice]) begin
         saw_backpressure[slice] = 1'b1;
         if (free_seen > READY_RESERVE) begin
-          fail($sformatf("slice %0d: rx_ready low with %0d buffer words free, reserve %0d", slice, free_seen, READY_RESERVE));
+          fail($sformatf("slice %0d: rx_ready low with %0d buffer words free by the count of Port cells (rx), reserve %0d",
+                         slice, free_seen, READY_RESERVE));
         end
       end
       // with nothing leaving, the free count is exact, so rx_ready must also stay high above the reserve
@@ -1262,6 +1288,10 @@ module voq_tb;
           free_due[slice].delete(index);
         end
       end
+      if (freed_words[slice] - freed_history[slice][(core_cycle + 7) % 8] >= 2
+          && words_in_use(slice) >= BUFFER_WORDS - 8) begin
+        double_frees[slice]++;
+      end
       accepted_history[slice][core_cycle % 8] = accepted_words[slice];
       freed_history[slice][core_cycle % 8] = freed_words[slice];
       if (window_on && core_cycle > window_start && core_cycle <= window_end && tx_valid[slice]) begin
@@ -1281,11 +1311,19 @@ module voq_tb;
         adapter_fill[slice] = 0;
         adapter_pulses[slice] = 0;
         adapter_words[slice] = 0;
-        announce_left[slice] = ADAPTER_WORDS;
+        announce_left[slice] = adapter_space[slice];
+        credit_due[slice].delete();
       end else if (announce_left[slice] > 0) begin
         // a pulse before the slice leaves reset is lost, so the space is announced once rx_ready has risen
         if (ready_seen[slice]) begin
           announce_left[slice]--;
+          pulse = 1'b1;
+        end
+      end else if (credit_lag[slice] > 0) begin
+        // each word is freed a fixed time after the adapter takes it
+        if (credit_due[slice].size() != 0 && credit_due[slice][0] <= core_cycle) begin
+          void'(credit_due[slice].pop_front());
+          adapter_fill[slice]--;
           pulse = 1'b1;
         end
       end else if (adapter_fill[slice] > 0 && chance(drain_pct[slice])) begin
@@ -3351,6 +3389,484 @@ module voq_tb;
     check_counters("idle VOQs");
   endtask
 
+  // a core reset with new adapter sizes, which take effect as the link side leaves reset
+  task automatic restart_adapters(input string what);
+    core_reset_pulse(RESET_CYCLES);
+    wait_ready(what);
+    wait_status_ready(what);
+  endtask
+
+  task automatic configure_list(input logic [11:0] addresses [$], input logic [31:0] values [$]);
+    foreach (addresses[index]) begin
+      configure(addresses[index], values[index]);
+    end
+  endtask
+
+  task automatic wait_grants_landed();
+    while (grant_queue.size() != 0) begin
+      @(posedge fab_clk);
+    end
+    core_cycles(GRANT_PATH_MAX);
+  endtask
+
+  // a later cell of a VOQ behind its own trimmed header, with headers of ten other VOQs queued ahead
+
+  task automatic test_header_order();
+    int order_voq;
+    int others;
+    int slices;
+
+    // loop bounds held in variables keep the inlined cells from being unrolled
+    slices = SLICES;
+
+    // an adapter of 8 words, so that one eight-word cell takes the whole link credit
+    for (int slice = 0; slice < slices; slice++) begin
+      adapter_space[slice] = 8;
+    end
+    restart_adapters("the core reset for adapters of 8 words");
+    configure_list('{ADDR_LAPSE_PRESCALE, ADDR_LAPSE_LIMIT}, '{0, 2});
+    fabric_hold_all = 1'b1;
+
+    // VOQ 0 takes the link credit, and the adapter keeps its words
+    for (int slice = 0; slice < slices; slice++) begin
+      drain_pct[slice] = 0;
+      inject_grant(grant_word(slice, 0, 256));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < slices; slice++) begin
+      void'(queue_cell(slice, 0, 8, 0));
+    end
+    for (int slice = 0; slice < slices; slice++) begin
+      wait_lane_empty(lane_of(slice, 0), 400, "the cell that takes the link credit");
+    end
+
+    // headers of VOQs 1 to 10, then VOQ 40's, queue for link credit
+    others = 10;
+    for (int voq = 1; voq <= others; voq++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        void'(queue_cell(slice, voq, 2, 0));
+      end
+    end
+    core_cycles(400);
+    order_voq = 40;
+    for (int slice = 0; slice < slices; slice++) begin
+      void'(queue_cell(slice, order_voq, 2, 0));
+    end
+    core_cycles(400);
+
+    // VOQ 40's second cell has credit and must wait for its own header
+    for (int slice = 0; slice < slices; slice++) begin
+      inject_grant(grant_word(slice, order_voq, 1000));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < slices; slice++) begin
+      void'(queue_cell(slice, order_voq, 2, 0));
+    end
+    core_cycles(200);
+    for (int slice = 0; slice < slices; slice++) begin
+      if (expect_count[slice][TRIMS] != 0 || voq_queue[lane_of(slice, order_voq)].size() != 2) begin
+        fail($sformatf("bench: slice %0d shows %0d trims and %0d cells of VOQ %0d before the link credit returns", slice,
+                       expect_count[slice][TRIMS], voq_queue[lane_of(slice, order_voq)].size(), order_voq));
+      end
+      drain_pct[slice] = 100;
+    end
+
+    wait_drained(2000, "the queued headers");
+    for (int slice = 0; slice < slices; slice++) begin
+      if (expect_count[slice][TRIMS] != others + 1) begin
+        fail($sformatf("slice %0d: %0d cells trimmed, expected %0d", slice, expect_count[slice][TRIMS], others + 1));
+      end
+    end
+    fabric_hold_all = 1'b0;
+    release_held();
+    final_checks = 1'b1;
+  endtask
+
+  // An eight-word cell of VOQ B with credit must leave within STARVE_BOUND cycles of its acceptance while
+  // shorter cells of VOQ A fill the rest of the link. B waits at most for one cell of A and for the adapter
+  // to return the words in flight (24 words, 30 cycles apart, at the slower adapter here), under 70 cycles
+  // with the latency, so the bound leaves a wide margin.
+  localparam int STARVE_BOUND = 400;
+  localparam int TOPUP_BYTES = 16000;
+  localparam int STARVE_CELLS = 10;
+
+  task automatic test_starved_voq();
+    int short_voq [SLICES];
+    int long_voq [SLICES];
+    int unsigned long_id [SLICES];
+    int state [SLICES];
+    longint since [SLICES];
+    int left [SLICES];
+    int longest [SLICES];
+    int lane;
+    int waited;
+    longint next_topup;
+    logic done;
+    int slices;
+
+    slices = SLICES;
+
+    // even slices: the least adapter for full rate and three-word cells of A; odd slices: a congested fabric
+    // and two-word cells of A
+    for (int slice = 0; slice < slices; slice++) begin
+      adapter_space[slice] = (slice % 2 == 0) ? 12 : 24;
+      credit_lag[slice] = (slice % 2 == 0) ? 1 : 30;
+    end
+    restart_adapters("the core reset for adapters of 12 and 24 words");
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE, ADDR_DEPTH_LIMIT}, '{127, 16'hFFFF, 16383});
+
+    // A's requests are not answered. Its own grants are topped up whenever they cannot saturate its balance,
+    // so that A never runs dry and GRANT_SAT stays exact.
+    for (int slice = 0; slice < slices; slice++) begin
+      short_voq[slice] = 16 + slice;
+      long_voq[slice] = (short_voq[slice] + 1 + 17 * slice) % VOQS;
+      set_deaf(slice, short_voq[slice], 1'b1);
+      inject_grant(grant_word(slice, short_voq[slice], 32000));
+      inject_grant(grant_word(slice, long_voq[slice], 20000));
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < slices; slice++) begin
+      traffic_voqs[slice].delete();
+      traffic_voqs[slice].push_back(short_voq[slice]);
+      traffic_min_words[slice] = (slice % 2 == 0) ? 3 : 2;
+      traffic_max_words[slice] = traffic_min_words[slice];
+      traffic_on[slice] = 1'b1;
+      state[slice] = 0;
+      since[slice] = core_cycle + 200;
+      left[slice] = STARVE_CELLS;
+      longest[slice] = 0;
+    end
+
+    // per slice: resting until since, cell queued, cell stored since its acceptance, finished
+    next_topup = core_cycle + 200;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period_ns / 2.0);
+      waited++;
+      if (core_cycle >= next_topup) begin
+        for (int slice = 0; slice < slices; slice++) begin
+          lane = lane_of(slice, short_voq[slice]);
+          if (balance_high[lane] + TOPUP_BYTES <= BALANCE_MAX) begin
+            inject_grant(grant_word(slice, short_voq[slice], TOPUP_BYTES));
+          end
+        end
+        next_topup += 200;
+      end
+      done = 1'b1;
+      for (int slice = 0; slice < slices; slice++) begin
+        lane = lane_of(slice, long_voq[slice]);
+        case (state[slice])
+          0: begin
+            if (left[slice] == 0) begin
+              state[slice] = 3;
+            end else if (core_cycle >= since[slice]) begin
+              long_id[slice] = queue_cell(slice, long_voq[slice], 8, 0);
+              state[slice] = 1;
+            end
+          end
+          1: begin
+            if (cell_table.exists(long_id[slice])) begin
+              since[slice] = cell_table[long_id[slice]].eop_cycle;
+              state[slice] = 2;
+            end
+          end
+          2: begin
+            if (voq_queue[lane].size() == 0) begin
+              if (core_cycle - since[slice] > longest[slice]) begin
+                longest[slice] = int'(core_cycle - since[slice]);
+              end
+              left[slice]--;
+              since[slice] = core_cycle + random_range(0, 200);
+              state[slice] = 0;
+            end else if (core_cycle - since[slice] > STARVE_BOUND) begin
+              fail($sformatf("slice %0d VOQ %0d: an eight-word cell with %0d bytes of credit still waits %0d cycles after its acceptance while VOQ %0d sends (eligible VOQs are served in round-robin order)",
+                             slice, long_voq[slice], granted[lane] - sent_bytes[lane], core_cycle - since[slice], short_voq[slice]));
+              longest[slice] = int'(core_cycle - since[slice]);
+              state[slice] = 3;
+            end
+          end
+          default: ;
+        endcase
+        done &= (state[slice] == 3);
+      end
+    end while (!done && waited < 40000);
+    if (!done) begin
+      fail("bench: the cells of the starved VOQs were not all placed");
+    end
+    stop_traffic();
+    for (int slice = 0; slice < slices; slice++) begin
+      set_deaf(slice, short_voq[slice], 1'b0);
+      $display("slice %0d, adapter of %0d words, cells of VOQ %0d: %0d of %0d sent, longest wait %0d cycles, bound %0d",
+               slice, adapter_space[slice], long_voq[slice], STARVE_CELLS - left[slice], STARVE_CELLS, longest[slice],
+               STARVE_BOUND);
+    end
+    // the fabric never answers A's requests
+    held_grants.delete();
+    wait_drained(8000, "the starved VOQs");
+    final_checks = 1'b1;
+  endtask
+
+  // adapters of 255 words and more, announced whole after a core reset
+
+  task automatic test_link_credit();
+    int spaces [SLICES];
+    int held;
+    int waited;
+    int cells;
+    logic busy;
+    int slices;
+
+    slices = SLICES;
+    spaces = '{255, 256, 257, 300, 511, 512, 1024, 4096};
+    for (int slice = 0; slice < slices; slice++) begin
+      adapter_space[slice] = spaces[slice];
+    end
+    restart_adapters("the core reset for adapters of 255 to 4096 words");
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int slice = 0; slice < slices; slice++) begin
+        busy |= announce_left[slice] != 0;
+      end
+      waited++;
+    end while (busy && waited < 5000);
+
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int voq = 1; voq <= 4; voq++) begin
+        inject_grant(grant_word(slice, voq, 8000));
+      end
+    end
+    wait_grants_landed();
+    cells = 100;
+    for (int count = 0; count < cells; count++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        void'(queue_cell(slice, 1 + count % 4, random_range(2, 8), random_range(0, 31)));
+      end
+    end
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int slice = 0; slice < slices; slice++) begin
+        busy |= slice_backlog(slice) != 0 || drive_queue[slice].size() != 0 || tx_active[slice];
+      end
+      waited++;
+    end while (busy && waited < 4000);
+    busy = 1'b0;
+    for (int slice = 0; slice < slices; slice++) begin
+      held = slice_backlog(slice);
+      if (held != 0 || drive_queue[slice].size() != 0) begin
+        fail($sformatf("slice %0d: %0d of %0d cells sent in %0d cycles with an adapter of %0d words that returned %0d credit pulses (a cell starts once the link credit count covers its words)",
+                       slice, cells - held, cells, waited, adapter_space[slice], adapter_pulses[slice]));
+        busy = 1'b1;
+      end
+    end
+    // cells that can never leave end the run here
+    if (busy) begin
+      return;
+    end
+    wait_drained(1000, "the cells on large adapters");
+    final_checks = 1'b1;
+  endtask
+
+  // a cell accepted around its VOQ's sweep visit after a fab_clk reset, and sent before the visit ends
+
+  task automatic test_sweep_request();
+    int voq;
+    int lane;
+    int length;
+    int unsigned id [SLICES];
+    int misses [SLICES];
+    string missed_at [SLICES];
+    longint target;
+    int first_delay;
+    int last_delay;
+    logic waiting;
+    int slices;
+
+    slices = SLICES;
+    voq = 73;
+    first_delay = 212;
+    last_delay = 231;
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE, ADDR_QUANTUM}, '{127, 16'hFFFF, 352});
+    // the fabric keeps back its answers, so the balance is 300 bytes at every reset
+    for (int slice = 0; slice < slices; slice++) begin
+      set_deaf(slice, voq, 1'b1);
+      inject_grant(grant_word(slice, voq, 300));
+      misses[slice] = 0;
+      missed_at[slice] = "";
+    end
+    wait_grants_landed();
+    watch_sends = 1'b1;
+
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      length = 2 + delay % 7;
+      fab_reset_pulse(18);
+
+      // the driver loads a word on the edge after the cell is queued, so the last word is taken on edge
+      // target + 1 + length
+      target = fab_rise_core + delay - length - 1;
+      while (core_cycle < target) begin
+        @(posedge core_clk);
+        #(core_period_ns / 2.0);
+      end
+      for (int slice = 0; slice < slices; slice++) begin
+        id[slice] = queue_cell(slice, voq, length, 0);
+      end
+
+      // the request leaves once the sweep is over
+      do begin
+        @(posedge core_clk);
+        waiting = 1'b0;
+        for (int slice = 0; slice < slices; slice++) begin
+          waiting |= seen_req[lane_of(slice, voq)] < cfg_quantum || !sent_at.exists(id[slice]);
+        end
+      end while (waiting && core_cycle < fab_rise_core + SWEEP_CYCLES);
+      fab_cycles(16);
+
+      for (int slice = 0; slice < slices; slice++) begin
+        lane = lane_of(slice, voq);
+        if (!sent_at.exists(id[slice])) begin
+          fail($sformatf("slice %0d VOQ %0d: cell %0d with credit not sent around the sweep", slice, voq, id[slice]));
+          continue;
+        end
+        if (accepted_at[id[slice]] - fab_rise_core != delay) begin
+          fail($sformatf("bench: slice %0d cell taken %0d cycles after fab_rst_n rose, aimed at %0d", slice,
+                         accepted_at[id[slice]] - fab_rise_core, delay));
+        end
+        if (seen_req[lane] != cfg_quantum) begin
+          fail($sformatf("slice %0d VOQ %0d: %0d bytes requested for a %0d-byte cell taken %0d core cycles after fab_rst_n rose, with a balance of 300 bytes the request rule gives %0d",
+                         slice, voq, seen_req[lane], cell_bytes(length, 0), delay, cfg_quantum));
+          misses[slice]++;
+          missed_at[slice] = $sformatf("%s %0d", missed_at[slice], delay);
+        end
+        // the cell's bytes are granted back for the next case
+        inject_grant(grant_word(slice, voq, cell_bytes(length, 0)));
+      end
+      wait_grants_landed();
+    end
+
+    watch_sends = 1'b0;
+    for (int slice = 0; slice < slices; slice++) begin
+      $display("slice %0d VOQ %0d: %0d of %0d cells around the sweep without a request%s", slice, voq, misses[slice],
+               last_delay - first_delay + 1, missed_at[slice]);
+      set_deaf(slice, voq, 1'b0);
+    end
+    held_grants.delete();
+    wait_drained(1000, "the cells around the sweep");
+    final_checks = 1'b1;
+  endtask
+
+  // rx_ready near a full buffer after a framing drop, and with a send and a refusal freeing words in one edge
+
+  task automatic test_ready_reserve();
+    int fill_voq;
+    int open_voq;
+    int more_voq;
+    int refused_voq;
+    int send_voq;
+    int unsigned id;
+    int count;
+    int fill_cells;
+    int more_cells;
+    int pairs;
+    int held_voqs;
+    int slices;
+
+    slices = SLICES;
+    configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE}, '{127, 16'hFFFF});
+
+    // 251 words of one VOQ, two words of an open cell, then a sop that drops it for framing, then more cells;
+    // nothing leaves, so the buffer must fill to the last word
+    fill_voq = 12;
+    open_voq = 13;
+    more_voq = 14;
+    fill_cells = 31;
+    more_cells = 4;
+    for (int slice = 0; slice < slices; slice++) begin
+      slice_frozen[slice] = 1'b1;
+      for (int voq = 0; voq < VOQS; voq++) begin
+        set_deaf(slice, voq, 1'b1);
+      end
+      for (count = 0; count < fill_cells; count++) begin
+        void'(queue_cell(slice, fill_voq, 8, 0));
+      end
+      void'(queue_cell(slice, fill_voq, 3, 0));
+      id = next_id++;
+      queue_word(slice, 1'b1, 1'b0, 0, open_voq, id, 0);
+      queue_word(slice, 1'b0, 1'b0, 0, open_voq, id, 1);
+      for (count = 0; count < more_cells; count++) begin
+        void'(queue_cell(slice, more_voq, 8, 0));
+      end
+    end
+    core_cycles(400);
+    for (int slice = 0; slice < slices; slice++) begin
+      if (expect_count[slice][DROP_FRAMING] != 1) begin
+        fail($sformatf("bench: %0d framing drops generated on slice %0d", expect_count[slice][DROP_FRAMING], slice));
+      end
+      if (words_in_use(slice) != BUFFER_WORDS || drive_queue[slice].size() == 0) begin
+        fail($sformatf("slice %0d: %0d words stored after a framing drop near a full buffer, with the sender holding rx_valid high and nothing leaving; expected all %0d",
+                       slice, words_in_use(slice), BUFFER_WORDS));
+      end
+      slice_frozen[slice] = 1'b0;
+      for (int voq = 0; voq < MAX_VOQS; voq++) begin
+        set_deaf(slice, voq, 1'b0);
+      end
+    end
+    release_held();
+    wait_drained(4000, "the fill after a framing drop");
+
+    // 240 words held without credit, then eight-word cells of a VOQ with credit between refused cells of a
+    // VOQ at the depth limit, so that sends and refusals free two words in one edge near a full buffer
+    configure_list('{ADDR_DEPTH_LIMIT}, '{1024});
+    refused_voq = 30;
+    send_voq = 40;
+    pairs = 30;
+    held_voqs = 7;
+    for (int slice = 0; slice < slices; slice++) begin
+      inject_grant(grant_word(slice, send_voq, 30000));
+      double_frees[slice] = 0;
+    end
+    wait_grants_landed();
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int voq = 20; voq < 20 + held_voqs; voq++) begin
+        set_deaf(slice, voq, 1'b1);
+        for (count = 0; count < ((voq < 19 + held_voqs) ? 4 : 2); count++) begin
+          void'(queue_cell(slice, voq, 8, 0));
+        end
+      end
+      set_deaf(slice, refused_voq, 1'b1);
+      lane_frozen[lane_of(slice, refused_voq)] = 1'b1;
+      for (count = 0; count < more_cells; count++) begin
+        void'(queue_cell(slice, refused_voq, 8, 0));
+      end
+      for (count = 0; count < pairs; count++) begin
+        void'(queue_cell(slice, send_voq, 8, 0));
+        void'(queue_cell(slice, refused_voq, random_range(2, 7), random_range(0, 31)));
+      end
+    end
+    wait_senders_idle(4000, "the sends between refusals");
+    core_cycles(40);
+    for (int slice = 0; slice < slices; slice++) begin
+      $display("slice %0d: %0d edges freed two words within 8 words of a full buffer, %0d refusals", slice,
+               double_frees[slice], expect_count[slice][DROP_LIMIT]);
+      if (double_frees[slice] == 0) begin
+        fail($sformatf("bench: slice %0d freed no two words in one edge near a full buffer", slice));
+      end
+      lane_frozen[lane_of(slice, refused_voq)] = 1'b0;
+      set_deaf(slice, refused_voq, 1'b0);
+      for (int voq = 20; voq < 20 + held_voqs; voq++) begin
+        set_deaf(slice, voq, 1'b0);
+      end
+    end
+    release_held();
+    wait_drained(4000, "the sends between refusals");
+    final_checks = 1'b1;
+  endtask
+
   // main
 
   initial begin : main
@@ -3416,6 +3932,7 @@ module voq_tb;
     window_start = 0;
     window_end = 0;
     watch_sends = 1'b0;
+    final_checks = 1'b0;
     request_lane = -1;
     request_accept_time = -1.0;
     request_seen_time = -1.0;
@@ -3440,7 +3957,10 @@ module voq_tb;
       adapter_fill[slice] = 0;
       adapter_pulses[slice] = 0;
       adapter_words[slice] = 0;
+      adapter_space[slice] = ADAPTER_WORDS;
       announce_left[slice] = ADAPTER_WORDS;
+      credit_lag[slice] = 0;
+      double_frees[slice] = 0;
       drain_pct[slice] = 100;
       header_drop_ok[slice] = 1'b0;
       leave_bound[slice] = 0;
@@ -3471,8 +3991,18 @@ module voq_tb;
       "review": test_review();
       "headers": test_headers();
       "idle_voqs": test_idle_voqs();
+      "header_order": test_header_order();
+      "starved_voq": test_starved_voq();
+      "link_credit": test_link_credit();
+      "sweep_request": test_sweep_request();
+      "ready_reserve": test_ready_reserve();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
+    // one call site for the runs that end here keeps the bench's main process smaller
+    if (final_checks) begin
+      check_requests(test_name);
+      check_counters(test_name);
+    end
     finish_run();
   end
 

@@ -41,8 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
-      "+test=fab_reset",
+      "+test=resets",
       "+test=trims",
       "+test=limits",
       "+test=backpressure +seed=1",
@@ -51,11 +50,7 @@
       "+test=review",
       "+test=headers",
       "+test=idle_voqs",
-      "+test=header_order",
-      "+test=starved_voq",
-      "+test=link_credit",
-      "+test=sweep_request",
-      "+test=ready_reserve"
+      "+test=port_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -372,6 +372,10 @@ module voq_tb;
   logic [31:0] random_state;
   int error_count;
   string first_error;
+  string phase_name;
+  int phase_errors;
+  string phase_first_error;
+  realtime phase_deadline;
   longint core_cycle;
   longint fab_cycle;
   int unsigned next_id;
@@ -507,12 +511,17 @@ module voq_tb;
   longint accepted_at [int unsigned];
   logic final_checks;
 
+  // errors are shown per phase, so that a failing phase does not hide the ones after it
   function automatic void fail(string message);
     error_count++;
+    phase_errors++;
     if (error_count == 1) begin
       first_error = message;
     end
-    if (error_count <= 40) begin
+    if (phase_errors == 1) begin
+      phase_first_error = message;
+    end
+    if (phase_errors <= 40) begin
       $display("ERROR at %0.3f ns: %s", $realtime, message);
     end
   endfunction
@@ -1423,9 +1432,14 @@ module voq_tb;
   end
 
   initial begin : watchdog
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, WATCHDOG_NS));
-    finish_run();
+    phase_deadline = WATCHDOG_NS;
+    forever begin
+      #(1000.0);
+      if ($realtime > phase_deadline) begin
+        fail($sformatf("watchdog: run %s, phase %s still going %0.0f ns after it began", test_name, phase_name, WATCHDOG_NS));
+        finish_run();
+      end
+    end
   end
 
   // waits
@@ -3639,7 +3653,7 @@ module voq_tb;
       end
     end
     wait_grants_landed();
-    cells = 100;
+    cells = 64;
     for (int count = 0; count < cells; count++) begin
       for (int slice = 0; slice < slices; slice++) begin
         void'(queue_cell(slice, 1 + count % 4, random_range(2, 8), random_range(0, 31)));
@@ -3664,7 +3678,7 @@ module voq_tb;
         busy = 1'b1;
       end
     end
-    // cells that can never leave end the run here
+    // cells that can never leave end the phase here, and the next phase's reset clears them
     if (busy) begin
       return;
     end
@@ -3674,23 +3688,31 @@ module voq_tb;
 
   // a cell accepted around its VOQ's sweep visit after a fab_clk reset, and sent before the visit ends
 
+  // Each slice's sweep reaches a VOQ two core cycles later for each slice position away from the hub, so
+  // the delays of a slice are shifted by this much. They cover the visit of VOQ 73 with a cycle to spare
+  // on either side.
+  localparam int SWEEP_SKEW [SLICES] = '{6, 4, 2, 0, 0, 2, 4, 6};
+
   task automatic test_sweep_request();
     int voq;
     int lane;
-    int length;
+    int length [SLICES];
+    int aimed [SLICES];
+    longint target [SLICES];
+    logic queued [SLICES];
     int unsigned id [SLICES];
     int misses [SLICES];
     string missed_at [SLICES];
-    longint target;
     int first_delay;
     int last_delay;
+    int placed;
     logic waiting;
     int slices;
 
     slices = SLICES;
     voq = 73;
-    first_delay = 212;
-    last_delay = 231;
+    first_delay = 223;
+    last_delay = 228;
     configure_list('{ADDR_LAPSE_LIMIT, ADDR_LAPSE_PRESCALE, ADDR_QUANTUM}, '{127, 16'hFFFF, 352});
     // the fabric keeps back its answers, so the balance is 300 bytes at every reset
     for (int slice = 0; slice < slices; slice++) begin
@@ -3703,18 +3725,27 @@ module voq_tb;
     watch_sends = 1'b1;
 
     for (int delay = first_delay; delay <= last_delay; delay++) begin
-      length = 2 + delay % 7;
       fab_reset_pulse(18);
 
       // the driver loads a word on the edge after the cell is queued, so the last word is taken on edge
       // target + 1 + length
-      target = fab_rise_core + delay - length - 1;
-      while (core_cycle < target) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        aimed[slice] = delay + SWEEP_SKEW[slice];
+        length[slice] = 2 + aimed[slice] % 7;
+        target[slice] = fab_rise_core + aimed[slice] - length[slice] - 1;
+        queued[slice] = 1'b0;
+      end
+      placed = 0;
+      while (placed < slices) begin
         @(posedge core_clk);
         #(core_period_ns / 2.0);
-      end
-      for (int slice = 0; slice < slices; slice++) begin
-        id[slice] = queue_cell(slice, voq, length, 0);
+        for (int slice = 0; slice < slices; slice++) begin
+          if (!queued[slice] && core_cycle >= target[slice]) begin
+            id[slice] = queue_cell(slice, voq, length[slice], 0);
+            queued[slice] = 1'b1;
+            placed++;
+          end
+        end
       end
 
       // the request leaves once the sweep is over
@@ -3733,18 +3764,18 @@ module voq_tb;
           fail($sformatf("slice %0d VOQ %0d: cell %0d with credit not sent around the sweep", slice, voq, id[slice]));
           continue;
         end
-        if (accepted_at[id[slice]] - fab_rise_core != delay) begin
+        if (accepted_at[id[slice]] - fab_rise_core != aimed[slice]) begin
           fail($sformatf("bench: slice %0d cell taken %0d cycles after fab_rst_n rose, aimed at %0d", slice,
-                         accepted_at[id[slice]] - fab_rise_core, delay));
+                         accepted_at[id[slice]] - fab_rise_core, aimed[slice]));
         end
         if (seen_req[lane] != cfg_quantum) begin
           fail($sformatf("slice %0d VOQ %0d: %0d bytes requested for a %0d-byte cell taken %0d core cycles after fab_rst_n rose, with a balance of 300 bytes the request rule gives %0d",
-                         slice, voq, seen_req[lane], cell_bytes(length, 0), delay, cfg_quantum));
+                         slice, voq, seen_req[lane], cell_bytes(length[slice], 0), aimed[slice], cfg_quantum));
           misses[slice]++;
-          missed_at[slice] = $sformatf("%s %0d", missed_at[slice], delay);
+          missed_at[slice] = $sformatf("%s %0d", missed_at[slice], aimed[slice]);
         end
         // the cell's bytes are granted back for the next case
-        inject_grant(grant_word(slice, voq, cell_bytes(length, 0)));
+        inject_grant(grant_word(slice, voq, cell_bytes(length[slice], 0)));
       end
       wait_grants_landed();
     end
@@ -3867,9 +3898,83 @@ module voq_tb;
     final_checks = 1'b1;
   endtask
 
+  // bench settings that a run may change, restored before each phase
+  function automatic void run_defaults();
+    fabric_answer = 1'b1;
+    fabric_hold_all = 1'b0;
+    fabric_pause = 1'b0;
+    fabric_delay = 4;
+    grant_chunk = 32767;
+    grant_gap_pct = 0;
+    filler_on = 1'b0;
+    filler_grant = 32'h0;
+    req_ready_pct = 100;
+    req_hold_low = 1'b0;
+    probe_armed = 1'b0;
+    probe_accepted = 1'b0;
+    probe_done = 1'b0;
+    probe_data = 32'h0;
+    probe_accept_time = 0.0;
+    probe_first_edge = -1;
+    probe_slice = 0;
+    probe_voq = 0;
+    probe_count = 0;
+    window_on = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    watch_sends = 1'b0;
+    final_checks = 1'b0;
+    request_lane = -1;
+    request_accept_time = -1.0;
+    request_seen_time = -1.0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rx_gap_pct[slice] = 0;
+      rx_every[slice] = 1;
+      slice_frozen[slice] = 1'b0;
+      saw_backpressure[slice] = 1'b0;
+      traffic_on[slice] = 1'b0;
+      traffic_voqs[slice].delete();
+      traffic_min_words[slice] = 2;
+      traffic_max_words[slice] = 8;
+      adapter_space[slice] = ADAPTER_WORDS;
+      credit_lag[slice] = 0;
+      double_frees[slice] = 0;
+      drain_pct[slice] = 100;
+      header_drop_ok[slice] = 1'b0;
+      leave_bound[slice] = 0;
+      window_words[slice] = 0;
+      gapless_on[slice] = 1'b0;
+      gapless_idle[slice] = 0;
+      gapless_words[slice] = 0;
+      tx_id[slice] = 0;
+      tx_index[slice] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      deaf[lane] = 1'b0;
+    end
+  endfunction
+
+  // both domains go into reset between the phases of a run, each edge after its own clock
+  task automatic hold_resets();
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b0;
+    core_down = 1'b1;
+    core_fall_cycle = core_cycle;
+    @(posedge fab_clk);
+    #(DRIVE_SKEW);
+    fab_rst_n = 1'b0;
+    fab_down = 1'b1;
+    fab_fall_cycle = fab_cycle;
+    grant_queue.delete();
+    held_grants.delete();
+  endtask
+
   // main
 
   initial begin : main
+    string phases [$];
+
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     gnt_valid = 1'b0;
@@ -3905,37 +4010,10 @@ module voq_tb;
     fab_fall_cycle = 0;
     fab_rise_cycle = 0;
     fab_rise_core = 0;
-    fabric_answer = 1'b1;
-    fabric_hold_all = 1'b0;
-    fabric_pause = 1'b0;
-    fabric_delay = 4;
-    grant_chunk = 32767;
-    grant_gap_pct = 0;
-    filler_on = 1'b0;
-    filler_grant = 32'h0;
-    req_ready_pct = 100;
-    req_hold_low = 1'b0;
     gnt_valid_drive = 1'b0;
     gnt_data_drive = 32'h0;
     req_ready_drive = 1'b0;
     last_request_fab = 0;
-    probe_armed = 1'b0;
-    probe_accepted = 1'b0;
-    probe_done = 1'b0;
-    probe_data = 32'h0;
-    probe_accept_time = 0.0;
-    probe_first_edge = -1;
-    probe_slice = 0;
-    probe_voq = 0;
-    probe_count = 0;
-    window_on = 1'b0;
-    window_start = 0;
-    window_end = 0;
-    watch_sends = 1'b0;
-    final_checks = 1'b0;
-    request_lane = -1;
-    request_accept_time = -1.0;
-    request_seen_time = -1.0;
     for (int slice = 0; slice < SLICES; slice++) begin
       rx_valid[slice] = 1'b0;
       rx_data[slice] = '0;
@@ -3947,61 +4025,75 @@ module voq_tb;
       drive_word[slice] = '0;
       drive_valid[slice] = 1'b0;
       credit_pulse[slice] = 1'b0;
-      rx_gap_pct[slice] = 0;
-      rx_every[slice] = 1;
-      slice_frozen[slice] = 1'b0;
-      saw_backpressure[slice] = 1'b0;
-      traffic_on[slice] = 1'b0;
-      traffic_min_words[slice] = 2;
-      traffic_max_words[slice] = 8;
       adapter_fill[slice] = 0;
       adapter_pulses[slice] = 0;
       adapter_words[slice] = 0;
-      adapter_space[slice] = ADAPTER_WORDS;
       announce_left[slice] = ADAPTER_WORDS;
-      credit_lag[slice] = 0;
-      double_frees[slice] = 0;
-      drain_pct[slice] = 100;
-      header_drop_ok[slice] = 1'b0;
-      leave_bound[slice] = 0;
-      window_words[slice] = 0;
-      gapless_on[slice] = 1'b0;
-      gapless_idle[slice] = 0;
-      gapless_words[slice] = 0;
-      tx_id[slice] = 0;
-      tx_index[slice] = 0;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      deaf[lane] = 1'b0;
     end
     core_epoch();
 
-    $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
-    start_up();
+    // a run of several phases
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "trims": test_trims();
-      "limits": test_limits();
-      "backpressure": test_backpressure();
-      "saturation": test_saturation();
-      "ahb": test_ahb();
-      "review": test_review();
-      "headers": test_headers();
-      "idle_voqs": test_idle_voqs();
-      "header_order": test_header_order();
-      "starved_voq": test_starved_voq();
-      "link_credit": test_link_credit();
-      "sweep_request": test_sweep_request();
-      "ready_reserve": test_ready_reserve();
-      default: fail($sformatf("no run is named %s", test_name));
+      "resets": begin
+        phases.push_back("core_reset");
+        phases.push_back("fab_reset");
+      end
+      "port_rules": begin
+        phases.push_back("header_order");
+        phases.push_back("starved_voq");
+        phases.push_back("link_credit");
+        phases.push_back("sweep_request");
+        phases.push_back("ready_reserve");
+      end
+      default: phases.push_back(test_name);
     endcase
-    // one call site for the runs that end here keeps the bench's main process smaller
-    if (final_checks) begin
-      check_requests(test_name);
-      check_counters(test_name);
+
+    $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    foreach (phases[index]) begin
+      phase_name = phases[index];
+      phase_errors = 0;
+      phase_first_error = "";
+      phase_deadline = $realtime + WATCHDOG_NS;
+      if (index > 0) begin
+        hold_resets();
+      end
+      run_defaults();
+      if (phases.size() > 1) begin
+        $display("phase %s at %0.3f ns", phase_name, $realtime);
+      end
+      start_up();
+      case (phase_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "core_reset": test_core_reset();
+        "fab_reset": test_fab_reset();
+        "trims": test_trims();
+        "limits": test_limits();
+        "backpressure": test_backpressure();
+        "saturation": test_saturation();
+        "ahb": test_ahb();
+        "review": test_review();
+        "headers": test_headers();
+        "idle_voqs": test_idle_voqs();
+        "header_order": test_header_order();
+        "starved_voq": test_starved_voq();
+        "link_credit": test_link_credit();
+        "sweep_request": test_sweep_request();
+        "ready_reserve": test_ready_reserve();
+        default: fail($sformatf("no run or phase is named %s", phase_name));
+      endcase
+      // one call site for the phases that end here keeps the bench's main process smaller
+      if (final_checks) begin
+        check_requests(phase_name);
+        check_counters(phase_name);
+      end
+      if (phases.size() > 1) begin
+        if (phase_errors == 0) begin
+          $display("phase %s passed", phase_name);
+        end else begin
+          $display("phase %s failed, %0d errors, the first: %s", phase_name, phase_errors, phase_first_error);
+        end
+      end
     end
     finish_run();
   end

@@ -6,7 +6,9 @@ design work, in three independent readings (line-rate operation, limits and
 mode changes, budgets), and again in a second reading of the plan. Each row
 gives the failing case, its severity, the fix now in the plan or the reason
 for none, and the test or run that covers it. Bench runs are named by their
-plusargs.
+plusargs. The runs test=resets (core_reset, fab_reset) and test=port_rules
+(header_order, starved_voq, link_credit, sweep_request, ready_reserve) each
+run their phases in turn, with both clock domains reset between them.
 
 First reading
 -------------
@@ -62,7 +64,7 @@ First reading
        the cell's words are freed.
      - high
      - A 64 x 24 flip-flop array of tag and VOQ beside the header side queue.
-     - test=trim (tag and VOQ of every trimmed header)
+     - test=trims (tag and VOQ of every trimmed header)
    * - R5
      - A latency count from the gnt pins varies by one core cycle with the
        phase of fab_clk.
@@ -78,7 +80,7 @@ First reading
      - Every bank row is written after each core reset with rx_ready and
        gnt_ready low, and the return from shift goes through a reset of both
        clock domains.
-     - gate-level simulation; test=reset (core reset in mid-traffic, a
+     - gate-level simulation; test=resets (core reset in mid-traffic, a
        cell in the first cycle that rx_ready is high)
    * - R7
      - Late grants for trimmed cells could wrap a 16-bit balance, after
@@ -86,13 +88,13 @@ First reading
      - high
      - A grant carries at most 32,767 bytes, the balance saturates and the
        saturation is counted, a trim spends no credit.
-     - test=review (a maximum grant, repeated trims followed by late grants)
+     - test=trims (a maximum grant, repeated trims followed by late grants)
    * - R8
      - A fab_clk reset flushes requests that the slices count as sent.
      - high
      - After a fab_clk reset every slice clears its requested credit and
        requests afresh.
-     - test=reset (fab_clk reset with req_ready held low, every VOQ drains
+     - test=resets (fab_clk reset with req_ready held low, every VOQ drains
        without a trim)
    * - R9
      - A registered scan_en passes through a scan flop of its own chain.
@@ -128,7 +130,7 @@ Second reading
      - high
      - The sweep sets the excess of every VOQ, empty ones included, to
        balance less depth and drops held requests before requesting afresh.
-     - test=reset; the message model
+     - test=resets; the message model
    * - S2
      - With selections exactly L cycles apart, a cell short of link credit
        is overwritten by the next one, and a queued header has no slot.
@@ -136,7 +138,7 @@ Second reading
      - Link credit for the whole cell is reserved in the decision, which
        releases a selection that it does not cover; a queued header delays
        the next selection by one cycle.
-     - test=backpressure (link credit starvation); test=trim (queued
+     - test=backpressure (link credit starvation); test=headers (queued
        headers)
    * - S3
      - The next head pointer of back-to-back two-word cells of one VOQ needs
@@ -154,7 +156,7 @@ Second reading
      - An acceptance into an empty VOQ writes the head without reading it,
        so the scan has every other cycle.
      - the slice_credit pipeline model (scan reaches every row);
-       test=trim
+       test=trims
    * - S5
      - The request state does not fit beside the tail, and trims do not
        update it.
@@ -169,7 +171,7 @@ Second reading
      - medium
      - The count resets to zero, the adapter's link side is reset with the
        block, and the adapter returns one pulse per free word.
-     - test=reset (core reset in mid-traffic)
+     - test=resets (core reset in mid-traffic)
 
 Model checking
 --------------
@@ -193,7 +195,7 @@ cases in the plan as first written.
      - high
      - The adapter announces its space only once rx{s}_ready has risen
        after a core reset.
-     - the message model (adapter_early must fail); test=core_reset
+     - the message model (adapter_early must fail); test=resets
    * - M2
      - An acceptance that waits behind a decision and then behind the sweep
        waits two cycles, and the next offer, which has no ready, is lost.
@@ -201,7 +203,8 @@ cases in the plan as first written.
      - Acceptances go ahead of the sweep, which waits for a gap in the
        traffic.
      - the pipeline model (sweep ahead of an acceptance must fail);
-       test=fab_reset
+       test=resets; test=port_rules (cells accepted around their VOQ's sweep
+       visit)
    * - M3
      - Credit owed by the fabric from before a reset is granted on top of
        the requests made afresh after it.

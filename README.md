@@ -126,6 +126,15 @@ Closed at this commit:
   lock,design,bench` at both levels, with mutants and coverage at the top,
   runs in CI (bench 14 of 14 items, lines 99.66% and branches 98.41%, mutants 28 of
   30 and 18 of 20 in control logic, on a clean export of 440c8be).
+- The bench has twelve runs, the most that the sign-off command takes.
+  test=resets runs the core_reset and fab_reset phases, and test=port_rules
+  the header_order, starved_voq, link_credit, sweep_request and
+  ready_reserve phases, each phase after a reset of both clock domains and
+  with a verdict line of its own. On the RTL before the scheduler, credit,
+  link credit and free-word mends (d4ff628), every phase of test=port_rules
+  fails and the other eleven runs pass. The twelve runs took 75 s together
+  in the top's bench check, above the 40 s that the command advises for
+  gate-level simulation and mutants.
 - The slice's own mutant draw (`signoff run signoff/voq_slice.toml --only
   mutants --out build/mut_slice3 -j 4`) catches 28 of 30 (85% needs 26) and
   19 of 20 in control logic with the bench of 7352aa4

@@ -870,13 +870,9 @@ crossing keeps a bound.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 83ba619, the last change being the free-word
-search of slice_bufmgr_free, which the testbench's limits run called for
-("slice 3: rx_ready low with 10 buffer words free, reserve 4"). From then on
-an RTL change needs a reason from a report, a review or a failing test, and
-its commit names that reason. The first pass through layout (runs U and V)
-was made on earlier RTL, so the layout of the frozen RTL starts again from
-synthesis.
+The RTL is frozen at commit 021327b. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. Every layout of the frozen RTL starts from synthesis.
 
 Synthesis
 ---------

@@ -149,3 +149,10 @@ AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,ECO round (judges o
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,ECO round (judges of the ECO database),shift,5066.8,,-90.1,,0 router violations,,,,,top_route_12
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,final judges after the hold round,func,-33.0,,-77.4,,0 router violations,,38978,,108 from synthesis to the final judges,top_route_12
 AO,voq_top,ef35677 (frozen RTL of 83ba619) on run BH's slice,flat timing (make own-flat_timing),func,-73.3,-260.9,-76.4,,,,,,,top_route_12
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),place,func,1.9,,,,,,,,14,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),clock tree,func,1.9,,0.1,,,,83000,,3,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),global route,func,0.3,,,0,,,,,16,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),detailed route,func,,,,,0 router violations,,,,32.2,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),first ECO round (routed again and extracted),func,13.0,,9.0,,0 router violations,,,,43,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),second ECO round (routed again and extracted),func,16.4,,10.2,,0 router violations,,,,44,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),final report,func,13.3,0.0,10.2,,,26295.0,600134,,173 from synthesis to sinks,slice_full_10

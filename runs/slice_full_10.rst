@@ -1,0 +1,67 @@
+Slice run BJ: the RTL of 021327b from synthesis
+================================================
+
+Run BJ is the first slice of the RTL frozen at 021327b, which mends the port
+rules that the bench's port_rules run checks and reads the link table through
+and-or trees. It was built in one make from an empty build folder,
+`make THREADS=12 slice-final build/voq_slice/reports/final.sinks.slow.txt`,
+with the slice flow of e1825f7 (the far-leaf copy fed beside its parent),
+from 16:25 to 19:18, 2 h 53 min at 12 threads. SRAM timing rests on
+typical-only models, so every timing figure is an estimate.
+
+Size
+----
+
+The mended RTL first synthesised to 63,003 logic cells, 3 over the bar of
+63,000 (signoff --only size: "fail cells: 63003 cells (at most 63000),
+buffers and ties aside"). Most of the growth over the 62,471 of the old RTL
+lay in modules that the mends did not touch (slice_bufmgr_table +302,
+slice_credit_next +151), since ABC's mapping of every module moves with the
+netlist's internal names. The link table's three 256-row read ports were
+mux trees, one a bit. Written as and-or trees over one-hot row selects
+shared by the eight bits of a port, they map to 552 fewer cells, and the
+slice synthesises to 62,604 logic cells (67,473 in all). A Yosys
+equivalence proof of the table, old against new, proves every read output
+equal.
+
+Stages
+------
+
+.. list-table:: run BJ, flow logs and reports
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement
+     - setup -32.9 ps before repair, +1.9 ps after
+   * - clock tree
+     - 346 clock gates split into 1,707 more copies, 11 leaf drivers
+       copied among their far leaves, 1 leaf moved; setup +1.9 ps and hold
+       +0.1 ps (stage report) after 3,692 hold buffers; core_clk 195.1 to
+       281.1 ps at SS (skew 85.9 ps), 127.0 to 185.6 ps at FF
+   * - global route
+     - no overflow, 760,966 um; setup +0.3 ps after repair
+   * - detailed route
+     - 0 violations in 32.2 minutes, peak 30.5 GB
+   * - first ECO round
+     - extracted: setup -50.9 ps, hold -0.4 ps, 91 slew misses (worst
+       slack -23.9% of the limit); 72 threshold-voltage swaps (setup
+       +10.1 ps), a routing round (0 violations), then 12 swaps: setup
+       +13.0 ps, hold +9.0 ps, worst slew slack 3.0%
+   * - second ECO round
+     - slew slack inside the stage's 5% margin, so a routing round (0
+       violations) and no swaps: setup +16.4 ps, hold +10.2 ps, worst slew
+       slack 8.3%
+   * - final
+     - func setup +13.3 ps and hold +10.2 ps, shift hold +10.2 ps (stage
+       reports); 600,134 cells with fill, 3.2% SLVT
+
+Registers behind the clock pin (flow/sinks_voq_slice.tcl, 12,113 sinks):
+174.7 to 248.1 ps at SS and 125.0 to 184.1 ps at FF. Run BH's slice had
+185.0 to 269.1 ps at SS, with one branch of 419 registers 44 ps after the
+rest.
+
+What was not run
+----------------
+
+The sign-off run and the project's own checks are recorded below once run.

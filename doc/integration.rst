@@ -120,11 +120,44 @@ is low while scan_en is low. Shift changes the state of both clock domains
 and corrupts the VOQ state banks, so functional operation after shift starts
 with a reset of both domains (core_rst_n and fab_rst_n).
 
-The slice has 8 chains of its own flip-flops. Chain lengths are those of the
-scan report of the handed-off run. build/voq_slice/reports/scan_chains.txt
-gives the flip-flops of each slice chain (own_flops), and
-build/voq_top/reports/scan_chains.txt the hub's flip-flops on each top chain,
-to which the lengths of the slice chains in the table above add.
+The slice has 8 chains of its own flip-flops: 1,513 in chains 2, 5 and 7
+and 1,512 in the others. The top's chains have these lengths in flip-flops,
+from scan_in[c] to scan_out[c] (the scan reports of slice run BJ and top run
+AP):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain c
+     - hub flip-flops
+     - length
+   * - 0
+     - 431
+     - 6,479
+   * - 1, 3, 4, 6
+     - 432
+     - 6,480
+   * - 2, 7
+     - 432
+     - 6,484
+   * - 5
+     - 431
+     - 6,483
+   * - 8, 9, 11
+     - 432
+     - 7,993
+   * - 10
+     - 431
+     - 7,996
+   * - 12, 14
+     - 432
+     - 6,480
+   * - 13
+     - 432
+     - 6,484
+   * - 15
+     - 362
+     - 362
 
 The own check scan_shift (make own-scan_shift) traces every chain of the
 slice netlist and of the top netlist with its slices, then shifts random bits

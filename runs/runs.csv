@@ -156,3 +156,4 @@ BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),deta
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),first ECO round (routed again and extracted),func,13.0,,9.0,,0 router violations,,,,43,slice_full_10
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),second ECO round (routed again and extracted),func,16.4,,10.2,,0 router violations,,,,44,slice_full_10
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),final report,func,13.3,0.0,10.2,,,26295.0,600134,,173 from synthesis to sinks,slice_full_10
+BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),sign-off (SIGNOFF FAIL; failed: clocks on run BH's stale pending row and record; open: rtl),func,13.9,,10.2,,drc passes,11558,,,46,slice_full_10

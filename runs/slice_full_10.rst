@@ -61,7 +61,43 @@ Registers behind the clock pin (flow/sinks_voq_slice.tcl, 12,113 sinks):
 185.0 to 269.1 ps at SS, with one branch of 419 registers 44 ps after the
 rest.
 
+Sign-off
+--------
+
+The whole sign-off run (`signoff run -j 6 signoff/voq_slice.toml`, signoff
+1.6d) took 2,771 s beside the top's make::
+
+  FAIL  clocks       10 of 11 items passed, 1710 s
+          fail pending/port_skew/func/*/core_clk: nothing fails under the pending row voq_slice:clocks:port_skew/func/*/core_clk: remove the row
+  OPEN  rtl          5 of 6 items passed, 2427 s
+          fail registers: 1 of 12057 registers' next states differ from the RTL: u_credit.u_tail_bank.history_bits [open: tool: ...]
+  FAIL  record       11 of 16 items passed, 0 s
+          fail core_area_um2: 33709, recorded as 32920 (within 658)
+          fail die_area_um2: 34507, recorded as 33709 (within 674)
+          fail power_mw: 119.26, recorded as 126.01 (within 2.52)
+          fail timed_endpoints: 57930, recorded as 59972 (within 1.2e+03)
+  SIGNOFF FAIL voq_slice (not signed off): 25 passed; failed: clocks, record; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+- clocks: port skew passes at every corner, 32.9 ps from the mean at SS
+  (at most 45.45 ps; run BH 49.7 ps), 26.8 ps at TT and 24.1 ps at FF.
+  Clock slew at TT is 57.6 ps at grant_data[9] (at most 60 ps). The only
+  failing item was run BH's pending row, now removed.
+- slack 36 of 36: setup +13.9 ps, hold +10.2 ps. electrical, drc, lvs,
+  routing, equiv, gatesim, power, crossings and size pass.
+- ir: 0.556% on VDD and 0.62% on VSS (at most 1%).
+- mutants: 28 of 30 (93.3%) and 18 of 20 in control logic; coverage:
+  lines 100%, branches 99.29% (not reached: slice_bufmgr_desc line 62,
+  slice_credit_req line 217, slice_tx line 68).
+- rtl stays open on its 'tool:' row with the same register group as run BE.
+- record: the die grew with the synthesised area (34,507 um2 against
+  33,709), power fell to 119.26 mW and the timed endpoints to 57,930. The
+  figures were recorded again with `--only placement,power,slack --record`.
+
 What was not run
 ----------------
 
-The sign-off run and the project's own checks are recorded below once run.
+The project's own checks wait for the top of the same RTL. The
+utilisation check, run by hand with the top's placed database of run AP in
+place of its final one (`python3 scripts/utilisation.py --top
+build/voq_top/place.odb`), reads a slice utilisation of 50.09% (at most
+53%) and a widest plain top channel of 10.80 um (at most 12 um).

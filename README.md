@@ -185,8 +185,10 @@ Open (each stands in signoff/pending, under the item that it names):
   (HWDATA is stable while hreadyout is low). Two lines and four branches
   are not covered: the hub_ahb and hub_regs case defaults, the descriptor
   read forwarding of slice_bufmgr_desc and one branch of slice_credit_req
-  (rtl/slice_credit_req.sv line 217). The slice's own mutant draw has not
-  been run on the current RTL.
+  (rtl/slice_credit_req.sv line 217). The slice's own draw in run BJ's
+  sign-off run catches 28 of 30 and 18 of 20 in control logic. Its
+  survivors (slice_sched_group's lowest index, a payload macro's read
+  enable, and the reset of evt_tx_cell in voq_slice) have not been read.
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
 

@@ -90,8 +90,10 @@ The whole sign-off run (`signoff run -j 6 signoff/voq_slice.toml`, signoff
   slice_credit_req line 217, slice_tx line 68).
 - rtl stays open on its 'tool:' row with the same register group as run BE.
 - record: the die grew with the synthesised area (34,507 um2 against
-  33,709), power fell to 119.26 mW and the timed endpoints to 57,930. The
-  figures were recorded again with `--only placement,power,slack --record`.
+  33,709), power fell to 119.26 mW and the timed endpoints to 57,930.
+  `signoff run --only placement,power,slack --record` wrote the area,
+  power and slack figures again (placement and slack passed); the timed
+  endpoints come from another check and are still run BH's.
 
 What was not run
 ----------------

@@ -157,3 +157,6 @@ BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),firs
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),second ECO round (routed again and extracted),func,16.4,,10.2,,0 router violations,,,,44,slice_full_10
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),final report,func,13.3,0.0,10.2,,,26295.0,600134,,173 from synthesis to sinks,slice_full_10
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),sign-off (SIGNOFF FAIL; failed: clocks on run BH's stale pending row and record; open: rtl),func,13.9,,10.2,,drc passes,11558,,,46,slice_full_10
+AP,voq_top,021327b on run BJ's slice (flow of 24e3de5 and e1825f7),place,func,-13.7,,,,,,,,7,top_route_13
+AP,voq_top,021327b on run BJ's slice (flow of 24e3de5 and e1825f7),clock tree,func,-37.9,,10.0,,,,,,40,top_route_13
+AP,voq_top,021327b on run BJ's slice (flow of 24e3de5 and e1825f7),global route,func,0.8,,-3.9,0,,,,,,top_route_13

@@ -34,8 +34,9 @@ new layout, run AP, is built by make from synthesis on run BJ's views with
 the top flow of 24e3de5 and e1825f7 (trunk roots, the skew trim held under
 the insertion limit, at most two moved registers a leaf, no synchroniser's
 first stage before a slice's scan_in). It was started by `make THREADS=8
-top-final` at 19:18 and had reached the clock tree stage, with placement at
--13.7 ps of setup, when this commit was made; it has no routed figure yet.
+top-final` at 19:18 and went through global routing (no overflow, setup
++0.8 ps, runs/top_route_13.rst) before it was stopped in its detailed
+route; it has no routed figure yet.
 
 The earlier layouts, slice runs BE and BH and top runs AL and AO, are of
 the RTL of 83ba619 and no longer of the current RTL. Run AL over run BE was

@@ -92,8 +92,8 @@ The whole sign-off run (`signoff run -j 6 signoff/voq_slice.toml`, signoff
 - record: the die grew with the synthesised area (34,507 um2 against
   33,709), power fell to 119.26 mW and the timed endpoints to 57,930.
   `signoff run --only placement,power,slack --record` wrote the area,
-  power and slack figures again (placement and slack passed); the timed
-  endpoints come from another check and are still run BH's.
+  power and slack figures again (placement and slack passed), and
+  `--only constrained --record` the timed endpoints (57,930).
 
 What was not run
 ----------------

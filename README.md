@@ -28,8 +28,8 @@ run (2,771 s) ends SIGNOFF FAIL with 25 checks passed: slack (setup +13.9
 ps, hold +10.2 ps), clocks on every item (port skew 32.9 ps from the mean at
 SS, within 45.45 ps), electrical, drc, lvs, ir, mutants and coverage pass.
 clocks failed only on run BH's pending row and record on figures that moved
-with the new layout; the row is removed and six of the figures recorded
-again (runs/slice_full_10.rst). rtl stays open on its 'tool:' row. The top of the
+with the new layout; the row is removed and the figures recorded again
+(runs/slice_full_10.rst). rtl stays open on its 'tool:' row. The top of the
 new layout, run AP, is built by make from synthesis on run BJ's views with
 the top flow of 24e3de5 and e1825f7 (trunk roots, the skew trim held under
 the insertion limit, at most two moved registers a leaf, no synchroniser's
@@ -148,12 +148,10 @@ Open (each stands in signoff/pending, under the item that it names):
   The flow has since limited the moves, split the trunk's root, held the
   skew trim under the insertion limit and kept first stages off a slice's
   scan_in; none of it is routed yet.
-- Slice sign-off: the pending row was removed and the record's area,
-  power and slack figures renewed (`--only placement,power,slack
-  --record`) after run BJ's whole run, which was not repeated. The recorded
-  timed_endpoints (59,972) is still run BH's, against 57,930 in run BJ, and
-  the check that gives it was not run with --record, so the record check
-  still fails on it and no whole run of run BJ has yet ended SIGNOFF OPEN.
+- Slice sign-off: the pending row was removed and the record's figures
+  renewed (`--only placement,power,slack --record` and `--only constrained
+  --record`) after run BJ's whole run, which was not repeated, so no whole
+  run of run BJ has yet ended SIGNOFF OPEN.
 - The top's own checks (flat timing, insertion and skew, scan shift,
   utilisation, SLVT share) have not been run on the current RTL, and flat
   timing in shift has not been run the new way on any layout.

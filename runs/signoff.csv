@@ -12,7 +12,7 @@ voq_slice,power_mw,119.263
 voq_slice,setup_slack_ns,0.013861
 voq_slice,synth_cells,67558
 voq_slice,timed_endpoints,57930
-voq_slice,wire_length_um,660070
+voq_slice,wire_length_um,628633
 voq_top,bench_select_latency_cycles,6
 voq_top,bench_slice_gbps_min,281.63
 voq_top,cell_area_um2,5680.44

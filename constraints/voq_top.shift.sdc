@@ -33,3 +33,31 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set fab_outputs [get_ports {gnt_ready req_valid req_data[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$fab_outside -max 2000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# crossings between core_clk and fab_clk
+# In shift every flop takes its scan input, and no chain passes between the
+# two clocks, so a value that crosses between them through a D pin is never
+# taken. Each crossing keeps the bound that it has in func, with no hold
+# check: the tester's in-phase clocks would otherwise time, at the closest
+# edges, paths that carry data only in func.
+
+# a synchroniser's first stage takes a bit of the other clock or a reset pin
+set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -filter "direction == input && name == D"]
+set_max_delay 909 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# crossing FIFO words are read once the Gray pointer has crossed
+set grant_words [get_cells u_grant_cdc/u_fifo/g_entry*word*]
+set_max_delay 909 -ignore_clock_latency -from $grant_words -to [get_clocks core_clk]
+set_false_path -hold -from $grant_words -to [get_clocks core_clk]
+set request_words [get_cells u_req_cdc/u_fifo/g_entry*word*]
+set_max_delay 909 -ignore_clock_latency -from $request_words -to [get_clocks fab_clk]
+set_false_path -hold -from $request_words -to [get_clocks fab_clk]
+
+# register access address and data are held until the acknowledge has crossed
+set access_held [get_cells {u_hub_ahb/access_word* u_hub_ahb/access_write* u_hub_ahb/access_wdata*}]
+set_max_delay 909 -ignore_clock_latency -from $access_held -to [get_clocks core_clk]
+set_false_path -hold -from $access_held -to [get_clocks core_clk]
+set access_read [get_cells u_hub_regs/u_rdata/value*]
+set_max_delay 909 -ignore_clock_latency -from $access_read -to [get_clocks fab_clk]
+set_false_path -hold -from $access_read -to [get_clocks fab_clk]

@@ -857,6 +857,14 @@ Exceptions
        data to core_clk, and from the read data register to fab_clk
      - func, voq_top
      - both sides hold these registers until the handshake has crossed
+   * - the same bounds, with no hold check, to the first stages, from the
+       crossing FIFOs' words and from the held AHB-Lite registers and the
+       read data register
+     - shift, voq_top
+     - in shift every flop takes its scan input and no chain passes between
+       the two clocks, so a value that crosses between them through a D pin
+       is never taken; the tester's in-phase clocks would otherwise time,
+       at their closest edges, paths that carry data only in func
    * - the same bound on scan steps between core_clk and fab_clk, through a
        flop's SI pin or a slice scan_in pin
      - the flow's own timing sessions of voq_top only

@@ -605,6 +605,25 @@ foreach name $late_pins {
   set before [late_arrival $pin]
   $iterm disconnect
   $iterm connect $best
+  # An earlier capture clock costs the register's own inputs setup: the
+  # move is kept only while each of them keeps the floor. In run AP's hold
+  # round u_hub_regs/latency_max[14] moved 59.7 ps earlier with no such
+  # test, and its setup read -65.3 ps on the final routes.
+  set earlier [expr {$before - [late_arrival $pin]}]
+  set room 1e9
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    set input_name [get_full_name $input]
+    if {[dict exists $setup_room $input_name]} {
+      set room [expr {min($room, [dict get $setup_room $input_name])}]
+    }
+  }
+  if {$room - $earlier < $hold_setup_floor_ps} {
+    $iterm disconnect
+    $iterm connect $old_net
+    puts [format "hold: %s stays on %s, since %.1f ps earlier would leave its inputs %.1f ps of setup" \
+      $name [$old_net getName] $earlier [expr {$room - $earlier}]]
+    continue
+  }
   lappend touched_nets [$old_net getName] [$best getName]
   dict incr moves_to [$best getName]
   dict set window_pins $name 1
@@ -696,7 +715,8 @@ dict for {key pins} $by_clock_net {
   puts [format "hold: clock buffer on %s for %d pins to its %s, at (%.1f, %.1f) um" $net_name [llength $pins] $side [to_um $x] [to_um $y]]
 }
 set clock_shift [dict create]
-if {$clock_buffers} {
+# the clock window's moves and the clock buffers both move registers' clocks
+if {$clock_buffers || $window_moves} {
   dict for {name times} [register_clocks] {
     if {[dict exists $clocks_before $name]} {
       lassign [dict get $clocks_before $name] early0 late0
@@ -706,7 +726,7 @@ if {$clock_buffers} {
       }
     }
   }
-  puts "hold: the clock buffers moved the clock of [dict size $clock_shift] registers"
+  puts "hold: the clock window and the clock buffers moved the clock of [dict size $clock_shift] registers"
   dict for {name shift} $clock_shift {
     puts [format "hold: clock of %s moved %.1f ps at the fast corner, %.1f ps at the slow corner" $name {*}$shift]
   }

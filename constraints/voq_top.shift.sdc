@@ -41,9 +41,11 @@ set_output_delay {*}$fab_outside -min 0 $fab_outputs
 # check: the tester's in-phase clocks would otherwise time, at the closest
 # edges, paths that carry data only in func.
 
-# a synchroniser's first stage takes a bit of the other clock or a reset pin
+# a synchroniser's first stage takes a bit of the other clock or a reset
+# pin; the bound starts at the registers, since the reset pins keep the 2 ns
+# outside the block that every shift port has, timed at the shift period
 set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -filter "direction == input && name == D"]
-set_max_delay 909 -ignore_clock_latency -to $first_stages
+set_max_delay 909 -ignore_clock_latency -from [all_registers] -to $first_stages
 set_false_path -hold -to $first_stages
 
 # crossing FIFO words are read once the Gray pointer has crossed

@@ -614,6 +614,16 @@ foreach name $late_pins {
   remove_unloaded $old_net
 }
 puts "hold: clock window: $window_buffers clock buffers, $window_moves registers moved to another leaf"
+# The moves and the removed leaf buffers edit the database outside the
+# resizer, which leaves their nets' parasitics invalid, and the next
+# insert_buffer stops on it (EST-0104 in run AP). Estimate again, and read
+# the extraction back over every net that it holds.
+if {$window_moves} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 set by_clock_net [dict create]
 # the pins of a net on either side of its driver get a buffer each
 dict for {name slew} $clock_pins {

@@ -903,10 +903,9 @@ foreach name $endpoints {
   }
   while {$added_fast < $fast || $added_slow < $slow} {
     set last [lindex $chain end]
-    set index [expr {$last eq "" ? 4 : [lsearch $hold_cells [[[$block findInst $last] getMaster] getName]]}]
+    set index [expr {$last eq "" ? 4 : [lsearch $hold_cells [[[sta::sta_to_db_inst $last] getMaster] getName]]}]
     if {$index < [llength $hold_cells] - 1} {
-      set inst [$block findInst $last]
-      set before [$inst getMaster]
+      set before [[sta::sta_to_db_inst $last] getMaster]
       replace_cell $last [lindex $hold_cells $index+1]
       set undo [list replace_cell $last [$before getName]]
     } else {
@@ -919,11 +918,13 @@ foreach name $endpoints {
           }
         }
       }
-      # insert_buffer appends a number to the names that it is given
-      set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $chain_pin \
-        -location [list [to_um $x] [to_um $y]] -buffer_name hold_buf_ -net_name hold_net_]]
-      if {[$block findInst $buffer] eq "NULL"} {
-        error "hold: no cell $buffer after insert_buffer"
+      # insert_buffer appends a number to the names that it is given; the
+      # chain keeps the cells themselves, since a name under a bracketed
+      # instance (u_hub_regs/g_slice[3]...) is not found again by name
+      set buffer [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $chain_pin \
+        -location [list [to_um $x] [to_um $y]] -buffer_name hold_buf_ -net_name hold_net_]
+      if {$buffer eq "" || [sta::sta_to_db_inst $buffer] eq "NULL"} {
+        error "hold: no new cell after insert_buffer at [get_full_name $chain_pin]"
       }
       incr hold_buffers
       lappend chain $buffer

@@ -957,6 +957,179 @@ foreach line $short {
   puts "hold: short of its need: $line"
 }
 
+# Setup: each setup miss of the judges at SS is mended by threshold-voltage
+# swaps on its worst path, which keep every footprint and wire. The ECO
+# round's swaps leave the hold cells alone, and in run AP the hold repair
+# on the global routes had put an HB4xp67 (111 ps at SS) on each slice's
+# tx_credit input, whose setup then missed by up to 10.6 ps at the slice pin.
+# The cell of the path with the longest delay goes first, to the next faster
+# flavour, and a swap is kept only while hold through the cell keeps the
+# target at the fast corner: in func as timed here, and in shift at every
+# endpoint that the cell reaches, from the shift judge's lists less the
+# change that the swap made in func.
+set setup_margin_ps 3.0
+proc faster_flavour {master} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *_ASAP7_75t$from $master]} {
+      return [[ord::get_db] findMaster "[string range $master 0 end-[string length $from]]$to"]
+    }
+  }
+  return NULL
+}
+proc min_hold {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+proc late_either {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+proc is_stop {cell} {
+  return [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_pins -quiet -of_objects $cell -filter "name == CLK"] ne ""}]
+}
+# The cells of the latest path into a pin, walked back from it through the
+# latest input of each cell up to a register, a slice or a port. (The path
+# objects of find_timing_paths crash this OpenROAD when expanded.)
+proc path_cells {endpoint} {
+  set found {}
+  set pin $endpoint
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[is_stop $cell]} {
+      break
+    }
+    set worst ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[catch {late_either $input} arrival] || $arrival eq "" || $arrival < -1e9} {
+        continue
+      }
+      if {$worst eq "" || $arrival > $worst_arrival} {
+        set worst $input
+        set worst_arrival $arrival
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    lappend found [list [expr {[late_either $driver] - $worst_arrival}] [sta::sta_to_db_inst $cell] $driver]
+    set pin $worst
+  }
+  return $found
+}
+# The timing endpoints that a cell's outputs reach, or "" past the limit
+proc reached_endpoints {outputs limit} {
+  set ends {}
+  set queue $outputs
+  set seen [dict create]
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        lappend ends [get_full_name $port]
+      }
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[is_stop $cell]} {
+        lappend ends [get_full_name $load]
+        continue
+      }
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} {
+        continue
+      }
+      dict set seen $cell_name 1
+      if {[dict size $seen] > $limit} {
+        return ""
+      }
+      lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  return $ends
+}
+set setup_swaps 0
+set setup_left {}
+dict for {name room} $setup_room {
+  if {$room >= $setup_margin_ps} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq ""} {
+    error "hold: setup endpoint $name is neither a pin nor a port"
+  }
+  # the judge's figure is reached from this session's, which reads the new
+  # cells on placement estimates
+  set goal [expr {[get_property $endpoint slack_max] + $setup_margin_ps - $room}]
+  set candidates {}
+  foreach found [path_cells $endpoint] {
+    lassign $found delay inst pin
+    if {[faster_flavour [[$inst getMaster] getName]] ne "NULL"} {
+      lappend candidates $found
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {[get_property $endpoint slack_max] >= $goal} {
+      break
+    }
+    lassign $candidate delay inst pin
+    set master [$inst getMaster]
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    set hold_before [min_hold $outputs]
+    set setup_before [get_property $endpoint slack_max]
+    set slew_misses [sta::max_slew_violation_count]
+    $inst swapMaster [faster_flavour [$master getName]]
+    set hold_after [min_hold $outputs]
+    set change [expr {max(0.0, $hold_before - $hold_after)}]
+    set kept [expr {[get_property $endpoint slack_max] > $setup_before + 0.2 && $hold_after >= $hold_target_ps
+      && [sta::max_slew_violation_count] <= $slew_misses}]
+    if {$kept} {
+      set reached [reached_endpoints $outputs 2000]
+      if {$reached eq ""} {
+        set kept 0
+      }
+      foreach reached_name $reached {
+        if {[dict exists $slack_fast $reached_name] && [dict get $slack_fast $reached_name] - $change < $hold_target_ps} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {$kept} {
+      incr setup_swaps
+      puts [format "hold: %s to %s for setup at %s, hold %.1f ps through it" [$inst getName] \
+        [[$inst getMaster] getName] $name $hold_after]
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  if {[get_property $endpoint slack_max] < $goal} {
+    lappend setup_left [format "%s (%.1f ps in the judge's list, %.1f ps short of the margin here)" $name $room \
+      [expr {$goal - [get_property $endpoint slack_max]}]]
+  }
+}
+puts "hold: $setup_swaps cells swapped to a faster threshold voltage for setup"
+foreach line $setup_left {
+  puts "hold: setup short: $line"
+}
+
 # only the new cells move
 set locked {}
 foreach name $old_insts {

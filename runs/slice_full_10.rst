@@ -95,11 +95,22 @@ The whole sign-off run (`signoff run -j 6 signoff/voq_slice.toml`, signoff
   power and slack figures again (placement and slack passed), and
   `--only constrained --record` the timed endpoints (57,930).
 
-What was not run
-----------------
+Second whole sign-off run
+-------------------------
 
-The project's own checks wait for the top of the same RTL. The
-utilisation check, run by hand with the top's placed database of run AP in
-place of its final one (`python3 scripts/utilisation.py --top
-build/voq_top/place.odb`), reads a slice utilisation of 50.09% (at most
-53%) and a widest plain top channel of 10.80 um (at most 12 um).
+The whole run left the record failing on wire_length_um (628,633 um
+against run BH's 660,070), which `signoff run --only routing --record`
+wrote again (a5c4904). A second whole run, `signoff run -j 6
+signoff/voq_slice.toml` from the main line at 2aa735b (3,651 s), ends::
+
+  SIGNOFF OPEN voq_slice (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the same figures as the first run (setup +13.9 ps, hold +10.2 ps,
+ir 0.62%, mutants 28 of 30 and 18 of 20 in control logic; bench 72 s).
+
+The project's own checks
+------------------------
+
+`make own-checks` on runs BJ and AP (runs/top_route_13.rst): the slice's
+eight chains shift without a wrong bit, SLVT is 4.60% of the slice's
+79,496 cells, and utilisation is 50.09% with run AP's final top.

@@ -20,31 +20,37 @@ top bench pass on it, among them test=port_rules, whose five phases fail on
 the RTL before the mends. CI passes on a clean clone of 687462b
 (`ci: 11 passed, 0 failed`, 49 minutes at CI_THREADS=4).
 
-The new layout starts from synthesis. Slice run BJ (runs/slice_full_10.rst,
-RTL of 021327b, slice flow of e1825f7) was built in one make and ends with
-setup met by 13.3 ps and hold by 10.2 ps in its stage reports, and its
-registers 174.7 to 248.1 ps behind the clock pin at SS. Its whole sign-off
-run (2,771 s) ends SIGNOFF FAIL with 25 checks passed: slack (setup +13.9
-ps, hold +10.2 ps), clocks on every item (port skew 32.9 ps from the mean at
-SS, within 45.45 ps), electrical, drc, lvs, ir, mutants and coverage pass.
-clocks failed only on run BH's pending row and record on figures that moved
-with the new layout; the row is removed and the figures recorded again
-(runs/slice_full_10.rst). rtl stays open on its 'tool:' row. The top of the
-new layout, run AP, is built by make from synthesis on run BJ's views with
-the top flow of 24e3de5 and e1825f7 (trunk roots, the skew trim held under
-the insertion limit, at most two moved registers a leaf, no synchroniser's
-first stage before a slice's scan_in). It was started by `make THREADS=8
-top-final` at 19:18 and went through global routing (no overflow, setup
-+0.8 ps, runs/top_route_13.rst) before it was stopped in its detailed
-route; it has no routed figure yet.
+The layout of the current RTL starts from synthesis at both levels.
+
+- Slice run BJ (runs/slice_full_10.rst; RTL of 021327b, slice flow of
+  e1825f7), built in one make, ends **SIGNOFF OPEN** in a whole sign-off
+  run from the main line at 2aa735b: 27 checks pass and rtl stays open on its 'tool:' row.
+  Setup is met by 13.9 ps and hold by 10.2 ps at every corner, port skew
+  is 32.9 ps from the mean at SS (within 45.45 ps), clock slew 57.6 ps at
+  TT, IR drop 0.62%, and drc, lvs, mutants (28 of 30) and coverage pass.
+- Top run AP (runs/top_route_13.rst) is built by commit acff732, merged
+  into the main line: the RTL of 021327b on run BJ's views, from synthesis
+  through detailed routing (0 violations), the ECO round, the hold round,
+  GDS, netlist, SPEF and the top's LEF and Liberty views at SS and FF. Its
+  whole sign-off run from the main line at f18264a ends **SIGNOFF FAIL** (see the table and "What is
+  open"): slack misses setup by 65.3 ps and hold by 54.0 to 72.2 ps on 7 and
+  8 to 13 endpoints, all at registers that the hold round moved between
+  clock taps or behind them, and one scan output by 2.3 ps at FF in shift;
+  the static drop reads 4.40% on its 'tool:' row; two pending rows of run
+  AO no longer matched anything and are removed. That run also showed the
+  shift constraints' new bound to the first stages applied to the reset
+  pins (setup -2,052 ps in shift); f8c4b22 starts it at the registers, and
+  slack, exceptions, constrained and sdc were run again on it.
+- The top's own checks on run AP: scan shift, four-state, SLVT share
+  (2.65% of the top's cells, 4.60% of the slice's), utilisation (50.09%,
+  channels 10.80 um) and the withdrawn shape pass; flat timing and
+  insertion and skew fail (core_clk sinks from 488.9 to 611.7 ps at SS).
 
 The earlier layouts, slice runs BE and BH and top runs AL and AO, are of
-the RTL of 83ba619 and no longer of the current RTL. Run AL over run BE was
-the last top with a whole sign-off run (SIGNOFF OPEN, open only on ir and
-levels). Their figures stay in runs/, and the table names them only where
-no figure of the current RTL exists yet. Figures in this README come from
-commits 021327b and e1825f7 (run BJ), 687462b (CI), 036c23a (run AL) and
-ef35677 (run AO), and the runs named.
+the RTL of 83ba619 and no longer of the current RTL. Their figures stay in
+runs/. Figures in this README come from commits 021327b and e1825f7 (run
+BJ), acff732 (run AP's layout), 2aa735b, f18264a and f8c4b22 (the sign-off
+runs), 687462b (CI), and the runs named.
 
 ## Layout
 
@@ -53,9 +59,9 @@ ef35677 (run AO), and the runs named.
 The routed slice of run BJ, from its GDS (flow/picture_gds.py): four
 payload columns of two stacked 128x64 register files, the VOQ state banks
 and descriptor along the north edge, and the header side queue on the east
-side. The routed top of run AO (the RTL of 83ba619) is
-runs/voq_top.route.png: a row of eight slices with the hub in the middle,
-and only vertical top wires over the slices. The placement pictures are
+side. The routed top of run AP, from its GDS, is runs/voq_top.route.png: a
+row of eight slices with the hub in the middle, and only vertical top wires
+over the slices. The placement pictures are
 runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 
 ## Targets and results
@@ -70,23 +76,23 @@ RTL of 83ba619, where the current RTL has none yet.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +1.9 ps after repair (-32.9 ps before); top: old RTL -47.8 ps on run U's views (+16.9 ps on the placed slice's) | run BJ (021327b); runs X and R |
 | core_clk, after the tree | met at sign-off | slice setup +1.9 ps and hold +0.1 ps in the stage report | run BJ |
 | core_clk, on global routes | met at sign-off | slice setup +0.3 ps after repair, no overflow | run BJ |
-| core_clk, at sign-off | met | slice setup +13.9 ps and hold +10.2 ps, met at every corner (run BJ); top: old RTL, run AL over run BE setup +13.2 ps and hold +3.4 ps in func and shift at every corner | runs/slice_full_10.rst, runs/top_route_10.rst |
-| fab_clk | 800 MHz | old RTL: met at sign-off in both modes (run AL) | runs/top_route_10.rst |
+| core_clk, at sign-off | met | slice setup +13.9 ps and hold +10.2 ps, met at every corner (run BJ); top: missed in run AP, setup -65.3 ps at SS on 7 endpoints (u_hub_regs/latency_max[14], moved 59.7 ps earlier by the hold round, and scan steps into u_slice0 and u_slice7 timed at the func period, to -59.4 ps), hold -54.0 ps at SS, -65.6 ps at TT and -72.2 ps at FF in both modes on 8 to 13 scan inputs behind the moved registers, and scan_out[15] -2.3 ps at FF in shift | runs/slice_full_10.rst, runs/top_route_13.rst |
+| fab_clk | 800 MHz | no fab_clk path misses in run AP's sign-off run, in either mode | runs/top_route_13.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 687462b |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 687462b |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: lines 99.84%, branches 99.24%, mutants 28 of 30 (93.3%) and 18 of 20 in control logic (90%) | CI on 687462b |
-| withdrawn fakeram_256x128 | in no netlist | absent from run BJ's synthesised netlist (make's check after synthesis); old RTL: absent from every netlist of runs BE and AL | make own-withdrawn on runs BE and AL |
-| core_clk insertion | at most 595 ps, block pin to every sink | old RTL: 624.6 ps at SS flat (run AO over run BH, a listed miss), 577.7 ps (run AL over run BE); run BJ's registers sit 174.7 to 248.1 ps behind the slice pin at SS | make own-flat_timing on runs AO and AL; runs/slice_full_10.rst |
-| core_clk skew | at most 100 ps | old RTL: 111.6 ps at SS and 99.4 ps at FF (run AO over run BH, a listed miss); run BJ's registers spread 73.4 ps at SS and 59.1 ps at FF | make own-flat_timing on run AO; runs/slice_full_10.rst |
-| flat timing | met across the hierarchy | old RTL, with shift read the old way (scan_en held at the port): run AO over run BH misses func slow setup by 73.3 ps on the scan step into u_slice7 and hold by 76.4 ps; the check now holds shift at the scan flops' SE pins and fails on an untimed scan step, and has not yet run on a layout | make own-flat_timing on run AO |
-| SLVT share | at most 25% | slice 3.2% of cells in run BJ's final report; old RTL: top 2.60% (run AO) | run BJ; make own-slvt_share on run AO |
-| partition utilisation | 53% | 50.09% in run BJ's final slice (fill left out), read with the top's placed database of run AP | scripts/utilisation.py on run BJ |
-| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip (run AP's placed top) | scripts/utilisation.py on run AP's placement |
-| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 | make check-floorplan; flow/over_slices_voq_top.py |
-| static IR drop | 3% a rail (1% slice, 2% top) | slice 0.556% VDD and 0.62% VSS at sign-off (run BJ); top: old RTL 4.09% VDD and 3.42% VSS at the slices' centres, where the check draws each slice's 180 mA from one column of nodes (a 'tool:' row), and at most 0.61% and 0.79% at a top cell in the same run's voltage files | runs/slice_full_10.rst, runs/top_route_8.rst |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: lines 99.84%, branches 99.24%, mutants 28 of 30 (93.3%) and 18 of 20 in control logic (90%) in CI; coverage and mutants also pass in run AP's sign-off run | CI on 687462b; runs/top_route_13.rst |
+| withdrawn fakeram_256x128 | in no netlist | absent from every netlist of runs BJ and AP (synthesis, scan, final, power) | make own-withdrawn on runs BJ and AP |
+| core_clk insertion | at most 595 ps, block pin to every sink | 611.7 ps at SS flat, at u_hub_regs/counter[515] on the hub's tap (a listed miss); 443.2 ps at FF | make own-insertion_skew on runs BJ and AP |
+| core_clk skew | at most 100 ps | 122.8 ps at SS (488.9 to 611.7 ps) and 96.1 ps at FF (347.1 to 443.2 ps) flat (a listed miss) | make own-insertion_skew on runs BJ and AP |
+| flat timing | met across the hierarchy | missed on runs BJ and AP: func setup -92.3 ps at SS, hold -59.1 ps at SS and -75.0 ps at FF; shift setup met (+55.0 ps at SS) once its bound to the first stages starts at the registers (f8c4b22), hold as in func; every scan step is timed (untimed 0) with shift held at the scan flops' SE pins | make own-flat_timing on runs BJ and AP |
+| SLVT share | at most 25% | slice 4.60% and top 2.65% of cells in the final netlists | make own-slvt_share on runs BJ and AP |
+| partition utilisation | 53% | 50.09% in run BJ's final slice (fill left out), read with run AP's final top | make own-utilisation on runs BJ and AP |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AP |
+| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 (0 faults on run AP's final DEF) | make check-floorplan; flow/over_slices_voq_top.py on run AP |
+| static IR drop | 3% a rail (1% slice, 2% top) | slice 0.62% at sign-off (run BJ); top: 4.36% VDD at u_slice4 and 4.40% VSS at u_slice3 at the slices' centres in run AP, where the check draws each slice's current from one column of nodes (a 'tool:' row) | runs/slice_full_10.rst, runs/top_route_13.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,604 logic cells in run BJ's synthesis (signoff's size check) | run BJ |
 | routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: old RTL, routing, drc and lvs pass at sign-off (runs AK and AL) | runs/slice_full_10.rst, runs/top_route_10.rst |
-| scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops (run BJ); old RTL: every chain of both levels shifts without a wrong bit (make own-scan_shift on run AL) | run BJ; run AL |
+| scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops; top: 16 chains, 15 of core_clk through the hub and four slices each and one of 362 fab_clk flip-flops; every chain of both levels shifts without a wrong bit | make own-scan_shift on runs BJ and AP |
 
 The slice's die is 177.12 x 179.28 um, and the top's 1,550.45 x
 202.61 um holds the eight slices. VOQS was set from the first synthesis:
@@ -124,10 +130,17 @@ Closed at this commit:
   lock,design,bench` at the slice pass, with the flow to global placement,
   `signoff run --early` at both levels and the floorplan checks.
 - Slice run BJ, the first layout of the current RTL, from synthesis to GDS,
-  views and sinks in one make (runs/slice_full_10.rst). At sign-off, slack, clocks (port skew and slew at every corner), electrical, drc, lvs, ir, equiv, gatesim, mutants and coverage pass; the failing items were a stale pending row and the record's figures.
-- The top's LEF and its Liberty views at SS and FF are built by
-  `make top-final` from the routed top with the slices' views, one corner a
-  session. They were run only on a floorplan database so far.
+  views and sinks in one make (runs/slice_full_10.rst). Its whole sign-off
+  run ends SIGNOFF OPEN: every check passes but rtl, which is open on its
+  'tool:' row.
+- Top run AP, routed with 0 violations (runs/top_route_13.rst). Its LEF
+  and its Liberty views at SS and FF are built by `make top-final` from the
+  routed top with the slices' views, one corner a session (tx0_valid's
+  clock-to-output 673.3 ps at SS and 442.6 ps at FF). In its sign-off run,
+  size, structure, design, equiv, rtl, placement, bench, coverage, gatesim,
+  mutants, grid, macros, power, parasitics, electrical, corners,
+  exceptions and constrained pass, and crossings passes but for two rows of run AO that no longer match
+  anything (removed).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
   simulation, four-state simulation, SLVT share, utilisation and channels,
@@ -139,24 +152,45 @@ Closed at this commit:
   holding scan_en at the port. Four-state passes on the RTL.
 
 Open (each stands in signoff/pending, under the item that it names):
-- The top of the current RTL (run AP) is not routed yet, and its sign-off
-  run, hand-off views and own checks wait for it. The top's rows in
-  signoff/pending describe run AO on the RTL of 83ba619: func setup
-  -33.0 ps on the scan step into u_slice7 and hold -68.0 to -77.4 ps after
-  its hold round's leaf moves, clock slew 226 ps at TT on the leaves that
-  took them, and two synchronisers' first stages before u_slice7's scan_in.
-  The flow has since limited the moves, split the trunk's root, held the
-  skew trim under the insertion limit and kept first stages off a slice's
-  scan_in; none of it is routed yet.
-- Slice sign-off: the pending row was removed and the record's figures
-  renewed (`--only placement,power,slack --record` and `--only constrained
-  --record`) after run BJ's whole run, which was not repeated, so no whole
-  run of run BJ has yet ended SIGNOFF OPEN.
-- The top's own checks (flat timing, insertion and skew, scan shift,
-  utilisation, SLVT share) have not been run on the current RTL, and flat
-  timing in shift has not been run the new way on any layout.
+- Top slack in run AP. The hold round's clock window moved 18 registers
+  from the hub's tap to leaves of u_slice3's and u_slice4's taps, 32 to
+  64 ps earlier, judged by clock arrival alone: u_hub_regs/latency_max[14]
+  then misses setup by 65.3 ps at SS, and the scan inputs behind the moved
+  first stages of u_grant_cdc miss hold by 54.0 ps at SS, 65.6 ps at TT and
+  72.2 ps at FF, in both modes. The scan steps into u_slice0's and
+  u_slice7's scan_in pins miss setup at the func period by up to 59.4 ps,
+  and scan_out[15] misses hold by 2.3 ps at FF in shift. Clock slew at TT
+  reads 64.1 ps (at most 60) at two clock pins of the leaf that took the
+  moved u_hub_regs registers; port skew passes. The flow now
+  keeps a move back when the register's inputs would lose the setup floor
+  and counts the moves' clock shifts in the hold needs (1fb9080). That
+  round was started on a copy of run AP's ECO database and stopped in its
+  fix step when the session ran short (run AQ in runs/top_route_13.rst), so
+  it has no routed figure.
+- The hub's tap comes out late: its registers sit at 585 to 590 ps at SS,
+  and flat timing reads core_clk insertion 611.7 ps (at most 595) and skew
+  122.8 ps at SS (at most 100). The tap's two pad buffers were placed for
+  a goal of 542.8 ps on the tree's estimates.
+- Flat timing on runs BJ and AP misses func setup by 92.3 ps at SS and hold
+  by 59.1 ps at SS and 75.0 ps at FF; in shift every scan step is timed.
+- The top's whole sign-off run was stopped in its drc check when the
+  session ran short; lvs, routing, sdc, levels and record are reported
+  in runs/top_route_13.rst as far as they ran. Run AL's top (old RTL)
+  passed drc and lvs.
+- Run AP's layout was built with the shift constraints of 021327b.
+  Sign-off reads those of f8c4b22, which give the crossings between the
+  clocks in shift the bound that they have in func with no hold check, so
+  `make top-final` at this commit rebuilds the top from its clock tree. The
+  16-buffer delay on fab_clk's root, placed so that those crossings met
+  hold in shift, is no longer needed by any check and has not been taken
+  out of the flow.
+- The top's static drop (a 'tool:' row): the check draws each slice's
+  current from one column of nodes at its centre and read 4.36% (VDD, at
+  u_slice4) and 4.40% (VSS, at u_slice3) there in run AP. No drop with the
+  slices' current spread over their area has been computed.
 - Levels: the top's levels check needs a slice sign-off run that says
-  SIGNOFF PASS on the same GDS. Run BJ's run stays open on its rtl 'tool:' row, so the top's levels check stays open (voq_top:levels:*, whose item name has not been read from a run).
+  SIGNOFF PASS on the same GDS, and run BJ's stays open on its rtl 'tool:'
+  row.
 - The rtl check pairs merged and copied flops on a synthesised netlist but
   not after scan insertion (a 'tool:' row, voq_slice:rtl:registers): it
   left one register group unpaired on run BE (u_credit.u_tail_bank.history_bits,
@@ -165,16 +199,8 @@ Open (each stands in signoff/pending, under the item that it names):
   180 mA from one column of nodes at its centre and read 4.09% there on the
   old RTL; the same run's files give at most 0.61% at a top cell. No drop
   with the slices' current spread over their area has been computed.
-- The stages before the top's ECO round read their constraints before
-  any parasitics, so their hold repair at the ports works to another
-  reference register than sign-off's, and the hold round takes up about
-  1,000 endpoints.
-- Flat func setup at the slow corner missed on the scan steps into
-  u_slice7's chains on the old RTL (-24.7 ps in run AL, -73.3 ps in run AO),
-  which flat timing times at the func period though they carry data only in
-  shift.
-- The bench's twelve runs take 71 to 75 s in the sign-off command's bench
-  check, above the 40 s that it advises for gate-level simulation and
+- The bench's twelve runs take 72 s at the slice and 89 s at the top in
+  the sign-off command's bench check, above the 40 s that it advises for gate-level simulation and
   mutants. tests/run_bench.sh builds the bench as one large C++ file and
   took 36 minutes to build; the sign-off command's own build takes about
   3 minutes.

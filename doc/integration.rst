@@ -7,6 +7,16 @@ two of them, sixteen port slices in all. This page gives what the chip
 integrator must provide and may assume. The ports, registers and behaviour are
 in the interface specification.
 
+`make top-final` writes the views to build/voq_top/final/ (GDS, netlist,
+power netlist, SPEF at the slow, typical and fast corners) and
+build/voq_top/abstract/ (voq_top.lef, voq_top.slow.lib, voq_top.fast.lib).
+Each Liberty view is written from the routed top with the slices' own views
+of the same corner, in a session that loads that corner alone, from the func
+constraints without set_driving_cell (voq_top.views.sdc beside them), so
+that no arc carries the clock port's driver. In run AP, tx0_valid's
+clock-to-output at the smallest load reads 673.3 ps at SS and 442.6 ps at FF.
+The views of run AP are of a layout that misses sign-off (README).
+
 Placement and supplies
 ----------------------
 

@@ -743,7 +743,13 @@ insertion limit: in run AO it took the slices' latest sink to 611.3 ps.
 The hold round moves a register that comes after the clock window to
 another leaf within 60 um, and a leaf takes at most two: without a limit
 run AO's leaves took up to 628.6 ps and 226 ps of clock slew
-(runs/top_route_12.rst). None of this has been routed yet.
+(runs/top_route_12.rst). A move is kept only while the register's inputs
+keep the setup floor, and the moved registers' clock shifts count in the
+hold needs of the paths that they launch: run AP, routed with the root
+buffers, the trim and the limit of two, moved 18 registers by clock
+arrival alone, and its sign-off run missed setup by 65.3 ps at one moved
+register and hold by up to 72.2 ps behind others (runs/top_route_13.rst).
+The move test has not been routed yet.
 
 Power grid
 ----------

@@ -244,7 +244,7 @@ hub's tap now has a leg of its own built as the trunk is, the balance
 aims 10 ps after the slices' mean, and the hold round keeps the top's
 registers inside the skew window at both corners (doc/plan.rst, Clocks;
 trials in runs/top_cts_1.rst). Run AP was routed with these, and flat
-timing reads 122.8 ps at SS and 96.1 ps at FF, with the hub's registers now
-the latest at SS (611.7 ps) and the earliest at FF: the hub's tap came out
+timing reads 122.8 ps at SS and 96.1 ps at FF, with the latest sink on the
+hub's tap at SS (611.7 ps, u_hub_regs/counter[515]): the hub's tap came out
 about 45 ps past its goal on the routes. The miss stays open
 (insertion_skew in signoff/pending).

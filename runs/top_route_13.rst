@@ -138,7 +138,7 @@ session ran short (see "What was not run"). Reported before that:
 
 - PASS: size, structure, design, equiv, rtl, placement, bench (89 s),
   coverage, gatesim, mutants, grid, macros, power, parasitics, electrical,
-  corners, exceptions, constrained.
+  corners, exceptions, constrained, sdc, lvs.
 - crossings: 8 of 10; the two failing items are run AO's pending rows for
   the first stages before u_slice7's scan_in, under which nothing fails any
   more (the rows are removed).
@@ -154,6 +154,10 @@ session ran short (see "What was not run"). Reported before that:
   shift -2,052 ps at SS from core_rst_n to u_reset_sync's first stage:
   the new shift bound to the first stages also covered the reset pins,
   which keep 2 ns outside the block in shift.
+
+levels, run alone from f8c4b22 (``--only levels``), reads OPEN:
+"voq_slice: build/signoff/slice_bj3/report.json says OPEN", run BJ's second
+whole run, open on its rtl 'tool:' row.
 
 f8c4b22 starts that bound at the registers. ``signoff run -j 4 --only
 slack,exceptions,constrained,sdc`` from f8c4b22 (out top_ap_sdc): slack

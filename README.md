@@ -139,7 +139,7 @@ Closed at this commit:
   clock-to-output 673.3 ps at SS and 442.6 ps at FF). In its sign-off run,
   size, structure, design, equiv, rtl, placement, bench, coverage, gatesim,
   mutants, grid, macros, power, parasitics, electrical, corners,
-  exceptions and constrained pass, and crossings passes but for two rows of run AO that no longer match
+  exceptions, constrained, sdc and lvs pass, and crossings passes but for two rows of run AO that no longer match
   anything (removed).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
@@ -174,9 +174,8 @@ Open (each stands in signoff/pending, under the item that it names):
 - Flat timing on runs BJ and AP misses func setup by 92.3 ps at SS and hold
   by 59.1 ps at SS and 75.0 ps at FF; in shift every scan step is timed.
 - The top's whole sign-off run was stopped in its drc check when the
-  session ran short; lvs, routing, sdc, levels and record are reported
-  in runs/top_route_13.rst as far as they ran. Run AL's top (old RTL)
-  passed drc and lvs.
+  session ran short, and routing and record did not report; levels was
+  run on its own and reads OPEN. Run AL's top (old RTL) passed drc.
 - Run AP's layout was built with the shift constraints of 021327b.
   Sign-off reads those of f8c4b22, which give the crossings between the
   clocks in shift the bound that they have in func with no hold check, so
@@ -190,7 +189,7 @@ Open (each stands in signoff/pending, under the item that it names):
   slices' current spread over their area has been computed.
 - Levels: the top's levels check needs a slice sign-off run that says
   SIGNOFF PASS on the same GDS, and run BJ's stays open on its rtl 'tool:'
-  row.
+  row, so levels reads OPEN at the top (voq_top:levels:voq_slice).
 - The rtl check pairs merged and copied flops on a synthesised netlist but
   not after scan insertion (a 'tool:' row, voq_slice:rtl:registers): it
   left one register group unpaired on run BE (u_credit.u_tail_bank.history_bits,

@@ -18,13 +18,13 @@ set_load 10 [get_ports {tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_t
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# every port has 2 ns outside the block in shift
+# every port but the resets has 2 ns outside the block in shift
 set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
-set core_inputs [get_ports {rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_empty[*] rx*_tag[*] tx*_credit core_rst_n scan_en scan_in[*]}]
+set core_inputs [get_ports {rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_empty[*] rx*_tag[*] tx*_credit scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set fab_inputs [get_ports {gnt_valid gnt_data[*] req_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
+set fab_inputs [get_ports {gnt_valid gnt_data[*] req_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$fab_outside -max 2000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set core_outputs [get_ports {rx*_ready tx*_valid tx*_data[*] tx*_sop tx*_eop tx*_empty[*] tx*_trim tx*_tag[*] scan_out[*]}]
@@ -34,6 +34,14 @@ set fab_outputs [get_ports {gnt_ready req_valid req_data[*] ahb_hreadyout ahb_hr
 set_output_delay {*}$fab_outside -max 2000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
+# The reset pins reach only the synchronisers' first stages, which the
+# bound below covers, so they keep func's budget of half a cycle of their
+# clock, counted from the clock edge, as in func.
+set_input_delay -clock core_clk -max 455 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk -max 625 [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -min 0 [get_ports fab_rst_n]
+
 # crossings between core_clk and fab_clk
 # In shift every flop takes its scan input, and no chain passes between the
 # two clocks, so a value that crosses between them through a D pin is never
@@ -41,11 +49,9 @@ set_output_delay {*}$fab_outside -min 0 $fab_outputs
 # check: the tester's in-phase clocks would otherwise time, at the closest
 # edges, paths that carry data only in func.
 
-# a synchroniser's first stage takes a bit of the other clock or a reset
-# pin; the bound starts at the registers, since the reset pins keep the 2 ns
-# outside the block that every shift port has, timed at the shift period
+# a synchroniser's first stage takes a bit of the other clock or a reset pin
 set first_stages [get_pins -of_objects [get_cells -hierarchical *first_stage*] -filter "direction == input && name == D"]
-set_max_delay 909 -ignore_clock_latency -from [all_registers] -to $first_stages
+set_max_delay 909 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 # crossing FIFO words are read once the Gray pointer has crossed

@@ -159,9 +159,19 @@ levels, run alone from f8c4b22 (``--only levels``), reads OPEN:
 "voq_slice: build/signoff/slice_bj3/report.json says OPEN", run BJ's second
 whole run, open on its rtl 'tool:' row.
 
-f8c4b22 starts that bound at the registers. ``signoff run -j 4 --only
-slack,exceptions,constrained,sdc`` from f8c4b22 (out top_ap_sdc): slack
-22 of 30, with every shift setup item met and the other misses as above.
+f8c4b22 started that bound at the registers. ``signoff run -j 4 --only
+slack,exceptions,constrained,sdc`` from it read slack 22 of 30, every shift
+setup item met and the other misses as above, and was stopped before its
+other checks reported. An early run (``--early`` on the top's synthesised
+netlist) from f8c4b22 failed constrained: "2 ports are timed against a
+clock for setup, with hold cut (give an asynchronous one a set_max_delay):
+core_rst_n, fab_rst_n"; a bound of 5 ns from them failed sdc against the
+locked max_delay of 0.909 ns. b59fed2 gives the reset pins func's budget in
+shift (455 ps on core_clk and 625 ps on fab_clk from the clock edge) under
+the 909 ps bound to every first stage, and its early run passes exceptions,
+constrained and sdc. ``signoff run -j 4 --only
+size,placement,routing,slack,constrained,exceptions,sdc --record`` from
+b59fed2 (out top_ap_rec2) is reported below under "Record".
 
 The project's own checks
 ------------------------

@@ -39,8 +39,10 @@ The layout of the current RTL starts from synthesis at both levels.
   the static drop reads 4.40% on its 'tool:' row; two pending rows of run
   AO no longer matched anything and are removed. That run also showed the
   shift constraints' new bound to the first stages applied to the reset
-  pins (setup -2,052 ps in shift); f8c4b22 starts it at the registers, and
-  slack, exceptions, constrained and sdc were run again on it.
+  pins (setup -2,052 ps in shift). b59fed2 gives the reset pins func's
+  budget in shift (455 and 625 ps from the clock edge) under the same
+  bound, and size, placement, routing, slack, constrained, exceptions and
+  sdc were run again on it (runs/top_route_13.rst).
 - The top's own checks on run AP: scan shift, four-state, SLVT share
   (2.65% of the top's cells, 4.60% of the slice's), utilisation (50.09%,
   channels 10.80 um) and the withdrawn shape pass; flat timing and
@@ -49,8 +51,8 @@ The layout of the current RTL starts from synthesis at both levels.
 The earlier layouts, slice runs BE and BH and top runs AL and AO, are of
 the RTL of 83ba619 and no longer of the current RTL. Their figures stay in
 runs/. Figures in this README come from commits 021327b and e1825f7 (run
-BJ), acff732 (run AP's layout), 2aa735b, f18264a and f8c4b22 (the sign-off
-runs), 687462b (CI), and the runs named.
+BJ), acff732 (run AP's layout), 2aa735b, f18264a, f8c4b22 and b59fed2 (the
+sign-off runs), 687462b (CI), and the runs named.
 
 ## Layout
 
@@ -84,7 +86,7 @@ RTL of 83ba619, where the current RTL has none yet.
 | withdrawn fakeram_256x128 | in no netlist | absent from every netlist of runs BJ and AP (synthesis, scan, final, power) | make own-withdrawn on runs BJ and AP |
 | core_clk insertion | at most 595 ps, block pin to every sink | 611.7 ps at SS flat, at u_hub_regs/counter[515] on the hub's tap (a listed miss); 443.2 ps at FF | make own-insertion_skew on runs BJ and AP |
 | core_clk skew | at most 100 ps | 122.8 ps at SS (488.9 to 611.7 ps) and 96.1 ps at FF (347.1 to 443.2 ps) flat (a listed miss) | make own-insertion_skew on runs BJ and AP |
-| flat timing | met across the hierarchy | missed on runs BJ and AP: func setup -92.3 ps at SS, hold -59.1 ps at SS and -75.0 ps at FF; shift setup met (+55.0 ps at SS) once its bound to the first stages starts at the registers (f8c4b22), hold as in func; every scan step is timed (untimed 0) with shift held at the scan flops' SE pins | make own-flat_timing on runs BJ and AP |
+| flat timing | met across the hierarchy | missed on runs BJ and AP: func setup -92.3 ps at SS, hold -59.1 ps at SS and -75.0 ps at FF; shift setup +55.0 ps at SS with the shift constraints of f8c4b22, whose reset pins were timed at the shift period (not rerun with b59fed2's), hold as in func; every scan step is timed (untimed 0) with shift held at the scan flops' SE pins | make own-flat_timing on runs BJ and AP |
 | SLVT share | at most 25% | slice 4.60% and top 2.65% of cells in the final netlists | make own-slvt_share on runs BJ and AP |
 | partition utilisation | 53% | 50.09% in run BJ's final slice (fill left out), read with run AP's final top | make own-utilisation on runs BJ and AP |
 | plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AP |
@@ -177,7 +179,7 @@ Open (each stands in signoff/pending, under the item that it names):
   session ran short, and routing and record did not report; levels was
   run on its own and reads OPEN. Run AL's top (old RTL) passed drc.
 - Run AP's layout was built with the shift constraints of 021327b.
-  Sign-off reads those of f8c4b22, which give the crossings between the
+  Sign-off reads those of b59fed2, which give the crossings between the
   clocks in shift the bound that they have in func with no hold check, so
   `make top-final` at this commit rebuilds the top from its clock tree. The
   16-buffer delay on fab_clk's root, placed so that those crossings met

@@ -832,7 +832,8 @@ its port buffers, the strip stages and up to 600 um of strip wiring within
 the cycle. The four SRAM types have only a typical view, so their cells are
 derated by a further 10% early and late. In shift both levels run their
 clocks at 10 ns, in phase, with scan_en held high and 2 ns outside the block
-at every port.
+at every port but the top's resets, which keep their func budget under the
+909 ps bound to the synchronisers' first stages.
 
 Exceptions
 ~~~~~~~~~~

@@ -134,7 +134,7 @@ Sign-off
 ``signoff run -j 8 signoff/voq_top.toml --out build/signoff/top_ap``, from
 the main line at f18264a (shift constraints with the crossings' bound),
 on run AP's final database. It was stopped in its drc check when the
-session ran short (see "What was not run"). Reported before that:
+session ran short, so it printed no verdict line. Reported before that:
 
 - PASS: size, structure, design, equiv, rtl, placement, bench (89 s),
   coverage, gatesim, mutants, grid, macros, power, parasitics, electrical,

@@ -24,7 +24,8 @@ The layout of the current RTL starts from synthesis at both levels.
 
 - Slice run BJ (runs/slice_full_10.rst; RTL of 021327b, slice flow of
   e1825f7), built in one make, ends **SIGNOFF OPEN** in a whole sign-off
-  run from the main line at 2aa735b: 27 checks pass and rtl stays open on its 'tool:' row.
+  run from the main line at 2aa735b: 27 checks pass and rtl stays open
+  on its 'tool:' row.
   Setup is met by 13.9 ps and hold by 10.2 ps at every corner, port skew
   is 32.9 ps from the mean at SS (within 45.45 ps), clock slew 57.6 ps at
   TT, IR drop 0.62%, and drc, lvs, mutants (28 of 30) and coverage pass.
@@ -32,11 +33,15 @@ The layout of the current RTL starts from synthesis at both levels.
   into the main line: the RTL of 021327b on run BJ's views, from synthesis
   through detailed routing (0 violations), the ECO round, the hold round,
   GDS, netlist, SPEF and the top's LEF and Liberty views at SS and FF. Its
-  whole sign-off run from the main line at f18264a ends **SIGNOFF FAIL** (see the table and "What is
-  open"): slack misses setup by 65.3 ps and hold by 54.0 to 72.2 ps on 7 and
-  8 to 13 endpoints, all at registers that the hold round moved between
-  clock taps or behind them, and one scan output by 2.3 ps at FF in shift;
-  the static drop reads 4.40% on its 'tool:' row; two pending rows of run
+  whole sign-off run from the main line at f18264a **fails** (it was
+  stopped in its drc check, so it printed no verdict; see the table and
+  "What is open"): slack misses setup by 65.3 ps on 7 endpoints (a register that
+  the hold round moved between clock taps, and scan steps into u_slice0
+  and u_slice7 timed at the func period), hold by 54.0 to 72.2 ps on 8 to
+  13 scan inputs behind moved registers, and one scan output by 2.3 ps at
+  FF in shift; clock slew reads 64.1 ps at TT (at most 60) on the leaf
+  that took moved registers; the static drop reads 4.40% on its 'tool:'
+  row; two pending rows of run
   AO no longer matched anything and are removed. That run also showed the
   shift constraints' new bound to the first stages applied to the reset
   pins (setup -2,052 ps in shift). b59fed2 gives the reset pins func's

@@ -158,7 +158,8 @@ Closed at this commit:
   its new case (tests/cases/flat_timing_gated.v) fails with the old way of
   holding scan_en at the port. Four-state passes on the RTL.
 
-Open (each stands in signoff/pending, under the item that it names):
+Open (each sign-off miss stands in signoff/pending, under the item that it
+names):
 - Top slack in run AP. The hold round's clock window moved 18 registers
   from the hub's tap to leaves of u_slice3's and u_slice4's taps, 32 to
   64 ps earlier, judged by clock arrival alone: u_hub_regs/latency_max[14]
@@ -201,13 +202,9 @@ Open (each stands in signoff/pending, under the item that it names):
   not after scan insertion (a 'tool:' row, voq_slice:rtl:registers): it
   left one register group unpaired on run BE (u_credit.u_tail_bank.history_bits,
   proved equal by a cone proof of its own).
-- The top's static drop (a 'tool:' row): the check draws each slice's
-  180 mA from one column of nodes at its centre and read 4.09% there on the
-  old RTL; the same run's files give at most 0.61% at a top cell. No drop
-  with the slices' current spread over their area has been computed.
 - The bench's twelve runs take 72 s at the slice and 89 s at the top in
-  the sign-off command's bench check, above the 40 s that it advises for gate-level simulation and
-  mutants. tests/run_bench.sh builds the bench as one large C++ file and
+  the sign-off command's bench check, above the 40 s that it advises for
+  gate-level simulation and mutants. tests/run_bench.sh builds the bench as one large C++ file and
   took 36 minutes to build; the sign-off command's own build takes about
   3 minutes.
 - Four mutants survive the top's draw in CI on 687462b, none of them

@@ -203,3 +203,12 @@ u_reset_sync/core_late[5] instead; the moves and clock shifts gave 12 more
 hold endpoints (423 in all) and 504 hold buffers. It was stopped in that
 step, before routing, to keep memory for run AP's sign-off run, and has no
 timing figure.
+
+Record
+------
+
+``signoff run -j 4 --only size,placement,routing,slack,constrained,exceptions,sdc
+--record`` from b59fed2 (out top_ap_rec2): size and placement pass, and
+slack reads OPEN, 22 of 30, every failing item under its pending row:
+setup/func/SS -65.3 ps, hold -54.0, -65.6 and -72.2 ps at SS, TT and FF in
+both modes, output_hold/shift/FF -2.3 ps; every shift setup item is met.

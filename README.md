@@ -46,8 +46,8 @@ The layout of the current RTL starts from synthesis at both levels.
   shift constraints' new bound to the first stages applied to the reset
   pins (setup -2,052 ps in shift). b59fed2 gives the reset pins func's
   budget in shift (455 and 625 ps from the clock edge) under the same
-  bound, and size, placement, routing, slack, constrained, exceptions and
-  sdc were run again on it (runs/top_route_13.rst).
+  bound; slack run again on it reads OPEN, every failing item under its
+  pending row and every shift setup item met (runs/top_route_13.rst).
 - The top's own checks on run AP: scan shift, four-state, SLVT share
   (2.65% of the top's cells, 4.60% of the slice's), utilisation (50.09%,
   channels 10.80 um) and the withdrawn shape pass; flat timing and

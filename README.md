@@ -146,7 +146,7 @@ Closed at this commit:
   clock-to-output 673.3 ps at SS and 442.6 ps at FF). In its sign-off run,
   size, structure, design, equiv, rtl, placement, bench, coverage, gatesim,
   mutants, grid, macros, power, parasitics, electrical, corners,
-  exceptions, constrained, sdc and lvs pass, and crossings passes but for two rows of run AO that no longer match
+  exceptions, constrained, sdc, lvs and routing pass, and crossings passes but for two rows of run AO that no longer match
   anything (removed).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
@@ -182,7 +182,7 @@ names):
 - Flat timing on runs BJ and AP misses func setup by 92.3 ps at SS and hold
   by 59.1 ps at SS and 75.0 ps at FF; in shift every scan step is timed.
 - The top's whole sign-off run was stopped in its drc check when the
-  session ran short, and routing and record did not report; levels was
+  session ran short, and record did not report; levels was
   run on its own and reads OPEN. Run AL's top (old RTL) passed drc.
 - Run AP's layout was built with the shift constraints of 021327b.
   Sign-off reads those of b59fed2, which give the crossings between the

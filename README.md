@@ -98,7 +98,7 @@ RTL of 83ba619, where the current RTL has none yet.
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 (0 faults on run AP's final DEF) | make check-floorplan; flow/over_slices_voq_top.py on run AP |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.62% at sign-off (run BJ); top: 4.36% VDD at u_slice4 and 4.40% VSS at u_slice3 at the slices' centres in run AP, where the check draws each slice's current from one column of nodes (a 'tool:' row) | runs/slice_full_10.rst, runs/top_route_13.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,604 logic cells in run BJ's synthesis (signoff's size check) | run BJ |
-| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: old RTL, routing, drc and lvs pass at sign-off (runs AK and AL) | runs/slice_full_10.rst, runs/top_route_10.rst |
+| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: 0 router violations in run AP, routing and lvs pass in its sign-off run, whose drc was stopped unfinished (run AL, old RTL, passed drc) | runs/slice_full_10.rst, runs/top_route_13.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops; top: 16 chains, 15 of core_clk through the hub and four slices each and one of 362 fab_clk flip-flops; every chain of both levels shifts without a wrong bit | make own-scan_shift on runs BJ and AP |
 
 The slice's die is 177.12 x 179.28 um, and the top's 1,550.45 x

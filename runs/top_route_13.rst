@@ -133,12 +133,18 @@ Sign-off
 
 ``signoff run -j 8 signoff/voq_top.toml --out build/signoff/top_ap``, from
 the main line at f18264a (shift constraints with the crossings' bound),
-on run AP's final database. It was stopped in its drc check when the
-session ran short, so it printed no verdict line. Reported before that:
+on run AP's final database (10,421 s)::
+
+  SIGNOFF FAIL voq_top (not signed off): 24 passed; failed: crossings, slack, record; open: ir, clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
 
 - PASS: size, structure, design, equiv, rtl, placement, bench (89 s),
   coverage, gatesim, mutants, grid, macros, power, parasitics, electrical,
-  corners, exceptions, constrained, sdc, lvs, routing.
+  corners, exceptions, constrained, sdc, lvs, routing, drc (681 of
+  3,402 windows).
+- record: 9 of 17; areas, power, wire length, slack, exceptions and
+  excepted endpoints moved with the new layout and constraints, not
+  recorded again.
 - crossings: 8 of 10; the two failing items are run AO's pending rows for
   the first stages before u_slice7's scan_in, under which nothing fails any
   more (the rows are removed).

@@ -33,8 +33,8 @@ The layout of the current RTL starts from synthesis at both levels.
   into the main line: the RTL of 021327b on run BJ's views, from synthesis
   through detailed routing (0 violations), the ECO round, the hold round,
   GDS, netlist, SPEF and the top's LEF and Liberty views at SS and FF. Its
-  whole sign-off run from the main line at f18264a **fails** (it was
-  stopped in its drc check, so it printed no verdict; see the table and
+  whole sign-off run from the main line at f18264a (10,421 s) ends
+  **SIGNOFF FAIL** with 24 checks passed, drc among them (see the table and
   "What is open"): slack misses setup by 65.3 ps on 7 endpoints (a register that
   the hold round moved between clock taps, and scan steps into u_slice0
   and u_slice7 timed at the func period), hold by 54.0 to 72.2 ps on 8 to
@@ -98,7 +98,7 @@ RTL of 83ba619, where the current RTL has none yet.
 | layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 (0 faults on run AP's final DEF) | make check-floorplan; flow/over_slices_voq_top.py on run AP |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.62% at sign-off (run BJ); top: 4.36% VDD at u_slice4 and 4.40% VSS at u_slice3 at the slices' centres in run AP, where the check draws each slice's current from one column of nodes (a 'tool:' row) | runs/slice_full_10.rst, runs/top_route_13.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,604 logic cells in run BJ's synthesis (signoff's size check) | run BJ |
-| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: 0 router violations in run AP, routing and lvs pass in its sign-off run, whose drc was stopped unfinished (run AL, old RTL, passed drc) | runs/slice_full_10.rst, runs/top_route_13.rst |
+| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: 0 router violations in run AP; routing, drc and lvs pass in its sign-off run | runs/slice_full_10.rst, runs/top_route_13.rst |
 | scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops; top: 16 chains, 15 of core_clk through the hub and four slices each and one of 362 fab_clk flip-flops; every chain of both levels shifts without a wrong bit | make own-scan_shift on runs BJ and AP |
 
 The slice's die is 177.12 x 179.28 um, and the top's 1,550.45 x
@@ -146,7 +146,7 @@ Closed at this commit:
   clock-to-output 673.3 ps at SS and 442.6 ps at FF). In its sign-off run,
   size, structure, design, equiv, rtl, placement, bench, coverage, gatesim,
   mutants, grid, macros, power, parasitics, electrical, corners,
-  exceptions, constrained, sdc, lvs and routing pass, and crossings passes but for two rows of run AO that no longer match
+  exceptions, constrained, sdc, lvs, routing and drc pass, and crossings passes but for two rows of run AO that no longer match
   anything (removed).
 - The project's own checks under `make own-checks`, each seen to fail on
   its bad input in tests/cases/ (`make own-checks-cases`): scan shift
@@ -181,9 +181,9 @@ names):
   a goal of 542.8 ps on the tree's estimates.
 - Flat timing on runs BJ and AP misses func setup by 92.3 ps at SS and hold
   by 59.1 ps at SS and 75.0 ps at FF; in shift every scan step is timed.
-- The top's whole sign-off run was stopped in its drc check when the
-  session ran short, and record did not report; levels was
-  run on its own and reads OPEN. Run AL's top (old RTL) passed drc.
+- record fails in run AP's whole run on figures that moved with the new
+  layout and constraints (areas, power, wire length, slack, exceptions);
+  they were not recorded again. levels reads OPEN.
 - Run AP's layout was built with the shift constraints of 021327b.
   Sign-off reads those of b59fed2, which give the crossings between the
   clocks in shift the bound that they have in func with no hold check, so

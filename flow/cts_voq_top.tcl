@@ -732,6 +732,17 @@ puts "cts: [llength $padded] of [llength $branches] tap branches padded"
 # since the top's registers launch into the slices' inputs earlier, so the
 # offset stays, and the late registers are met by the hold round.
 set goal_offset_ps 10.0
+
+# A tap whose routed arrival comes away from its placement estimate is
+# padded to the goal less that shift. On run AP's extracted routes (flat
+# timing at SS, run BJ's slice) the hub's tap came at 598.0 ps mean over its
+# 2,472 registers against 540.5 ps estimated here, the latest of them at
+# 611.7 ps, past the insertion limit of 595 ps and 122.8 ps after the
+# slices' earliest sink, while the slices' own sinks spread over 488.9 to
+# 582.8 ps. The other taps came 37 ps early to 3 ps late, inside that
+# spread, and keep the goal. The hub's leg and its own tree below the tap
+# are the longest clock wire of the top, estimated here on M6.
+set tap_route_shift_ps [dict create hub 57.5]
 set goal 0.0
 foreach slice $slices {
   set goal [expr {max($goal, [pin_arrival $slice] + $internal + $goal_offset_ps)}]
@@ -739,7 +750,8 @@ foreach slice $slices {
 foreach tap $taps {
   lassign $tap name x net
   set buffer [dict get $tap_inputs $name]
-  pad [list [$buffer findITerm A]] $x [expr {$trunk_y + round(1.08 * $dbu)}] [list mean_arrival [dict get $tap_pins $name]] $goal
+  set shift [expr {[dict exists $tap_route_shift_ps $name] ? [dict get $tap_route_shift_ps $name] : 0.0}]
+  pad [list [$buffer findITerm A]] $x [expr {$trunk_y + round(1.08 * $dbu)}] [list mean_arrival [dict get $tap_pins $name]] [expr {$goal - $shift}]
 }
 foreach slice $slices {
   set pin [$slice findITerm core_clk]

@@ -28,6 +28,11 @@ file mkdir $out
 
 # a hold endpoint is repaired to this slack, at both corners
 set hold_target_ps 8.0
+# An output port's budget counts from a reference register that sign-off
+# picks at each corner, so the judge's port slack differs from sign-off's:
+# run AP's judge read +14.4 ps at scan_out[15] in shift at FF, sign-off
+# -2.3 ps. Ports are repaired to a larger slack.
+set port_hold_target_ps 25.0
 # and keeps this much setup slack at the slow corner, in every mode
 set hold_setup_floor_ps 25.0
 # setup slack listed by the judge; an endpoint not listed has more
@@ -738,14 +743,16 @@ set need_slow [dict create]
 foreach {table slacks index} {need_fast slack_fast 0 need_slow slack_slow 1} {
   dict for {name slack} [set $slacks] {
     set move 0.0
+    set target $port_hold_target_ps
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
+      set target $hold_target_ps
       set owner [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $clock_shift $owner]} {
         set move [lindex [dict get $clock_shift $owner] $index]
       }
     }
-    set need [expr {$hold_target_ps - $slack + $move}]
+    set need [expr {$target - $slack + $move}]
     if {$need > 0} {
       dict set $table $name $need
     }
@@ -888,20 +895,26 @@ foreach name $endpoints {
   set slow [expr {[dict exists $need_slow $name] ? [dict get $need_slow $name] : 0.0}]
   set room [expr {([dict exists $setup_room $name] ? [dict get $setup_room $name] : $setup_listed_ps) - $hold_setup_floor_ps}]
   set pin [get_pins -quiet $name]
+  set port ""
   if {$pin eq ""} {
-    if {[get_ports -quiet $name] eq ""} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
       error "hold: endpoint $name is neither a pin nor a port"
     }
-    lappend short [format "%s (a port, fast %.1f ps, slow %.1f ps)" $name $fast $slow]
-    continue
+    set pin [sta::find_pin $name]
+    set net [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    lassign [pin_xy $pin] x y
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
   lappend touched_nets [$net getName]
   lassign [arrivals $pin] early0 late0
   if {[dict exists $reach_before $name]} {
     lassign [dict get $reach_before $name] early0 late0
   }
-  lassign [pin_xy $pin] x y
   set chain {}
   set added_fast 0.0
   set added_slow 0.0
@@ -911,7 +924,7 @@ foreach name $endpoints {
   # show: in run AJ an HB3xp67 at u_slice5/rx_data[213] took 227.4 ps at
   # SS in flat timing, and the slice's input buffer behind it 117.9 ps.
   set chain_pin $pin
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {$port eq "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     set driver [insert_buffer -buffer_cell $macro_driver_cell -load_pins $pin \
       -location [list [to_um $x] [to_um $y]] -buffer_name hold_drv_ -net_name hold_drvnet_]
     incr hold_drivers
@@ -941,13 +954,21 @@ foreach name $endpoints {
       # insert_buffer appends a number to the names that it is given; the
       # chain keeps the cells themselves, since a name under a bracketed
       # instance (u_hub_regs/g_slice[3]...) is not found again by name
-      set buffer [insert_buffer -buffer_cell [lindex $hold_cells $size] -load_pins $chain_pin \
+      # an output port's buffer goes on the port's own net, which keeps the
+      # port's name, so that the next one goes nearer the port
+      set on_net [expr {$port eq "" ? {} : [list -net [get_nets [[$port getNet] getName]]]}]
+      set buffer [insert_buffer -buffer_cell [lindex $hold_cells $size] {*}$on_net -load_pins $chain_pin \
         -location [list [to_um $x] [to_um $y]] -buffer_name hold_buf_ -net_name hold_net_]
       if {$buffer eq "" || [sta::sta_to_db_inst $buffer] eq "NULL"} {
         error "hold: no new cell after insert_buffer at [get_full_name $chain_pin]"
       }
       incr hold_buffers
       lappend chain $buffer
+      if {$port ne ""} {
+        foreach side {input output} {
+          lappend touched_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == $side"]]]
+        }
+      }
       # remove_buffers with no argument would strip every buffer
       set undo [list remove_buffers $buffer]
     }

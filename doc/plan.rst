@@ -670,6 +670,13 @@ the slice's own sinks at each corner (build/voq_slice/reports/
 final.sinks.slow.txt and final.sinks.fast.txt), and short of the insertion
 limit at SS.
 
+The hub's leg is padded to the goal less 57.5 ps. On run AP's extracted
+routes its four folded wires took 255.4 ps against 190.5 ps estimated on
+M6, and the hub's registers came at 598.0 ps mean at SS (up to 611.7 ps,
+past the insertion limit) against 540.5 ps on placement. The other taps
+came between 37 ps early and 3 ps late, inside the slices' own spread, and
+keep the goal.
+
 The balance rests on the placement estimate with clock wire on M6. Up to
 run AN the stage also routed the block globally and trimmed whole delay
 buffers off each tap to the goal on those routes; on run AN's detailed

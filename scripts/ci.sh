@@ -36,7 +36,8 @@ step "free-word unit bench" tests/unit/bufmgr/run.sh free
 mutant_proofs() {
   python3 tests/proof/prove_mutants.py arbiter || return 1
   python3 tests/proof/prove_mutants.py stream || return 1
-  for proof in arbiter stream; do
+  python3 tests/proof/prove_mutants.py event || return 1
+  for proof in arbiter stream event; do
     if python3 tests/proof/prove_mutants.py "$proof" --bad; then
       return 1
     fi

@@ -7,7 +7,7 @@ import sys
 
 root = pathlib.Path(__file__).resolve().parents[2]
 parser = argparse.ArgumentParser()
-parser.add_argument("proof", choices=["arbiter", "stream"])
+parser.add_argument("proof", choices=["arbiter", "stream", "event"])
 parser.add_argument("--bad", action="store_true")
 args = parser.parse_args()
 name = args.proof + ("_bad" if args.bad else "")
@@ -25,7 +25,9 @@ def verdict(passed, note=""):
     sys.exit(0 if passed else 1)
 
 
-prove = "sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 12 -verify"
+def prove(steps=12):
+    return f"sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps {steps} -verify"
+
 
 # --bad gives each proof a change that does reach an output, so that it must fail
 if args.proof == "arbiter":
@@ -54,7 +56,14 @@ if args.proof == "arbiter":
                        for portbit in (2, 3))
     script = (f"{read}; copy slice_sched_arbiter gate_arbiter; rename slice_sched_arbiter gold_arbiter; {mutate}; "
               f"read_verilog -sv -formal tests/proof/arbiter_equiv.sv; hierarchy -top arbiter_equiv; proc; "
-              f"chformal -lower; flatten; opt_clean; {prove}")
+              f"chformal -lower; flatten; opt_clean; {prove()}")
+elif args.proof == "event":
+    # a reset seen for three edges hides the pulse, and one of two edges lets it reach the hub
+    low_cycles = 2 if args.bad else 3
+    script = (f"read_slang --single-unit --top event_equiv -G LOW_CYCLES={low_cycles} rtl/sync_bit.sv "
+              f"rtl/strip_register.sv rtl/reset_sync.sv rtl/strip_delay.sv rtl/strip_status.sv "
+              f"tests/proof/event_equiv.sv; proc; chformal -lower; flatten; opt_clean; "
+              f"{prove(24)}")
 else:
     # with --bad the word from the macros may differ in every cycle
     harness = root / "tests/proof/stream_equiv.sv"
@@ -65,6 +74,6 @@ else:
         harness = work / "stream_equiv.sv"
         harness.write_text(text.replace("assume (gold_data == gate_data);", ";"))
     script = (f"read_slang --single-unit --top stream_equiv rtl/slice_bufmgr_seq.sv {harness}; proc; "
-              f"chformal -lower; flatten; opt_clean; {prove}")
+              f"chformal -lower; flatten; opt_clean; {prove()}")
 
 verdict(yosys(script, "proof.log") == 0, "" if args.bad else f" (log {work / 'proof.log'})")

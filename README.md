@@ -217,9 +217,13 @@ names):
   are not covered: the hub_ahb and hub_regs case defaults, the descriptor
   read forwarding of slice_bufmgr_desc and one branch of slice_credit_req
   (rtl/slice_credit_req.sv line 217). The slice's own draw in run BJ's
-  sign-off run catches 28 of 30 and 18 of 20 in control logic. Its
-  survivors (slice_sched_group's lowest index, a payload macro's read
-  enable, and the reset of evt_tx_cell in voq_slice) have not been read.
+  second sign-off run catches 28 of 30 and 19 of 20 in control logic. None
+  of its three survivors changes the top's pins (runs/slice_mutants_4.rst):
+  slice_sched_group's lowest index and a payload macro's read enable change
+  no slice output, and evt_tx_cell without its reset pulses only in the
+  slice's first cycle of reset, when the status strip's register beside the
+  slice is in reset too. Each has a proof in CI
+  (tests/proof/prove_mutants.py).
 - `make signoff` has not been run from a clean checkout in one go; its
   steps have been run one by one as recorded in runs/.
 

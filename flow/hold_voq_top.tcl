@@ -901,7 +901,10 @@ foreach name $endpoints {
     if {$port eq "NULL"} {
       error "hold: endpoint $name is neither a pin nor a port"
     }
+    # a scan output passes the scan_en gate only in shift, so the port's
+    # chain is timed with scan_en free
     set pin [sta::find_pin $name]
+    unset_case_analysis [get_ports scan_en]
     set net [$port getNet]
     set box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -914,6 +917,9 @@ foreach name $endpoints {
   lassign [arrivals $pin] early0 late0
   if {[dict exists $reach_before $name]} {
     lassign [dict get $reach_before $name] early0 late0
+  }
+  if {![string is double -strict $early0] || abs($early0) > 1e6 || abs($late0) > 1e6} {
+    error "hold: endpoint $name has no arrival ($early0, $late0)"
   }
   set chain {}
   set added_fast 0.0
@@ -991,6 +997,10 @@ foreach name $endpoints {
     lappend short [format "%s (fast %.1f of %.1f ps, slow %.1f of %.1f ps, setup room %.1f ps)" $name $added_fast $fast $added_slow $slow $room]
   } else {
     incr repaired
+  }
+  if {$port ne ""} {
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "hold: %d hold cells before port %s, %.1f ps at the fast corner" [llength $chain] $name $added_fast]
   }
 }
 puts "hold: $window_buffers clock window buffers, $window_moves registers on another leaf, $clock_buffers clock buffers, $hold_buffers hold buffers, $hold_drivers drivers of slice pins and $slew_buffers slew buffers; $repaired of [llength $endpoints] endpoints repaired in estimate"

@@ -244,7 +244,9 @@ hub's tap now has a leg of its own built as the trunk is, the balance
 aims 10 ps after the slices' mean, and the hold round keeps the top's
 registers inside the skew window at both corners (doc/plan.rst, Clocks;
 trials in runs/top_cts_1.rst). Run AP was routed with these, and flat
-timing reads 122.8 ps at SS and 96.1 ps at FF, with the latest sink on the
-hub's tap at SS (611.7 ps, u_hub_regs/counter[515]): the hub's tap came out
-about 45 ps past its goal on the routes. The miss stays open
-(insertion_skew in signoff/pending).
+timing read 122.8 ps at SS and 96.1 ps at FF, with the latest sink on the
+hub's tap at SS (611.7 ps, u_hub_regs/counter[515]): the hub's leg took
+65 ps more on its routes than on the placement estimate. Run AR pads the
+hub's tap to the goal less that shift, and flat timing reads 81.5 ps of
+skew at SS (508.1 to 589.6 ps) and 71.1 ps at FF (359.5 to 430.6 ps), with
+insertion 589.6 ps at SS (runs/top_route_14.rst).

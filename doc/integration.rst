@@ -13,9 +13,9 @@ build/voq_top/abstract/ (voq_top.lef, voq_top.slow.lib, voq_top.fast.lib).
 Each Liberty view is written from the routed top with the slices' own views
 of the same corner, in a session that loads that corner alone, from the func
 constraints without set_driving_cell (voq_top.views.sdc beside them), so
-that no arc carries the clock port's driver. In run AP, tx0_valid's
-clock-to-output at the smallest load reads 673.3 ps at SS and 442.6 ps at FF.
-The views of run AP are of a layout that misses sign-off (README).
+that no arc carries the clock port's driver. In run AR, tx0_valid's
+clock-to-output at the smallest load reads 697.2 ps at SS and 455.4 ps at FF.
+The views of run AR are of a layout that misses sign-off (README).
 
 Placement and supplies
 ----------------------

@@ -165,6 +165,13 @@ AP,voq_top,021327b on run BJ's slice (flow of 24e3de5 and e1825f7),ECO round (ow
 AP,voq_top,021327b on run BJ's slice (flow of acff732),hold round judges of the ECO database,func,-37.5,,-1.9,,,,,,,top_route_13
 AP,voq_top,021327b on run BJ's slice (flow of acff732),hold round judges of the ECO database,shift,4951.7,,-116.6,,,,,,,top_route_13
 AP,voq_top,021327b on run BJ's slice (flow of acff732),final judges after the hold round,func,-65.3,,-72.2,,0 router violations,,,,48 for the hold round's detailed route,top_route_13
-AP,voq_top,021327b on run BJ's slice (flow of acff732),sign-off (SIGNOFF FAIL, 24 passed; failed: crossings on two stale rows, slack, record; open: ir, clocks, levels),func,-65.3,-186.8,-72.2,,drc passes,5607.9,,,174,top_route_13
+AP,voq_top,021327b on run BJ's slice (flow of acff732),"sign-off (SIGNOFF FAIL, 24 passed; failed: crossings on two stale rows, slack, record; open: ir, clocks, levels)",func,-65.3,-186.8,-72.2,,drc passes,5607.9,,,174,top_route_13
 AP,voq_top,021327b on run BJ's slice (flow of acff732),flat timing (make own-flat_timing),func,-92.3,-334.7,-75.0,,,,,,,top_route_13
 BJ,voq_slice,021327b (one make from an empty build folder; flow of e1825f7),second whole sign-off run (SIGNOFF OPEN; open: rtl),func,13.9,,10.2,,drc passes,11558,,50.09,61,slice_full_10
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),clock tree (hub's tap padded to the goal less 57.5 ps),func,-14.5,-7617.7,10.0,,,,,,40,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),global route,func,3.4,,2.3,0,,,,,,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),detailed route,func,,,,,0 router violations,,,,59,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),ECO round (end estimate),func,-1.5,,-10.2,,,,,,,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),hold round judges of the ECO database,func,-4.6,,-10.2,,,,,,,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),final judges after the hold round,func,-5.5,,-2.0,,0 router violations,,,,,top_route_14
+AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),sign-off --only slack (27 of 35 items),func,-5.5,-8.4,-2.0,,,,,,18,top_route_14

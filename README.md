@@ -29,35 +29,42 @@ The layout of the current RTL starts from synthesis at both levels.
   Setup is met by 13.9 ps and hold by 10.2 ps at every corner, port skew
   is 32.9 ps from the mean at SS (within 45.45 ps), clock slew 57.6 ps at
   TT, IR drop 0.62%, and drc, lvs, mutants (28 of 30) and coverage pass.
-- Top run AP (runs/top_route_13.rst) is built by commit acff732, merged
-  into the main line: the RTL of 021327b on run BJ's views, from synthesis
-  through detailed routing (0 violations), the ECO round, the hold round,
-  GDS, netlist, SPEF and the top's LEF and Liberty views at SS and FF. Its
-  whole sign-off run from the main line at f18264a (10,421 s) ends
-  **SIGNOFF FAIL** with 24 checks passed, drc among them (see the table and
-  "What is open"): slack misses setup by 65.3 ps on 7 endpoints (a register that
-  the hold round moved between clock taps, and scan steps into u_slice0
-  and u_slice7 timed at the func period), hold by 54.0 to 72.2 ps on 8 to
-  13 scan inputs behind moved registers, and one scan output by 2.3 ps at
-  FF in shift; clock slew reads 64.1 ps at TT (at most 60) on the leaf
-  that took moved registers; the static drop reads 4.40% on its 'tool:'
-  row; two pending rows of run
-  AO no longer matched anything and are removed. That run also showed the
-  shift constraints' new bound to the first stages applied to the reset
-  pins (setup -2,052 ps in shift). b59fed2 gives the reset pins func's
-  budget in shift (455 and 625 ps from the clock edge) under the same
-  bound; slack run again on it reads OPEN, every failing item under its
-  pending row and every shift setup item met (runs/top_route_13.rst).
-- The top's own checks on run AP: scan shift, four-state, SLVT share
-  (2.65% of the top's cells, 4.60% of the slice's), utilisation (50.09%,
-  channels 10.80 um) and the withdrawn shape pass; flat timing and
-  insertion and skew fail (core_clk sinks from 488.9 to 611.7 ps at SS).
+- Top run AR (runs/top_route_14.rst) rebuilds the top from its clock tree
+  on run AP's placement and run BJ's views, with the flow of the main line
+  from 6979bfb to e5f2e21: the hub's clock tap padded short of the goal by
+  the 57.5 ps that run AP's routes added on its leg, the hold round's
+  moves held by the setup floor, and hold repair at output ports. It is
+  routed with 0 violations and carries the GDS, netlist, SPEF and the
+  top's LEF and Liberty views at SS and FF. `signoff run --only
+  slack,clocks` on it reads 27 of 35 slack items met: setup misses by
+  5.5 ps on 2 scan steps timed at the func period (scan_in[13] into
+  u_strip_status lane 6, and into u_slice0/scan_in[5]), hold by 2.0 ps at
+  FF on one D pin of u_strip_config in both modes, and five pending rows
+  of run AP no longer match anything (removed). clocks reads 16 of 18:
+  clock slew and port skew pass at every corner, and its two pending rows
+  of run AP match nothing (removed). No ECO round after the
+  hold round has been run, and no whole sign-off run on run AR.
+- Top run AP (runs/top_route_13.rst, layout of acff732) is the last top
+  with a whole sign-off run (from f18264a, 10,421 s): **SIGNOFF FAIL** with
+  24 checks passed, drc, lvs and routing among them. Its misses (setup
+  -65.3 ps and hold -72.2 ps behind registers that its hold round moved
+  between clock taps, clock slew 64.1 ps at TT, core_clk insertion 611.7 ps
+  on the hub's tap) led to the changes of run AR.
+- The top's own checks on run AR: scan shift (16 chains, 0 wrong bits),
+  four-state, SLVT share (2.50% of the top's cells, 4.60% of the
+  slice's), utilisation (50.09%, channels 10.80 um) and the withdrawn
+  shape pass, and so do insertion and skew (589.6 ps and 81.5 ps at SS
+  flat). Flat timing fails: func setup -45.1 ps at SS on the scan step
+  into u_slice0's chain 5 (-2.9 ps through the slice's view), -9.9 ps at
+  the link_data[44] scan input and -8.7 ps from u_reset_sync into
+  u_slice7, and hold -1.9 ps at FF on the same D pin as sign-off.
 
 The earlier layouts, slice runs BE and BH and top runs AL and AO, are of
 the RTL of 83ba619 and no longer of the current RTL. Their figures stay in
 runs/. Figures in this README come from commits 021327b and e1825f7 (run
-BJ), acff732 (run AP's layout), 2aa735b, f18264a, f8c4b22 and b59fed2 (the
-sign-off runs), 687462b (CI), and the runs named.
+BJ), acff732 (run AP's layout), e5f2e21 (run AR's layout), 2aa735b,
+f18264a, f8c4b22, b59fed2 and e5f2e21 (the sign-off runs), 687462b (CI),
+and the runs named.
 
 ## Layout
 
@@ -66,7 +73,7 @@ sign-off runs), 687462b (CI), and the runs named.
 The routed slice of run BJ, from its GDS (flow/picture_gds.py): four
 payload columns of two stacked 128x64 register files, the VOQ state banks
 and descriptor along the north edge, and the header side queue on the east
-side. The routed top of run AP, from its GDS, is runs/voq_top.route.png: a
+side. The routed top of run AR, from its GDS, is runs/voq_top.route.png: a
 row of eight slices with the hub in the middle, and only vertical top wires
 over the slices. The placement pictures are
 runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
@@ -83,23 +90,23 @@ RTL of 83ba619, where the current RTL has none yet.
 | core_clk, placed | 1.1 GHz (0.909 ns) at SS; placed WNS no worse than -45 ps | slice +1.9 ps after repair (-32.9 ps before); top: old RTL -47.8 ps on run U's views (+16.9 ps on the placed slice's) | run BJ (021327b); runs X and R |
 | core_clk, after the tree | met at sign-off | slice setup +1.9 ps and hold +0.1 ps in the stage report | run BJ |
 | core_clk, on global routes | met at sign-off | slice setup +0.3 ps after repair, no overflow | run BJ |
-| core_clk, at sign-off | met | slice setup +13.9 ps and hold +10.2 ps, met at every corner (run BJ); top: missed in run AP, setup -65.3 ps at SS on 7 endpoints (u_hub_regs/latency_max[14], moved 59.7 ps earlier by the hold round, and scan steps into u_slice0 and u_slice7 timed at the func period, to -59.4 ps), hold -54.0 ps at SS, -65.6 ps at TT and -72.2 ps at FF in both modes on 8 to 13 scan inputs behind the moved registers, and scan_out[15] -2.3 ps at FF in shift | runs/slice_full_10.rst, runs/top_route_13.rst |
-| fab_clk | 800 MHz | no fab_clk path misses in run AP's sign-off run, in either mode | runs/top_route_13.rst |
+| core_clk, at sign-off | met | slice setup +13.9 ps and hold +10.2 ps, met at every corner (run BJ); top: missed in run AR by 5.5 ps of setup at SS on 2 scan steps timed at the func period and by 2.0 ps of hold at FF on one D pin in both modes, every other item met (signoff --only slack,clocks) | runs/slice_full_10.rst, runs/top_route_14.rst |
+| fab_clk | 800 MHz | no fab_clk path misses in run AR's slack check, in either mode | runs/top_route_14.rst |
 | sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 687462b |
 | selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 687462b |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: lines 99.84%, branches 99.24%, mutants 28 of 30 (93.3%) and 18 of 20 in control logic (90%) in CI; coverage and mutants also pass in run AP's sign-off run | CI on 687462b; runs/top_route_13.rst |
-| withdrawn fakeram_256x128 | in no netlist | absent from every netlist of runs BJ and AP (synthesis, scan, final, power) | make own-withdrawn on runs BJ and AP |
-| core_clk insertion | at most 595 ps, block pin to every sink | 611.7 ps at SS flat, at u_hub_regs/counter[515] on the hub's tap (a listed miss); 443.2 ps at FF | make own-insertion_skew on runs BJ and AP |
-| core_clk skew | at most 100 ps | 122.8 ps at SS (488.9 to 611.7 ps) and 96.1 ps at FF (347.1 to 443.2 ps) flat (a listed miss) | make own-insertion_skew on runs BJ and AP |
-| flat timing | met across the hierarchy | missed on runs BJ and AP: func setup -92.3 ps at SS, hold -59.1 ps at SS and -75.0 ps at FF; shift setup +55.0 ps at SS with the shift constraints of f8c4b22, whose reset pins were timed at the shift period (not rerun with b59fed2's), hold as in func; every scan step is timed (untimed 0) with shift held at the scan flops' SE pins | make own-flat_timing on runs BJ and AP |
-| SLVT share | at most 25% | slice 4.60% and top 2.65% of cells in the final netlists | make own-slvt_share on runs BJ and AP |
-| partition utilisation | 53% | 50.09% in run BJ's final slice (fill left out), read with run AP's final top | make own-utilisation on runs BJ and AP |
-| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AP |
-| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 (0 faults on run AP's final DEF) | make check-floorplan; flow/over_slices_voq_top.py on run AP |
+| withdrawn fakeram_256x128 | in no netlist | absent from every netlist of runs BJ and AR (synthesis, scan, final, power) | make own-withdrawn on runs BJ and AR |
+| core_clk insertion | at most 595 ps, block pin to every sink | 589.6 ps at SS flat (a sink of u_slice1), 430.6 ps at FF | make own-insertion_skew on runs BJ and AR |
+| core_clk skew | at most 100 ps | 81.5 ps at SS (508.1 to 589.6 ps) and 71.1 ps at FF (359.5 to 430.6 ps) flat | make own-insertion_skew on runs BJ and AR |
+| flat timing | met across the hierarchy | missed on runs BJ and AR: func setup -45.1 ps at SS on the scan step from u_reset_sync into u_slice0's chain 5 (-2.9 ps through the slice's view), hold -1.9 ps at FF on one D pin of u_strip_config; shift setup +49.5 ps and hold +20.5 ps at SS; every scan step is timed (untimed 0) with shift held at the scan flops' SE pins | make own-flat_timing on runs BJ and AR |
+| SLVT share | at most 25% | slice 4.60% and top 2.50% of cells in the final netlists | make own-slvt_share on runs BJ and AR |
+| partition utilisation | 53% | 50.09% in run BJ's final slice (fill left out), read with run AR's final top | make own-utilisation on runs BJ and AR |
+| plain top channels | at most 12 um | 10.80 um between slices, 10.75 um north strip, 10.58 um south strip | make own-utilisation on run AR |
+| layers | slices M1-M6, top to M7, M8-M9 power | set in the flow and held by scripts/check_floorplan.tcl; no top wire over a slice but vertical M7 (0 faults on run AR's final DEF) | make check-floorplan; flow/over_slices_voq_top.py on run AR |
 | static IR drop | 3% a rail (1% slice, 2% top) | slice 0.62% at sign-off (run BJ); top: 4.36% VDD at u_slice4 and 4.40% VSS at u_slice3 at the slices' centres in run AP, where the check draws each slice's current from one column of nodes (a 'tool:' row) | runs/slice_full_10.rst, runs/top_route_13.rst |
 | slice size | at most 63,000 logic cells (1.5 x 42,000) | 62,604 logic cells in run BJ's synthesis (signoff's size check) | run BJ |
-| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: 0 router violations in run AP; routing, drc and lvs pass in its sign-off run | runs/slice_full_10.rst, runs/top_route_13.rst |
-| scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops; top: 16 chains, 15 of core_clk through the hub and four slices each and one of 362 fab_clk flip-flops; every chain of both levels shifts without a wrong bit | make own-scan_shift on runs BJ and AP |
+| routing, DRC, LVS | clean | slice: 0 router violations in run BJ; routing, drc and lvs pass at sign-off (run BJ); top: 0 router violations in runs AP and AR; routing, drc and lvs pass in run AP's sign-off run, not yet run on run AR | runs/slice_full_10.rst, runs/top_route_13.rst |
+| scan | 8 chains a slice, every chain shifts | slice: 8 chains of 1,512 and 1,513 flip-flops; top: 16 chains, 15 of core_clk through the hub and four slices each and one of 362 fab_clk flip-flops; every chain of both levels shifts without a wrong bit | make own-scan_shift on runs BJ and AR |
 
 The slice's die is 177.12 x 179.28 um, and the top's 1,550.45 x
 202.61 um holds the eight slices. VOQS was set from the first synthesis:
@@ -140,6 +147,10 @@ Closed at this commit:
   views and sinks in one make (runs/slice_full_10.rst). Its whole sign-off
   run ends SIGNOFF OPEN: every check passes but rtl, which is open on its
   'tool:' row.
+- Top run AR, routed with 0 violations (runs/top_route_14.rst), with its
+  LEF and Liberty views, meets core_clk insertion and skew flat at SS and
+  FF, and clocks passes in its sign-off run (clock slew and port skew at
+  every corner).
 - Top run AP, routed with 0 violations (runs/top_route_13.rst). Its LEF
   and its Liberty views at SS and FF are built by `make top-final` from the
   routed top with the slices' views, one corner a session (tx0_valid's
@@ -160,40 +171,25 @@ Closed at this commit:
 
 Open (each sign-off miss stands in signoff/pending, under the item that it
 names):
-- Top slack in run AP. The hold round's clock window moved 18 registers
-  from the hub's tap to leaves of u_slice3's and u_slice4's taps, 32 to
-  64 ps earlier, judged by clock arrival alone: u_hub_regs/latency_max[14]
-  then misses setup by 65.3 ps at SS, and the scan inputs behind the moved
-  first stages of u_grant_cdc miss hold by 54.0 ps at SS, 65.6 ps at TT and
-  72.2 ps at FF, in both modes. The scan steps into u_slice0's and
-  u_slice7's scan_in pins miss setup at the func period by up to 59.4 ps,
-  and scan_out[15] misses hold by 2.3 ps at FF in shift. Clock slew at TT
-  reads 64.1 ps (at most 60) at two clock pins of the leaf that took the
-  moved u_hub_regs registers; port skew passes. The flow now
-  keeps a move back when the register's inputs would lose the setup floor
-  and counts the moves' clock shifts in the hold needs (1fb9080). That
-  round was started on a copy of run AP's ECO database and stopped in its
-  fix step when the session ran short (run AQ in runs/top_route_13.rst), so
-  it has no routed figure.
-- The hub's tap comes out late: its registers sit at 585 to 590 ps at SS,
-  and flat timing reads core_clk insertion 611.7 ps (at most 595) and skew
-  122.8 ps at SS (at most 100). The tap's two pad buffers were placed for
-  a goal of 542.8 ps on the tree's estimates.
-- Flat timing on runs BJ and AP misses func setup by 92.3 ps at SS and hold
-  by 59.1 ps at SS and 75.0 ps at FF; in shift every scan step is timed.
-- record fails in run AP's whole run on figures that moved with the new
-  layout and constraints (areas, power, wire length, slack, exceptions);
-  they were not recorded again. levels reads OPEN.
-- Run AP's layout was built with the shift constraints of 021327b.
-  Sign-off reads those of b59fed2, which give the crossings between the
-  clocks in shift the bound that they have in func with no hold check, so
-  `make top-final` at this commit rebuilds the top from its clock tree. The
-  16-buffer delay on fab_clk's root, placed so that those crossings met
-  hold in shift, is no longer needed by any check and has not been taken
-  out of the flow.
+- Top slack in run AR: setup misses by 5.5 ps at SS on two scan steps
+  timed at the func period (scan_in[13] into u_strip_status lane 6's
+  link_data[44], and into u_slice0/scan_in[5]), and hold by 2.0 ps at FF
+  on u_strip_config/g_depth[3].u_east_static/out_data[29] in both modes.
+  The flow has no ECO round after the hold round to mend them.
+- Run AR has had no whole sign-off run, so drc, lvs, routing, ir, power,
+  crossings and the rest stand only for run AP's layout; its record
+  figures are not written.
+- Flat timing on runs BJ and AR misses func setup by 45.1 ps at SS on the
+  scan step from u_reset_sync/core_late[4] into u_slice0's chain 5, which
+  reads -2.9 ps through the slice's view, and hold by 1.9 ps at FF.
+- The 16-buffer delay on fab_clk's root, placed so that the crossings
+  between the clocks met hold in shift, is no longer needed by any check
+  (the shift constraints give those crossings func's bound with no hold
+  check) and has not been taken out of the flow.
 - The top's static drop (a 'tool:' row): the check draws each slice's
   current from one column of nodes at its centre and read 4.36% (VDD, at
-  u_slice4) and 4.40% (VSS, at u_slice3) there in run AP. No drop with the
+  u_slice4) and 4.40% (VSS, at u_slice3) there in run AP, and has not been
+  run on run AR. No drop with the
   slices' current spread over their area has been computed.
 - Levels: the top's levels check needs a slice sign-off run that says
   SIGNOFF PASS on the same GDS, and run BJ's stays open on its rtl 'tool:'
@@ -201,7 +197,8 @@ names):
 - The rtl check pairs merged and copied flops on a synthesised netlist but
   not after scan insertion (a 'tool:' row, voq_slice:rtl:registers): it
   left one register group unpaired on run BE (u_credit.u_tail_bank.history_bits,
-  proved equal by a cone proof of its own).
+  proved equal by a cone proof of its own), and the same on run BJ when
+  tried again with signoff 1.6d.
 - The bench's twelve runs take 72 s at the slice and 89 s at the top in
   the sign-off command's bench check, above the 40 s that it advises for
   gate-level simulation and mutants. tests/run_bench.sh builds the bench as one large C++ file and

@@ -14,16 +14,27 @@ source flow/backend.tcl
 # HOLD_STEP fix reads the four lists, inserts hold buffers at each failing
 # endpoint and a buffer halfway along each net that breaks the slew limit,
 # legalises the new cells alone, and routes the changed nets on the routed
-# database. It writes $build/hold.odb. The database is never extracted in
+# database. It writes $build/$write.odb. The database is never extracted in
 # this step, since extraction drops the detailed router's patches.
 #
 # HOLD_FROM names the stage read (eco), HOLD_SPEF its parasitics, and
-# HOLD_OUT the folder for the lists.
+# HOLD_OUT the folder for the lists. HOLD_WRITE names the stage written
+# (hold), and its reports.
+#
+# The second round (HOLD_FROM hold, HOLD_WRITE hold2) repeats the round on
+# the first round's routed database, for the few endpoints whose slack the
+# first round's routing moved: in run AR, u_strip_config's
+# g_depth[3].u_east_static/out_data[29] had +11.4 ps of hold at FF before
+# the round and -2.0 ps after it, its capture clock 13.2 ps later on the
+# new routes, and two scan steps missed setup by up to 5.5 ps at SS. It
+# takes the setup margins HOLD_SETUP_MARGIN and HOLD_SLICE_PIN_MARGIN
+# (below).
 set step $::env(HOLD_STEP)
 set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "eco"}]
 set from_db [expr {[string match *.odb $from] ? $from : "$build/$from.odb"}]
 set spef $::env(HOLD_SPEF)
 set out [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "$build/hold"}]
+set write [expr {[info exists ::env(HOLD_WRITE)] ? $::env(HOLD_WRITE) : "hold"}]
 file mkdir $out
 
 # a hold endpoint is repaired to this slack, at both corners
@@ -1018,7 +1029,22 @@ foreach line $short {
 # target at the fast corner: in func as timed here, and in shift at every
 # endpoint that the cell reaches, from the shift judge's lists less the
 # change that the swap made in func.
-set setup_margin_ps 3.0
+set setup_margin_ps [expr {[info exists ::env(HOLD_SETUP_MARGIN)] ? $::env(HOLD_SETUP_MARGIN) : 3.0}]
+# A slice's input pin is held to a margin of its own. The slice's views are
+# scalar, written at an ideal input slew, so they leave out the slew that
+# the top's wire gives the slice's first cells: in run AR the scan step
+# into u_slice0/scan_in[5] read -2.9 ps through the views and -45.1 ps in
+# flat timing, and the steps into u_slice7/scan_in[0] and [2] and
+# u_slice2/tx_credit read 24.9 to 32.1 ps worse flat than through the views.
+set slice_pin_setup_margin_ps [expr {[info exists ::env(HOLD_SLICE_PIN_MARGIN)] ? $::env(HOLD_SLICE_PIN_MARGIN) : $setup_margin_ps}]
+proc setup_margin_of {name} {
+  global setup_margin_ps slice_pin_setup_margin_ps
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    return [expr {max($setup_margin_ps, $slice_pin_setup_margin_ps)}]
+  }
+  return $setup_margin_ps
+}
 proc faster_flavour {master} {
   foreach {from to} {_R _L _L _SL} {
     if {[string match *_ASAP7_75t$from $master]} {
@@ -1116,7 +1142,8 @@ proc reached_endpoints {outputs limit} {
 set setup_swaps 0
 set setup_left {}
 dict for {name room} $setup_room {
-  if {$room >= $setup_margin_ps} {
+  set margin [setup_margin_of $name]
+  if {$room >= $margin} {
     continue
   }
   set endpoint [get_pins -quiet $name]
@@ -1128,7 +1155,7 @@ dict for {name room} $setup_room {
   }
   # the judge's figure is reached from this session's, which reads the new
   # cells on placement estimates
-  set goal [expr {[get_property $endpoint slack_max] + $setup_margin_ps - $room}]
+  set goal [expr {[get_property $endpoint slack_max] + $margin - $room}]
   set candidates {}
   foreach found [path_cells $endpoint] {
     lassign $found delay inst pin
@@ -1196,7 +1223,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-global_route -end_incremental -congestion_report_file $build/reports/hold.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/$write.congestion.rpt
 # HOLD_STOP=place ends a trial here, with nothing written
 if {[info exists ::env(HOLD_STOP)] && $::env(HOLD_STOP) eq "place"} {
   report_worst_slack -max -digits 1
@@ -1215,10 +1242,10 @@ foreach name [lsort -unique $touched_nets] {
   }
 }
 puts "hold: wires of $destroyed changed nets destroyed"
-detailed_route -output_drc $build/reports/hold.drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/$write.drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "hold: $violations violations left by the detailed router"
-check_antennas -report_file $build/reports/hold.antenna.txt
+check_antennas -report_file $build/reports/$write.antenna.txt
 
 set lost 0
 foreach net [$block getNets] {
@@ -1233,4 +1260,4 @@ foreach net [$block getNets] {
 if {$lost} {
   error "hold: $lost nets without wires after the detailed route"
 }
-write_db $build/hold.odb
+write_db $build/$write.odb

@@ -519,6 +519,21 @@ dict for {name arrival} $clock_arrivals {
     lappend late_pins $name
   }
 }
+# The second round leaves every clock net as routed (HOLD_CLOCK_EDITS 0).
+# A leaf buffer that a move empties is removed, and the router then routes
+# the net above it again, which shifted the registers of that tap: in run
+# AR the first round's moves took 13.2 ps more clock at FF to
+# u_strip_config/g_depth[3].u_east_static/out_data[29], and in run AS the
+# second round's took 12 ps more to 66 registers, u_strip_config's
+# g_depth[6] and [7] west registers among them, where its judges had left
+# them 10 to 20 ps of hold.
+set clock_edits [expr {[info exists ::env(HOLD_CLOCK_EDITS)] ? $::env(HOLD_CLOCK_EDITS) : 1}]
+if {!$clock_edits} {
+  puts "hold: clock nets left as routed: [dict size $early_by_net] early clock nets, [llength $late_pins] late registers and [dict size $clock_pins] clock pins over $clock_slew_ps ps not mended"
+  set early_by_net [dict create]
+  set late_pins {}
+  set clock_pins [dict create]
+}
 set window_buffers 0
 dict for {net_name names} $early_by_net {
   set pins [lmap name $names {get_pins $name}]

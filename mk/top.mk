@@ -80,7 +80,8 @@ build/voq_top/hold.odb: build/voq_top/hold.inputs
 # A second hold round on the first round's routed database, judged on its
 # own extraction, for the endpoints whose slack the first round's routing
 # moved. It keeps 10 ps of setup at SS, and 50 ps at the slices' input
-# pins, whose views leave out the slew of the top's wire (hold_voq_top.tcl).
+# pins, whose views leave out the slew of the top's wire, and leaves the
+# clock nets as routed (hold_voq_top.tcl).
 build/voq_top/hold_extract.inputs: flow/extract.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold.odb FORCE
 	$(stamp)
 
@@ -96,7 +97,7 @@ build/voq_top/hold2.odb: build/voq_top/hold2.inputs
 	@rm -f $@
 	$(call hold_judges,hold,build/voq_top/hold.spef,build/voq_top/hold2)
 	$(call run,voq_top,hold2_fix,env HOLD_STEP=fix HOLD_FROM=hold HOLD_SPEF=build/voq_top/hold.spef HOLD_OUT=build/voq_top/hold2 \
-	  HOLD_WRITE=hold2 HOLD_SETUP_MARGIN=10 HOLD_SLICE_PIN_MARGIN=50 $(openroad) flow/hold_voq_top.tcl)
+	  HOLD_WRITE=hold2 HOLD_SETUP_MARGIN=10 HOLD_SLICE_PIN_MARGIN=50 HOLD_CLOCK_EDITS=0 $(openroad) flow/hold_voq_top.tcl)
 
 build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold2.odb FORCE
 	$(stamp)

@@ -77,34 +77,39 @@ build/voq_top/hold.odb: build/voq_top/hold.inputs
 	$(call hold_judges,eco,build/voq_top/eco/eco.spef,build/voq_top/hold)
 	$(call run,voq_top,hold_fix,env HOLD_STEP=fix HOLD_SPEF=build/voq_top/eco/eco.spef $(openroad) flow/hold_voq_top.tcl)
 
-# A second hold round on the first round's routed database, judged on its
-# own extraction, for the endpoints whose slack the first round's routing
-# moved. It keeps 10 ps of setup at SS, and 50 ps at the slices' input
-# pins, whose views leave out the slew of the top's wire, and leaves the
-# clock nets as routed (hold_voq_top.tcl).
-build/voq_top/hold_extract.inputs: flow/extract.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold.odb FORCE
-	$(stamp)
+# Two more hold rounds, each on the routed database of the one before and
+# judged on its own extraction, for the endpoints whose slack the routing
+# of the round before moved. They keep 10 ps of setup at SS, and 50 ps at
+# the slices' input pins, whose views leave out the slew of the top's wire.
+# The third round leaves the clock nets as routed (hold_voq_top.tcl).
+define hold_round
+build/voq_top/$(1)_extract.inputs: flow/extract.tcl flow/backend.tcl flow/settings.tcl build/voq_top/$(1).odb FORCE
+	$$(stamp)
 
-build/voq_top/hold.spef: build/voq_top/hold_extract.inputs
-	$(call run,voq_top,hold_extract,env EXTRACT_FROM=hold EXTRACT_OUT=$@ $(openroad) flow/extract.tcl)
+build/voq_top/$(1).spef: build/voq_top/$(1)_extract.inputs
+	$$(call run,voq_top,$(1)_extract,env EXTRACT_FROM=$(1) EXTRACT_OUT=$$@ $$(openroad) flow/extract.tcl)
 
-build/voq_top/hold2.inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold.odb build/voq_top/hold.spef \
-  constraints/voq_top.sdc constraints/voq_top.shift.sdc $(slice_views) \
+build/voq_top/$(2).inputs: flow/hold_voq_top.tcl flow/backend.tcl flow/settings.tcl build/voq_top/$(1).odb build/voq_top/$(1).spef \
+  constraints/voq_top.sdc constraints/voq_top.shift.sdc $$(slice_views) \
   build/voq_slice/reports/final.sinks.slow.txt build/voq_slice/reports/final.sinks.fast.txt FORCE
-	$(stamp)
+	$$(stamp)
 
-build/voq_top/hold2.odb: build/voq_top/hold2.inputs
-	@rm -f $@
-	$(call hold_judges,hold,build/voq_top/hold.spef,build/voq_top/hold2)
-	$(call run,voq_top,hold2_fix,env HOLD_STEP=fix HOLD_FROM=hold HOLD_SPEF=build/voq_top/hold.spef HOLD_OUT=build/voq_top/hold2 \
-	  HOLD_WRITE=hold2 HOLD_SETUP_MARGIN=10 HOLD_SLICE_PIN_MARGIN=50 HOLD_CLOCK_EDITS=0 $(openroad) flow/hold_voq_top.tcl)
+build/voq_top/$(2).odb: build/voq_top/$(2).inputs
+	@rm -f $$@
+	$$(call hold_judges,$(1),build/voq_top/$(1).spef,build/voq_top/$(2))
+	$$(call run,voq_top,$(2)_fix,env HOLD_STEP=fix HOLD_FROM=$(1) HOLD_SPEF=build/voq_top/$(1).spef HOLD_OUT=build/voq_top/$(2) \
+	  HOLD_WRITE=$(2) HOLD_SETUP_MARGIN=10 HOLD_SLICE_PIN_MARGIN=50 HOLD_CLOCK_EDITS=$(3) $$(openroad) flow/hold_voq_top.tcl)
+endef
 
-build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold2.odb FORCE
+$(eval $(call hold_round,hold,hold2,1))
+$(eval $(call hold_round,hold2,hold3,0))
+
+build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold3.odb FORCE
 	$(stamp)
 
 build/voq_top/final.odb build/voq_top/final/voq_top.def build/voq_top/final/voq_top.v build/voq_top/final/voq_top.pwr.v \
   $(foreach corner,slow typical fast,build/voq_top/final/voq_top.$(corner).spef) &: build/voq_top/finish.inputs
-	$(call run,voq_top,finish,env FINISH_FROM=hold2 $(openroad) flow/finish.tcl)
+	$(call run,voq_top,finish,env FINISH_FROM=hold3 $(openroad) flow/finish.tcl)
 
 build/voq_top/gds.inputs: flow/gds.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef $(slice_gds) FORCE
 	$(stamp)

@@ -7,7 +7,7 @@ import sys
 
 root = pathlib.Path(__file__).resolve().parents[2]
 parser = argparse.ArgumentParser()
-parser.add_argument("proof", choices=["arbiter", "stream", "event"])
+parser.add_argument("proof", choices=["arbiter", "stream", "event", "phase", "block", "credit", "wdata"])
 parser.add_argument("--bad", action="store_true")
 args = parser.parse_args()
 name = args.proof + ("_bad" if args.bad else "")
@@ -27,6 +27,137 @@ def verdict(passed, note=""):
 
 def prove(steps=12):
     return f"sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps {steps} -verify"
+
+
+# The proofs below compare two copies of a unit inside one flattened design. Their netlists are edited in
+# JSON between two Yosys runs.
+def read_design(script, log):
+    if yosys(f"{script}; write_json {work / 'read.json'}", log) != 0:
+        verdict(False, f" (the RTL did not read, see {work / log})")
+    return json.loads((work / "read.json").read_text())
+
+
+def write_design(design, name):
+    (work / name).write_text(json.dumps(design))
+    return f"read_json {work / name}"
+
+
+def drivers(module):
+    driven = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    driven[bit] = name
+    return driven
+
+
+def rename_bits(module, rename):
+    def renamed(bits):
+        return [rename.get(bit, bit) for bit in bits]
+    for cell in module["cells"].values():
+        cell["connections"] = {port: renamed(bits) for port, bits in cell["connections"].items()}
+    for net in module["netnames"].values():
+        net["bits"] = renamed(net["bits"])
+
+
+def assert_equal(module, name, gold_bits, gate_bits):
+    module["last_bit"] = module.get("last_bit") or max(
+        bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    module["last_bit"] += 1
+    width = f"{len(gold_bits):032b}"
+    module["cells"][f"$equal_{name}"] = {
+        "hide_name": 1, "type": "$eq", "attributes": {},
+        "parameters": {"A_SIGNED": "0" * 32, "A_WIDTH": width, "B_SIGNED": "0" * 32, "B_WIDTH": width,
+                       "Y_WIDTH": f"{1:032b}"},
+        "port_directions": {"A": "input", "B": "input", "Y": "output"},
+        "connections": {"A": gold_bits, "B": gate_bits, "Y": [module["last_bit"]]}}
+    module["cells"][f"$assert_{name}"] = {
+        "hide_name": 1, "type": "$assert", "attributes": {}, "parameters": {},
+        "port_directions": {"A": "input", "EN": "input"},
+        "connections": {"A": [module["last_bit"]], "EN": ["1"]}}
+
+
+# A black-box unit on the gate side gives the gold side's outputs, and its inputs must equal the gold side's
+def share_units(design, top):
+    boxes = {name for name, module in design["modules"].items() if module["attributes"].get("blackbox")}
+    module = design["modules"][top]
+    rename = {}
+    shared = 0
+    for name, cell in list(module["cells"].items()):
+        if cell["type"] not in boxes or ".u_gate." not in f".{name}.":
+            continue
+        gold = module["cells"][name.replace("u_gate", "u_gold", 1)]
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                rename.update((bit, gold_bit) for bit, gold_bit in zip(bits, gold["connections"][port])
+                              if isinstance(bit, int))
+            else:
+                assert_equal(module, f"input_{shared}", gold["connections"][port], bits)
+                shared += 1
+        del module["cells"][name]
+    rename_bits(module, rename)
+    return shared
+
+
+# A flip-flop behind a clock gate becomes one on the gate's clock with the gate's enable, which is what the
+# latch passes at the rising edge. The gate is the latch and AND of the ICG model.
+def ungate(module, clock):
+    clock_bit = module["netnames"][clock]["bits"][0]
+    driven = drivers(module)
+    enable = {}
+    for name, cell in list(module["cells"].items()):
+        if cell["type"] != "$dlatch":
+            continue
+        latched = cell["connections"]["Q"][0]
+        if cell["connections"]["EN"] != [clock_bit] or int(cell["parameters"]["EN_POLARITY"], 2) != 0:
+            verdict(False, f" (latch {name} is not a clock gate on {clock})")
+        value = cell["connections"]["D"]
+        source = module["cells"].get(driven.get(value[0]), {})
+        if source.get("type") == "$mux" and source["connections"]["S"] == [clock_bit]:
+            value = source["connections"]["A"]
+        for gate_name, gate in list(module["cells"].items()):
+            if gate["type"] == "$and" and sorted(map(str, gate["connections"]["A"] + gate["connections"]["B"])) \
+                    == sorted(map(str, [clock_bit, latched])):
+                enable[gate["connections"]["Y"][0]] = value
+                del module["cells"][gate_name]
+        del module["cells"][name]
+    for name, cell in module["cells"].items():
+        gated = cell["connections"].get("CLK", [None])[0]
+        if cell["type"] == "$dff" and gated in enable:
+            cell["type"] = "$dffe"
+            cell["parameters"]["EN_POLARITY"] = f"{1:032b}"
+            cell["port_directions"]["EN"] = "input"
+            cell["connections"]["CLK"] = [clock_bit]
+            cell["connections"]["EN"] = enable[gated]
+    left = [name for name, cell in module["cells"].items() if cell["connections"].get("CLK", [clock_bit])[0] in enable]
+    if left:
+        verdict(False, f" ({len(left)} cells still on a gated clock, as {left[0]})")
+    return len(enable)
+
+
+# the multiplexer ahead of a register bit whose other data input is a constant, which the mutant changes
+def reset_mux(module, net, index=0):
+    bit = module["netnames"][net]["bits"][index]
+    driven = drivers(module)
+    register = module["cells"][driven[bit]]
+    data = register["connections"]["D"][register["connections"]["Q"].index(bit)]
+    mux = module["cells"][driven[data]]
+    if mux["type"] != "$mux":
+        verdict(False, f" (no multiplexer ahead of {net}[{index}])")
+    name = driven[data]
+    for port in ("A", "B"):
+        if all(not isinstance(value, int) for value in mux["connections"][port]):
+            return name, port, mux["connections"]["Y"].index(data)
+    verdict(False, f" (no constant ahead of {net}[{index}])")
+
+
+def cell_driving(module, net):
+    return drivers(module)[module["netnames"][net]["bits"][0]]
+
+
+units = ("read_slang --single-unit -G VOQS=128 rtl/voq_pkg.sv rtl/macro_models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv "
+         "rtl/clock_gate.sv rtl/sram_*.sv rtl/slice_*.sv --top {}; blackbox {}")
 
 
 # --bad gives each proof a change that does reach an output, so that it must fail
@@ -64,6 +195,45 @@ elif args.proof == "event":
               f"rtl/strip_register.sv rtl/reset_sync.sv rtl/strip_delay.sv rtl/strip_status.sv "
               f"tests/proof/event_equiv.sv; proc; chformal -lower; flatten; opt_clean; "
               f"{prove(24)}")
+elif args.proof == "phase":
+    # the bad input resets phase to the unused value 5, which the scheduler never leaves
+    design = read_design(
+        "read_slang --single-unit --top phase_equiv rtl/voq_pkg.sv rtl/macro_models/*.sv "
+        "tb/cells/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/sram_*.sv rtl/slice_credit*.sv rtl/slice_sched*.sv "
+        "rtl/slice_hdrq.sv tests/proof/phase_equiv.sv; proc; chformal -lower; "
+        "cutpoint t:$memrd_v2 t:$dlatch; opt_clean; cutpoint t:$dff w:clk %co:+[CLK] %d; opt_clean", "read.log")
+    cell, port, portbit = reset_mux(design["modules"]["phase_equiv"], "u_gate.phase", 1)
+    mutate = "; ".join(f"mutate -mode const1 -module phase_equiv -cell {cell} -port {port} -portbit {portbit + offset}"
+                       for offset in ((-1, 1) if args.bad else (0,)))
+    script = f"{write_design(design, 'design.json')}; {mutate}; opt_clean; {prove()}"
+elif args.proof == "block":
+    # one edge of core reset lets the gold strip take a request that slice 4 made before its reset
+    low_cycles = 1 if args.bad else 2
+    boxes = "slice_classify slice_bufmgr slice_credit slice_sched slice_hdrq slice_tx"
+    design = read_design(
+        f"{units.format(' --top '.join(boxes.split()), boxes)}; "
+        f"read_slang --single-unit -Wno-undefined-param-override --top block_equiv -G LOW_CYCLES={low_cycles} "
+        "rtl/voq_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv "
+        "rtl/strip_register.sv rtl/strip_config.sv rtl/strip_stage.sv rtl/strip_lane.sv rtl/req_merge.sv "
+        "rtl/voq_slice.sv tests/proof/block_equiv.sv; hierarchy -top block_equiv; proc; chformal -lower; opt_clean",
+        "read.log")
+    module = design["modules"]["block_equiv"]
+    share_units(design, "block_equiv")
+    ungate(module, "clk")
+    read = write_design(design, "design.json")
+
+    # the mutant is not named by depth, so each depth of the east side is proved alone
+    for depth in ([1] if args.bad else range(1, 8)):
+        cell, port, portbit = reset_mux(module, "u_gate_config.east_block_at", depth)
+        script = (f"{read}; hierarchy -top block_equiv; cutpoint -blackbox; "
+                  f"mutate -mode const1 -module block_equiv -cell {cell} -port {port} -portbit {portbit}; opt_clean; "
+                  f"{prove(16)}")
+        passed = yosys(script, f"proof{depth}.log") == 0
+        print(f"east_block_at[{depth}]: {'proved' if passed else 'failed'}")
+        if not passed:
+            (work / "proof.log").write_text((work / f"proof{depth}.log").read_text())
+            verdict(False, "" if args.bad else f" (log {work / f'proof{depth}.log'})")
+    verdict(True, f" (logs {work}/proof[1-7].log)")
 else:
     # with --bad the word from the macros may differ in every cycle
     harness = root / "tests/proof/stream_equiv.sv"

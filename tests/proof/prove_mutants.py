@@ -152,6 +152,55 @@ def reset_mux(module, net, index=0):
     verdict(False, f" (no constant ahead of {net}[{index}])")
 
 
+# each memory port of the gate side is checked against the gold side's, and reads give the gold side's data
+def share_memories(module):
+    ports = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] in ("$memrd_v2", "$memwr_v2"):
+            memory = cell["parameters"]["MEMID"]
+            key = (cell["type"], memory.replace("u_gate.", "u_gold.", 1), cell["attributes"].get("src"))
+            ports.setdefault(key, {})["gate" if ".u_gate." in f".{memory[1:]}" else "gold"] = name
+    rename = {}
+    for index, ((kind, memory, src), pair) in enumerate(sorted(ports.items())):
+        if set(pair) != {"gold", "gate"}:
+            verdict(False, f" (memory port of {memory} at {src} has no pair)")
+        gold, gate = module["cells"][pair["gold"]], module["cells"][pair["gate"]]
+        for port, bits in gate["connections"].items():
+            if gate["port_directions"][port] == "output":
+                rename.update(zip(bits, gold["connections"][port]))
+            else:
+                assert_equal(module, f"memory_{index}_{port}", gold["connections"][port], bits)
+        del module["cells"][pair["gate"]]
+    rename_bits(module, rename)
+    return len(ports)
+
+
+# every register of the gate side holds the gold side's value
+def equal_registers(module):
+    pairs = 0
+    for name, cell in list(module["cells"].items()):
+        if cell["type"] in ("$dff", "$dffe") and ".u_gold." in f".{name.split('$')[-1]}":
+            gate = module["cells"].get(name.replace("u_gold.", "u_gate.", 1))
+            if gate is None:
+                verdict(False, f" (register {name} has no pair)")
+            assert_equal(module, f"register_{pairs}", cell["connections"]["Q"], gate["connections"]["Q"])
+            pairs += 1
+    return pairs
+
+
+def sby(script, engine, depth=20, multiclock=False):
+    if yosys(f"{script}; setundef -zero -init; write_rtlil {work / 'design.il'}", "design.log") != 0:
+        verdict(False, f" (the design was not built, see {work / 'design.log'})")
+    (work / "proof.sby").write_text(
+        f"[options]\nmode prove\ndepth {depth}\nmulticlock {'on' if multiclock else 'off'}\n\n"
+        f"[engines]\n{engine}\n\n[script]\nread_rtlil design.il\nprep\n\n[files]\n{work / 'design.il'}\n")
+    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.DEVNULL,
+                            stderr=subprocess.DEVNULL).returncode
+    log = work / "proof" / "logfile.txt"
+    (work / "proof.log").write_text(log.read_text() if log.exists() else "no log from sby\n")
+    return result == 0
+
+
 def cell_driving(module, net):
     return drivers(module)[module["netnames"][net]["bits"][0]]
 
@@ -222,18 +271,63 @@ elif args.proof == "block":
     ungate(module, "clk")
     read = write_design(design, "design.json")
 
-    # the mutant is not named by depth, so each depth of the east side is proved alone
-    for depth in ([1] if args.bad else range(1, 8)):
-        cell, port, portbit = reset_mux(module, "u_gate_config.east_block_at", depth)
-        script = (f"{read}; hierarchy -top block_equiv; cutpoint -blackbox; "
-                  f"mutate -mode const1 -module block_equiv -cell {cell} -port {port} -portbit {portbit}; opt_clean; "
-                  f"{prove(16)}")
-        passed = yosys(script, f"proof{depth}.log") == 0
-        print(f"east_block_at[{depth}]: {'proved' if passed else 'failed'}")
-        if not passed:
-            (work / "proof.log").write_text((work / f"proof{depth}.log").read_text())
-            verdict(False, "" if args.bad else f" (log {work / f'proof{depth}.log'})")
-    verdict(True, f" (logs {work}/proof[1-7].log)")
+    # The mutant is not named by depth, so each depth of the east side is mutated under its own value of
+    # mutant_depth, which the proof leaves free.
+    mutate = "; ".join(
+        f"mutate -mode const1 -module block_equiv -cell {cell} -port {port} -portbit {portbit} -ctrl mutant_depth 3 {depth}"
+        for depth, (cell, port, portbit) in
+        ((depth, reset_mux(module, "u_gate_config.east_block_at", depth)) for depth in range(1, 8)))
+    passed = sby(f"{read}; hierarchy -top block_equiv; cutpoint -blackbox; {mutate}; opt_clean",
+                 "smtbmc yices", 16 if args.bad else 4)
+    verdict(passed, "" if args.bad else f" (log {work / 'proof.log'})")
+elif args.proof == "credit":
+    # The bad input holds grant_write_positive at 1 instead, at the other input of the same multiplexer. It
+    # starts both sides with their clearing done, which a reset and 128 quiet cycles reach, so that its trace
+    # is short.
+    # the next-cell table and the request engine are shared black boxes, as the slices' units are in block
+    design = read_design(
+        f"{units.format('slice_credit_next --top slice_credit_req', 'slice_credit_next slice_credit_req')}; "
+        "read_slang --single-unit -Wno-undefined-param-override --top credit_equiv rtl/voq_pkg.sv "
+        "rtl/macro_models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/sram_*.sv rtl/slice_credit.sv "
+        "rtl/slice_credit_bank.sv rtl/slice_credit_step.sv rtl/slice_sched*.sv tests/proof/credit_equiv.sv; "
+        "hierarchy -top credit_equiv; proc; chformal -lower; opt_clean", "read.log")
+    module = design["modules"]["credit_equiv"]
+    share_units(design, "credit_equiv")
+    ungate(module, "clk")
+    share_memories(module)
+    equal_registers(module)
+    cell = cell_driving(module, "u_gate.credit_forward_positive")
+    if module["cells"][cell]["type"] != "$mux":
+        verdict(False, f" ({cell} ahead of credit_forward_positive is no multiplexer)")
+    if args.bad:
+        for side in ("u_gold", "u_gate"):
+            module["netnames"][f"{side}.sts_ready"]["attributes"]["init"] = "1"
+    port = "A" if args.bad else "B"
+    passed = sby(f"{write_design(design, 'design.json')}; hierarchy -top credit_equiv; cutpoint -blackbox; "
+                 "cutpoint t:$memrd_v2; "
+                 f"delete t:$memwr_v2; mutate -mode const1 -module credit_equiv -cell {cell} -port {port} -portbit 0; "
+                 "opt_clean", "smtbmc yices", 12 if args.bad else 4)
+    verdict(passed, "" if args.bad else f" (log {work / 'proof.log'})")
+elif args.proof == "wdata":
+    # the bad input holds capture_wdata itself at 1, so that the write word is taken in every cycle
+    design = read_design(
+        "read_slang --single-unit --top wdata_equiv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/sync_bit.sv "
+        "rtl/strip_register.sv rtl/reset_sync.sv rtl/hub_ahb.sv rtl/hub_register.sv rtl/hub_regs.sv "
+        "tests/proof/wdata_equiv.sv; proc; opt_clean", "read.log")
+    module = design["modules"]["wdata_equiv"]
+    cell = cell_driving(module, "u_gate.capture_wdata")
+    driven = drivers(module)
+    synced = module["netnames"]["u_gate.ack_synced"]["bits"]
+    ports = [port for port in ("A", "B") if module["cells"][cell]["type"] == "$and"
+             and module["cells"].get(driven.get(module["cells"][cell]["connections"][port][0]), {}).get("type") == "$logic_not"
+             and module["cells"][driven[module["cells"][cell]["connections"][port][0]]]["connections"]["A"] == synced]
+    if len(ports) != 1:
+        verdict(False, " (no AND with !ack_synced ahead of capture_wdata)")
+    port = "Y" if args.bad else ports[0]
+    passed = sby(f"{write_design(design, 'design.json')}; hierarchy -top wdata_equiv; cutpoint w:*.count; "
+                 f"mutate -mode const1 -module wdata_equiv -cell {cell} -port {port} -portbit 0; opt_clean",
+                 "abc pdr", multiclock=True)
+    verdict(passed, "" if args.bad else f" (log {work / 'proof.log'})")
 else:
     # with --bad the word from the macros may differ in every cycle
     harness = root / "tests/proof/stream_equiv.sv"

@@ -37,11 +37,17 @@ mutant_proofs() {
   python3 tests/proof/prove_mutants.py arbiter || return 1
   python3 tests/proof/prove_mutants.py stream || return 1
   python3 tests/proof/prove_mutants.py event || return 1
-  for proof in arbiter stream event; do
+  python3 tests/proof/prove_mutants.py phase || return 1
+  python3 tests/proof/prove_mutants.py block || return 1
+  python3 tests/proof/prove_mutants.py credit || return 1
+  python3 tests/proof/prove_mutants.py wdata || return 1
+  # a trace from the initial state: Yosys sat reports "model found", SymbiYosys "counterexample trace:" or
+  # "counterexample trace [basecase]:", and a failed induction step alone does not count
+  for proof in arbiter stream event phase block credit wdata; do
     if python3 tests/proof/prove_mutants.py "$proof" --bad; then
       return 1
     fi
-    grep -q "model found" "build/proof/${proof}_bad/proof.log" || return 1
+    grep -qE "model found|counterexample trace( \[basecase\])?:" "build/proof/${proof}_bad/proof.log" || return 1
   done
 }
 

@@ -239,7 +239,8 @@ module block_equiv #(
     end
   end
 
-  // core_rst_n is low from the start, and each time it is low it stays low for LOW_CYCLES edges or more
+  // A reset must be held low for at least 16 cycles ("Clocks and resets" in the interface specification), and
+  // the proof needs LOW_CYCLES. core_rst_n is low from the start.
   logic [4:0] low_count;
   logic       reset_seen;
 

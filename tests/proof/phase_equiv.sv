@@ -161,7 +161,7 @@ module phase_equiv (
     .sel_voq      (gate_sel_voq)
   );
 
-  // the two schedulers hold the same state from the second cycle after a reset edge on
+  // the two schedulers hold the same state from the second cycle after a reset edge
   logic reset_edge;
 
   always_ff @(posedge clk) begin

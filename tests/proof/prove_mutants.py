@@ -273,18 +273,19 @@ elif args.proof == "block":
 
     # The mutant is not named by depth, so each depth of the east side is mutated under its own value of
     # mutant_depth, which the proof leaves free.
-    mutate = "; ".join(
-        f"mutate -mode const1 -module block_equiv -cell {cell} -port {port} -portbit {portbit} -ctrl mutant_depth 3 {depth}"
-        for depth, (cell, port, portbit) in
-        ((depth, reset_mux(module, "u_gate_config.east_block_at", depth)) for depth in range(1, 8)))
+    mutate = []
+    for depth in range(1, 8):
+        cell, port, portbit = reset_mux(module, "u_gate_config.east_block_at", depth)
+        mutate.append(f"mutate -mode const1 -module block_equiv -cell {cell} -port {port} -portbit {portbit} "
+                      f"-ctrl mutant_depth 3 {depth}")
+    mutate = "; ".join(mutate)
     passed = sby(f"{read}; hierarchy -top block_equiv; cutpoint -blackbox; {mutate}; opt_clean",
                  "smtbmc yices", 16 if args.bad else 4)
     verdict(passed, "" if args.bad else f" (log {work / 'proof.log'})")
 elif args.proof == "credit":
-    # The bad input holds grant_write_positive at 1 instead, at the other input of the same multiplexer. It
-    # starts both sides with their clearing done, which a reset and 128 quiet cycles reach, so that its trace
-    # is short.
-    # the next-cell table and the request engine are shared black boxes, as the slices' units are in block
+    # The next-cell table and the request engine are shared black boxes, as the slices' units are in block. The
+    # bad input holds grant_write_positive at 1 instead, at the other input of the same multiplexer, and starts
+    # both sides with their clearing done, which a reset and 128 quiet cycles reach, so that its trace is short.
     design = read_design(
         f"{units.format('slice_credit_next --top slice_credit_req', 'slice_credit_next slice_credit_req')}; "
         "read_slang --single-unit -Wno-undefined-param-override --top credit_equiv rtl/voq_pkg.sv "
@@ -304,9 +305,9 @@ elif args.proof == "credit":
             module["netnames"][f"{side}.sts_ready"]["attributes"]["init"] = "1"
     port = "A" if args.bad else "B"
     passed = sby(f"{write_design(design, 'design.json')}; hierarchy -top credit_equiv; cutpoint -blackbox; "
-                 "cutpoint t:$memrd_v2; "
-                 f"delete t:$memwr_v2; mutate -mode const1 -module credit_equiv -cell {cell} -port {port} -portbit 0; "
-                 "opt_clean", "smtbmc yices", 12 if args.bad else 4)
+                 "cutpoint t:$memrd_v2; delete t:$memwr_v2; "
+                 f"mutate -mode const1 -module credit_equiv -cell {cell} -port {port} -portbit 0; opt_clean",
+                 "smtbmc yices", 12 if args.bad else 4)
     verdict(passed, "" if args.bad else f" (log {work / 'proof.log'})")
 elif args.proof == "wdata":
     # the bad input holds capture_wdata itself at 1, so that the write word is taken in every cycle
@@ -318,10 +319,12 @@ elif args.proof == "wdata":
     cell = cell_driving(module, "u_gate.capture_wdata")
     driven = drivers(module)
     synced = module["netnames"]["u_gate.ack_synced"]["bits"]
-    ports = [port for port in ("A", "B") if module["cells"][cell]["type"] == "$and"
-             and module["cells"].get(driven.get(module["cells"][cell]["connections"][port][0]), {}).get("type") == "$logic_not"
-             and module["cells"][driven[module["cells"][cell]["connections"][port][0]]]["connections"]["A"] == synced]
-    if len(ports) != 1:
+    ports = []
+    for port in ("A", "B"):
+        operand = module["cells"].get(driven.get(module["cells"][cell]["connections"][port][0]), {})
+        if operand.get("type") == "$logic_not" and operand["connections"]["A"] == synced:
+            ports.append(port)
+    if module["cells"][cell]["type"] != "$and" or len(ports) != 1:
         verdict(False, " (no AND with !ack_synced ahead of capture_wdata)")
     port = "Y" if args.bad else ports[0]
     passed = sby(f"{write_design(design, 'design.json')}; hierarchy -top wdata_equiv; cutpoint w:*.count; "

@@ -207,7 +207,7 @@ module wdata_equiv #(
     end
   end
 
-  // hub_regs reads access_wdata only in the cycle that starts a write out of reset
+  // the environment above, and the slaves compared; hub_regs reads access_wdata only at a write start out of reset
   always_comb begin
     if (!core_reset) begin
       assume ((ready_before & ~slice_ready) == 8'd0);

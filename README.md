@@ -204,13 +204,17 @@ names):
   gate-level simulation and mutants. tests/run_bench.sh builds the bench as one large C++ file and
   took 36 minutes to build; the sign-off command's own build takes about
   3 minutes.
-- Four mutants survive the top's draw in CI on 687462b, none of them
-  visible at the pins: the reset value of slice_sched's phase (settles
-  within 9 cycles, inside the 128-cycle clearing), strip_config's
-  east_block_at reset (only flushes empty request lanes during clearing),
-  slice_credit's forwarded write_positive (needs one VOQ selected in two
-  consecutive cycles, which cannot happen) and hub_ahb's capture_wdata
-  (HWDATA is stable while hreadyout is low). Two lines and four branches
+- Four mutants survive the top's draw in CI on 687462b. None of them can
+  change the top's pins, and each is held by a proof in CI
+  (runs/top_mutants_1.rst): slice_sched's phase reset matches the design
+  from the first edge after reset (phase), strip_config's east_block_at
+  reset flushes only empty request stages while the stage or slice that
+  feeds them is still in reset, at every depth (block), slice_credit's
+  forwarded write_positive is never taken in a decision cycle, since no two
+  selections are consecutive (credit), and hub_ahb's
+  capture_wdata loads the design's word when access_request rises (wdata,
+  with the specification's reset length, clearing and clock rates as
+  assumptions). Two lines and four branches
   are not covered: the hub_ahb and hub_regs case defaults, the descriptor
   read forwarding of slice_bufmgr_desc and one branch of slice_credit_req
   (rtl/slice_credit_req.sv line 217). The slice's own draw in run BJ's

@@ -248,10 +248,10 @@ names):
 
 The project needs the installed `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. It also needs Yosys with read_slang,
-OpenROAD, Verilator, KLayout, rumur (for `make model`), Python 3 with pytest,
-and the ASAP7 kit under $FLOW_HOME/platforms/asap7. scripts/setup_kit.sh
-links the kit's views into build/kit and leaves the withdrawn
-fakeram_256x128 out.
+SymbiYosys with yices (for the mutant proofs), OpenROAD, Verilator,
+KLayout, rumur (for `make model`), Python 3 with pytest, and the ASAP7 kit
+under $FLOW_HOME/platforms/asap7. scripts/setup_kit.sh links the kit's
+views into build/kit and leaves the withdrawn fakeram_256x128 out.
 
 - `make ci` is the test command: what CI runs (`.ci/run` installs pytest
   first). It prints `ci: N passed, M failed` last.

@@ -249,4 +249,7 @@ hub's tap at SS (611.7 ps, u_hub_regs/counter[515]): the hub's leg took
 65 ps more on its routes than on the placement estimate. Run AR pads the
 hub's tap to the goal less that shift, and flat timing reads 81.5 ps of
 skew at SS (508.1 to 589.6 ps) and 71.1 ps at FF (359.5 to 430.6 ps), with
-insertion 589.6 ps at SS (runs/top_route_14.rst).
+insertion 589.6 ps at SS (runs/top_route_14.rst). Run AT, the same tree after
+three hold rounds, reads 81.6 ps at SS (508.3 to 589.9 ps) and 75.1 ps at
+FF, with func setup +2.8 ps at SS and hold +4.7 ps at FF
+(runs/top_route_15.rst).

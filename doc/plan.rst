@@ -597,7 +597,9 @@ top's tracks.
 In run M the hub needs 1.15 x 4,013.2 / 0.53 / 200.88 = 43.3 um, rounded up
 to 45.36 um. The core is eight slices, eight channels and the hub wide
 (8 x 177.12 + 8 x 10.8 + 45.36 = 1,548.72 um), and the die adds a margin of
-0.864 um on every side.
+0.864 um on every side. The same rule on the slice of run BJ (185.76 x
+185.76 um) and its top logic gives a hub of 43.20 um, a core of 1,615.68 x
+207.36 um and a die of 1,617.41 x 209.09 um, as in runs AP to AT.
 
 Port pins of the rx and tx buses are placed straight across the strip from
 the slice pins that they feed, rx on the south edge and tx on the north edge,
@@ -756,7 +758,8 @@ hold needs of the paths that they launch: run AP, routed with the root
 buffers, the trim and the limit of two, moved 18 registers by clock
 arrival alone, and its sign-off run missed setup by 65.3 ps at one moved
 register and hold by up to 72.2 ps behind others (runs/top_route_13.rst).
-The move test has not been routed yet.
+With the move test, runs AR and AS met setup at the moved registers, but
+their routes shifted the other registers of the same taps (below).
 
 Power grid
 ----------
@@ -1047,6 +1050,21 @@ skew between 26 registers of u_grant_steer's side 1 behind two clock gate
 copies at 470.0 ps and u_strip_status/g_lane[1].u_lane/link_data[60] at
 605.9 ps, which sat 160 um from its leaf buffer behind a repair buffer and
 the round's own clock buffer.
+
+The round runs three times. The second and third rounds read the routed
+database of the round before, with parasitics extracted from it in a
+session that writes no database (flow/extract.tcl), since the routing of
+each round moves the slack of endpoints that it did not touch. Both keep
+10 ps of setup at SS and 50 ps at every slice input pin, where the scalar
+views leave out the slew of the top's wire: in run AR the scan step into
+u_slice0/scan_in[5] read -2.9 ps through the views and -45.1 ps flat. The
+third round makes no clock edit. A move that empties a leaf buffer
+removes it, and the router then routes the net above it again, which in
+run AS took 66 registers of the same tap 12 ps later at FF, where the
+second round's judges had left them 10 to 20 ps of hold. Run AT, after
+the third round, met 7.6 ps of hold at FF and 7.9 ps of setup at SS in its
+final judges, and flat timing read +4.7 ps and +2.8 ps
+(runs/top_route_15.rst).
 
 The slice is closed with a BUFx4 driving each of its inputs, and its
 timing views are scalar in the input slew, while the top drives 1,435 slice

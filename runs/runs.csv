@@ -175,3 +175,7 @@ AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),ECO round (end
 AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),hold round judges of the ECO database,func,-4.6,,-10.2,,,,,,,top_route_14
 AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),final judges after the hold round,func,-5.5,,-2.0,,0 router violations,,,,,top_route_14
 AR,voq_top,021327b on run BJ's slice (flow of 6979bfb to e5f2e21),sign-off --only slack (27 of 35 items),func,-5.5,-8.4,-2.0,,,,,,18,top_route_14
+AS,voq_top,021327b on run BJ's slice (second hold round of b8b0204 on run AR's hold round),final judges after the second hold round,func,3.1,,-5.9,,0 router violations,,,,51 in detailed route,top_route_15
+AS,voq_top,021327b on run BJ's slice (second hold round of b8b0204 on run AR's hold round),sign-off from 84c3f55 stopped after lvs (slack 28 of 30 items),func,,,-5.9,,,,,,,top_route_15
+AT,voq_top,021327b on run BJ's slice (third hold round of 5ccd9f3 on run AS's second),final judges after the third hold round,func,7.9,,7.6,,0 router violations,,,,49 in detailed route,top_route_15
+AT,voq_top,021327b on run BJ's slice (third hold round of 5ccd9f3 on run AS's second),flat timing (make own-checks),func,2.8,0.0,4.7,,,,,,,top_route_15

@@ -15,16 +15,16 @@ voq_slice,timed_endpoints,57930
 voq_slice,wire_length_um,628633
 voq_top,bench_select_latency_cycles,6
 voq_top,bench_slice_gbps_min,281.63
-voq_top,cell_area_um2,5680.44
-voq_top,core_area_um2,310689
-voq_top,die_area_um2,314133
-voq_top,excepted_endpoints,710
-voq_top,exceptions,12
-voq_top,hold_slack_ns,0.003446
+voq_top,cell_area_um2,5643.83
+voq_top,core_area_um2,334591
+voq_top,die_area_um2,338181
+voq_top,excepted_endpoints,1432
+voq_top,exceptions,22
+voq_top,hold_slack_ns,0.007553
 voq_top,max_delays_ns,0.909
 voq_top,period_ns,0.909
-voq_top,power_mw,1021.37
-voq_top,setup_slack_ns,0.013219
+voq_top,power_mw,967.988
+voq_top,setup_slack_ns,0.007891
 voq_top,synth_cells,29230
-voq_top,timed_endpoints,39166
-voq_top,wire_length_um,507660
+voq_top,timed_endpoints,39180
+voq_top,wire_length_um,521073

@@ -174,4 +174,8 @@ from 5ccd9f3 on run AT's final database, about 2 hours 6 minutes::
   earlier top: die and core area (338,180 um2 against 314,133), exceptions
   (22 against 12) and excepted endpoints (1,432 against 710), power
   (967.99 mW against 1,021.4) and wire length (521,070 um against 507,660).
-  They have not been renewed yet, so no run shows record passing.
+  They were renewed from run AT by `signoff run -j 8 --only
+  size,placement,routing,power,slack,constrained,exceptions --record` from
+  5ccd9f3, in which those seven checks passed again (slack 30 of 30) and
+  13 figures were written to runs/signoff.csv. No whole run has been made
+  since, so no run shows record passing.

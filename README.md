@@ -14,8 +14,9 @@ request merge, lapse timebase and the AHB-Lite registers.
 BJ) ends SIGNOFF OPEN on its rtl 'tool:' row. The top's (run AT) ends
 SIGNOFF FAIL: 27 checks pass, slack and clocks among them, ir and levels
 stand open on their pending rows, and record failed because
-runs/signoff.csv still held an earlier top's figures, which have not been
-renewed from run AT yet. The
+runs/signoff.csv still held an earlier top's figures. Those were renewed
+from run AT by `--record` (runs/signoff.csv now holds run AT's), and no
+whole run has been made since. The
 top's drop check reads 4.4% against a budget of 2%, with each slice's
 current drawn from one column of nodes (a 'tool:' row); no drop with the
 slices' current spread over their area has been computed. The RTL is frozen at commit 021327b
@@ -48,8 +49,8 @@ The layout of the current RTL starts from synthesis at both levels.
   slack with 30 of 30 items (setup +7.9 ps at SS and hold +7.6 ps at FF),
   clocks, drc, lvs and routing. ir and levels stand open on their pending
   rows, and record failed on the earlier top's figures in
-  runs/signoff.csv (die area, exceptions, power and wire length), not yet
-  renewed. The static drop reads 4.36% (VDD, u_slice4) and
+  runs/signoff.csv (die area, exceptions, power and wire length), since
+  renewed by `--record`. The static drop reads 4.36% (VDD, u_slice4) and
   4.40% (VSS, u_slice3) at the slices' centres.
 - The top's own checks on run AT all pass: flat timing (func setup
   +2.8 ps at SS, hold +4.7 ps at FF; shift +49.5 ps and +4.7 ps),
@@ -156,7 +157,8 @@ Closed at this commit:
   routed top with the slices' views, one corner a session (tx0_valid's
   clock-to-output 697.5 ps at SS and 455.7 ps at FF). In its whole sign-off
   run every check passes but ir and levels, which stand open on their
-  pending rows, and record, whose stored figures are an earlier top's. The flow closes the top with three hold rounds on the
+  pending rows, and record, whose stored figures were an earlier top's and
+  have since been renewed from run AT. The flow closes the top with three hold rounds on the
   routed database, the last of which leaves the clock nets as routed
   (doc/plan.rst, "Timing repair after routing").
 - The top's own checks all pass on run AT, flat timing and insertion and
@@ -175,9 +177,10 @@ Open (each sign-off miss stands in signoff/pending, under the item that it
 names):
 - Record: run AT's whole sign-off run failed record on the earlier top's
   figures in runs/signoff.csv (die and core area, exceptions, excepted
-  endpoints, power and wire length). They are to be renewed from run AT by
+  endpoints, power and wire length). They were renewed from run AT by
   `signoff run --only size,placement,routing,power,slack,constrained,exceptions
-  --record`, and a whole run is then needed to show record passing.
+  --record` from 5ccd9f3 (slack again 30 of 30), and no whole run has been
+  made since to show record passing.
 - Run AT's stages from the third hold round on were run with the commands
   of their make recipes outside make, since run AR's hold.odb had been
   removed and make would have run the first round again

@@ -1,7 +1,11 @@
 # The checks read the build folder as it stands and never start the flow, so
 # make signoff builds every level first. A check whose inputs are missing fails.
 
-own_checks := scan_shift four_state slvt_share utilisation flat_timing insertion_skew withdrawn
+own_checks := scan_shift four_state slvt_share utilisation flat_timing insertion_skew withdrawn ir_spread
+
+# the sign-off runs whose power lists the top's drop check reads
+IR_SLICE_RUN ?= build/signoff/voq_slice
+IR_TOP_RUN ?= build/signoff/voq_top
 
 flow_netlists := $(foreach design,voq_slice voq_top,build/$(design)/synth.v build/$(design)/scan.v \
   build/$(design)/final/$(design).v build/$(design)/final/$(design).pwr.v)
@@ -41,6 +45,11 @@ own-flat_timing own-insertion_skew &: build/kit/macros.txt
 own-withdrawn:
 	$(call own_check,withdrawn,python3 scripts/withdrawn.py $(flow_netlists))
 
+# the top's static drop with each slice's current spread over its straps,
+# on the power lists of the sign-off runs, which make signoff runs first
+own-ir_spread:
+	$(call own_check,ir_spread,python3 scripts/ir_spread.py --slice-run $(IR_SLICE_RUN) --top-run $(IR_TOP_RUN))
+
 # every check runs after a failure too
 own-checks:
 	@$(MAKE) -k --no-print-directory $(addprefix own-,$(own_checks)) || failed=1; \
@@ -79,4 +88,6 @@ own-checks-cases: build/kit/macros.txt
 	expect_fail python3 scripts/flat_timing.py --keys insertion_skew --threads $(THREADS) --work $(cases)/insertion_skew \
 	  --extra tests/cases/insertion_late.tcl --results $(cases); \
 	expect_fail python3 scripts/withdrawn.py --result $(cases)/withdrawn.txt build/voq_slice/synth.v tests/cases/withdrawn_shape.v; \
+	expect_fail python3 scripts/ir_spread.py --scale 3 --slice-run $(IR_SLICE_RUN) --top-run $(IR_TOP_RUN) \
+	  --work $(cases)/ir_spread --result $(cases)/ir_spread.txt; \
 	exit $$failed

@@ -104,12 +104,21 @@ endef
 $(eval $(call hold_round,hold,hold2,1))
 $(eval $(call hold_round,hold2,hold3,0))
 
-build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/hold3.odb FORCE
+# The M8 and M9 supply straps at half their pitch, on the routed database
+# (flow/pdn_mesh_voq_top.tcl): supply shapes above M7 and V7 cuts on the M7
+# supply straps only.
+build/voq_top/mesh.inputs: flow/pdn_mesh_voq_top.tcl flow/settings.tcl build/voq_top/hold3.odb FORCE
+	$(stamp)
+
+build/voq_top/mesh.odb: build/voq_top/mesh.inputs
+	$(call run,voq_top,mesh,env MESH_FROM=hold3 MESH_WRITE=mesh $(openroad) flow/pdn_mesh_voq_top.tcl)
+
+build/voq_top/finish.inputs: flow/finish.tcl flow/backend.tcl flow/settings.tcl build/voq_top/mesh.odb FORCE
 	$(stamp)
 
 build/voq_top/final.odb build/voq_top/final/voq_top.def build/voq_top/final/voq_top.v build/voq_top/final/voq_top.pwr.v \
   $(foreach corner,slow typical fast,build/voq_top/final/voq_top.$(corner).spef) &: build/voq_top/finish.inputs
-	$(call run,voq_top,finish,env FINISH_FROM=hold3 $(openroad) flow/finish.tcl)
+	$(call run,voq_top,finish,env FINISH_FROM=mesh $(openroad) flow/finish.tcl)
 
 build/voq_top/gds.inputs: flow/gds.py build/voq_top/final/voq_top.def build/voq_slice/abstract/voq_slice.lef $(slice_gds) FORCE
 	$(stamp)

@@ -27,8 +27,8 @@ rx bits under the payload column that stores them. Fabric links, grants,
 requests, AHB-Lite, the clocks, the resets and scan sit on the north edge, the
 fabric links above their slices and the rest at the north centre. The block
 routes signals on M1 to M7. M8 and M9 carry power only, and the supply pins
-are the M9 straps, to be fed from the chip grid above along their whole
-length. The static drop budget of the specification is 3% a rail, shared out
+are the M9 straps, 1.6 um wide with a strap of each net every 10.8 um, to
+be fed from the chip grid above along their whole length. The static drop budget of the specification is 3% a rail, shared out
 as 1% inside a slice and 2% in the top grid, so the chip grid must deliver
 the supply at the M9 straps within its own budget.
 

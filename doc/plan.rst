@@ -785,18 +785,45 @@ Power grid
      - 0.544 um at 10.8 um over the whole row, joined to each slice's M6 pins
    * - M8, M9
      - none
-     - 1.6 um at 21.6 um, with the block's supply pins on the M9 straps
+     - 1.6 um straps, a strap of each net every 10.8 um, with the block's
+       supply pins on the M9 straps
 
 The M6 to M7 vias are placed with a cut pitch of 0.34 by 0.08 um and the M8
 to M9 vias with 0.114 um, because the default via arrays break the kit's cut
 spacing rules. The chip grid feeds the M9 straps along their whole length.
 
+The power stage lays M8 and M9 at 21.6 um a net, and a stage after the
+third hold round, on the routed database, adds a strap of each net halfway
+between the old ones, of the same width, with V7 arrays on every M7 supply
+strap that a new M8 strap crosses and V8 arrays at every new M8 and M9
+crossing (flow/pdn_mesh_voq_top.tcl). The new M9 straps are supply pins as
+well. It adds supply shapes above M7 and cuts on the M7 supply straps only,
+so no cell moves and no signal wire changes. Over a slice, M7 and M9 both
+run north to south and only M8 joins them: at 21.6 um a slice's current
+climbed up to 10.8 um of M7 and ran up to 10.8 um along M8, and the top's
+drop at the slices' straps read 2.67% on VDD and 3.35% on VSS with each
+slice's current spread over its straps (scripts/ir_spread.py on run AT),
+and 1.00% and 1.08% with the new straps (runs/top_route_16.rst).
+
 The specification's static IR-drop limit of 3% a rail is shared out as 1%
 inside a slice and 2% in the top grid, since the drop of a slice adds to the
 drop of the top grid that feeds it. The specification's current assumption
 is 1.0 mW for each SRAM other than a 256x64 macro, which the block does not
-use, so the 14 macros of a slice draw 14 mW. No power or IR-drop analysis has
-been run yet.
+use, so the 14 macros of a slice draw 14 mW. The sign-off power check reads
+119.3 mW for a slice (run BJ) and 968.0 mW for the top (run AT), at the
+typical corner with the bench's workload activity.
+
+The sign-off drop check feeds a hardened block's current in through one
+node, tied to the centre of each of its pin shapes, so each slice's whole
+current enters at the middle of its M6 straps, one column at the slice's
+centre, and it reads the top's drop there. The project's own check
+(scripts/ir_spread.py, `make own-ir_spread`) stands in for it: it takes
+the slices' supply pins off their nets and puts in a load for each 5.4 um
+segment of each M6 strap, drawing the power of the slice's cells whose
+boxes lie nearest to that segment, from the slice's sign-off power list
+scaled up to its run's power figure, with the top's cells at their own
+power from the top's list, and OpenROAD's solver on the top's final
+database with the kit's layer resistances.
 
 Constraints
 -----------

@@ -179,3 +179,5 @@ AS,voq_top,021327b on run BJ's slice (second hold round of b8b0204 on run AR's h
 AS,voq_top,021327b on run BJ's slice (second hold round of b8b0204 on run AR's hold round),sign-off from 84c3f55 stopped after lvs (slack 28 of 30 items),func,,,-5.9,,,,,,,top_route_15
 AT,voq_top,021327b on run BJ's slice (third hold round of 5ccd9f3 on run AS's second),final judges after the third hold round,func,7.9,,7.6,,0 router violations,,,,49 in detailed route,top_route_15
 AT,voq_top,021327b on run BJ's slice (third hold round of 5ccd9f3 on run AS's second),flat timing (make own-checks),func,2.8,0.0,4.7,,,,,,,top_route_15
+AU,voq_top,021327b on run BJ's slice (run AT with the M8 and M9 straps of 9ebf0dc),final judges after the mesh stage,func,7.2,,7.0,,,,,,,top_route_16
+AU,voq_top,021327b on run BJ's slice (run AT with the M8 and M9 straps of 9ebf0dc),flat timing (make own-flat_timing),func,2.1,0.0,4.1,,,,,,,top_route_16

@@ -252,4 +252,7 @@ skew at SS (508.1 to 589.6 ps) and 71.1 ps at FF (359.5 to 430.6 ps), with
 insertion 589.6 ps at SS (runs/top_route_14.rst). Run AT, the same tree after
 three hold rounds, reads 81.6 ps at SS (508.3 to 589.9 ps) and 75.1 ps at
 FF, with func setup +2.8 ps at SS and hold +4.7 ps at FF
-(runs/top_route_15.rst).
+(runs/top_route_15.rst). Run AU, run AT with its M8 and M9 supply straps
+at half pitch, reads 81.3 ps at SS (508.0 to 589.3 ps) and 75.2 ps at FF
+(355.0 to 430.2 ps), with func setup +2.1 ps and hold +4.1 ps
+(runs/top_route_16.rst).

@@ -13,10 +13,10 @@ build/voq_top/abstract/ (voq_top.lef, voq_top.slow.lib, voq_top.fast.lib).
 Each Liberty view is written from the routed top with the slices' own views
 of the same corner, in a session that loads that corner alone, from the func
 constraints without set_driving_cell (voq_top.views.sdc beside them), so
-that no arc carries the clock port's driver. In run AT, tx0_valid's
-clock-to-output at the smallest load reads 697.5 ps at SS and 455.7 ps at FF.
-Run AT's whole sign-off run ends open on the static drop and the levels
-check, not signed off (README).
+that no arc carries the clock port's driver. In run AU, tx0_valid's
+clock-to-output at the smallest load reads 697.0 ps at SS and 455.2 ps at FF.
+Run AU's whole sign-off run ends open on the static drop's 'tool:' rows
+and the levels check, not signed off (README).
 
 Placement and supplies
 ----------------------

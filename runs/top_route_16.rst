@@ -138,3 +138,74 @@ own-four_state own-slvt_share own-utilisation own-flat_timing
 own-withdrawn` at 9ebf0dc): 16 top chains shift with 0 wrong bits,
 four-state, SLVT share 2.50% and 4.60%, utilisation 50.09% with channels
 of 10.80 um, and the withdrawn shape in no netlist.
+
+The own check's set-up
+----------------------
+
+scripts/ir_spread.py runs OpenROAD's solver on the top's final database,
+with the per-square resistances of M1 to M7 from the kit's per-micron
+values (build/kit/layer_rc.tcl) times each layer's width, M8 and M9 at
+M7's value, and the kit's per-cut via values; the nets are fed over the
+top's M9 supply pins. The same script with each slice's power put on the
+slice itself, and not on loads along its straps, read 19.75 mV (2.82%) on
+VDD at u_slice4 (933.984, 105.348) and 20.86 mV (2.98%) on VSS at u_slice3
+(683.424, 104.964) on run AU, the figures and nodes of the sign-off drop
+check: the two differ only in where the slices' current enters.
+The check was seen to fail on run AT (3.346% on VSS, before the new
+straps) and on its case, three times the slices' power on run AU (2.99%
+on VDD and 3.24% on VSS at the slices' straps).
+
+Sign-off
+--------
+
+Run AU, `signoff run -j 8 signoff/voq_top.toml --out build/signoff/top_au`
+from 9ebf0dc on run AU's final database, 1 hour 38 minutes (a first start
+at 18:15 was stopped by the machine's memory limit after gatesim, while
+the own checks and the one-go make ran beside it)::
+
+  PASS  slack        30 of 30 items passed, 2382 s
+  OPEN  ir           0 of 2 items passed, 2545 s
+  PASS  clocks       16 of 16 items passed, 4307 s
+  PASS  routing      6 of 6 items passed, 4639 s
+  PASS  drc          3 of 3 items passed, 5849 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN voq_top (not signed off): 28 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: run AU, sign-off slack (worst of each mode and corner)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +7.2 ps
+     - +66.7 ps
+     - +87.5 ps
+     - +21.7 ps
+     - +12.9 ps
+     - +7.0 ps
+   * - shift
+     - +49.4 ps
+     - +242.5 ps
+     - +252.8 ps
+     - +21.7 ps
+     - +12.9 ps
+     - +7.0 ps
+
+- Every other check passes: size, structure, design, equiv, rtl, bench,
+  coverage, gatesim, power (967.99 mW), lvs, grid, mutants, macros,
+  parasitics, electrical, corners, placement, crossings, clocks,
+  exceptions, constrained, sdc, routing, drc and goals.
+- record passes against the figures renewed from run AT (runs/signoff.csv
+  is unchanged).
+- ir stands open on its two 'tool:' rows: 2.8233% (19.8 mV) on VDD at
+  u_slice4 (933.984, 105.348) and 2.9824% (20.9 mV) on VSS at u_slice3
+  (683.424, 104.964), each net fed over its 149 or 150 M9 pin shapes
+  (4.3571% and 4.4006% on run AT at the same nodes).
+- levels stands open on its row: run BJ's slice sign-off says OPEN.
+- The bench's runs took 55 s in all.

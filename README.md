@@ -88,7 +88,10 @@ payload columns of two stacked 128x64 register files, the VOQ state banks
 and descriptor along the north edge, and the header side queue on the east
 side. The routed top of run AU, from its GDS, is runs/voq_top.route.png: a
 row of eight slices with the hub in the middle, and only vertical top wires
-over the slices. The placement pictures are
+over the slices. runs/voq_top.supply.png draws run AU's M8 (blue) and M9
+(red) supply straps from x = 600 to 1,100 um, over u_slice3, the hub and
+u_slice4 (`LAYERS=supply WINDOW="600 0 1100 209.09" WIDTH=1400
+flow/picture_gds.py`). The placement pictures are
 runs/voq_slice.place.png (run Q) and runs/voq_top.place.png (run R).
 
 ## Targets and results

@@ -209,3 +209,11 @@ the own checks and the one-go make ran beside it)::
   (4.3571% and 4.4006% on run AT at the same nodes).
 - levels stands open on its row: run BJ's slice sign-off says OPEN.
 - The bench's runs took 55 s in all.
+
+Pictures
+--------
+
+runs/voq_top.route.png is drawn from run AU's GDS (its signal layers are
+run AT's), and runs/voq_top.supply.png draws run AU's M8 and M9 supply
+straps from x = 600 to 1,100 um, over u_slice3, the hub and u_slice4
+(flow/picture_gds.py with LAYERS=supply).

@@ -26,8 +26,8 @@ queued header, a VOQ with credit starved by shorter cells of others, the
 link credit count wrapping at 256 words, a request lost after a fab_clk
 reset, and rx_ready falling early near a full buffer. All twelve runs of the
 top bench pass on it, among them test=port_rules, whose five phases fail on
-the RTL before the mends. CI passes on a clean clone of 4f123ef
-(`ci: 11 passed, 0 failed`, 43 minutes at CI_THREADS=4).
+the RTL before the mends. CI passes on a clean clone of c6bd9d2
+(`ci: 11 passed, 0 failed`, 32 minutes at its default of eight threads).
 
 The layout of the current RTL starts from synthesis at both levels.
 
@@ -77,7 +77,7 @@ the RTL of 83ba619 and no longer of the current RTL. Their figures stay in
 runs/. Figures in this README come from commits 021327b and e1825f7 (run
 BJ), acff732 (run AP's layout), e5f2e21, b8b0204, 5ccd9f3 and 9ebf0dc
 (run AU's layout), 2aa735b and 9ebf0dc (the whole sign-off runs of runs
-BJ and AU), 4f123ef (CI), and the runs named.
+BJ and AU), c6bd9d2 (CI), and the runs named.
 
 ## Layout
 
@@ -108,9 +108,9 @@ RTL of 83ba619, where the current RTL has none yet.
 | core_clk, on global routes | met at sign-off | slice setup +0.3 ps after repair, no overflow | run BJ |
 | core_clk, at sign-off | met | slice setup +13.9 ps and hold +10.2 ps, met at every corner (run BJ); top: setup +7.2 ps at SS and hold +7.0 ps at FF in func, setup +49.4 ps and hold +7.0 ps in shift, all 30 slack items met (run AU) | runs/slice_full_10.rst, runs/top_route_16.rst |
 | fab_clk | 800 MHz | no fab_clk path misses in run AU's slack check, in either mode | runs/top_route_16.rst |
-| sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on 4f123ef |
-| selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on 4f123ef |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: lines 99.84%, branches 99.24%, mutants 28 of 30 (93.3%) and 18 of 20 in control logic (90%) in CI and in run AU's sign-off run; the four survivors each have a proof in CI | CI on 4f123ef; runs/top_route_16.rst, runs/top_mutants_1.rst |
+| sustained rate, slowest slice | at least 281.6 Gb/s | 281.63 Gb/s (FIGURE slice_gbps_min) | bench test=workload, CI on c6bd9d2 |
+| selection to fabric pins | at most 6 core cycles | 6 (FIGURE select_latency_cycles) | bench test=latency, CI on c6bd9d2 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: lines 99.84%, branches 99.24%, mutants 28 of 30 (93.3%) and 18 of 20 in control logic (90%) in CI and in run AU's sign-off run; the four survivors each have a proof in CI | CI on c6bd9d2; runs/top_route_16.rst, runs/top_mutants_1.rst |
 | withdrawn fakeram_256x128 | in no netlist | absent from every netlist of runs BJ and AU (synthesis, scan, final, power) | make own-withdrawn on runs BJ and AU |
 | core_clk insertion | at most 595 ps, block pin to every sink | 589.3 ps at SS flat (a sink of u_slice1), 430.2 ps at FF | make own-insertion_skew on runs BJ and AU |
 | core_clk skew | at most 100 ps | 81.3 ps at SS (508.0 to 589.3 ps) and 75.2 ps at FF (355.0 to 430.2 ps) flat | make own-insertion_skew on runs BJ and AU |
@@ -155,7 +155,7 @@ Closed at this commit:
   every phase of test=port_rules fails and the other eleven runs pass. Unit
   benches cover the same mends (tests/unit/credit, sched, tx and bufmgr);
   the free-word bench, a listed miss before, passes.
-- CI on a clean clone of 4f123ef: `signoff run --only
+- CI on a clean clone of c6bd9d2: `signoff run --only
   lock,design,bench,mutants,coverage` at the top and `--only
   lock,design,bench` at the slice pass, with the flow to global placement,
   `signoff run --early` at both levels and the floorplan checks.
@@ -216,7 +216,7 @@ names):
   the 40 s that it advises for gate-level simulation and mutants. tests/run_bench.sh builds the bench as one large C++ file and
   took 36 minutes to build; the sign-off command's own build takes about
   3 minutes.
-- Four mutants survive the top's draw in CI on 4f123ef. None of them can
+- Four mutants survive the top's draw in CI on c6bd9d2. None of them can
   change the top's pins, and each is held by a proof in CI
   (runs/top_mutants_1.rst): slice_sched's phase reset matches the design
   from the first edge after reset (phase), strip_config's east_block_at

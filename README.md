@@ -203,6 +203,11 @@ names):
   of 2%. The own check, with the current spread along the straps, stands
   in (1.00% and 1.08%); the same solver set-up with each slice fed in at
   its centre node reads the sign-off check's 2.82% and 2.98% (runs/top_route_16.rst).
+- The mesh stage follows the hold rounds, so the rounds time the top
+  without the new M8 straps above its M7 wires; the final judges, flat
+  timing and sign-off of run AU include them, at 0.7 ps of setup and
+  0.6 ps of hold less than run AT. A run from the power stage with the
+  straps in place has not been made.
 - Levels: the top's levels check needs a slice sign-off run that says
   SIGNOFF PASS on the same GDS, and run BJ's stays open on its rtl 'tool:'
   row, so levels reads OPEN at the top (voq_top:levels:voq_slice).
